@@ -1,0 +1,326 @@
+Interface
+=========
+
+The octant concentrator takes ten link word streams and a command byte stream, and produces the L1 sums and
+the L2 lists on the east edge and a readout stream on the south edge. This chapter gives everything that can be
+seen at the ports and in the status records, at the level needed to verify the block. Cycle numbers count
+core_clk rising edges unless another clock is named.
+
+Ports
+-----
+
+=============== ===== ============= ============ ==========================================================
+Port            Dir   Width         Clock        Function
+=============== ===== ============= ============ ==========================================================
+rx_clk          in    10            own          forwarded clock of link i, 41.2 MHz
+rx_rst_n        in    10            asynchronous reset of link i's write side, active low
+rx_data         in    320           rx_clk[i]    link i word in bits [32i+31:32i], one word per rx_clk cycle
+l1_valid        out   1             core_clk     L1 word valid, one cycle per framed crossing
+l1_data         out   64            core_clk     L1 sums
+l2_valid        out   1             core_clk     L2 lists valid, one cycle per framed crossing
+l2_track        out   256           core_clk     top 16 tracks by pT
+l2_cluster      out   240           core_clk     20 clusters by phi
+cmd_valid       in    1             core_clk     command byte valid
+cmd_data        in    8             core_clk     command byte
+ro_valid        out   1             ro_clk       readout word valid
+ro_data         out   32            ro_clk       readout word
+ro_ready        in    1             ro_clk       readout word accepted
+core_clk        in    1                          core clock, 82.4 MHz
+ro_clk          in    1                          readout clock, 62.5 MHz
+scan_clk        in    1                          shift clock, 20 MHz
+core_rst_n      in    1             asynchronous core reset, active low
+ro_rst_n        in    1             asynchronous readout reset, active low
+test_mode       in    1             static       selects scan_clk on every clock tree and bypasses the reset synchronizers
+scan_en         in    1             scan_clk     shift enable
+scan_in         in    16            scan_clk     scan chain inputs
+scan_out        out   16            scan_clk     scan chain outputs
+=============== ===== ============= ============ ==========================================================
+
+In functional operation test_mode and scan_en are 0. They change only while every reset is asserted.
+
+Link words and records
+----------------------
+
+A link sends one 32-bit word on every rising edge of its rx_clk, without a valid signal. Four words form a
+record, and a link sends exactly one record per bunch crossing, so records follow each other without gaps.
+
+===== ================================================================================================
+Bits  Meaning
+===== ================================================================================================
+27:0  data
+28    beginning-of-record marker, 1 in word 0 and 0 in words 1 to 3
+29    word 0: accept. Word k (k = 1, 2, 3): bit k-1 of the crossing tag
+30    test record, the same in all four words of a record
+31    parity, chosen so that the 32 bits of the word have even parity
+===== ================================================================================================
+
+The crossing tag is the low three bits of the crossing number, so consecutive records of a link carry
+consecutive tags modulo 8. The tag lets the block match records of one crossing across links whose skew is
+larger than a record.
+
+The data bits of a normal record are packed as follows.
+
+====== ================ ==========================================
+Word   Bits 27:12       Bits 11:0
+====== ================ ==========================================
+0      track 0          L1 fields 0 to 3 (field f in bits 3f+2:3f)
+1      track 1          L1 fields 4 to 7 (field f in bits 3(f-4)+2:3(f-4))
+2      track 2          cluster 0
+3      track 3          cluster 1
+====== ================ ==========================================
+
+A track is 16 bits with its pT in bits 15:10. A track whose pT is 0 is empty. A cluster is 12 bits with its
+phi in bits 11:4. A cluster whose phi is 255 is empty. Within a record, tracks are in non-increasing pT
+(track 0 highest) and clusters in non-decreasing phi (cluster 0 lowest). Empty entries therefore come last.
+
+A test record carries a walking one in its data bits. Word 0 has exactly one data bit set, and word k equals
+word 0 rotated left by k places within the 28 data bits. Test records take part in framing, the accept vote and
+the history, and contribute nothing to the L1 sums or the L2 lists. This follows the link test pattern of the
+CTOC Firmware Specification, section 2.6.2.
+
+Link checks
+-----------
+
+Each link has seven error flags. A flag is set by the event below, stays set until a CLEAR_ERRORS command or a
+core reset, and is reported in the status record. Flags of a masked link are not set.
+
+=========== =====================================================================================================
+Flag        Set when
+=========== =====================================================================================================
+parity      a word delivered for a crossing has odd parity
+pattern     a test record's data is not the walking one described above
+timeout     32 core cycles pass in which the link's head word is never a marker (header timeout)
+sync        the link takes part but its record is not good at the qualification of a framed crossing, or it is
+            left out at a start
+overflow    the link's storage, as seen through the synchronized write pointer, holds LINK_FIFO_DEPTH words
+accept      the link's accept bit differs from the voted accept of a framed crossing
+order       a good normal record's tracks are not in non-increasing pT or its clusters not in non-decreasing phi
+=========== =====================================================================================================
+
+Framing
+-------
+
+The core side runs a crossing phase from 0 to 7, one crossing every 8 core cycles. A crossing counter of 12 bits
+numbers the crossings and its low three bits are compared with the links' tags.
+
+Storage and head queue
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each link front end registers rx_data at its pins and writes every word into a storage of LINK_FIFO_DEPTH words
+on rx_clk. On the core side, a head queue of two words takes the oldest stored words as soon as they can be read,
+which frees their storage slots early. The word at the front of the head queue is the link's head word. A word
+leaves the link front end when its head word is consumed, either delivered at a crossing phase or discarded. A
+tracker follows every word that leaves and predicts the tag of the next marker: after a complete record (a marker and exactly three further words) the predicted tag is that record's
+tag plus 1. A marker at any other position, or a record longer than four words, leaves the prediction invalid
+until the next complete record.
+
+Participating links
+~~~~~~~~~~~~~~~~~~~
+
+A link takes part in framing while it is not masked, its write side is up (see Resets), and its header timeout
+has not expired. Every link that is up and not aligned discards words as soon as they become its head word,
+except while it holds a marker as its head word as described below, so a link that recovers is found again without help.
+
+Start
+~~~~~
+
+After a core reset, and whenever the voter restarts, framing starts again as follows.
+
+1. Every participating link discards words until its head word is a marker with a valid predicted tag, and then
+   holds it. A holding link whose storage, as seen through the synchronized write pointer, holds
+   LINK_FIFO_DEPTH - 1 words discards that record and holds the next marker.
+2. When every participating link holds a marker (and at least one link takes part), the voter chooses the target
+   crossing tag T as the newest held tag, the one from which every other held tag is 0 to 3 behind modulo 8. Links
+   holding an older tag discard records until they hold the marker predicted as T. If no held tag is newest in
+   this sense, every link discards one record and step 2 is repeated.
+3. Phase 0 of crossing T starts two core cycles after the last participating link holds the marker of T. A link
+   that does not hold it 32 core cycles after T was chosen is left out and flagged (sync), provided that a
+   majority of the participating links holds it. Otherwise the start returns to step 1.
+
+The crossing counter's low three bits are set to T at the start. Its upper bits run on.
+
+Running
+~~~~~~~
+
+A link is aligned for a crossing when, at phase 0, its head word is a marker whose predicted tag equals
+the counter's low three bits. An aligned link delivers word k of its record at phase 2k. If its head queue is
+empty at one of these phases, the link is late and delivers nothing more for that crossing.
+
+At phase 7 each record is qualified. A record is good when the link was aligned and delivered all four words, the
+tag in words 1 to 3 equals the counter's low three bits, no delivered word has odd parity, and the link's storage
+did not overflow during the crossing. An overflow also empties the link's storage and head queue, and the link
+then starts again from the next marker. The crossing is framed when the good records are a majority of the
+participating links (2 x good > participating). A framed crossing produces the L1 word, the L2 lists, a history
+entry and an accept vote. An unframed crossing produces none of them, and the voter restarts.
+
+The records that contribute to the sums and lists of a framed crossing are the good normal records of unmasked
+links whose tracks and clusters are in order. Masking and the other configuration registers are sampled at phase
+7, so a change applies to whole crossings.
+
+Realignment
+~~~~~~~~~~~
+
+A participating link whose record is not good discards words until its head word is the marker predicted
+for the next crossing, and holds it until that crossing's phase 0. If the marker arrives after phase 0, the link is
+late for that crossing and tries the following one. A link that is late for four crossings in a row while the
+voter runs requests a restart, because the phase no longer suits it. Each link can request one restart until its
+flags are cleared or the core is reset.
+
+Skew
+~~~~
+
+The storage and the head queue absorb an inter-link skew of LINK_FIFO_DEPTH - 2 words, measured between the
+rx_clk edges that write word 0 of the same crossing on the earliest and the latest link. The derivation is in the
+specification chapter.
+
+Voted bits
+~~~~~~~~~~
+
+The voted accept of a framed crossing is 1 when more than half of its good records have the accept bit set. The
+accept error flag is set on every good link whose accept bit differs from the vote.
+
+East outputs
+------------
+
+L1 word
+~~~~~~~
+
+l1_valid is high for one cycle per framed crossing, exactly 12 cycles after the crossing's first aligned word.
+The first aligned word is the cycle in which word 0 is delivered at phase 0, counted as cycle 0. l1_data holds
+its value until the next l1_valid.
+
+======= ====================================================================================
+Bits    Meaning
+======= ====================================================================================
+7f+6:7f sum f (f = 0 to 7) of L1 field f over the contributing records, 0 to 70
+58:56   crossing tag
+62:59   number of contributing records, 0 to 10
+63      voted accept
+======= ====================================================================================
+
+L2 lists
+~~~~~~~~
+
+l2_valid is high for one cycle per framed crossing, exactly 32 cycles after the crossing's first aligned word,
+and l2_track and l2_cluster are valid in that cycle and hold until the next l2_valid.
+
+l2_track holds the 16 tracks with the highest pT of the contributing records, entry e in bits 16e+15:16e, entry 0
+first. l2_cluster holds all 20 cluster slots of the contributing records sorted by phi, entry e in bits
+12e+11:12e, entry 0 the lowest phi. Records that do not contribute give empty entries (track 16'h0000, cluster
+12'hFFF) in their slots. Entries with equal keys are ordered by link number and then by their position in the
+record, lowest first. Entries are passed on unchanged, so the order is total and the outputs are fully
+determined.
+
+Commands
+--------
+
+Commands are packets of bytes on cmd_data, each byte taken in a cycle with cmd_valid high. The bytes of one
+packet need not be consecutive. Nothing is taken while the core is in reset.
+
+======= =============== ======== ==================================================================================
+Opcode  Name            Payload  Effect
+======= =============== ======== ==================================================================================
+0x10    SET_DEPTH       1 byte   readout depth, 0 to 40; a larger value is rejected
+0x11    SET_OCTANT      1 byte   octant number in bits 2:0; bits 7:3 must be 0
+0x12    SET_MASK        2 bytes  link mask, first byte links 7 to 0, second byte bits 1:0 links 9 and 8, bits 7:2 must be 0
+0x20    CLEAR_ERRORS    none     clears every link flag and every counter
+0x21    STATUS_REQUEST  none     writes a status record into the readout stream
+======= =============== ======== ==================================================================================
+
+A rejected packet, or a first byte that is no opcode (taken as a packet of one byte), leaves the registers as
+they are and counts one command error. A mask bit of 1 excludes the link. A new register value is used from the
+first phase 7 that comes two or more cycles after the packet's last byte.
+
+======== ===== ===========
+Register Bits  Reset value
+======== ===== ===========
+depth    6     37
+octant   3     0
+mask     10    0
+======== ===== ===========
+
+History and readout
+-------------------
+
+History
+~~~~~~~
+
+The history keeps the raw words of the last 64 framed crossings in five 512x32 SRAMs. Bank k holds links 2k and
+2k+1 at address {crossing[5:0], 2j} for word j of link 2k and {crossing[5:0], 2j+1} for word j of link 2k+1. A word
+that a link did not deliver is stored as 0. A count of the framed crossings written since the last start of the
+voter, saturating at 64, tells which crossings are present.
+
+Accepts
+~~~~~~~
+
+A framed crossing A with the voted accept set requests a copy of crossing T = A - depth, with the depth in effect
+at A's phase 7. The request joins a queue of four. When the queue is full, the request is dropped and counted in
+dropped_full. A request whose crossing T has not been written since the voter's last start (depth not smaller
+than the count of framed crossings written, A included) is dropped and counted in dropped_stale, and so is a request
+whose crossing is more than 56 crossings older than the current one when its copy would start. With the depth at
+most 40 and the readout stream drained at full rate, no request is dropped as stale. Every queued request is
+dropped and counted in dropped_stale when the voter restarts.
+
+Readout buffer and records
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Records are written into the 512-word readout buffer on core_clk, one word per cycle, and become visible to the
+readout side only when complete. A record is started only when the buffer has room for all of it. The write port
+takes one record at a time. At a record boundary a pending status request goes first, then the oldest queued
+copy. A second status request while one is pending is merged with it.
+
+A copy record is 41 words: a header, then words 0 to 3 of link 0, words 0 to 3 of link 1, and so on to link 9.
+A status record is 5 words.
+
+=============== ===================================================================================================
+Word            Bits
+=============== ===================================================================================================
+copy header     [31:28] 0xA, [27:25] octant, [24:19] depth, [18:12] 0, [11:0] crossing number of the accept A
+status header   [31:28] 0x5, [27:25] octant, [24:19] depth, [18:12] 0, [11:0] crossing counter when the header is written
+status word 1   [31:30] 0, [29:20] sync, [19:10] timeout, [9:0] parity flags (bit i for link i)
+status word 2   [31:30] 0, [29:20] accept, [19:10] overflow, [9:0] pattern flags
+status word 3   [31] voter running, [30] 0, [29:20] order flags, [19:10] links up, [9:0] mask
+status word 4   [31:24] dropped_full, [23:16] dropped_stale, [15:8] flush_losses, [7:0] command_errors
+=============== ===================================================================================================
+
+A status record shows the flags and counters as they are in the cycle its header is written, so a CLEAR_ERRORS
+taken before that cycle is included. Counters saturate at 255.
+
+Readout port
+~~~~~~~~~~~~
+
+A word moves on a rising edge of ro_clk with ro_valid and ro_ready both high. While ro_valid is high and ro_ready
+low, ro_data and ro_valid hold. Records follow each other in the order they were written, without gaps.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released through a synchronizer of its
+domain. A pointer that another domain samples is never changed by a reset. It holds its value, and the far side
+ignores it until a flush handshake between the two domains has completed. No port accepts a transfer while the
+logic behind it is in reset, and its valid outputs are low.
+
+================= =============================================================================================
+Reset             What it does
+================= =============================================================================================
+rx_rst_n[i]       Stops link i's writes. The core side stops using the link, which is then not up and does not
+                  take part in framing. After the release and the handshake the link is up again and realigns alone.
+core_rst_n        Clears the voter, the pipeline, the history count, the accept queue, the configuration registers
+                  (to their reset values), the flags and the counters. l1_valid and l2_valid are low. Commands are
+                  not taken. The readout side finishes the record it has started, then discards the rest of the
+                  buffer, and resumes once the core side is out of reset and the handshake has completed.
+ro_rst_n          Clears the readout side. ro_valid is low during the reset and until the handshake has completed.
+                  The core side aborts a record it is writing and discards the buffer, and counts one flush_losses
+                  event if anything was lost.
+================= =============================================================================================
+
+The first record after a flush starts with its header. An access in the first cycle after a reset's release is
+handled as in any other cycle: a command byte is taken, a link word is written, and ro_ready is sampled.
+
+Scan
+----
+
+With test_mode at 1 every flop is clocked by scan_clk, the reset synchronizers pass their pins through, and with
+scan_en at 1 the flops shift. There are sixteen chains, scan_in[k] to scan_out[k]. Chains 0 to 9 lie on the rx_clk
+trees of links 0 to 9, chain 10 on the ro_clk tree, and chains 11 to 15 on the core_clk tree. The resets stay
+deasserted during shift.

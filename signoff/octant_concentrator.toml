@@ -1,0 +1,16 @@
+include = "signoff/octant_concentrator.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/sky130hd/octant_concentrator/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/octant_concentrator/base/6_final.odb"
+gds = "build/flow/results/sky130hd/octant_concentrator/base/6_final.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
