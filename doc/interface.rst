@@ -142,7 +142,8 @@ The crossing counter's low three bits are set to T at the start. Its upper bits 
 Running
 ~~~~~~~
 
-A link is aligned for a crossing when, at phase 0, its head word is a marker whose predicted tag equals
+A masked link is never aligned, delivers nothing and is not counted in the vote. A participating link is
+aligned for a crossing when, at phase 0, its head word is a marker whose predicted tag equals
 the counter's low three bits. An aligned link delivers word k of its record at phase 2k. If its head queue is
 empty at one of these phases, the link is late and delivers nothing more for that crossing.
 
@@ -254,11 +255,11 @@ Accepts
 ~~~~~~~
 
 A framed crossing A with the voted accept set requests a copy of crossing T = A - depth, with the depth in effect
-at A's phase 7. The request joins a queue of four. When the queue is full, the request is dropped and counted in
+at A's phase 7. The request joins a queue of four entries, and an entry is freed when its copy ends. When the queue is full, the request is dropped and counted in
 dropped_full. A request whose crossing T has not been written since the voter's last start (depth not smaller
 than the count of framed crossings written, A included) is dropped and counted in dropped_stale, and so is a request
 whose crossing is more than 56 crossings older than the current one when its copy would start. With the depth at
-most 40 and the readout stream drained at full rate, no request is dropped as stale. Every queued request is
+most 40, no request is dropped as stale while the readout buffer has room for each copy when it is due. Every queued request is
 dropped and counted in dropped_stale when the voter restarts.
 
 Readout buffer and records
@@ -267,7 +268,7 @@ Readout buffer and records
 Records are written into the 512-word readout buffer on core_clk, one word per cycle, and become visible to the
 readout side only when complete. A record is started only when the buffer has room for all of it. The write port
 takes one record at a time. At a record boundary a pending status request goes first, then the oldest queued
-copy. A second status request while one is pending is merged with it.
+copy. A second status request while one is pending (not yet started) is merged with it.
 
 A copy record is 41 words: a header, then words 0 to 3 of link 0, words 0 to 3 of link 1, and so on to link 9.
 A status record is 5 words.

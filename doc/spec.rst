@@ -36,7 +36,7 @@ track_sorter               core              merge of ten 4-track lists to the t
 cluster_merger             core              merge of ten 2-cluster lists, delay line in the 256x32 SRAM     3,500
 history                    core              five 512x32 SRAMs, accept queue, copy engine                    1,200
 readout                    core, ro_clk      readout buffer, pointers, flush handshake, ro port             800
-config                     core              command parser, registers, status records                      1,200
+config_unit                core              command parser, registers, status records                      1,200
 clocks, resets, test       all               clock muxes, reset synchronizers, clock gates                  600
 ========================== ================= ============================================================== ======
 
@@ -122,19 +122,21 @@ History depth and copy time
 ---------------------------
 
 The history holds 64 crossings. A copy writes 41 words at one per core cycle, 5.1 crossings. The accept queue
-holds four requests, each freed when its copy ends. In a burst of four accepts in consecutive crossings, the last
-one starts its copy 3 x 41 - 3 x 8 = 99 cycles (12.4 crossings) after its own accept, so its target is at most
-depth + 13 crossings old when the copy starts. The copy must start while the target is at most 56 crossings old,
-so that it ends (6 crossings later) before the target's addresses are written again. That allows a depth of 43.
-The legal depth is 0 to 40, leaving three crossings for status records and the write arbitration, and the CTOC
-Firmware Specification's power-on default of 37 (section 2.5.1) lies within it.
+holds four requests, the copy in progress among them, each freed when its copy ends. A request that joins the
+queue just after a copy has started waits for at most three copies, 3 x 41 = 123 cycles or 15.4 crossings, so its
+target is at most depth + 16 crossings old when its copy starts. The copy must start while the target is at most
+56 crossings old, so that it ends (6 crossings later) before the target's addresses are written again. That gives
+the legal depth of 0 to 40. The CTOC Firmware Specification's power-on default of 37 (section 2.5.1) lies within
+it. The bound holds while the readout buffer has room when each copy is due. A buffer kept full by a slow reader
+delays the copies, and the requests that grow too old are dropped and counted.
 
 Readout buffer
 --------------
 
 The readout buffer holds 512 words, which is 12 copy records of 41 words (492 words) and 4 status records of 5
 words. Records become visible to the readout side only when complete, and a record is started only when it fits.
-Drained at one word per ro_clk cycle (62.5 Mwords/s), the buffer can take a copy every 6.6 crossings on average.
+Drained at one word per ro_clk cycle (62.5 Mwords/s), a copy record takes 656 ns to leave, so the buffer can take a
+copy every 6.8 crossings on average.
 Faster accepts fill the buffer and then the queue, and the overflow is counted as dropped accepts.
 
 Floorplan

@@ -1,0 +1,412 @@
+Framing side
+------------
+
+Ten link front ends (u_link0 to u_link9, module ``link_front_end``) and the framing voter (u_voter, module
+``framing_voter``) turn the ten link word streams into the record bus. Each link front end writes its link's
+words into a storage on its own rx clock and reads them on core_clk through a head queue of two words. The voter
+takes the links' state, decides when the crossing phase starts and which crossing it counts, and qualifies every
+crossing at phase 7. The record bus leaves in cycle 8.
+
+Cycles below are those of the interface chapter, with cycle 0 the first aligned word of a crossing (phase 0).
+The logic of a cycle is loaded into its register at the rising edge that ends it. c is one core_clk period
+(12.1359 ns) and a link word lasts 2c.
+
+Link front end
+~~~~~~~~~~~~~~
+
+==================== =========== ==========================================================================
+Part                 Clock       Content
+==================== =========== ==========================================================================
+u_writer             rx_clk[i]   input register at the pins, storage of LINK_FIFO_DEPTH x 33 flops, write
+                                 pointer, rx half of the link reset handshake (``link_writer``)
+u_writer.u_seen_sync rx_clk[i]   link_down_seen synchronizer
+u_pointer_sync       core_clk    write pointer synchronizer, ``sync_bits`` of POINTER_WIDTH bits
+u_down_sync          core_clk    link_down synchronizer
+core side            core_clk    fill, head queue, tag tracker, head word control, checks, record registers,
+                                 error flags
+==================== =========== ==========================================================================
+
+Storage and write pointer
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The input register takes rx_data on every rx_clk edge. While the link is up on its write side, every word in the
+input register is written into the storage at the write address, together with the lap bit of the write pointer,
+and the write pointer advances. There is no back-pressure, so the writer overwrites the oldest word when the
+reader falls behind. The storage, the input register and the write pointer have no reset.
+
+The write pointer counts an index i from 0 to 2 x DEPTH - 1. The rx side keeps it as a storage address and a lap
+bit, and a third register holds its Gray code, which is the only pointer that crosses to the core clock. With
+POINTER_WIDTH = ceil(log2(2 x DEPTH)) the code of index i is the reflected Gray code of i + 2^(POINTER_WIDTH-1) -
+DEPTH. The codes used are then symmetric about the middle of the Gray sequence, so the code also changes in one
+bit when the index wraps from 2 x DEPTH - 1 to 0, and every depth from 6 to 12 is legal.
+
+===== ============= ====== ======================================
+DEPTH POINTER_WIDTH Offset Codes used
+===== ============= ====== ======================================
+6     4             2      Gray codes of 2 to 13
+7     4             1      Gray codes of 1 to 14
+8     4             0      Gray codes of 0 to 15
+9     5             7      Gray codes of 7 to 24
+10    5             6      Gray codes of 6 to 25
+11    5             5      Gray codes of 5 to 26
+12    5             4      Gray codes of 4 to 27
+===== ============= ====== ======================================
+
+Read side
+^^^^^^^^^
+
+The synchronized Gray code is converted back to an index. The read pointer, an address and a lap bit on
+core_clk, gives the fill, the number of stored words that the reader sees, which is the write index less the read
+index modulo 2 x DEPTH. A word is read only when the fill is above zero, so the storage flops are sampled by the
+core clock only after the synchronized pointer has shown them written. The read multiplexer is the only logic
+between the storage and the head queue, and together with the two synchronizer inputs it forms the link's
+crossing paths to core_clk, bounded by the constraints.
+
+The head queue holds the two oldest words read from the storage. It takes a word in every cycle in which the
+fill is above zero and it has room, counting the room that a consumption in the same cycle makes. Its front word
+is the head word. A head word is consumed by delivery or by discard, and in the cycle of a consumption the next
+word can already be loaded. Taking words into the queue early frees their storage slots, and the storage and
+queue together hold DEPTH + 2 words.
+
+The synchronized fill lags the writes by up to two words, so it cannot show an overwrite in time. Instead, a word
+whose stored lap bit differs from the read lap was written again before it was read. Such a stale word sets the
+overflow flag when it enters the head queue, is never taken as a marker, makes its record not good and its
+prediction invalid. The fill only limits how long a link keeps a marker. It is full at DEPTH, reported to the voter
+at once (link_full) and used by the link one cycle later, and high at DEPTH - 2, used by the link one cycle later
+in the hunt.
+
+A fresh marker is one that entered the head queue as the only readable word in the cycle in which it became
+readable, with nothing stored before it. Its arrival is then known to the cycle, and the link reports it
+(link_fresh) in the first cycle in which it is the head word.
+
+Link reset handshake
+^^^^^^^^^^^^^^^^^^^^
+
+The write pointer must not jump while the core side uses it, because the synchronizer could then capture a
+mixed code. A reset of either domain therefore leaves the pointer alone, and it is cleared only inside a
+four-phase handshake, while the core side ignores it.
+
+================= ======== ========================= ==============================================================
+Signal            Domain   Reset                     Meaning
+================= ======== ========================= ==============================================================
+link_down         rx       set by rx_rst_n           the write side is down and does not write
+writing           rx       cleared by rx_rst_n       the write side writes every word
+link_down_seen    core     cleared by core_rst_n     the core side has seen link_down and ignores the pointer
+link_up           core     cleared by core_rst_n     the core side reads the link and the link may take part
+================= ======== ========================= ==============================================================
+
+1. An rx reset sets link_down and stops the writes. The pointer keeps its value.
+2. The core side sees link_down through its synchronizer, drops the link (link_up low, head queue and tracker
+   cleared) and raises link_down_seen.
+3. Once out of reset, the rx side sees link_down_seen through its own synchronizer, clears the pointer to index 0
+   and lowers link_down. It still writes nothing.
+4. The core side sees link_down low, waits two more cycles for its pointer synchronizer to hold a code taken after
+   the clear, sets the read pointer to the synchronized write pointer, lowers link_down_seen and raises link_up.
+5. The rx side sees link_down_seen low and starts writing.
+
+A link_down seen again during the wait of step 4 sends the core side back to step 2. The core reset clears
+link_down_seen and link_up and sets its link_down synchronizer to 1. The core side ignores that synchronizer for
+the first two cycles after the reset, until it shows the rx side's real state. If the link is not down, the
+core side then goes through step 4 on its own, with no action on the rx side. The rx side's synchronizer of
+link_down_seen is cleared by the rx reset, so that only a value sampled after the rx reset can release it.
+
+Tag tracker
+^^^^^^^^^^^
+
+Every word that leaves the head queue, delivered or discarded, passes the tracker. A 3-bit position counts the
+words since the last marker, and the accept bits of words 1 to 3 give the record's tag. Position 4 means that a
+complete record has passed, and the predicted tag of the next marker is then that tag plus 1.
+
+======== =============================================================================================
+Position Meaning
+======== =============================================================================================
+0        no marker since the link came up or since a reset
+1 to 3   marker and position - 1 further words have left
+4        complete record, the prediction is valid
+5        record longer than four words, or a suspect record, no prediction until the next marker
+======== =============================================================================================
+
+A record is suspect when one of its words is stale, when a delivered word's tag bit differs from the crossing
+counter, or when a discarded word has odd parity, because its tag could then be wrong and a wrong prediction can
+make the link keep a marker for up to three crossings. A delivered word with odd parity and a correct tag bit does
+not make the record suspect. When a link gives up (drops) a held marker, the next prediction is the dropped
+marker's prediction plus 1, whatever the words of the dropped record hold, since they may be stale.
+
+Head word control
+^^^^^^^^^^^^^^^^^
+
+The voter drives frame_running, frame_targeting, frame_phase, frame_tag and frame_skip to all links. In every cycle
+each link delivers its head word, holds it, drops it or discards it. A marker matches a tag when it is the head
+word, it is not stale, the tracker's prediction is valid and the predicted tag equals it. Dropping is a discard of
+a held marker that sets the next prediction as described above.
+
+============================ ================================ ===============================================
+Voter state                  Case                             Action on the head word
+============================ ================================ ===============================================
+hunt                         marker with a valid prediction   hold, and report link_holding with the
+                                                              predicted tag
+hunt                         that marker, with the fill high  drop, and report link_dropping with the
+                             or frame_skip                    predicted tag plus 1 until the next marker is
+                                                              held
+hunt                         anything else                    discard
+target, start                marker matching frame_tag        hold, and report link_holding
+target, start                marker, with frame_skip          drop
+target, start                anything else                    discard
+run, phase 0                 marker matching frame_tag, link  deliver word 0, the link is aligned
+                             not masked
+run, aligned, phase 2, 4, 6  head queue not empty             deliver word k at phase 2k
+run, aligned, phase 2, 4, 6  head queue empty                 the link is late and no longer aligned
+run, aligned, phase 1, 3, 5  any                              hold
+run, otherwise               marker of one of the next three  hold, or drop once the fill is full
+                             crossings
+run, otherwise               marker matching frame_tag        discard, the link is late for this crossing
+                             after phase 0
+run, otherwise               anything else                    discard
+============================ ================================ ===============================================
+
+A link that drops a record in the hunt reports the next tag from the same cycle on, so a link that waits is seen
+waiting in every cycle. Without that, the gaps between two held records of links whose storages fill at different
+times can keep the voter from ever seeing all links wait at once. A masked link is never aligned and delivers
+nothing, but it follows the other rules, so that it is aligned at the first phase 0 after it is unmasked. The
+voter leaves masked links out of every count, and their record on the record bus is 0.
+
+A link that is not aligned keeps a marker of any of the next three crossings, not only of the next one. A link
+at the largest legal skew sees its marker up to 2(DEPTH - 2)c + 4c before that crossing's phase 0, which is 24c,
+three crossings, at depth 12.
+
+Checks and record
+^^^^^^^^^^^^^^^^^
+
+Each delivered word goes into a record stage of four words, which shifts at phases 0, 2, 4 and 6 and takes a 0
+when nothing is delivered. The newest stage word is the previous word of the record, so the checks that compare
+consecutive words need no select.
+
+========= ====================================================================================================
+Phase     Checks on the delivered word, accumulated in registers
+========= ====================================================================================================
+0         parity, word 0 of a test record has exactly one data bit set, accept and test bits kept
+2, 4, 6   parity, tag bit k - 1 against the counter, data equal to the previous word's data rotated left by one,
+          pT not above the previous word's pT
+6         phi of cluster 1 not below phi of cluster 0, record_good loaded
+7         record_contribute loaded (good, normal, in order, unmasked), the stage copied to record_words,
+          pattern and order flags
+========= ====================================================================================================
+
+record_good is set when the link was aligned through phase 6 with all four words delivered, no word has odd
+parity or is stale, and the tag bits equal the counter. The record stage is copied into record_words at
+the end of phase 7, as 0 for a link that is masked at that phase 7, and holds it for the next eight cycles while
+the stage fills again.
+
+The seven error flags are kept in the link front end and set as follows, except while the link is masked.
+A flag event in the cycle of clear_errors is kept.
+
+======== ===========================================================================================
+Flag     Set in the link front end when
+======== ===========================================================================================
+parity   a delivered word has odd parity
+pattern  at phase 7, a delivered record with the test bit in word 0 failed the walking-one checks on
+         the words it delivered
+timeout  in every cycle in which the header timeout has expired
+sync     the voter's sync_error is high
+overflow a stale word enters the head queue
+accept   the voter's accept_error is high
+order    at phase 7, a good normal record failed an order check
+======== ===========================================================================================
+
+The header timeout counts the cycles in which the head word is not a marker and expires at 32. It is cleared in
+every cycle in which the head word is a marker, held or not, and while the link is not up.
+
+A link that takes part and is late, or reads a stale word, in two crossings in a row raises restart_request for
+one cycle, in cycle 8 of the second. It does so once, and again only after it has had a good record or has come
+up again. A link that waits for the marker of a later crossing is neither late nor failing.
+
+Framing voter
+~~~~~~~~~~~~~
+
+A link takes part (participates) while it is up, its header timeout has not expired, it is not masked and it has
+not been left out of the start under way. While the voter runs, the mask is sampled from cfg_mask at the end of
+every phase 6 and holds until the next, so the mask of a phase 7 counts for that crossing. Outside the run state
+the mask follows cfg_mask one cycle later. A change therefore counts for a whole crossing from the first phase 7
+that comes two or more cycles after the packet's last byte, given that cfg_mask changes at the edge that takes
+that byte.
+
+A start needs every participating link to hold the marker of the target tag T and one of them to hold a fresh
+marker. Phase 0 then comes two cycles after the latest link's marker entered its head queue, which the margins
+below assume. When every link holds T but none is fresh, as after a restart with records already stored, every
+link drops one record and the voter targets T + 1, whose marker reaches the latest link fresh.
+
+====== ================================ ====================================================================
+State  Left when                        Next
+====== ================================ ====================================================================
+hunt   every participating link holds   target with T, the newest tag
+       or drops, a newest tag T exists,
+       and not all hold the same tag
+hunt   every participating link holds   start (in the next cycle, phase 7)
+       the same tag, one of them fresh
+hunt   every participating link holds   hunt, frame_skip for one cycle
+       or drops, otherwise
+target every participating link holds   start
+       T, one of them fresh
+target every participating link holds   target with T + 1, frame_skip for one cycle
+       T, none fresh
+target 32 cycles after T was chosen,    target with T + 1 and frame_skip, when the holders of T are a
+       or a holder of T is full         majority of the participating links, with the others left out and
+                                        sync_error for them. Otherwise hunt.
+target no link takes part               hunt
+start  one cycle (phase 7)              run, phase 0, the counter's low three bits take T
+run    phase 7, crossing not framed     hunt, voter_restart in cycle 9
+run    phase 0, restart_request from    hunt, voter_restart in cycle 9
+       a link
+====== ================================ ====================================================================
+
+The newest tag is found from the set of tags that participating links hold or report while dropping: tag t is
+newest when it is in the set and none of t+1 to t+4 (modulo 8) is, so that every other tag is 0 to 3 behind it.
+frame_tag follows the newest tag in every cycle of the hunt, keeps T in the target and start states, and then
+counts with the crossing counter. The majority of holders for a leave-out is taken one cycle before it is used,
+which keeps the count off the path to the state register.
+
+In run, the counter increments at the end of every phase 7. At phase 7 the voter counts the good records of
+participating links and the participating links. The crossing is framed when the good records are more than half
+of the participating links, and the voted accept is 1 when more than half of the good records have the accept bit
+set. In cycle 8 the voter raises sync_error for every link that took part at phase 7 without a good record, and
+accept_error for every good link whose accept bit differs from the vote, both only for a framed crossing.
+voter_restart is never high in the same cycle as record_valid.
+
+Pipeline
+~~~~~~~~
+
+===== ========== ========================================================================================
+Cycle Phase      Logic
+===== ========== ========================================================================================
+0     0          aligned check, word 0 delivered into the stage and checked
+1     1          word 1 is the head word, held
+2     2          word 1 delivered and checked
+4     4          word 2 delivered and checked
+6     6          word 3 delivered and checked, record_good loaded
+7     7          voter counts good records and votes, links load record_contribute and record_words, the
+                 voter loads record_valid, record_crossing, record_accept and increments the counter
+8     0          record bus valid, sync_error and accept_error, next crossing's word 0 delivered
+9     1          sync and accept flags visible, voter_restart after a restart
+===== ========== ========================================================================================
+
+record_crossing, record_contribute, record_accept and record_raw hold from cycle 8 until they are loaded again
+at the end of the next phase 7, so they are stable until the next record_valid. The longest core_clk paths run
+from a link's registers through its hold and drop decisions and the voter's choice of tag to the voter's state,
+and from the synchronized pointer through the fill to the end of a target wait. The link's hunt thresholds are
+therefore taken from the previous cycle's fill. The storage read multiplexer and the word checks lie between
+registers of the link front end itself.
+
+Storage depth and skew
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivation follows one crossing on the earliest link E and the latest link L, whose word 0 is written into
+the storage at rx edges wE and wL = wE + 2Sc for a skew of S words. The first synchronizer stage captures a new
+pointer at the first core edge after the write, a time delta later, with 0 < delta <= c, or one cycle later
+when it goes metastable and keeps the old value, so delta < 2c in every case. The second stage shows it one
+cycle after that, and the word enters the head queue at the edge that ends that cycle, at w + delta + 2c.
+
+L's marker arrives fresh, and phase 0 starts two cycles after it is the head word, at
+
+   t0 = wL + deltaL + 4c = wE + 2Sc + deltaL + 4c.
+
+On the late side, word k of L enters the head queue at wL + 2kc + deltaL' + 2c and is delivered at t0 + 2kc. The
+margin is 2c + deltaL - deltaL', one word less any change of the synchronizer delay between word 0 and word k.
+The rx clocks are derived from the same source as core_clk, so the delay moves only with the phase drift.
+
+On the early side, E holds words 0 and 1 in the head queue from its hold until phase 0. Word j >= 2 leaves the
+storage at the edge that ends the cycle in which word j - 2 is delivered, at t0 + (2j - 3)c, and its slot is
+written again by word j + DEPTH at wE + 2(j + DEPTH)c. No word is overwritten before it is read while
+
+   t0 - wE < (2 DEPTH + 3)c, that is deltaL < (2(DEPTH - S) - 1)c.
+
+At S = DEPTH - 2 the margin is 3c - deltaL, at least one core cycle with the metastable case, for the crossing
+paths and the phase drift, so no word of a link within the legal skew is ever stale. With a head register of one
+word, word j would leave one word earlier in the sum and the margin would be c - deltaL, nothing in the metastable
+case, so the queue holds two words.
+
+The fill of E seen through the synchronizer in a cycle t is the number of words written before t - deltaE - c
+less the number read by t. Both counts advance by one word per 2c and the reads lag the writes by
+2Sc + deltaL - deltaE, so the fill is at most S + 1, DEPTH - 1 at the legal skew. E therefore never reaches the
+full threshold (DEPTH) while it waits for phase 0, neither in the target state nor when it realigns in run. In the
+hunt E can reach the high threshold (DEPTH - 2) just before L's marker arrives. It then drops that record and
+reports the next tag, the voter targets that tag, and the start is made one record later with the same margins.
+
+At S = DEPTH - 1 the early margin is c - deltaL. When the latest link's synchronizer resolves early, the link
+still works. Otherwise it reads stale words, whose records are not good and whose overflow and sync flags are
+set. Beyond DEPTH - 1 this always happens.
+
+Ports
+~~~~~
+
+link_front_end has the parameter DEPTH (LINK_FIFO_DEPTH). Its core side ports are on core_clk.
+
+================== === ===== =========================================================================
+Port               Dir Width Function
+================== === ===== =========================================================================
+rx_clk             in  1     link clock, from the link's clock mux
+rx_reset_n         in  1     rx reset, from the link's reset_sync
+rx_data            in  32    link word
+core_clk           in  1     core clock
+core_reset_n       in  1     core reset
+frame_running      in  1     voter in run
+frame_targeting    in  1     voter in target or start
+frame_phase        in  3     crossing phase
+frame_tag          in  3     crossing counter's low three bits
+frame_skip         in  1     drop the held marker
+link_masked        in  1     mask bit as sampled by the voter
+sync_error         in  1     set the sync flag
+accept_error       in  1     set the accept flag
+clear_errors       in  1     clear the flags and allow another restart request
+link_up            out 1     core side reads the link
+link_active        out 1     link up and header timeout not expired
+link_holding       out 1     holds a marker as the current state asks
+link_dropping      out 1     gives up a record in the hunt
+link_full          out 1     fill at DEPTH or more
+link_fresh         out 1     the head word is a fresh marker
+link_tag           out 3     predicted tag of the held marker, or of the next one while giving up
+record_good        out 1     good record, from cycle 7 to the next phase 6
+record_accept_bit  out 1     accept bit of word 0
+restart_request    out 1     late or stale in two crossings in a row
+error_flags        out 7     parity, pattern, timeout, sync, overflow, accept, order (bit 0 first)
+record_words       out 128   the record, word k in bits 32k+31:32k, from cycle 8
+record_contribute  out 1     the record contributes, from cycle 8
+================== === ===== =========================================================================
+
+framing_voter has one clock, core_clk.
+
+================== === ===== =========================================================================
+Port               Dir Width Function
+================== === ===== =========================================================================
+clk, reset_n       in  1     core clock and reset
+cfg_mask           in  10    link mask register
+link_up            in  10    one bit per link, from the link front ends
+link_active        in  10
+link_holding       in  10
+link_dropping      in  10
+link_full          in  10
+link_fresh         in  10
+link_tag           in  30    link i in bits 3i+2:3i
+link_good          in  10    record_good
+link_accept        in  10    record_accept_bit
+link_restart       in  10    restart_request
+link_errors        in  70    error_flags of link i in bits 7i+6:7i
+frame_running      out 1     to every link front end
+frame_targeting    out 1
+frame_phase        out 3
+frame_tag          out 3
+frame_skip         out 1
+link_masked        out 10    bit i to link i
+sync_error         out 10
+accept_error       out 10
+record_valid       out 1     record bus
+record_crossing    out 12
+record_accept      out 1
+voter_restart      out 1     voter status
+voter_running      out 1
+crossing_now       out 12
+link_flags         out 70    status, flag f of link i in bit 10f + i
+links_up           out 10
+================== === ===== =========================================================================
+
+record_raw is the concatenation of the links' record_words (link i in bits 128i+127:128i), and
+record_contribute of their record_contribute bits.

@@ -1,0 +1,550 @@
+module link_front_end #(
+  parameter int DEPTH = 8
+) (
+  input  logic         rx_clk,
+  input  logic         rx_reset_n,
+  input  logic [31:0]  rx_data,
+  input  logic         core_clk,
+  input  logic         core_reset_n,
+  input  logic         frame_running,
+  input  logic         frame_targeting,
+  input  logic [2:0]   frame_phase,
+  input  logic [2:0]   frame_tag,
+  input  logic         frame_skip,
+  input  logic         link_masked,
+  input  logic         sync_error,
+  input  logic         accept_error,
+  input  logic         clear_errors,
+  output logic         link_up,
+  output logic         link_active,
+  output logic         link_holding,
+  output logic         link_dropping,
+  output logic         link_full,
+  output logic         link_fresh,
+  output logic [2:0]   link_tag,
+  output logic         record_good,
+  output logic         record_accept_bit,
+  output logic         restart_request,
+  output logic [6:0]   error_flags,
+  output logic [127:0] record_words,
+  output logic         record_contribute
+);
+
+  localparam int POINTER_WIDTH = $clog2(2 * DEPTH);
+  localparam int ADDRESS_WIDTH = $clog2(DEPTH);
+  localparam int OFFSET = 2 ** (POINTER_WIDTH - 1) - DEPTH;
+  localparam int FILL_HIGH = DEPTH - 2;
+
+  localparam int MARKER = 28;
+  localparam int ACCEPT = 29;
+  localparam int TEST = 30;
+
+  localparam int PARITY_FLAG = 0;
+  localparam int PATTERN_FLAG = 1;
+  localparam int TIMEOUT_FLAG = 2;
+  localparam int SYNC_FLAG = 3;
+  localparam int OVERFLOW_FLAG = 4;
+  localparam int ACCEPT_FLAG = 5;
+  localparam int ORDER_FLAG = 6;
+
+  // rx side
+  logic                     link_down;
+  logic                     link_down_seen;
+  logic [POINTER_WIDTH-1:0] write_gray;
+  logic [33*DEPTH-1:0]      storage_words;
+
+  link_writer #(
+    .DEPTH(DEPTH)
+  ) u_writer (
+    .rx_clk        (rx_clk),
+    .rx_reset_n    (rx_reset_n),
+    .rx_data       (rx_data),
+    .link_down_seen(link_down_seen),
+    .link_down     (link_down),
+    .write_gray    (write_gray),
+    .storage_words (storage_words)
+  );
+
+  // synchronizers into the core clock
+  logic [POINTER_WIDTH-1:0] write_gray_sync;
+  logic                     link_down_sync;
+
+  sync_bits #(
+    .WIDTH      (POINTER_WIDTH),
+    .RESET_VALUE('0)
+  ) u_pointer_sync (
+    .clk     (core_clk),
+    .reset_n (core_reset_n),
+    .async_in(write_gray),
+    .sync_out(write_gray_sync)
+  );
+
+  sync_bits #(
+    .WIDTH      (1),
+    .RESET_VALUE(1'b1)
+  ) u_down_sync (
+    .clk     (core_clk),
+    .reset_n (core_reset_n),
+    .async_in(link_down),
+    .sync_out(link_down_sync)
+  );
+
+  // link reset handshake, core half
+  // The synchronizer still shows its reset value in the first cycles after a core reset, so
+  // the core acts on link_down only once it has settled.
+  logic [1:0] settle;
+  logic [1:0] wait_count;
+  logic       settled;
+  logic       rebase;
+
+  assign settled = settle[1];
+  assign rebase = settled && !link_up && !link_down_sync && wait_count == 2'd2;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      settle <= '0;
+      link_down_seen <= 1'b0;
+      link_up <= 1'b0;
+      wait_count <= '0;
+    end else begin
+      settle <= {settle[0], 1'b1};
+      if (settled) begin
+        if (link_down_sync) begin
+          link_down_seen <= 1'b1;
+          link_up <= 1'b0;
+          wait_count <= '0;
+        end else if (rebase) begin
+          link_down_seen <= 1'b0;
+          link_up <= 1'b1;
+        end else if (!link_up) begin
+          wait_count <= wait_count + 1'b1;
+        end
+      end
+    end
+  end
+
+  // storage fill as seen through the synchronized pointer
+  logic [POINTER_WIDTH-1:0] write_code;
+  logic [POINTER_WIDTH-1:0] write_index;
+  logic [POINTER_WIDTH-1:0] read_index;
+  logic [POINTER_WIDTH:0]   difference;
+  logic [POINTER_WIDTH-1:0] fill;
+  logic [ADDRESS_WIDTH-1:0] read_address;
+  logic                     read_lap;
+
+  for (genvar b = 0; b < POINTER_WIDTH; b++) begin : g_code
+    assign write_code[b] = ^write_gray_sync[POINTER_WIDTH-1:b];
+  end
+
+  assign write_index = write_code - POINTER_WIDTH'(OFFSET);
+  assign read_index = POINTER_WIDTH'(read_address) + (read_lap ? POINTER_WIDTH'(DEPTH) : '0);
+  assign difference = {1'b0, write_index} - {1'b0, read_index};
+  assign fill = difference[POINTER_WIDTH-1:0] + (difference[POINTER_WIDTH] ? POINTER_WIDTH'(2 * DEPTH) : '0);
+
+  // The synchronized fill lags the writes, so it cannot show an overwrite. A word read with a lap
+  // bit that differs from the read lap is one that was written again, and counts as an overflow.
+  // The fill only limits how long a link keeps a marker, at DEPTH (full) and in the hunt at
+  // DEPTH - 2 (high), both used one cycle later.
+  logic readable;
+  logic full;
+  logic high;
+
+  assign readable = link_up && fill != '0;
+  assign link_full = link_up && fill >= POINTER_WIDTH'(DEPTH);
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      full <= 1'b0;
+      high <= 1'b0;
+    end else begin
+      full <= link_full;
+      high <= link_up && fill >= POINTER_WIDTH'(FILL_HIGH);
+    end
+  end
+
+  // head queue
+  logic [1:0]  head_count;
+  logic [31:0] head_word;
+  logic [31:0] next_word;
+  logic        head_stale;
+  logic        next_stale;
+  logic [32:0] read_entry;
+  logic        read_stale;
+  logic        head_valid;
+  logic        consume;
+  logic        load;
+  logic        load_head;
+
+  assign read_entry = storage_words[33*read_address +: 33];
+  assign read_stale = read_entry[32] != read_lap;
+  assign head_valid = head_count != 2'd0;
+  assign load = readable && (head_count != 2'd2 || consume);
+  assign load_head = load && (head_count == 2'd0 || (head_count == 2'd1 && consume));
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      head_count <= '0;
+      read_address <= '0;
+      read_lap <= 1'b0;
+    end else if (rebase) begin
+      head_count <= '0;
+      read_address <= write_index >= POINTER_WIDTH'(DEPTH) ? ADDRESS_WIDTH'(write_index - POINTER_WIDTH'(DEPTH))
+                                                           : ADDRESS_WIDTH'(write_index);
+      read_lap <= write_index >= POINTER_WIDTH'(DEPTH);
+    end else if (!link_up) begin
+      head_count <= '0;
+    end else begin
+      head_count <= head_count - 2'(consume) + 2'(load);
+      if (load) begin
+        if (read_address == ADDRESS_WIDTH'(DEPTH - 1)) begin
+          read_address <= '0;
+          read_lap <= !read_lap;
+        end else begin
+          read_address <= read_address + 1'b1;
+        end
+      end
+    end
+  end
+
+  // storage words are taken only under the synchronized pointer, so these registers have no reset
+  always_ff @(posedge core_clk) begin
+    if (load_head || (consume && head_count == 2'd2)) begin
+      head_word <= load_head ? read_entry[31:0] : next_word;
+      head_stale <= load_head ? read_stale : next_stale;
+    end
+    if (load && !load_head) begin
+      next_word <= read_entry[31:0];
+      next_stale <= read_stale;
+    end
+  end
+
+  // fresh marker: the head word arrived in the previous cycle as the only readable word, so its
+  // arrival time is known to the cycle, which the start of the crossing phase needs
+  logic stored;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      stored <= 1'b0;
+      link_fresh <= 1'b0;
+    end else begin
+      stored <= readable && (fill != POINTER_WIDTH'(1) || !load);
+      link_fresh <= load_head && fill == POINTER_WIDTH'(1) && !stored;
+    end
+  end
+
+  // head word decisions, declared ahead of the tracker that follows them
+  logic       drop;
+  logic       hunt_drop;
+  logic       dropping;
+  logic       participating;
+  logic       head_marker;
+  logic       match_current;
+  logic [2:0] ahead;
+  logic       match_ahead;
+  logic       phase_zero;
+  logic       phase_delivery;
+  logic       aligned;
+  logic       deliver;
+  logic       discard;
+  logic       late;
+  logic       late_marker;
+
+  // tag tracker
+  // position counts the words since the last marker that left the head queue: 0 before any
+  // marker, 4 after a complete record, 5 once the record is too long or suspect. A record is
+  // suspect when a word was written again before it was read, a delivered tag bit differs from
+  // the crossing counter or a discarded word has odd parity, so that a corrupt tag never leads the
+  // link to keep a wrong marker. After a dropped marker the next prediction is the dropped one plus
+  // 1, whatever the dropped record holds.
+  logic       suspect;
+  logic       forced;
+  logic [2:0] position;
+  logic [1:0] tag_bits;
+  logic [2:0] predicted;
+  logic       predicted_valid;
+
+  assign predicted_valid = position == 3'd4;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      position <= '0;
+      forced <= 1'b0;
+      tag_bits <= '0;
+      predicted <= '0;
+    end else if (!link_up) begin
+      position <= '0;
+      forced <= 1'b0;
+    end else if (consume) begin
+      if (drop) begin
+        position <= 3'd1;
+        forced <= 1'b1;
+        predicted <= predicted + 3'd1;
+      end else if (suspect && !forced) begin
+        position <= 3'd5;
+      end else if (head_marker) begin
+        position <= 3'd1;
+        forced <= 1'b0;
+      end else if (position != 3'd0 && position != 3'd5) begin
+        position <= position + 1'b1;
+        if (position == 3'd1) begin
+          tag_bits[0] <= head_word[ACCEPT];
+        end
+        if (position == 3'd2) begin
+          tag_bits[1] <= head_word[ACCEPT];
+        end
+        if (position == 3'd3 && !forced) begin
+          predicted <= {head_word[ACCEPT], tag_bits} + 3'd1;
+        end
+      end
+    end
+  end
+
+  // head word decisions
+  assign participating = link_active && !link_masked;
+  assign head_marker = head_valid && head_word[MARKER] && !head_stale;
+  assign match_current = head_marker && predicted_valid && predicted == frame_tag;
+  // a link that is not aligned keeps a marker of one of the next three crossings, because an early
+  // link of the legal skew can be more than a record ahead
+  assign ahead = predicted - frame_tag;
+  assign match_ahead = head_marker && predicted_valid && ahead != 3'd0 && !ahead[2];
+  assign phase_zero = frame_phase == 3'd0;
+  assign phase_delivery = frame_phase == 3'd2 || frame_phase == 3'd4 || frame_phase == 3'd6;
+
+  always_comb begin
+    deliver = 1'b0;
+    discard = 1'b0;
+    drop = 1'b0;
+    link_holding = 1'b0;
+    late = 1'b0;
+    late_marker = 1'b0;
+    if (frame_running) begin
+      if (aligned && !phase_zero && frame_phase != 3'd7) begin
+        deliver = phase_delivery && head_valid;
+        late = phase_delivery && !head_valid;
+      end else begin
+        deliver = phase_zero && match_current && !link_masked;
+        drop = !deliver && match_ahead && full;
+        discard = head_valid && !deliver && !(match_ahead && !full);
+        late_marker = !phase_zero && match_current;
+      end
+    end else if (frame_targeting) begin
+      link_holding = match_current && !frame_skip;
+      drop = head_marker && predicted_valid && frame_skip;
+      discard = head_valid && !link_holding;
+    end else begin
+      drop = hunt_drop;
+      link_holding = head_marker && predicted_valid && !hunt_drop;
+      discard = head_valid && !link_holding;
+    end
+  end
+
+  assign consume = deliver || discard;
+
+  // giving up a held record in the hunt
+  // A link whose storage fills while it holds gives up the record and holds the next marker. It
+  // reports the next tag from the first cycle on, so the voter sees it waiting without a gap. The
+  // voter reads these outputs in the hunt only, so they leave out the other states' logic.
+  assign hunt_drop = head_marker && predicted_valid && (high || (frame_skip && !dropping));
+  assign link_dropping = hunt_drop || dropping;
+  assign link_tag = hunt_drop ? predicted + 3'd1 : predicted;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      dropping <= 1'b0;
+    end else if (frame_running || frame_targeting || !link_up) begin
+      dropping <= 1'b0;
+    end else if (drop) begin
+      dropping <= 1'b1;
+    end else if (link_holding) begin
+      dropping <= 1'b0;
+    end
+  end
+
+  // word checks
+  logic [3:0][31:0] record_stage;
+  logic [27:0] data;
+  logic [27:0] previous_data;
+  logic [27:0] walking_data;
+  logic        last_word;
+  logic        tag_bit;
+  logic        parity_error;
+  logic        tag_error;
+  logic        walking_error;
+  logic        order_error;
+  logic        one_hot;
+
+  assign data = head_word[27:0];
+  assign previous_data = record_stage[3][27:0];
+  assign walking_data = {previous_data[26:0], previous_data[27]};
+  assign last_word = frame_phase == 3'd6;
+  assign tag_bit = frame_phase[2] ? (frame_phase[1] ? frame_tag[2] : frame_tag[1]) : frame_tag[0];
+  assign parity_error = ^head_word;
+  assign tag_error = head_word[ACCEPT] != tag_bit;
+  assign suspect = head_stale || (deliver ? !phase_zero && tag_error : parity_error);
+  assign walking_error = data != walking_data;
+
+  // pT in bits 27:22, phi of the clusters in words 2 and 3 in bits 11:4
+  assign order_error = data[27:22] > previous_data[27:22]
+                    || (last_word && data[11:4] < previous_data[11:4]);
+
+  // one-hot test as a tree of (any bit set, more than one set), node n above nodes 2n and 2n+1
+  logic [63:1] any_set;
+  logic [63:1] many_set;
+
+  assign any_set[63:32] = {4'h0, data};
+  assign many_set[63:32] = '0;
+
+  for (genvar node = 1; node < 32; node++) begin : g_node
+    assign any_set[node] = any_set[2*node] || any_set[2*node+1];
+    assign many_set[node] = many_set[2*node] || many_set[2*node+1] || (any_set[2*node] && any_set[2*node+1]);
+  end
+
+  assign one_hot = any_set[1] && !many_set[1];
+
+  // record of the crossing
+  // Undelivered words enter the stage as 0. The record register takes the stage at phase 7 and
+  // holds it for the next crossing, while the stage fills again.
+  logic stage_shift;
+  logic phase_seven;
+
+  assign stage_shift = frame_running && (phase_zero || phase_delivery);
+  assign phase_seven = frame_phase == 3'd7;
+
+  always_ff @(posedge core_clk) begin
+    if (stage_shift) begin
+      record_stage <= {deliver ? head_word : 32'h0, record_stage[3:1]};
+    end
+    if (phase_seven) begin
+      record_words <= link_masked ? '0 : record_stage;
+    end
+  end
+
+  // per-crossing state
+  // A link that is late, or reads a word written again, in two crossings in a row asks the voter for
+  // a restart. It can ask again once it has been good or has come up again. A link that waits for
+  // the marker of a later crossing is neither.
+  logic failed;
+  logic failing;
+  logic delivered;
+  logic test_record;
+  logic record_error;
+  logic pattern_error;
+  logic disorder;
+  logic failed_last;
+  logic restart_armed;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      aligned <= 1'b0;
+      delivered <= 1'b0;
+      test_record <= 1'b0;
+      record_accept_bit <= 1'b0;
+      record_error <= 1'b0;
+      pattern_error <= 1'b0;
+      disorder <= 1'b0;
+      record_good <= 1'b0;
+      record_contribute <= 1'b0;
+      failed_last <= 1'b0;
+      failing <= 1'b0;
+      restart_armed <= 1'b1;
+      restart_request <= 1'b0;
+    end else begin
+      restart_request <= 1'b0;
+      if (rebase) begin
+        restart_armed <= 1'b1;
+      end
+
+      if (!frame_running) begin
+        aligned <= 1'b0;
+        delivered <= 1'b0;
+        record_good <= 1'b0;
+        record_contribute <= 1'b0;
+        failed_last <= 1'b0;
+        failing <= 1'b0;
+      end else begin
+        if (phase_zero) begin
+          aligned <= deliver;
+          delivered <= deliver;
+          if (deliver) begin
+            test_record <= head_word[TEST];
+            record_accept_bit <= head_word[ACCEPT];
+            record_error <= parity_error || head_stale;
+            pattern_error <= !one_hot;
+            disorder <= 1'b0;
+          end
+        end else if (deliver) begin
+          record_error <= record_error || parity_error || tag_error || head_stale;
+          pattern_error <= pattern_error || walking_error;
+          disorder <= disorder || order_error;
+        end else if (late) begin
+          aligned <= 1'b0;
+        end
+
+        if (last_word) begin
+          record_good <= deliver && !record_error && !parity_error && !tag_error && !head_stale;
+        end
+
+        if (phase_seven) begin
+          record_contribute <= record_good && !test_record && !disorder && !link_masked;
+          failing <= 1'b0;
+          if (record_good) begin
+            failed_last <= 1'b0;
+            restart_armed <= 1'b1;
+          end else if (participating && failed) begin
+            failed_last <= !(failed_last && restart_armed);
+            if (failed_last && restart_armed) begin
+              restart_request <= 1'b1;
+              restart_armed <= 1'b0;
+            end
+          end else begin
+            failed_last <= 1'b0;
+          end
+        end else begin
+          failing <= failed;
+        end
+      end
+    end
+  end
+
+  assign failed = failing || late || late_marker || (load && read_stale);
+
+  // header timeout
+  logic [5:0] timeout_count;
+  logic       timed_out;
+
+  assign timed_out = timeout_count[5];
+  assign link_active = link_up && !timed_out;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      timeout_count <= '0;
+    end else if (!link_up || head_marker) begin
+      timeout_count <= '0;
+    end else if (!timed_out) begin
+      timeout_count <= timeout_count + 1'b1;
+    end
+  end
+
+  // error flags, an event in the cycle of a clear is kept
+  logic [6:0] flag_set;
+
+  always_comb begin
+    flag_set = '0;
+    flag_set[PARITY_FLAG] = deliver && parity_error;
+    flag_set[PATTERN_FLAG] = frame_running && phase_seven && delivered && test_record && pattern_error;
+    flag_set[TIMEOUT_FLAG] = timed_out;
+    flag_set[SYNC_FLAG] = sync_error;
+    flag_set[OVERFLOW_FLAG] = load && read_stale;
+    flag_set[ACCEPT_FLAG] = accept_error;
+    flag_set[ORDER_FLAG] = frame_running && phase_seven && record_good && !test_record && disorder;
+  end
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      error_flags <= '0;
+    end else begin
+      error_flags <= (clear_errors ? '0 : error_flags) | (link_masked ? '0 : flag_set);
+    end
+  end
+
+endmodule

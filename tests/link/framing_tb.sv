@@ -1,0 +1,443 @@
+`timescale 1ps / 1ps
+
+module framing_tb #(
+  parameter int DEPTH = 8
+);
+
+  localparam int CORE_HALF = 6068;
+  localparam int RX_HALF = 2 * CORE_HALF;
+
+  logic       core_clk = 1'b0;
+  logic       core_reset_n = 1'b0;
+  logic [9:0] rx_clk = '0;
+  logic [9:0] rx_reset_n = '0;
+  int         rx_phase [10];
+  int         rx_drift [10];
+
+  initial begin
+    forever #(CORE_HALF) core_clk = !core_clk;
+  end
+
+  for (genvar i = 0; i < 10; i++) begin : g_clock
+    initial begin
+      #1;
+      #(1000 + rx_phase[i]);
+      forever begin
+        #(RX_HALF + rx_drift[i]);
+        rx_clk[i] = !rx_clk[i];
+      end
+    end
+  end
+
+  // links: link i sends crossing c, word k as word 4c + k + lag[i] of its own count, or a word
+  // with odd parity and no marker while it is quiet
+  int          lag [10];
+  logic        quiet [10];
+  int unsigned sent_words [10];
+  logic [31:0] rx_data [10];
+
+  function automatic logic [31:0] make_word(input int unsigned crossing, input int link, input int k);
+    logic [27:0] data;
+    logic [31:0] word;
+    data = {crossing[15:0], 2'(k), 4'(link), 6'(crossing + k)};
+    word = {1'b0, 1'b0, k == 0 ? crossing[4] : crossing[k-1], k == 0, data};
+    word[31] = ^word;
+    return word;
+  endfunction
+
+  for (genvar i = 0; i < 10; i++) begin : g_stream
+    always @(negedge rx_clk[i]) begin
+      int unsigned position;
+      sent_words[i]++;
+      position = sent_words[i] + 4000 - lag[i];
+      rx_data[i] <= quiet[i] ? 32'h1 : make_word(position / 4, i, position % 4);
+    end
+  end
+
+  // framing side
+  logic [9:0]    cfg_mask = '0;
+  logic          clear_errors = 1'b0;
+  logic          frame_running;
+  logic          frame_targeting;
+  logic [2:0]    frame_phase;
+  logic [2:0]    frame_tag;
+  logic          frame_skip;
+  logic [9:0]    link_masked;
+  logic [9:0]    sync_error;
+  logic [9:0]    accept_error;
+  logic [9:0]    link_up;
+  logic [9:0]    link_active;
+  logic [9:0]    link_holding;
+  logic [9:0]    link_dropping;
+  logic [9:0]    link_full;
+  logic [9:0]    link_fresh;
+  logic [29:0]   link_tag;
+  logic [9:0]    link_good;
+  logic [9:0]    link_accept;
+  logic [9:0]    link_restart;
+  logic [69:0]   link_errors;
+  logic [1279:0] record_raw;
+  logic [9:0]    record_contribute;
+  logic          record_valid;
+  logic [11:0]   record_crossing;
+  logic          record_accept;
+  logic          voter_restart;
+  logic          voter_running;
+  logic [11:0]   crossing_now;
+  logic [69:0]   link_flags;
+  logic [9:0]    links_up;
+
+  for (genvar i = 0; i < 10; i++) begin : g_link
+    link_front_end #(
+      .DEPTH(DEPTH)
+    ) u_link (
+      .rx_clk           (rx_clk[i]),
+      .rx_reset_n       (rx_reset_n[i]),
+      .rx_data          (rx_data[i]),
+      .core_clk         (core_clk),
+      .core_reset_n     (core_reset_n),
+      .frame_running    (frame_running),
+      .frame_targeting  (frame_targeting),
+      .frame_phase      (frame_phase),
+      .frame_tag        (frame_tag),
+      .frame_skip       (frame_skip),
+      .link_masked      (link_masked[i]),
+      .sync_error       (sync_error[i]),
+      .accept_error     (accept_error[i]),
+      .clear_errors     (clear_errors),
+      .link_up          (link_up[i]),
+      .link_active      (link_active[i]),
+      .link_holding     (link_holding[i]),
+      .link_dropping    (link_dropping[i]),
+      .link_full        (link_full[i]),
+      .link_fresh       (link_fresh[i]),
+      .link_tag         (link_tag[3*i +: 3]),
+      .record_good      (link_good[i]),
+      .record_accept_bit(link_accept[i]),
+      .restart_request  (link_restart[i]),
+      .error_flags      (link_errors[7*i +: 7]),
+      .record_words     (record_raw[128*i +: 128]),
+      .record_contribute(record_contribute[i])
+    );
+  end
+
+  framing_voter u_voter (
+    .clk            (core_clk),
+    .reset_n        (core_reset_n),
+    .cfg_mask       (cfg_mask),
+    .link_up        (link_up),
+    .link_active    (link_active),
+    .link_holding   (link_holding),
+    .link_dropping  (link_dropping),
+    .link_full      (link_full),
+    .link_fresh     (link_fresh),
+    .link_tag       (link_tag),
+    .link_good      (link_good),
+    .link_accept    (link_accept),
+    .link_restart   (link_restart),
+    .link_errors    (link_errors),
+    .frame_running  (frame_running),
+    .frame_targeting(frame_targeting),
+    .frame_phase    (frame_phase),
+    .frame_tag      (frame_tag),
+    .frame_skip     (frame_skip),
+    .link_masked    (link_masked),
+    .sync_error     (sync_error),
+    .accept_error   (accept_error),
+    .record_valid   (record_valid),
+    .record_crossing(record_crossing),
+    .record_accept  (record_accept),
+    .voter_restart  (voter_restart),
+    .voter_running  (voter_running),
+    .crossing_now   (crossing_now),
+    .link_flags     (link_flags),
+    .links_up       (links_up)
+  );
+
+  int failures = 0;
+
+  task automatic fail(input string message);
+    failures++;
+    $display("FAIL %0t ps: %s", $time, message);
+  endtask
+
+  // record bus checks
+  // Every contributing record must be the crossing whose tag the voter counts, the same on
+  // every link, and records must come every eight cycles while the voter runs.
+  int          framed = 0;
+  int          restarts = 0;
+  int          contributions [10];
+  int          cycle = 0;
+  int          last_valid = -1;
+  int unsigned expected_crossing = 0;
+  bit          expect_gapless = 0;
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (voter_restart) begin
+      restarts++;
+    end
+    if (record_valid) begin
+      int unsigned crossing;
+      bit          first;
+      first = 1;
+      framed++;
+      if (expect_gapless && last_valid >= 0 && cycle - last_valid != 8) begin
+        fail($sformatf("records %0d cycles apart", cycle - last_valid));
+      end
+      last_valid = cycle;
+      for (int i = 0; i < 10; i++) begin
+        if (record_contribute[i]) begin
+          contributions[i]++;
+          crossing = {16'h0, record_raw[128*i+12 +: 16]};
+          if (crossing[2:0] != record_crossing[2:0]) begin
+            fail($sformatf("link %0d delivered crossing %0d for tag %0d", i, crossing, record_crossing[2:0]));
+          end
+          if (first) begin
+            expected_crossing = crossing;
+            first = 0;
+          end else if (crossing != expected_crossing) begin
+            fail($sformatf("link %0d delivered crossing %0d with %0d", i, crossing, expected_crossing));
+          end
+          for (int k = 0; k < 4; k++) begin
+            if (record_raw[128*i+32*k +: 32] != make_word(crossing, i, k)) begin
+              fail($sformatf("link %0d word %0d of crossing %0d wrong", i, k, crossing));
+            end
+          end
+        end
+        if (link_masked[i] && record_raw[128*i +: 128] != '0) begin
+          fail($sformatf("masked link %0d record not zero", i));
+        end
+      end
+    end
+  end
+
+  // steps end just after a rising edge, once every process of that edge has run
+  // four-state check: once the resets are released, no control signal may be unknown
+  bit check_known = 0;
+
+  always @(negedge core_clk) begin
+    if (check_known && (^{record_valid, record_contribute, record_crossing, record_accept, voter_restart,
+                           voter_running, crossing_now, link_flags, links_up, frame_running, frame_targeting,
+                           frame_phase, frame_tag, frame_skip, link_active, link_holding, link_dropping, link_full,
+                           link_fresh, link_tag, link_good, link_accept, link_restart, sync_error,
+                           accept_error}) === 1'bx) begin
+      fail("unknown control signal");
+    end
+  end
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge core_clk);
+    #1;
+  endtask
+
+  task automatic clear_flags();
+    @(posedge core_clk);
+    clear_errors <= 1'b1;
+    @(posedge core_clk);
+    clear_errors <= 1'b0;
+  endtask
+
+  task automatic reset_counts();
+    framed = 0;
+    restarts = 0;
+    for (int i = 0; i < 10; i++) begin
+      contributions[i] = 0;
+    end
+  endtask
+
+  function automatic logic [9:0] flag(input int f);
+    return link_flags[10*f +: 10];
+  endfunction
+
+  task automatic expect_run(input string label, input int crossings, input logic [9:0] contributing);
+    for (int i = 0; i < 10; i++) begin
+      if (contributing[i] && contributions[i] != crossings) begin
+        fail($sformatf("%s: link %0d contributed %0d of %0d", label, i, contributions[i], crossings));
+      end
+    end
+    if (framed != crossings) begin
+      fail($sformatf("%s: %0d of %0d crossings framed", label, framed, crossings));
+    end
+  endtask
+
+  task automatic wait_running(input int limit);
+    int waited = 0;
+    while (!voter_running && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!voter_running) begin
+      fail("voter never started");
+    end
+  endtask
+
+  initial begin
+    int unsigned seed;
+    seed = 7;
+    for (int i = 0; i < 10; i++) begin
+      rx_phase[i] = 1000 * i + 537 * (i % 3);
+      rx_drift[i] = 0;
+      quiet[i] = 1'b0;
+      sent_words[i] = 0;
+      lag[i] = (DEPTH - 2) * i / 9;
+    end
+    lag[9] = DEPTH - 2;
+
+    // start from reset, skews spread from 0 to DEPTH-2 words
+    cycles(2);
+    check_known = 1;
+    cycles(2);
+    rx_reset_n = '1;
+    cycles(3);
+    core_reset_n = 1'b1;
+    wait_running(400);
+    cycles(40);
+    clear_flags();
+    reset_counts();
+    expect_gapless = 1;
+    cycles(8 * 30);
+    expect_run("spread skew", 30, '1);
+    if (link_flags != '0) begin
+      fail($sformatf("spread skew: flags %h", link_flags));
+    end
+
+    // slow drift of one link by a third of a word across a hundred crossings
+    rx_drift[4] = 8;
+    reset_counts();
+    cycles(8 * 100);
+    rx_drift[4] = 0;
+    expect_run("drift", 100, '1);
+    if (link_flags != '0) begin
+      fail($sformatf("drift: flags %h", link_flags));
+    end
+
+    // mask: no contribution, zero record, no flags, other links framed
+    @(posedge core_clk);
+    cfg_mask <= 10'h004;
+    cycles(16);
+    reset_counts();
+    cycles(8 * 10);
+    expect_run("mask", 10, 10'h3fb);
+    if (contributions[2] != 0) begin
+      fail("masked link contributed");
+    end
+    @(posedge core_clk);
+    cfg_mask <= '0;
+    cycles(16);
+
+    // one link reset in mid-traffic: others stay framed, the link returns alone
+    clear_flags();
+    reset_counts();
+    rx_reset_n[6] = 1'b0;
+    cycles(32);
+    rx_reset_n[6] = 1'b1;
+    cycles(8 * 12);
+    expect_run("link reset", 16, 10'h3bf);
+    if (contributions[6] < 6) begin
+      fail($sformatf("link reset: link 6 contributed %0d of 16", contributions[6]));
+    end
+    if (flag(4) != '0 || (flag(3) & 10'h3bf) != '0) begin
+      fail($sformatf("link reset: flags %h", link_flags));
+    end
+
+    // six links lose one record: the crossing is unframed and the voter restarts with every link
+    // holding stored records, and must start again on a fresh marker without any overflow
+    expect_gapless = 0;
+    clear_flags();
+    reset_counts();
+    for (int i = 0; i < 6; i++) begin
+      quiet[i] = 1'b1;
+    end
+    cycles(8);
+    for (int i = 0; i < 6; i++) begin
+      quiet[i] = 1'b0;
+    end
+    cycles(8 * 5);
+    if (restarts != 1) begin
+      fail($sformatf("one record lost: %0d restarts", restarts));
+    end
+    wait_running(400);
+    cycles(8 * 4);
+    clear_flags();
+    reset_counts();
+    expect_gapless = 1;
+    cycles(8 * 10);
+    expect_run("restart with stored records", 10, '1);
+    if (link_flags != '0) begin
+      fail($sformatf("restart with stored records: flags %h", link_flags));
+    end
+
+    // six links without markers: the crossing is unframed and the voter restarts, then starts
+    // with the other four once the six have timed out, and restarts again when they return
+    expect_gapless = 0;
+    reset_counts();
+    for (int i = 0; i < 6; i++) begin
+      quiet[i] = 1'b1;
+    end
+    cycles(8 * 5);
+    if (voter_running || restarts != 1) begin
+      fail($sformatf("majority silent: running %b, %0d restarts", voter_running, restarts));
+    end
+    wait_running(400);
+    cycles(8);
+    reset_counts();
+    cycles(8 * 6);
+    expect_run("four links", 6, 10'h3c0);
+    if (flag(2) != 10'h03f) begin
+      fail($sformatf("majority silent: timeout flags %h", flag(2)));
+    end
+    for (int i = 0; i < 6; i++) begin
+      quiet[i] = 1'b0;
+    end
+    cycles(8 * 4);
+    wait_running(400);
+    cycles(8 * 8);
+    reset_counts();
+    expect_gapless = 1;
+    cycles(8 * 10);
+    expect_run("after restart", 10, '1);
+
+    // a link whose skew is too large is left out and flagged; the others stay framed
+    // It is late in every crossing and asks for one restart, after which it is left out.
+    expect_gapless = 0;
+    rx_reset_n[9] = 1'b0;
+    lag[9] = DEPTH + 3;
+    cycles(20);
+    rx_reset_n[9] = 1'b1;
+    cycles(8 * 30);
+    clear_flags();
+    reset_counts();
+    cycles(8 * 20);
+    if (contributions[9] != 0 || flag(3) != 10'h200 || framed != 20) begin
+      fail($sformatf("excess skew: link 9 contributed %0d, sync flags %h, %0d framed", contributions[9], flag(3),
+                     framed));
+    end
+
+    // core reset with traffic running, then a start with the laggard present
+    expect_gapless = 0;
+    core_reset_n = 1'b0;
+    cycles(4);
+    core_reset_n = 1'b1;
+    wait_running(400);
+    cycles(8 * 20);
+    reset_counts();
+    cycles(8 * 10);
+    if (framed != 10 || contributions[9] != 0) begin
+      fail($sformatf("start with a laggard: %0d framed, link 9 contributed %0d", framed, contributions[9]));
+    end
+
+    if (failures == 0) begin
+      $display("PASS framing_tb DEPTH=%0d", DEPTH);
+      $finish;
+    end else begin
+      $fatal(1, "FAIL framing_tb DEPTH=%0d: %0d failures", DEPTH, failures);
+    end
+  end
+
+  initial begin
+    #(200_000_000);
+    $fatal(1, "FAIL framing_tb DEPTH=%0d: time-out", DEPTH);
+  end
+
+endmodule
