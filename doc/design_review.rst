@@ -9,35 +9,75 @@ runs by their record in runs/.
 First review
 ------------
 
-===== ============================================================ ========== ======================================================= ==============================
-ID    Failing case                                                 Severity   Fix                                                     Covered by
-===== ============================================================ ========== ======================================================= ==============================
-R1    Two links whose markers became readable at phases 7 and 1    serious    Phase 0 is taken from the links, and a link is aligned  ``+test=align`` (one link one
-      paired crossing C+1 of one with C of the other, with a                  only while its head record carries the voter's           cycle late at start-up, one
-      unanimous vote                                                          crossing tag                                             drifting across a phase)
-R2    A free-running phase used up to 3.5 words of storage, so a  serious    Phase 0 starts one word after the latest link's marker  ``+test=align`` (skew 6 at
-      6-word skew overwrote the earliest link's marker at depth 8             is its head word, and a head queue of two words frees   depth 8), ``make link-test``
-                                                                              storage early (derived in the specification)            (depths 6 and 12)
-R3    A link 3 words late looked like one 1 word early, and a      serious    Words 1 to 3 carry the crossing tag, checked at phase 7  ``+test=align`` (skews 3, 5
-      5-word lag joined crossing N with N+1                                   and predicted for the next marker                       and 6 words)
-R4    A readout reset read a stale or mixed write pointer and      serious    Pointers sampled by another domain hold through a       ``+test=reset_link``,
-      streamed stale words                                                    reset, and a flush handshake clears them                 ``+test=reset_readout``,
-                                                                                                                                       ``+test=reset_core``,
-                                                                                                                                       ``make model``
-R5    Reset synchronizers in the chains reset their domain in     serious    In test_mode the reset wrapper passes its pin through    ``make scan-shift``
-      mid-shift
-R6    An accept just after a core reset copied a crossing never   serious    Count of crossings written since the voter's start;     ``+test=reset_core``
-      written                                                                 older targets are dropped and counted
-R7    A copy path from a north history macro through a 5:1 select serious    Every read port registered at the macro; ro_data from a  placed timing record in runs/
-      had about 3.8 ns for 2.7 to 5.2 ns of work                              register with a skid buffer                              (worst macro-launched paths)
-R8    cells = 70000 passes a netlist of 105,000 cells              serious as not adopted: the limit is a ceiling at twice the        placed cell count in runs/
-                                                                   reported   estimate, and the placed count is reported against 35,000
-R9    The L1 latency bound applied to the workload run only        minor      Every run prints its longest L1 latency                 every bench run
-R10   Skew, insertion, utilization and aspect not in the limits    minor      Aspect adopted as a goal; the rest measured per tree    ``scripts/clock_trees.tcl``,
-                                                                              by the project's scripts                                 ``scripts/check_floorplan.py``
-R11   The outline arithmetic left out the keep-out                 minor      Core derived over the area outside the keep-out         ``scripts/check_floorplan.py``
-R12   Read-port pins also lie on the south edge                    minor      Orientation from the LEF pin map, 60 um channels         floorplan record in runs/
-===== ============================================================ ========== ======================================================= ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two links whose markers became readable at phases 7 and 1 paired crossing C+1 of one with C of the other, with a unanimous vote
+     - serious
+     - Phase 0 is taken from the links, and a link is aligned only while its head record carries the voter's crossing tag
+     - ``+test=align`` (one link one cycle late at start-up, one drifting across a phase)
+   * - R2
+     - A free-running phase used up to 3.5 words of storage, so a 6-word skew overwrote the earliest link's marker at depth 8
+     - serious
+     - Phase 0 starts two cycles after the latest link's marker is its head word, and a head queue of two words frees storage early
+     - ``+test=align`` (skew 6 at depth 8), ``make link-test`` (depths 6 and 12)
+   * - R3
+     - A link 3 words late looked like one 1 word early, and a 5-word lag joined crossing N with N+1
+     - serious
+     - Words 1 to 3 carry the crossing tag, predicted for the next marker and checked at phase 7
+     - ``+test=align`` (skews 3, 5 and 6 words)
+   * - R4
+     - A readout reset read a stale or mixed write pointer and streamed stale words
+     - serious
+     - Pointers sampled by another domain hold through a reset, and a flush handshake clears them
+     - ``+test=reset_link``, ``+test=reset_readout``, ``+test=reset_core``, ``make model``
+   * - R5
+     - Reset synchronizers in the chains reset their domain in mid-shift
+     - serious
+     - In test_mode the reset wrapper passes its pin through
+     - ``make scan-shift``
+   * - R6
+     - An accept just after a core reset copied a crossing never written
+     - serious
+     - Count of crossings written since the voter's start, and older targets are dropped and counted
+     - ``+test=reset_core``
+   * - R7
+     - A copy path from a north history macro through a 5:1 select had about 3.8 ns for 2.7 to 5.2 ns of work
+     - serious
+     - Every read port registered at the macro, and ro_data from a register with a skid buffer
+     - placed timing record in runs/ (worst macro-launched paths)
+   * - R8
+     - cells = 70000 passes a netlist of 105,000 cells
+     - serious as reported
+     - Not adopted, because the limit is a ceiling at twice the estimate. The placed count is reported against 35,000
+     - placed cell count in runs/
+   * - R9
+     - The L1 latency bound applied to the workload run only
+     - minor
+     - Every run prints its longest L1 latency
+     - every bench run
+   * - R10
+     - Skew, insertion, utilization and aspect were not in the limits
+     - minor
+     - Aspect adopted as a goal, the rest measured per tree by the project's scripts
+     - ``scripts/clock_trees.tcl``, ``scripts/check_floorplan.py``
+   * - R11
+     - The outline arithmetic left out the keep-out
+     - minor
+     - Core derived over the area outside the keep-out
+     - ``scripts/check_floorplan.py``
+   * - R12
+     - Read-port pins also lie on the south edge
+     - minor
+     - Orientation from the LEF pin map, 60 um channels
+     - floorplan record in runs/
 
 Second review
 -------------
@@ -45,24 +85,46 @@ Second review
 A second reading of the plan raised six cases. Each held for the plan as it stood and is handled in the
 specification.
 
-===== ============================================================ ========== ======================================================= ==============================
-ID    Failing case                                                 Severity   Fix                                                     Covered by
-===== ============================================================ ========== ======================================================= ==============================
-S1    At depth 8 and a 6-word skew, the synchronizer delay let the serious    Head queue of two words; the margin sum includes the    ``+test=align``,
-      earliest link's word 0 be overwritten before phase 0                    synchronizer delay                                      ``make link-test``
-S2    Link 9, two words behind, held marker n while the others    serious    The start chooses the newest held tag and the older      ``+test=align``,
-      held n+1, and stayed late and excluded for ever                         links discard up to it; a link late for four crossings  ``make model``
-                                                                              requests a restart
-S3    The tag was not complete at phase 0, so a link one record   serious    Tag predicted from the previous record at phase 0 and   ``+test=align``,
-      early mixed two crossings in the sums                                   checked at phase 7 before any sum or vote               ``make model``
-S4    After a voter restart, the saturated written count let an   serious    The count is cleared at every start of the voter, and   ``+test=commands``
-      accept copy an old crossing as valid                                    queued accepts are dropped and counted
-S5    One dead link stopped framing at every start                 serious    Links in reset or with an expired header timeout do     ``+test=link_errors``
-                                                                              not take part; a link left out after 32 cycles
-S6    A core reset in mid-record truncated the readout record and  serious    Records are published whole, so the readout side        ``+test=reset_core``,
-      misframed the receiver                                                  finishes the started one from the buffer                ``make model``
-===== ============================================================ ========== ======================================================= ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At depth 8 and a 6-word skew, the synchronizer delay let the earliest link's word 0 be overwritten before phase 0
+     - serious
+     - Head queue of two words, with the synchronizer delay in the margin sum, and a lap bit on every stored word
+     - ``+test=align``, ``make link-test``
+   * - S2
+     - Link 9, two words behind, held marker n while the others held n+1, and stayed late and excluded for ever
+     - serious
+     - The start chooses the newest held tag and older links discard up to it. A link late or stale in two crossings in a row requests a restart
+     - ``+test=align``, ``make model``
+   * - S3
+     - The tag was not complete at phase 0, so a link one record early mixed two crossings in the sums
+     - serious
+     - Tag predicted from the previous record at phase 0 and checked at phase 7 before any sum or vote
+     - ``+test=align``, ``make model``
+   * - S4
+     - After a voter restart, the saturated written count let an accept copy an old crossing as valid
+     - serious
+     - The count is cleared at every start of the voter, and queued accepts are dropped and counted
+     - ``+test=commands``
+   * - S5
+     - One dead link stopped framing at every start
+     - serious
+     - Links in reset or with an expired header timeout do not take part, and a link missing 32 cycles after the target is chosen is left out
+     - ``+test=link_errors``, ``make model``
+   * - S6
+     - A core reset in mid-record truncated the readout record and misframed the receiver
+     - serious
+     - Records are published whole, so the readout side finishes the started one from the buffer
+     - ``+test=reset_core``, ``make model``
 
 Not reached by either review: channel capacity between the macros, scan_clk arrival across the twelve trees
 against the shift-mode port windows, and mask or depth changes in the middle of a crossing. The last is settled in
-the interface chapter (registers sampled at phase 7) and exercised by ``+test=commands``.
+the interface chapter (registers sampled for each phase 7) and exercised by ``+test=commands``.

@@ -89,10 +89,11 @@ Flag        Set when
 =========== =====================================================================================================
 parity      a word delivered for a crossing has odd parity
 pattern     a test record's data is not the walking one described above
-timeout     32 core cycles pass in which the link's head word is never a marker (header timeout)
+timeout     32 core cycles pass in which the link's head word is never a marker (header timeout); the count
+            restarts while the link is down
 sync        the link takes part but its record is not good at the qualification of a framed crossing, or it is
             left out at a start
-overflow    the link's storage, as seen through the synchronized write pointer, holds LINK_FIFO_DEPTH words
+overflow    a stale word reaches the head queue
 accept      the link's accept bit differs from the voted accept of a framed crossing
 order       a good normal record's tracks are not in non-increasing pT or its clusters not in non-decreasing phi
 =========== =====================================================================================================
@@ -104,22 +105,28 @@ The core side runs a crossing phase from 0 to 7, one crossing every 8 core cycle
 numbers the crossings and its low three bits are compared with the links' tags.
 
 Storage and head queue
-~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~
 
 Each link front end registers rx_data at its pins and writes every word into a storage of LINK_FIFO_DEPTH words
-on rx_clk. On the core side, a head queue of two words takes the oldest stored words as soon as they can be read,
-which frees their storage slots early. The word at the front of the head queue is the link's head word. A word
-leaves the link front end when its head word is consumed, either delivered at a crossing phase or discarded. A
-tracker follows every word that leaves and predicts the tag of the next marker: after a complete record (a marker and exactly three further words) the predicted tag is that record's
-tag plus 1. A marker at any other position, or a record longer than four words, leaves the prediction invalid
-until the next complete record.
+on rx_clk, together with the lap bit of its write pointer. On the core side, a head queue of two words takes the
+oldest stored words as soon as they can be read, which frees their storage slots early. The word at the front of
+the head queue is the link's head word. A word leaves the link front end when its head word is consumed, either
+delivered at a crossing phase or discarded. A word whose lap bit shows that it was written again before it was
+read is stale. A stale word is never taken as a marker and sets the overflow flag.
+
+A tracker follows every word that leaves and predicts the tag of the next marker. After a complete record (a
+marker and exactly three further words) the predicted tag is that record's tag plus 1. A marker at any other
+position, a record longer than four words, a stale word, a delivered tag bit that differs from the crossing
+counter, or a discarded word with odd parity leaves the prediction invalid until the next complete record. When a
+link gives up a marker it holds, the next prediction is the given-up marker's prediction plus 1.
 
 Participating links
 ~~~~~~~~~~~~~~~~~~~
 
-A link takes part in framing while it is not masked, its write side is up (see Resets), and its header timeout
-has not expired. Every link that is up and not aligned discards words as soon as they become its head word,
-except while it holds a marker as its head word as described below, so a link that recovers is found again without help.
+A link takes part in framing while it is not masked, its write side is up (see Resets), its header timeout has
+not expired, and it has not been left out of the start under way. Every link that is up and not aligned discards
+words as soon as they become its head word, except while it holds a marker as described below, so a link that
+recovers is found again without help.
 
 Start
 ~~~~~
@@ -128,14 +135,18 @@ After a core reset, and whenever the voter restarts, framing starts again as fol
 
 1. Every participating link discards words until its head word is a marker with a valid predicted tag, and then
    holds it. A holding link whose storage, as seen through the synchronized write pointer, holds
-   LINK_FIFO_DEPTH - 1 words discards that record and holds the next marker.
-2. When every participating link holds a marker (and at least one link takes part), the voter chooses the target
-   crossing tag T as the newest held tag, the one from which every other held tag is 0 to 3 behind modulo 8. Links
-   holding an older tag discard records until they hold the marker predicted as T. If no held tag is newest in
-   this sense, every link discards one record and step 2 is repeated.
-3. Phase 0 of crossing T starts two core cycles after the last participating link holds the marker of T. A link
-   that does not hold it 32 core cycles after T was chosen is left out and flagged (sync), provided that a
-   majority of the participating links holds it. Otherwise the start returns to step 1.
+   LINK_FIFO_DEPTH - 2 words gives up that record and holds the next marker.
+2. When every participating link holds a marker, the voter chooses the target crossing tag T as the newest held
+   tag, the one from which every other held tag is 0 to 3 behind modulo 8. Links holding an older tag discard
+   records until they hold the marker predicted as T. If no held tag is newest in this sense, every link gives up
+   one record and step 2 is repeated.
+3. Phase 0 of crossing T starts two core cycles after the last participating link's marker of T became its head
+   word. This needs the marker of at least one link to be fresh, that is to have become the head word in the
+   cycle in which it could first be read. When every link holds T and none is fresh, every link gives up one
+   record and T + 1 is the target.
+4. When the links holding T are a majority of the participating links, and 32 core cycles have passed since T was
+   chosen or a holder's storage is full (LINK_FIFO_DEPTH words), the links not holding T are left out of this
+   start and flagged (sync), and T + 1 is the target. Without such a majority the start returns to step 1.
 
 The crossing counter's low three bits are set to T at the start. Its upper bits run on.
 
@@ -143,36 +154,37 @@ Running
 ~~~~~~~
 
 A masked link is never aligned, delivers nothing and is not counted in the vote. A participating link is
-aligned for a crossing when, at phase 0, its head word is a marker whose predicted tag equals
-the counter's low three bits. An aligned link delivers word k of its record at phase 2k. If its head queue is
-empty at one of these phases, the link is late and delivers nothing more for that crossing.
+aligned for a crossing when, at phase 0, its head word is a marker whose predicted tag equals the counter's low
+three bits. An aligned link delivers word k of its record at phase 2k. If its head queue is empty at one of these
+phases, the link is late and delivers nothing more for that crossing.
 
 At phase 7 each record is qualified. A record is good when the link was aligned and delivered all four words, the
-tag in words 1 to 3 equals the counter's low three bits, no delivered word has odd parity, and the link's storage
-did not overflow during the crossing. An overflow also empties the link's storage and head queue, and the link
-then starts again from the next marker. The crossing is framed when the good records are a majority of the
-participating links (2 x good > participating). A framed crossing produces the L1 word, the L2 lists, a history
-entry and an accept vote. An unframed crossing produces none of them, and the voter restarts.
+tag in words 1 to 3 equals the counter's low three bits, and no delivered word has odd parity or is stale. The
+crossing is framed when the good records are a majority of the participating links (2 x good > participating). A
+framed crossing produces the L1 word, the L2 lists, a history entry and an accept vote. An unframed crossing
+produces none of them, and the voter restarts.
 
 The records that contribute to the sums and lists of a framed crossing are the good normal records of unmasked
-links whose tracks and clusters are in order. Masking and the other configuration registers are sampled at phase
-7, so a change applies to whole crossings.
+links whose tracks and clusters are in order. The mask is sampled for each phase 7, so a change applies to whole
+crossings.
 
 Realignment
 ~~~~~~~~~~~
 
-A participating link whose record is not good discards words until its head word is the marker predicted
-for the next crossing, and holds it until that crossing's phase 0. If the marker arrives after phase 0, the link is
-late for that crossing and tries the following one. A link that is late for four crossings in a row while the
-voter runs requests a restart, because the phase no longer suits it. Each link can request one restart until its
-flags are cleared or the core is reset.
+A participating link whose record is not good discards words until its head word is the marker predicted for one
+of the next three crossings, and holds it until that crossing's phase 0. A link whose storage fills to
+LINK_FIFO_DEPTH words while it holds gives the record up. If the marker of the crossing in progress arrives after
+its phase 0, the link is late for that crossing and waits for the next. A participating link that is late, or
+reads a stale word, in two crossings in a row requests a restart, because the phase no longer suits it. A link
+requests one restart, and can request another only after it has had a good record or its write side has come up
+again.
 
 Skew
 ~~~~
 
 The storage and the head queue absorb an inter-link skew of LINK_FIFO_DEPTH - 2 words, measured between the
 rx_clk edges that write word 0 of the same crossing on the earliest and the latest link. The derivation is in the
-specification chapter.
+framing chapter of the specification.
 
 Voted bits
 ~~~~~~~~~~
@@ -315,8 +327,14 @@ ro_rst_n          Clears the readout side. ro_valid is low during the reset and 
                   event if anything was lost.
 ================= =============================================================================================
 
-The first record after a flush starts with its header. An access in the first cycle after a reset's release is
-handled as in any other cycle: a command byte is taken, a link word is written, and ro_ready is sampled.
+The first record after a flush starts with its header.
+
+A domain leaves reset at the second rising edge of its clock after its reset pin rises, because the release
+passes its synchronizer. After a core reset, command bytes are taken from the cycle after that edge, and a byte
+offered earlier is ignored. After a link reset, words are written again once the link handshake has completed, a
+few cycles of both clocks later. The words before that are not written, and the link then realigns. After a
+readout reset, ro_valid stays low until the flush handshake has completed, and ro_ready has no effect while
+ro_valid is low.
 
 Scan
 ----

@@ -101,22 +101,11 @@ registers. The scan ports get 30% of the 50 ns shift period.
 Link storage depth and skew
 ---------------------------
 
-Skew S is counted in words between the rx_clk edges that write word 0 of one crossing on the earliest link E and
-the latest link L, and one word is two core cycles (2c). The pointer synchronizer makes a word readable 2c plus
-a fraction delta of a cycle (0 < delta <= c) after its write. Phase 0 of the crossing starts 2c after the marker of
-L became the head word, that is at
-
-   t0 = wL + delta + 4c = wE + 2Sc + delta + 4c.
-
-On E, word j leaves the storage into the head queue of two words when word j-2 is delivered, at t0 + 2(j-2)c,
-and its storage slot is written again at wE + 2(j + DEPTH)c. No word is overwritten while
-
-   t0 < wE + 2(DEPTH + 2)c, that is 2S + 4 + delta/c < 2 DEPTH + 4.
-
-At S = DEPTH - 2 this leaves 2c - delta, at least one core cycle, for the crossing paths and phase drift on the
-early side, and the 2c between phase 0 and word 1's delivery on L is the margin on the late side. With a head
-register of one word the same sum gives S < DEPTH - 1 - delta/2c, which has no margin left at DEPTH - 2, so two
-words are used.
+The storage of LINK_FIFO_DEPTH words and the head queue of two words absorb a skew of LINK_FIFO_DEPTH - 2 words
+between the earliest and the latest link, with the synchronizer delay included. At that skew at least one core
+cycle is left for the crossing paths and phase drift on the early side, and one word on the late side. The sum
+is derived in the framing chapter (Storage depth and skew). A head register of a single word would leave no
+margin on the early side when a synchronizer goes metastable, which is why the queue holds two.
 
 History depth and copy time
 ---------------------------
