@@ -184,7 +184,10 @@ Skew
 
 The storage and the head queue absorb an inter-link skew of LINK_FIFO_DEPTH - 2 words, measured between the
 rx_clk edges that write word 0 of the same crossing on the earliest and the latest link. The derivation is in the
-framing chapter of the specification.
+framing chapter of the specification. LINK_FIFO_DEPTH is 6 in this block, the legal value that brings the placed
+cell count nearest 35,000 (see the size record in runs/), so a skew of 4 words is absorbed. At a skew of 5 words the
+earliest link works or reads stale words, depending on the synchronizer, and from 6 words on it always reads
+stale words. Stale words flag overflow and sync and leave the link out of the sums.
 
 Voted bits
 ~~~~~~~~~~

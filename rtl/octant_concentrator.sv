@@ -1,5 +1,5 @@
 module octant_concentrator #(
-  parameter int LINK_FIFO_DEPTH = 8
+  parameter int LINK_FIFO_DEPTH = 6
 ) (
   input  logic [9:0]   rx_clk,
   input  logic [9:0]   rx_rst_n,
