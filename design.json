@@ -17,6 +17,7 @@
     "rtl/link_front_end.sv",
     "rtl/link_writer.sv",
     "rtl/odd_even_merge.sv",
+    "rtl/rank_below.sv",
     "rtl/readout.sv",
     "rtl/readout_reader.sv",
     "rtl/readout_writer.sv",

@@ -10,6 +10,7 @@ DATAPATH_RTL := \
   rtl/cluster_merger.sv \
   rtl/cluster_delay.sv \
   rtl/compare_exchange.sv \
+  rtl/rank_below.sv \
   rtl/odd_even_merge.sv \
   rtl/bitonic_merge.sv \
   rtl/top_select.sv \

@@ -8,10 +8,16 @@ module compare_exchange #(
   output logic [WIDTH-1:0] second_out
 );
 
+  // ranks are unique, so no tie rule is needed
   logic exchange;
 
-  // ranks are unique, so no tie rule is needed
-  assign exchange = second_in[WIDTH-1:RANK_LSB] < first_in[WIDTH-1:RANK_LSB];
+  rank_below #(
+    .WIDTH(WIDTH - RANK_LSB)
+  ) u_compare (
+    .first_rank  (first_in[WIDTH-1:RANK_LSB]),
+    .second_rank (second_in[WIDTH-1:RANK_LSB]),
+    .second_below(exchange)
+  );
 
   assign first_out = exchange ? second_in : first_in;
   assign second_out = exchange ? first_in : second_in;

@@ -16,9 +16,19 @@ module top_select #(
       assign entries_out[position] = first_list[position];
     end else begin : g_select
       logic [WIDTH-1:0] other;
+      logic             other_below;
 
       assign other = second_list[SIZE-1-position];
-      assign entries_out[position] = other[WIDTH-1:RANK_LSB] < first_list[position][WIDTH-1:RANK_LSB] ? other : first_list[position];
+
+      rank_below #(
+        .WIDTH(WIDTH - RANK_LSB)
+      ) u_compare (
+        .first_rank  (first_list[position][WIDTH-1:RANK_LSB]),
+        .second_rank (other[WIDTH-1:RANK_LSB]),
+        .second_below(other_below)
+      );
+
+      assign entries_out[position] = other_below ? other : first_list[position];
     end
   end
 
