@@ -145,8 +145,9 @@ After a core reset, and whenever the voter restarts, framing starts again as fol
    cycle in which it could first be read. When every link holds T and none is fresh, every link gives up one
    record and T + 1 is the target.
 4. When the links holding T are a majority of the participating links, and 32 core cycles have passed since T was
-   chosen or a holder's storage is full (LINK_FIFO_DEPTH words), the links not holding T are left out of this
-   start and flagged (sync), and T + 1 is the target. Without such a majority the start returns to step 1.
+   chosen or a holder's storage is full (LINK_FIFO_DEPTH words), the links not holding T and the holders whose
+   storage is full are left out of this start and flagged (sync), and T + 1 is the target. Without such a
+   majority the start returns to step 1.
 
 The crossing counter's low three bits are set to T at the start. Its upper bits run on.
 
@@ -174,10 +175,11 @@ Realignment
 A participating link whose record is not good discards words until its head word is the marker predicted for one
 of the next three crossings, and holds it until that crossing's phase 0. A link whose storage fills to
 LINK_FIFO_DEPTH words while it holds gives the record up. If the marker of the crossing in progress arrives after
-its phase 0, the link is late for that crossing and waits for the next. A participating link that is late, or
-reads a stale word, in two crossings in a row requests a restart, because the phase no longer suits it. A link
-requests one restart, and can request another only after it has had a good record or its write side has come up
-again.
+its phase 0, the link is late for that crossing and waits for the next. A marker of one of the four crossings
+before the one in progress also makes the link late. A participating link that is late, or reads a stale word,
+in two crossings without a good record between them requests a restart, because the phase no longer suits it. A
+link requests one restart, and can request another only after it has had a good record or its write side has
+come up again.
 
 Skew
 ~~~~

@@ -8,37 +8,66 @@ Rumur. The models live in ``model/murphi`` and ``make model`` (``mk/model.mk``) 
 them. The target fails when rumur is missing, when a model reports an error or an unreached cover, and when a
 model gives no result within 300 s. It does not run in CI.
 
+The alignment has two models. ``alignment.m`` follows the first draft with a head register of one word, and
+its findings shaped the specification. ``alignment_queue.m`` follows the link front end and the framing voter
+as built, with the head queue of two words.
+
 The rules below marked as corrected differ from the protocol as first drafted. The specification and the RTL
 take the corrected rules, and each counterexample is listed as a directed test at the end of this document.
+The faults Q1 and Q2 found in the RTL's alignment rules are corrected in the RTL, Q3 is removed with Q1, and Q4
+is open.
 
 Running the models
 ------------------
 
 Rumur 2025.02.02 generates the verifier, which is compiled with ``cc -O2 -mcx16`` and runs on 4 threads.
+``alignment_depth5`` and ``alignment_late`` are copies of ``alignment_queue.m`` with other constants, which
+``mk/model.mk`` writes into the build folder. ``ALIGNMENT_RULES`` sets constants in these three models. By
+default they check the rules of the RTL, and
+``ALIGNMENT_RULES="FULL_LEFT_OUT=false LATE_BEHIND=false FAILURE_KEPT=false"`` gives the rules before the
+corrections of Q1 and Q2, on which those faults were found. ``alignment.m`` is not in the default list and runs
+with ``make model MODEL_NAMES=alignment``.
 
 .. list-table::
    :header-rows: 1
 
    * - model
      - size
-     - states
-     - rules fired
+     - rules of the RTL
+     - rules before Q1 and Q2
      - run time
    * - ``flush.m``
      - 4-word buffer, 2-word records, pointers modulo 8
-     - 39,196
-     - 782,032
+     - 39,196 states, 782,032 rules fired
+     - same
      - 1 s
    * - ``link_reset.m``
      - write pointer modulo 8
-     - 15,484
-     - 99,019
+     - 15,484 states, 99,019 rules fired
+     - same
      - below 1 s
+   * - ``alignment_queue``
+     - 3 links, DEPTH 4, skew up to 2 words in range
+     - 1,899,358 states, 4,739,728 rules fired
+     - fails (Q3) after 1,695,200 states
+     - 53 s, 45 s
+   * - ``alignment_depth5``
+     - 3 links, DEPTH 5, skew up to 3 words in range
+     - 3,354,599 states, 8,271,344 rules fired
+     - fails (Q1) after 3,235,312 states
+     - 86 s, 88 s
+   * - ``alignment_late``
+     - 3 links, DEPTH 7, one link 5 words late
+     - 30,090 states, 69,672 rules fired
+     - fails (Q2) after 35,408 states
+     - below 1 s, 1 s
    * - ``alignment.m``
-     - 3 links, DEPTH 4, skew up to 4 words
-     - 3,127,850
-     - 25,616,432
-     - 93 s
+     - 3 links, DEPTH 4, one-word head register
+     - 3,127,850 states, 25,616,432 rules fired
+     - not applicable
+     - 112 s
+
+A full ``make model`` takes 2 min 51 s with the rules of the RTL, generation and compilation included.
 
 Common modelling
 ----------------
@@ -134,8 +163,8 @@ A link_down seen high during the core's 2-cycle wait sends the core back to the 
 link_down_seen again. A 1-cycle wait after link_down low would already be enough in the model, and 2 cycles
 are kept.
 
-Link alignment and framing voter
---------------------------------
+Link alignment with a one-word head register
+--------------------------------------------
 
 ``alignment.m`` steps the whole link front end and the voter one core cycle at a time. Each link has its
 writer (one word every 2 core cycles, no back-pressure), a DEPTH-entry storage, the synchronized write pointer
@@ -159,8 +188,8 @@ attempt. Covers confirm that a link coming up late ends aligned, that an out-of-
 that overwritten words reach a record and are caught, that a silent link is left out and that restarts
 happen. With the phase-0 tag prediction check removed, the ownership check fails, so it is not vacuous.
 
-The model leaves out the following. The head register holds one word, and a head queue of two words is not
-modelled. DEPTH is 4 against 6 to 12 in the RTL, there are 3 links against 10, the
+The model leaves out the following. The head register holds one word, and the head queue of two words is
+modelled in ``alignment_queue.m`` only. DEPTH is 4 against 6 to 12 in the RTL, there are 3 links against 10, the
 header timeout and the TARGET wait are 16 cycles against 32, and crossing numbers are kept modulo 8 only. A
 link never goes down once it is up. Out-of-range skews and a silent link are only checked with all links up
 from the start. Link masks, parity errors and walking-pattern errors are not modelled, and the rx clock phase
@@ -231,10 +260,137 @@ Phase 0 is the cycle after the voter sees all holders, which is 2 cycles after t
 readable. Links outside the vote (timed out) keep draining their storage, so that a marker clears their
 timeout again.
 
+The RTL takes these rules with three differences, which ``alignment_queue.m`` checks. A leave-out (A1) moves the
+target to T+1 with every holder giving up T, instead of starting at once. The hunt (A5) drops at a fill of
+DEPTH-2 taken from the previous cycle, and a dropping link reports the next tag. The start has a cycle of its own
+(phase 7), so phase 0 comes 2 cycles after the latest marker became the head word.
+
+Link alignment with the head queue
+----------------------------------
+
+``alignment_queue.m`` steps the link front ends and the framing voter one core cycle at a time with the rules and
+registers of the RTL. Each link has its writer (one word every 2 core cycles, no back-pressure), a storage of
+DEPTH slots, the synchronized write pointer with a delay of 2 or 3 core cycles chosen for each word, the head
+queue of two words with a stale flag for each word, the fresh-marker registers, the tag tracker (position,
+forced prediction, tag bits and predicted tag), the dropping register, the header timeout and the record and
+restart registers. The fill is full at DEPTH, reported to the voter in the same cycle and used by the link one
+cycle later, and high at DEPTH-2, used one cycle later in the hunt. The voter has the hunt, target, start and run
+states, the newest tag over holding and dropping links, frame_skip, the target count, the mask of links left out,
+the holder majority of the previous cycle, the phase and the low three bits of the crossing counter. The header
+timeout and the target wait are 32 cycles as in the RTL. Words carry their crossing number modulo 8 and their
+position. A word is stale when its slot was written again before it was read, and the lap bit shows an odd
+number of rewrites only, as in the RTL.
+
+The starting states are those of ``alignment.m``. Link 0 arrives first, links 1 and 2 arrive 0 to 2·DEPTH+1 core
+cycles later, the first word can be at any position of a record, a link can start down and come up once at any
+later cycle, and link 0 can be silent. A skew is in range when the arrival times differ by at most 2(DEPTH-2)
+core cycles. ``alignment_late`` starts links 0 and 1 together at DEPTH 7 and brings link 2 up at any later cycle,
+5 words after them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - kind
+     - starting states
+   * - the good records of a framed crossing hold the same crossing
+     - assertion
+     - all
+   * - a good record holds its four words in order and none of them is stale
+     - assertion
+     - all
+   * - no write pointer of a link that is up passes its read pointer twice
+     - assertion
+     - all
+   * - no stale word is delivered once every participating link has been good at one framed crossing
+     - assertion
+     - in range
+   * - a link that has used its restart does not fail two crossings in a row
+     - assertion
+     - in range
+   * - every participating link is good at one framed crossing within 120 core cycles (140 at DEPTH 5, 160 at
+       DEPTH 7) of the start or of a link coming up
+     - invariant
+     - in range
+
+``EVERY_READ=true`` extends the fourth check to every word that enters a head queue. Covers confirm that a link
+coming up late ends aligned, that an out-of-range link is framed out, that a stale word reaches a head queue,
+that a silent link is left out, that a restart is requested, that a link is left out of a start, that a record
+is given up in the hunt and that the target moves on. In ``alignment_late`` only the first cover and the
+restart apply.
+
+With the rules of the RTL, three changes to the model were each run once to see that the checks are not vacuous.
+Without the dropping report the hunt cycles forever (links 0 and 1 together, link 2 three core cycles later).
+With a head queue of one word, a link in range fails again after its restart. With the fresh-marker condition
+removed no check fails at DEPTH 4 or 5, so the model does not show that rule to be needed.
+
+The model confirms the following rules of the RTL. The hunt threshold of DEPTH-2 with the
+dropping report does not livelock at a skew of DEPTH-2. The two-word queue delivers every word of an in-range
+link before it is written again. The three-crossing window and the drop at full while realigning keep every
+write pointer within two laps.
+
+The model leaves out the following. A link never goes down once it is up. Masks, parity and walking-pattern
+errors, accept bits, error flags, sync and accept errors and the record bus are not modelled, so the suspect rule
+of the tracker is exercised by stale words and tag errors only. DEPTH is 4, 5 and 7 against 6 to 12, there are 3
+links against 10, and crossing numbers are kept modulo 8 only. The Gray code is not modelled, its lag is. The rx
+clock phase drift is represented by the per-word synchronizer delay only, and a slot read in the cycle that it is
+rewritten counts as stale. Out-of-range skews and a silent link are checked only with all links up from the
+start, and a link more than a record late only at DEPTH 7 with one skew.
+
+Faults of the first RTL rules
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Q1. A leave-out at a full holder can repeat forever. Links 1 and 2 hold the target T in the target state when
+link 0 comes up. Link 0 has no valid prediction for up to two records, so links 1 and 2 wait until their storage
+is full. The wait then ends with a majority of holders, link 0 is left out and the target moves to T+1 with
+frame_skip. Links 1 and 2 give up T, but their storage has already been written again, and the words they read
+next are stale, the marker of T+1 among them. Their prediction becomes invalid and no link can hold T+1. The next
+wait ends at a full holder without a majority, the voter returns to the hunt, and the same pattern starts again.
+At DEPTH 5, with links 0, 1 and 2 arriving 0, 1 and 2 core cycles apart and every synchronizer delay at 3 cycles,
+the state repeats every 48 core cycles. A full threshold cannot end a wait before the storage is overwritten,
+because the synchronized fill lags the writes by up to two words. Corrected rule (``FULL_LEFT_OUT``), taken
+by the RTL: the leave-out also leaves out every holder whose storage is full, so the links left out are
+participating & ~(holders & ~link_full) instead of participating & ~holders. The full holders rejoin in run and
+realign there. With this rule the model passes at DEPTH 4 and 5.
+
+Q2. A link that comes up more than a record late is never realigned. This needs DEPTH 7 or more. Links 0 and 1
+are aligned and link 2 comes up 5 words (10 core cycles) after them, which is in range at DEPTH 7. Its marker of
+crossing C reaches the head during crossing C+1, so its predicted tag is one behind the counter. It is neither
+the current tag (no late marker) nor one of the next three, and the link discards it without a failure, in every
+crossing. It never requests a restart, links 0 and 1 keep the crossings framed, and link 2 stays out (the state
+repeats every 8 cycles). When the marker arrives at the boundary between phase 7 and phase 0, synchronizer
+delays of 2 and 3 cycles in turn put it at phase 7 of one crossing and at phase 0 of the crossing after next, so
+the crossing in between has no failure and two failures in a row never happen. Corrected rule, in two parts that
+are both needed (each alone fails in the model) and taken by the RTL. A marker whose predicted tag is 1 to 4
+crossings behind the counter counts as a late marker (``LATE_BEHIND``, late_marker also for head_marker &&
+predicted_valid && ahead[2]). At phase 7 a link keeps failed_last through a crossing in which it neither fails
+nor has a good record (``FAILURE_KEPT``). At DEPTH 6 a link 4 words late has its marker by phase 7, and the same
+case passes with the first rules.
+
+Q3. A link left out of a start can hold a marker without a storage guard. The voter ends a wait at a full holder
+only for participating links, so a link that was left out and then holds the new target's marker holds it for the
+rest of the wait, up to 32 cycles. At DEPTH 4, with links 0, 1 and 2 arriving 0, 0 and 4 core cycles apart, every
+synchronizer delay at 3 cycles and link 0 coming up in the target state, link 2 is left out, holds, and its write
+pointer passes the read pointer twice (9 unread words in 4 slots). The lap bit then shows overwritten words as
+valid. With the change of Q1 the model no longer reaches this at DEPTH 4 or 5. A guard of its own (left-out
+holders counted in the full condition) has not been checked.
+
+Q4. At the largest skew a link in range reads a stale word when a start is repeated. At DEPTH 5, links 0, 1 and
+2 arrive 0, 4 and 6 core cycles apart and link 2 comes up in the target state. With the changes of Q1 and Q2, the
+start is made without link 2, which is then late twice and requests a restart. In the hunt that follows, link 2
+holds an older record than links 0 and 1 while its storage fills behind it. The voter targets the newer tag T and
+link 2 discards its record at one word per cycle, so its marker of T is already stored when it reaches it and is
+not fresh. Every link holds T and none is fresh, the target moves to T+1, and link 0, three words before link 2,
+reads a stale word and sets its overflow flag. No stale word is delivered and the links align within the bound,
+but the margin that the specification derives does not hold here. ``EVERY_READ=true`` shows it. No rule change
+has been checked, and the fault is open. Its cost is one stale word read by the earliest link within the legal
+skew, which sets that link's overflow flag. The stale word is never delivered, so no wrong data reaches the
+record bus, and the links align within the bound.
+
 Directed tests
 --------------
 
-Each counterexample is a testbench case. DEPTH is LINK_FIFO_DEPTH, 8 in the RTL, and skews are arrival
+Each counterexample is a testbench case. DEPTH is LINK_FIFO_DEPTH, 6 in the RTL, and skews are arrival
 differences between links in rx words.
 
 #. Record publishing (F1). Write one complete readout record and check that the published write pointer
@@ -262,13 +418,13 @@ differences between links in rx words.
    restart through test 8. The first phase 0 after the restart must come 2 cycles after the last link's
    marker became readable, and link 0 must be good.
 #. Skew of DEPTH-2 rx periods with synchronizer jitter (A5, A9). Start with link 0 arriving DEPTH-2 rx periods
-   (6 at DEPTH 8) before link 9, with rx clock edges placed so that words are seen after 2 and after 3 core
+   (4 at DEPTH 6) before link 9, with rx clock edges placed so that words are seen after 2 and after 3 core
    cycles. The links must align and stay aligned. A second run with the same word skew and link 0's rx clock
    one core cycle earlier shows link 0 flagged and left out after its one restart.
 #. Link one cycle late at start-up. Start with equal skews and one rx clock half a period behind. All links
    must align at the first start.
-#. Link 4 words earlier than the latest. At DEPTH 8 this skew is in range, the tag of the early link has not
-   arrived at phase 0, and it must be matched to the right crossing.
+#. Link 4 words earlier than the latest. At DEPTH 6 this is the largest skew in range, and the early link must
+   be matched to the right crossing.
 #. Out-of-range early link (A6, A7). Start link 0 DEPTH+1 words before the others. Its records must never be
    good, the overflow count must rise, it must cause one restart only, and the other links must stay good.
 #. Link that just came up (A3). Release rx_rst_n[6] during RUN. The first 2 crossings after the release,
@@ -276,3 +432,18 @@ differences between links in rx words.
 #. Dead links at start. Hold rx_rst_n[2] asserted, and send link 5 without any marker. The start must not
    wait for link 2, must wait for link 5 only until its header timeout of 32 cycles, and the other links must
    align.
+#. Link that cannot hold the target (Q1, Q3). Start with link 1 one word ahead of links 2 to 9 and link 0, which
+   is masked, three words behind them, and retry the start until the hunt ends in a target wait. In its first
+   cycle unmask link 0 and send it a record without markers, so that it cannot hold the target. The wait ends at
+   link 1's full storage. No link that takes part may read a stale word in the target state, and after the start
+   all 10 links must be good. With the first rules link 1 stays in and reads stale words, at DEPTH 6, 8 and 12.
+   The repeating pattern of the model is not reproduced in the testbench.
+#. Link more than a record late (Q2). With links 0 to 8 aligned and equal skews, release rx_rst_n[9] so that
+   link 9 arrives 5 words after the others (4 at DEPTH 6), with its rx clock in the same core cycle as the latest
+   of them. Link 9 must request one restart and then be good, with no sync or overflow flag. With the first rules
+   link 9 is never flagged late and never aligned at DEPTH 8 and 12. The case with markers seen after 2 and after
+   3 core cycles in turn (``FAILURE_KEPT`` alone) is checked in the model only.
+#. Repeated start at the largest skew (Q4). Start with link 0 four words before link 9, release rx_rst_n[9] in the
+   target state so that the start is made without it, and let link 9 request its restart. No overflow flag may be
+   set after the restart on a link within the legal skew. While Q4 is open the RTL can set link 0's, so this
+   case is not in the testbench.

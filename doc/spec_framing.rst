@@ -161,6 +161,8 @@ run, otherwise               marker of one of the next three  hold, or drop once
                              crossings
 run, otherwise               marker matching frame_tag        discard, the link is late for this crossing
                              after phase 0
+run, otherwise               marker of one of the four        discard, the link is late for this crossing
+                             crossings before
 run, otherwise               anything else                    discard
 ============================ ================================ ===============================================
 
@@ -216,9 +218,13 @@ order    at phase 7, a good normal record failed an order check
 The header timeout counts the cycles in which the head word is not a marker and expires at 32. It is cleared in
 every cycle in which the head word is a marker, held or not, and while the link is not up.
 
-A link that takes part and is late, or reads a stale word, in two crossings in a row raises restart_request for
-one cycle, in cycle 8 of the second. It does so once, and again only after it has had a good record or has come
-up again. A link that waits for the marker of a later crossing is neither late nor failing.
+A link that takes part and is late, or reads a stale word, in two crossings without a good record between them
+raises restart_request for one cycle, in cycle 8 of the second. A crossing in which the link is neither good nor
+failing does not end the count, because a marker that arrives on the boundary of phase 7 and phase 0 with a
+changing synchronizer delay fails only every other crossing. The link requests a restart once, and again only
+after it has had a good record or has come up again. A link that waits for the marker of a later crossing is
+neither late nor failing. A link whose marker is one to four crossings behind the counter is late, so a link that
+comes up more than a record behind the others is realigned by its restart.
 
 Framing voter
 ~~~~~~~~~~~~~
@@ -250,14 +256,20 @@ target every participating link holds   start
 target every participating link holds   target with T + 1, frame_skip for one cycle
        T, none fresh
 target 32 cycles after T was chosen,    target with T + 1 and frame_skip, when the holders of T are a
-       or a holder of T is full         majority of the participating links, with the others left out and
-                                        sync_error for them. Otherwise hunt.
+       or a holder of T is full         majority of the participating links. The links that do not hold T
+                                        and the holders that are full are left out, with sync_error for
+                                        them. Otherwise hunt.
 target no link takes part               hunt
 start  one cycle (phase 7)              run, phase 0, the counter's low three bits take T
 run    phase 7, crossing not framed     hunt, voter_restart in cycle 9
 run    phase 0, restart_request from    hunt, voter_restart in cycle 9
        a link
 ====== ================================ ====================================================================
+
+A holder that is full at the leave-out has had its storage written again behind the held record, so it would read
+stale words after it gives up T and could not hold T + 1. It is therefore left out with the others and realigns in
+run. When every participating link is left out, the next cycle has no participating link and the voter returns to
+the hunt.
 
 The newest tag is found from the set of tags that participating links hold or report while dropping: tag t is
 newest when it is in the set and none of t+1 to t+4 (modulo 8) is, so that every other tag is 0 to 3 behind it.

@@ -1,12 +1,22 @@
 MODEL_DIR ?= model/murphi
 MODEL_BUILD ?= build/model
-MODEL_NAMES ?= flush link_reset alignment
+MODEL_NAMES ?= flush link_reset alignment_queue alignment_depth5 alignment_late
 MODEL_THREADS ?= 4
 MODEL_TIME_LIMIT ?= 300
 RUMUR ?= rumur
 MODEL_CC ?= cc
 
-.PHONY: model
+# the head queue model at three sizes, with the constants that ALIGNMENT_RULES sets
+# (ALIGNMENT_RULES="FULL_LEFT_OUT=false LATE_BEHIND=false FAILURE_KEPT=false" gives the rules before Q1 and Q2)
+ALIGNMENT_RULES ?=
+MODEL_QUEUE_NAMES := alignment_queue alignment_depth5 alignment_late
+MODEL_SETTINGS_alignment_queue := $(ALIGNMENT_RULES)
+MODEL_SETTINGS_alignment_depth5 := DEPTH=5 RECOVERY_BOUND=70 $(ALIGNMENT_RULES)
+MODEL_SETTINGS_alignment_late := DEPTH=7 FIRST_HIGH=0 SECOND_LOW=10 SECOND_HIGH=10 SILENT=false JOINING=true \
+  ALL_CASES=false RECOVERY_BOUND=80 $(ALIGNMENT_RULES)
+
+.PHONY: model model-settings
+.PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c
 
 model: $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found, install the rumur package"; exit 1; }
@@ -14,13 +24,12 @@ model: $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 	for name in $(MODEL_NAMES); do \
 	  log=$(MODEL_BUILD)/$$name.log; \
 	  echo "model $$name"; \
-	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$name > $$log 2>&1; \
-	  code=$$?; \
+	  if timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$name > $$log 2>&1; then code=0; else code=$$?; fi; \
 	  if [ $$code -eq 124 ]; then \
 	    echo "model $$name: FAIL, no result within $(MODEL_TIME_LIMIT) s"; status=1; \
 	  elif [ $$code -ne 0 ] || ! grep -q "No error found" $$log; then \
 	    echo "model $$name: FAIL (exit $$code), see $$log"; \
-	    grep -A2 "error trace for\|not hit" $$log | head -20; \
+	    grep -A2 "error trace for\|not hit" $$log | head -20 || true; \
 	    status=1; \
 	  else \
 	    echo "model $$name: PASS, $$(grep -E 'states, .* rules fired' $$log | sed 's/^[[:space:]]*//')"; \
@@ -28,9 +37,24 @@ model: $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 	done; \
 	exit $$status
 
-$(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m
-	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found, install the rumur package"; exit 1; }
+# A setting replaces the value of one constant. The copy is rewritten only when it
+# changes, so that an unchanged model is not compiled again.
+$(addprefix $(MODEL_BUILD)/,$(addsuffix .m,$(MODEL_QUEUE_NAMES))): $(MODEL_BUILD)/%.m: $(MODEL_DIR)/alignment_queue.m model-settings
 	@mkdir -p $(MODEL_BUILD)
+	@cp $< $@.new
+	@for setting in $(MODEL_SETTINGS_$*); do \
+	  name=$${setting%%=*}; \
+	  if [ "$$(grep -c "^  $$name: .*;$$" $@.new)" != 1 ]; then echo "model: no constant $$name in $<"; rm -f $@.new; exit 1; fi; \
+	  sed -i "s/^  $$name: .*;$$/  $$name: $${setting#*=};/" $@.new; \
+	done
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(MODEL_BUILD)/%.m: $(MODEL_DIR)/%.m
+	@mkdir -p $(MODEL_BUILD)
+	cp $< $@
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found, install the rumur package"; exit 1; }
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
 
 $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c

@@ -137,6 +137,12 @@ module framing_voter (
 
   assign target_ends = target_count == 5'd31 || (holders & link_full) != '0;
 
+  // A full holder is left out with the links that do not hold, because its storage may already
+  // have been written again and it could not hold the next target.
+  logic [9:0] leaving;
+
+  assign leaving = participating & ~(holders & ~link_full);
+
   // state
   // frame_tag follows the newest held tag in every cycle of the hunt, keeps the target until the
   // start, where the counter takes it, and then counts with the counter. This keeps the tag choice
@@ -211,8 +217,8 @@ module framing_voter (
             target_count <= '0;
           end else if (target_ends) begin
             if (holders_majority) begin
-              left_out <= participating & ~holders;
-              excluded <= excluded | (participating & ~holders);
+              left_out <= leaving;
+              excluded <= excluded | leaving;
               frame_skip <= 1'b1;
               frame_tag <= frame_tag + 1'b1;
               target_count <= '0;

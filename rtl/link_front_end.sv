@@ -241,6 +241,7 @@ module link_front_end #(
   logic       match_current;
   logic [2:0] ahead;
   logic       match_ahead;
+  logic       match_behind;
   logic       phase_zero;
   logic       phase_delivery;
   logic       aligned;
@@ -303,10 +304,12 @@ module link_front_end #(
   assign participating = link_active && !link_masked;
   assign head_marker = head_valid && head_word[MARKER] && !head_stale;
   assign match_current = head_marker && predicted_valid && predicted == frame_tag;
-  // a link that is not aligned keeps a marker of one of the next three crossings, because an early
-  // link of the legal skew can be more than a record ahead
+  // A link that is not aligned keeps a marker of one of the next three crossings, because an early
+  // link of the legal skew can be more than a record ahead. A marker of one of the four crossings
+  // before is late, so that a link more than a record behind fails and asks for a restart.
   assign ahead = predicted - frame_tag;
   assign match_ahead = head_marker && predicted_valid && ahead != 3'd0 && !ahead[2];
+  assign match_behind = head_marker && predicted_valid && ahead[2];
   assign phase_zero = frame_phase == 3'd0;
   assign phase_delivery = frame_phase == 3'd2 || frame_phase == 3'd4 || frame_phase == 3'd6;
 
@@ -325,7 +328,7 @@ module link_front_end #(
         deliver = phase_zero && match_current && !link_masked;
         drop = !deliver && match_ahead && full;
         discard = head_valid && !deliver && !(match_ahead && !full);
-        late_marker = !phase_zero && match_current;
+        late_marker = (!phase_zero && match_current) || match_behind;
       end
     end else if (frame_targeting) begin
       link_holding = match_current && !frame_skip;
@@ -422,7 +425,9 @@ module link_front_end #(
   // per-crossing state
   // A link that is late, or reads a word written again, in two crossings in a row asks the voter for
   // a restart. It can ask again once it has been good or has come up again. A link that waits for
-  // the marker of a later crossing is neither.
+  // the marker of a later crossing is neither. A crossing that is neither good nor failed keeps the
+  // failure of the one before, because a marker on the phase 7 boundary can fail every other
+  // crossing only.
   logic failed;
   logic failing;
   logic delivered;
@@ -496,8 +501,6 @@ module link_front_end #(
               restart_request <= 1'b1;
               restart_armed <= 1'b0;
             end
-          end else begin
-            failed_last <= 1'b0;
           end
         end else begin
           failing <= failed;

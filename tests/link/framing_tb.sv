@@ -226,6 +226,27 @@ module framing_tb #(
     end
   end
 
+  // a link that takes part in a target wait must never read a stale word
+  localparam logic [1:0] TARGET_STATE = 2'd1;
+
+  logic [9:0] stale_load;
+  bit         check_target = 0;
+  int         target_stale = 0;
+  int         leave_outs = 0;
+
+  for (genvar i = 0; i < 10; i++) begin : g_stale
+    assign stale_load[i] = g_link[i].u_link.load && g_link[i].u_link.read_stale;
+  end
+
+  always @(posedge core_clk) begin
+    if (check_target && u_voter.state == TARGET_STATE && (stale_load & u_voter.participating) != '0) begin
+      target_stale++;
+    end
+    if (check_target && u_voter.left_out != '0) begin
+      leave_outs++;
+    end
+  end
+
   task automatic cycles(input int count);
     repeat (count) @(posedge core_clk);
     #1;
@@ -236,6 +257,8 @@ module framing_tb #(
     clear_errors <= 1'b1;
     @(posedge core_clk);
     clear_errors <= 1'b0;
+    // step past the edge, so that a count window that follows starts after its record
+    #1;
   endtask
 
   task automatic reset_counts();
@@ -425,6 +448,87 @@ module framing_tb #(
     cycles(8 * 10);
     if (framed != 10 || contributions[9] != 0) begin
       fail($sformatf("start with a laggard: %0d framed, link 9 contributed %0d", framed, contributions[9]));
+    end
+
+    // link that cannot hold the target while the others wait for it (Q1)
+    // Link 1 is one word ahead of links 2 to 9 and link 0 three words behind them, masked until the
+    // voter waits for a target. Link 0 then loses the target's marker to a quiet record, and the
+    // wait ends at the first full holder. The full holders must be left out, because their storage
+    // has been written again, so no link that takes part reads a stale word in the target state.
+    // The start is retried with a later release until the hunt ends in a target wait.
+    expect_gapless = 0;
+    begin
+      bit reached;
+      reached = 0;
+      for (int attempt = 0; attempt < 8 && !reached; attempt++) begin
+        core_reset_n = 1'b0;
+        rx_reset_n = '0;
+        cfg_mask <= 10'h001;
+        for (int i = 0; i < 10; i++) begin
+          lag[i] = i == 0 ? 4 : i == 1 ? 0 : 1;
+        end
+        cycles(4 + attempt);
+        rx_reset_n = '1;
+        core_reset_n = 1'b1;
+        for (int waited = 0; waited < 200 && !voter_running && u_voter.state != TARGET_STATE; waited++) begin
+          cycles(1);
+        end
+        reached = u_voter.state == TARGET_STATE;
+      end
+      if (!reached) begin
+        fail("full holder: no target wait reached");
+      end
+    end
+    check_target = 1;
+    cfg_mask <= '0;
+    quiet[0] = 1'b1;
+    cycles(8);
+    quiet[0] = 1'b0;
+    wait_running(400);
+    check_target = 0;
+    cycles(8 * 20);
+    clear_flags();
+    reset_counts();
+    cycles(8 * 10);
+    expect_run("full holder", 10, '1);
+    if (leave_outs == 0) begin
+      fail("full holder: the target wait did not end in a leave-out");
+    end
+    if (target_stale != 0) begin
+      fail($sformatf("full holder: %0d stale reads by links taking part in a target wait", target_stale));
+    end
+
+    // link more than a record late (Q2)
+    // Link 9 comes up five words behind links 0 to 8, or four at DEPTH 6 where that is the largest
+    // skew. Its rx clock is in the same core cycle as the latest of them, so at five words its marker
+    // reaches the head at phase 0 of the next crossing, behind the counter. It must count as late, ask
+    // for one restart and then be aligned with the others.
+    core_reset_n = 1'b0;
+    rx_reset_n = '0;
+    for (int i = 0; i < 10; i++) begin
+      lag[i] = 0;
+    end
+    cycles(4);
+    rx_reset_n[8:0] = '1;
+    core_reset_n = 1'b1;
+    wait_running(400);
+    cycles(8 * 4);
+    lag[9] = DEPTH > 6 ? 5 : 4;
+    reset_counts();
+    rx_reset_n[9] = 1'b1;
+    cycles(8 * 12);
+    if (restarts != 1) begin
+      fail($sformatf("late link: %0d restarts", restarts));
+    end
+    wait_running(400);
+    cycles(8 * 4);
+    clear_flags();
+    reset_counts();
+    expect_gapless = 1;
+    cycles(8 * 10);
+    expect_run("late link", 10, '1);
+    if (flag(4) != '0 || flag(3) != '0) begin
+      fail($sformatf("late link: flags %h", link_flags));
     end
 
     if (failures == 0) begin

@@ -1,0 +1,852 @@
+const
+  -- size
+  LINKS: 3;
+  DEPTH: 4;
+  FILL_HIGH: DEPTH - 2;
+  DISTANCE_MAX: 2 * DEPTH + 2;
+  WORDS: 32;
+  TAGS: 8;
+  HEADER_TIMEOUT: 32;
+  TARGET_WAIT: 32;
+
+  -- start states, offsets in core cycles
+  SKEW_LIMIT: DEPTH - 2;
+  OFFSET_MAX: 2 * DEPTH + 1;
+  FIRST_LOW: 0;
+  FIRST_HIGH: OFFSET_MAX;
+  SECOND_LOW: 0;
+  SECOND_HIGH: OFFSET_MAX;
+  SILENT: true;
+  JOINING: false;
+  ALL_CASES: true;
+
+  -- checks
+  RECOVERY_BOUND: 60;
+  EVERY_READ: false;
+
+  -- rules of Q1 and Q2 as in the RTL, false gives the rules that the findings were made on
+  FULL_LEFT_OUT: true;
+  LATE_BEHIND: true;
+  FAILURE_KEPT: true;
+
+type
+  link_t: 0..LINKS-1;
+  word_t: 0..WORDS-1;
+  tag_t: 0..TAGS-1;
+  phase_t: 0..7;
+  voter_t: enum { HUNT, TARGET, START, RUN };
+
+  link_state: record
+    up: boolean;
+    silent: boolean;
+    offset: 0..OFFSET_MAX;
+    next_word: word_t;
+    distance: 0..DISTANCE_MAX;
+    inflight: 0..2;
+    high: boolean;
+    full: boolean;
+    count: 0..2;
+    head: word_t;
+    head_stale: boolean;
+    second: word_t;
+    second_stale: boolean;
+    stored: boolean;
+    fresh: boolean;
+    position: 0..5;
+    forced: boolean;
+    tag_bits: 0..3;
+    predicted: tag_t;
+    dropping: boolean;
+    timeout: 0..HEADER_TIMEOUT;
+    aligned: boolean;
+    record_error: boolean;
+    record_good: boolean;
+    failing: boolean;
+    failed_last: boolean;
+    restart_armed: boolean;
+    restart_request: boolean;
+    record_first: word_t;
+    record_clean: boolean;
+  end;
+
+var
+  links: array [link_t] of link_state;
+  cycle_parity: 0..1;
+  state: voter_t;
+  phase: phase_t;
+  tag: tag_t;
+  target_count: 0..TARGET_WAIT-1;
+  skip: boolean;
+  excluded: array [link_t] of boolean;
+  holders_majority: boolean;
+  in_range: boolean;
+  rise_left: boolean;
+  settled: boolean;
+  late_joined: boolean;
+  recovery: 0..RECOVERY_BOUND;
+
+function crossing_of(w: word_t): tag_t;
+begin
+  return w / 4;
+end;
+
+function position_of(w: word_t): 0..3;
+begin
+  return w % 4;
+end;
+
+-- the accept bit of word k carries bit k-1 of the crossing
+function accept_bit(w: word_t): 0..1;
+var c: tag_t;
+begin
+  c := crossing_of(w);
+  if position_of(w) = 1 then
+    return c % 2;
+  elsif position_of(w) = 2 then
+    return (c / 2) % 2;
+  elsif position_of(w) = 3 then
+    return (c / 4) % 2;
+  endif;
+  return 0;
+end;
+
+function tag_bit(t: tag_t; p: phase_t): 0..1;
+begin
+  if p = 4 then
+    return (t / 2) % 2;
+  elsif p = 6 then
+    return (t / 4) % 2;
+  endif;
+  return t % 2;
+end;
+
+function is_marker(i: link_t; w: word_t): boolean;
+begin
+  return position_of(w) = 0 & !links[i].silent;
+end;
+
+function fill(i: link_t): 0..DISTANCE_MAX;
+begin
+  return links[i].distance - links[i].inflight;
+end;
+
+function active(i: link_t): boolean;
+begin
+  return links[i].up & links[i].timeout < HEADER_TIMEOUT;
+end;
+
+function parity_of(i: link_t): 0..1;
+begin
+  return links[i].offset % 2;
+end;
+
+-- the oldest word in flight can show up after 2 or after 3 cycles
+function unresolved(i: link_t): boolean;
+begin
+  return links[i].up & links[i].inflight = 1 & cycle_parity != parity_of(i);
+end;
+
+procedure clear_link(i: link_t);
+begin
+  links[i].distance := 0;
+  links[i].inflight := 0;
+  undefine links[i].high;
+  undefine links[i].full;
+  links[i].count := 0;
+  undefine links[i].head;
+  undefine links[i].head_stale;
+  undefine links[i].second;
+  undefine links[i].second_stale;
+  links[i].stored := false;
+  links[i].fresh := false;
+  links[i].position := 0;
+  links[i].forced := false;
+  undefine links[i].tag_bits;
+  undefine links[i].predicted;
+  links[i].dropping := false;
+  links[i].timeout := 0;
+  links[i].aligned := false;
+  links[i].record_error := false;
+  links[i].record_good := false;
+  links[i].failing := false;
+  links[i].failed_last := false;
+  links[i].restart_armed := true;
+  links[i].restart_request := false;
+  undefine links[i].record_first;
+  undefine links[i].record_clean;
+end;
+
+-- rebase after the link reset handshake
+procedure come_up(i: link_t);
+begin
+  clear_link(i);
+  links[i].up := true;
+  links[i].high := false;
+  links[i].full := false;
+  recovery := 0;
+  settled := false;
+end;
+
+-- idle fields to fixed values, so that equal behaviour gives equal states
+procedure tidy();
+begin
+  for i: link_t do
+    if !links[i].up then
+      clear_link(i);
+      links[i].restart_armed := false;
+    else
+      if links[i].count < 2 then
+        undefine links[i].second;
+        undefine links[i].second_stale;
+      endif;
+      if links[i].count = 0 then
+        undefine links[i].head;
+        undefine links[i].head_stale;
+      endif;
+      if links[i].position = 0 | links[i].position >= 4 then
+        links[i].forced := false;
+      endif;
+      if links[i].forced | links[i].position < 2 | links[i].position > 3 then
+        undefine links[i].tag_bits;
+      elsif links[i].position = 2 then
+        links[i].tag_bits := links[i].tag_bits % 2;
+      endif;
+      if !(links[i].position = 4 | links[i].dropping | (links[i].forced & links[i].position >= 1 & links[i].position <= 3)) then
+        undefine links[i].predicted;
+      endif;
+      if state != HUNT then
+        undefine links[i].high;
+      endif;
+      if state != RUN then
+        undefine links[i].full;
+      endif;
+      if state != HUNT & state != TARGET then
+        links[i].fresh := false;
+      endif;
+      if state = START | (state = RUN & phase >= 1 & phase <= 6) then
+        links[i].stored := false;
+      endif;
+      if state != RUN | phase = 0 then
+        links[i].aligned := false;
+      endif;
+      if !links[i].aligned | phase = 7 then
+        links[i].record_error := false;
+      endif;
+      if !links[i].aligned then
+        undefine links[i].record_first;
+        undefine links[i].record_clean;
+      endif;
+      if state != RUN | phase != 7 then
+        links[i].record_good := false;
+      endif;
+      if state != RUN | phase != 0 then
+        links[i].restart_request := false;
+      endif;
+    endif;
+  endfor;
+  if state != TARGET then
+    undefine target_count;
+    holders_majority := false;
+  endif;
+  if state = HUNT then
+    undefine tag;
+  endif;
+  if state = HUNT | state = TARGET then
+    undefine phase;
+  endif;
+end;
+
+-- crossing numbers only matter modulo 8 and relative to each other, so every state is rotated to link 0's crossing 0
+procedure normalize();
+var k: tag_t;
+begin
+  k := crossing_of(links[0].next_word);
+  for i: link_t do
+    links[i].next_word := (links[i].next_word + WORDS - 4 * k) % WORDS;
+    if !isundefined(links[i].head) then
+      links[i].head := (links[i].head + WORDS - 4 * k) % WORDS;
+    endif;
+    if !isundefined(links[i].second) then
+      links[i].second := (links[i].second + WORDS - 4 * k) % WORDS;
+    endif;
+    if !isundefined(links[i].record_first) then
+      links[i].record_first := (links[i].record_first + WORDS - 4 * k) % WORDS;
+    endif;
+    if !isundefined(links[i].predicted) then
+      links[i].predicted := (links[i].predicted + TAGS - k) % TAGS;
+    endif;
+    if !isundefined(links[i].tag_bits) then
+      if links[i].position = 2 then
+        links[i].tag_bits := (links[i].tag_bits + TAGS - k) % 2;
+      else
+        links[i].tag_bits := (links[i].tag_bits + TAGS - k) % 4;
+      endif;
+    endif;
+  endfor;
+  if !isundefined(tag) then
+    tag := (tag + TAGS - k) % TAGS;
+  endif;
+end;
+
+ruleset fast0: boolean; fast1: boolean; fast2: boolean; rise0: boolean; rise1: boolean; rise2: boolean do
+rule "core cycle"
+  (fast0 -> unresolved(0)) &
+  (fast1 -> unresolved(1)) &
+  (fast2 -> unresolved(2)) &
+  (rise0 -> !links[0].up & cycle_parity = parity_of(0)) &
+  (rise1 -> !links[1].up & cycle_parity = parity_of(1)) &
+  (rise2 -> !links[2].up & cycle_parity = parity_of(2)) &
+  ((rise0 | rise1 | rise2) -> rise_left) &
+  !(rise0 & rise1) & !(rise0 & rise2) & !(rise1 & rise2)
+==>
+var
+  fast: array [link_t] of boolean;
+  rise: array [link_t] of boolean;
+  now_fill: array [link_t] of 0..DISTANCE_MAX;
+  readable: array [link_t] of boolean;
+  link_full: array [link_t] of boolean;
+  head_valid: array [link_t] of boolean;
+  head_marker: array [link_t] of boolean;
+  valid: array [link_t] of boolean;
+  match_current: array [link_t] of boolean;
+  match_ahead: array [link_t] of boolean;
+  match_behind: array [link_t] of boolean;
+  deliver: array [link_t] of boolean;
+  discard: array [link_t] of boolean;
+  drop: array [link_t] of boolean;
+  holding: array [link_t] of boolean;
+  late: array [link_t] of boolean;
+  late_marker: array [link_t] of boolean;
+  hunt_drop: array [link_t] of boolean;
+  link_dropping: array [link_t] of boolean;
+  link_tag: array [link_t] of tag_t;
+  consume: array [link_t] of boolean;
+  load: array [link_t] of boolean;
+  load_head: array [link_t] of boolean;
+  participating: array [link_t] of boolean;
+  holders: array [link_t] of boolean;
+  present: array [tag_t] of boolean;
+  ahead: tag_t;
+  running: boolean;
+  targeting: boolean;
+  delivery_phase: boolean;
+  taking: 0..LINKS;
+  holder_count: 0..LINKS;
+  good_count: 0..LINKS;
+  all_holding: boolean;
+  all_waiting: boolean;
+  newest_found: boolean;
+  newest_tag: tag_t;
+  newest: boolean;
+  single_tag: boolean;
+  fresh_holder: boolean;
+  majority: boolean;
+  target_ends: boolean;
+  restart_requested: boolean;
+  all_good: boolean;
+  first_set: boolean;
+  first: word_t;
+  tag_error: boolean;
+  suspect: boolean;
+  failed: boolean;
+  read_entry: word_t;
+  read_stale: boolean;
+  laps: 0..DISTANCE_MAX;
+  age: 0..3;
+  was_stored: boolean;
+  next_state: voter_t;
+begin
+  fast[0] := fast0;
+  fast[1] := fast1;
+  fast[2] := fast2;
+  rise[0] := rise0;
+  rise[1] := rise1;
+  rise[2] := rise2;
+  running := state = RUN;
+  targeting := state = TARGET | state = START;
+  delivery_phase := running & (phase = 2 | phase = 4 | phase = 6);
+
+  -- link front ends, combinational
+  for i: link_t do
+    now_fill[i] := fill(i);
+    readable[i] := links[i].up & now_fill[i] > 0;
+    link_full[i] := links[i].up & now_fill[i] >= DEPTH;
+    head_valid[i] := links[i].count > 0;
+    head_marker[i] := head_valid[i] & !links[i].head_stale & is_marker(i, links[i].head);
+    valid[i] := links[i].position = 4;
+    match_current[i] := false;
+    match_ahead[i] := false;
+    match_behind[i] := false;
+    if state != HUNT & head_marker[i] & valid[i] then
+      ahead := (links[i].predicted + TAGS - tag) % TAGS;
+      match_current[i] := ahead = 0;
+      match_ahead[i] := ahead >= 1 & ahead <= 3;
+      match_behind[i] := ahead >= 4;
+    endif;
+    hunt_drop[i] := false;
+    if state = HUNT & head_marker[i] & valid[i] then
+      hunt_drop[i] := links[i].high | (skip & !links[i].dropping);
+    endif;
+    link_dropping[i] := hunt_drop[i] | links[i].dropping;
+    if !isundefined(links[i].predicted) then
+      if hunt_drop[i] then
+        link_tag[i] := (links[i].predicted + 1) % TAGS;
+      else
+        link_tag[i] := links[i].predicted;
+      endif;
+    endif;
+
+    deliver[i] := false;
+    discard[i] := false;
+    drop[i] := false;
+    holding[i] := false;
+    late[i] := false;
+    late_marker[i] := false;
+    if running then
+      if links[i].aligned & phase != 0 & phase != 7 then
+        deliver[i] := delivery_phase & head_valid[i];
+        late[i] := delivery_phase & !head_valid[i];
+      else
+        deliver[i] := phase = 0 & match_current[i];
+        drop[i] := !deliver[i] & match_ahead[i] & links[i].full;
+        discard[i] := head_valid[i] & !deliver[i] & !(match_ahead[i] & !links[i].full);
+        late_marker[i] := (phase != 0 & match_current[i]) | (LATE_BEHIND & match_behind[i]);
+      endif;
+    elsif targeting then
+      holding[i] := match_current[i] & !skip;
+      drop[i] := head_marker[i] & valid[i] & skip;
+      discard[i] := head_valid[i] & !holding[i];
+    else
+      drop[i] := hunt_drop[i];
+      holding[i] := head_marker[i] & valid[i] & !hunt_drop[i];
+      discard[i] := head_valid[i] & !holding[i];
+    endif;
+    consume[i] := deliver[i] | discard[i];
+    load[i] := readable[i] & (links[i].count != 2 | consume[i]);
+    load_head[i] := load[i] & (links[i].count = 0 | (links[i].count = 1 & consume[i]));
+  endfor;
+
+  -- framing voter, combinational
+  taking := 0;
+  holder_count := 0;
+  good_count := 0;
+  fresh_holder := false;
+  target_ends := false;
+  restart_requested := false;
+  for t: tag_t do
+    present[t] := false;
+  endfor;
+  for i: link_t do
+    participating[i] := active(i) & !excluded[i];
+    holders[i] := participating[i] & holding[i];
+    if participating[i] then
+      taking := taking + 1;
+    endif;
+    if holders[i] then
+      holder_count := holder_count + 1;
+      if links[i].fresh then
+        fresh_holder := true;
+      endif;
+      if link_full[i] then
+        target_ends := true;
+      endif;
+    endif;
+    if participating[i] & (holding[i] | link_dropping[i]) then
+      present[link_tag[i]] := true;
+    endif;
+    if participating[i] & links[i].record_good then
+      good_count := good_count + 1;
+    endif;
+    if running & phase = 0 & links[i].restart_request then
+      restart_requested := true;
+    endif;
+  endfor;
+  all_holding := taking > 0 & holder_count = taking;
+  all_waiting := taking > 0;
+  for i: link_t do
+    if participating[i] & !(holding[i] | link_dropping[i]) then
+      all_waiting := false;
+    endif;
+  endfor;
+  newest_found := false;
+  newest_tag := 0;
+  single_tag := true;
+  for t: tag_t do
+    newest := present[t] & !present[(t + 1) % TAGS] & !present[(t + 2) % TAGS] & !present[(t + 3) % TAGS] & !present[(t + 4) % TAGS];
+    if newest then
+      newest_found := true;
+      newest_tag := t;
+    elsif present[t] then
+      single_tag := false;
+    endif;
+  endfor;
+  if running then
+    majority := 2 * good_count > taking;
+  else
+    majority := 2 * holder_count > taking;
+  endif;
+  if state = TARGET & target_count = TARGET_WAIT - 1 then
+    target_ends := true;
+  endif;
+
+  -- framed crossing, every good record is the same crossing, whole and in order
+  if running & phase = 7 & majority then
+    first_set := false;
+    all_good := true;
+    for i: link_t do
+      if participating[i] & links[i].record_good then
+        assert links[i].record_clean "good record holds a word that is overwritten or out of order";
+        if first_set then
+          assert links[i].record_first = first "framed crossing mixes two crossings";
+        else
+          first := links[i].record_first;
+          first_set := true;
+        endif;
+      elsif participating[i] then
+        all_good := false;
+      endif;
+    endfor;
+    if all_good then
+      recovery := 0;
+      settled := true;
+    endif;
+  endif;
+
+  -- link front ends, registers
+  for i: link_t do
+    if cycle_parity = parity_of(i) then
+      links[i].next_word := (links[i].next_word + 1) % WORDS;
+      if links[i].up then
+        links[i].distance := links[i].distance + 1;
+        links[i].inflight := links[i].inflight + 1;
+      endif;
+    endif;
+
+    if links[i].up then
+      assert links[i].distance <= 2 * DEPTH "write pointer lapped the read pointer twice";
+
+      -- storage read, a slot written in this cycle counts as written again
+      read_stale := false;
+      if load[i] then
+        laps := (links[i].distance - 1) / DEPTH;
+        read_entry := (links[i].next_word + WORDS - links[i].distance + DEPTH * laps) % WORDS;
+        read_stale := laps % 2 = 1;
+        if EVERY_READ & in_range & settled then
+          assert !read_stale "word read after it was overwritten";
+        endif;
+      endif;
+
+      -- checks
+      if deliver[i] & in_range & settled then
+        assert !links[i].head_stale "overwritten word delivered after the links had aligned";
+      endif;
+      tag_error := false;
+      if deliver[i] & phase != 0 then
+        tag_error := accept_bit(links[i].head) != tag_bit(tag, phase);
+      endif;
+      suspect := head_valid[i] & (links[i].head_stale | tag_error);
+      failed := links[i].failing | late[i] | late_marker[i] | (load[i] & read_stale);
+
+      links[i].restart_request := false;
+      if running then
+        if phase = 0 then
+          links[i].aligned := deliver[i];
+          if deliver[i] then
+            links[i].record_error := links[i].head_stale;
+            links[i].record_first := links[i].head;
+            links[i].record_clean := !links[i].head_stale;
+          endif;
+        elsif deliver[i] then
+          links[i].record_error := links[i].record_error | tag_error | links[i].head_stale;
+          if links[i].head_stale | links[i].head != (links[i].record_first + phase / 2) % WORDS then
+            links[i].record_clean := false;
+          endif;
+        elsif late[i] then
+          links[i].aligned := false;
+        endif;
+        if phase = 6 then
+          links[i].record_good := deliver[i] & !links[i].record_error & !tag_error & !links[i].head_stale;
+        endif;
+        if phase = 7 then
+          links[i].failing := false;
+          if links[i].record_good then
+            links[i].failed_last := false;
+            links[i].restart_armed := true;
+          elsif active(i) & failed then
+            if in_range then
+              assert links[i].restart_armed | !links[i].failed_last "link in range fails again after its restart";
+            endif;
+            if links[i].failed_last & links[i].restart_armed then
+              links[i].restart_request := true;
+              links[i].restart_armed := false;
+              links[i].failed_last := false;
+            else
+              links[i].failed_last := true;
+            endif;
+          elsif !FAILURE_KEPT then
+            links[i].failed_last := false;
+          endif;
+        else
+          links[i].failing := failed;
+        endif;
+      else
+        links[i].aligned := false;
+        links[i].record_good := false;
+        links[i].failed_last := false;
+        links[i].failing := false;
+      endif;
+
+      -- tag tracker
+      if consume[i] then
+        if drop[i] then
+          links[i].position := 1;
+          links[i].forced := true;
+          links[i].predicted := (links[i].predicted + 1) % TAGS;
+        elsif suspect & !links[i].forced then
+          links[i].position := 5;
+        elsif head_marker[i] then
+          links[i].position := 1;
+          links[i].forced := false;
+        elsif links[i].position != 0 & links[i].position != 5 then
+          if links[i].forced then
+          elsif links[i].position = 1 then
+            links[i].tag_bits := accept_bit(links[i].head);
+          elsif links[i].position = 2 then
+            links[i].tag_bits := links[i].tag_bits % 2 + 2 * accept_bit(links[i].head);
+          elsif links[i].position = 3 then
+            links[i].predicted := (links[i].tag_bits + 4 * accept_bit(links[i].head) + 1) % TAGS;
+          endif;
+          links[i].position := links[i].position + 1;
+        endif;
+      endif;
+
+      -- giving up a record in the hunt
+      if running | targeting then
+        links[i].dropping := false;
+      elsif drop[i] then
+        links[i].dropping := true;
+      elsif holding[i] then
+        links[i].dropping := false;
+      endif;
+
+      -- header timeout
+      if head_marker[i] then
+        links[i].timeout := 0;
+      elsif links[i].timeout < HEADER_TIMEOUT then
+        links[i].timeout := links[i].timeout + 1;
+      endif;
+
+      -- fill thresholds, used one cycle later
+      links[i].full := link_full[i];
+      links[i].high := now_fill[i] >= FILL_HIGH;
+
+      -- fresh marker
+      was_stored := links[i].stored;
+      links[i].stored := readable[i] & (now_fill[i] != 1 | !load[i]);
+      links[i].fresh := load_head[i] & now_fill[i] = 1 & !was_stored;
+
+      -- head queue
+      if consume[i] & links[i].count = 2 then
+        links[i].head := links[i].second;
+        links[i].head_stale := links[i].second_stale;
+      endif;
+      if load_head[i] then
+        links[i].head := read_entry;
+        links[i].head_stale := read_stale;
+      elsif load[i] then
+        links[i].second := read_entry;
+        links[i].second_stale := read_stale;
+      endif;
+      if consume[i] then
+        links[i].count := links[i].count - 1;
+      endif;
+      if load[i] then
+        links[i].count := links[i].count + 1;
+        links[i].distance := links[i].distance - 1;
+      endif;
+
+      -- synchronizer, 2 or 3 cycles after the write
+      if links[i].inflight > 0 then
+        age := (cycle_parity + 2 - parity_of(i)) % 2 + 2 * (links[i].inflight - 1);
+        if age >= 2 | (age = 1 & fast[i]) then
+          links[i].inflight := links[i].inflight - 1;
+        endif;
+      endif;
+    endif;
+
+    if rise[i] then
+      come_up(i);
+      rise_left := false;
+      late_joined := true;
+    endif;
+  endfor;
+
+  -- framing voter, registers
+  next_state := state;
+  skip := false;
+  switch state
+  case HUNT:
+    tag := newest_tag;
+    if all_waiting & newest_found & !(all_holding & single_tag) then
+      next_state := TARGET;
+      target_count := 0;
+    elsif all_waiting & newest_found & fresh_holder then
+      next_state := START;
+      phase := 7;
+    elsif all_waiting then
+      skip := true;
+    endif;
+
+  case TARGET:
+    if taking = 0 then
+      next_state := HUNT;
+      for i: link_t do
+        excluded[i] := false;
+      endfor;
+    elsif all_holding & fresh_holder then
+      next_state := START;
+      phase := 7;
+      for i: link_t do
+        excluded[i] := false;
+      endfor;
+    elsif all_holding then
+      skip := true;
+      tag := (tag + 1) % TAGS;
+      target_count := 0;
+    elsif target_ends then
+      if holders_majority then
+        for i: link_t do
+          if participating[i] & (!holders[i] | (FULL_LEFT_OUT & link_full[i])) then
+            excluded[i] := true;
+          endif;
+        endfor;
+        skip := true;
+        tag := (tag + 1) % TAGS;
+        target_count := 0;
+      else
+        next_state := HUNT;
+        for i: link_t do
+          excluded[i] := false;
+        endfor;
+      endif;
+    else
+      target_count := target_count + 1;
+    endif;
+
+  case START:
+    next_state := RUN;
+    phase := 0;
+
+  case RUN:
+    if restart_requested then
+      next_state := HUNT;
+    endif;
+    if phase = 7 then
+      tag := (tag + 1) % TAGS;
+      if !majority then
+        next_state := HUNT;
+      endif;
+    endif;
+    phase := (phase + 1) % 8;
+  endswitch;
+  holders_majority := majority;
+  state := next_state;
+
+  cycle_parity := 1 - cycle_parity;
+  tidy();
+  normalize();
+  if in_range & cycle_parity = 0 & recovery < RECOVERY_BOUND & exists i: link_t do links[i].up endexists then
+    recovery := recovery + 1;
+  endif;
+end;
+end;
+
+ruleset offset1: FIRST_LOW..FIRST_HIGH; offset2: SECOND_LOW..SECOND_HIGH; up0: boolean; up1: boolean; up2: boolean; silent0: boolean; start: 0..3 do
+startstate "links at their skews"
+var
+  low: 0..OFFSET_MAX;
+  high: 0..OFFSET_MAX;
+  offset: array [link_t] of 0..OFFSET_MAX;
+  up: array [link_t] of boolean;
+begin
+  offset[0] := 0;
+  offset[1] := offset1;
+  offset[2] := offset2;
+  up[0] := up0;
+  up[1] := up1;
+  up[2] := up2 & !JOINING;
+  low := OFFSET_MAX;
+  high := 0;
+  rise_left := true;
+  for i: link_t do
+    links[i].silent := silent0 & i = 0;
+    links[i].offset := offset[i];
+    links[i].next_word := (WORDS + start - offset[i] / 2) % WORDS;
+    links[i].up := false;
+    clear_link(i);
+    links[i].restart_armed := false;
+    excluded[i] := false;
+    if up[i] then
+      come_up(i);
+    endif;
+    if !links[i].silent & offset[i] < low then
+      low := offset[i];
+    endif;
+    if !links[i].silent & offset[i] > high then
+      high := offset[i];
+    endif;
+  endfor;
+  cycle_parity := 0;
+  state := HUNT;
+  undefine phase;
+  undefine tag;
+  undefine target_count;
+  skip := false;
+  holders_majority := false;
+  in_range := high - low <= 2 * SKEW_LIMIT;
+  rise_left := in_range;
+  late_joined := false;
+  settled := false;
+  recovery := 0;
+  normalize();
+end;
+end;
+
+invariant "links align"
+  recovery < RECOVERY_BOUND;
+
+assume "only the last link joins late"
+  !JOINING | (links[0].up & links[1].up);
+
+assume "links ordered by offset"
+  links[1].offset <= links[2].offset;
+
+assume "links outside the skew range start up"
+  in_range | (links[0].up & links[1].up & links[2].up);
+
+assume "a silent link only with the other links up and no late link"
+  !links[0].silent | (SILENT & links[0].up & links[1].up & links[2].up);
+
+cover "link that came up late is aligned"
+  late_joined & state = RUN & phase = 7 & forall i: link_t do active(i) -> links[i].record_good endforall;
+
+cover "out-of-range link framed out"
+  !ALL_CASES | (!in_range & state = RUN & phase = 7 & exists i: link_t do active(i) & !links[i].record_good endexists);
+
+cover "stale word in the head queue"
+  !ALL_CASES | (exists i: link_t do links[i].count > 0 & links[i].head_stale endexists);
+
+cover "silent link left out"
+  !ALL_CASES | (links[0].silent & state = RUN & !active(0));
+
+cover "restart requested"
+  exists i: link_t do links[i].restart_request endexists;
+
+cover "link left out of a start"
+  !ALL_CASES | (exists i: link_t do excluded[i] endexists);
+
+cover "record given up in the hunt"
+  !ALL_CASES | (state = HUNT & exists i: link_t do links[i].dropping endexists);
+
+cover "target moved on"
+  !ALL_CASES | (state = TARGET & skip);
