@@ -9,11 +9,11 @@ module cluster_delay (
 
   // each crossing takes one slot of eight words at {slot, word}. The write and
   // read slot counters step once per crossing in the same order, so a crossing is
-  // read from the slot it was written to. Its reads start two cycles after its
-  // last write, and its slot is written again only 32 crossings (256 cycles or
-  // more) later, so a read never meets a write at the same address
+  // read from the slot it was written to. Word k is written in cycle 17 + k and
+  // read in cycle 22 + k, so a read meets a write only at another word of the
+  // slot, and a slot is written again only 32 crossings (256 cycles or more) later
 
-  // write side, words in cycles 13 to 20
+  // write side, words in cycles 17 to 24
   logic [2:0]  write_word;
   logic [4:0]  write_slot;
   logic        write_enable;
@@ -35,12 +35,12 @@ module cluster_delay (
   end
 
   // read side, addresses in cycles 22 to 29
-  logic [1:0] read_pending;
+  logic [4:0] read_pending;
   logic [2:0] read_word;
   logic [4:0] read_slot;
   logic       read_enable;
 
-  assign read_enable = read_pending[1] || read_word != 3'd0;
+  assign read_enable = read_pending[4] || read_word != 3'd0;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -48,7 +48,7 @@ module cluster_delay (
       read_word <= '0;
       read_slot <= '0;
     end else begin
-      read_pending <= {read_pending[0], write_enable && write_word == 3'd7};
+      read_pending <= {read_pending[3:0], list_valid};
       if (read_enable) begin
         read_word <= read_word + 3'd1;
         if (read_word == 3'd7) begin
@@ -84,7 +84,7 @@ module cluster_delay (
       data_pending <= '0;
       data_word <= '0;
     end else begin
-      data_pending <= {data_pending[0], read_pending[1]};
+      data_pending <= {data_pending[0], read_pending[4]};
       if (data_valid) begin
         data_word <= data_word + 3'd1;
       end

@@ -16,13 +16,22 @@ module cluster_merger (
   typedef logic [WIDTH-1:0] entry_t;
 
   // crossing timing, bit c high in cycle c
-  logic [13:9] cycle_valid;
+  logic [17:9] cycle_valid;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       cycle_valid <= '0;
     end else begin
-      cycle_valid <= {cycle_valid[12:9], record_valid};
+      cycle_valid <= {cycle_valid[16:9], record_valid};
+    end
+  end
+
+  // The paths between the banks are timed over two cycles (constraints/func.sdc).
+  // That holds because each bank loads two cycles after the one before it and
+  // record_valid pulses are at least eight cycles apart, which is checked here.
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      assert (cycle_valid[15:9] == '0);
     end
   end
 
@@ -65,7 +74,7 @@ module cluster_merger (
     pair_lists <= pair_merged;
   end
 
-  // cycle 9: merge links 0-3 and 4-7
+  // cycles 9 and 10: merge links 0-3 and 4-7
   entry_t [15:0] quad_merged;
   entry_t [15:0] quad_lists;
   logic          quad_clk;
@@ -83,7 +92,7 @@ module cluster_merger (
 
   clock_gate u_gate_quad (
     .clk        (clk),
-    .enable     (cycle_valid[9]),
+    .enable     (cycle_valid[10]),
     .test_enable(scan_enable),
     .clk_gated  (quad_clk)
   );
@@ -92,7 +101,7 @@ module cluster_merger (
     quad_lists <= quad_merged;
   end
 
-  // cycle 10: links 0-7, levels 1 to 3
+  // cycles 11 and 12: links 0-7, levels 1 to 3
   entry_t [15:0] octet_merging;
   entry_t [15:0] octet_partial;
   logic          octet_clk;
@@ -110,7 +119,7 @@ module cluster_merger (
 
   clock_gate u_gate_octet (
     .clk        (clk),
-    .enable     (cycle_valid[10]),
+    .enable     (cycle_valid[12]),
     .test_enable(scan_enable),
     .clk_gated  (octet_clk)
   );
@@ -119,7 +128,7 @@ module cluster_merger (
     octet_partial <= octet_merging;
   end
 
-  // cycle 11: last level of links 0-7, then add links 8-9, levels 1 and 2.
+  // cycles 13 and 14: last level of links 0-7, then add links 8-9, levels 1 and 2.
   // links 8-9 are read from pair_lists, which holds them until cycle 16
   entry_t [15:0] octet_list;
   entry_t [19:0] all_merging;
@@ -151,7 +160,7 @@ module cluster_merger (
 
   clock_gate u_gate_all (
     .clk        (clk),
-    .enable     (cycle_valid[11]),
+    .enable     (cycle_valid[14]),
     .test_enable(scan_enable),
     .clk_gated  (all_clk)
   );
@@ -160,7 +169,7 @@ module cluster_merger (
     all_partial <= all_merging;
   end
 
-  // cycle 12: levels 3 to 5 into the sorted list
+  // cycles 15 and 16: levels 3 to 5 into the sorted list
   entry_t [19:0] all_list;
   logic [239:0]  sorted_next;
   logic [239:0]  sorted;
@@ -184,7 +193,7 @@ module cluster_merger (
 
   clock_gate u_gate_sorted (
     .clk        (clk),
-    .enable     (cycle_valid[12]),
+    .enable     (cycle_valid[16]),
     .test_enable(scan_enable),
     .clk_gated  (sorted_clk)
   );
@@ -193,12 +202,12 @@ module cluster_merger (
     sorted <= sorted_next;
   end
 
-  // cycle 13 on: delay line to the output registers
+  // cycle 17 on: delay line to the output registers
   cluster_delay u_delay (
     .clk        (clk),
     .reset_n    (reset_n),
     .scan_enable(scan_enable),
-    .list_valid (cycle_valid[13]),
+    .list_valid (cycle_valid[17]),
     .list       (sorted),
     .l2_cluster (l2_cluster)
   );

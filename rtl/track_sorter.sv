@@ -29,6 +29,15 @@ module track_sorter (
     end
   end
 
+  // The paths between the banks are timed over four cycles (constraints/func.sdc).
+  // That holds because each bank loads four cycles after the one before it and
+  // record_valid pulses are at least eight cycles apart, which is checked here.
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      assert (cycle_valid[15:9] == '0);
+    end
+  end
+
   // track entries
   entry_t [39:0] entries;
 
