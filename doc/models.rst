@@ -329,6 +329,12 @@ dropping report does not livelock at a skew of DEPTH-2. The two-word queue deliv
 link before it is written again. The three-crossing window and the drop at full while realigning keep every
 write pointer within two laps.
 
+A variant in which link_full is registered, so that the voter sees the full threshold one cycle later in the
+target state, also passes all three models (1,887,732, 3,385,215 and 30,090 states). The model does not check
+that a link taking part reads no stale word in the target state, and the directed test of Q1 fails with that
+variant at DEPTH 6, 8 and 12. A holder one word behind the full holder is not full at the leave-out and then reads
+its next word one cycle later, after it was written again. link_full therefore stays combinational.
+
 The model leaves out the following. A link never goes down once it is up. Masks, parity and walking-pattern
 errors, accept bits, error flags, sync and accept errors and the record bus are not modelled, so the suspect rule
 of the tracker is exercised by stale words and tag errors only. DEPTH is 4, 5 and 7 against 6 to 12, there are 3

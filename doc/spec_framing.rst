@@ -55,12 +55,15 @@ DEPTH POINTER_WIDTH Offset Codes used
 Read side
 ^^^^^^^^^
 
-The synchronized Gray code is converted back to an index. The read pointer, an address and a lap bit on
-core_clk, gives the fill, the number of stored words that the reader sees, which is the write index less the read
-index modulo 2 x DEPTH. A word is read only when the fill is above zero, so the storage flops are sampled by the
-core clock only after the synchronized pointer has shown them written. The read multiplexer is the only logic
-between the storage and the head queue, and together with the two synchronizer inputs it forms the link's
-crossing paths to core_clk, bounded by the constraints.
+The read pointer on core_clk is kept as a storage address and as an index in the offset code of the write pointer
+(index + OFFSET), whose top bit is the lap bit because OFFSET + DEPTH is half the code range. The fill, the number
+of stored words that the reader sees, is the write index less the read index modulo 2 x DEPTH. A word is read only
+when the fill is above zero, so the storage flops are sampled by the core clock only after the synchronized
+pointer has shown them written. The tests for a fill of zero and of one word compare the synchronized Gray code
+with the Gray codes of the read pointer and of the next read pointer, so no arithmetic lies between the
+synchronizer and the head queue. The read multiplexer is the only logic between the storage and the head queue,
+and together with the two synchronizer inputs it forms the link's crossing paths to core_clk, bounded by the
+constraints.
 
 The head queue holds the two oldest words read from the storage. It takes a word in every cycle in which the
 fill is above zero and it has room, counting the room that a consumption in the same cycle makes. Its front word
@@ -71,9 +74,10 @@ queue together hold DEPTH + 2 words.
 The synchronized fill lags the writes by up to two words, so it cannot show an overwrite in time. Instead, a word
 whose stored lap bit differs from the read lap was written again before it was read. Such a stale word sets the
 overflow flag when it enters the head queue, is never taken as a marker, makes its record not good and its
-prediction invalid. The fill only limits how long a link keeps a marker. It is full at DEPTH, reported to the voter
-at once (link_full) and used by the link one cycle later, and high at DEPTH - 2, used by the link one cycle later
-in the hunt.
+prediction invalid. The fill only limits how long a link keeps a marker. It is full at DEPTH, reported to the
+voter at once (link_full) and used by the link one cycle later, and high at DEPTH - 2, used by the link one cycle
+later in the hunt. The synchronized Gray code is decoded by a prefix tree of XORs, and both thresholds are
+compared on the signed difference of the two codes, so the wrap modulo 2 x DEPTH needs no second adder.
 
 A fresh marker is one that entered the head queue as the only readable word in the cycle in which it became
 readable, with nothing stored before it. Its arrival is then known to the cycle, and the link reports it
@@ -166,11 +170,12 @@ run, otherwise               marker of one of the four        discard, the link 
 run, otherwise               anything else                    discard
 ============================ ================================ ===============================================
 
-A link that drops a record in the hunt reports the next tag from the same cycle on, so a link that waits is seen
-waiting in every cycle. Without that, the gaps between two held records of links whose storages fill at different
-times can keep the voter from ever seeing all links wait at once. A masked link is never aligned and delivers
-nothing, but it follows the other rules, so that it is aligned at the first phase 0 after it is unmasked. The
-voter leaves masked links out of every count, and their record on the record bus is 0.
+The full and high thresholds in the table are those of the previous cycle's fill. A link that drops a record in
+the hunt reports the next tag from the same cycle on, so a link that waits is seen waiting in every cycle. Without
+that, the gaps between two held records of links whose storages fill at different times can keep the voter from
+ever seeing all links wait at once. A masked link is never aligned and delivers nothing, but it follows the other
+rules, so that it is aligned at the first phase 0 after it is unmasked. The voter leaves masked links out of every
+count, and their record on the record bus is 0.
 
 A link that is not aligned keeps a marker of any of the next three crossings, not only of the next one. A link
 at the largest legal skew sees its marker up to 2(DEPTH - 2)c + 4c before that crossing's phase 0, which is 24c,
@@ -301,12 +306,15 @@ Cycle Phase      Logic
 9     1          sync and accept flags visible, voter_restart after a restart
 ===== ========== ========================================================================================
 
-record_crossing, record_contribute, record_accept and record_raw hold from cycle 8 until they are loaded again
-at the end of the next phase 7, so they are stable until the next record_valid. The longest core_clk paths run
-from a link's registers through its hold and drop decisions and the voter's choice of tag to the voter's state,
-and from the synchronized pointer through the fill to the end of a target wait. The link's hunt thresholds are
-therefore taken from the previous cycle's fill. The storage read multiplexer and the word checks lie between
-registers of the link front end itself.
+record_crossing, record_contribute, record_accept and record_raw hold from cycle 8 until they are loaded again at
+the end of the next phase 7, so they are stable until the next record_valid. The longest core_clk paths run from a
+link's registers through its hold and drop decisions and the voter's choice of tag to the voter's state. Every
+link output that the voter reads leaves the link from a register or from the head word logic, except link_full, so
+the synchronized pointer reaches the voter through the Gray decode, one subtraction and the full compare, and
+otherwise only the threshold registers and, through the Gray code compare, the head queue. The voter takes
+link_full in the same cycle because a wait that ends one cycle later lets a holder one word behind the full holder
+read a stale word after the leave-out. The storage read multiplexer and the word checks lie between registers of
+the link front end itself.
 
 Storage depth and skew
 ~~~~~~~~~~~~~~~~~~~~~~

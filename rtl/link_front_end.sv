@@ -123,34 +123,65 @@ module link_front_end #(
     end
   end
 
-  // storage fill as seen through the synchronized pointer
-  logic [POINTER_WIDTH-1:0] write_code;
-  logic [POINTER_WIDTH-1:0] write_index;
-  logic [POINTER_WIDTH-1:0] read_index;
-  logic [POINTER_WIDTH:0]   difference;
-  logic [POINTER_WIDTH-1:0] fill;
+  // read pointer in the code of the write pointer
+  // The read pointer is kept as an offset index like the decoded write pointer, so that the fill
+  // needs one subtraction. Its top bit is the lap bit, because the offset and DEPTH add up to half
+  // the code range.
+  localparam int CODE_FIRST = OFFSET;
+  localparam int CODE_LAST = OFFSET + 2 * DEPTH - 1;
+
+  logic [POINTER_WIDTH-1:0] read_code;
+  logic [POINTER_WIDTH-1:0] read_code_next;
   logic [ADDRESS_WIDTH-1:0] read_address;
   logic                     read_lap;
 
-  for (genvar b = 0; b < POINTER_WIDTH; b++) begin : g_code
-    assign write_code[b] = ^write_gray_sync[POINTER_WIDTH-1:b];
+  assign read_lap = read_code[POINTER_WIDTH-1];
+  assign read_code_next = read_code == POINTER_WIDTH'(CODE_LAST) ? POINTER_WIDTH'(CODE_FIRST) : read_code + 1'b1;
+
+  // gray decode as a prefix tree of xors
+  localparam int DECODE_LEVELS = $clog2(POINTER_WIDTH);
+
+  logic [POINTER_WIDTH-1:0] prefix [0:DECODE_LEVELS];
+  logic [POINTER_WIDTH-1:0] write_code;
+
+  assign prefix[0] = write_gray_sync;
+
+  for (genvar level = 0; level < DECODE_LEVELS; level++) begin : g_decode
+    assign prefix[level+1] = prefix[level] ^ (prefix[level] >> (1 << level));
   end
 
-  assign write_index = write_code - POINTER_WIDTH'(OFFSET);
-  assign read_index = POINTER_WIDTH'(read_address) + (read_lap ? POINTER_WIDTH'(DEPTH) : '0);
-  assign difference = {1'b0, write_index} - {1'b0, read_index};
-  assign fill = difference[POINTER_WIDTH-1:0] + (difference[POINTER_WIDTH] ? POINTER_WIDTH'(2 * DEPTH) : '0);
+  assign write_code = prefix[DECODE_LEVELS];
+
+  // fill thresholds
+  // The empty and one-word tests compare gray codes, which keeps the subtraction off the paths
+  // into the head queue. The full and high thresholds are compared on the signed difference, so
+  // that the modulo 2 x DEPTH wrap needs no second adder.
+  logic [POINTER_WIDTH-1:0] read_gray;
+  logic [POINTER_WIDTH-1:0] read_gray_next;
+  logic [POINTER_WIDTH:0]   difference;
+  logic                     readable;
+  logic                     single;
+  logic                     full_now;
+  logic                     high_now;
+  logic                     full;
+  logic                     high;
+
+  assign read_gray = read_code ^ (read_code >> 1);
+  assign read_gray_next = read_code_next ^ (read_code_next >> 1);
+  assign readable = link_up && write_gray_sync != read_gray;
+  assign single = write_gray_sync == read_gray_next;
+
+  assign difference = {1'b0, write_code} - {1'b0, read_code};
+  assign full_now = difference[POINTER_WIDTH] ? difference >= (POINTER_WIDTH+1)'(2 ** (POINTER_WIDTH + 1) - DEPTH)
+                                              : difference >= (POINTER_WIDTH+1)'(DEPTH);
+  assign high_now = difference[POINTER_WIDTH] ? difference >= (POINTER_WIDTH+1)'(2 ** (POINTER_WIDTH + 1) - DEPTH - 2)
+                                              : difference >= (POINTER_WIDTH+1)'(FILL_HIGH);
 
   // The synchronized fill lags the writes, so it cannot show an overwrite. A word read with a lap
   // bit that differs from the read lap is one that was written again, and counts as an overflow.
-  // The fill only limits how long a link keeps a marker, at DEPTH (full) and in the hunt at
-  // DEPTH - 2 (high), both used one cycle later.
-  logic readable;
-  logic full;
-  logic high;
-
-  assign readable = link_up && fill != '0;
-  assign link_full = link_up && fill >= POINTER_WIDTH'(DEPTH);
+  // link_full stays combinational. Registered, it ends a target wait one cycle later, and a holder
+  // one word behind the full one then reads a stale word after the leave-out.
+  assign link_full = link_up && full_now;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -158,7 +189,7 @@ module link_front_end #(
       high <= 1'b0;
     end else begin
       full <= link_full;
-      high <= link_up && fill >= POINTER_WIDTH'(FILL_HIGH);
+      high <= link_up && high_now;
     end
   end
 
@@ -184,21 +215,21 @@ module link_front_end #(
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       head_count <= '0;
+      read_code <= POINTER_WIDTH'(CODE_FIRST);
       read_address <= '0;
-      read_lap <= 1'b0;
     end else if (rebase) begin
       head_count <= '0;
-      read_address <= write_index >= POINTER_WIDTH'(DEPTH) ? ADDRESS_WIDTH'(write_index - POINTER_WIDTH'(DEPTH))
-                                                           : ADDRESS_WIDTH'(write_index);
-      read_lap <= write_index >= POINTER_WIDTH'(DEPTH);
+      read_code <= write_code;
+      read_address <= write_code[POINTER_WIDTH-1] ? ADDRESS_WIDTH'(write_code)
+                                                  : ADDRESS_WIDTH'(write_code - POINTER_WIDTH'(OFFSET));
     end else if (!link_up) begin
       head_count <= '0;
     end else begin
       head_count <= head_count - 2'(consume) + 2'(load);
       if (load) begin
+        read_code <= read_code_next;
         if (read_address == ADDRESS_WIDTH'(DEPTH - 1)) begin
           read_address <= '0;
-          read_lap <= !read_lap;
         end else begin
           read_address <= read_address + 1'b1;
         end
@@ -227,8 +258,8 @@ module link_front_end #(
       stored <= 1'b0;
       link_fresh <= 1'b0;
     end else begin
-      stored <= readable && (fill != POINTER_WIDTH'(1) || !load);
-      link_fresh <= load_head && fill == POINTER_WIDTH'(1) && !stored;
+      stored <= readable && (!single || !load);
+      link_fresh <= load_head && single && !stored;
     end
   end
 
