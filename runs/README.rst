@@ -1,0 +1,18 @@
+Runs
+====
+
+One row per run that decided something. Timing is setup at ss_100C_1v60 in mode func, read by OpenSTA on the
+database of the stage reached, with the flow's estimated parasitics before routing.
+
+=== ================================ ============= ========== ========== ======= ========== ===== ===============
+Run Change                           Stage         WNS (ns)   TNS (ns)   Hold    Overflow   DRC   Cells (area)
+=== ================================ ============= ========== ========== ======= ========== ===== ===============
+01  first synthesis, depth 8 then 6  synthesis     not timed  not timed  -       -          -     51,508 (0.696 mm2)
+02  first placement                  placement     -2.88      -4,108     not run -          -     56,333 (0.840 mm2)
+03  prefix-tree compare              placement     -2.48      -281       not run -          -     not counted
+04  multicycle banks, link fill      placement     -1.75      -5.62      not run -          -     56,874 (0.840 mm2)
+=== ================================ ============= ========== ========== ======= ========== ===== ===============
+
+Records: 01_first_synthesis.rst, 02_first_placement.rst, 03_prefix_compare.rst, 04_placement_closed_sorters.rst.
+The layout picture (layout.png) is run 04's placement, drawn by scripts/layout_picture.py from a dump of
+flow/scripts/layout_dump.tcl. No run has reached routing yet, so hold, overflow and DRC have no figures.
