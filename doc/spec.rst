@@ -98,6 +98,30 @@ skew) and the input registers sit by the pins. The east outputs (6.5 ns, neighbo
 inputs (6.1 ns), ro_ready (7.2 ns) and the readout outputs (6.4 ns) count from the mean clock arrival at their
 registers. The scan ports get 30% of the 50 ns shift period.
 
+Timing exceptions
+-----------------
+
+Every exception stands beside its written reason in the constraints, and each one inside a single clock has a
+proof or an assertion.
+
+============================================ ============== =====================================================
+Exception                                    Mode           Proof
+============================================ ============== =====================================================
+track sorter banks, multicycle 4 (hold 3)    func           banks load at cycles 8, 12, 16, 20, 24 from one shift
+                                                            register, and track_sorter asserts that record_valid
+                                                            pulses are eight or more cycles apart (every bench run)
+cluster merger banks, multicycle 2 (hold 1)  func           banks load at cycles 8, 10, 12, 14, 16, and
+                                                            cluster_merger asserts the same spacing
+hold cut to D, DE and GATE of scan flops     shift          with scan_en high every scan flop takes SCD and every
+and clock gates                                             clock gate is open; the scan shift simulation passes
+                                                            through all sixteen chains (make scan-shift)
+set_max_delay 12.0 with hold cut between     func           asynchronous clocks; every crossing is a synchronizer,
+core_clk and each rx_clk and ro_clk                         a Gray pointer or a word read under one (signoff's
+                                                            crossings check)
+set_max_delay 12.0 with hold cut on resets,  func, shift    asynchronous inputs: resets through reset_sync, scan
+scan pins in func, functional pins in shift                 pins idle in func, functional pins held in shift
+============================================ ============== =====================================================
+
 Link storage depth and skew
 ---------------------------
 

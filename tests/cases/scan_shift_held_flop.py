@@ -20,9 +20,11 @@ chain = []
 buffers = {}
 for match in re.finditer(r"^\s*sky130_fd_sc_hd__(?:buf|clkbuf|dlygate\w*)_\d+\s+(\\\S+|\w+)\s*\(\s*\.A\((\\\S+\s|[^()\s]*)\)\s*,\s*\.X\((\\\S+\s|[^()\s]*)\)", netlist, re.M):
     buffers[match.group(3).strip().lstrip("\\").strip()] = match.group(2).strip().lstrip("\\").strip()
+aliases = dict((left.strip().lstrip("\\").strip(), right.strip().lstrip("\\").strip())
+               for left, right in re.findall(r"\bassign\s+(\\\S+\s|[\w\[\]]+)\s*=\s*(\\\S+\s|[\w\[\]]+)\s*;", netlist))
 while True:
-    while net in buffers:
-        net = buffers[net]
+    while net in buffers or net in aliases:
+        net = buffers.get(net) or aliases[net]
     if net not in drivers:
         break
     match, pins = drivers[net]
