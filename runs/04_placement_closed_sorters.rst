@@ -30,3 +30,23 @@ The floorplan check passes 20 of 20 items: utilization 46.13% outside the keep-o
 met1 to met3, ten link pin slices of 207 um on the west edge, the north and south macro rows with 60 um channels,
 and 16 scan chains with 12,971 flops. The link front ends are placed west of the sorter, but not in their pin
 slices (picture in runs/layout.png), so their input registers are not yet beside their pins.
+
+Clock tree and repair
+---------------------
+
+The same run went on through the stock clock tree step, with the constraints read again after the tree and setup
+and hold repaired at both corners (flow/scripts/post_cts.tcl)::
+
+    [INFO RSZ-0094] Found 330 endpoints with setup violations.
+           0* | ... |   -1.855 |  -64.1 | -137.5 |  330 | u_voter/state[0]
+        final | ... |   -0.113 |   -0.4 |   -0.1 |    1 | u_voter/state[0]
+    [INFO RSZ-0051] Resized 158 instances: 158 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0040] Inserted 31 buffers.
+    [INFO RSZ-0032] Inserted 35 hold buffers.
+
+After the tree the worst setup slack at ss_100C_1v60 is -0.113 ns on one endpoint, the voter state path above,
+within 1% of the period, and the flow's hold repair left no hold violation at its 0.1 ns margin. These are the
+flow's own figures with placement parasitics. Skew and insertion of each tree were not measured yet, because
+scripts/clock_trees.tcl reads extracted parasitics of a routed database. The stock tree builder took core_clk's
+4,978 register sinks and the 36 macro clock pins as separate trees; the hand-planned trunk of the plan is not
+built yet.

@@ -11,6 +11,7 @@ Run Change                           Stage         WNS (ns)   TNS (ns)   Hold   
 02  first placement                  placement     -2.88      -4,108     not run -          -     56,333 (0.840 mm2)
 03  prefix-tree compare              placement     -2.48      -281       not run -          -     not counted
 04  multicycle banks, link fill      placement     -1.75      -5.62      not run -          -     56,874 (0.840 mm2)
+04  (continued)                      clock tree    -0.113     -0.4       flow    -          -     not counted
 === ================================ ============= ========== ========== ======= ========== ===== ===============
 
 Records: 01_first_synthesis.rst, 02_first_placement.rst, 03_prefix_compare.rst, 04_placement_closed_sorters.rst.

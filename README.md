@@ -9,17 +9,19 @@ clock.
 
 ![placed layout](runs/layout.png)
 
-The block is **not signed off**. The figures below come from commit `FIGURES_COMMIT` and the runs named in
-[runs/README.rst](runs/README.rst).
+The block is **not signed off**. The figures below come from commit `ac6a6a1` (RTL, constraints and flow
+scripts) and the runs named in [runs/README.rst](runs/README.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, ss_100C_1v60, mode func | slack >= 0 | PLACED_WNS | PLACED_RUN | open |
-| Placed cells | about 35,000 | PLACED_CELLS | PLACED_RUN | open, see below |
+| Setup, ss_100C_1v60, mode func | slack >= 0 | -1.75 ns placed, -0.113 ns after the clock tree (flow estimate) | run 04 | open |
+| Placed cells | about 35,000 | 56,874 (840,417 um2), taps apart | run 04 | over, see below |
 | Sustained crossing rate | 8.0 core cycles | 8.00 | bench +test=workload | met |
 | L1 latency, every run | 16 cycles | 12 | every bench run | met |
 | Die aspect (width / height) | 1.386 to 1.414 | 1.400 | floorplan | met |
-| Utilization outside the keep-out | 46% | UTIL | PLACED_RUN | see check_floorplan |
+| Utilization outside the keep-out | 46% | 46.13% | run 04 | met |
+| Scan shift, every chain | 16 chains | 16 of 16 pass on the placed netlist (12,971 flops) | run 04, `make scan-shift-placed` | met before routing |
+| No control output unknown after reset (four-state) | l1_valid, l2_valid, ro_valid | 3 of 3 known | `make reset-x` | met |
 | Hold, every corner, both modes | slack >= 0 | not reached | | open |
 | core_clk skew / insertion | 0.6 / 3.5 ns | not reached | | open |
 | rx_clk skew / insertion | 0.5 / 3.0 ns | not reached | | open |
