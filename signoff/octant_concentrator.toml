@@ -68,4 +68,4 @@ reason = "in test mode each reset pin drives its domain through the reset_sync b
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for its scan flop and stitches sixteen chains; the RTL ties scan_out low and reads neither scan_in nor scan_en"
+reason = "the flow swaps every flop for its scan flop and stitches sixteen chains; the RTL ties scan_out low, reads no scan_in, and takes scan_en only at the clock gates"
