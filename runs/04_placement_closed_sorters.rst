@@ -50,3 +50,16 @@ flow's own figures with placement parasitics. Skew and insertion of each tree we
 scripts/clock_trees.tcl reads extracted parasitics of a routed database. The stock tree builder took core_clk's
 4,978 register sinks and the 36 macro clock pins as separate trees; the hand-planned trunk of the plan is not
 built yet.
+
+Global route
+------------
+
+Global routing on met1 to met4 finished with no overflow (usage 26.5%, 5.99 m of wire, 64,576 nets)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Total          2540603        672581           26.47%             0 /  0 /  0
+
+The repair that follows it, with global-route parasitics, ended at -0.049 ns on one endpoint
+(u_tracks/pair_partial[131], the one-cycle path from the record bus into the first track bank) after resizing 409
+cells and adding 121 buffers, and added 40 hold buffers. Detailed routing was started and had not finished when
+this record was written.

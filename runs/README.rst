@@ -12,8 +12,12 @@ Run Change                           Stage         WNS (ns)   TNS (ns)   Hold   
 03  prefix-tree compare              placement     -2.48      -281       not run -          -     not counted
 04  multicycle banks, link fill      placement     -1.75      -5.62      not run -          -     56,874 (0.840 mm2)
 04  (continued)                      clock tree    -0.113     -0.4       flow    -          -     not counted
+04  (continued)                      global route  -0.049     -0.0       flow    0          -     not counted    
+05  scratch route, own scripts       detailed rte  not read   not read   see rec not read   -     903,435 um2
 === ================================ ============= ========== ========== ======= ========== ===== ===============
 
-Records: 01_first_synthesis.rst, 02_first_placement.rst, 03_prefix_compare.rst, 04_placement_closed_sorters.rst.
+Records: 01_first_synthesis.rst, 02_first_placement.rst, 03_prefix_compare.rst, 04_placement_closed_sorters.rst,
+05_scratch_route_trees.rst.
 The layout picture (layout.png) is run 04's placement, drawn by scripts/layout_picture.py from a dump of
-flow/scripts/layout_dump.tcl. No run has reached routing yet, so hold, overflow and DRC have no figures.
+flow/scripts/layout_dump.tcl. Run 04's global route has no overflow. No run of the committed flow has finished detailed routing yet, so hold
+after routing and DRC have no figures.
