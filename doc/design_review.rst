@@ -125,6 +125,26 @@ specification.
      - Records are published whole, so the readout side finishes the started one from the buffer
      - ``+test=reset_core``, ``make model``
 
+Found later
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Link 0 stops for 14 records and resumes 14 crossings behind, so its tags read two crossings ahead. The start
+       targets the newest held tag, which is link 0's, link 0 fills before the others hold it, no majority forms,
+       and framing stops for 2,400 cycles although nine links are healthy
+     - serious
+     - Open. The target should be the tag that most links hold, the newest on a tie, with the alignment model rerun
+     - ``+test=link_errors`` (fails, listed in signoff/pending)
+
 Not reached by either review: channel capacity between the macros, scan_clk arrival across the twelve trees
 against the shift-mode port windows, and mask or depth changes in the middle of a crossing. The last is settled in
 the interface chapter (registers sampled for each phase 7) and exercised by ``+test=commands``.
