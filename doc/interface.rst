@@ -302,7 +302,8 @@ status word 4   [31:24] dropped_full, [23:16] dropped_stale, [15:8] flush_losses
 =============== ===================================================================================================
 
 A status record shows the flags and counters as they are in the cycle its header is written, so a CLEAR_ERRORS
-taken before that cycle is included. Counters saturate at 255.
+taken two or more cycles before that cycle is included. A CLEAR_ERRORS sent ahead of a STATUS_REQUEST is
+always included. Counters saturate at 255.
 
 Readout port
 ~~~~~~~~~~~~

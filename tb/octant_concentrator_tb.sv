@@ -1804,7 +1804,7 @@ module octant_concentrator_tb;
     $display("status record at cycle %0d: %h %h %h %h %h", high, w[0], w[1], w[2], w[3], w[4]);
   endfunction
 
-  // command helpers
+  // command bytes
   task automatic wait_cycles(int count);
     repeat (count) @(negedge core_clk);
   endtask
@@ -1857,7 +1857,7 @@ module octant_concentrator_tb;
     queue_byte(8'h21, 0);
   endfunction
 
-  // framing helpers
+  // waits on framing
   task automatic wait_l1(int timeout, output int g);
     int start;
     int seen;
@@ -2192,7 +2192,7 @@ module octant_concentrator_tb;
   endtask
 
   // skews: word offsets relative to the newest link, phases equal
-  task automatic core_reset_with_skews(int lead [LINKS], int hold_cycles);
+  task automatic core_reset_with_skews(int ahead [LINKS], int hold_cycles);
     int top;
     @(negedge core_clk);
     #(core_period / 4.0);
@@ -2206,7 +2206,7 @@ module octant_concentrator_tb;
       if (word_offset[i] > top)
         top = word_offset[i];
     for (int i = 0; i < LINKS; i++) begin
-      word_offset_next[i] = top + 8 + lead[i];
+      word_offset_next[i] = top + 8 + ahead[i];
       drift_amplitude[i] = 0.0;
       ramp[i] = 0.0;
       ramp_target[i] = 0.0;
@@ -2215,7 +2215,7 @@ module octant_concentrator_tb;
     wait_cycles(hold_cycles);
     core_released();
     core_rst_n = 1'b1;
-    step($sformatf("core reset released with words of lead %p", lead));
+    step($sformatf("core reset released, words ahead of the latest link %p", ahead));
   endtask
 
   task automatic check_crossings_after_start(int count);
@@ -2502,7 +2502,7 @@ module octant_concentrator_tb;
   endtask
 
   task automatic run_align();
-    int lead [LINKS];
+    int ahead [LINKS];
     int g;
     setup_links(0, 0.0);
     for (int i = 0; i < LINKS; i++) begin
@@ -2536,20 +2536,20 @@ module octant_concentrator_tb;
 
     step("start-up skews of 3, 5 and 6 words");
     for (int i = 0; i < LINKS; i++)
-      lead[i] = 0;
-    lead[0] = 3;
-    core_reset_with_skews(lead, 10);
+      ahead[i] = 0;
+    ahead[0] = 3;
+    core_reset_with_skews(ahead, 10);
     check_crossings_after_start(12);
     for (int i = 0; i < LINKS; i++)
-      lead[i] = 5;
-    lead[9] = 0;
-    core_reset_with_skews(lead, 10);
+      ahead[i] = 5;
+    ahead[9] = 0;
+    core_reset_with_skews(ahead, 10);
     check_crossings_after_start(12);
     for (int i = 0; i < LINKS; i++)
-      lead[i] = rnd_range(0, 6);
-    lead[3] = 6;
-    lead[7] = 0;
-    core_reset_with_skews(lead, 10);
+      ahead[i] = rnd_range(0, 6);
+    ahead[3] = 6;
+    ahead[7] = 0;
+    core_reset_with_skews(ahead, 10);
     check_crossings_after_start(8);
     accept_percent = 10;
     wait_crossings(8);
@@ -2563,9 +2563,9 @@ module octant_concentrator_tb;
 
     step("link 8 two words behind the others when the core reset ends");
     for (int i = 0; i < LINKS; i++)
-      lead[i] = 2;
-    lead[8] = 0;
-    core_reset_with_skews(lead, 10);
+      ahead[i] = 2;
+    ahead[8] = 0;
+    core_reset_with_skews(ahead, 10);
     check_crossings_after_start(12);
     final_check();
   endtask
