@@ -32,11 +32,14 @@ scripts) and the runs named in [runs/README.rst](runs/README.rst).
 ## What is closed and what is open
 
 Closed: the specification (doc/), the full-size RTL of every unit, the reference model and its vectors, the
-protocol models (`make model`), the unit tests, the testbench runs listed in design.json except the one named
-in signoff/pending, the constraints of both modes, and the flow through detailed placement.
+protocol models (`make model`), the unit tests, seven of the nine testbench runs, and the constraints of both modes. The flow runs through detailed placement, the
+clock tree and global routing (run 04).
 
-Open: timing closure through the clock tree and routing, the first full sign-off run, scan shift on the final
-netlist, and everything listed in signoff/pending. The placed cell count is well above the planned 35,000 because
+Open: detailed routing and the first full sign-off run in both modes, scan shift on the final netlist, the
+hand-planned core_clk trunk, scan_clk balance in mode shift, mutants and coverage in CI, and what
+signoff/pending lists. Two bench runs fail and stay in as listed misses: align, whose skews still assume depth 8
+(a bench fault), and link_errors, which found a start livelock behind a link that resumes far out of range (a
+design fault, doc/design_review.rst T1). The placed cell count is well above the planned 35,000 because
 the two merge networks are about twice their estimates; LINK_FIFO_DEPTH is therefore 6, the legal depth nearest
 35,000 (runs/01_first_synthesis.rst).
 
