@@ -22,11 +22,33 @@ foreach line [split $messages "\n"] {
   }
 }
 
+# check_setup also lists endpoints whose only requirement is a set_max_delay from an
+# unclocked input (the scan_in pins in mode func), so each listed pin is looked up again
+# and counts only if no path to it has a requirement
 sta::redirect_string_begin
-set constrained [check_setup -unconstrained_endpoints -verbose]
+check_setup -unconstrained_endpoints -verbose
 set report [sta::redirect_string_end]
-if {!$constrained} {
-  utl::warn FLW 22 "unconstrained endpoints:\n$report"
+set unconstrained {}
+foreach line [split $report "\n"] {
+  set name [string trim $line]
+  if {$name == "" || [string match "Warning:*" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin == ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin == ""} {
+    utl::warn FLW 23 "unparsed line of check_setup: $line"
+    incr failures
+    continue
+  }
+  if {[llength [find_timing_paths -to $pin -path_delay max]] == 0} {
+    lappend unconstrained $name
+  }
+}
+if {[llength $unconstrained] > 0} {
+  utl::warn FLW 22 "unconstrained endpoints:\n[join $unconstrained \n]"
   incr failures
 }
 
