@@ -61,5 +61,8 @@ Global routing on met1 to met4 finished with no overflow (usage 26.5%, 5.99 m of
 
 The repair that follows it, with global-route parasitics, ended at -0.049 ns on one endpoint
 (u_tracks/pair_partial[131], the one-cycle path from the record bus into the first track bank) after resizing 409
-cells and adding 121 buffers, and added 40 hold buffers. Detailed routing was started and had not finished when
-this record was written.
+cells and adding 121 buffers, and added 40 hold buffers. The antenna repair that follows in
+flow/scripts/post_global_route.tcl (repair_antennas -iterations 5 -ratio_margin 30) ran for over 50 minutes
+without finishing and was stopped, so no global-route database was saved and detailed routing was not reached.
+Its cost at this size has to be looked at before the next route (fewer iterations, or the repair after
+detailed routing).

@@ -19,5 +19,5 @@ Run Change                           Stage         WNS (ns)   TNS (ns)   Hold   
 Records: 01_first_synthesis.rst, 02_first_placement.rst, 03_prefix_compare.rst, 04_placement_closed_sorters.rst,
 05_scratch_route_trees.rst.
 The layout picture (layout.png) is run 04's placement, drawn by scripts/layout_picture.py from a dump of
-flow/scripts/layout_dump.tcl. Run 04's global route has no overflow. No run of the committed flow has finished detailed routing yet, so hold
-after routing and DRC have no figures.
+flow/scripts/layout_dump.tcl. Run 04's global route has no overflow; its antenna repair did not finish and was stopped, so no run of the
+committed flow has reached detailed routing, and hold after routing and DRC have no figures.
