@@ -39,11 +39,12 @@ awk -v stage="$(1)" \
 endef
 
 # A stage is redone when the content of its inputs changes. Each stamp holds a
-# hash of its input files and of its own section of flow/config.mk, and is
-# rewritten only when that hash changes, so new dates alone redo nothing.
+# hash of its input files (name and content, not folder) and of its own section
+# of flow/config.mk, and is rewritten only when that hash changes, so new dates
+# and another checkout folder alone redo nothing.
 define stamp
 	@mkdir -p $(@D)
-	@{ for file in $(1); do (cd $(ROOT) && sha256sum $${file#$(ROOT)/}); done; \
+	@{ for file in $(1); do printf '%s ' "$${file##*/}"; sha256sum < "$$file"; done; \
 	  $(if $(2),$(call settings,$(2)),true); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef

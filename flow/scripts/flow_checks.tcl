@@ -39,7 +39,7 @@ foreach line [split $report "\n"] {
     set pin [get_ports -quiet $name]
   }
   if {$pin == ""} {
-    utl::warn FLW 23 "unparsed line of check_setup: $line"
+    utl::warn FLW 33 "unparsed line of check_setup: $line"
     incr failures
     continue
   }
