@@ -136,10 +136,17 @@ After a core reset, and whenever the voter restarts, framing starts again as fol
 1. Every participating link discards words until its head word is a marker with a valid predicted tag, and then
    holds it. A holding link whose storage, as seen through the synchronized write pointer, holds
    LINK_FIFO_DEPTH - 2 words gives up that record and holds the next marker.
-2. When every participating link holds a marker, the voter chooses the target crossing tag T as the newest held
-   tag, the one from which every other held tag is 0 to 3 behind modulo 8. Links holding an older tag discard
-   records until they hold the marker predicted as T. If no held tag is newest in this sense, every link gives up
-   one record and step 2 is repeated.
+2. When every participating link holds a marker and they do not all hold the same tag, the voter chooses the
+   target crossing tag T. A held tag t qualifies when more than half of the participating links hold t or t - 1
+   (modulo 8), since a link one crossing behind reaches t by giving up one record. T is the later of the
+   qualifying tags, or, where none qualifies, the newest held tag (the one from which every other held tag is 0
+   to 3 behind modulo 8, or 0 where no tag is newest). Links holding another tag discard records until they hold
+   the marker predicted as T. Within the legal skew every held tag is T or T - 1, and T is the newest tag. A link
+   whose tags read further from the majority, such as one resumed many crossings behind, does not reach T and is
+   left out at step 4.
+   The tag has three bits, so a link that is a multiple of eight crossings away from the others, less what its
+   storage can absorb, holds a marker that reads as T and is aligned with that other crossing. No check at the
+   link can tell it apart.
 3. Phase 0 of crossing T starts two core cycles after the last participating link's marker of T became its head
    word. This needs the marker of at least one link to be fresh, that is to have become the head word in the
    cycle in which it could first be read. When every link holds T and none is fresh, every link gives up one

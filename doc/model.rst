@@ -117,7 +117,7 @@ phases at which words are delivered, or the two cycles between a command and the
 A command given between two calls of ``crossing`` applies to the second of them.
 
 The framing start is not modelled. The caller gives the target tag to ``start`` and states which links are
-aligned and what each delivered. The tag tracker, the hunt for a valid marker, the choice of the newest tag, a
+aligned and what each delivered. The tag tracker, the hunt for a valid marker, the choice of the target tag, a
 link left out at a start, the header timeout, realignment, and the restart requested by a link that is late four
 times are left to the testbench. Header timeouts and overflows are inputs to ``crossing``, which sets their flags
 and removes timed-out links from the participating set.

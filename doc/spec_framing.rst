@@ -249,9 +249,9 @@ link drops one record and the voter targets T + 1, whose marker reaches the late
 ====== ================================ ====================================================================
 State  Left when                        Next
 ====== ================================ ====================================================================
-hunt   every participating link holds   target with T, the newest tag
-       or drops, a newest tag T exists,
-       and not all hold the same tag
+hunt   every participating link holds   target with T, the target tag
+       or drops, and not all hold the
+       same tag
 hunt   every participating link holds   start (in the next cycle, phase 7)
        the same tag, one of them fresh
 hunt   every participating link holds   hunt, frame_skip for one cycle
@@ -276,10 +276,16 @@ stale words after it gives up T and could not hold T + 1. It is therefore left o
 run. When every participating link is left out, the next cycle has no participating link and the voter returns to
 the hunt.
 
-The newest tag is found from the set of tags that participating links hold or report while dropping: tag t is
-newest when it is in the set and none of t+1 to t+4 (modulo 8) is, so that every other tag is 0 to 3 behind it.
-frame_tag follows the newest tag in every cycle of the hunt, keeps T in the target and start states, and then
-counts with the crossing counter. The majority of holders for a leave-out is taken one cycle before it is used,
+The target tag is found from the tags that participating links hold or report while dropping. Tag t qualifies
+when it is held and more than half of the participating links hold t or t-1 (modulo 8); the target is the later of
+two qualifying tags (at most two qualify, and they are adjacent, since their link sets overlap). Where none
+qualifies, the target is the newest tag: t is newest when it is in the set and none of t+1 to t+4 (modulo 8) is,
+so that every other tag is 0 to 3 behind it, or 0 when no tag is newest. Within the legal skew every held tag is T
+or T-1, so the two rules agree. The rule by majority keeps a link whose tags read ahead of the rest, such as a link
+resumed 14 crossings behind, from drawing the target after it (finding T1): it discards, is left out when the wait
+ends and is flagged in run. frame_tag follows the target tag in every cycle of the hunt, keeps T in the target and
+start states, and then counts with the crossing counter. The target tag reaches only frame_tag, not the state
+register. The majority of holders for a leave-out is taken one cycle before it is used,
 which keeps the count off the path to the state register.
 
 In run, the counter increments at the end of every phase 7. At phase 7 the voter counts the good records of

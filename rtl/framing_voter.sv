@@ -102,6 +102,38 @@ module framing_voter (
 
   assign single_tag = present == newest;
 
+  // target tag
+  // A held tag t qualifies when a majority of the participating links wait with t or with the tag
+  // before it, since a link one crossing behind reaches t by giving up one record. The target is
+  // the later of two qualifying tags, or the newest tag when none qualifies. A link whose tags read
+  // ahead of the majority, such as one resumed many crossings behind, is so left out of the start
+  // instead of drawing every other link after it.
+  logic [7:0][9:0] at_tag;
+  logic [7:0]      qualifies;
+  logic [2:0]      majority_tag;
+  logic            any_qualifies;
+  logic [2:0]      target_tag;
+
+  for (genvar t = 0; t < 8; t++) begin : g_target
+    for (genvar i = 0; i < 10; i++) begin : g_link
+      assign at_tag[t][i] = waiting[i] && link_tag[3*i +: 3] == 3'(t);
+    end
+    assign qualifies[t] = present[t]
+                       && {ones(at_tag[t] | at_tag[(t+7)%8]), 1'b0} > {1'b0, participating_count};
+  end
+
+  always_comb begin
+    majority_tag = '0;
+    for (int t = 0; t < 8; t++) begin
+      if (qualifies[t] && !qualifies[(t+1)%8]) begin
+        majority_tag = 3'(t);
+      end
+    end
+  end
+
+  assign any_qualifies = qualifies != '0;
+  assign target_tag = any_qualifies ? majority_tag : newest_tag;
+
   // The start needs a holder whose marker has just arrived, so that phase 0 comes exactly two cycles
   // after the latest link's marker. When every link holds but none has just arrived, all give up one
   // record and wait for the next.
@@ -109,27 +141,29 @@ module framing_voter (
 
   assign fresh_holder = (holders & link_fresh) != '0;
 
-  // counts at phase 7, or of the holders of the target at a leave-out
+  // counts at phase 7, and of the holders of the target at a leave-out
+  // The two counts have their own adders, so that the holders, which follow the state through the
+  // link front ends, do not reach the state again through the phase 7 vote.
   logic [9:0] good;
-  logic [9:0] counted;
-  logic [3:0] counted_total;
+  logic [3:0] good_total;
+  logic [3:0] holders_total;
   logic [3:0] accept_total;
   logic       majority;
   logic       voted_accept;
 
   assign good = participating & link_good;
-  assign counted = state == RUN ? good : holders;
 
-  assign counted_total = ones(counted);
+  assign good_total = ones(good);
+  assign holders_total = ones(holders);
   assign accept_total = ones(good & link_accept);
 
-  assign majority = {counted_total, 1'b0} > {1'b0, participating_count};
+  assign majority = {good_total, 1'b0} > {1'b0, participating_count};
 
   // The majority of target holders is taken from the cycle before the wait ends, which keeps it off
   // the path to the state. Holders of the target keep holding, so it can only be low by a link that
   // reached the target in the last cycle.
   logic holders_majority;
-  assign voted_accept = {accept_total, 1'b0} > {1'b0, counted_total};
+  assign voted_accept = {accept_total, 1'b0} > {1'b0, good_total};
 
   // a target holder whose storage is full ends the wait, like the time limit
   logic [4:0] target_count;
@@ -144,7 +178,7 @@ module framing_voter (
   assign leaving = participating & ~(holders & ~link_full);
 
   // state
-  // frame_tag follows the newest held tag in every cycle of the hunt, keeps the target until the
+  // frame_tag follows the target tag in every cycle of the hunt, keeps the target until the
   // start, where the counter takes it, and then counts with the counter. This keeps the tag choice
   // off the path through the state decision.
   logic [2:0] phase_next;
@@ -153,7 +187,7 @@ module framing_voter (
   logic       unframed;
   logic       restart_requested;
 
-  assign phase_next = state == HUNT && all_holding && single_tag && newest != '0 && fresh_holder ? 3'd7
+  assign phase_next = state == HUNT && all_holding && single_tag && fresh_holder ? 3'd7
                     : state == TARGET && all_holding && fresh_holder ? 3'd7
                     : frame_phase + 1'b1;
   assign restart_requested = state == RUN && frame_phase == 3'd0 && link_restart != '0;
@@ -183,7 +217,7 @@ module framing_voter (
       record_valid <= 1'b0;
       unframed <= 1'b0;
       voter_restart <= unframed || restart_requested;
-      holders_majority <= majority;
+      holders_majority <= {holders_total, 1'b0} > {1'b0, participating_count};
 
       // while running, the mask is sampled for every phase 7 and holds until the next one
       if (state != RUN || frame_phase == 3'd6) begin
@@ -192,11 +226,13 @@ module framing_voter (
 
       case (state)
         HUNT: begin
-          frame_tag <= newest_tag;
-          if (all_waiting && newest != '0 && !(all_holding && single_tag)) begin
+          // A target wait starts whenever every link waits and they do not all hold one tag, also
+          // where no tag is newest, as with a link that reads four crossings from the others.
+          frame_tag <= target_tag;
+          if (all_waiting && !(all_holding && single_tag)) begin
             state <= TARGET;
             target_count <= '0;
-          end else if (all_waiting && newest != '0 && fresh_holder) begin
+          end else if (all_waiting && fresh_holder) begin
             state <= START;
           end else if (all_waiting) begin
             frame_skip <= 1'b1;

@@ -3,8 +3,10 @@
 module octant_concentrator_tb;
 
   localparam int LINKS = 10;
-  // default LINK_FIFO_DEPTH of the design, which the bench cannot read back
-  localparam int FIFO_DEPTH = 8;
+  // LINK_FIFO_DEPTH of the design, which the bench cannot read back; the largest start-up skew
+  // that the storage absorbs is FIFO_DEPTH - 2 words (interface chapter, Skew)
+  localparam int FIFO_DEPTH = 6;
+  localparam int SKEW_MAX = FIFO_DEPTH - 2;
   localparam int MAXG = 2048;
   localparam int MAXSEG = 128;
   localparam int MAXVC = 1024;
@@ -2534,27 +2536,28 @@ module octant_concentrator_tb;
     probe_phase();
     request_status_and_wait();
 
-    step("start-up skews of 3, 5 and 6 words");
+    // Skews of 5 and 6 words lie beyond a depth of 6; framing_tb runs them at depths 8 and 12.
+    step($sformatf("start-up skews of 3 and %0d words", SKEW_MAX));
     for (int i = 0; i < LINKS; i++)
       ahead[i] = 0;
     ahead[0] = 3;
     core_reset_with_skews(ahead, 10);
     check_crossings_after_start(12);
     for (int i = 0; i < LINKS; i++)
-      ahead[i] = 5;
+      ahead[i] = SKEW_MAX;
     ahead[9] = 0;
     core_reset_with_skews(ahead, 10);
     check_crossings_after_start(12);
     for (int i = 0; i < LINKS; i++)
-      ahead[i] = rnd_range(0, 6);
-    ahead[3] = 6;
+      ahead[i] = rnd_range(0, SKEW_MAX);
+    ahead[3] = SKEW_MAX;
     ahead[7] = 0;
     core_reset_with_skews(ahead, 10);
     check_crossings_after_start(8);
     accept_percent = 10;
     wait_crossings(8);
 
-    step("the link 6 words ahead realigns alone after a lost marker");
+    step($sformatf("the link %0d words ahead realigns alone after a lost marker", SKEW_MAX));
     link_maybe_begin(3);
     g = inject(3, X_NOMARKER);
     wait_for_crossing(g, 400);

@@ -28,6 +28,8 @@ const
   FULL_LEFT_OUT: true;
   LATE_BEHIND: true;
   FAILURE_KEPT: true;
+  -- the target is the tag that a majority holds (T1); false gives the newest held tag
+  MAJORITY_TARGET: true;
 
 type
   link_t: 0..LINKS-1;
@@ -338,6 +340,10 @@ var
   newest_found: boolean;
   newest_tag: tag_t;
   newest: boolean;
+  tag_count: array [tag_t] of 0..LINKS;
+  qualifies: array [tag_t] of boolean;
+  qualified: boolean;
+  target_tag: tag_t;
   single_tag: boolean;
   fresh_holder: boolean;
   majority: boolean;
@@ -435,6 +441,7 @@ begin
   restart_requested := false;
   for t: tag_t do
     present[t] := false;
+    tag_count[t] := 0;
   endfor;
   for i: link_t do
     participating[i] := active(i) & !excluded[i];
@@ -453,6 +460,7 @@ begin
     endif;
     if participating[i] & (holding[i] | link_dropping[i]) then
       present[link_tag[i]] := true;
+      tag_count[link_tag[i]] := tag_count[link_tag[i]] + 1;
     endif;
     if participating[i] & links[i].record_good then
       good_count := good_count + 1;
@@ -480,6 +488,24 @@ begin
       single_tag := false;
     endif;
   endfor;
+  -- target tag: the later of the held tags t for which a majority waits with t or t-1, else the newest
+  for t: tag_t do
+    qualifies[t] := present[t] & 2 * (tag_count[t] + tag_count[(t + TAGS - 1) % TAGS]) > taking;
+  endfor;
+  qualified := false;
+  target_tag := newest_tag;
+  for t: tag_t do
+    if qualifies[t] then
+      qualified := true;
+    endif;
+  endfor;
+  if MAJORITY_TARGET & qualified then
+    for t: tag_t do
+      if qualifies[t] & !qualifies[(t + 1) % TAGS] then
+        target_tag := t;
+      endif;
+    endfor;
+  endif;
   if running then
     majority := 2 * good_count > taking;
   else
@@ -686,11 +712,11 @@ begin
   skip := false;
   switch state
   case HUNT:
-    tag := newest_tag;
-    if all_waiting & newest_found & !(all_holding & single_tag) then
+    tag := target_tag;
+    if all_waiting & (newest_found | MAJORITY_TARGET) & !(all_holding & single_tag) then
       next_state := TARGET;
       target_count := 0;
-    elsif all_waiting & newest_found & fresh_holder then
+    elsif all_waiting & (newest_found | MAJORITY_TARGET) & fresh_holder then
       next_state := START;
       phase := 7;
     elsif all_waiting then

@@ -171,6 +171,9 @@ module framing_tb #(
   int          last_valid = -1;
   int unsigned expected_crossing = 0;
   bit          expect_gapless = 0;
+  // links far out of range may deliver a crossing a multiple of eight away, which their 3-bit tag
+  // cannot tell apart; for them only the tag and the words of their own crossing are checked
+  logic [9:0]  aliasing = '0;
 
   always @(posedge core_clk) begin
     cycle++;
@@ -193,7 +196,9 @@ module framing_tb #(
           if (crossing[2:0] != record_crossing[2:0]) begin
             fail($sformatf("link %0d delivered crossing %0d for tag %0d", i, crossing, record_crossing[2:0]));
           end
-          if (first) begin
+          if (aliasing[i]) begin
+            // tag checked above, words below
+          end else if (first) begin
             expected_crossing = crossing;
             first = 0;
           end else if (crossing != expected_crossing) begin
@@ -530,6 +535,34 @@ module framing_tb #(
     if (flag(4) != '0 || flag(3) != '0) begin
       fail($sformatf("late link: flags %h", link_flags));
     end
+
+    // links resumed far behind (T1)
+    // Link 0 comes up fourteen crossings behind the other nine, so its 3-bit tags read two
+    // crossings ahead of theirs, and then twelve behind, so that they read four away and no tag is
+    // newest. The start must target the tag that the majority holds and frame the nine; a target
+    // that follows link 0 never forms a majority, because link 0 fills before the others reach its
+    // tag. Where its storage holds enough records, link 0 may align with a crossing a multiple of
+    // eight away, which its tag cannot tell apart, so its own crossing is not compared.
+    for (int behind = 14; behind >= 12; behind -= 2) begin
+      expect_gapless = 0;
+      aliasing = 10'h001;
+      core_reset_n = 1'b0;
+      rx_reset_n = '0;
+      for (int i = 0; i < 10; i++) begin
+        lag[i] = i == 0 ? 4 * behind : 0;
+      end
+      cycles(4);
+      rx_reset_n = '1;
+      core_reset_n = 1'b1;
+      wait_running(400);
+      cycles(8 * 40);
+      clear_flags();
+      reset_counts();
+      cycles(8 * 10);
+      expect_run($sformatf("link %0d crossings behind", behind), 10, 10'h3fe);
+      $display("link %0d crossings behind: link 0 contributed %0d of 10", behind, contributions[0]);
+    end
+    aliasing = '0;
 
     if (failures == 0) begin
       $display("PASS framing_tb DEPTH=%0d", DEPTH);
