@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROO
   WORK_HOME=$(ROOT)/$(BUILD) FLOW_HOME=$(FLOW_HOME) NUM_CORES=6
 OPENROAD = openroad -no_init -no_splash -exit -threads 6
 
-.PHONY: synth floorplan gpl place cts route final views check-floorplan floorplan-case cell-report placed-timing flow-checks ci sram-views clean-flow
+.PHONY: synth floorplan gpl place cts route final views signoff check-floorplan floorplan-case cell-report placed-timing flow-checks ci sram-views clean-flow
 .PHONY: FORCE
 
 # content stamps
@@ -171,6 +171,17 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift-placed
+
+# the whole flow, the command's full run and the project's own scripts on the final database
+signoff: $(RESULTS)/6_final.gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) reset-x || status=1; \
+	$(MAKE) clock-trees || status=1; \
+	$(MAKE) hold-buffers || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_ODB=$(RESULTS)/6_final.odb || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

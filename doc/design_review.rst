@@ -142,12 +142,12 @@ Found later
        targets the newest held tag, which is link 0's, link 0 fills before the others hold it, no majority forms,
        and framing stops for 2,400 cycles although nine links are healthy
      - serious
-     - The target is the later tag for which a majority of the links hold it or the tag before it, else the newest
-       tag; a target wait starts whenever the links do not all hold one tag, also where no tag is newest. Alignment
-       models rerun with the rule (make model, all pass). A link a multiple of eight crossings away, less its
-       storage, still aligns with that crossing, which a 3-bit tag cannot tell apart
-     - ``make link-test`` (framing_tb: links 14 and 12 crossings behind, fails with the newest-tag rule),
-       ``+test=link_errors``, ``make model``
+     - A target wait that ends without a majority of holders leaves the holders out until the next start, and where
+       no held tag is newest the target is the lowest held tag. Alignment models rerun with the rule (make model,
+       all pass). A link a multiple of eight crossings away, less its storage, still aligns with that crossing,
+       which a 3-bit tag cannot tell apart
+     - ``make link-test`` (framing_tb: links 56, 48 and 57 words behind and a link clock stopped for 14 records,
+       each failing with the rule before), ``+test=link_errors``, ``make model``
 
 Not reached by either review: channel capacity between the macros, scan_clk arrival across the twelve trees
 against the shift-mode port windows, and mask or depth changes in the middle of a crossing. The last is settled in

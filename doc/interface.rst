@@ -137,16 +137,9 @@ After a core reset, and whenever the voter restarts, framing starts again as fol
    holds it. A holding link whose storage, as seen through the synchronized write pointer, holds
    LINK_FIFO_DEPTH - 2 words gives up that record and holds the next marker.
 2. When every participating link holds a marker and they do not all hold the same tag, the voter chooses the
-   target crossing tag T. A held tag t qualifies when more than half of the participating links hold t or t - 1
-   (modulo 8), since a link one crossing behind reaches t by giving up one record. T is the later of the
-   qualifying tags, or, where none qualifies, the newest held tag (the one from which every other held tag is 0
-   to 3 behind modulo 8, or 0 where no tag is newest). Links holding another tag discard records until they hold
-   the marker predicted as T. Within the legal skew every held tag is T or T - 1, and T is the newest tag. A link
-   whose tags read further from the majority, such as one resumed many crossings behind, does not reach T and is
-   left out at step 4.
-   The tag has three bits, so a link that is a multiple of eight crossings away from the others, less what its
-   storage can absorb, holds a marker that reads as T and is aligned with that other crossing. No check at the
-   link can tell it apart.
+   target crossing tag T as the newest held tag, the one from which every other held tag is 0 to 3 behind modulo
+   8, or, where no tag is newest in this sense, the lowest held tag. Links holding another tag discard records
+   until they hold the marker predicted as T.
 3. Phase 0 of crossing T starts two core cycles after the last participating link's marker of T became its head
    word. This needs the marker of at least one link to be fresh, that is to have become the head word in the
    cycle in which it could first be read. When every link holds T and none is fresh, every link gives up one
@@ -154,7 +147,13 @@ After a core reset, and whenever the voter restarts, framing starts again as fol
 4. When the links holding T are a majority of the participating links, and 32 core cycles have passed since T was
    chosen or a holder's storage is full (LINK_FIFO_DEPTH words), the links not holding T and the holders whose
    storage is full are left out of this start and flagged (sync), and T + 1 is the target. Without such a
-   majority the start returns to step 1.
+   majority the start returns to step 1, and the links that held T take no part until the next start. A link
+   whose tag reads newest but which cannot hold it while the others reach it, such as a link resumed many
+   crossings behind, is so left out instead of drawing every start after it.
+
+The tag has three bits, so a link that is a multiple of eight crossings away from the others, less what its
+storage can absorb, holds a marker that reads as T and is aligned with that other crossing. No check at the link
+can tell it apart.
 
 The crossing counter's low three bits are set to T at the start. Its upper bits run on.
 

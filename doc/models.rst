@@ -275,8 +275,8 @@ queue of two words with a stale flag for each word, the fresh-marker registers, 
 forced prediction, tag bits and predicted tag), the dropping register, the header timeout and the record and
 restart registers. The fill is full at DEPTH, reported to the voter in the same cycle and used by the link one
 cycle later, and high at DEPTH-2, used one cycle later in the hunt. The voter has the hunt, target, start and run
-states, the target tag over holding and dropping links (by majority, MAJORITY_TARGET, else the newest),
-frame_skip, the target count, the mask of links left out,
+states, the target tag over holding and dropping links (the newest, else the lowest), frame_skip, the target
+count, the mask of links left out (also the holders of a target that found no majority, EXCLUDE_HOLDERS),
 the holder majority of the previous cycle, the phase and the low three bits of the crossing counter. The header
 timeout and the target wait are 32 cycles as in the RTL. Words carry their crossing number modulo 8 and their
 position. A word is stale when its slot was written again before it was read, and the lap bit shows an odd

@@ -263,7 +263,8 @@ target every participating link holds   target with T + 1, frame_skip for one cy
 target 32 cycles after T was chosen,    target with T + 1 and frame_skip, when the holders of T are a
        or a holder of T is full         majority of the participating links. The links that do not hold T
                                         and the holders that are full are left out, with sync_error for
-                                        them. Otherwise hunt.
+                                        them. Otherwise hunt, with the holders of T left out until the
+                                        next start.
 target no link takes part               hunt
 start  one cycle (phase 7)              run, phase 0, the counter's low three bits take T
 run    phase 7, crossing not framed     hunt, voter_restart in cycle 9
@@ -276,16 +277,19 @@ stale words after it gives up T and could not hold T + 1. It is therefore left o
 run. When every participating link is left out, the next cycle has no participating link and the voter returns to
 the hunt.
 
-The target tag is found from the tags that participating links hold or report while dropping. Tag t qualifies
-when it is held and more than half of the participating links hold t or t-1 (modulo 8); the target is the later of
-two qualifying tags (at most two qualify, and they are adjacent, since their link sets overlap). Where none
-qualifies, the target is the newest tag: t is newest when it is in the set and none of t+1 to t+4 (modulo 8) is,
-so that every other tag is 0 to 3 behind it, or 0 when no tag is newest. Within the legal skew every held tag is T
-or T-1, so the two rules agree. The rule by majority keeps a link whose tags read ahead of the rest, such as a link
-resumed 14 crossings behind, from drawing the target after it (finding T1): it discards, is left out when the wait
-ends and is flagged in run. frame_tag follows the target tag in every cycle of the hunt, keeps T in the target and
-start states, and then counts with the crossing counter. The target tag reaches only frame_tag, not the state
-register. The majority of holders for a leave-out is taken one cycle before it is used,
+The newest tag is found from the set of tags that participating links hold or report while dropping: tag t is
+newest when it is in the set and none of t+1 to t+4 (modulo 8) is, so that every other tag is 0 to 3 behind it.
+Where no tag is newest, the target is the lowest tag in the set. frame_tag follows this target tag in every cycle
+of the hunt, keeps T in the target and start states, and then counts with the crossing counter. The target tag
+reaches only frame_tag, not the state register.
+
+A target wait that ends without a majority of holders leaves its holders out until the next start. This covers a
+link whose tags read ahead of the others but which cannot hold its marker while they catch up, such as a link
+resumed 14 crossings behind, whose tag reads two crossings ahead (finding T1). Without the rule every hunt chose
+that link's tag again, and framing stopped. Where no tag is newest, the lowest tag makes one of the two groups the
+holders, so the same rule reaches a start. The left-out links return at the start and are flagged in run. When
+no participating link is left in the hunt, the left-out links return at once.
+The majority of holders for a leave-out is taken one cycle before it is used,
 which keeps the count off the path to the state register.
 
 In run, the counter increments at the end of every phase 7. At phase 7 the voter counts the good records of

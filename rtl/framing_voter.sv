@@ -59,7 +59,7 @@ module framing_voter (
   logic       any_participating;
   logic [3:0] participating_count;
 
-  // links left out of a start in the target state count as not taking part until the start
+  // links left out of a start count as not taking part until the start
   logic [9:0] excluded;
 
   assign participating = link_active & ~link_masked & ~excluded;
@@ -102,37 +102,22 @@ module framing_voter (
 
   assign single_tag = present == newest;
 
-  // target tag
-  // A held tag t qualifies when a majority of the participating links wait with t or with the tag
-  // before it, since a link one crossing behind reaches t by giving up one record. The target is
-  // the later of two qualifying tags, or the newest tag when none qualifies. A link whose tags read
-  // ahead of the majority, such as one resumed many crossings behind, is so left out of the start
-  // instead of drawing every other link after it.
-  logic [7:0][9:0] at_tag;
-  logic [7:0]      qualifies;
-  logic [2:0]      majority_tag;
-  logic            any_qualifies;
-  logic [2:0]      target_tag;
-
-  for (genvar t = 0; t < 8; t++) begin : g_target
-    for (genvar i = 0; i < 10; i++) begin : g_link
-      assign at_tag[t][i] = waiting[i] && link_tag[3*i +: 3] == 3'(t);
-    end
-    assign qualifies[t] = present[t]
-                       && {ones(at_tag[t] | at_tag[(t+7)%8]), 1'b0} > {1'b0, participating_count};
-  end
+  // Where no tag is newest, as with a link that reads four crossings from the others, the target
+  // is the lowest held tag. A target that too few links can hold ends with them left out of the
+  // next hunt, so either case reaches a start.
+  logic [2:0] lowest_tag;
+  logic [2:0] target_tag;
 
   always_comb begin
-    majority_tag = '0;
-    for (int t = 0; t < 8; t++) begin
-      if (qualifies[t] && !qualifies[(t+1)%8]) begin
-        majority_tag = 3'(t);
+    lowest_tag = '0;
+    for (int t = 7; t >= 0; t--) begin
+      if (present[t]) begin
+        lowest_tag = 3'(t);
       end
     end
   end
 
-  assign any_qualifies = qualifies != '0;
-  assign target_tag = any_qualifies ? majority_tag : newest_tag;
+  assign target_tag = newest != '0 ? newest_tag : lowest_tag;
 
   // The start needs a holder whose marker has just arrived, so that phase 0 comes exactly two cycles
   // after the latest link's marker. When every link holds but none has just arrived, all give up one
@@ -226,9 +211,10 @@ module framing_voter (
 
       case (state)
         HUNT: begin
-          // A target wait starts whenever every link waits and they do not all hold one tag, also
-          // where no tag is newest, as with a link that reads four crossings from the others.
           frame_tag <= target_tag;
+          if (!any_participating) begin
+            excluded <= '0;
+          end
           if (all_waiting && !(all_holding && single_tag)) begin
             state <= TARGET;
             target_count <= '0;
@@ -259,14 +245,17 @@ module framing_voter (
               frame_tag <= frame_tag + 1'b1;
               target_count <= '0;
             end else begin
+              // The few links that held the target cannot hold it long enough for the others, as
+              // with a link far out of range whose tag reads newest, so the next hunt goes without them.
               state <= HUNT;
-              excluded <= '0;
+              excluded <= holders;
             end
           end
         end
 
         START: begin
           state <= RUN;
+          excluded <= '0;
           crossing_now[2:0] <= frame_tag;
         end
 

@@ -2,10 +2,14 @@ include = ["signoff/octant_concentrator.limits.toml", "signoff/power_sources.tom
 design = "design.json"
 patience = 4
 
+# the flow's work folder; -D build=... judges another run
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/results/sky130hd/octant_concentrator/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/octant_concentrator/base/6_final.odb"
-gds = "build/flow/results/sky130hd/octant_concentrator/base/6_final.gds"
+synth = "$build/results/sky130hd/octant_concentrator/base/1_2_yosys.v"
+odb = "$build/results/sky130hd/octant_concentrator/base/6_final.odb"
+gds = "$build/results/sky130hd/octant_concentrator/base/6_final.gds"
 
 # modes
 [[mode]]
@@ -19,12 +23,12 @@ sdc = ["constraints/shift.sdc"]
 # SRAMs: run-time LEF copies with antenna gate areas, quiet bench models
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/platform/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/platform/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/platform/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$build/platform/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]

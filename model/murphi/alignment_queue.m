@@ -28,8 +28,8 @@ const
   FULL_LEFT_OUT: true;
   LATE_BEHIND: true;
   FAILURE_KEPT: true;
-  -- the target is the tag that a majority holds (T1); false gives the newest held tag
-  MAJORITY_TARGET: true;
+  -- holders of a target that found no majority sit out the next hunt (T1); false gives the rule before
+  EXCLUDE_HOLDERS: true;
 
 type
   link_t: 0..LINKS-1;
@@ -340,10 +340,8 @@ var
   newest_found: boolean;
   newest_tag: tag_t;
   newest: boolean;
-  tag_count: array [tag_t] of 0..LINKS;
-  qualifies: array [tag_t] of boolean;
-  qualified: boolean;
-  target_tag: tag_t;
+  lowest_found: boolean;
+  lowest_tag: tag_t;
   single_tag: boolean;
   fresh_holder: boolean;
   majority: boolean;
@@ -441,7 +439,6 @@ begin
   restart_requested := false;
   for t: tag_t do
     present[t] := false;
-    tag_count[t] := 0;
   endfor;
   for i: link_t do
     participating[i] := active(i) & !excluded[i];
@@ -460,7 +457,6 @@ begin
     endif;
     if participating[i] & (holding[i] | link_dropping[i]) then
       present[link_tag[i]] := true;
-      tag_count[link_tag[i]] := tag_count[link_tag[i]] + 1;
     endif;
     if participating[i] & links[i].record_good then
       good_count := good_count + 1;
@@ -476,6 +472,14 @@ begin
       all_waiting := false;
     endif;
   endfor;
+  lowest_found := false;
+  lowest_tag := 0;
+  for t: tag_t do
+    if present[t] & !lowest_found then
+      lowest_found := true;
+      lowest_tag := t;
+    endif;
+  endfor;
   newest_found := false;
   newest_tag := 0;
   single_tag := true;
@@ -488,24 +492,6 @@ begin
       single_tag := false;
     endif;
   endfor;
-  -- target tag: the later of the held tags t for which a majority waits with t or t-1, else the newest
-  for t: tag_t do
-    qualifies[t] := present[t] & 2 * (tag_count[t] + tag_count[(t + TAGS - 1) % TAGS]) > taking;
-  endfor;
-  qualified := false;
-  target_tag := newest_tag;
-  for t: tag_t do
-    if qualifies[t] then
-      qualified := true;
-    endif;
-  endfor;
-  if MAJORITY_TARGET & qualified then
-    for t: tag_t do
-      if qualifies[t] & !qualifies[(t + 1) % TAGS] then
-        target_tag := t;
-      endif;
-    endfor;
-  endif;
   if running then
     majority := 2 * good_count > taking;
   else
@@ -712,11 +698,20 @@ begin
   skip := false;
   switch state
   case HUNT:
-    tag := target_tag;
-    if all_waiting & (newest_found | MAJORITY_TARGET) & !(all_holding & single_tag) then
+    if newest_found | !EXCLUDE_HOLDERS then
+      tag := newest_tag;
+    else
+      tag := lowest_tag;
+    endif;
+    if taking = 0 then
+      for i: link_t do
+        excluded[i] := false;
+      endfor;
+    endif;
+    if all_waiting & (newest_found | EXCLUDE_HOLDERS) & !(all_holding & single_tag) then
       next_state := TARGET;
       target_count := 0;
-    elsif all_waiting & (newest_found | MAJORITY_TARGET) & fresh_holder then
+    elsif all_waiting & (newest_found | EXCLUDE_HOLDERS) & fresh_holder then
       next_state := START;
       phase := 7;
     elsif all_waiting then
@@ -752,7 +747,7 @@ begin
       else
         next_state := HUNT;
         for i: link_t do
-          excluded[i] := false;
+          excluded[i] := EXCLUDE_HOLDERS & holders[i];
         endfor;
       endif;
     else
@@ -762,6 +757,9 @@ begin
   case START:
     next_state := RUN;
     phase := 0;
+    for i: link_t do
+      excluded[i] := false;
+    endfor;
 
   case RUN:
     if restart_requested then

@@ -13,6 +13,7 @@ module framing_tb #(
   logic [9:0] rx_reset_n = '0;
   int         rx_phase [10];
   int         rx_drift [10];
+  logic       stopped [10];
 
   initial begin
     forever #(CORE_HALF) core_clk = !core_clk;
@@ -24,7 +25,9 @@ module framing_tb #(
       #(1000 + rx_phase[i]);
       forever begin
         #(RX_HALF + rx_drift[i]);
-        rx_clk[i] = !rx_clk[i];
+        if (!stopped[i]) begin
+          rx_clk[i] = !rx_clk[i];
+        end
       end
     end
   end
@@ -300,12 +303,15 @@ module framing_tb #(
     end
   endtask
 
+  int far_lags [3] = '{56, 48, 57};
+
   initial begin
     int unsigned seed;
     seed = 7;
     for (int i = 0; i < 10; i++) begin
       rx_phase[i] = 1000 * i + 537 * (i % 3);
       rx_drift[i] = 0;
+      stopped[i] = 1'b0;
       quiet[i] = 1'b0;
       sent_words[i] = 0;
       lag[i] = (DEPTH - 2) * i / 9;
@@ -537,19 +543,19 @@ module framing_tb #(
     end
 
     // links resumed far behind (T1)
-    // Link 0 comes up fourteen crossings behind the other nine, so its 3-bit tags read two
-    // crossings ahead of theirs, and then twelve behind, so that they read four away and no tag is
-    // newest. The start must target the tag that the majority holds and frame the nine; a target
-    // that follows link 0 never forms a majority, because link 0 fills before the others reach its
-    // tag. Where its storage holds enough records, link 0 may align with a crossing a multiple of
-    // eight away, which its tag cannot tell apart, so its own crossing is not compared.
-    for (int behind = 14; behind >= 12; behind -= 2) begin
+    // Link 0 comes up 56 words (fourteen crossings) behind the other nine, so its 3-bit tags read two
+    // crossings ahead of theirs, then 48 words, so that they read four away and no tag is newest, and
+    // then 57 words, so that it reads one record and three words ahead, beyond what its storage
+    // holds while the others reach its tag. The nine must be framed. Where its storage holds enough
+    // records, link 0 may align with a crossing a multiple of eight away, which its tag cannot tell
+    // apart, so its own crossing is not compared.
+    foreach (far_lags[index]) begin
       expect_gapless = 0;
       aliasing = 10'h001;
       core_reset_n = 1'b0;
       rx_reset_n = '0;
       for (int i = 0; i < 10; i++) begin
-        lag[i] = i == 0 ? 4 * behind : 0;
+        lag[i] = i == 0 ? far_lags[index] : 0;
       end
       cycles(4);
       rx_reset_n = '1;
@@ -559,9 +565,35 @@ module framing_tb #(
       clear_flags();
       reset_counts();
       cycles(8 * 10);
-      expect_run($sformatf("link %0d crossings behind", behind), 10, 10'h3fe);
-      $display("link %0d crossings behind: link 0 contributed %0d of 10", behind, contributions[0]);
+      expect_run($sformatf("link %0d words behind", far_lags[index]), 10, 10'h3fe);
+      $display("link %0d words behind: link 0 contributed %0d of 10", far_lags[index], contributions[0]);
     end
+    aliasing = '0;
+
+    // a link whose clock stops for fourteen records while framing runs (T1)
+    // It resumes fourteen crossings behind, so that its tags read two ahead. Framing of the other
+    // nine may pause for one restart and must then go on.
+    core_reset_n = 1'b0;
+    rx_reset_n = '0;
+    for (int i = 0; i < 10; i++) begin
+      lag[i] = 0;
+    end
+    cycles(4);
+    rx_reset_n = '1;
+    core_reset_n = 1'b1;
+    wait_running(400);
+    cycles(8 * 10);
+    aliasing = 10'h001;
+    stopped[0] = 1'b1;
+    cycles(8 * 14);
+    stopped[0] = 1'b0;
+    cycles(8 * 6);
+    wait_running(400);
+    cycles(8 * 40);
+    reset_counts();
+    cycles(8 * 10);
+    expect_run("link clock stopped for 14 records", 10, 10'h3fe);
+    $display("link clock stopped for 14 records: link 0 contributed %0d of 10", contributions[0]);
     aliasing = '0;
 
     if (failures == 0) begin
