@@ -65,7 +65,9 @@ export SKIP_REPORT_METRICS = 1
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/tie_padding.tcl
+# core_clk hangs from a hand-placed trunk; pre_cts.tcl adds -clk_nets for the nets below it
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 100
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
 
 # routing
