@@ -294,6 +294,7 @@ module link_front_end #(
   logic [1:0] tag_bits;
   logic [2:0] predicted;
   logic       predicted_valid;
+  logic       timed_out;
 
   assign predicted_valid = position == 3'd4;
 
@@ -303,7 +304,9 @@ module link_front_end #(
       forced <= 1'b0;
       tag_bits <= '0;
       predicted <= '0;
-    end else if (!link_up) begin
+    end else if (!link_up || timed_out) begin
+      // A link that timed out may have lost records, so that the next marker's tag is not the last
+      // one plus 1. Its prediction is dropped and learned again from the next whole record.
       position <= '0;
       forced <= 1'b0;
     end else if (consume) begin
@@ -544,7 +547,6 @@ module link_front_end #(
 
   // header timeout
   logic [5:0] timeout_count;
-  logic       timed_out;
 
   assign timed_out = timeout_count[5];
   assign link_active = link_up && !timed_out;

@@ -30,6 +30,8 @@ const
   FAILURE_KEPT: true;
   -- holders of a target that found no majority sit out the next hunt (T1); false gives the rule before
   EXCLUDE_HOLDERS: true;
+  -- a link that timed out forgets its tag prediction (T1); false gives the rule before
+  TIMEOUT_FORGETS: true;
 
 type
   link_t: 0..LINKS-1;
@@ -609,7 +611,10 @@ begin
       endif;
 
       -- tag tracker
-      if consume[i] then
+      if TIMEOUT_FORGETS & links[i].timeout >= HEADER_TIMEOUT then
+        links[i].position := 0;
+        links[i].forced := false;
+      elsif consume[i] then
         if drop[i] then
           links[i].position := 1;
           links[i].forced := true;

@@ -596,6 +596,37 @@ module framing_tb #(
     $display("link clock stopped for 14 records: link 0 contributed %0d of 10", contributions[0]);
     aliasing = '0;
 
+    // a link whose clock stops for fourteen records while its words run on, so that it loses them
+    // It times out, and its next marker is not the last one plus 1. It must learn its tag again and
+    // be aligned with the others. Link 0 first catches up the words that it missed in the case before.
+    core_reset_n = 1'b0;
+    rx_reset_n = '0;
+    for (int i = 0; i < 10; i++) begin
+      lag[i] = sent_words[i] - sent_words[1];
+    end
+    cycles(4);
+    rx_reset_n = '1;
+    core_reset_n = 1'b1;
+    wait_running(400);
+    cycles(8 * 10);
+    // stop after word 3 of a record has been taken, so that the words resume with a marker
+    do begin
+      @(negedge rx_clk[0]);
+      #1;
+    end while ((sent_words[0] + 4000 - lag[0]) % 4 != 3);
+    @(posedge rx_clk[0]);
+    #1;
+    stopped[0] = 1'b1;
+    cycles(8 * 14);
+    lag[0] = lag[0] - 4 * 14;
+    stopped[0] = 1'b0;
+    cycles(8 * 6);
+    wait_running(400);
+    cycles(8 * 20);
+    reset_counts();
+    cycles(8 * 10);
+    expect_run("link clock stopped, words lost", 10, '1);
+
     if (failures == 0) begin
       $display("PASS framing_tb DEPTH=%0d", DEPTH);
       $finish;
