@@ -138,16 +138,18 @@ Found later
      - Fix
      - Covered by
    * - T1
-     - Link 0 stops for 14 records and resumes 14 crossings behind, so its tags read two crossings ahead. The start
+     - Link 0 resumes 14 crossings behind, so its tags read two crossings ahead. The start
        targets the newest held tag, which is link 0's, link 0 fills before the others hold it, no majority forms,
        and framing stops for 2,400 cycles although nine links are healthy
      - serious
      - A target wait that ends without a majority of holders leaves the holders out until the next start, and where
-       no held tag is newest the target is the lowest held tag. Alignment models rerun with the rule (make model,
+       no held tag is newest the target is the lowest held tag. The bench's case (a link clock stopped with its
+       words running on) also showed a stale tag prediction after the header timeout, which kept the link out
+       for good; the tracker now forgets its prediction while the link is timed out. Alignment models rerun with the rule (make model,
        all pass). A link a multiple of eight crossings away, less its storage, still aligns with that crossing,
        which a 3-bit tag cannot tell apart
-     - ``make link-test`` (framing_tb: links 56, 48 and 57 words behind and a link clock stopped for 14 records,
-       each failing with the rule before), ``+test=link_errors``, ``make model``
+     - ``make link-test`` (framing_tb: links 56, 48 and 57 words behind, a link clock stopped for 14 records, and
+       one stopped with its words lost, each failing with the rule before), ``+test=link_errors``, ``make model``
 
 Not reached by either review: channel capacity between the macros, scan_clk arrival across the twelve trees
 against the shift-mode port windows, and mask or depth changes in the middle of a crossing. The last is settled in

@@ -118,7 +118,9 @@ A tracker follows every word that leaves and predicts the tag of the next marker
 marker and exactly three further words) the predicted tag is that record's tag plus 1. A marker at any other
 position, a record longer than four words, a stale word, a delivered tag bit that differs from the crossing
 counter, or a discarded word with odd parity leaves the prediction invalid until the next complete record. When a
-link gives up a marker it holds, the next prediction is the given-up marker's prediction plus 1.
+link gives up a marker it holds, the next prediction is the given-up marker's prediction plus 1. While the link's
+header timeout has expired the prediction is invalid, because records may have been lost, and it is learned again
+from the next complete record.
 
 Participating links
 ~~~~~~~~~~~~~~~~~~~

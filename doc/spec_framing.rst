@@ -134,7 +134,9 @@ A record is suspect when one of its words is stale, when a delivered word's tag 
 counter, or when a discarded word has odd parity, because its tag could then be wrong and a wrong prediction can
 make the link keep a marker for up to three crossings. A delivered word with odd parity and a correct tag bit does
 not make the record suspect. When a link gives up (drops) a held marker, the next prediction is the dropped
-marker's prediction plus 1, whatever the words of the dropped record hold, since they may be stale.
+marker's prediction plus 1, whatever the words of the dropped record hold, since they may be stale. While the
+header timeout has expired the tracker is held at position 0, because a link whose words stopped may have lost
+records, and a held and dropped marker would otherwise carry the wrong tag on from drop to drop (finding T1).
 
 Head word control
 ^^^^^^^^^^^^^^^^^
