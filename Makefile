@@ -165,7 +165,7 @@ flow-checks: $(RESULTS)/3_3_place_gp.odb
 	  $(OPENROAD) flow/scripts/flow_checks.tcl 2>&1 | tee $(LOGS)/flow_checks.log
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) reset-x
 	$(MAKE) flow-checks
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
