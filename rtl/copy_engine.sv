@@ -23,7 +23,7 @@ module copy_engine (
   logic [2:0]  word;
   logic [5:0]  target;
   logic        cancelled;
-  logic [31:0] header;
+  logic [20:0] header;
   logic        copy_last;
 
   logic        macro_valid;
@@ -73,7 +73,7 @@ module copy_engine (
   always_ff @(posedge clk) begin
     if (start_valid) begin
       target <= start_crossing[5:0] - start_depth;
-      header <= {4'hA, start_octant, start_depth, 7'd0, start_crossing};
+      header <= {start_octant, start_depth, start_crossing};
     end
   end
 
@@ -118,7 +118,9 @@ module copy_engine (
     data_cancel <= macro_cancel;
     data_bank <= macro_bank;
     copy_word_cancel <= data_cancel;
-    copy_word <= data_header ? header : selected;
+    // The record type and the zero field are constants of the word, not of the register, which
+    // synthesis would otherwise drop as a register never loaded with anything else.
+    copy_word <= data_header ? {4'hA, header[20:12], 7'd0, header[11:0]} : selected;
   end
 
   always_comb begin
