@@ -33,10 +33,10 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]
 name = [
-  "u_history.u_bank*.u_macro/addr0", "u_history.u_bank*.u_macro/addr1", "u_history.u_bank*.u_macro/wmask0",
-  "u_readout.u_buffer.u_macro/addr0", "u_readout.u_buffer.u_macro/addr1", "u_readout.u_buffer.u_macro/wmask0",
-  "u_clusters.u_delay.u_ram.u_macro/addr0", "u_clusters.u_delay.u_ram.u_macro/addr1",
-  "u_clusters.u_delay.u_ram.u_macro/wmask0",
+  "u_history/u_bank*/u_macro/addr0", "u_history/u_bank*/u_macro/addr1", "u_history/u_bank*/u_macro/wmask0",
+  "u_readout/u_buffer/u_macro/addr0", "u_readout/u_buffer/u_macro/addr1", "u_readout/u_buffer/u_macro/wmask0",
+  "u_clusters/u_delay/u_ram/u_macro/addr0", "u_clusters/u_delay/u_ram/u_macro/addr1",
+  "u_clusters/u_delay/u_ram/u_macro/wmask0",
 ]
 reason = "the SRAMs' Liberty gives the address and mask pins a 0.04 ns transition limit, which no cell of the kit meets; they are held to the SDC's limit"
 
