@@ -193,3 +193,11 @@ Every flop is a scan flop and every clock gate has its test enable on scan_en. T
 rx_clk tree and the ro_clk tree has a chain of its own, and five chains cover the core_clk tree, so no chain
 crosses between trees. A chain that must cross gets a lockup latch. No chain ends on a synchronizer's first stage.
 In shift mode the scan flops take their scan input, so the functional data inputs are not constrained there.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3bfc859. The changes that the first routed runs called for are in: the framing start
+of finding T1 (the bench's link_errors run), the tag tracker after a header timeout (the same run), and the copy
+engine's header register (signoff's rtl check on run 06). A later change to rtl/ needs a reason from a report, a
+review or a failing test, named in its commit.
