@@ -205,6 +205,10 @@ module octant_concentrator_tb;
   int          crowd_percent = 20;
   int          odd_empty_percent = 0;
   bit          link_nomarker [LINKS];
+  int          test_position [MAXG][LINKS];
+  int          test_second [MAXG][LINKS];
+  int          crowd_track [MAXG];
+  int          crowd_cluster [MAXG];
 
   // vectors
   logic [31:0]  vector_links [MAXVC * 40];
@@ -268,18 +272,26 @@ module octant_concentrator_tb;
 
     // test record
     if ((faults & (X_TEST | X_TESTBAD)) != 0) begin
+      logic [27:0] pattern;
       test = 1'b1;
-      position = rnd_range(0, 27);
+      position = (test_position[g][i] >= 0) ? test_position[g][i] : rnd_range(0, 27);
+      pattern = 28'd1 << position;
+      if (test_second[g][i] >= 0)
+        pattern = pattern | (28'd1 << test_second[g][i]);
       for (int k = 0; k < 4; k++)
-        data[k] = rotate_left(28'd1 << position, k);
+        data[k] = rotate_left(pattern, k);
       if ((faults & X_TESTBAD) != 0)
         data[2] = data[2] ^ (28'd1 << ((position + 9) % 28));
     end else begin
       // normal record
+      if (crowd_track[g] < 0)
+        crowd_track[g] = rnd_range(1, 61);
+      if (crowd_cluster[g] < 0)
+        crowd_cluster[g] = rnd_range(0, 252);
       fields = 24'(rnd());
       count = rnd_range(0, 4);
       for (int k = 0; k < 4; k++)
-        key[k] = chance(crowd_percent) ? rnd_range(20, 22) : rnd_range(1, 63);
+        key[k] = chance(crowd_percent) ? rnd_range(crowd_track[g], crowd_track[g] + 2) : rnd_range(1, 63);
       for (int a = 0; a < 4; a++)
         for (int b = a + 1; b < 4; b++)
           if (key[b] > key[a]) begin
@@ -305,7 +317,7 @@ module octant_concentrator_tb;
       end
       count = rnd_range(0, 2);
       for (int k = 0; k < 2; k++)
-        key[k] = chance(crowd_percent) ? rnd_range(100, 102) : rnd_range(0, 254);
+        key[k] = chance(crowd_percent) ? rnd_range(crowd_cluster[g], crowd_cluster[g] + 2) : rnd_range(0, 254);
       if (key[1] < key[0]) begin
         temp = key[0];
         key[0] = key[1];
@@ -702,6 +714,7 @@ module octant_concentrator_tb;
   int reset_generation = 0;
   int generation_cycle = -100;
   bit restart_allowed = 1'b0;
+  bit overflow_strict = 1'b0;
   int l1_outputs = 0;
   int l1_hold_valid = 0;
   logic [63:0] l1_last;
@@ -892,6 +905,7 @@ module octant_concentrator_tb;
   } command_byte_t;
 
   command_byte_t command_queue [$];
+  bit            commands_forced = 1'b0;
   int            parse_opcode = -1;
   logic [7:0]    parse_payload [2];
   int            parse_count = 0;
@@ -967,6 +981,8 @@ module octant_concentrator_tb;
   end
 
   function automatic void drive_command(int cycle);
+    if (commands_forced)
+      return;
     if (command_queue.size() > 0 && command_queue[0].cycle <= cycle) begin
       cmd_valid = 1'b1;
       cmd_data = command_queue[0].data;
@@ -1193,7 +1209,8 @@ module octant_concentrator_tb;
           add_event(FL_PATTERN, i, low, high, 1'b0);
         add_event(FL_SYNC, i, low - 40, high, 1'b0);
         add_event(FL_TIMEOUT, i, low - 60, high + 40, 1'b0);
-        add_event(FL_OVERFLOW, i, low - 60, high + 40, 1'b0);
+        if (!overflow_strict)
+          add_event(FL_OVERFLOW, i, low - 60, high + 40, 1'b0);
       end
     end
 
@@ -1659,6 +1676,14 @@ module octant_concentrator_tb;
           full_max++;
       end
     end
+    if (total_min > 255)
+      total_min = 255;
+    if (stale_min > 255)
+      stale_min = 255;
+    if (stale_max > 255)
+      stale_max = 255;
+    if (full_max > 255)
+      full_max = 255;
     if (full + stale < total_min || full + stale > total_max)
       fail($sformatf("status drop counters full %0d stale %0d, expected %0d to %0d dropped accepts in total",
                      full, stale, total_min, total_max));
@@ -2078,7 +2103,11 @@ module octant_concentrator_tb;
       crossing_l1_cycle[g] = -1;
       crossing_segment[g] = -1;
       crossing_candidates[g] = 0;
+      crowd_track[g] = -1;
+      crowd_cluster[g] = -1;
       for (int i = 0; i < LINKS; i++) begin
+        test_position[g][i] = -1;
+        test_second[g][i] = -1;
         word0_time[g][i] = -1.0;
         sent_mask[g][i] = 4'h0;
         sent_in_reset[g][i] = 1'b0;
@@ -2365,6 +2394,7 @@ module octant_concentrator_tb;
   endtask
 
   task automatic run_reset_link();
+    int other_links [7] = '{1, 2, 4, 5, 6, 8, 9};
     setup_links(1, 0.05, 0.5);
     ro_mode = RO_RANDOM;
     ro_ready_percent = 90;
@@ -2391,6 +2421,19 @@ module octant_concentrator_tb;
     accept_percent = 10;
     link_reset(0, 3);
     wait_crossings(12);
+
+    // the flush after a link reset leaves no word of the old lap in the storage
+    step("every other link reset alone, no stale word after any of them");
+    wait_crossings(6);
+    command_clear();
+    wait_commands();
+    overflow_strict = 1'b1;
+    foreach (other_links[j]) begin
+      link_reset(other_links[j], 4 + j % 3);
+      wait_crossings(10);
+    end
+    request_status_and_wait();
+    overflow_strict = 1'b0;
     final_check();
   endtask
 
@@ -2431,6 +2474,30 @@ module octant_concentrator_tb;
     setup_links(2, 0.1);
     ro_mode = RO_RANDOM;
     ro_ready_percent = 50;
+    #200;
+
+    // scan_clk clocks every domain in test mode, and the reset pins pass straight through
+    step("core reset held in test mode, readout released: no command taken, every valid low");
+    test_mode = 1'b1;
+    #100;
+    ro_rst_n = 1'b1;
+    commands_forced = 1'b1;
+    cmd_valid = 1'b1;
+    cmd_data = 8'h21;
+    for (int j = 0; j < 300; j++) begin
+      #25 scan_clk = 1'b1;
+      #25 scan_clk = 1'b0;
+      if (l1_valid !== 1'b0 || l2_valid !== 1'b0 || ro_valid !== 1'b0) begin
+        fail($sformatf("test mode with core_rst_n low: l1_valid %b l2_valid %b ro_valid %b", l1_valid, l2_valid,
+                       ro_valid));
+        break;
+      end
+    end
+    cmd_valid = 1'b0;
+    commands_forced = 1'b0;
+    ro_rst_n = 1'b0;
+    #100;
+    test_mode = 1'b0;
     #200;
     bring_up();
     probe_phase();
@@ -2600,6 +2667,30 @@ module octant_concentrator_tb;
     request_status_and_wait();
     command_clear();
 
+    step("walking one at every position on every link, no pattern flag");
+    g = newest_generated() + 2;
+    for (int p = 0; p < 28; p++)
+      for (int i = 0; i < LINKS; i++) begin
+        fault_at[g + p][i] |= X_TEST;
+        test_position[g + p][i] = (p + 3 * i) % 28;
+      end
+    wait_for_crossing(g + 30, 600);
+    request_status_and_wait();
+
+    // a flag stays set, so every pair is read out and cleared before the next
+    step("two adjacent bits at every position on every link, each flagged");
+    for (int p = 0; p < 27; p++) begin
+      g = newest_generated() + 2;
+      for (int i = 0; i < LINKS; i++) begin
+        fault_at[g][i] |= X_TEST;
+        test_position[g][i] = (p + 3 * i) % 27;
+        test_second[g][i] = (p + 3 * i) % 27 + 1;
+      end
+      wait_for_crossing(g + 2, 400);
+      request_status_and_wait();
+      command_clear();
+    end
+
     step("missing marker");
     g = inject(7, X_NOMARKER);
     wait_for_crossing(g + 4, 400);
@@ -2756,6 +2847,36 @@ module octant_concentrator_tb;
     wait_for_crossing(g + 2, 400);
     wait_accepts_settled(1000);
     request_status_and_wait();
+
+    // a restart, then 32 accepts within the first 40 crossings of the new run, all stale
+    step("dropped_stale saturates at 255");
+    command_clear();
+    wait_commands();
+    for (int r = 0; r < 9; r++) begin
+      int runs;
+      int start;
+      restart_allowed = 1'b1;
+      framing_expected = 1'b0;
+      g = newest_generated() + 2;
+      for (int i = 0; i < 6; i++)
+        fault_at[g][i] |= X_PARITY0;
+      for (int i = 0; i < 6; i++)
+        add_event(FL_PARITY, i, core_cycle, core_cycle + 120, 1'b1);
+      runs = segment_count;
+      start = core_cycle;
+      while (segment_count == runs && core_cycle - start < 600)
+        @(negedge core_clk);
+      if (segment_count == runs)
+        fail("framing did not start again after a crossing with six parity errors");
+      framing_expected = 1'b1;
+      restart_allowed = 1'b0;
+      g = newest_generated() + 2;
+      plan_accepts(g, 32, 1);
+      wait_for_crossing(g + 32, 600);
+    end
+    wait_crossings(4);
+    request_status_and_wait();
+    command_clear();
     probe_phase();
     final_check();
   endtask
@@ -2787,6 +2908,9 @@ module octant_concentrator_tb;
     queue_byte(8'h12, 4);
     queue_byte(8'h00, 0);
     queue_byte(8'h00, 7);
+    queue_byte(8'h1a, 2);
+    queue_byte(8'h01, 0);
+    queue_byte(8'h02, 0);
     wait_commands();
     request_status_and_wait();
 
