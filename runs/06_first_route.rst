@@ -27,3 +27,44 @@ Own scripts on this run: scan shift through all 16 chains of 6_final.v passes (1
 chain after 2,050 shift cycles). The floorplan check on 6_final.odb passes 19 of 20 items. Utilization outside
 the keep-out is 48.57%, against 46% placed, because the clock trees, hold buffers and repair add 2.4 points. The
 check allows 2 points.
+
+Sign-off
+--------
+
+``signoff run signoff/octant_concentrator.toml`` in full, both modes, every corner, from a checkout of commit
+84d1b4e with build/flow pointing at this run (build/signoff/run06full). The tool's lines, with the diagnosis of
+each class::
+
+    FAIL  slack        38 of 45 items passed
+      fail setup/func/ss_100C_1v60: -0.019877 ns, u_history/write_step[1] to u_history/write_data[0][147]; 2 of 31708 endpoints
+      fail output_hold/shift/ss_100C_1v60: -1.7891 ns, u_link3/u_writer/input_word[28] to scan_out[3]; 10 of 16 endpoints
+      fail hold/shift/ss_100C_1v60: -1.333 ns, scan_in[11] to u_history/u_bank0/read_data[9]/SCD; 4 of 13331 endpoints
+      (the same two shift classes at tt and ff: -1.04 and -0.68 ns at the ports, -0.81 and -0.54 ns at scan_in[11])
+    FAIL  clocks       38 of 43 items passed
+      fail port_skew/func/ss_100C_1v60/core_clk: 0.5428 ns (at most 0.5), u_l1/l1_valid at 6.474, mean 5.931
+      fail slew/func/tt_025C_1v80: 490.74 ps (at most 150), u_history/u_bank0/read_data[9]/CLK; 15 of 12971 pins
+      fail port_skew/shift/ss_100C_1v60/scan_clk: 3.0127 ns (at most 1.5); 20 of 32 port registers
+    FAIL  rtl          5 of 6 items passed
+      fail registers: 2 of 13264 registers' next states differ from the RTL: u_history.u_copy.copy_word[29], [31]
+    ERROR electrical   [[timing.macro_pin]] u_history.u_bank*.u_macro/addr0 matches no macro or pad pin
+    OPEN  bench, FAIL gatesim, ERROR coverage, ERROR mutants: the align and link_errors runs, listed at that commit
+    PASS  lock, design, size, structure, antenna, crossings, equiv, placement, parasitics, corners, grid, macros,
+          routing, exceptions, sdc, constrained, lvs, power, ir
+
+- Setup in func misses by 20 ps on two history write-data flops, at the stock tree's 2.1 ns of core_clk skew. The
+  trunk of run 08 cuts the skew; the flow's own repair had closed it with estimated parasitics.
+- Shift: the scan_out ports of the rx chains are launched by flops whose scan_clk arrives about 3 ns before the
+  mean of the core tree, against which the ports are timed, and scan_in[11] reaches a history flop early. Both need
+  the scan side of the twelve clock muxes brought together, or delay cells from a hold repair under shift.sdc.
+  flow/scripts/eco_shift_hold.tcl does the latter on a routed database: on this run it found 36 endpoints, the
+  worst -2.66 ns with its own extraction, and inserted 69 delay cells, but the detailed route after it stopped
+  with DRT-1010 (non-orthogonal met3 wires on the east output nets of the existing routing). The script needs
+  those nets' wires destroyed before it routes; it is not yet part of the flow.
+- The clock-pin slew of 491 ps at tt is on 15 history flops behind one clock gate of the stock tree.
+- The rtl check found the copy engine's header register, whose constant bits synthesis removed; fixed in commit
+  3bfc859.
+- The electrical check could not run, because the macro pin names used dots; fixed in commit 8512efb.
+
+Own scripts on this run, with signoff's parasitics: scripts/clock_trees.tcl gives core_clk 6.815 ns insertion and
+2.086 ns skew at ss (1.205 ns skew at tt, 0.800 at ff), missing 3.5 and 0.6 at every corner; the ten rx trees pass
+(at most 1.945 ns and 0.055 ns at ss).

@@ -14,10 +14,18 @@ Run Change                           Stage         WNS (ns)   TNS (ns)   Hold   
 04  (continued)                      clock tree    -0.113     -0.4       flow    -          -     not counted
 04  (continued)                      global route  -0.049     -0.0       flow    0          -     not counted    
 05  scratch route, own scripts       detailed rte  not read   not read   see rec not read   -     903,435 um2
+06  first route, stock tree          clock tree    -0.201     -1.8       flow    -          -     not counted
+06  (continued)                      global route  -0.026     -0.1       flow    0          -     not counted
+06  (continued)                      signoff       -0.020     -0.038     see rec 0          see rec 48.57% util
+07  majority target (stopped)        clock tree    -1.170     -115.9     flow    -          -     not counted
+08  T1 start fix, core_clk trunk     placement     -0.96      -17.62     not run -          -     55,266 (0.834 mm2)
+08  (continued)                      clock tree    +0.002     0.0        flow    -          -     not counted
+08  (continued)                      global route  +0.001     0.0        flow    0          -     not counted
 === ================================ ============= ========== ========== ======= ========== ===== ===============
 
 Records: 01_first_synthesis.rst, 02_first_placement.rst, 03_prefix_compare.rst, 04_placement_closed_sorters.rst,
-05_scratch_route_trees.rst.
-The layout picture (layout.png) is run 04's placement, drawn by scripts/layout_picture.py from a dump of
-flow/scripts/layout_dump.tcl. Run 04's global route has no overflow; its antenna repair did not finish and was stopped, so no run of the
-committed flow has reached detailed routing, and hold after routing and DRC have no figures.
+05_scratch_route_trees.rst, 06_first_route.rst, 07_majority_target.rst, 08_trunk_route.rst.
+Run 06's signoff row is signoff's own setup slack with extracted parasitics; the flow rows are the flow's repair
+reports with estimated parasitics, and run 08's placement row is flow/scripts/placed_timing.tcl with ideal
+clocks. The layout picture (layout.png) is drawn by scripts/layout_picture.py from a dump of
+flow/scripts/layout_dump.tcl; the record of each run names the database it shows.
