@@ -101,8 +101,9 @@ proc trunk_cell {name input x y {master ""}} {
     set master $buffer_master
   }
   lassign [clear_point $x $y] x y
+  # a net may not share its driver's name, which the written netlist would declare twice
   set inst [odb::dbInst_create $block $master core_trunk_$name]
-  set net [odb::dbNet_create $block core_trunk_$name]
+  set net [odb::dbNet_create $block core_trunk_${name}_clock]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm [expr {[$inst findITerm X] eq "NULL" ? "Y" : "X"}]] connect $net

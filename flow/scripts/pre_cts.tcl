@@ -22,7 +22,7 @@ foreach clock [all_clocks] {
         set macro [$load getInst]
         if {[[$macro getMaster] isBlock]} {
           set buffer [odb::dbInst_create $block $buffer_master [$macro getName]_[[$load getMTerm] getName]_buffer]
-          set buffered [odb::dbNet_create $block [$buffer getName]]
+          set buffered [odb::dbNet_create $block [$macro getName]_[[$load getMTerm] getName]_clock]
           $buffered setSigType CLOCK
           $load disconnect
           $load connect $buffered
