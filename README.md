@@ -7,14 +7,15 @@ an earlier crossing into a readout buffer on every accept. It is one flat sky130
 clocked at 82.4 MHz (core_clk), with ten forwarded 41.2 MHz link clocks, a 62.5 MHz readout clock and a 20 MHz scan
 clock.
 
-![routed layout](runs/layout.png)
+![routed layout of run 08](runs/layout.png)
 
 The block is **not signed off**. The RTL is frozen at commit `3bfc859` (doc/spec.rst, RTL freeze). No routed
 database of the frozen RTL exists yet. The figures below come from two routed runs of earlier RTL, each named with
 its commit in [runs/README.rst](runs/README.rst):
 
 - run 06, commit `84d1b4e` (stock clock tree), judged by a whole `signoff run` in both modes at every corner;
-- run 08, commit `1899288` (hand-planned core_clk trunk, the first T1 fix), routed to GDS.
+- run 08, commit `1899288` (hand-planned core_clk trunk, the first T1 fix), routed to GDS; its whole `signoff
+  run` had not finished when these figures were written.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -27,14 +28,17 @@ its commit in [runs/README.rst](runs/README.rst):
 | Port-register skew, core_clk | 0.5 ns | 0.543 ns (l1_valid) | run 06, signoff | open |
 | Port-register skew, scan_clk | 1.5 ns | 3.01 ns at ss | run 06, signoff | open |
 | Placed cells | about 35,000 | 55,266 (833,842 um2), taps apart | run 08 | over, see below |
-| Utilization outside the keep-out | 46% | 46.1% placed, 48.57% routed | run 06, `make check-floorplan` | met placed, over routed |
+| Utilization outside the keep-out | 46% | 46.1% placed (run 04), 48.57% routed (run 06), 48.08% routed (run 08) | `make check-floorplan` | met placed, over routed |
+| Hold-buffer area | under 8% of cell area | 1.72% (15,681 um2 of 911,800); needed 0.80 to 0.87% in func, 0.42 to 0.55% in shift | run 06, `make hold-buffers` | met |
+| Setup after the clock tree, flow estimate | slack >= 0 | +0.002 ns after the tree, +0.001 ns after global route | run 08 | met (estimate) |
 | Sustained crossing rate | 8.0 core cycles | 8.00 | bench +test=workload | met |
 | L1 latency, every run | 16 cycles | 12 | every bench run | met |
 | Bench, coverage | 9 runs pass, 90% lines and branches | 24 of 24 items, coverage passes | commit `0eaefc8`, signoff | met |
-| Mutants | 85% of 30, 70% of 20 in control | 23 of 30 (76.7%); control draw passes | commit `0eaefc8`, signoff | open |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 in control | commit `1cdbc32`'s bench on RTL `3bfc859`, signoff | met |
 | Scan shift, every chain | 16 chains | 16 of 16 pass on the routed netlist (12,971 flops) | run 06, `make scan-shift` | met |
+| Static IR drop, power | 2% per rail | signoff ir passes; 172.9 mW on the workload | run 06, signoff | met |
+| DRC, LVS, antennas, routing | clean | signoff drc (density not checked), lvs, antenna and routing pass | run 06, signoff | met |
 | No control output unknown after reset (four-state) | l1_valid, l2_valid, ro_valid | 3 of 3 known | `make reset-x` | met |
-| Static IR drop, power, DRC, LVS, antennas, routing | clean | see runs/06_first_route.rst | run 06, signoff | see record |
 
 ## What is closed and what is open
 
@@ -43,11 +47,13 @@ protocol models (`make model`), the unit tests, all nine testbench runs with 90%
 modes, and the flow from RTL to GDS with the hand-planned core_clk trunk. Finding T1 of the design review (a link
 resumed far out of range stopped framing) is fixed in two parts, both covered by `make link-test`.
 
-Open, each listed in signoff/pending or below: mutants (23 of 30), hold and port-register skew in mode shift (the
+Open, each listed in signoff/pending or below: hold and port-register skew in mode shift (the
 scan_clk branches reach the twelve clock muxes at different depths; a scripted ECO stage,
 flow/scripts/eco_shift_hold.tcl, is written and was tried on run 06's routed database), the setup miss of 20 ps and
 the clock-pin slew on the history flops in run 06, core_clk skew and insertion (the trunk of run 08 reached 3.86 and
-1.01 ns at ss before routing, against 3.5 and 0.6), and a routed run and a whole sign-off of the frozen RTL. The
+1.01 ns at ss before routing, against 3.5 and 0.6), and a routed run and a whole sign-off of the frozen RTL. Run
+08's netlist declared each trunk net under its driver's name, which Icarus rejects; the trunk script names nets
+apart since commit 5529599, so the frozen RTL's run must build its tree again. The
 placed cell count is well above the planned 35,000 because the two merge networks are about twice their estimates;
 LINK_FIFO_DEPTH is therefore 6, the legal depth nearest 35,000 (runs/01_first_synthesis.rst).
 
