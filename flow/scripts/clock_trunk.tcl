@@ -1,7 +1,14 @@
 # shared with the procedures below, since the flow sources this file inside a procedure
-global block buffer_master inverter_master gate_arm_master row_height site_width core row_spans macros fixed_cells
+global block buffer_master inverter_master gate_arm_master row_height site_width core row_spans macros fixed_cells \
+  power_net ground_net
 
 set block [ord::get_db_block]
+foreach net [$block getNets] {
+  switch [$net getSigType] {
+    POWER {set power_net $net}
+    GROUND {set ground_net $net}
+  }
+}
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set inverter_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set gate_arm_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
@@ -96,7 +103,7 @@ proc place_fixed {inst x y} {
 }
 
 proc trunk_cell {name input x y {master ""}} {
-  global block buffer_master
+  global block buffer_master power_net ground_net
   if {$master eq ""} {
     set master $buffer_master
   }
@@ -108,6 +115,15 @@ proc trunk_cell {name input x y {master ""}} {
   [$inst findITerm A] connect $input
   [$inst findITerm [expr {[$inst findITerm X] eq "NULL" ? "Y" : "X"}]] connect $net
   place_fixed $inst $x $y
+
+  # global_connect passes over cells that are not to be touched, so the supplies are joined here
+  foreach pin {VPWR VPB} {
+    [$inst findITerm $pin] connect $power_net
+  }
+  foreach pin {VGND VNB} {
+    [$inst findITerm $pin] connect $ground_net
+  }
+
   # the flow would otherwise clone each trunk inverter for every load
   if {$master ne $buffer_master} {
     $inst setDoNotTouch 1
