@@ -23,3 +23,19 @@ builds only the listed nets below them::
 Against run 06's stock tree the repair started from -1.618 ns instead of -2.496 ns and ended met instead of at
 -0.201 ns. Global route: no overflow (23.30% usage), setup +0.001 ns after the flow's repair, 31 hold buffers,
 1,548 antenna violations down to 30 in five rounds of repair.
+
+Detailed route: 0 violations after the first pass; antenna repair then inserted 265 diodes and three more
+rounds were routed, GDS written at 16:52 (build/flow, copied aside). Floorplan check on 6_final.odb: 19 of 20,
+routed utilization 48.08% against 46% within 2 points.
+
+The first ``signoff run`` on this database stopped four netlist checks (rtl, structure, equiv, crossings)::
+
+    ERROR rtl   yosys exited with 1: layout/final.v:71890: ERROR: Cannot add cell `\core_trunk_east_north'
+                because a signal with the same name was already created
+    FAIL  grid  pins: 48 supply pins are on no net of their kind: core_trunk_root/VGND, ... and 43 more
+
+The trunk script named each net after its driver, and global_connect passed over the trunk inverters, which
+are set not to be touched. Both are fixed in the trunk script (commit c577613, checked on a fresh tree: no
+shared name, no loose supply pin, the same slack). This database was mended by flow/scripts/eco_names_supplies.tcl
+(34 nets renamed, 48 pins joined, layout unchanged) and judged again in full from a checkout of 1899288 with the
+macro pin names of 8512efb (build/signoff/run08fix). Scan shift on the mended netlist: see below.
