@@ -33,8 +33,8 @@ its commit in [runs/README.rst](runs/README.rst):
 | Setup after the clock tree, flow estimate | slack >= 0 | +0.002 ns after the tree, +0.001 ns after global route | run 08 | met (estimate) |
 | Sustained crossing rate | 8.0 core cycles | 8.00 | bench +test=workload | met |
 | L1 latency, every run | 16 cycles | 12 | every bench run | met |
-| Bench, coverage | 9 runs pass, 90% lines and branches | 24 of 24 items, coverage passes | commit `c69c456` (frozen RTL), signoff | met |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 in control; the check passes | commit `c69c456` (frozen RTL), `signoff --only lock,design,bench,coverage,mutants` | met |
+| Bench, coverage | 9 runs pass, 90% lines and branches | 24 of 24 items, coverage passes | commit `1cdbc32` (frozen RTL), signoff | met |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 in control; the check passes | commit `1cdbc32` (frozen RTL, final bench), `signoff --only lock,design,bench,coverage,mutants` | met |
 | Scan shift, every chain | 16 chains | 16 of 16 pass on the routed netlist (12,971 flops) | run 06, `make scan-shift` | met |
 | Static IR drop, power | 2% per rail | signoff ir passes; 172.9 mW on the workload | run 06, signoff | met |
 | DRC, LVS, antennas, routing | clean | signoff drc (density not checked), lvs, antenna and routing pass | run 06, signoff | met |
