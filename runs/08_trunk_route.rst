@@ -39,3 +39,33 @@ are set not to be touched. Both are fixed in the trunk script (commit c577613, c
 shared name, no loose supply pin, the same slack). This database was mended by flow/scripts/eco_names_supplies.tcl
 (34 nets renamed, 48 pins joined, layout unchanged) and judged again in full from a checkout of 1899288 with the
 macro pin names of 8512efb (build/signoff/run08fix). Scan shift on the mended netlist: see below.
+
+Sign-off of the mended database (``signoff run`` in full, both modes, every corner)::
+
+    PASS  lock, design, size, structure, antenna, equiv, crossings, placement, grid, parasitics, corners,
+          routing, macros, lvs, exceptions
+    FAIL  slack        38 of 45 items passed
+      fail setup/func/ss_100C_1v60: -0.12716 ns, u_history/u_bank0/u_macro/dout1[29] to
+           u_history/u_bank0/read_data[29]; 1 of 31730 endpoints
+      fail output_hold/shift/ss_100C_1v60: -0.92048 ns, u_link2/u_writer/input_word[21] to scan_out[2]; 9 of 16
+      fail hold/shift/ss_100C_1v60: -0.24907 ns, scan_in[13] to u_history/u_bank0/read_data[10]/SCD; 3 of 13331
+      (at tt -0.588 and -0.163 ns, at ff -0.390 and -0.104 ns)
+    FAIL  clocks       40 of 43 items passed
+      fail slew/func/tt_025C_1v80: 470.51 ps (at most 150), u_history/u_bank0/read_data[9]/CLK; 178 of 12971 pins
+      fail port_skew/shift/ss_100C_1v60/scan_clk: 2.2423 ns (at most 1.5); 20 of 32 port registers
+    FAIL  electrical   10 of 19 items passed
+      fail slew/func/ss_100C_1v60: 1242 pins over; worst ANTENNA_4516/DIODE 1.881 ns (at most 1)
+      fail capacitance/func/ss_100C_1v60: 5 pins over; worst u_tracks/u_select_octet/_279_/X 225.9 fF (186.8)
+      fail port_buffers: 10 ports meet logic with no buffer or pad between: scan_in[0], scan_in[11], ...
+    OPEN  bench; ERROR coverage, mutants: the link_errors run of this commit (tag tracker, fixed in 0c55c30)
+
+Against run 06, the trunk removed the core_clk port-skew miss and the shift port skew at tt, and halved the
+shift-mode hold misses, but the setup miss moved to a macro read path: bank 0's read data is launched on the
+falling edge and its read_data flop sits at the far north-east tap. The slew misses come from the diodes of the
+antenna repair after detailed routing, which no repair follows, and the clock-pin slew from leaf buffers that
+drive about 0.5 pF near the history banks.
+
+Own scripts on the mended database, with signoff's parasitics: core_clk 3.791 ns insertion and 1.174 ns skew at
+ss, 2.139 and 0.654 at tt, 1.438 and 0.428 at ff (targets 3.5 and 0.6; run 06: 6.815 and 2.086 at ss); the
+rx trees pass (at most 2.055 ns and 0.122 ns at ss). Scan shift through all 16 chains of the mended netlist
+passes.
