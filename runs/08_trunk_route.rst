@@ -69,3 +69,6 @@ Own scripts on the mended database, with signoff's parasitics: core_clk 3.791 ns
 ss, 2.139 and 0.654 at tt, 1.438 and 0.428 at ff (targets 3.5 and 0.6; run 06: 6.815 and 2.086 at ss); the
 rx trees pass (at most 2.055 ns and 0.122 ns at ss). Scan shift through all 16 chains of the mended netlist
 passes.
+scripts/hold_buffers.py: 14,603 um2 of hold buffers in 1,459 cells, 1.66% of 882,052 um2 of standard cells
+(cap 8%); by cause ports 8,998 um2 (the rx_data inputs), other 2,893, scan hops 2,252, macro pins 461,
+crossings 0; needed per mode and corner 0.31 to 0.74% in func and 0.01 to 0.12% in shift.

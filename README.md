@@ -33,7 +33,7 @@ a whole `signoff run` in both modes at every corner and named with its commit in
 | Placed cells | about 35,000 | 55,266 (833,842 um2), taps apart | run 08 | over, see below |
 | Placed WNS, ss, ideal clocks | -0.6 ns | -0.96 ns (voter state, first track bank); +0.002 ns after the tree (flow) | run 08 | open |
 | Utilization outside the keep-out | 46% | 46.1% placed (run 04), 48.08% routed (run 08) | `make check-floorplan` | met placed, over routed |
-| Hold-buffer area | under 8% of cell area | 1.72% (15,681 um2 of 911,800); needed 0.80 to 0.87% in func, 0.42 to 0.55% in shift | run 06, `make hold-buffers` | met |
+| Hold-buffer area | under 8% of cell area | 1.66% (14,603 um2 of 882,052; 8,998 on the rx_data ports); needed at most 0.74% in func, 0.12% in shift | run 08, `make hold-buffers` | met |
 | Sustained crossing rate | 8.0 core cycles | 8.00 | bench +test=workload | met |
 | L1 latency, every run | 16 cycles | 12 | every bench run | met |
 | Bench, coverage | 9 runs pass, 90% lines and branches | 24 of 24 items, coverage passes | commit `1cdbc32` (frozen RTL), signoff | met |
