@@ -72,3 +72,7 @@ passes.
 scripts/hold_buffers.py: 14,603 um2 of hold buffers in 1,459 cells, 1.66% of 882,052 um2 of standard cells
 (cap 8%); by cause ports 8,998 um2 (the rx_data inputs), other 2,893, scan hops 2,252, macro pins 461,
 crossings 0; needed per mode and corner 0.31 to 0.74% in func and 0.01 to 0.12% in shift.
+
+The rest of the run: drc passes (3 of 3, density not checked, SRAMs as black boxes), ir passes, power passes at
+162.9 mW on the workload, goals pass; gatesim passes 16 of 18 (link_errors on both netlists, the tag tracker
+fault of this commit); the record check has no runs/signoff.csv yet. Verdict: SIGNOFF FAIL, 21 checks passed.

@@ -40,8 +40,8 @@ a whole `signoff run` in both modes at every corner and named with its commit in
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 in control; the check passes | commit `1cdbc32` (frozen RTL, final bench), `signoff --only lock,design,bench,coverage,mutants` | met |
 | Scan shift, every chain | 16 chains | 16 of 16 pass on the routed netlist (12,971 flops) | runs 06 and 08, `make scan-shift` | met |
 | No control output unknown after reset (four-state) | l1_valid, l2_valid, ro_valid | 3 of 3 known | `make reset-x` | met |
-| Static IR drop, power | 2% per rail | signoff ir passes; 172.9 mW on the workload | run 06, signoff | met |
-| DRC, LVS, antennas, routing | clean | lvs, antenna and routing pass (run 08); drc passes (run 06, density not checked) | runs 06 and 08, signoff | met |
+| Static IR drop, power | 2% per rail | signoff ir passes; 162.9 mW on the workload | run 08, signoff | met |
+| DRC, LVS, antennas, routing | clean | drc (density not checked), lvs, antenna and routing pass | run 08, signoff | met |
 
 ## What is closed and what is open
 
@@ -71,7 +71,7 @@ OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, Python 3 and the sky
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run ... --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make ci` | the test command (about 67 minutes in a fresh clone of commit `eeeb2a1`, against an aim of 20; it passed): `signoff run ... --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make place` | synthesis, floorplan, scan insertion and placement, a database per stage under build/flow |
 | `make route`, `make final` | clock tree, routing, GDS |
 | `make signoff` | the whole flow, a full `signoff run`, and the own scripts (scan shift, four-state reset, clock trees, hold buffers, floorplan) |
