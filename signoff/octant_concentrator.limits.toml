@@ -121,3 +121,9 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.386
 max = 1.414
+
+# outline frozen with the RTL: 2,928.36 by 2,091.68 um, 46% utilization outside the keep-out
+[[goal]]
+figure = "die_area_um2"
+min = 6119000
+max = 6132000
