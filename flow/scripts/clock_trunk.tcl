@@ -1,5 +1,5 @@
 # shared with the procedures below, since the flow sources this file inside a procedure
-global block buffer_master inverter_master gate_arm_master row_height site_width core row_spans macros fixed_cells \
+global block buffer_master inverter_master gate_arm_master row_height site_width core_box row_spans macros fixed_cells \
   power_net ground_net
 
 set block [ord::get_db_block]
@@ -14,7 +14,7 @@ set inverter_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set gate_arm_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set core [$block getCoreArea]
+set core_box [$block getCoreArea]
 set row_spans {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -62,10 +62,10 @@ proc clear_point {x y} {
 # overlap a tap cell or another fixed cell, so the nearest free sites in the
 # rows around the point are taken.
 proc place_fixed {inst x y} {
-  global core row_height site_width fixed_cells row_spans
+  global core_box row_height site_width fixed_cells row_spans
   set width [[$inst getMaster] getWidth]
-  set x [expr {[$core xMin] + round(double($x - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
-  set y [expr {[$core yMin] + round(double($y - $row_height / 2 - [$core yMin]) / $row_height) * $row_height}]
+  set x [expr {[$core_box xMin] + round(double($x - $width / 2 - [$core_box xMin]) / $site_width) * $site_width}]
+  set y [expr {[$core_box yMin] + round(double($y - $row_height / 2 - [$core_box yMin]) / $row_height) * $row_height}]
   for {set step 0} {$step < 400} {incr step} {
     set row_y [expr {$y + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $row_height}]
     if {![dict exists $row_spans $row_y]} {
@@ -144,7 +144,7 @@ set mux [[lindex $port_loads 0] getInst]
 set root_net [[$mux findITerm X] getNet]
 set port_box [$clock_port getBBox]
 set pin_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-place_fixed $mux $pin_x [expr {[$core yMin] + $row_height / 2}]
+place_fixed $mux $pin_x [expr {[$core_box yMin] + $row_height / 2}]
 
 # sinks of the root net: clock gates apart from registers and SRAMs
 set gates {}
@@ -164,18 +164,18 @@ if {[llength $sinks] == 0 || [llength $gates] == 0} {
 }
 
 # root to the core center
-set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set center_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set trunk_root [trunk_cell root $root_net $pin_x [expr {[$core yMin] + 4 * $row_height}] $inverter_master]
+set center_x [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
+set center_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+set trunk_root [trunk_cell root $root_net $pin_x [expr {[$core_box yMin] + 4 * $row_height}] $inverter_master]
 
 # H-tree. For each of the four nodes, an inverter at the center drives the
 # arm east or west and then north or south to the node, where four buffers
 # drive the tap nets of the four regions around it. The root and the arms are
 # inverters, which are about 0.2 ns faster than buffers on these wires at the
 # slow corner, and they come in pairs, so the taps see the clock true.
-set quarter_width [expr {([$core xMax] - [$core xMin]) / 4}]
+set quarter_width [expr {([$core_box xMax] - [$core_box xMin]) / 4}]
 set eighth_width [expr {$quarter_width / 2}]
-set eighth_height [expr {([$core yMax] - [$core yMin]) / 8}]
+set eighth_height [expr {([$core_box yMax] - [$core_box yMin]) / 8}]
 set taps {}
 set nodes {}
 foreach {side1 dx1} [list west -$quarter_width east $quarter_width] {
@@ -210,15 +210,22 @@ proc nearest {choices x y} {
 
 # Registers go to the nearest tap and SRAM clock pins to the memory net of
 # the nearest node, whose two buffers stand for the tap buffer and the first
-# level of a register tree. Each clock gate is fixed at the middle of its
+# level of a register tree. The read registers beside each macro join its
+# memory net too: far from the rest of their tap's registers, they hung on
+# upper-level buffers over up to 1 mm of wire (470 ps of slew at tt in
+# run 08). Each clock gate is fixed at the middle of its
 # registers, so that it drives a short wire into its own tree, and is fed by
 # the gate arm of the nearest node. The gate arms leave the center one level
 # early, because the gate's own delay stands for the tap buffer.
+global read_register_names
+if {![info exists read_register_names]} {
+  set read_register_names {}
+}
 set memory_nets {}
 set tap_sinks {}
 foreach iterm $sinks {
   lassign [$iterm getAvgXY] found x y
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getInst] getName] in $read_register_names} {
     set net [lindex [nearest $nodes $x $y] 0]
     if {$net ni $memory_nets} {
       lappend memory_nets $net
@@ -253,11 +260,24 @@ foreach tap $small_taps {
   odb::dbNet_destroy $net
   odb::dbInst_destroy $driver
 }
+# Each tap stands at the centroid of its registers, where the tree builder
+# puts the root of the tap's tree. At the node it drove up to 800 um of wire
+# out to that root and made its tap the latest in run 08.
 dict for {net iterms} $tap_sinks {
+  set sum_x 0
+  set sum_y 0
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $net
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
   }
+  set count [llength $iterms]
+  lassign [clear_point [expr {$sum_x / $count}] [expr {$sum_y / $count}]] x y
+  set tap [[$net getFirstOutput] getInst]
+  $tap setPlacementStatus PLACED
+  place_fixed $tap $x $y
 }
 
 set gated_nets {}

@@ -1,5 +1,8 @@
 source [file join $::env(PROJECT_ROOT) flow scripts tie_padding.tcl]
+source [file join $::env(PROJECT_ROOT) flow scripts port_buffers.tcl]
+source [file join $::env(PROJECT_ROOT) flow scripts read_registers.tcl]
 source [file join $::env(PROJECT_ROOT) flow scripts clock_trunk.tcl]
+source [file join $::env(PROJECT_ROOT) flow scripts clock_scan.tcl]
 
 # The other trees start at their clock mux and are built whole, with any
 # clock gate below the mux.

@@ -7,3 +7,7 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
+
+# the flow's repair after global routing keeps the margin of the clock tree stage
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 25
