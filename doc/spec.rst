@@ -156,13 +156,17 @@ Floorplan
 ---------
 
 The core is a landscape rectangle, width 1.4 times height. Utilization is the area of standard cells, taps and
-macros over the core area outside the keep-out, 46%, because no cell can be placed in the keep-out. With the
-estimated 0.45 mm2 of cells and taps and 1.898 mm2 of macros (six 683.1 x 416.54 um and one 479.78 x 397.5 um),
+macros over the core area outside the keep-out, 46%, because no cell can be placed in the keep-out. The outline
+was fixed at RTL freeze from the measured area of cells and taps, 0.84 mm2 (OUTLINE_CELL_AREA in flow/config.mk; run 08
+placed 833,842 um2 of cells without taps), and 1.898 mm2 of macros (six 683.1 x 416.54 um and one 479.78 x 397.5 um):
 
-   core outside the keep-out = (0.45 + 1.898) / 0.46 = 5.104 mm2, whole core = 5.144 mm2,
+   core outside the keep-out = (0.84 + 1.898) / 0.46 = 5.952 mm2, whole core = 5.992 mm2.
 
-so the core is about 2,684 by 1,917 um. signoff's utilisation_pct, taken over the whole core, then reads 45.6%. The
-outline is fixed from the measured cell area at RTL freeze.
+Rounded to whole rows and sites this gives a core of 2,898.0 by 2,069.92 um (761 rows). Four rows of margin on
+each side give a die of 2,928.36 by 2,091.68 um, 6.125 mm2. The first estimate of 0.45 mm2 of cells, which assumed
+about 35,000 cells, was replaced by the measurement, because the merge networks came out at about twice their
+estimates (about 55,000 placed cells). A netlist change after the freeze moves the utilization and not the
+outline.
 
 Data flows west to east through a central band. The ten link front ends sit in a column along the west edge,
 each in a slice of about 192 um beside its own pins, link 0 to the south. The voter and the L1 summer follow east
