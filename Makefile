@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROO
   WORK_HOME=$(ROOT)/$(BUILD) FLOW_HOME=$(FLOW_HOME) NUM_CORES=6
 OPENROAD = openroad -no_init -no_splash -exit -threads 6
 
-.PHONY: synth floorplan gpl place cts route final views signoff check-floorplan floorplan-case cell-report placed-timing flow-checks ci sram-views clean-flow
+.PHONY: synth floorplan gpl place cts route final eco views handoff views-case signoff check-floorplan floorplan-case cell-report placed-timing flow-checks ci sram-views clean-flow
 .PHONY: FORCE
 
 # content stamps
@@ -56,7 +56,8 @@ FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,outline.tcl floorplan.tcl post_flo
   $(wildcard flow/scripts/scan_swap.tcl)
 PLACE_SCRIPTS = $(addprefix flow/scripts/,post_global_place.tcl pre_detail_place.tcl tie_padding.tcl) \
   $(wildcard flow/scripts/scan_stitch.tcl)
-CTS_SCRIPTS = $(addprefix flow/scripts/,tie_padding.tcl pre_cts.tcl post_cts.tcl) \
+CTS_SCRIPTS = $(addprefix flow/scripts/,tie_padding.tcl pre_cts.tcl post_cts.tcl port_buffers.tcl read_registers.tcl) \
+  constraints/flow_scan.sdc constraints/flow_scan_ports.sdc \
   $(wildcard flow/scripts/clock_*.tcl flow/scripts/hold_*.tcl)
 ROUTE_SCRIPTS = $(addprefix flow/scripts/,tie_padding.tcl pre_global_route.tcl post_global_route.tcl)
 
@@ -113,19 +114,110 @@ final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final
 	$(ORFS) do-finish && $(ORFS) do-gds
 
-# hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, constraints
+# ECO on the routed database, as a flow variant of its own: repair, legalize
+# the new cells, route the touched nets, then the flow's final report and GDS
+ECO := $(BUILD)/results/sky130hd/$(DESIGN)/eco
+ECO_REPORTS := $(BUILD)/reports/sky130hd/$(DESIGN)/eco
+ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/tie_padding.tcl constraints/flow_scan.sdc constraints/flow_scan_ports.sdc $(SDC_FILE)
+$(STAMPS)/eco: FORCE
+	$(call stamp,$(ECO_SCRIPTS),finishing)
+eco: $(ECO)/6_final.gds
+$(ECO)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco
+	@mkdir -p $(ECO) $(ECO_REPORTS) $(LOGS)
+	ECO_IN=$(RESULTS)/6_final.odb ECO_OUT=$(ECO)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) \
+	  SRAM_VIEWS=$(BUILD)/platform FLOW_SDC=$(SDC_FILE) FLOW_SCAN_FREE=1 PROJECT_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) \
+	  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
+	  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	  $(OPENROAD) flow/scripts/eco.tcl > $(LOGS)/7_eco.log 2>&1
+	cp $(RESULTS)/6_final.sdc $(ECO)/6_1_fill.sdc
+$(ECO)/6_final.gds: $(ECO)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report && $(ORFS) FLOW_VARIANT=eco do-gds
+
+# hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, both modes' constraints
+# and the hold-buffer report, with a manifest of checksums
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-views: $(HANDOFF)/views.done
-$(HANDOFF)/views.done: $(RESULTS)/6_final.gds
-	@mkdir -p $(HANDOFF)
+SLOW_CORNER := ss_100C_1v60
+TYPICAL_CORNER := tt_025C_1v80
+FAST_CORNER := ff_n40C_1v95
+MODES := func shift
+HOLD_REPORT ?= doc/hold_buffers.rst
+# OpenRCX rules of the PDK: maximum RC at the slow corner, nominal at typical, minimum at the fast one
+RCX_ss_100C_1v60 := max
+RCX_tt_025C_1v80 := nom
+RCX_ff_n40C_1v95 := min
+rcx_rules = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(RCX_$(1)).calibre
+HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_SCRIPTS := flow/scripts/handoff.tcl flow/scripts/handoff_spef.tcl flow/scripts/resolve_sdc.tcl \
+  scripts/check_liberty_views.py
+handoff_liberty = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib \
+  $(filter %.lib,$(SRAM_VIEW_FILES))
+
+# The flow first, then the views. 'make handoff' writes the views from the final results as
+# they stand and never starts the flow.
+views: $(HANDOFF)/manifest.sha256
+$(HANDOFF)/manifest.sha256: $(HOLD_REPORT) $(RESULTS)/6_final.gds $(addprefix constraints/,$(addsuffix .sdc,$(MODES))) \
+    $(HANDOFF_SCRIPTS)
+	$(MAKE) --no-print-directory handoff
+
+handoff:
+	@test -f $(HOLD_REPORT) || { echo "handoff: no $(HOLD_REPORT), the hold-buffer report"; exit 1; }
+	@for file in 6_final.odb 6_final.gds 6_final.v; do \
+	  test -f $(RESULTS)/$$file || { echo "handoff: no $(RESULTS)/$$file"; exit 1; }; \
+	done
+	@for rules in $(foreach corner,$(CORNERS),$(call rcx_rules,$(corner))); do \
+	  test -f $$rules || { echo "handoff: no $$rules"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v
-	cp constraints/*.sdc $(HANDOFF)/
-	for corner in $(CORNERS); do \
-	  HANDOFF=$(HANDOFF) CORNER=$$corner RESULTS=$(RESULTS) SRAM_VIEWS=$(BUILD)/platform FLOW_SDC=$(SDC_FILE) \
-	    $(OPENROAD) flow/scripts/handoff.tcl > $(HANDOFF)/handoff_$$corner.log; \
+	cp $(HOLD_REPORT) $(HANDOFF)/hold_buffers.rst
+
+# parasitics, one extraction a corner
+	$(foreach corner,$(CORNERS),\
+	  ODB=$(RESULTS)/6_final.odb RCX_RULES=$(call rcx_rules,$(corner)) CORNER=$(corner) \
+	    SPEF=$(HANDOFF)/$(DESIGN)_$(corner).spef \
+	    $(OPENROAD) flow/scripts/handoff_spef.tcl > $(HANDOFF_WORK)/spef_$(corner).log &&) true
+
+# constraints with the reference pins written in, every corner in one session
+	for mode in $(MODES); do \
+	  ODB=$(RESULTS)/6_final.odb CORNERS="$(CORNERS)" \
+	    $(foreach corner,$(CORNERS),LIBERTY_$(corner)="$(call handoff_liberty,$(corner))" \
+	    SPEF_$(corner)=$(HANDOFF)/$(DESIGN)_$(corner).spef) \
+	    MODE_SDC=constraints/$$mode.sdc OUT=$(HANDOFF)/$(DESIGN)_$$mode.sdc \
+	    $(OPENROAD) flow/scripts/resolve_sdc.tcl > $(HANDOFF_WORK)/sdc_$$mode.log; \
 	done
-	touch $@
+
+# Liberty and LEF, one session a corner
+	for corner in $(CORNERS); do \
+	  lef=$$(test $$corner != $(TYPICAL_CORNER) || echo $(HANDOFF)/$(DESIGN).lef); \
+	  ODB=$(RESULTS)/6_final.odb SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef \
+	    LIBERTY="$(call handoff_liberty,$$corner)" \
+	    CORNER=$$corner SDC=$(HANDOFF)/$(DESIGN)_func.sdc MODEL_SDC=$(HANDOFF_WORK)/model_$$corner.sdc \
+	    LIB=$(HANDOFF)/$(DESIGN)_$$corner.lib LEF=$$lef \
+	    $(OPENROAD) flow/scripts/handoff.tcl > $(HANDOFF_WORK)/views_$$corner.log; \
+	done
+	python3 scripts/check_liberty_views.py --slow $(HANDOFF)/$(DESIGN)_$(SLOW_CORNER).lib \
+	  --typical $(HANDOFF)/$(DESIGN)_$(TYPICAL_CORNER).lib --fast $(HANDOFF)/$(DESIGN)_$(FAST_CORNER).lib \
+	  --show "l1_data[0]" | tee $(HANDOFF_WORK)/liberty_views.txt
+
+# checksums of everything handed over
+	cd $(HANDOFF) && { \
+	  echo "# $(DESIGN) hand-off views; check with sha256sum -c manifest.sha256"; \
+	  $(foreach corner,$(CORNERS),echo "# $(DESIGN)_$(corner).spef: OpenROAD extract_parasitics with $(patsubst $(PDK_ROOT)/%,%,$(call rcx_rules,$(corner)))";) \
+	  echo "# SDC: port budgets against the register nearest each clock's mean arrival at $(CORNERS)"; \
+	  sha256sum $$(ls | grep -vx -e manifest.sha256 -e manifest.sha256.new); \
+	} > manifest.sha256.new
+	mv $(HANDOFF)/manifest.sha256.new $(HANDOFF)/manifest.sha256
+
+# the Liberty check must reject a fast view that carries the slow clock-to-output
+views-case:
+	@mkdir -p build/tests/cases
+	! python3 scripts/check_liberty_views.py --slow tests/cases/views_slow_arcs/slow.lib \
+	  --typical tests/cases/views_slow_arcs/typical.lib --fast tests/cases/views_slow_arcs/fast.lib \
+	  | tee build/tests/cases/views_case.txt
+	grep -q "^LIBERTY VIEWS FAIL l1_data\[0\] from core_clk cell_rise at .*: fast .* is not below slow" \
+	  build/tests/cases/views_case.txt
 
 # checks on the placed design
 FLOORPLAN_ODB ?= $(RESULTS)/3_3_place_gp.odb

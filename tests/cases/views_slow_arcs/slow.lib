@@ -1,0 +1,59 @@
+library (octant_concentrator_ss_100C_1v60) {
+  comment : "run 08 clock-to-output of two ports, with the slow corner's arcs in the fast view";
+  delay_model : table_lookup;
+  time_unit : "1ns";
+  capacitive_load_unit (1,pF);
+  nom_process : 1.0;
+  nom_temperature : 100.0;
+  nom_voltage : 1.60;
+  lu_table_template(template_1) {
+    variable_1 : total_output_net_capacitance;
+    index_1("0.00050, 0.00183, 0.00668");
+  }
+  cell ("octant_concentrator") {
+    area : 2798179.750
+    is_macro_cell : true;
+    pin("core_clk") {
+      direction : input;
+      clock : true;
+      capacitance : 0.0043;
+    }
+    pin("ro_clk") {
+      direction : input;
+      clock : true;
+      capacitance : 0.0040;
+    }
+    pin("l1_data[0]") {
+      direction : output;
+      capacitance : 0.0026;
+      timing() {
+        related_pin : "core_clk";
+        timing_type : rising_edge;
+        cell_rise(template_1) {
+          index_1("0.00050, 0.00183, 0.00668");
+          values("4.77083, 4.77817, 4.79995");
+        }
+        cell_fall(template_1) {
+          index_1("0.00050, 0.00183, 0.00668");
+          values("4.83056, 4.83730, 4.85612");
+        }
+      }
+    }
+    pin("ro_valid") {
+      direction : output;
+      capacitance : 0.0026;
+      timing() {
+        related_pin : "ro_clk";
+        timing_type : rising_edge;
+        cell_rise(template_1) {
+          index_1("0.00050, 0.00183, 0.00668");
+          values("3.47804, 3.48570, 3.50835");
+        }
+        cell_fall(template_1) {
+          index_1("0.00050, 0.00183, 0.00668");
+          values("3.52771, 3.53448, 3.55339");
+        }
+      }
+    }
+  }
+}
