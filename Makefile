@@ -124,7 +124,7 @@ $(STAMPS)/eco: FORCE
 eco: $(ECO)/6_final.gds
 $(ECO)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco
 	@mkdir -p $(ECO) $(ECO_REPORTS) $(LOGS)
-	ECO_IN=$(RESULTS)/6_final.odb ECO_OUT=$(ECO)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) \
+	ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(ECO)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) ECO_LOG=$(LOGS)/7_eco.log \
 	  SRAM_VIEWS=$(BUILD)/platform FLOW_SDC=$(SDC_FILE) FLOW_SCAN_FREE=1 PROJECT_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) \
 	  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
 	  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
@@ -263,9 +263,12 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift-placed
+	$(MAKE) hold-buffers-cases
+	$(MAKE) views-case
 
-# the whole flow, the command's full run and the project's own scripts on the final database
-signoff: $(RESULTS)/6_final.gds
+# the whole flow and the hand-off views (which the rebuilt check compares with views/), the command's
+# full run, and the project's own scripts on the final database
+signoff: $(HANDOFF)/manifest.sha256
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) scan-shift || status=1; \

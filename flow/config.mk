@@ -74,3 +74,8 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# Each round of antenna repair after detailed routing routes the block again
+# (about 25 minutes). Run 09's rounds inserted 151, 2, 1, 1 and 1 diodes and
+# run 08's 265, 24, 6 and 5, so two rounds are kept; sign-off's antenna check
+# judges what is left.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

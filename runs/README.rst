@@ -21,11 +21,18 @@ Run Change                           Stage         WNS (ns)   TNS (ns)   Hold   
 08  T1 start fix, core_clk trunk     placement     -0.96      -17.62     not run -          -     55,266 (0.834 mm2)
 08  (continued)                      clock tree    +0.002     0.0        flow    -          -     not counted
 08  (continued)                      global route  +0.001     0.0        flow    0          -     not counted
+09  frozen RTL, fixed trunk          clock tree    +0.003     0.0        flow    -          -     not counted
+09  (continued)                      global route  +0.002     0.0        flow    0          -     not counted
+09  (continued)                      signoff       -0.164     -0.22      see rec 0          0     47.73% util
+10  read registers, scan_clk tree    clock tree    +0.004     0.0        flow    -          -     not counted
+10  (continued)                      global route  +0.002     0.0        flow    0          -     not counted
 === ================================ ============= ========== ========== ======= ========== ===== ===============
 
 Records: 01_first_synthesis.rst, 02_first_placement.rst, 03_prefix_compare.rst, 04_placement_closed_sorters.rst,
-05_scratch_route_trees.rst, 06_first_route.rst, 07_majority_target.rst, 08_trunk_route.rst.
-Run 06's signoff row is signoff's own setup slack with extracted parasitics; the flow rows are the flow's repair
+05_scratch_route_trees.rst, 06_first_route.rst, 07_majority_target.rst, 08_trunk_route.rst, 09_frozen_rtl.rst,
+10_closure_classes.rst.
+The signoff rows are signoff's own setup slack with extracted parasitics (run 09's utilization is signoff's,
+over the whole core); the flow rows are the flow's repair
 reports with estimated parasitics, and run 08's placement row is flow/scripts/placed_timing.tcl with ideal
 clocks. The layout picture (layout.png) is drawn by scripts/layout_picture.py from a dump of
 flow/scripts/layout_dump.tcl; the record of each run names the database it shows.

@@ -18,6 +18,7 @@ read_sdc $::env(FLOW_SDC)
 read_sdc [file join $::env(PROJECT_ROOT) constraints flow_scan.sdc]
 read_sdc [file join $::env(PROJECT_ROOT) constraints flow_scan_ports.sdc]
 set_propagated_clock [all_clocks]
+source [file join $::env(FLOW_HOME) platforms sky130hd setRC.tcl]
 
 # extracted parasitics: maximum RC at the slow corner, minimum at the fast one
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
@@ -84,11 +85,46 @@ dict for {name net} $touched {
 global_route -end_incremental
 utl::info FLW 730 "eco: $changed cells new, moved or resized, [dict size $touched] nets routed again"
 
-set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -verbose 0]
-detailed_route {*}$route_args
+# The router cannot read back some short jogs that it wrote itself
+# (DRT-1010, non-orthogonal wires, on nets that the ECO did not touch). Each
+# such net, named in this session's log, loses its wiring and is routed again.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set route_args [list -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -verbose 0]
+proc route_eco {route_args} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    set log [open $::env(ECO_LOG)]
+    set unreadable {}
+    foreach line [split [read $log] "\n"] {
+      if {[regexp {DRT-1010\].* on net (\S+)$} $line -> name]} {
+        dict set unreadable $name 1
+      }
+    }
+    close $log
+    set destroyed 0
+    foreach name [dict keys $unreadable] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    if {$destroyed == 0} {
+      error "eco: detailed routing stopped: $message"
+    }
+    utl::info FLW 731 "eco: $destroyed nets with unreadable wires routed again"
+  }
+  error "eco: detailed routing stopped after $attempt attempts"
+}
+route_eco $route_args
 for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
-  detailed_route {*}$route_args
+  route_eco $route_args
 }
 check_antennas
 
