@@ -35,6 +35,12 @@ Sign-off of the routed database (``signoff run`` in full, both modes, every corn
 Figures: 65,534 placed instances, 899,134 um2 of cells, utilisation 47.73% over the whole core, wire length
 4,174,806 um, power 162.45 mW on the workload, static drop 0.469%, hold slack in func +0.058 ns at ff.
 
+Own scripts on this database with sign-off's parasitics: scripts/clock_trees.tcl gives core_clk 3.637 ns
+insertion and 0.978 ns skew at ss (a miss), 2.055 / 0.549 at tt and 1.392 / 0.367 at ff (both pass); the rx trees
+pass (at most 2.115 ns and 0.083 ns at ss). The earliest sink at every corner is the readout SRAM's clk0 on the
+east-south memory net, the latest a link 9 register under the west-north-east-north tap, as in run 08. The scan
+shift simulation (make scan-shift) passes all 16 chains on the routed netlist.
+
 Against run 08 the frozen RTL passes rtl, gatesim (18 of 18) and the bench, and the trunk needs no mend. The
 layout misses are run 08's with other figures, and each has one of three causes. The read registers of the
 history banks sit up to 1 mm from their macros behind repeater chains: the setup miss, the dout capacitance
