@@ -122,6 +122,11 @@ set_max_delay 12.0 with hold cut on resets,  func, shift    asynchronous inputs:
 scan pins in func, functional pins in shift                 pins idle in func, functional pins held in shift
 ============================================ ============== =====================================================
 
+The flow alone reads two more files once the clock trees exist, so that its hold repair sees the shift paths:
+constraints/flow_scan.sdc defines scan_clk beside the functional clocks, physically exclusive with them because
+the tester drives one or the other, and constraints/flow_scan_ports.sdc times the scan ports against scan_clk and
+cuts hold to D, DE and GATE under scan_clk, as shift.sdc does. Sign-off reads func.sdc and shift.sdc only.
+
 Link storage depth and skew
 ---------------------------
 
