@@ -15,7 +15,15 @@ proc port_buffer {bterm} {
   set net [$bterm getNet]
   set name [$bterm getName]
   set inst [odb::dbInst_create $block $port_buffer_master "port_buffer_$name"]
-  set buffered [odb::dbNet_create $block "${name}_port_buffered"]
+
+  # The net on the port keeps the port's name. Otherwise the written netlist
+  # would give the buffer's input net the name of an output port.
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffered [odb::dbNet_create $block "${name}_port_buffered"]
+  } else {
+    $net rename "${name}_port_driver"
+    set buffered [odb::dbNet_create $block $name]
+  }
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
