@@ -41,3 +41,46 @@ from 98 failing endpoints, 1,390 hold buffers (shift paths included). Global rou
 1,012 slew and 5 load repairs, setup +0.002 ns, 81 hold buffers; antenna repair at global routing 7,000 diodes
 in five rounds (run 09: about 7,200). Detailed routing reached 0 violations and its first antenna round
 inserted 179 diodes.
+Detailed routing reached 0 violations; its antenna rounds inserted 179, 5 and 1 diodes (the limit of two rounds
+in flow/config.mk was written after this run's routing stage had started, so it still ran with the flow's five).
+
+The first sign-off attempt stopped at the structure check: five combinational loops and five nets with two
+drivers, at the five scan_out ports that port_buffers.tcl had buffered. The layout was right, but the port's old
+net kept the port's name, so the written netlist assigned the port from the buffer while the buffer read the port
+(the scan shift simulation stopped at chain 0 for the same reason). port_buffers.tcl is fixed (5bfcc26), and
+flow/scripts/eco_port_names.tcl swapped the five pairs of names on the final database and wrote the netlist
+again; the layout is unchanged.
+
+Sign-off of the mended database (``signoff run`` in full with --record, -j 14, build/signoff/run10), as far as
+it had reported when this record was written::
+
+    PASS  lock, design, size, structure, crossings, placement, equiv, grid, corners, macros, bench, lvs
+    FAIL  antenna      the net itself passes; only run 09's pending row is left over
+    FAIL  parasitics   28 of 62,458 nets with partial parasitics at each corner: scan_in[0], the five
+                       scan_out[k]_port_driver nets and 22 more, the nets of the new port buffers, which
+                       stand on the port pins
+    FAIL  electrical   17 of 28 items passed
+      slew/func/ss_100C_1v60: 17 pins over; worst scan_out[10] 1.293 ns (at most 1)
+      (capacitance at every corner, slew at tt and port_buffers now pass; the rest are run 09's rows)
+    FAIL  slack        45 of 52 items passed: every slack item passes, setup at ss included; the seven
+                       failing items are run 09's pending rows, which nothing fails under any more
+
+Against run 09: the setup miss at ss (-0.164 ns), every shift hold miss (-0.69 ns at scan_out, -0.43 ns at
+scan_in), the dout capacitance misses, the antenna net, the unbuffered scan ports and 1,156 of the 1,173 slew
+misses are gone.
+
+Own scripts on the mended database, with sign-off's parasitics:
+
+- scripts/clock_trees.tcl: core_clk 3.627 ns insertion and 0.986 ns skew at ss (a miss), 2.045 / 0.548 at tt and
+  1.373 / 0.354 at ff (both pass); the rx trees pass. The latest sink at every corner is under the
+  west-north-east-north tap, the earliest (a history write register) hangs on an upper-level buffer of the
+  west-north-west-north tap. Clock pins over 150 ps at tt: 260 on 27 drivers, of them SRAM clock pins on the
+  memory nets (up to 416 ps) and leaf buffers with 30 registers at about 180 fF (about 200 ps).
+- make scan-shift: 16 of 16 chains pass on the written netlist.
+- make check-floorplan: 19 of 20, routed utilization 48.21% outside the keep-out (limit 48%).
+- scripts/hold_buffers.py: 14,582 um2 in 1,471 cells, 1.64% of 890,447 um2 (cap 8%); needed at most 0.53% in
+  func (ff) and 0.16% in shift (ff). doc/hold_buffers.rst is generated from this run.
+
+Next, from these reports: port buffers a few rows inside the core (parasitics) and a buffer at the scan_out
+ports' far end (slew); leaf clusters of about 15 registers and equal stage counts below every tap for the
+core_clk tree and the clock-pin slew at tt.
