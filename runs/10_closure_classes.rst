@@ -65,7 +65,11 @@ it had reported when this record was written::
     FAIL  slack        45 of 52 items passed: every slack item passes, setup at ss included; the seven
                        failing items are run 09's pending rows, which nothing fails under any more
 
-Against run 09: the setup miss at ss (-0.164 ns), every shift hold miss (-0.69 ns at scan_out, -0.43 ns at
+    FAIL  clocks       41 of 44 items passed
+      slew/func/tt_025C_1v80: 377.25 ps (at most 150), u_link9/record_stage[86]/CLK; 248 of 12971 pins over
+      (port_skew/shift/ss_100C_1v60/scan_clk passes: the scan_clk branches are balanced)
+
+Against run 09: the scan_clk port-register skew (1.953 ns against 1.5), the setup miss at ss (-0.164 ns), every shift hold miss (-0.69 ns at scan_out, -0.43 ns at
 scan_in), the dout capacitance misses, the antenna net, the unbuffered scan ports and 1,156 of the 1,173 slew
 misses are gone.
 
