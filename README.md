@@ -7,55 +7,63 @@ an earlier crossing into a readout buffer on every accept. It is one flat sky130
 clocked at 82.4 MHz (core_clk), with ten forwarded 41.2 MHz link clocks, a 62.5 MHz readout clock and a 20 MHz scan
 clock.
 
-![routed layout of run 08](runs/layout.png)
+![routed layout of run 10](runs/layout.png)
 
-The block is **not signed off**. The RTL is frozen at commit `3bfc859` (doc/spec.rst, RTL freeze). Its first
-routed database, run 09 (flow of commit `aaabd20`), was judged by a whole `signoff run` in both modes at every
-corner: 25 checks pass, and antenna, electrical, slack, clocks and the record are missed (runs/09_frozen_rtl.rst).
-Run 10 (commit `6ed8db0` and its parents back to `f371394`) takes each of those misses at its cause; its record is
-runs/10_closure_classes.rst. The table gives run 09's figures, and run 08's or another run's where the column
-says so.
+The block is **not signed off**. The RTL is frozen at commit `3bfc859` (doc/spec.rst, RTL freeze). Two routed
+databases of the frozen RTL were judged by a whole `signoff run` in both modes at every corner:
+
+- run 09 (flow of commit `aaabd20`): 25 checks pass; antenna, electrical, slack and clocks missed
+  (runs/09_frozen_rtl.rst);
+- run 10 (flow of commit `f371394`, the scan_out net names mended on the routed database by
+  flow/scripts/eco_port_names.tcl of `5bfcc26`): every slack item passes in both modes at every corner, the
+  scan_clk port skew, capacitance, antennas and port buffers pass; parasitics (28 port-buffer nets), slew at
+  ss (17 scan_out pins) and clock-pin slew at tt stay open (runs/10_closure_classes.rst).
+
+The table gives run 10's figures unless the run column says otherwise. Figures in this README are those of the
+commits named here; the README itself was last brought up to date at the commit that follows `1bd8959`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, every corner, mode func | slack >= 0 | -0.164 ns at ss_100C_1v60 (2 endpoints, history read paths); +2.27 at tt, +3.32 at ff | run 09, signoff | open |
-| Hold, every corner, mode func | slack >= 0 | +0.058 ns at ff_n40C_1v95 | run 09, signoff | met |
-| Setup, mode shift | slack >= 0 | +6.88 ns at ss | run 09, signoff | met |
-| Hold, mode shift | slack >= 0 | -0.688 ns at ss at scan_out[1], -0.425 ns scan_in[12] to a history flop | run 09, signoff | open |
-| core_clk skew / insertion | 0.6 / 3.5 ns | 1.174 / 3.791 ns at ss, 0.654 / 2.139 at tt, 0.428 / 1.438 at ff | run 08, `scripts/clock_trees.tcl` | open |
-| rx_clk skew / insertion | 0.5 / 3.0 ns | at most 0.122 / 2.055 ns at ss | run 08, `scripts/clock_trees.tcl` | met |
-| Clock-pin slew at typical | 150 ps | 438.2 ps, 158 pins (history read registers) | run 09, signoff | open |
-| Port-register skew, core_clk | 0.5 ns | within the limit | run 09, signoff | met |
-| Port-register skew, scan_clk | 1.5 ns | 1.953 ns at ss | run 09, signoff | open |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 1,173 pins over 1 ns at ss (worst 1.462 ns), 7 dout pins over capacitance, 9 scan_in ports unbuffered | run 09, signoff | open |
-| Antenna | kit rules | 1 net, ratio 654 at a history read register | run 09, signoff | open |
+| Setup, every corner, mode func | slack >= 0 | met at ss, tt and ff (run 09: -0.164 ns at ss) | run 10, signoff | met |
+| Hold, every corner, mode func | slack >= 0 | met at ss, tt and ff | run 10, signoff | met |
+| Setup and hold, mode shift, ports included | slack >= 0 | met at ss, tt and ff (run 09: -0.688 ns at scan_out) | run 10, signoff | met |
+| core_clk skew / insertion | 0.6 / 3.5 ns | 0.986 / 3.627 ns at ss; 0.548 / 2.045 at tt, 0.354 / 1.373 at ff | run 10, `scripts/clock_trees.tcl` | open at ss |
+| rx_clk skew / insertion | 0.5 / 3.0 ns | at most 0.068 / 2.081 ns at ss | run 10, `scripts/clock_trees.tcl` | met |
+| Clock-pin slew at typical | 150 ps | 377.3 ps, 248 pins | run 10, signoff | open |
+| Port-register skew, core_clk and scan_clk | 0.5 / 1.5 ns | within the limits (run 09: scan_clk 1.953 ns) | run 10, signoff | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 17 pins over 1 ns at ss (scan_out ports, worst 1.293 ns); capacitance and port buffers pass | run 10, signoff | open |
+| Parasitics | every loaded net extracted | 28 of 62,458 nets partial (the new port buffers' nets) | run 10, signoff | open |
+| Antenna, DRC, LVS, routing, equivalence | clean | pass (drc without density, SRAMs as black boxes) | runs 09 and 10, signoff | met |
 | Die area | 6,119,000 to 6,132,000 um2 | 6,125,192 um2 (2,928.36 by 2,091.68 um) | run 09, signoff goals | met |
-| Placed cells | about 55,000 (first estimate 35,000) | 55,266 placed (833,842 um2), taps apart; 65,534 instances routed | run 08, run 09 | met |
+| Placed cells | about 55,000 (first estimate 35,000) | 55,266 placed (833,842 um2), taps apart | run 08 (placement unchanged since) | met |
 | Placed WNS, ss, ideal clocks | -0.6 ns | -0.96 ns (voter state, first track bank); met after the tree | run 08 | open |
-| Utilization outside the keep-out | 46% | 46.1% placed (run 04), 48.08% routed (run 08) | `make check-floorplan` | met placed, over routed |
-| Hold-buffer area | under 8% of cell area | 1.66% (14,608 um2 of 882,052; 9,002 on ports, mostly the east outputs); needed at most 0.74% in func, 0.12% in shift | run 08, doc/hold_buffers.rst | met |
+| Utilization outside the keep-out | 46% | 46.1% placed (run 04), 48.21% routed | run 10, `make check-floorplan` | met placed, over routed |
+| Hold-buffer area | under 8% of cell area | 1.64% (14,582 um2 of 890,447); needed at most 0.53% in func, 0.16% in shift | run 10, doc/hold_buffers.rst | met |
 | Sustained crossing rate | 8.0 core cycles | 8.00 | bench +test=workload | met |
 | L1 latency, every run | 16 cycles | 12 | every bench run | met |
 | Bench, coverage | 9 runs pass, 90% lines and branches | 24 of 24 items, 98.0% lines, 98.3% branches | run 09, signoff | met |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 in control | run 09, signoff | met |
-| Scan shift, every chain | 16 chains | 16 of 16 pass on the routed netlist (12,971 flops) | runs 06 and 08, `make scan-shift` | met |
+| Scan shift, every chain | 16 chains | 16 of 16 pass on the routed netlist (12,971 flops) | runs 09 and 10, `make scan-shift` | met |
 | No control output unknown after reset (four-state) | l1_valid, l2_valid, ro_valid | 3 of 3 known | `make reset-x` | met |
 | Static IR drop, power | 2% per rail | 0.469% (8.44 mV); 162.45 mW on the workload | run 09, signoff | met |
-| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass (drc without density, SRAMs as black boxes) | run 09, signoff | met |
+| Hand-off views | fast clock-to-output below slow | passes at 7,354 points on 1,222 tables | run 10, `make handoff` | met |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/), the full-size RTL of every unit, frozen at `3bfc859`, the reference model and
 its vectors, the protocol models (`make model`), the unit tests, all nine testbench runs with 98% coverage, the
-constraints of both modes, the flow from RTL to GDS with the hand-planned core_clk trunk, the hand-off views
-(`make views`, doc/views.rst; views/ holds run 08's text views), the hold-buffer report (doc/hold_buffers.rst,
-run 08) and the integration notes (doc/integration.rst, run 08's figures).
+constraints of both modes, the flow from RTL to GDS with the hand-planned core_clk trunk, a balanced scan_clk tree
+and the read registers at their SRAMs, timing in both modes at every corner (run 10), the hand-off views of run 10
+(`make views`, views/, doc/views.rst), the hold-buffer report (doc/hold_buffers.rst, run 10) and the integration
+notes (doc/integration.rst, still with run 08's figures).
 
-Open, each in signoff/pending with its figure: the layout misses of run 09 listed above, which run 10 addresses
-(read registers placed at their SRAMs, a balanced scan_clk tree, scan port buffers, repair margins, taps at their
-registers' centroid); core_clk skew and insertion; placed WNS; routed utilization. The ECO stage (`make eco`,
-flow/scripts/eco.tcl) legalizes and routes its repairs on the routed database, but has not yet finished on a
-database. `signoff ... --release` has not been run, and `[[rebuilt]]` is not yet in the configuration.
+Open, each in signoff/pending with its figure: partial parasitics on the port-buffer nets and slew on the scan_out
+wires (both from the port buffers of run 10); clock-pin slew at tt and core_clk skew and insertion at ss (leaf
+clusters of 30 registers, unequal stage counts below the taps; the core_clk target has now been missed by three
+attempts: stock tree, trunk, taps at their registers' centroid); placed WNS; routed utilization (48.21%). The
+ECO stage (`make eco`, flow/scripts/eco.tcl) legalizes and routes its repairs on the routed database; on run 09 it
+repaired setup and hold and then routed again the nets that the router could not read back, and it has not yet
+written a finished database. The release (`signoff ... --release`, release notes) waits for a passing run.
 
 The planned size is about 55,000 placed cells, not the first estimate of 35,000: the two merge networks measured
 about twice their estimates at the first synthesis, and LINK_FIFO_DEPTH is 6, the legal depth nearest the
