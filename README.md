@@ -19,8 +19,8 @@ databases of the frozen RTL were judged by a whole `signoff run` in both modes a
   scan_clk port skew, capacitance, antennas and port buffers pass; parasitics (28 port-buffer nets), slew at
   ss (17 scan_out pins) and clock-pin slew at tt stay open (runs/10_closure_classes.rst).
 
-The table gives run 10's figures unless the run column says otherwise. Figures in this README are those of the
-commits named here; the README itself was last brought up to date at the commit that follows `1bd8959`.
+The table gives run 10's figures unless the run column says otherwise, each from the database of the commits
+named above.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -28,7 +28,7 @@ commits named here; the README itself was last brought up to date at the commit 
 | Hold, every corner, mode func | slack >= 0 | met at ss, tt and ff | run 10, signoff | met |
 | Setup and hold, mode shift, ports included | slack >= 0 | met at ss, tt and ff (run 09: -0.688 ns at scan_out) | run 10, signoff | met |
 | core_clk skew / insertion | 0.6 / 3.5 ns | 0.986 / 3.627 ns at ss; 0.548 / 2.045 at tt, 0.354 / 1.373 at ff | run 10, `scripts/clock_trees.tcl` | open at ss |
-| rx_clk skew / insertion | 0.5 / 3.0 ns | at most 0.068 / 2.081 ns at ss | run 10, `scripts/clock_trees.tcl` | met |
+| rx_clk skew / insertion | 0.5 / 3.0 ns | at most 0.112 / 2.081 ns at ss | run 10, `scripts/clock_trees.tcl` | met |
 | Clock-pin slew at typical | 150 ps | 377.3 ps, 248 pins | run 10, signoff | open |
 | Port-register skew, core_clk and scan_clk | 0.5 / 1.5 ns | within the limits (run 09: scan_clk 1.953 ns) | run 10, signoff | met |
 | Slew, capacitance, port buffers | Liberty and SDC limits | 17 pins over 1 ns at ss (scan_out ports, worst 1.293 ns); capacitance and port buffers pass | run 10, signoff | open |
