@@ -88,3 +88,11 @@ Own scripts on the mended database, with sign-off's parasitics:
 Next, from these reports: port buffers a few rows inside the core (parasitics) and a buffer at the scan_out
 ports' far end (slew); leaf clusters of about 15 registers and equal stage counts below every tap for the
 core_clk tree and the clock-pin slew at tt.
+
+ECO stage, tried on run 09's routed database (5_route.odb, four threads, flow/scripts/eco.tcl of e990a88 with four
+routing tries): extraction, repair and legalization worked (767 cells new, moved or resized, 2,328 nets routed
+again; setup at ss from -0.164 to -0.001 ns with the flow's estimates, and the shift hold misses repaired), but
+detailed routing stopped on DRT-1010 in every try. Each try named fewer nets that it could not read back (82, 76,
+40, 25, 17), nearly all of them port nets at the east edge and nets at macro pins, and the fifth stopped the
+stage. The script now takes the wiring off every net with a port or macro pin before the first try and allows
+six tries; that version has not been run.
