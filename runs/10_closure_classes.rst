@@ -91,7 +91,7 @@ core_clk tree and the clock-pin slew at tt.
 
 ECO stage, tried on run 09's routed database (5_route.odb, four threads, flow/scripts/eco.tcl of e990a88 with four
 routing tries): extraction, repair and legalization worked (767 cells new, moved or resized, 2,328 nets routed
-again; setup at ss from -0.164 to -0.001 ns with the flow's estimates, and the shift hold misses repaired), but
+again; setup at ss from -0.164 to -0.001 ns on its own extraction, and the shift hold misses repaired), but
 detailed routing stopped on DRT-1010 in every try. Each try named fewer nets that it could not read back (82, 76,
 40, 25, 17), nearly all of them port nets at the east edge and nets at macro pins, and the fifth stopped the
 stage. The script now takes the wiring off every net with a port or macro pin before the first try and allows

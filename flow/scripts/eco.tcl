@@ -85,14 +85,31 @@ dict for {name net} $touched {
 global_route -end_incremental
 utl::info FLW 730 "eco: $changed cells new, moved or resized, [dict size $touched] nets routed again"
 
-# The router cannot read back some short jogs that it wrote itself
-# (DRT-1010, non-orthogonal wires, on nets that the ECO did not touch). Each
-# such net, named in this session's log, loses its wiring and is routed again.
+# The router cannot read back some short jogs that it wrote itself at port
+# and macro pins (DRT-1010, non-orthogonal wires, on nets that the ECO did not
+# touch; 82, 76, 40 and 25 nets in four tries on run 09). The nets of every
+# port and macro pin lose their wiring and are routed again, and any other
+# net that the log names is added in a further try.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_args [list -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -verbose 0]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set edge [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set edge 1
+      break
+    }
+  }
+  if {$edge} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 proc route_eco {route_args} {
   set block [ord::get_db_block]
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
+  for {set attempt 0} {$attempt < 6} {incr attempt} {
     if {![catch {detailed_route {*}$route_args} message]} {
       return
     }
