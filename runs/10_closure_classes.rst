@@ -96,3 +96,10 @@ detailed routing stopped on DRT-1010 in every try. Each try named fewer nets tha
 40, 25, 17), nearly all of them port nets at the east edge and nets at macro pins, and the fifth stopped the
 stage. The script now takes the wiring off every net with a port or macro pin before the first try and allows
 six tries; that version has not been run.
+
+Power and ir stopped with an error: the parasitics do not fit the layout (instance port_buffer_scan_in\[0\]:A
+not found). The port buffers' instance names, and the nets named after them, carry brackets inside the name
+(port_buffer_scan_in[0]), which the SPEF reads as a bus bit; the 28 nets with partial parasitics are the same 28
+names. port_buffers.tcl now writes port_buffer_scan_in_0 and the like, and eco_port_names.tcl renames the 28 on
+run 10's database (checked on a copy: 28 names mended, no bracketed port-buffer name left in the netlist). The
+parasitics, power and ir checks of the mended database have not been run yet.

@@ -14,14 +14,17 @@ proc port_buffer {bterm} {
   global block port_buffer_master port_buffer_count
   set net [$bterm getNet]
   set name [$bterm getName]
-  set inst [odb::dbInst_create $block $port_buffer_master "port_buffer_$name"]
+  # Brackets inside a name read as a bus bit in the netlist and the SPEF, so
+  # the new names use the bit's number alone.
+  set plain [string map {[ _ ] {}} $name]
+  set inst [odb::dbInst_create $block $port_buffer_master "port_buffer_$plain"]
 
   # The net on the port keeps the port's name. Otherwise the written netlist
   # would give the buffer's input net the name of an output port.
   if {[$bterm getIoType] eq "INPUT"} {
-    set buffered [odb::dbNet_create $block "${name}_port_buffered"]
+    set buffered [odb::dbNet_create $block "${plain}_port_buffered"]
   } else {
-    $net rename "${name}_port_driver"
+    $net rename "${plain}_port_driver"
     set buffered [odb::dbNet_create $block $name]
   }
   set box [$bterm getBBox]
