@@ -103,3 +103,12 @@ not found). The port buffers' instance names, and the nets named after them, car
 names. port_buffers.tcl now writes port_buffer_scan_in_0 and the like, and eco_port_names.tcl renames the 28 on
 run 10's database (checked on a copy: 28 names mended, no bracketed port-buffer name left in the netlist). The
 parasitics, power and ir checks of the mended database have not been run yet.
+
+The whole run ended (build/signoff/run10, 81 minutes)::
+
+    PASS  drc (density not checked, SRAMs as black boxes), goals, and the checks above
+    figures: setup_slack_ns=0.11065 hold_slack_ns=0.057363 cell_area_um2=9.0844e+05 wire_length_um=4.2422e+06
+    SIGNOFF FAIL: 22 passed; failed: antenna, power, ir, parasitics, slack, clocks, electrical, record
+
+antenna, slack and record fail only on run 09's pending rows, which the run read at its start and which nothing
+fails under any more. runs/signoff.csv was written by this run's --record.

@@ -26,6 +26,7 @@ Run Change                           Stage         WNS (ns)   TNS (ns)   Hold   
 09  (continued)                      signoff       -0.164     -0.22      see rec 0          0     47.73% util
 10  read registers, scan_clk tree    clock tree    +0.004     0.0        flow    -          -     not counted
 10  (continued)                      global route  +0.002     0.0        flow    0          -     not counted
+10  (continued)                      signoff       +0.111     0.0        +0.057  0          0     908,440 um2
 === ================================ ============= ========== ========== ======= ========== ===== ===============
 
 Records: 01_first_synthesis.rst, 02_first_placement.rst, 03_prefix_compare.rst, 04_placement_closed_sorters.rst,
