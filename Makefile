@@ -56,10 +56,11 @@ FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,outline.tcl floorplan.tcl post_flo
   $(wildcard flow/scripts/scan_swap.tcl)
 PLACE_SCRIPTS = $(addprefix flow/scripts/,post_global_place.tcl pre_detail_place.tcl tie_padding.tcl) \
   $(wildcard flow/scripts/scan_stitch.tcl)
-CTS_SCRIPTS = $(addprefix flow/scripts/,tie_padding.tcl pre_cts.tcl post_cts.tcl port_buffers.tcl read_registers.tcl) \
+CTS_SCRIPTS = $(addprefix flow/scripts/,tie_padding.tcl pre_cts.tcl post_cts.tcl port_buffers.tcl read_registers.tcl \
+  repair_design_wire.tcl) \
   constraints/flow_scan.sdc constraints/flow_scan_ports.sdc \
   $(wildcard flow/scripts/clock_*.tcl flow/scripts/hold_*.tcl)
-ROUTE_SCRIPTS = $(addprefix flow/scripts/,tie_padding.tcl pre_global_route.tcl post_global_route.tcl)
+ROUTE_SCRIPTS = $(addprefix flow/scripts/,tie_padding.tcl pre_global_route.tcl post_global_route.tcl repair_design_wire.tcl)
 
 $(STAMPS)/sram-views: FORCE
 	$(call stamp,flow/platform/sram_views.py $(SRAM_SOURCES))

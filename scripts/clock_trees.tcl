@@ -16,7 +16,14 @@ if {![info exists ::env(PDK_ROOT)]} {
 set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set memories $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
-foreach file [concat $odb [lmap corner $corners {file join $spef_dir $corner.spef}]] {
+# ESTIMATE=placement judges an unrouted database (the clock tree stage) on the
+# flow's placement estimate of the wires, in place of sign-off's parasitics.
+set estimate [expr {[info exists ::env(ESTIMATE)] ? $::env(ESTIMATE) : ""}]
+if {$estimate ni {"" placement}} {
+  stop "ESTIMATE is '$estimate', where only 'placement' is known"
+}
+set inputs [expr {$estimate eq "" ? [concat $odb [lmap corner $corners {file join $spef_dir $corner.spef}]] : $odb}]
+foreach file $inputs {
   if {![file exists $file]} {
     stop "no $file"
   }
@@ -31,8 +38,16 @@ foreach corner $corners {
   }
 }
 read_db $odb
-foreach corner $corners {
-  read_spef -corner $corner [file join $spef_dir $corner.spef]
+if {$estimate eq ""} {
+  foreach corner $corners {
+    read_spef -corner $corner [file join $spef_dir $corner.spef]
+  }
+} else {
+  if {![info exists ::env(FLOW_HOME)] || ![file exists $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl]} {
+    stop "ESTIMATE needs FLOW_HOME with the platform's wire RC (platforms/sky130hd/setRC.tcl)"
+  }
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  puts "wires from the placement estimate, not from extraction"
 }
 
 # The functional clocks as signed off, with propagated trees. The trees are measured without
@@ -40,6 +55,10 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
 unset_timing_derate
+if {$estimate ne ""} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 
 # Sinks are register and SRAM clock pins, clock gates left out. The SRAM
 # clock pins are among the registers' too, so they are taken once, below.

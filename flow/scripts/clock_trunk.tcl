@@ -11,7 +11,9 @@ foreach net [$block getNets] {
 }
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set inverter_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
-set gate_arm_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
+# Run 10's clkinv_8 gate arms drove 19 clock gates and 464 fF each: 787 ps of
+# slew and 0.89 ns at ss, which made the gated branches core_clk's latest.
+set gate_arm_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set core_box [$block getCoreArea]
@@ -167,6 +169,9 @@ if {[llength $sinks] == 0 || [llength $gates] == 0} {
 set center_x [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
 set center_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
 set trunk_root [trunk_cell root $root_net $pin_x [expr {[$core_box yMin] + 4 * $row_height}] $inverter_master]
+# The gate arms have a root of their own beside it: one root for all eleven
+# arms drove 511 fF (0.41 ns and 546 ps of slew into the arms at ss in run 10).
+set gate_root [trunk_cell root_gates $root_net $pin_x [expr {[$core_box yMin] + 4 * $row_height}] $inverter_master]
 
 # H-tree. For each of the four nodes, an inverter at the center drives the
 # arm east or west and then north or south to the node, where four buffers
@@ -191,7 +196,7 @@ foreach {side1 dx1} [list west -$quarter_width east $quarter_width] {
     }
     set memory [trunk_cell ${side1}_${side2}_memory_first $arm $x1 $y2]
     set memory [trunk_cell ${side1}_${side2}_memory $memory $x1 $y2]
-    set gate_arm [trunk_cell ${side1}_${side2}_gates $trunk_root $center_x $center_y $gate_arm_master]
+    set gate_arm [trunk_cell ${side1}_${side2}_gates $gate_root $center_x $center_y $gate_arm_master]
     lappend nodes [list $memory $x1 $y2 $gate_arm]
   }
 }
@@ -302,7 +307,7 @@ foreach iterm $gates {
   $iterm disconnect
   if {$count > 500} {
     # a gate with a deep tree of its own gets an arm of its own
-    $iterm connect [trunk_cell gate_[llength $gated_nets] $trunk_root $center_x $center_y $gate_arm_master]
+    $iterm connect [trunk_cell gate_[llength $gated_nets] $gate_root $center_x $center_y $gate_arm_master]
   } else {
     $iterm connect [lindex [nearest $nodes $x $y] 3]
   }

@@ -1,6 +1,7 @@
 # Port budgets follow the clock tree, so the constraints are read again once
 # the tree exists, and setup and hold are repaired against them.
 set ::clock_tree_built 1
+source [file join $::env(PROJECT_ROOT) flow scripts clock_leaves.tcl]
 read_sdc $::env(FLOW_SDC)
 read_sdc [file join $::env(PROJECT_ROOT) constraints flow_scan.sdc]
 source [file join $::env(PROJECT_ROOT) flow scripts clock_scan_balance.tcl]
@@ -13,6 +14,7 @@ estimate_parasitics -placement
 # margin.
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 25
+source [file join $::env(PROJECT_ROOT) flow scripts repair_design_wire.tcl]
 repair_design_helper
 repair_timing_helper
 
