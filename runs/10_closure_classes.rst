@@ -112,3 +112,13 @@ The whole run ended (build/signoff/run10, 81 minutes)::
 
 antenna, slack and record fail only on run 09's pending rows, which the run read at its start and which nothing
 fails under any more. runs/signoff.csv was written by this run's --record.
+
+The renamed database was judged again (``signoff run ... --only parasitics,power,ir``, -j 4, build/signoff/run10b,
+the database and netlist written by eco_port_names.tcl, run 10's GDS)::
+
+    parasitics   ss, tt, ff: 0 of 62,458 loaded nets have no or partial parasitics
+    power        163.1 mW on the run test=workload, mode func, corner tt_025C_1v80, 100% of 229,713 pins annotated
+    ir           VDD 0.469% (8.44 mV at history bank 3), VSS 0.443% (7.97 mV at history bank 1), limit 2%
+
+Each of the three failed only on its own pending row, which nothing failed under any more; the five rows are
+removed.
