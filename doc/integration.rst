@@ -7,11 +7,15 @@ x and 10.88 to 2,080.8 um in y. Every coordinate in this chapter counts from the
 outline. Signals enter and leave on the west, east and south edges, the supplies on the west and east edges, and
 the north edge has no pin.
 
-The figures come from run 08, from its final database after the repair of its trunk net names and supply pins
-and from the whole sign-off of that database in both modes at every corner. Run 08 was built from RTL older than
-the freeze and is not signed off. The present scripts build the same ports, pin placement, keep-out, power grid
-and constraints. The clock tree stage has changed since, so the clock and scan figures will move with the next
-run. Each table names its run and is meant to be replaced as a whole.
+The figures come from run 10, which the flow of commit f371394 built from the frozen RTL (commit 3bfc859). They are
+read from its final database, on which flow/scripts/eco_port_names.tcl mended the names of the port buffers without
+a change to the layout, and from the whole sign-off of run 10 in both modes at every corner, which ended in SIGNOFF
+FAIL. Parasitics, power and IR drop come from a second sign-off of the mended database (run 10b), because in the
+whole run the old names left 28 nets with partial parasitics and stopped the power and ir checks. Run 10 is not
+signed off. Its open items stand in signoff/pending and in the run record Closure of the layout misses at their
+causes, and are listed at the end of this chapter. Floorplan and placement have not changed since run 09, and the
+pins, keep-out and power grid measured on run 10 are the same as in run 08. Each table names its run and is meant
+to be replaced as a whole.
 
 Pins
 ----
@@ -25,7 +29,7 @@ Each link owns a slice of about 207 um of the west edge, link 0 southmost. From 
 rx_rst_n[i], rx_data bits 32i to 32i+15, rx_clk[i] and rx_data bits 32i+16 to 32i+31, at a pitch of about
 6.1 um.
 
-.. table:: West edge, met3, link slices (run 08 final database)
+.. table:: West edge, met3, link slices (run 10 final database)
 
    ====  ====  =========  ================  =======
    Link  Pins  From (um)  rx_clk[i] (um)    To (um)
@@ -46,7 +50,7 @@ The east pins form one row that stops below the keep-out. The south pins are in 
 of the southern SRAM row, the core clock, core reset and command pins in the 60 um channel between history
 banks 0 and 1 (x 1,166.10 to 1,226.36), and the readout pins under the readout buffer's read data pins.
 
-.. table:: East and south edges (run 08 final database)
+.. table:: East and south edges (run 10 final database)
 
    =====  =====  =================  ====  =========  ========  ==========
    Edge   Layer  Group              Pins  From (um)  To (um)   Pitch (um)
@@ -85,7 +89,7 @@ covers the 200 by 200 um square at the north-east corner of the core (x 2,713.18
 of the outline (x 2,713.18 to 2,928.36, y 1,880.8 to 2,091.68), so the strip between core and outline is free as
 well. No pin is placed on the edges of the keep-out.
 
-In run 08 the square holds no cell and no row, and no signal wire on any layer and no supply shape on met1 to
+In run 10 the square holds no cell and no row, and no signal wire on any layer and no supply shape on met1 to
 met3 enters the obstructed area (final database, read through OpenROAD's odb). The power grid is not cut there.
 Fifteen met4 stripes (7 VDD, 8 VSS) run north through the square, and fifteen met5 straps (8 VDD, 7 VSS) cross
 it to their feed points on the east edge.
@@ -100,11 +104,15 @@ Clocks
 
 Each functional tree starts at a clock mux (sky130_fd_sc_hd__mux2_4) at its root. The mux's other input is
 scan_clk and its select is test_mode, so in mode shift scan_clk drives all twelve trees through their own muxes.
+scan_clk reaches the muxes through a small tree of its own (flow/scripts/clock_scan.tcl) that ends in a buffer
+beside each mux. In run 10 each rx branch of that tree carries one or two clock delay cells (19 in all, placed
+by flow/scripts/clock_scan_balance.tcl), which bring the mean arrival of its link tree near the core tree's in
+mode shift.
 
-.. table:: Clock ports (constraints of run 08)
+.. table:: Clock ports (constraints and sign-off of run 10)
 
    ===================  ===========  =====  ===========  =====  ================================
-   Clock                Port         Edge   Period (ns)  Mode   Sinks in run 08
+   Clock                Port         Edge   Period (ns)  Mode   Sinks in run 10
    ===================  ===========  =====  ===========  =====  ================================
    core_clk             core_clk     south  12.1359      func   10,255 flops, 13 SRAM clock pins
    rx_clk0 to rx_clk9   rx_clk[9:0]  west   24.2718      func   244 flops each
@@ -119,37 +127,38 @@ arrival over the flops (SRAM clock pins left out, each flop taken midway between
 the 5% derates). It is the reference of the port budgets. The scan_clk row is taken from the sign-off's flop
 arrivals in mode shift for all three figures, because the script measures the functional trees only.
 
-.. table:: Insertion delay in ns, run 08 (scripts/clock_trees.tcl and sign-off)
+.. table:: Insertion delay in ns, run 10 (scripts/clock_trees.tcl and sign-off)
 
    ========  =====  =====  =====  =====  =====  =====  =====  =====  =====
    Corner    ss                   tt                   ff
    --------  -------------------  -------------------  -------------------
    Tree      min    mean   max    min    mean   max    min    mean   max
    ========  =====  =====  =====  =====  =====  =====  =====  =====  =====
-   core_clk  2.617  3.230  3.791  1.484  1.802  2.139  1.010  1.207  1.438
-   ro_clk    2.401  3.282  3.390  1.298  1.806  1.868  0.829  1.169  1.210
-   rx_clk0   2.003  2.025  2.055  1.081  1.097  1.115  0.707  0.720  0.732
-   rx_clk1   1.846  1.857  1.880  1.006  1.014  1.029  0.662  0.668  0.677
-   rx_clk2   1.295  1.673  1.696  0.697  0.916  0.930  0.459  0.608  0.618
-   rx_clk3   1.386  1.435  1.454  0.759  0.792  0.805  0.506  0.530  0.539
-   rx_clk4   1.433  1.494  1.515  0.781  0.821  0.833  0.520  0.549  0.557
-   rx_clk5   1.457  1.506  1.525  0.795  0.827  0.839  0.528  0.551  0.559
-   rx_clk6   1.437  1.486  1.501  0.783  0.815  0.826  0.521  0.545  0.552
-   rx_clk7   1.495  1.545  1.566  0.820  0.853  0.867  0.545  0.568  0.578
-   rx_clk8   1.698  1.746  1.762  0.922  0.954  0.965  0.602  0.626  0.633
-   rx_clk9   1.834  1.891  1.955  0.991  1.029  1.069  0.647  0.675  0.702
-   scan_clk  2.004  4.246  5.231  1.111  2.396  2.975  0.736  1.566  1.954
+   core_clk  2.641  3.224  3.627  1.497  1.801  2.045  1.019  1.207  1.373
+   ro_clk    2.332  3.183  3.260  1.238  1.731  1.778  0.793  1.124  1.155
+   rx_clk0   2.013  2.037  2.081  1.088  1.104  1.132  0.711  0.723  0.742
+   rx_clk1   1.807  1.849  1.867  0.975  1.002  1.014  0.639  0.658  0.666
+   rx_clk2   1.588  1.612  1.626  0.862  0.878  0.889  0.571  0.583  0.591
+   rx_clk3   1.474  1.508  1.518  0.805  0.828  0.834  0.536  0.553  0.558
+   rx_clk4   1.441  1.501  1.517  0.782  0.822  0.832  0.522  0.551  0.557
+   rx_clk5   1.444  1.458  1.470  0.795  0.804  0.813  0.530  0.538  0.544
+   rx_clk6   1.419  1.466  1.481  0.779  0.809  0.819  0.521  0.542  0.549
+   rx_clk7   1.460  1.527  1.549  0.788  0.833  0.847  0.527  0.557  0.567
+   rx_clk8   1.716  1.792  1.828  0.924  0.974  0.996  0.605  0.639  0.654
+   rx_clk9   1.866  1.915  1.937  0.997  1.031  1.046  0.652  0.677  0.687
+   scan_clk  3.932  4.576  4.986  2.207  2.571  2.816  1.470  1.720  1.889
    ========  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. To balance a top-level register against the block,
 the top takes the mean as the insertion delay behind the block's core_clk, ro_clk or scan_clk pin. The link
 trees need no balancing at the top, because rx_data is timed from the rx_clk edge at the pin. The earliest ro_clk
-sink is the readout buffer's clk1 (2.401 ns at ss).
+sink is the readout buffer's clk1 (2.332 ns at ss).
 
-The port registers of each tree stay close to its mean, which the sign-off checks. In run 08 at ss they lie
-within 0.325 ns of the core_clk mean (604 registers) and 0.161 ns of the ro_clk mean (163 registers), both
-against 0.5 ns, and within 0.380 ns of each rx_clk mean (rx_clk2) against 0.728 ns. The scan_clk port registers
-lie up to 2.242 ns from the scan_clk mean against 1.5 ns, which is a miss.
+The port registers of each tree stay close to its mean, which the sign-off checks. In run 10 at ss they lie
+within 0.373 ns of the core_clk mean (604 registers) and 0.117 ns of the ro_clk mean (163 registers), both
+against 0.5 ns, and within 0.062 ns of each rx_clk mean (32 registers a link, worst rx_clk4) against 0.728 ns.
+The 32 scan_clk port registers lie within 0.589 ns of the scan_clk mean against 1.5 ns. Every tree passes at
+tt and ff as well.
 
 Port budgets
 ------------
@@ -160,7 +169,7 @@ pin to its capturing edge, setup or hold included. Every input is taken as drive
 every output as loaded by 20 fF, with 1.0 ns as the largest transition. The percentages are of the period of the
 clock named.
 
-.. table:: Port budgets by mode (constraints/func.sdc and shift.sdc, as run 08's sign-off read them)
+.. table:: Port budgets by mode (constraints/func.sdc and shift.sdc, as run 10's sign-off read them)
 
    =====  ==========================  ======  =========  ============  ========  =====  ========  =====
    Mode   Ports                       Delay   Clock      Counted from  Max (ns)  Max %  Min (ns)  Min %
@@ -183,12 +192,13 @@ pins, so that the data settle 0.8 to 9.7 ns after the clock edge there.
 A delay counted from the mean arrival starts at the clock edge as it reaches one block register, the one whose
 arrival is nearest the tree's mean at the corner being timed. The constraints call at_mean_arrival from the
 sign-off's SDC library (/opt/signoff/sdc.tcl), which adds that register's clock pin to set_input_delay and
-set_output_delay as -reference_pin once the tree is built. In run 08 at ss this is ``u_clusters/quad_lists[19]`` at
-3.230 ns for core_clk. The register differs by corner and run, so the top should work from the mean figure. For the
-top, the block's port registers then behave as if clocked at the pin edge plus the mean insertion delay of the
-Clocks table. A top register that captures l2_track, for example, has the 6.5 ns budget when its clock arrives at
-the core_clk pin edge plus 3.230 ns at ss in run 08. Clocked earlier, it loses the difference from its setup
-budget, and clocked later, from the 0.3 ns hold that the east outputs keep after that edge.
+set_output_delay as -reference_pin once the tree is built. In run 10 at ss this is ``u_clusters/quad_lists[224]``
+at 3.223 ns for core_clk, against a mean of 3.224 ns. The register differs by corner and run, so the top should
+work from the mean figure. For the top, the block's port registers then behave as if clocked at the pin edge plus
+the mean insertion delay of the Clocks table. A top register that captures l2_track, for example, has the 6.5 ns
+budget when its clock arrives at the core_clk pin edge plus 3.224 ns at ss in run 10. Clocked earlier, it loses the
+difference from its setup budget, and clocked later, from the 0.3 ns hold that the east outputs keep after that
+edge.
 
 The remaining pins carry no budget. The resets are asynchronous in both modes and are bounded inside the block by
 set_max_delay 12.0 ns without a hold check. test_mode and scan_en are held by case analysis (0 in func, 1 in
@@ -205,7 +215,7 @@ joins the cells' VPWR and VPB pins and the SRAMs' vccd1 pins, and VSS joins VGND
 The grid (flow/scripts/pdn.tcl) has met1 rails of 0.48 um along the cell rows, vertical met4 stripes of 1.6 um at
 a pitch of 27.14 um (offset 13.57 um), and horizontal met5 straps of 1.6 um at a pitch of 27.2 um (offset
 13.6 um), which run to the west and east edges of the outline. Across the SRAMs the met5 straps join the macros'
-met4 supply pins. In run 08 there are 76 met5 straps of each net, VDD at y 38.08 to 2,078.08 um and VSS at y 24.48
+met4 supply pins. In run 10 there are 76 met5 straps of each net, VDD at y 38.08 to 2,078.08 um and VSS at y 24.48
 to 2,064.48 um, every 27.2 um. Each strap is a pin along its whole length and has a further pin of 1.6 by 1.6 um
 at each end.
 
@@ -213,16 +223,16 @@ The chip grid must feed the block at the ends of the met5 straps on both the wes
 the 152 points of each net that signoff/power_sources.toml lists (x 0.8 and 2,927.56 um, written by
 flow/scripts/post_pdn.tcl), and the sign-off's drop analysis takes them as ideal supplies.
 
-The sign-off puts run 08's power at 162.9 mW on the workload (the testbench run test=workload, mode func,
-tt_025C_1v80). Of that, 86.05 mW are charged to the SRAMs, 34.55 mW to flops, 21.48 mW to the clock trees and
-20.81 mW to other logic. The activity comes from a simulation without cell delays, so glitch power is left out. The SRAM
-share rests only on their typical Liberty view and on the 8 mW per SRAM of the sign-off configuration, so it is an
-estimate.
+The sign-off of run 10b puts the power of run 10 at 163.1 mW on the workload (the testbench run test=workload, mode
+func, tt_025C_1v80). Of that, 86.04 mW are charged to the SRAMs, 34.36 mW to flops, 21.47 mW to the clock trees and
+21.27 mW to other logic. The activity comes from a simulation without cell delays, so glitch power is left out. The
+SRAM share rests only on their typical Liberty view and on the 8 mW per SRAM of the sign-off configuration, so it
+is an estimate.
 
-The static IR drop of run 08 is 0.468% (8.43 mV) on VDD, worst at history bank 3 (1,567.91, 1,820.33 um), and
-0.441% (7.93 mV) on VSS, worst at history bank 1 (1,567.91, 274.73 um), against 2% on each rail. The chip grid's
-own drop up to the strap ends adds to these figures, so the 2% must be split between the chip grid and the
-block.
+The static IR drop of run 10 (sign-off of run 10b) is 0.469% (8.44 mV) on VDD, worst at history bank 3 (1,567.91,
+1,820.33 um), and 0.443% (7.97 mV) on VSS, worst at history bank 1 (1,567.91, 274.73 um), against 2% on each rail.
+The chip grid's own drop up to the strap ends adds to these figures, so the 2% must be split between the chip grid
+and the block.
 
 Scan
 ----
@@ -232,7 +242,7 @@ clock gate takes scan_en as its test enable. flow/scripts/scan_stitch.tcl stitch
 placement, each within one clock tree, ordered by nearest neighbour from its scan_in pin with any falling-edge
 flop first. The five core chains are strips of the core_clk flops from west to east with equal counts.
 
-.. table:: Scan chains (run 08, stitching report and final database)
+.. table:: Scan chains (run 10, final database)
 
    ===========  =========  ===========
    Chain        Tree       Flops
@@ -242,11 +252,13 @@ flop first. The five core chains are strips of the core_clk flops from west to e
    11 to 15     core_clk   2,051 each
    ===========  =========  ===========
 
-The chains hold 12,971 flops. Run 08 has no falling-edge flop and no chain crosses between trees, so no chain
-needs a lockup latch and the final database contains no latch. Tracing every chain from scan_in[k] to
-scan_out[k] on run 08's final database gave the lengths above, each on a single tree. No chain ends on a
-synchronizer's first stage, because the two stages of a synchronizer are stitched as one unit. The scan shift
-simulation passes through all sixteen chains of run 08's netlist (Hand-planned core_clk trunk, routed).
+The chains hold 12,971 flops. Run 10 has no falling-edge flop and no chain crosses between trees, so no chain needs
+a lockup latch and the final database contains no latch. Tracing every chain from scan_in[k] to scan_out[k] on run
+10's final database gave the lengths above, each on a single tree. No chain ends on a synchronizer's first stage,
+because the two stages of a synchronizer are stitched as one unit. Every scan port meets a buffer at the pin, 14 of
+them added by flow/scripts/port_buffers.tcl once the chains exist and named after the port without brackets
+(port_buffer_scan_in_0). The scan shift simulation passes through all sixteen chains of run 10's netlist with the
+mended names.
 
 Shift is the only test mode that is timed. The tester:
 
@@ -268,7 +280,7 @@ two-flop synchronizer of the domain's own clock (``reset_sync``) releases the do
 that clock after the pin rises. In test_mode the synchronizer passes its pin through instead. What each reset
 does alone, and what a port accepts after it, is given in the interface chapter (Interface, Resets).
 
-.. table:: Resets (RTL of run 08)
+.. table:: Resets (frozen RTL, run 10)
 
    ===========  ============  =============================
    Pin          Clock         Synchronizer
@@ -290,34 +302,34 @@ SRAM estimates
 
 The SRAMs have a typical Liberty view only (TT, 1.8 V, 25 C). It is used at every corner, with the macros' cell
 delays derated by 0.90 on early paths and 1.10 on late paths. Every figure that rests on it is an estimate. These
-are the macro-pin hold figures at ff_n40C_1v95 (in run 08 the least hold slack at any SRAM input is 0.109 ns, at
-the history banks), every figure of the readout buffer, which is clocked by core_clk on port 0 and by ro_clk on
-port 1 and has no timing between its ports, the setup miss of run 08, which starts at an SRAM read, and the SRAM
-share of power and IR drop. The figures per SRAM and the reasoning are in Hold buffers, SRAM estimates. The
-0.109 ns is how far the real hold requirement at ff may exceed the typical view's before a path fails.
+are the macro-pin hold figures at ff_n40C_1v95 (in run 10 the least hold slack at any SRAM input is 0.094 ns, at
+history bank 1's din0[14]), every figure of the readout buffer, which is clocked by core_clk on port 0 and by
+ro_clk on port 1 and has no timing between its ports, every other path that starts or ends at an SRAM pin, and
+the SRAM share of power and IR drop. The figures per SRAM and the reasoning are in Hold buffers, SRAM estimates.
+The 0.094 ns is how far the real hold requirement at ff may exceed the typical view's before a path fails.
 
-Known misses of run 08
+Known misses of run 10
 ----------------------
 
-Run 08's sign-off ended in SIGNOFF FAIL. The misses that the frozen RTL still carries stand in signoff/pending:
+Run 10's sign-off ended in SIGNOFF FAIL. Setup and hold pass in both modes at every corner (worst setup slack
+0.111 ns at ss, worst hold slack 0.057 ns at ff), and so do the port-register skew, capacitance, antennas, the
+port buffers, the testbench, coverage, mutants, the gate-level simulation and equivalence. The misses stand in
+signoff/pending:
 
-- setup in mode func at ss_100C_1v60 is -0.127 ns at one endpoint, history bank 0's read data to its
-  read_data[29] flop (an estimate, see SRAM estimates),
-- hold in mode shift fails at the scan ports, at scan_out by -0.92, -0.59 and -0.39 ns and from scan_in by
-  -0.25, -0.16 and -0.10 ns at ss, tt and ff, because scan_clk reaches the rx and ro chains' last flops about
-  2 ns before the core tree's mean, against which the scan ports are timed,
-- the scan_clk port registers lie 2.24 ns from the mean at ss against 1.5 ns, for the same reason,
-- clock-pin slew at tt_025C_1v80 is 470.5 ps against 150 ps on 178 pins near the history banks, in both modes,
-- 1,242 pins at ss and 44 at tt have a transition over 1 ns, worst 1.881 ns at antenna diodes added after
-  detailed routing, and 5 pins at ss and 1 at tt exceed their capacitance limit, in both modes,
-- 10 scan_in ports meet logic without a buffer,
-- the core_clk tree has 3.791 ns of insertion and 1.174 ns of skew at ss and 2.139 and 0.654 ns at tt, against
-  3.5 and 0.6 ns (scripts/clock_trees.tcl),
-- routed utilization outside the keep-out is 48.08% against 46% within 2 points, and the placed WNS with ideal
-  clocks is -0.96 ns against -0.6 ns,
-- no whole sign-off of the frozen RTL has been recorded yet.
+- 17 pins at ss_100C_1v60 have a transition over 1 ns in both modes, worst scan_out[10] at 1.293 ns, on the
+  scan_out ports' long wires from the last flop of a chain,
+- clock-pin slew at tt_025C_1v80 is 377.3 ps against 150 ps on 248 of 12,971 clock pins in both modes, worst
+  at u_link9/record_stage[86], most of the others on leaf buffers that drive 30 registers,
+- the core_clk tree has 3.627 ns of insertion and 0.986 ns of skew at ss against 3.5 and 0.6 ns, and meets both
+  at tt (2.045 and 0.548 ns) and ff (1.373 and 0.354 ns) (scripts/clock_trees.tcl),
+- routed utilization outside the keep-out is 48.21% against 46% within 2 points (scripts/check_floorplan.py),
+- the placed WNS with ideal clocks is -0.96 ns against -0.6 ns (run 08, placement unchanged since), which the
+  flow's repair closes after the tree,
+- 28 of 62,458 nets had partial parasitics at every corner, and the power and ir checks stopped, because the
+  port buffers' names carried brackets (port_buffer_scan_in[0]) that the SPEF reads as a bus bit.
 
-Run 08's sign-off also failed the testbench's link_errors run, and with it coverage, mutants and the gate-level
-simulation, and the comparison of two copy_word bits with the RTL. Both come from RTL older than the freeze,
-which carries their fixes (Octant concentrator specification, RTL freeze). A routed run of the frozen RTL will
-replace every run 08 figure in this chapter and this list.
+The last item concerns the whole sign-off of run 10 only. On the mended database (run 10b) no net has partial
+parasitics, and power and IR drop pass with the figures given under Supplies, so nothing fails under the
+parasitics, power and ir rows any more. The antenna, slack and record checks of run 10 failed only on pending rows
+of run 09 under which nothing failed, and those rows are no longer listed. The next routed run will replace every
+run 10 figure in this chapter and this list.
