@@ -107,9 +107,12 @@ cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
 	$(ORFS) do-cts
 
+# Detailed routing scales with threads and takes most of the run, so the
+# routing stage runs at a thread count of its own (fixed, so that it repeats).
+ROUTE_CORES := 14
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route
-	$(ORFS) do-route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-route
 
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final

@@ -14,10 +14,14 @@ databases of the frozen RTL were judged by a whole `signoff run` in both modes a
 
 - run 09 (flow of commit `aaabd20`): 25 checks pass; antenna, electrical, slack and clocks missed
   (runs/09_frozen_rtl.rst);
-- run 10 (flow of commit `f371394`, the scan_out net names mended on the routed database by
-  flow/scripts/eco_port_names.tcl of `5bfcc26`): every slack item passes in both modes at every corner, the
-  scan_clk port skew, capacitance, antennas and port buffers pass; parasitics (28 port-buffer nets), slew at
-  ss (17 scan_out pins) and clock-pin slew at tt stay open (runs/10_closure_classes.rst).
+- run 10 (flow of commit `f371394`, the port-buffer names mended on the routed database by
+  flow/scripts/eco_port_names.tcl of `1a7a4c3`): every slack item passes in both modes at every corner, the
+  scan_clk port skew, capacitance, antennas and port buffers pass, and parasitics, power and ir pass on the
+  renamed database (run 10b); slew at ss (17 scan_out pins) and clock-pin slew at tt stay open
+  (runs/10_closure_classes.rst).
+
+Run 11 (the clock leaves, gate arms and long-wire repair of commit `fef76a2`, runs/11_clock_leaves.rst) is being
+routed; its clock tree stage shows no clock pin over 150 ps at tt on the flow's estimate.
 
 The table gives run 10's figures unless the run column says otherwise, each from the database of the commits
 named above.
@@ -32,7 +36,7 @@ named above.
 | Clock-pin slew at typical | 150 ps | 377.3 ps, 248 pins | run 10, signoff | open |
 | Port-register skew, core_clk and scan_clk | 0.5 / 1.5 ns | within the limits (run 09: scan_clk 1.953 ns) | run 10, signoff | met |
 | Slew, capacitance, port buffers | Liberty and SDC limits | 17 pins over 1 ns at ss (scan_out ports, worst 1.293 ns); capacitance and port buffers pass | run 10, signoff | open |
-| Parasitics | every loaded net extracted | 28 of 62,458 nets partial: the new port buffers' names held brackets, which the SPEF reads as a bus bit (renamed on the database, not yet judged again) | run 10, signoff | open |
+| Parasitics | every loaded net extracted | 0 of 62,458 nets partial (28 in the first judgement, before the port buffers' bracketed names were mended) | run 10b, signoff | met |
 | Antenna, DRC, LVS, routing, equivalence | clean | pass (drc without density, SRAMs as black boxes) | runs 09 and 10, signoff | met |
 | Die area | 6,119,000 to 6,132,000 um2 | 6,125,192 um2 (2,928.36 by 2,091.68 um) | run 09, signoff goals | met |
 | Placed cells | about 55,000 (first estimate 35,000) | 55,266 placed (833,842 um2), taps apart | run 08 (placement unchanged since) | met |
@@ -45,7 +49,7 @@ named above.
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 in control | run 09, signoff | met |
 | Scan shift, every chain | 16 chains | 16 of 16 pass on the routed netlist (12,971 flops) | runs 09 and 10, `make scan-shift` | met |
 | No control output unknown after reset (four-state) | l1_valid, l2_valid, ro_valid | 3 of 3 known | `make reset-x` | met |
-| Static IR drop, power | 2% per rail | 0.469% (8.44 mV); 162.45 mW on the workload (run 10's checks stopped at the bracketed port-buffer names) | run 09, signoff | met in run 09 |
+| Static IR drop, power | 2% per rail | VDD 0.469% (8.44 mV), VSS 0.443%; 163.1 mW on the workload | run 10b, signoff | met |
 | Hand-off views | fast clock-to-output below slow | passes at 7,354 points on 1,222 tables | run 10, `make handoff` | met |
 
 ## What is closed and what is open
@@ -55,10 +59,9 @@ its vectors, the protocol models (`make model`), the unit tests, all nine testbe
 constraints of both modes, the flow from RTL to GDS with the hand-planned core_clk trunk, a balanced scan_clk tree
 and the read registers at their SRAMs, timing in both modes at every corner (run 10), the hand-off views of run 10
 (`make views`, views/, doc/views.rst), the hold-buffer report (doc/hold_buffers.rst, run 10) and the integration
-notes (doc/integration.rst, still with run 08's figures).
+notes (doc/integration.rst, run 10).
 
-Open, each in signoff/pending with its figure: partial parasitics, power and ir on run 10 (the port buffers'
-bracketed names, renamed on the database and not yet judged again), slew on the scan_out wires; clock-pin slew at tt and core_clk skew and insertion at ss (leaf
+Open, each in signoff/pending with its figure: slew on the scan_out wires; clock-pin slew at tt and core_clk skew and insertion at ss (leaf
 clusters of 30 registers, unequal stage counts below the taps; the core_clk target has now been missed by three
 attempts: stock tree, trunk, taps at their registers' centroid); placed WNS; routed utilization (48.21%). The
 ECO stage (`make eco`, flow/scripts/eco.tcl) legalizes and routes its repairs on the routed database; on run 09 it
