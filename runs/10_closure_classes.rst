@@ -122,3 +122,13 @@ the database and netlist written by eco_port_names.tcl, run 10's GDS)::
 
 Each of the three failed only on its own pending row, which nothing failed under any more; the five rows are
 removed.
+
+The ECO stage of de5b64e (every port and macro-pin net routed afresh before the first try, six tries) was run on
+run 10's routed database (5_route.odb, four threads, outside the flow's folders). Its own extraction read setup
++0.106 ns and hold +0.049 ns before the repair; repair_design fixed 65 slew misses (46 cells resized, 5 buffers)
+and repair_timing two hold endpoints, and 53 cells new, moved or resized put 185 nets up for routing. Detailed
+routing then stopped on DRT-1010 (a non-orthogonal wire it cannot read) in each of five tries, naming 52, 16, 8, 3
+and 37 nets (116 nets in all, 74 of the 127 messages on met1 and 47 on met2), nearly all nets that the ECO had not
+touched, so the list did not converge and the run was stopped. The stage has still not written a database. The
+next attempt is the one that the sign-off tool's closing notes describe for this stop: destroy the wiring of every
+signal net, keep the global-route guides, and route the block again.
