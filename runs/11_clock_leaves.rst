@@ -65,3 +65,55 @@ repair after it reached -0.024 ns at u_voter/state[0] with two endpoints open (r
 hold buffers (run 10: 81). Antenna repair at global routing inserted 6,008 diodes in five rounds. Detailed
 routing was started from this database, since run 10's sign-off read setup 0.11 ns better than the flow's
 global-route estimate.
+
+Detailed routing (14 threads) reached 0 violations in 41 minutes; its two antenna rounds inserted 140 and 21
+diodes and left one net over the rule on the flow's check. The whole routing step took 67 minutes (run 10 at six
+threads: 120 minutes with five rounds).
+
+Sign-off (``signoff run`` in full with --record, -j 14, build/signoff/run11, -D build=build/run11, views of
+4f364d2 made from this database)::
+
+    PASS  lock, rebuilt, design, size, structure, equiv, crossings, grid, placement, parasitics, corners, bench,
+          macros, power (163 mW), sdc, constrained, exceptions, coverage, routing, lvs, ir, gatesim, rtl, mutants
+    FAIL  antenna      1 net: u_clusters/u_delay/net6998 on met2 at g_assembly[4].held[0]/D, ratio 450.42 (at
+                       most 400)
+    FAIL  electrical   only run 10's pending rows: slew at ss now passes (run 10: 17 pins, 1.293 ns)
+    FAIL  slack        setup/func/ss_100C_1v60: -0.0234 ns, 1 of 31,692 endpoints,
+                       u_history/write_step[1] to u_history/write_data[0][148]
+    OPEN  clocks       slew at tt: 156.17 ps on 17 of 12,971 pins (run 10: 377.3 ps on 248),
+                       worst u_history/u_bank1/read_data[9]
+
+Own scripts on this database, with sign-off's parasitics:
+
+=================================  ======================  ======================
+Item                               run 10                  run 11
+=================================  ======================  ======================
+core_clk ss min / max / skew (ns)  2.641 / 3.627 / 0.986   2.946 / 3.642 / 0.695
+core_clk tt min / max / skew (ns)  1.497 / 2.045 / 0.548   1.643 / 2.052 / 0.410
+core_clk ff min / max / skew (ns)  1.019 / 1.373 / 0.354   1.104 / 1.381 / 0.277
+clock pins over 150 ps at tt       260 on 27 drivers       17 on 3 drivers
+hold buffers                       1,471, 14,582 um2       1,706, 16,186.8 um2
+                                   (1.64%)                 (1.76%)
+routed utilization                 48.21%                  48.62%
+scan shift                         16 of 16 chains         16 of 16 chains
+=================================  ======================  ======================
+
+What the reports show:
+
+- The setup miss runs through a daisy chain of fifteen buf_4 and buf_6 repeaters (wire4954 to wire4971, about
+  5.5 ns) that the repair with the 1,000 um wire bound built along a long, many-load net of the history write
+  decode. Run 10's repair, without the bound, had met this path. The bound served its purpose (no scan_out pin
+  over the slew limit) but it is too blunt for many-load nets: it belongs on the port nets only, or needs a
+  longer bound.
+- The clock mux (mux2_4) now drives both root inverters, 83.8 fF in place of 42 fF, and takes 0.58 ns at ss in
+  place of 0.42. That ate most of what the separate gate root gained for the ungated branches, so the latest
+  core_clk sink at ss moved little (3.627 to 3.642 ns) while the skew fell from 0.986 to 0.695 ns.
+- The three leaf drivers over the clock-pin slew at tt drive 119 to 138 fF, mostly wire: the split's threshold of
+  125 fF on the placement estimate missed them, and one of them drives only two pins, which the split leaves
+  alone.
+- The antenna net remained after the second round of repair after detailed routing; run 10's third to fifth
+  rounds each inserted one diode.
+- The hold buffers rose by 235 (1.76% of the cell area), 153 of them on the rx_data ports (364 to 517): the
+  timing repair after global routing met new hold misses at the link writers' input_word registers (up to
+  -0.34 ns) once the wire bound had put repeaters on the rx_data input nets. The routed utilization rose by
+  0.41 points, mostly the 1,225 repair buffers after global routing.

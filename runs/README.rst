@@ -27,11 +27,14 @@ Run Change                           Stage         WNS (ns)   TNS (ns)   Hold   
 10  read registers, scan_clk tree    clock tree    +0.004     0.0        flow    -          -     not counted
 10  (continued)                      global route  +0.002     0.0        flow    0          -     not counted
 10  (continued)                      signoff       +0.111     0.0        +0.057  0          0     908,440 um2
+11  clock leaves, gate root, wires   clock tree    +0.006     0.0        flow    -          -     not counted
+11  (continued)                      global route  -0.024     -0.0       flow    0          -     not counted
+11  (continued)                      signoff       -0.023     -0.023     +0.051  0          0     933,265 um2
 === ================================ ============= ========== ========== ======= ========== ===== ===============
 
 Records: 01_first_synthesis.rst, 02_first_placement.rst, 03_prefix_compare.rst, 04_placement_closed_sorters.rst,
 05_scratch_route_trees.rst, 06_first_route.rst, 07_majority_target.rst, 08_trunk_route.rst, 09_frozen_rtl.rst,
-10_closure_classes.rst.
+10_closure_classes.rst, 11_clock_leaves.rst.
 The signoff rows are signoff's own setup slack with extracted parasitics (run 09's utilization is signoff's,
 over the whole core); the flow rows are the flow's repair
 reports with estimated parasitics, and run 08's placement row is flow/scripts/placed_timing.tcl with ideal

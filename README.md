@@ -7,66 +7,67 @@ an earlier crossing into a readout buffer on every accept. It is one flat sky130
 clocked at 82.4 MHz (core_clk), with ten forwarded 41.2 MHz link clocks, a 62.5 MHz readout clock and a 20 MHz scan
 clock.
 
-![routed layout of run 10](runs/layout.png)
+![routed layout of run 11](runs/layout.png)
 
-The block is **not signed off**. The RTL is frozen at commit `3bfc859` (doc/spec.rst, RTL freeze). Two routed
+The block is **not signed off**. The RTL is frozen at commit `3bfc859` (doc/spec.rst, RTL freeze). Three routed
 databases of the frozen RTL were judged by a whole `signoff run` in both modes at every corner:
 
 - run 09 (flow of commit `aaabd20`): 25 checks pass; antenna, electrical, slack and clocks missed
   (runs/09_frozen_rtl.rst);
 - run 10 (flow of commit `f371394`, the port-buffer names mended on the routed database by
-  flow/scripts/eco_port_names.tcl of `1a7a4c3`): every slack item passes in both modes at every corner, the
-  scan_clk port skew, capacitance, antennas and port buffers pass, and parasitics, power and ir pass on the
-  renamed database (run 10b); slew at ss (17 scan_out pins) and clock-pin slew at tt stay open
-  (runs/10_closure_classes.rst).
+  flow/scripts/eco_port_names.tcl of `1a7a4c3`): every slack item passes in both modes at every corner; slew at
+  ss on 17 scan_out pins and clock-pin slew at tt (377.3 ps on 248 pins) missed (runs/10_closure_classes.rst);
+- run 11 (flow of commit `fef76a2`, views of `4f364d2`, no mend): 26 checks pass, slew at ss among them;
+  SIGNOFF FAIL on one antenna net (ratio 450 against 400), one setup endpoint at ss (-0.023 ns) and clock-pin
+  slew at tt (156.2 ps on 17 pins) (runs/11_clock_leaves.rst).
 
-Run 11 (the clock leaves, gate arms and long-wire repair of commit `fef76a2`, runs/11_clock_leaves.rst) is being
-routed; its clock tree stage shows no clock pin over 150 ps at tt on the flow's estimate.
-
-The table gives run 10's figures unless the run column says otherwise, each from the database of the commits
+The table gives run 11's figures unless the run column says otherwise, each from the database of the commits
 named above.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, every corner, mode func | slack >= 0 | met at ss, tt and ff (run 09: -0.164 ns at ss) | run 10, signoff | met |
-| Hold, every corner, mode func | slack >= 0 | met at ss, tt and ff | run 10, signoff | met |
-| Setup and hold, mode shift, ports included | slack >= 0 | met at ss, tt and ff (run 09: -0.688 ns at scan_out) | run 10, signoff | met |
-| core_clk skew / insertion | 0.6 / 3.5 ns | 0.986 / 3.627 ns at ss; 0.548 / 2.045 at tt, 0.354 / 1.373 at ff | run 10, `scripts/clock_trees.tcl` | open at ss |
-| rx_clk skew / insertion | 0.5 / 3.0 ns | at most 0.112 / 2.081 ns at ss | run 10, `scripts/clock_trees.tcl` | met |
-| Clock-pin slew at typical | 150 ps | 377.3 ps, 248 pins | run 10, signoff | open |
-| Port-register skew, core_clk and scan_clk | 0.5 / 1.5 ns | within the limits (run 09: scan_clk 1.953 ns) | run 10, signoff | met |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 17 pins over 1 ns at ss (scan_out ports, worst 1.293 ns); capacitance and port buffers pass | run 10, signoff | open |
-| Parasitics | every loaded net extracted | 0 of 62,458 nets partial (28 in the first judgement, before the port buffers' bracketed names were mended) | run 10b, signoff | met |
-| Antenna, DRC, LVS, routing, equivalence | clean | pass (drc without density, SRAMs as black boxes) | runs 09 and 10, signoff | met |
+| Setup, every corner, mode func | slack >= 0 | -0.023 ns at ss on 1 of 31,692 endpoints (history write decode through a chain of repeaters); met at tt and ff; run 10 met at every corner | run 11, signoff | open |
+| Hold, every corner, mode func | slack >= 0 | met at ss, tt and ff (+0.051 ns) | run 11, signoff | met |
+| Setup and hold, mode shift, ports included | slack >= 0 | met at ss, tt and ff (run 09: -0.688 ns at scan_out) | run 11, signoff | met |
+| core_clk skew / insertion | 0.6 / 3.5 ns | 0.695 / 3.642 ns at ss (run 10: 0.986 / 3.627); 0.410 / 2.052 at tt, 0.277 / 1.381 at ff | run 11, `scripts/clock_trees.tcl` | open at ss |
+| rx_clk skew / insertion | 0.5 / 3.0 ns | at most 0.114 / 2.090 ns at ss | run 11, `scripts/clock_trees.tcl` | met |
+| Clock-pin slew at typical | 150 ps | 156.2 ps on 17 pins (run 10: 377.3 ps on 248) | run 11, signoff | open |
+| Port-register skew, core_clk and scan_clk | 0.5 / 1.5 ns | within the limits (run 09: scan_clk 1.953 ns) | run 11, signoff | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass (run 10: 17 scan_out pins over 1 ns at ss) | run 11, signoff | met |
+| Parasitics | every loaded net extracted | every net extracted | run 11, signoff | met |
+| Antenna, DRC, LVS, routing, equivalence | clean | one antenna net (ratio 450.42 against 400, met2); drc (without density, SRAMs as black boxes), lvs, routing and equiv pass | run 11, signoff | open (antenna) |
 | Die area | 6,119,000 to 6,132,000 um2 | 6,125,192 um2 (2,928.36 by 2,091.68 um) | run 09, signoff goals | met |
 | Placed cells | about 55,000 (first estimate 35,000) | 55,266 placed (833,842 um2), taps apart | run 08 (placement unchanged since) | met |
 | Placed WNS, ss, ideal clocks | -0.6 ns | -0.96 ns (voter state, first track bank); met after the tree | run 08 | open |
-| Utilization outside the keep-out | 46% | 46.1% placed (run 04), 48.21% routed | run 10, `make check-floorplan` | met placed, over routed |
-| Hold-buffer area | under 8% of cell area | 1.64% (14,582 um2 of 890,447); needed at most 0.53% in func, 0.16% in shift | run 10, doc/hold_buffers.rst | met |
+| Utilization outside the keep-out | 46% | 46.1% placed (run 04), 48.62% routed (run 10: 48.21%) | run 11, `make check-floorplan` | met placed, over routed |
+| Hold-buffer area | under 8% of cell area | 1.76% (16,187 um2 of 917,828) | run 11, doc/hold_buffers.rst | met |
 | Sustained crossing rate | 8.0 core cycles | 8.00 | bench +test=workload | met |
 | L1 latency, every run | 16 cycles | 12 | every bench run | met |
-| Bench, coverage | 9 runs pass, 90% lines and branches | 24 of 24 items, 98.0% lines, 98.3% branches | run 09, signoff | met |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 in control | run 09, signoff | met |
-| Scan shift, every chain | 16 chains | 16 of 16 pass on the routed netlist (12,971 flops) | runs 09 and 10, `make scan-shift` | met |
+| Bench, coverage | 9 runs pass, 90% lines and branches | 24 of 24 items, 98.0% lines, 98.3% branches | run 11, signoff | met |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 in control | run 11, signoff | met |
+| Scan shift, every chain | 16 chains | 16 of 16 pass on the routed netlist (12,971 flops) | runs 10 and 11, `make scan-shift` | met |
 | No control output unknown after reset (four-state) | l1_valid, l2_valid, ro_valid | 3 of 3 known | `make reset-x` | met |
-| Static IR drop, power | 2% per rail | VDD 0.469% (8.44 mV), VSS 0.443%; 163.1 mW on the workload | run 10b, signoff | met |
-| Hand-off views | fast clock-to-output below slow | passes at 7,354 points on 1,222 tables | run 10, `make handoff` | met |
+| Static IR drop, power | 2% per rail | VDD 0.470% (8.46 mV), VSS 0.445%; 164.6 mW on the workload | run 11, signoff | met |
+| Hand-off views | fast clock-to-output below slow | passes at 7,354 points on 1,222 tables | run 11, `make handoff` | met |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/), the full-size RTL of every unit, frozen at `3bfc859`, the reference model and
 its vectors, the protocol models (`make model`), the unit tests, all nine testbench runs with 98% coverage, the
-constraints of both modes, the flow from RTL to GDS with the hand-planned core_clk trunk, a balanced scan_clk tree
-and the read registers at their SRAMs, timing in both modes at every corner (run 10), the hand-off views of run 10
-(`make views`, views/, doc/views.rst), the hold-buffer report (doc/hold_buffers.rst, run 10) and the integration
-notes (doc/integration.rst, run 10).
+constraints of both modes, the flow from RTL to GDS with the hand-planned core_clk trunk, a balanced scan_clk tree,
+the read registers at their SRAMs and the clock-leaf fixes of run 11, slew and capacitance at every corner (run
+11), timing in both modes at every corner (run 10), the hand-off views of run 11 (`make views`, views/,
+doc/views.rst), the hold-buffer report (doc/hold_buffers.rst, run 11) and the integration notes
+(doc/integration.rst, run 10).
 
-Open, each in signoff/pending with its figure: slew on the scan_out wires; clock-pin slew at tt and core_clk skew and insertion at ss (leaf
-clusters of 30 registers, unequal stage counts below the taps; the core_clk target has now been missed by three
-attempts: stock tree, trunk, taps at their registers' centroid); placed WNS; routed utilization (48.21%). The
-ECO stage (`make eco`, flow/scripts/eco.tcl) legalizes and routes its repairs on the routed database; on run 09 it
-repaired setup and hold and then routed again the nets that the router could not read back, and it has not yet
-written a finished database. The release (`signoff ... --release`, release notes) waits for a passing run.
+Open, each in signoff/pending with its figure, all from run 11: one antenna net after two rounds of repair after
+detailed routing; one setup endpoint at ss (-0.023 ns) behind a chain of repeaters that the 1,000 um wire bound
+of the repair built; clock-pin slew at tt (156.2 ps on 17 pins of three leaf drivers); core_clk skew and
+insertion at ss (0.695 / 3.642 ns, now missed by four attempts: stock tree, trunk, taps at their registers'
+centroid, equal stage counts with split leaves); placed WNS; routed utilization (48.62%). The ECO stage (`make
+eco`, flow/scripts/eco.tcl) repairs the routed database and routes the block again with the cells in place,
+since routing only the touched nets stopped on DRT-1010 on run 09 and run 10; it has not yet written a finished
+database. The release (`signoff ... --release`, release notes) waits for a passing run.
 
 The planned size is about 55,000 placed cells, not the first estimate of 35,000: the two merge networks measured
 about twice their estimates at the first synthesis, and LINK_FIFO_DEPTH is 6, the legal depth nearest the
