@@ -119,7 +119,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final
 	$(ORFS) do-finish && $(ORFS) do-gds
 
 # ECO on the routed database, as a flow variant of its own: repair, legalize
-# the new cells, route the touched nets, then the flow's final report and GDS
+# the new cells, route the block again around them (at the routing stage's
+# thread count), then the flow's final report and GDS
 ECO := $(BUILD)/results/sky130hd/$(DESIGN)/eco
 ECO_REPORTS := $(BUILD)/reports/sky130hd/$(DESIGN)/eco
 ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/tie_padding.tcl constraints/flow_scan.sdc constraints/flow_scan_ports.sdc $(SDC_FILE)
@@ -132,7 +133,7 @@ $(ECO)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco
 	  SRAM_VIEWS=$(BUILD)/platform FLOW_SDC=$(SDC_FILE) FLOW_SCAN_FREE=1 PROJECT_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) \
 	  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
 	  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
-	  $(OPENROAD) flow/scripts/eco.tcl > $(LOGS)/7_eco.log 2>&1
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) flow/scripts/eco.tcl > $(LOGS)/7_eco.log 2>&1
 	cp $(RESULTS)/6_final.sdc $(ECO)/6_1_fill.sdc
 $(ECO)/6_final.gds: $(ECO)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report && $(ORFS) FLOW_VARIANT=eco do-gds

@@ -1,7 +1,7 @@
-# Repair on the routed database: slew and load after the antenna diodes that
-# detailed routing added, and setup and hold in both modes. New and resized
-# cells are legalized alone, the nets whose pins changed or moved are routed
-# again, and the rest of the wiring stays.
+# Repair on the routed database: clock leaves over the slew limit, slew and
+# load after the antenna diodes that detailed routing added, and setup and hold
+# in both modes. New and resized cells are legalized alone, and the block is
+# then routed again with the cells where they stand.
 set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 define_corners slow fast
 read_liberty -corner slow $cells/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -36,112 +36,117 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
-# placed cells stay where they are; only new and resized cells move
 remove_fillers
-set locations {}
+set masters {}
 foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
+# Clock leaves over the slew limit after extraction. Run 11's tree split its
+# leaves above 125 fF on the placement estimate, and sign-off still read
+# 156 ps at tt on three drivers of 119 to 138 fF. Here the limit is 110 fF
+# on the extracted slow-corner load, and two registers suffice.
+set split 0
+set scene [sta::find_scene slow]
+foreach cell [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__clkbuf_16"] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  set others 0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal] || [string match clkload* [[$load getInst] getName]]} {
+      continue
+    }
+    if {[[$load getMTerm] getName] eq "CLK" && ![string match *dlclkp* [[[$load getInst] getMaster] getName]]} {
+      lassign [$load getAvgXY] found x y
+      lappend loads [list $load $x $y]
+    } else {
+      incr others
+    }
+  }
+  if {$others > 0 || [llength $loads] < 2} {
+    continue
+  }
+  set sta_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  if {[$sta_net capacitance $scene max] * 1e15 <= 110} {
+    continue
+  }
+  set xs [lmap point $loads {lindex $point 1}]
+  set ys [lmap point $loads {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  incr split
+  set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_eco_split_$split]
+  set copy_net [odb::dbNet_create $block clknet_eco_split_$split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm X] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach point [lrange $loads $half end] {
+    lassign $point load x y
+    $load disconnect
+    $load connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / ([llength $loads] - $half)}] [expr {$sum_y / ([llength $loads] - $half)}]
+  $copy setPlacementStatus PLACED
+}
+utl::info FLW 732 "eco: $split clock leaf buffers over 110 fF split in two"
+
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
 source [file join $::env(PROJECT_ROOT) flow scripts tie_padding.tcl]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+
+# placed cells stay where they are; only new and resized cells move
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
+check_placement
+global_connect
 
-# Each net of a new, moved or resized cell is routed again. A wire left on a
-# moved pin ends off its grid, and detailed routing then stops on DRT-1010.
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $locations $name] && [dict get $locations $name] eq $now} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-utl::info FLW 730 "eco: $changed cells new, moved or resized, [dict size $touched] nets routed again"
-
-# The router cannot read back some short jogs that it wrote itself at port
-# and macro pins (DRT-1010, non-orthogonal wires, on nets that the ECO did not
-# touch; 82, 76, 40 and 25 nets in four tries on run 09). The nets of every
-# port and macro pin lose their wiring and are routed again, and any other
-# net that the log names is added in a further try.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set route_args [list -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -verbose 0]
+# The router could not read back the wiring of untouched nets after an edit
+# (DRT-1010 on 116 nets in five tries on run 10, a different list each time),
+# so every signal and clock net loses its wiring and the block is routed again
+# from a fresh global route, with the flow's layer adjustments and antenna
+# margin. Cells stay where the ECO left them.
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set edge [expr {[llength [$net getBTerms]] > 0}]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set edge 1
-      break
-    }
-  }
-  if {$edge} {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-proc route_eco {route_args} {
-  set block [ord::get_db_block]
-  for {set attempt 0} {$attempt < 6} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} {
-      return
-    }
-    set log [open $::env(ECO_LOG)]
-    set unreadable {}
-    foreach line [split [read $log] "\n"] {
-      if {[regexp {DRT-1010\].* on net (\S+)$} $line -> name]} {
-        dict set unreadable $name 1
-      }
-    }
-    close $log
-    set destroyed 0
-    foreach name [dict keys $unreadable] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-    if {$destroyed == 0} {
-      error "eco: detailed routing stopped: $message"
-    }
-    utl::info FLW 731 "eco: $destroyed nets with unreadable wires routed again"
-  }
-  error "eco: detailed routing stopped after $attempt attempts"
-}
-route_eco $route_args
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -congestion_iterations 30
+repair_antennas -iterations 5 -ratio_margin 30
+detailed_placement
+check_placement
+global_connect
+global_route -start_incremental
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -verbose 0
 for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
-  route_eco $route_args
+  detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -verbose 0
 }
 check_antennas
 
