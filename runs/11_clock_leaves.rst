@@ -117,3 +117,20 @@ What the reports show:
   timing repair after global routing met new hold misses at the link writers' input_word registers (up to
   -0.34 ns) once the wire bound had put repeaters on the rx_data input nets. The routed utilization rose by
   0.41 points, mostly the 1,225 repair buffers after global routing.
+
+ECO stage on run 11 (flow/scripts/eco.tcl of 803e570, 14 threads, run outside the flow's folders on 5_route.odb).
+Its own extraction read setup -0.030 ns and hold +0.014 ns before the edits. It split 93 clock leaves over 110 fF
+on the extracted load, repaired setup to +0.053 ns (9 cells resized) and hold with 13 buffers, locked the
+unchanged cells after the repair (the first try had locked them before it, and an in-place resize then
+overlapped its neighbours: DPL-0033), and routed the whole block again: global routing with the antenna margin
+inserted 1,811 more diodes, detailed routing and its two antenna rounds (69 and 2 diodes) ended with no antenna
+violation on the flow's check. On its own extraction after routing, setup read -0.040 ns and hold +0.043 ns: the
+new wiring took back more than the repair's 0.05 ns margin, so a repair before a full reroute does not close
+setup. The database was not put through sign-off (the session ended first), and its slew and clock-pin figures
+were not read. Next for this stage: a repair round on the rerouted database whose new cells are routed with the
+rest of the wiring kept, which needs the DRT-1010 cause found, or a larger setup margin ahead of the reroute.
+
+Next for the flow, from this run's reports: the wire bound on port nets only, three antenna rounds after
+detailed routing, the leaf split on the estimate at about 110 fF and for two loads, and the clock mux driving
+one root again (a clkbuf_16 beside it for the gate root, or the gate root fed from the root inverter's input net
+at the core center).
