@@ -126,7 +126,7 @@ overlapped its neighbours: DPL-0033), and routed the whole block again: global r
 inserted 1,811 more diodes, detailed routing and its two antenna rounds (69 and 2 diodes) ended with no antenna
 violation on the flow's check. On its own extraction after routing, setup read -0.040 ns and hold +0.043 ns: the
 new wiring took back more than the repair's 0.05 ns margin, so a repair before a full reroute does not close
-setup. The database was not put through sign-off (the session ended first), and its slew and clock-pin figures
+setup. The database was not put through sign-off, and its slew and clock-pin figures
 were not read. Next for this stage: a repair round on the rerouted database whose new cells are routed with the
 rest of the wiring kept, which needs the DRT-1010 cause found, or a larger setup margin ahead of the reroute.
 

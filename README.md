@@ -66,8 +66,9 @@ of the repair built; clock-pin slew at tt (156.2 ps on 17 pins of three leaf dri
 insertion at ss (0.695 / 3.642 ns, now missed by four attempts: stock tree, trunk, taps at their registers'
 centroid, equal stage counts with split leaves); placed WNS; routed utilization (48.62%). The ECO stage (`make
 eco`, flow/scripts/eco.tcl) repairs the routed database and routes the block again with the cells in place,
-since routing only the touched nets stopped on DRT-1010 on run 09 and run 10; it has not yet written a finished
-database. The release (`signoff ... --release`, release notes) waits for a passing run.
+since routing only the touched nets stopped on DRT-1010 on run 09 and run 10. On run 11 it wrote a routed
+database with no antenna violation on the flow's check, but the reroute took setup back to -0.040 ns on its own
+extraction, and that database is not signed off (runs/11_clock_leaves.rst). The release (`signoff ... --release`, release notes) waits for a passing run.
 
 The planned size is about 55,000 placed cells, not the first estimate of 35,000: the two merge networks measured
 about twice their estimates at the first synthesis, and LINK_FIFO_DEPTH is 6, the legal depth nearest the
