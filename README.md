@@ -68,7 +68,10 @@ centroid, equal stage counts with split leaves); placed WNS; routed utilization 
 eco`, flow/scripts/eco.tcl) repairs the routed database and routes the block again with the cells in place,
 since routing only the touched nets stopped on DRT-1010 on run 09 and run 10. On run 11 it wrote a routed
 database with no antenna violation on the flow's check, but the reroute took setup back to -0.040 ns on its own
-extraction, and that database is not signed off (runs/11_clock_leaves.rst). The release (`signoff ... --release`, release notes) waits for a passing run.
+extraction, and that database is not signed off (runs/11_clock_leaves.rst). Eight mutants of run 11's draw survived the bench (the mutants check passes at 86.7% and 80%); bench checks
+for five of them, and the reasons why the specification leaves the other three free, are on the branch
+mutant-survivor-tests, which has not yet been through sign-off's bench and coverage checks. The release
+(`signoff ... --release`, release notes) waits for a passing run.
 
 The planned size is about 55,000 placed cells, not the first estimate of 35,000: the two merge networks measured
 about twice their estimates at the first synthesis, and LINK_FIFO_DEPTH is 6, the legal depth nearest the
