@@ -154,3 +154,64 @@ Found later
 Not reached by either review: channel capacity between the macros, scan_clk arrival across the twelve trees
 against the shift-mode port windows, and mask or depth changes in the middle of a crossing. The last is settled in
 the interface chapter (registers sampled for each phase 7) and exercised by ``+test=commands``.
+
+Mutant survivors
+----------------
+
+The whole sign-off of run 11 left eight mutants alive, each a change that no bench run noticed. Each is answered
+below either by a check in the testbench or by the reason why the specification leaves its change free. Numbers
+are those of signoff's draw. Each bench check was seen to fail on a copy of the RTL with its mutant put in by
+hand, and every bench run passes on the frozen RTL. Mutants 103 and 108 were put in the same way, and the bench
+passes on both, as the reasons below expect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 30
+
+   * - Mutant
+     - Change
+     - Effect at the ports
+     - Caught by, or reason
+   * - 1
+     - The first comparator of the last entries in the merge of links 0 to 3 (u_clusters.g_quad[0],
+       g_level[0].g_position[3]) reads bit 7 of the second rank as 1 in its equal term
+     - Two ranks whose bit 7 is 0 and that differ only below it are not exchanged, so l2_cluster leaves phi order
+     - ``+test=align``: full cluster lists with phi inside one aligned block of four values for 16 crossings
+   * - 8
+     - u_link9's writer clears its storage address to 2 in the link reset handshake, while its pointer restarts
+       at index 0
+     - The first two words read after a link reset come from the old lap, and set the overflow flag when their
+       lap bit is 1
+     - ``+test=reset_link``: link 9 reset after 10, 11 and 12 crossings with the overflow flag held strict
+   * - 22
+     - The clock mux of rx_clk[3] inverts the functional clock
+     - None. The falling edge lies inside the window in which the input budget (0.8 to 9.7 ns) holds the word
+       that the next rising edge takes, so link 3 acts as a link whose rx_clk phase is half a period earlier
+     - rx_clk is asynchronous with a drifting phase, so the specification leaves the phase free (Specification,
+       Timing budgets)
+   * - 25
+     - The voter's set of held tags has tag 1 inverted after link 0's term, so it shows tag 1 whenever no
+       other link waits with it
+     - A start at any tag but 1 targets the wrong tag or passes through the target state, and frames a
+       crossing one to four crossings late
+     - ``+test=align``: core resets released at the same word of a record at each of the eight tags must frame the
+       same crossing after the same number of cycles
+   * - 103
+     - u_link0 never sets dropping, so after a drop in the hunt it reports waiting only in the cycle of the drop
+     - None. The voter leaves the hunt only when every link waits, and link 0 drops only when it is ahead, so it
+       holds its next marker before the latest link receives that crossing's marker. The voter then targets the
+       same tag in time for the same fresh marker
+     - The start crossing and phase 0 are unchanged (Specification, Framing voter and Storage depth and skew)
+   * - 107
+     - u_link4 takes the hunt's drop rule in run, so at a high fill it drops every marker it delivers and keeps its
+       prediction through a suspect record
+     - A link that runs four words ahead keeps the crossing after a record with a bad tag
+     - ``+test=align``: a bad tag on link 4, four words ahead, must leave link 4 out of the next crossing
+   * - 108
+     - The voter's target count after a target wait that ends in the hunt is off by one
+     - None. The count is cleared whenever the hunt chooses a target, so its value in the hunt is never read
+     - Equivalent (Specification, Framing voter)
+   * - 109
+     - The voter takes link 2's tag into the set of held tags while link 2 does not take part
+     - With link 2 down, a start targets the tag that link 2 predicted last
+     - ``+test=align``: the start sweep of mutant 25 repeated with link 2 in reset

@@ -204,6 +204,8 @@ module octant_concentrator_tb;
   int          accept_flip_percent = 0;
   int          crowd_percent = 20;
   int          odd_empty_percent = 0;
+  bit          clusters_dense = 1'b0;
+  bit          prediction_lost [MAXG][LINKS];
   bit          link_nomarker [LINKS];
   int          test_position [MAXG][LINKS];
   int          test_second [MAXG][LINKS];
@@ -318,6 +320,13 @@ module octant_concentrator_tb;
       count = rnd_range(0, 2);
       for (int k = 0; k < 2; k++)
         key[k] = chance(crowd_percent) ? rnd_range(crowd_cluster[g], crowd_cluster[g] + 2) : rnd_range(0, 254);
+      // full lists inside one aligned block of four phi values, so the merge compares keys that differ in
+      // the low bits alone
+      if (clusters_dense) begin
+        count = 2;
+        for (int k = 0; k < 2; k++)
+          key[k] = (crowd_cluster[g] & ~7) + rnd_range(0, 3);
+      end
       if (key[1] < key[0]) begin
         temp = key[0];
         key[0] = key[1];
@@ -795,6 +804,8 @@ module octant_concentrator_tb;
     if (!complete(g, i) || sent_in_reset[g][i])
       return C_MAYBE;
     if (!marker_ok(g, i))
+      return C_NONE;
+    if (prediction_lost[g][i])
       return C_NONE;
     for (int h = g - 2; h < g; h++)
       if (h < 0 || !complete(h, i) || !marker_ok(h, i) || !tag_ok(h, i) || sent_in_reset[h][i])
@@ -2113,6 +2124,7 @@ module octant_concentrator_tb;
         sent_in_reset[g][i] = 1'b0;
         record_made[g][i] = 1'b0;
         fault_at[g][i] = 0;
+        prediction_lost[g][i] = 1'b0;
       end
     end
     for (int i = 0; i < LINKS; i++) begin
@@ -2432,6 +2444,14 @@ module octant_concentrator_tb;
       link_reset(other_links[j], 4 + j % 3);
       wait_crossings(10);
     end
+
+    // words since the last flush differ by a record each time, so the lap of the first slots
+    // differs too, and a pointer cleared to a wrong address reads a word of the old lap
+    step("link 9 reset after 10, 11 and 12 crossings");
+    for (int j = 0; j < 3; j++) begin
+      link_reset(9, 4);
+      wait_crossings(10 + j);
+    end
     request_status_and_wait();
     overflow_strict = 1'b0;
     final_check();
@@ -2570,6 +2590,50 @@ module octant_concentrator_tb;
     final_check();
   endtask
 
+  // The start rules use tags only relative to each other, so a core reset released at the same word of a
+  // record must frame the same crossing after the same number of cycles whatever that crossing's tag is.
+  // Needs equal link phases and no drift.
+  task automatic start_sweep();
+    int g;
+    int g_release;
+    int release_cycle;
+    int offset;
+    int delay;
+    int first_offset;
+    int first_delay;
+    accept_percent = 0;
+    for (int tag = 0; tag < 8; tag++) begin
+      @(negedge core_clk);
+      #(core_period / 4.0);
+      core_rst_n = 1'b0;
+      reset_generation++;
+      generation_cycle = core_cycle;
+      mark_unresolved(2);
+      mark_requests_lost();
+      wait_cycles(6);
+      while (link_crossing_now(0) % 8 != tag || driven_word[0] % 4 != 1)
+        @(negedge core_clk);
+      g_release = link_crossing_now(0);
+      core_released();
+      core_rst_n = 1'b1;
+      release_cycle = core_cycle;
+      framing_expected = 1'b0;
+      wait_l1(500, g);
+      framing_expected = 1'b1;
+      offset = g - g_release;
+      delay = last_l1_cycle - release_cycle;
+      $display("release at word 1 of crossing %0d (tag %0d): crossing %0d framed first, l1 after %0d cycles",
+               g_release, tag, g, delay);
+      if (tag == 0) begin
+        first_offset = offset;
+        first_delay = delay;
+      end else if (offset != first_offset || delay != first_delay)
+        fail($sformatf("start at tag %0d: first crossing %0d after the release and l1 after %0d cycles, at tag 0 %0d and %0d",
+                       tag, offset, delay, first_offset, first_delay));
+      wait_crossings(2);
+    end
+  endtask
+
   task automatic run_align();
     int ahead [LINKS];
     int g;
@@ -2587,6 +2651,12 @@ module octant_concentrator_tb;
     wait_crossings(10);
     probe_phase();
     accept_percent = 10;
+
+    step("full cluster lists with phi inside one block of four values");
+    clusters_dense = 1'b1;
+    wait_crossings(16);
+    clusters_dense = 1'b0;
+    wait_crossings(4);
 
     step("link 4 drifts later across a phase boundary");
     restart_allowed = 1'b1;
@@ -2615,6 +2685,13 @@ module octant_concentrator_tb;
     ahead[9] = 0;
     core_reset_with_skews(ahead, 10);
     check_crossings_after_start(12);
+
+    // the tag error makes the record suspect, so the link has no prediction for the next marker and
+    // leaves that crossing out, even with its storage near full
+    step($sformatf("a bad tag on link 4, %0d words ahead, loses the next crossing", SKEW_MAX));
+    g = inject(4, X_BADTAG);
+    prediction_lost[g + 1][4] = 1'b1;
+    wait_for_crossing(g + 4, 400);
     for (int i = 0; i < LINKS; i++)
       ahead[i] = rnd_range(0, SKEW_MAX);
     ahead[3] = SKEW_MAX;
@@ -2637,6 +2714,28 @@ module octant_concentrator_tb;
     ahead[8] = 0;
     core_reset_with_skews(ahead, 10);
     check_crossings_after_start(12);
+
+    step("core resets released at each crossing tag");
+    for (int i = 0; i < LINKS; i++)
+      ahead[i] = 0;
+    core_reset_with_skews(ahead, 10);
+    check_crossings_after_start(4);
+    start_sweep();
+
+    // a link that is down keeps the tag it predicted last, which the voter must not read
+    step("core resets released at each crossing tag, link 2 in reset");
+    fork
+      link_reset(2, 900);
+      begin
+        wait_cycles(20);
+        start_sweep();
+        if (rx_rst_n[2])
+          fail("link 2 came out of reset before the last start");
+      end
+    join
+    wait_crossings(12);
+    probe_phase();
+    request_status_and_wait();
     final_check();
   endtask
 
