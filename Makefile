@@ -118,22 +118,27 @@ final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final
 	$(ORFS) do-finish && $(ORFS) do-gds
 
-# ECO on the routed database, as a flow variant of its own: repair, legalize
-# the new cells, route the block again around them (at the routing stage's
-# thread count), then the flow's final report and GDS
+# ECO on the routed database, as a flow variant of its own, in two rounds. The first splits clock
+# leaves and repairs, the second only resizes on the first's extracted wiring. Each legalizes the
+# changed cells alone and routes the block again on the kept guides, then the flow's final report and
+# GDS follow.
 ECO := $(BUILD)/results/sky130hd/$(DESIGN)/eco
 ECO_REPORTS := $(BUILD)/reports/sky130hd/$(DESIGN)/eco
 ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/tie_padding.tcl constraints/flow_scan.sdc constraints/flow_scan_ports.sdc $(SDC_FILE)
+ECO_CORES := 12
+eco_round = mkdir -p $(ECO_REPORTS)/round$(1) && \
+  ECO_IN=$(2) ECO_OUT=$(3) ECO_SIZING_ONLY=$(4) ECO_REPORTS=$(ECO_REPORTS)/round$(1) \
+  SRAM_VIEWS=$(BUILD)/platform FLOW_SDC=$(SDC_FILE) FLOW_SCAN_FREE=1 PROJECT_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) \
+  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
+  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+  openroad -no_init -no_splash -exit -threads $(ECO_CORES) flow/scripts/eco.tcl > $(LOGS)/7_$(1)_eco.log 2>&1
 $(STAMPS)/eco: FORCE
 	$(call stamp,$(ECO_SCRIPTS),finishing)
 eco: $(ECO)/6_final.gds
 $(ECO)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco
-	@mkdir -p $(ECO) $(ECO_REPORTS) $(LOGS)
-	ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(ECO)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) ECO_LOG=$(LOGS)/7_eco.log \
-	  SRAM_VIEWS=$(BUILD)/platform FLOW_SDC=$(SDC_FILE) FLOW_SCAN_FREE=1 PROJECT_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) \
-	  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
-	  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
-	  openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) flow/scripts/eco.tcl > $(LOGS)/7_eco.log 2>&1
+	@mkdir -p $(ECO) $(LOGS)
+	$(call eco_round,1,$(RESULTS)/5_route.odb,$(ECO)/6_1_eco_first.odb,0)
+	$(call eco_round,2,$(ECO)/6_1_eco_first.odb,$(ECO)/6_1_fill.odb,1)
 	cp $(RESULTS)/6_final.sdc $(ECO)/6_1_fill.sdc
 $(ECO)/6_final.gds: $(ECO)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report && $(ORFS) FLOW_VARIANT=eco do-gds

@@ -1,7 +1,8 @@
 # Repair on the routed database: clock leaves over the slew limit, slew and
 # load after the antenna diodes that detailed routing added, and setup and hold
-# in both modes. New and resized cells are legalized alone, and the block is
-# then routed again with the cells where they stand.
+# in both modes. New and resized cells are legalized alone. The global route
+# of the routed database is kept and only the changed nets are routed again
+# globally; then every wire goes and detailed routing follows those guides.
 set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 define_corners slow fast
 read_liberty -corner slow $cells/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -38,9 +39,22 @@ report_check_types -max_slew -max_capacitance -violators
 
 remove_fillers
 set masters {}
+# the routed database's own guides, kept for every net that the edits leave alone
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -start_incremental
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# A second round on a database that an ECO has routed only resizes. The
+# repair sees extracted wires on every net it changes that way, while a new
+# net has none until it is routed: the first round's two clones and its split
+# leaves read 0.165 ns better than they routed.
+set sizing_only [expr {[info exists ::env(ECO_SIZING_ONLY)] && $::env(ECO_SIZING_ONLY)}]
 
 # Clock leaves over the slew limit after extraction. Run 11's tree split its
 # leaves above 125 fF on the placement estimate, and sign-off still read
@@ -48,7 +62,11 @@ foreach inst [$block getInsts] {
 # on the extracted slow-corner load, and two registers suffice.
 set split 0
 set scene [sta::find_scene slow]
-foreach cell [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__clkbuf_16"] {
+set leaves {}
+if {!$sizing_only} {
+  set leaves [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__clkbuf_16"]
+}
+foreach cell $leaves {
   set inst [sta::sta_to_db_inst $cell]
   if {![string match clkbuf_* [$inst getName]]} {
     continue
@@ -101,9 +119,14 @@ utl::info FLW 732 "eco: $split clock leaf buffers over 110 fF split in two"
 
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
 source [file join $::env(PROJECT_ROOT) flow scripts tie_padding.tcl]
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+if {$sizing_only} {
+  repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin 0.03 -verbose
+} else {
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.1 -verbose
+  repair_timing -hold -hold_margin 0.05 -verbose
+}
 
 # placed cells stay where they are; only new and resized cells move
 foreach inst [$block getInsts] {
@@ -122,31 +145,22 @@ foreach inst [$block getInsts] {
 check_placement
 global_connect
 
+global_route -end_incremental
+write_db $::env(ECO_REPORTS)/eco_grt.odb
+
 # The router could not read back the wiring of untouched nets after an edit
 # (DRT-1010 on 116 nets in five tries on run 10, a different list each time),
-# so every signal and clock net loses its wiring and the block is routed again
-# from a fresh global route, with the flow's layer adjustments and antenna
-# margin. Cells stay where the ECO left them.
+# and a fresh global route of the whole block (run 11's first ECO: 1,811 more
+# diodes) took back 0.093 ns of setup. So every signal and clock net loses its
+# wiring but keeps its guide, and detailed routing follows the guides.
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-global_route -congestion_iterations 30
-repair_antennas -iterations 5 -ratio_margin 30
-detailed_placement
-check_placement
-global_connect
-global_route -start_incremental
-global_route -end_incremental
-detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -verbose 0
-for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
-  detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -verbose 0
+detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -verbose 1
+for {set round 0} {$round < 4 && [repair_antennas]} {incr round} {
+  detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -verbose 1
 }
 check_antennas
 
