@@ -38,7 +38,7 @@ report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
 remove_fillers
-set masters {}
+
 # the routed database's own guides, kept for every net that the edits leave alone
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment met1 0.45
@@ -46,6 +46,8 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 global_route -start_incremental
+
+set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
