@@ -68,9 +68,11 @@ centroid, equal stage counts with split leaves); placed WNS; routed utilization 
 eco`, flow/scripts/eco.tcl) repairs the routed database and routes the block again with the cells in place,
 since routing only the touched nets stopped on DRT-1010 on run 09 and run 10. On run 11 it wrote a routed
 database with no antenna violation on the flow's check, but the reroute took setup back to -0.040 ns on its own
-extraction, and that database is not signed off (runs/11_clock_leaves.rst). Eight mutants of run 11's draw survived the bench (the mutants check passes at 86.7% and 80%); bench checks
-for five of them, and the reasons why the specification leaves the other three free, are on the branch
-mutant-survivor-tests, which has not yet been through sign-off's bench and coverage checks. The release
+extraction, and that database is not signed off (runs/11_clock_leaves.rst). Eight mutants of run 11's draw survived the bench (the mutants check passes at 86.7% and 80%). The bench
+now has checks for five of them (+test=align and +test=reset_link), each seen to fail on its mutant, and
+doc/design_review.rst gives the reasons why the specification leaves the other three free; sign-off's bench
+(24 of 24) and coverage (98.0% lines, 98.3% branches) checks pass with them, and the mutants check has not been
+run again since. The release
 (`signoff ... --release`, release notes) waits for a passing run.
 
 The planned size is about 55,000 placed cells, not the first estimate of 35,000: the two merge networks measured
@@ -89,10 +91,10 @@ OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, Python 3 and the sky
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 67 minutes in a fresh clone of commit `eeeb2a1`, under the bound of about 90; it passed): `signoff run ... --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, and the bad-input cases of the hold-buffer and Liberty view checks |
+| `make ci` | the test command (about 59 minutes in a fresh clone of commit `c9eb436`, under the bound of about 90; it passed): `signoff run ... --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, and the bad-input cases of the hold-buffer and Liberty view checks |
 | `make place` | synthesis, floorplan, scan insertion and placement, a database per stage under build/flow |
 | `make cts`, `make route`, `make final` | clock tree, routing, GDS |
-| `make eco` | repair on the routed database, new cells legalized and touched nets routed again, as flow variant eco |
+| `make eco` | two repair rounds on the routed database (clock-leaf split and repair, then resizing only), the changed cells legalized alone and the block routed again on the kept guides each time, as flow variant eco |
 | `make signoff` | the whole flow, the hand-off views, a full `signoff run`, and the own scripts (scan shift, four-state reset, clock trees, hold buffers, floorplan) |
 | `make views` | hand-off views: GDS, netlist, LEF, Liberty and SPEF for each corner (each Liberty in a session of its own), both modes' standalone SDC, the hold-buffer report and a checksum manifest (`make handoff` on existing results) |
 | `make model` | the Murphi models of the framing, link reset and readout flush protocols (outside CI) |
