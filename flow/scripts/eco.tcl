@@ -57,15 +57,18 @@ foreach inst [$block getInsts] {
 # net has none until it is routed: the first round's two clones and its split
 # leaves read 0.165 ns better than they routed.
 set sizing_only [expr {[info exists ::env(ECO_SIZING_ONLY)] && $::env(ECO_SIZING_ONLY)}]
+set split_leaves [expr {[info exists ::env(ECO_SPLIT)] ? $::env(ECO_SPLIT) : !$sizing_only}]
 
 # Clock leaves over the slew limit after extraction. Run 11's tree split its
 # leaves above 125 fF on the placement estimate, and sign-off still read
 # 156 ps at tt on three drivers of 119 to 138 fF. Here the limit is 110 fF
-# on the extracted slow-corner load, and two registers suffice.
+# on the extracted slow-corner load, and two registers suffice. Antenna
+# diodes on a leaf count as load but not as a reason to leave it whole.
 set split 0
+set copies 1
 set scene [sta::find_scene slow]
 set leaves {}
-if {!$sizing_only} {
+if {$split_leaves} {
   set leaves [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__clkbuf_16"]
 }
 foreach cell $leaves {
@@ -77,7 +80,8 @@ foreach cell $leaves {
   set loads {}
   set others 0
   foreach load [$net getITerms] {
-    if {[$load isOutputSignal] || [string match clkload* [[$load getInst] getName]]} {
+    if {[$load isOutputSignal] || [string match clkload* [[$load getInst] getName]]
+        || [string match *__diode_* [[[$load getInst] getMaster] getName]]} {
       continue
     }
     if {[[$load getMTerm] getName] eq "CLK" && ![string match *dlclkp* [[[$load getInst] getMaster] getName]]} {
@@ -100,8 +104,12 @@ foreach cell $leaves {
   set loads [lsort -integer -index $axis $loads]
   set half [expr {[llength $loads] / 2}]
   incr split
-  set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_eco_split_$split]
-  set copy_net [odb::dbNet_create $block clknet_eco_split_$split]
+  # an earlier round's copies keep their names
+  while {[$block findInst clkbuf_eco_split_$copies] ne "NULL" || [$block findNet clknet_eco_split_$copies] ne "NULL"} {
+    incr copies
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_eco_split_$copies]
+  set copy_net [odb::dbNet_create $block clknet_eco_split_$copies]
   $copy_net setSigType CLOCK
   [$copy findITerm A] connect [[$inst findITerm A] getNet]
   [$copy findITerm X] connect $copy_net
@@ -150,18 +158,21 @@ global_connect
 global_route -end_incremental
 write_db $::env(ECO_REPORTS)/eco_grt.odb
 
-# The router could not read back the wiring of untouched nets after an edit
-# (DRT-1010 on 116 nets in five tries on run 10, a different list each time),
-# and a fresh global route of the whole block (run 11's first ECO: 1,811 more
-# diodes) took back 0.093 ns of setup. So every signal and clock net loses its
-# wiring but keeps its guide, and detailed routing follows the guides.
+# A fresh global route of the whole block (run 11's first ECO: 1,811 more
+# diodes) took back 0.093 ns of setup, so the guides are kept. Every signal and
+# clock net then loses its wiring and detailed routing follows the guides: the
+# router cannot read back the wiring that it wrote (DRT-1010, non-orthogonal
+# wires on untouched nets, on run 10 and again on run 11's first ECO round with
+# every unchanged cell locked).
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -verbose 1
-for {set round 0} {$round < 4 && [repair_antennas]} {incr round} {
+# repair_antennas reports success with nothing left to mend, so the count decides
+for {set round 0} {$round < 4 && [check_antennas] > 0} {incr round} {
+  repair_antennas
   detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -verbose 1
 }
 check_antennas
