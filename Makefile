@@ -118,16 +118,18 @@ final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final
 	$(ORFS) do-finish && $(ORFS) do-gds
 
-# ECO on the routed database, as a flow variant of its own, in two rounds. The first splits clock
-# leaves and repairs, the second only resizes on the first's extracted wiring. Each legalizes the
-# changed cells alone and routes the block again on the kept guides, then the flow's final report and
-# GDS follow.
+# ECO on the routed database, as a flow variant of its own, in up to two rounds. Both repair setup by
+# resizing only, on extracted wiring; the first also splits clock leaves over the slew limit. The
+# second keeps the first's database when that already meets setup, hold, slew, load and the antenna
+# rule. A round that changes cells legalizes them alone and routes the block again on the kept guides.
+# The flow's final report and GDS follow. The ECO variant's results are the final ones.
 ECO := $(BUILD)/results/sky130hd/$(DESIGN)/eco
+FINAL := $(ECO)
 ECO_REPORTS := $(BUILD)/reports/sky130hd/$(DESIGN)/eco
 ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/tie_padding.tcl constraints/flow_scan.sdc constraints/flow_scan_ports.sdc $(SDC_FILE)
-ECO_CORES := 12
+ECO_CORES := 14
 eco_round = mkdir -p $(ECO_REPORTS)/round$(1) && \
-  ECO_IN=$(2) ECO_OUT=$(3) ECO_SIZING_ONLY=$(4) ECO_REPORTS=$(ECO_REPORTS)/round$(1) \
+  ECO_IN=$(2) ECO_OUT=$(3) ECO_SIZING_ONLY=1 ECO_SPLIT=$(4) ECO_REPORTS=$(ECO_REPORTS)/round$(1) \
   SRAM_VIEWS=$(BUILD)/platform FLOW_SDC=$(SDC_FILE) FLOW_SCAN_FREE=1 PROJECT_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) \
   MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
   FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
@@ -137,8 +139,8 @@ $(STAMPS)/eco: FORCE
 eco: $(ECO)/6_final.gds
 $(ECO)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco
 	@mkdir -p $(ECO) $(LOGS)
-	$(call eco_round,1,$(RESULTS)/5_route.odb,$(ECO)/6_1_eco_first.odb,0)
-	$(call eco_round,2,$(ECO)/6_1_eco_first.odb,$(ECO)/6_1_fill.odb,1)
+	$(call eco_round,1,$(RESULTS)/5_route.odb,$(ECO)/6_1_eco_first.odb,1)
+	$(call eco_round,2,$(ECO)/6_1_eco_first.odb,$(ECO)/6_1_fill.odb,0)
 	cp $(RESULTS)/6_final.sdc $(ECO)/6_1_fill.sdc
 $(ECO)/6_final.gds: $(ECO)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report && $(ORFS) FLOW_VARIANT=eco do-gds
@@ -165,33 +167,33 @@ handoff_liberty = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_
 # The flow first, then the views. 'make handoff' writes the views from the final results as
 # they stand and never starts the flow.
 views: $(HANDOFF)/manifest.sha256
-$(HANDOFF)/manifest.sha256: $(HOLD_REPORT) $(RESULTS)/6_final.gds $(addprefix constraints/,$(addsuffix .sdc,$(MODES))) \
+$(HANDOFF)/manifest.sha256: $(HOLD_REPORT) $(FINAL)/6_final.gds $(addprefix constraints/,$(addsuffix .sdc,$(MODES))) \
     $(HANDOFF_SCRIPTS)
 	$(MAKE) --no-print-directory handoff
 
 handoff:
 	@test -f $(HOLD_REPORT) || { echo "handoff: no $(HOLD_REPORT), the hold-buffer report"; exit 1; }
 	@for file in 6_final.odb 6_final.gds 6_final.v; do \
-	  test -f $(RESULTS)/$$file || { echo "handoff: no $(RESULTS)/$$file"; exit 1; }; \
+	  test -f $(FINAL)/$$file || { echo "handoff: no $(FINAL)/$$file"; exit 1; }; \
 	done
 	@for rules in $(foreach corner,$(CORNERS),$(call rcx_rules,$(corner))); do \
 	  test -f $$rules || { echo "handoff: no $$rules"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v
+	cp $(FINAL)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(FINAL)/6_final.v $(HANDOFF)/$(DESIGN).v
 	cp $(HOLD_REPORT) $(HANDOFF)/hold_buffers.rst
 
 # parasitics, one extraction a corner
 	$(foreach corner,$(CORNERS),\
-	  ODB=$(RESULTS)/6_final.odb RCX_RULES=$(call rcx_rules,$(corner)) CORNER=$(corner) \
+	  ODB=$(FINAL)/6_final.odb RCX_RULES=$(call rcx_rules,$(corner)) CORNER=$(corner) \
 	    SPEF=$(HANDOFF)/$(DESIGN)_$(corner).spef \
 	    $(OPENROAD) flow/scripts/handoff_spef.tcl > $(HANDOFF_WORK)/spef_$(corner).log &&) true
 
 # constraints with the reference pins written in, every corner in one session
 	for mode in $(MODES); do \
-	  ODB=$(RESULTS)/6_final.odb CORNERS="$(CORNERS)" \
+	  ODB=$(FINAL)/6_final.odb CORNERS="$(CORNERS)" \
 	    $(foreach corner,$(CORNERS),LIBERTY_$(corner)="$(call handoff_liberty,$(corner))" \
 	    SPEF_$(corner)=$(HANDOFF)/$(DESIGN)_$(corner).spef) \
 	    MODE_SDC=constraints/$$mode.sdc OUT=$(HANDOFF)/$(DESIGN)_$$mode.sdc \
@@ -201,7 +203,7 @@ handoff:
 # Liberty and LEF, one session a corner
 	for corner in $(CORNERS); do \
 	  lef=$$(test $$corner != $(TYPICAL_CORNER) || echo $(HANDOFF)/$(DESIGN).lef); \
-	  ODB=$(RESULTS)/6_final.odb SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef \
+	  ODB=$(FINAL)/6_final.odb SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef \
 	    LIBERTY="$(call handoff_liberty,$$corner)" \
 	    CORNER=$$corner SDC=$(HANDOFF)/$(DESIGN)_func.sdc MODEL_SDC=$(HANDOFF_WORK)/model_$$corner.sdc \
 	    LIB=$(HANDOFF)/$(DESIGN)_$$corner.lib LEF=$$lef \
@@ -285,7 +287,7 @@ signoff: $(HANDOFF)/manifest.sha256
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) clock-trees || status=1; \
 	$(MAKE) hold-buffers || status=1; \
-	$(MAKE) check-floorplan FLOORPLAN_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_ODB=$(FINAL)/6_final.odb || status=1; \
 	exit $$status
 
 clean-flow:

@@ -1,5 +1,5 @@
-SCAN_NETLIST ?= $(RESULTS)/6_final.v
-ROUTED_ODB ?= $(RESULTS)/6_final.odb
+SCAN_NETLIST ?= $(FINAL)/6_final.v
+ROUTED_ODB ?= $(FINAL)/6_final.odb
 PARASITICS ?= build/signoff/$(DESIGN)/parasitics
 SRAM_VIEWS ?= $(BUILD)/platform
 HOLD_REPORT ?= doc/hold_buffers.rst

@@ -7,7 +7,7 @@ if {[catch {
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) \
-  : "$root/build/flow/results/sky130hd/octant_concentrator/base/6_final.odb"}]
+  : "$root/build/flow/results/sky130hd/octant_concentrator/eco/6_final.odb"}]
 set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) \
   : "$root/build/signoff/octant_concentrator/parasitics"}]
 if {![info exists ::env(PDK_ROOT)]} {

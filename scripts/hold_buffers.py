@@ -46,7 +46,7 @@ def fail(message):
 def main():
     parser = argparse.ArgumentParser(description="hold-buffer area per mode and corner, split by cause")
     parser.add_argument("--odb", default=os.environ.get(
-        "ODB", os.path.join(ROOT, "build/flow/results/sky130hd/octant_concentrator/base/6_final.odb")))
+        "ODB", os.path.join(ROOT, "build/flow/results/sky130hd/octant_concentrator/eco/6_final.odb")))
     parser.add_argument("--spef-dir", default=os.environ.get(
         "SPEF_DIR", os.path.join(ROOT, "build/signoff/octant_concentrator/parasitics")))
     parser.add_argument("--sram-views", default=os.environ.get(

@@ -8,8 +8,8 @@ build = "build/flow"
 
 [files]
 synth = "$build/results/sky130hd/octant_concentrator/base/1_2_yosys.v"
-odb = "$build/results/sky130hd/octant_concentrator/base/6_final.odb"
-gds = "$build/results/sky130hd/octant_concentrator/base/6_final.gds"
+odb = "$build/results/sky130hd/octant_concentrator/eco/6_final.odb"
+gds = "$build/results/sky130hd/octant_concentrator/eco/6_final.gds"
 
 # modes
 [[mode]]

@@ -37,6 +37,31 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
+# Setup is repaired by resizing only. The repair sees extracted wires on every
+# net that it changes that way, while a new net has none until it is routed:
+# run 11's first ECO round, which also cloned gates, read 0.165 ns better
+# before routing than after. The first round also splits clock leaves; hold
+# buffers and slew repair still add nets where they must.
+set sizing_only [expr {[info exists ::env(ECO_SIZING_ONLY)] && $::env(ECO_SIZING_ONLY)}]
+set split_leaves [expr {[info exists ::env(ECO_SPLIT)] ? $::env(ECO_SPLIT) : !$sizing_only}]
+
+# A resizing round with no leaves to split has nothing to do on a database that
+# already meets setup, hold, slew, load and the antenna rule on its extracted
+# wiring: it keeps that database rather than route the block again.
+if {$sizing_only && !$split_leaves} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  set antennas [check_antennas]
+  utl::info FLW 733 "eco: setup $setup, hold $hold, $slews slew and $loads load violations, $antennas antenna nets"
+  if {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0 && $antennas == 0} {
+    utl::info FLW 734 "eco: nothing to repair; the database is kept as it is"
+    write_db $::env(ECO_OUT)
+    exit
+  }
+}
+
 remove_fillers
 
 # the routed database's own guides, kept for every net that the edits leave alone
@@ -51,13 +76,6 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-
-# A second round on a database that an ECO has routed only resizes. The
-# repair sees extracted wires on every net it changes that way, while a new
-# net has none until it is routed: the first round's two clones and its split
-# leaves read 0.165 ns better than they routed.
-set sizing_only [expr {[info exists ::env(ECO_SIZING_ONLY)] && $::env(ECO_SIZING_ONLY)}]
-set split_leaves [expr {[info exists ::env(ECO_SPLIT)] ? $::env(ECO_SPLIT) : !$sizing_only}]
 
 # Clock leaves over the slew limit after extraction. Run 11's tree split its
 # leaves above 125 fF on the placement estimate, and sign-off still read
@@ -129,11 +147,12 @@ utl::info FLW 732 "eco: $split clock leaf buffers over 110 fF split in two"
 
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
 source [file join $::env(PROJECT_ROOT) flow scripts tie_padding.tcl]
+# slew and load first, after the diodes that detailed routing added
+repair_design -slew_margin 20 -cap_margin 20
 if {$sizing_only} {
   repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
 } else {
-  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.1 -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
 }
