@@ -91,11 +91,11 @@ OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, Python 3 and the sky
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 59 minutes in a fresh clone of commit `c9eb436`, under the bound of about 90; it passed): `signoff run ... --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, and the bad-input cases of the hold-buffer and Liberty view checks |
+| `make ci` | the test command (70 minutes in a fresh clone of commit `a5d01f2`, with an empty HOME, on eight cores pinned beside a flow run; under the bound of about 90; it passed): `signoff run ... --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, and the bad-input cases of the hold-buffer and Liberty view checks |
 | `make place` | synthesis, floorplan, scan insertion and placement, a database per stage under build/flow |
 | `make cts`, `make route`, `make final` | clock tree, routing, GDS |
-| `make eco` | two repair rounds on the routed database (clock-leaf split and repair, then resizing only), the changed cells legalized alone and the block routed again on the kept guides each time, as flow variant eco |
-| `make signoff` | the whole flow, the hand-off views, a full `signoff run`, and the own scripts (scan shift, four-state reset, clock trees, hold buffers, floorplan) |
+| `make eco` | up to two repair rounds on the routed database, both resizing only for setup on extracted wiring: the first also splits clock leaves over 110 fF, the second keeps the first's database when it already meets setup, hold, slew, load and the antenna rule; a round that changes cells legalizes them alone and routes the block again on the kept guides, as flow variant eco, whose results are the final ones that sign-off, the views and the own scripts read |
+| `make signoff` | the whole flow with the ECO stage, the hand-off views, a full `signoff run`, and the own scripts (scan shift, four-state reset, clock trees, hold buffers, floorplan) |
 | `make views` | hand-off views: GDS, netlist, LEF, Liberty and SPEF for each corner (each Liberty in a session of its own), both modes' standalone SDC, the hold-buffer report and a checksum manifest (`make handoff` on existing results) |
 | `make model` | the Murphi models of the framing, link reset and readout flush protocols (outside CI) |
 | `make link-test`, `make datapath-test`, `make readout-test`, `make model-test` | unit tests |
