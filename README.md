@@ -44,7 +44,7 @@ named above.
 | Sustained crossing rate | 8.0 core cycles | 8.00 | bench +test=workload | met |
 | L1 latency, every run | 16 cycles | 12 | every bench run | met |
 | Bench, coverage | 9 runs pass, 90% lines and branches | 24 of 24 items, 98.0% lines, 98.3% branches | run 11, signoff | met |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 in control | run 11, signoff | met |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 (90%) in control; survivors 22, 103 and 108 (doc/design_review.rst) | `make ci` on `a5d01f2`, signoff | met |
 | Scan shift, every chain | 16 chains | 16 of 16 pass on the routed netlist (12,971 flops) | runs 10 and 11, `make scan-shift` | met |
 | No control output unknown after reset (four-state) | l1_valid, l2_valid, ro_valid | 3 of 3 known | `make reset-x` | met |
 | Static IR drop, power | 2% per rail | VDD 0.470% (8.46 mV), VSS 0.445%; 164.6 mW on the workload | run 11, signoff | met |
@@ -71,8 +71,8 @@ database with no antenna violation on the flow's check, but the reroute took set
 extraction, and that database is not signed off (runs/11_clock_leaves.rst). Eight mutants of run 11's draw survived the bench (the mutants check passes at 86.7% and 80%). The bench
 now has checks for five of them (+test=align and +test=reset_link), each seen to fail on its mutant, and
 doc/design_review.rst gives the reasons why the specification leaves the other three free; sign-off's bench
-(24 of 24) and coverage (98.0% lines, 98.3% branches) checks pass with them, and the mutants check has not been
-run again since. The release
+(24 of 24), coverage (98.0% lines, 98.3% branches) and mutants (29 of 30, 18 of 20 in control) checks pass with
+them, in the CI run of `a5d01f2`. The release
 (`signoff ... --release`, release notes) waits for a passing run.
 
 The planned size is about 55,000 placed cells, not the first estimate of 35,000: the two merge networks measured
