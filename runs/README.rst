@@ -30,13 +30,15 @@ Run Change                           Stage         WNS (ns)   TNS (ns)   Hold   
 11  clock leaves, gate root, wires   clock tree    +0.006     0.0        flow    -          -     not counted
 11  (continued)                      global route  -0.024     -0.0       flow    0          -     not counted
 11  (continued)                      signoff       -0.023     -0.023     +0.051  0          0     933,265 um2
+12  clean build of a5d01f2, ECO      ECO (own ext) +0.123     0.0        +0.028  -          0     920,309 um2
 === ================================ ============= ========== ========== ======= ========== ===== ===============
 
 Records: 01_first_synthesis.rst, 02_first_placement.rst, 03_prefix_compare.rst, 04_placement_closed_sorters.rst,
 05_scratch_route_trees.rst, 06_first_route.rst, 07_majority_target.rst, 08_trunk_route.rst, 09_frozen_rtl.rst,
-10_closure_classes.rst, 11_clock_leaves.rst.
+10_closure_classes.rst, 11_clock_leaves.rst, 12_clean_build_eco.rst.
 The signoff rows are signoff's own setup slack with extracted parasitics (run 09's utilization is signoff's,
-over the whole core); the flow rows are the flow's repair
+over the whole core; run 12's ECO row is the ECO stage's own extraction after its reroute, with sign-off's
+rules, and its cell area the hold-buffer report's standard-cell area); the flow rows are the flow's repair
 reports with estimated parasitics, and run 08's placement row is flow/scripts/placed_timing.tcl with ideal
 clocks. The layout picture (layout.png) is drawn by scripts/layout_picture.py from a dump of
 flow/scripts/layout_dump.tcl; the record of each run names the database it shows.
