@@ -57,7 +57,8 @@ if {$sizing_only && !$split_leaves} {
   utl::info FLW 733 "eco: setup $setup, hold $hold, $slews slew and $loads load violations, $antennas antenna nets"
   if {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0 && $antennas == 0} {
     utl::info FLW 734 "eco: nothing to repair; the database is kept as it is"
-    write_db $::env(ECO_OUT)
+    # a copy of the file: extraction has dropped the router's patches from the database in memory
+    file copy -force $::env(ECO_IN) $::env(ECO_OUT)
     exit
   }
 }
@@ -200,8 +201,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# written before the extraction, which drops the router's patches (run 12: 1,204
+# minimum-area faults on met3 at sign-off, where the written database had none)
+write_db $::env(ECO_OUT)
 extract after
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators
-write_db $::env(ECO_OUT)
