@@ -106,5 +106,38 @@ misses were taken out (on the ECO stage's extraction setup, hold and the antenna
 register clock pins at tt on sign-off's parasitics gave at most 140.3 ps, at u_history/u_bank1/read_data[9]), and
 a second whole run was started at -j 15 (--out build/signoff/run12, --record).
 
-The second run was under way when this part of the record was written.
+The second whole run (build/signoff/run12, 70 minutes, runs/signoff.csv written with --record)::
+
+    PASS  lock, rebuilt, design, size, structure, equiv, crossings, placement, antenna, bench, coverage, grid,
+          parasitics, electrical, corners, slack, exceptions, clocks, sdc, constrained, macros, lvs, mutants, rtl,
+          gatesim, power (165.7 mW), ir, goals
+    FAIL  routing      5 of 7 items passed
+            fail rules/Metal_Spacing/met1: 2 ... net5344 at 962.290 1271.770 um, net5344 at 962.290 1271.785 um
+            fail rules/Min_Area/met3: 1204 ... clknet_0_core_trunk_east_north_east_north_clock at 2353.923
+                 1388.220 um, ... and 1201 more
+            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+    FAIL  drc          3 of 5 items passed
+            fail rule/m1.2: 1 of 'm1.2 : min. m1 spacing : 0.14um' at (962.29, 1271.68)
+            fail rule/m3.6: 1204 of 'm3.6 : min. m3 area : 0.240um2' at (2656.60, 2034.90) ... and 1201 more
+    SIGNOFF FAIL octant_concentrator (not signed off): 28 passed; failed: routing, drc; not applicable: frozen,
+    levels, faults, record
+
+Figures of that run: setup +0.1226 ns at ss (u_voter/link_masked[5] to u_voter/state[3], the path that the
+first ECO trial on run 11 had left at -0.037 ns), hold +0.0275 ns; clock-pin slew at tt 140.29 ps at most, at
+u_history/u_bank1/read_data[9], no pin of 12,971 over 150 ps, in both modes; port-register skew at ss 0.224 ns
+for core_clk, 0.113 ns for ro_clk, 0.066 ns at most for the rx clocks and 0.545 ns for scan_clk; no antenna
+violation; no pin over a slew, load or fanout limit; static IR drop 0.471% on VDD and 0.447% on VSS; 165.7 mW on
+the workload. Sign-off's setup and hold equal the ECO stage's own extraction to the picosecond.
+
+Cause of the routing and DRC misses: eco.tcl extracted the routed block ("extract after") and only then wrote
+its database, and extraction drops the router's patches, which is what sign-off's note says. Run 11's database,
+written by the flow before any extraction, passed both checks. Round 2 kept the database through write_db
+after its own extraction too. eco.tcl now writes the database before the extraction and copies the input file
+when a round keeps it (commit bd7899f). The met1 spacing fault on net5344 has not been traced; it may belong to
+the same lost patches. The ECO stage was started again from 5_route.odb with the fix; its result is not part of
+this record.
+
+Next: the ECO stage's result with the fix through a whole run, with the pending rows of this run's routing and
+DRC misses taken out first if the flow's own checks show them gone (signoff reads signoff/pending when it starts,
+and a row under which nothing fails fails its check); then the release run.
 

@@ -31,6 +31,7 @@ Run Change                           Stage         WNS (ns)   TNS (ns)   Hold   
 11  (continued)                      global route  -0.024     -0.0       flow    0          -     not counted
 11  (continued)                      signoff       -0.023     -0.023     +0.051  0          0     933,265 um2
 12  clean build of a5d01f2, ECO      ECO (own ext) +0.123     0.0        +0.028  -          0     920,309 um2
+12  (continued)                      signoff       +0.123     0.0        +0.028  0          1,205 935,876 um2
 === ================================ ============= ========== ========== ======= ========== ===== ===============
 
 Records: 01_first_synthesis.rst, 02_first_placement.rst, 03_prefix_compare.rst, 04_placement_closed_sorters.rst,

@@ -7,73 +7,77 @@ an earlier crossing into a readout buffer on every accept. It is one flat sky130
 clocked at 82.4 MHz (core_clk), with ten forwarded 41.2 MHz link clocks, a 62.5 MHz readout clock and a 20 MHz scan
 clock.
 
-![routed layout of run 11](runs/layout.png)
+![routed layout of run 12, with a legend of units and colours](runs/layout.png)
 
-The block is **not signed off**. The RTL is frozen at commit `3bfc859` (doc/spec.rst, RTL freeze). Three routed
-databases of the frozen RTL were judged by a whole `signoff run` in both modes at every corner:
+The block is **not signed off**. The RTL is frozen at commit `3bfc859` (doc/spec.rst, RTL freeze). The latest
+routed database, run 12, was built by `make final` and `make eco` from an empty build folder at commit `a5d01f2`
+(hand-off views and hold-buffer report of `dd98ce7`, made from that database), and judged by a whole `signoff run` in both modes at every
+corner (build/signoff/run12, runs/12_clean_build_eco.rst):
+
+    SIGNOFF FAIL octant_concentrator (not signed off): 28 passed; failed: routing, drc; not applicable: frozen,
+    levels, faults, record
+
+Setup (+0.123 ns at ss), hold (+0.028 ns), clock-pin slew (140.3 ps at tt), antenna, electrical, parasitics,
+power, IR drop, LVS, equivalence, bench, coverage, mutants and every other check pass on it. Routing and DRC fail
+on 1,204 met3 areas under the minimum and one met1 spacing fault: the ECO stage wrote its database after
+extract_parasitics, which drops the router's patches. eco.tcl now writes the database first (commit `bd7899f`), and
+that fix has not yet been through a whole run. Earlier runs:
 
 - run 09 (flow of commit `aaabd20`): 25 checks pass; antenna, electrical, slack and clocks missed
   (runs/09_frozen_rtl.rst);
-- run 10 (flow of commit `f371394`, the port-buffer names mended on the routed database by
-  flow/scripts/eco_port_names.tcl of `1a7a4c3`): every slack item passes in both modes at every corner; slew at
-  ss on 17 scan_out pins and clock-pin slew at tt (377.3 ps on 248 pins) missed (runs/10_closure_classes.rst);
-- run 11 (flow of commit `fef76a2`, views of `4f364d2`, no mend): 26 checks pass, slew at ss among them;
-  SIGNOFF FAIL on one antenna net (ratio 450 against 400), one setup endpoint at ss (-0.023 ns) and clock-pin
-  slew at tt (156.2 ps on 17 pins) (runs/11_clock_leaves.rst).
+- run 10 (flow of commit `f371394`, port-buffer names mended on the routed database): every slack item passes;
+  slew at ss on 17 scan_out pins and clock-pin slew at tt missed (runs/10_closure_classes.rst);
+- run 11 (flow of commit `fef76a2`): 26 checks pass; one antenna net, one setup endpoint at ss (-0.023 ns) and
+  clock-pin slew at tt (156.2 ps on 17 pins) missed (runs/11_clock_leaves.rst). Run 12's base flow repeats run
+  11 exactly; its ECO stage closed these three.
 
-The table gives run 11's figures unless the run column says otherwise, each from the database of the commits
-named above.
+The table gives run 12's figures unless the run column says otherwise.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, every corner, mode func | slack >= 0 | -0.023 ns at ss on 1 of 31,692 endpoints (history write decode through a chain of repeaters); met at tt and ff; run 10 met at every corner | run 11, signoff | open |
-| Hold, every corner, mode func | slack >= 0 | met at ss, tt and ff (+0.051 ns) | run 11, signoff | met |
-| Setup and hold, mode shift, ports included | slack >= 0 | met at ss, tt and ff (run 09: -0.688 ns at scan_out) | run 11, signoff | met |
-| core_clk skew / insertion | 0.6 / 3.5 ns | 0.695 / 3.642 ns at ss (run 10: 0.986 / 3.627); 0.410 / 2.052 at tt, 0.277 / 1.381 at ff | run 11, `scripts/clock_trees.tcl` | open at ss |
-| rx_clk skew / insertion | 0.5 / 3.0 ns | at most 0.114 / 2.090 ns at ss | run 11, `scripts/clock_trees.tcl` | met |
-| Clock-pin slew at typical | 150 ps | 156.2 ps on 17 pins (run 10: 377.3 ps on 248) | run 11, signoff | open |
-| Port-register skew, core_clk and scan_clk | 0.5 / 1.5 ns | within the limits (run 09: scan_clk 1.953 ns) | run 11, signoff | met |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass (run 10: 17 scan_out pins over 1 ns at ss) | run 11, signoff | met |
-| Parasitics | every loaded net extracted | every net extracted | run 11, signoff | met |
-| Antenna, DRC, LVS, routing, equivalence | clean | one antenna net (ratio 450.42 against 400, met2); drc (without density, SRAMs as black boxes), lvs, routing and equiv pass | run 11, signoff | open (antenna) |
+| Setup, every corner, mode func | slack >= 0 | +0.123 ns at ss (u_voter/link_masked[5] to state[3]); met at tt and ff; run 11: -0.023 ns | run 12, signoff | met |
+| Hold, every corner, mode func | slack >= 0 | met at ss, tt and ff (+0.028 ns) | run 12, signoff | met |
+| Setup and hold, mode shift, ports included | slack >= 0 | met at ss, tt and ff (run 09: -0.688 ns at scan_out) | run 12, signoff | met |
+| core_clk skew / insertion | 0.6 / 3.5 ns | 0.770 / 3.735 ns at ss (run 11: 0.695 / 3.642); 0.435 / 2.075 at tt, 0.279 / 1.382 at ff | run 12, `scripts/clock_trees.tcl` | open at ss |
+| rx_clk skew / insertion | 0.5 / 3.0 ns | at most 0.107 / 2.094 ns at ss | run 12, `scripts/clock_trees.tcl` | met |
+| Clock-pin slew at typical | 150 ps | 140.3 ps at worst, no pin over (run 11: 156.2 ps on 17 pins) | run 12, signoff | met |
+| Port-register skew, core_clk and scan_clk | 0.5 / 1.5 ns | 0.224 / 0.545 ns at ss (run 09: scan_clk 1.953 ns) | run 12, signoff | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass at every corner in both modes | run 12, signoff | met |
+| Parasitics | every loaded net extracted | every net extracted | run 12, signoff | met |
+| Antenna, DRC, LVS, routing, equivalence | clean | antenna, lvs and equiv pass; routing and drc fail on 1,204 met3 minimum-area faults (patches lost to the ECO stage's extraction before its write) and one met1 spacing fault; drc without density, SRAMs as black boxes | run 12, signoff | open (routing, drc) |
 | Die area | 6,119,000 to 6,132,000 um2 | 6,125,192 um2 (2,928.36 by 2,091.68 um) | run 09, signoff goals | met |
 | Placed cells | about 55,000 (first estimate 35,000) | 55,266 placed (833,842 um2), taps apart | run 08 (placement unchanged since) | met |
 | Placed WNS, ss, ideal clocks | -0.6 ns | -0.96 ns (voter state, first track bank); met after the tree | run 08 | open |
-| Utilization outside the keep-out | 46% | 46.1% placed (run 04), 48.62% routed (run 10: 48.21%) | run 11, `make check-floorplan` | met placed, over routed |
-| Hold-buffer area | under 8% of cell area | 1.76% (16,187 um2 of 917,828) | run 11, doc/hold_buffers.rst | met |
+| Utilization outside the keep-out | 46% | 46.1% placed (run 04), 48.67% routed (run 11: 48.62%) | run 12, `make check-floorplan` | met placed, over routed |
+| Hold-buffer area | under 8% of cell area | 1.76% (16,237 um2 of 920,309) | run 12, doc/hold_buffers.rst | met |
 | Sustained crossing rate | 8.0 core cycles | 8.00 | bench +test=workload | met |
 | L1 latency, every run | 16 cycles | 12 | every bench run | met |
-| Bench, coverage | 9 runs pass, 90% lines and branches | 24 of 24 items, 98.0% lines, 98.3% branches | run 11, signoff | met |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 (90%) in control; survivors 22, 103 and 108 (doc/design_review.rst) | `make ci` on `a5d01f2`, signoff | met |
-| Scan shift, every chain | 16 chains | 16 of 16 pass on the routed netlist (12,971 flops) | runs 10 and 11, `make scan-shift` | met |
-| No control output unknown after reset (four-state) | l1_valid, l2_valid, ro_valid | 3 of 3 known | `make reset-x` | met |
-| Static IR drop, power | 2% per rail | VDD 0.470% (8.46 mV), VSS 0.445%; 164.6 mW on the workload | run 11, signoff | met |
-| Hand-off views | fast clock-to-output below slow | passes at 7,354 points on 1,222 tables | run 11, `make handoff` | met |
+| Bench, coverage | 9 runs pass, 90% lines and branches | 24 of 24 items, 98.0% lines, 98.3% branches | run 12, signoff | met |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 (90%) in control; survivors 22, 103 and 108 (doc/design_review.rst) | run 12, signoff, and `make ci` on `a5d01f2` | met |
+| Scan shift, every chain | 16 chains | 16 of 16 pass on the routed netlist (12,971 flops) | runs 10 to 12, `make scan-shift` | met |
+| No control output unknown after reset (four-state) | l1_valid, l2_valid, ro_valid | 3 of 3 known | run 12, `make reset-x` | met |
+| Static IR drop, power | 2% per rail | VDD 0.471% (8.48 mV), VSS 0.447%; 165.7 mW on the workload | run 12, signoff | met |
+| Hand-off views | fast clock-to-output below slow | passes at 7,354 points on 1,222 tables; rebuilt views equal the committed ones | run 12, `make handoff`, signoff rebuilt | met |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/), the full-size RTL of every unit, frozen at `3bfc859`, the reference model and
 its vectors, the protocol models (`make model`), the unit tests, all nine testbench runs with 98% coverage, the
 constraints of both modes, the flow from RTL to GDS with the hand-planned core_clk trunk, a balanced scan_clk tree,
-the read registers at their SRAMs and the clock-leaf fixes of run 11, slew and capacitance at every corner (run
-11), timing in both modes at every corner (run 10), the hand-off views of run 11 (`make views`, views/,
-doc/views.rst), the hold-buffer report (doc/hold_buffers.rst, run 11) and the integration notes
-(doc/integration.rst, run 10).
+the read registers at their SRAMs, the clock-leaf fixes, and the ECO stage (`make eco`) that resizes, splits the
+clock leaves and routes the block again on the kept guides. On run 12 it closed setup, hold, clock-pin slew and
+antenna in both modes at every corner, with slew, capacitance, parasitics, power and IR drop met as well (run
+12's whole sign-off). The hand-off views and the hold-buffer report are those of run 12 (`make views`, views/,
+doc/views.rst, doc/hold_buffers.rst); the integration notes (doc/integration.rst) still give run 10's figures.
 
-Open, each in signoff/pending with its figure, all from run 11: one antenna net after two rounds of repair after
-detailed routing; one setup endpoint at ss (-0.023 ns) behind a chain of repeaters that the 1,000 um wire bound
-of the repair built; clock-pin slew at tt (156.2 ps on 17 pins of three leaf drivers); core_clk skew and
-insertion at ss (0.695 / 3.642 ns, now missed by four attempts: stock tree, trunk, taps at their registers'
-centroid, equal stage counts with split leaves); placed WNS; routed utilization (48.62%). The ECO stage (`make
-eco`, flow/scripts/eco.tcl) repairs the routed database and routes the block again with the cells in place,
-since routing only the touched nets stopped on DRT-1010 on run 09 and run 10. On run 11 it wrote a routed
-database with no antenna violation on the flow's check, but the reroute took setup back to -0.040 ns on its own
-extraction, and that database is not signed off (runs/11_clock_leaves.rst). Eight mutants of run 11's draw survived the bench (the mutants check passes at 86.7% and 80%). The bench
-now has checks for five of them (+test=align and +test=reset_link), each seen to fail on its mutant, and
-doc/design_review.rst gives the reasons why the specification leaves the other three free; sign-off's bench
-(24 of 24), coverage (98.0% lines, 98.3% branches) and mutants (29 of 30, 18 of 20 in control) checks pass with
-them, in the CI run of `a5d01f2`. The release
-(`signoff ... --release`, release notes) waits for a passing run.
+Open, each in signoff/pending with its figure: routing and DRC on run 12 (1,204 met3 minimum-area faults, whose
+cause is fixed in eco.tcl at `bd7899f` but not yet run, and one met1 spacing fault not yet traced); core_clk
+skew and insertion at ss (0.770 / 3.735 ns in run 12, missed by four attempts at the tree: stock tree, trunk, taps
+at their registers' centroid, equal stage counts with split leaves); the placed WNS (run 08); routed utilization
+(48.67%). Eight mutants of run 11's draw survived the bench; the bench now has checks for five of them
+(+test=align and +test=reset_link), each seen to fail on its mutant, and doc/design_review.rst gives the reasons
+why the specification leaves the other three free. The release (`signoff ... --release`, release notes) waits
+for a passing run.
 
 The planned size is about 55,000 placed cells, not the first estimate of 35,000: the two merge networks measured
 about twice their estimates at the first synthesis, and LINK_FIFO_DEPTH is 6, the legal depth nearest the
