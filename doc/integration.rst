@@ -7,15 +7,13 @@ x and 10.88 to 2,080.8 um in y. Every coordinate in this chapter counts from the
 outline. Signals enter and leave on the west, east and south edges, the supplies on the west and east edges, and
 the north edge has no pin.
 
-The figures come from run 10, which the flow of commit f371394 built from the frozen RTL (commit 3bfc859). They are
-read from its final database, on which flow/scripts/eco_port_names.tcl mended the names of the port buffers without
-a change to the layout, and from the whole sign-off of run 10 in both modes at every corner, which ended in SIGNOFF
-FAIL. Parasitics, power and IR drop come from a second sign-off of the mended database (run 10b), because in the
-whole run the old names left 28 nets with partial parasitics and stopped the power and ir checks. Run 10 is not
-signed off. Its open items stand in signoff/pending and in the run record Closure of the layout misses at their
-causes, and are listed at the end of this chapter. Floorplan and placement have not changed since run 09, and the
-pins, keep-out and power grid measured on run 10 are the same as in run 08. Each table names its run and is meant
-to be replaced as a whole.
+The figures come from run 12, which ``make final`` and ``make eco`` built at commit a5d01f2 from the frozen RTL
+(commit 3bfc859) in an empty build folder, and from its whole sign-off in both modes at every corner, which ended
+in SIGNOFF FAIL on routing and DRC only (1,204 met3 minimum-area faults and one met1 spacing fault; run record
+Clean build with the ECO stage). Run 12 is not signed off. Its open items stand in signoff/pending and are listed
+at the end of this chapter. Floorplan, pins, keep-out and power grid have not changed since run 08; the tables
+that give them were measured on run 10 and name it. Each table names its run and is meant to be replaced as a
+whole.
 
 Pins
 ----
@@ -105,14 +103,14 @@ Clocks
 Each functional tree starts at a clock mux (sky130_fd_sc_hd__mux2_4) at its root. The mux's other input is
 scan_clk and its select is test_mode, so in mode shift scan_clk drives all twelve trees through their own muxes.
 scan_clk reaches the muxes through a small tree of its own (flow/scripts/clock_scan.tcl) that ends in a buffer
-beside each mux. In run 10 each rx branch of that tree carries one or two clock delay cells (19 in all, placed
-by flow/scripts/clock_scan_balance.tcl), which bring the mean arrival of its link tree near the core tree's in
+beside each mux. Each rx branch of that tree carries clock delay cells (19 in all in run 10, placed by
+flow/scripts/clock_scan_balance.tcl), which bring the mean arrival of its link tree near the core tree's in
 mode shift.
 
-.. table:: Clock ports (constraints and sign-off of run 10)
+.. table:: Clock ports (constraints, and sinks of run 12)
 
    ===================  ===========  =====  ===========  =====  ================================
-   Clock                Port         Edge   Period (ns)  Mode   Sinks in run 10
+   Clock                Port         Edge   Period (ns)  Mode   Sinks in run 12
    ===================  ===========  =====  ===========  =====  ================================
    core_clk             core_clk     south  12.1359      func   10,255 flops, 13 SRAM clock pins
    rx_clk0 to rx_clk9   rx_clk[9:0]  west   24.2718      func   244 flops each
@@ -125,39 +123,40 @@ least and greatest late arrival over the tree's flop and SRAM clock pins (clock 
 scripts/clock_trees.tcl measures them without derates on the sign-off parasitics. Mean is the sign-off's mean
 arrival over the flops (SRAM clock pins left out, each flop taken midway between its early and late arrival with
 the 5% derates). It is the reference of the port budgets. The scan_clk row is taken from the sign-off's flop
-arrivals in mode shift for all three figures, because the script measures the functional trees only.
+arrivals in mode shift; in run 12 only its mean was read, because the script measures the functional trees
+only.
 
-.. table:: Insertion delay in ns, run 10 (scripts/clock_trees.tcl and sign-off)
+.. table:: Insertion delay in ns, run 12 (scripts/clock_trees.tcl and sign-off)
 
    ========  =====  =====  =====  =====  =====  =====  =====  =====  =====
    Corner    ss                   tt                   ff
    --------  -------------------  -------------------  -------------------
    Tree      min    mean   max    min    mean   max    min    mean   max
    ========  =====  =====  =====  =====  =====  =====  =====  =====  =====
-   core_clk  2.641  3.224  3.627  1.497  1.801  2.045  1.019  1.207  1.373
-   ro_clk    2.332  3.183  3.260  1.238  1.731  1.778  0.793  1.124  1.155
-   rx_clk0   2.013  2.037  2.081  1.088  1.104  1.132  0.711  0.723  0.742
-   rx_clk1   1.807  1.849  1.867  0.975  1.002  1.014  0.639  0.658  0.666
-   rx_clk2   1.588  1.612  1.626  0.862  0.878  0.889  0.571  0.583  0.591
-   rx_clk3   1.474  1.508  1.518  0.805  0.828  0.834  0.536  0.553  0.558
-   rx_clk4   1.441  1.501  1.517  0.782  0.822  0.832  0.522  0.551  0.557
-   rx_clk5   1.444  1.458  1.470  0.795  0.804  0.813  0.530  0.538  0.544
-   rx_clk6   1.419  1.466  1.481  0.779  0.809  0.819  0.521  0.542  0.549
-   rx_clk7   1.460  1.527  1.549  0.788  0.833  0.847  0.527  0.557  0.567
-   rx_clk8   1.716  1.792  1.828  0.924  0.974  0.996  0.605  0.639  0.654
-   rx_clk9   1.866  1.915  1.937  0.997  1.031  1.046  0.652  0.677  0.687
-   scan_clk  3.932  4.576  4.986  2.207  2.571  2.816  1.470  1.720  1.889
+   core_clk  2.965  3.284  3.735  1.640  1.832  2.075  1.103  1.228  1.382
+   ro_clk    2.409  3.272  3.344  1.285  1.785  1.827  0.816  1.150  1.177
+   rx_clk0   2.003  2.051  2.094  1.082  1.114  1.141  0.707  0.730  0.749
+   rx_clk1   1.795  1.837  1.856  0.965  0.992  1.005  0.632  0.651  0.660
+   rx_clk2   1.595  1.618  1.635  0.869  0.885  0.896  0.575  0.586  0.595
+   rx_clk3   1.444  1.480  1.491  0.784  0.809  0.815  0.523  0.540  0.544
+   rx_clk4   1.436  1.500  1.517  0.778  0.821  0.831  0.519  0.549  0.556
+   rx_clk5   1.442  1.458  1.469  0.792  0.803  0.812  0.528  0.537  0.543
+   rx_clk6   1.426  1.466  1.480  0.782  0.809  0.820  0.522  0.541  0.550
+   rx_clk7   1.502  1.534  1.554  0.812  0.835  0.849  0.541  0.558  0.568
+   rx_clk8   1.719  1.796  1.825  0.921  0.971  0.990  0.605  0.639  0.651
+   rx_clk9   1.824  1.871  1.900  0.977  1.010  1.029  0.638  0.662  0.674
+   scan_clk  -      4.494  -      -      2.520  -      -      1.688  -
    ========  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. To balance a top-level register against the block,
 the top takes the mean as the insertion delay behind the block's core_clk, ro_clk or scan_clk pin. The link
 trees need no balancing at the top, because rx_data is timed from the rx_clk edge at the pin. The earliest ro_clk
-sink is the readout buffer's clk1 (2.332 ns at ss).
+sink is the readout buffer's clk1 (2.332 ns at ss in run 10).
 
-The port registers of each tree stay close to its mean, which the sign-off checks. In run 10 at ss they lie
-within 0.373 ns of the core_clk mean (604 registers) and 0.117 ns of the ro_clk mean (163 registers), both
-against 0.5 ns, and within 0.062 ns of each rx_clk mean (32 registers a link, worst rx_clk4) against 0.728 ns.
-The 32 scan_clk port registers lie within 0.589 ns of the scan_clk mean against 1.5 ns. Every tree passes at
+The port registers of each tree stay close to its mean, which the sign-off checks. In run 12 at ss they lie
+within 0.224 ns of the core_clk mean (604 registers) and 0.113 ns of the ro_clk mean (163 registers), both
+against 0.5 ns, and within 0.066 ns of each rx_clk mean (32 registers a link, worst rx_clk4) against 0.728 ns.
+The 32 scan_clk port registers lie within 0.545 ns of the scan_clk mean against 1.5 ns. Every tree passes at
 tt and ff as well.
 
 Port budgets
@@ -169,7 +168,7 @@ pin to its capturing edge, setup or hold included. Every input is taken as drive
 every output as loaded by 20 fF, with 1.0 ns as the largest transition. The percentages are of the period of the
 clock named.
 
-.. table:: Port budgets by mode (constraints/func.sdc and shift.sdc, as run 10's sign-off read them)
+.. table:: Port budgets by mode (constraints/func.sdc and shift.sdc, as run 12's sign-off read them)
 
    =====  ==========================  ======  =========  ============  ========  =====  ========  =====
    Mode   Ports                       Delay   Clock      Counted from  Max (ns)  Max %  Min (ns)  Min %
@@ -192,11 +191,12 @@ pins, so that the data settle 0.8 to 9.7 ns after the clock edge there.
 A delay counted from the mean arrival starts at the clock edge as it reaches one block register, the one whose
 arrival is nearest the tree's mean at the corner being timed. The constraints call at_mean_arrival from the
 sign-off's SDC library (/opt/signoff/sdc.tcl), which adds that register's clock pin to set_input_delay and
-set_output_delay as -reference_pin once the tree is built. In run 10 at ss this is ``u_clusters/quad_lists[224]``
-at 3.223 ns for core_clk, against a mean of 3.224 ns. The register differs by corner and run, so the top should
+set_output_delay as -reference_pin once the tree is built. In run 10 at ss this was ``u_clusters/quad_lists[224]``
+at 3.223 ns for core_clk, against a mean of 3.224 ns; run 12's mean at ss is 3.284 ns (its register was not
+read). The register differs by corner and run, so the top should
 work from the mean figure. For the top, the block's port registers then behave as if clocked at the pin edge plus
 the mean insertion delay of the Clocks table. A top register that captures l2_track, for example, has the 6.5 ns
-budget when its clock arrives at the core_clk pin edge plus 3.224 ns at ss in run 10. Clocked earlier, it loses the
+budget when its clock arrives at the core_clk pin edge plus 3.284 ns at ss in run 12. Clocked earlier, it loses the
 difference from its setup budget, and clocked later, from the 0.3 ns hold that the east outputs keep after that
 edge.
 
@@ -223,14 +223,14 @@ The chip grid must feed the block at the ends of the met5 straps on both the wes
 the 152 points of each net that signoff/power_sources.toml lists (x 0.8 and 2,927.56 um, written by
 flow/scripts/post_pdn.tcl), and the sign-off's drop analysis takes them as ideal supplies.
 
-The sign-off of run 10b puts the power of run 10 at 163.1 mW on the workload (the testbench run test=workload, mode
-func, tt_025C_1v80). Of that, 86.04 mW are charged to the SRAMs, 34.36 mW to flops, 21.47 mW to the clock trees and
-21.27 mW to other logic. The activity comes from a simulation without cell delays, so glitch power is left out. The
+The sign-off of run 12 puts its power at 165.7 mW on the workload (the testbench run test=workload, mode func,
+tt_025C_1v80), with every pin annotated. Run 10's split of 163.1 mW was 86.04 mW for the SRAMs, 34.36 mW for
+flops, 21.47 mW for the clock trees and 21.27 mW for other logic; run 12's split was not read. The activity comes from a simulation without cell delays, so glitch power is left out. The
 SRAM share rests only on their typical Liberty view and on the 8 mW per SRAM of the sign-off configuration, so it
 is an estimate.
 
-The static IR drop of run 10 (sign-off of run 10b) is 0.469% (8.44 mV) on VDD, worst at history bank 3 (1,567.91,
-1,820.33 um), and 0.443% (7.97 mV) on VSS, worst at history bank 1 (1,567.91, 274.73 um), against 2% on each rail.
+The static IR drop of run 12 is 0.471% (8.48 mV) on VDD, worst at history bank 3 (1,567.91, 1,820.33 um), and
+0.447% (8.04 mV) on VSS, worst at history bank 1 (1,567.91, 274.73 um), against 2% on each rail.
 The chip grid's own drop up to the strap ends adds to these figures, so the 2% must be split between the chip grid
 and the block.
 
@@ -258,7 +258,7 @@ a lockup latch and the final database contains no latch. Tracing every chain fro
 because the two stages of a synchronizer are stitched as one unit. Every scan port meets a buffer at the pin, 14 of
 them added by flow/scripts/port_buffers.tcl once the chains exist and named after the port without brackets
 (port_buffer_scan_in_0). The scan shift simulation passes through all sixteen chains of run 10's netlist with the
-mended names.
+mended names, and of run 12's final netlist.
 
 Shift is the only test mode that is timed. The tester:
 
@@ -302,34 +302,25 @@ SRAM estimates
 
 The SRAMs have a typical Liberty view only (TT, 1.8 V, 25 C). It is used at every corner, with the macros' cell
 delays derated by 0.90 on early paths and 1.10 on late paths. Every figure that rests on it is an estimate. These
-are the macro-pin hold figures at ff_n40C_1v95 (in run 10 the least hold slack at any SRAM input is 0.094 ns, at
-history bank 1's din0[14]), every figure of the readout buffer, which is clocked by core_clk on port 0 and by
+are the macro-pin hold figures at ff_n40C_1v95 (in run 12 the least hold slack at any SRAM input is 0.119 ns,
+in history's inputs; run 10: 0.094 ns at history bank 1's din0[14]), every figure of the readout buffer, which is clocked by core_clk on port 0 and by
 ro_clk on port 1 and has no timing between its ports, every other path that starts or ends at an SRAM pin, and
 the SRAM share of power and IR drop. The figures per SRAM and the reasoning are in Hold buffers, SRAM estimates.
-The 0.094 ns is how far the real hold requirement at ff may exceed the typical view's before a path fails.
+The 0.119 ns is how far the real hold requirement at ff may exceed the typical view's before a path fails.
 
-Known misses of run 10
+Known misses of run 12
 ----------------------
 
-Run 10's sign-off ended in SIGNOFF FAIL. Setup and hold pass in both modes at every corner (worst setup slack
-0.111 ns at ss, worst hold slack 0.057 ns at ff), and so do the port-register skew, capacitance, antennas, the
-port buffers, the testbench, coverage, mutants, the gate-level simulation and equivalence. The misses stand in
-signoff/pending:
+Run 12's sign-off ended in SIGNOFF FAIL with 28 checks passed. Setup and hold pass in both modes at every corner
+(worst setup slack 0.123 ns at ss, worst hold slack 0.028 ns), and so do clock-pin slew (140.3 ps at most at tt),
+the port-register skew, slew, capacitance, antennas, the port buffers, parasitics, power, IR drop, LVS, the
+testbench, coverage, mutants, the gate-level simulation and equivalence. The misses stand in signoff/pending:
 
-- 17 pins at ss_100C_1v60 have a transition over 1 ns in both modes, worst scan_out[10] at 1.293 ns, on the
-  scan_out ports' long wires from the last flop of a chain,
-- clock-pin slew at tt_025C_1v80 is 377.3 ps against 150 ps on 248 of 12,971 clock pins in both modes, worst
-  at u_link9/record_stage[86], most of the others on leaf buffers that drive 30 registers,
-- the core_clk tree has 3.627 ns of insertion and 0.986 ns of skew at ss against 3.5 and 0.6 ns, and meets both
-  at tt (2.045 and 0.548 ns) and ff (1.373 and 0.354 ns) (scripts/clock_trees.tcl),
-- routed utilization outside the keep-out is 48.21% against 46% within 2 points (scripts/check_floorplan.py),
+- routing and DRC: 1,204 met3 shapes under the minimum area, because the ECO stage wrote its database after an
+  extraction that drops the router's patches (fixed in the ECO script, not yet through a whole run), and one
+  met1 spacing fault on one net at (962.29, 1271.7) um, not yet traced,
+- the core_clk tree has 3.735 ns of insertion and 0.770 ns of skew at ss against 3.5 and 0.6 ns, and meets both
+  at tt (2.075 and 0.435 ns) and ff (1.382 and 0.279 ns) (scripts/clock_trees.tcl),
+- routed utilization outside the keep-out is 48.67% against 46% within 2 points (scripts/check_floorplan.py),
 - the placed WNS with ideal clocks is -0.96 ns against -0.6 ns (run 08, placement unchanged since), which the
-  flow's repair closes after the tree,
-- 28 of 62,458 nets had partial parasitics at every corner, and the power and ir checks stopped, because the
-  port buffers' names carried brackets (port_buffer_scan_in[0]) that the SPEF reads as a bus bit.
-
-The last item concerns the whole sign-off of run 10 only. On the mended database (run 10b) no net has partial
-parasitics, and power and IR drop pass with the figures given under Supplies, so nothing fails under the
-parasitics, power and ir rows any more. The antenna, slack and record checks of run 10 failed only on pending rows
-of run 09 under which nothing failed, and those rows are no longer listed. The next routed run will replace every
-run 10 figure in this chapter and this list.
+  flow's repair closes after the tree.

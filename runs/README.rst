@@ -4,35 +4,35 @@ Runs
 One row per run that decided something. Timing is setup at ss_100C_1v60 in mode func, read by OpenSTA on the
 database of the stage reached, with the flow's estimated parasitics before routing.
 
-=== ================================ ============= ========== ========== ======= ========== ===== ===============
-Run Change                           Stage         WNS (ns)   TNS (ns)   Hold    Overflow   DRC   Cells (area)
-=== ================================ ============= ========== ========== ======= ========== ===== ===============
-01  first synthesis, depth 8 then 6  synthesis     not timed  not timed  -       -          -     51,508 (0.696 mm2)
-02  first placement                  placement     -2.88      -4,108     not run -          -     56,333 (0.840 mm2)
-03  prefix-tree compare              placement     -2.48      -281       not run -          -     not counted
-04  multicycle banks, link fill      placement     -1.75      -5.62      not run -          -     56,874 (0.840 mm2)
-04  (continued)                      clock tree    -0.113     -0.4       flow    -          -     not counted
-04  (continued)                      global route  -0.049     -0.0       flow    0          -     not counted    
-05  scratch route, own scripts       detailed rte  not read   not read   see rec not read   -     903,435 um2
-06  first route, stock tree          clock tree    -0.201     -1.8       flow    -          -     not counted
-06  (continued)                      global route  -0.026     -0.1       flow    0          -     not counted
+=== ================================ ============= ========== ========== ======= ========== ======= ===============
+Run Change                           Stage         WNS (ns)   TNS (ns)   Hold    Overflow   DRC     Cells (area)
+=== ================================ ============= ========== ========== ======= ========== ======= ===============
+01  first synthesis, depth 8 then 6  synthesis     not timed  not timed  -       -          -       51,508 (0.696 mm2)
+02  first placement                  placement     -2.88      -4,108     not run -          -       56,333 (0.840 mm2)
+03  prefix-tree compare              placement     -2.48      -281       not run -          -       not counted
+04  multicycle banks, link fill      placement     -1.75      -5.62      not run -          -       56,874 (0.840 mm2)
+04  (continued)                      clock tree    -0.113     -0.4       flow    -          -       not counted
+04  (continued)                      global route  -0.049     -0.0       flow    0          -       not counted    
+05  scratch route, own scripts       detailed rte  not read   not read   see rec not read   -       903,435 um2
+06  first route, stock tree          clock tree    -0.201     -1.8       flow    -          -       not counted
+06  (continued)                      global route  -0.026     -0.1       flow    0          -       not counted
 06  (continued)                      signoff       -0.020     -0.038     see rec 0          see rec 48.57% util
-07  majority target (stopped)        clock tree    -1.170     -115.9     flow    -          -     not counted
-08  T1 start fix, core_clk trunk     placement     -0.96      -17.62     not run -          -     55,266 (0.834 mm2)
-08  (continued)                      clock tree    +0.002     0.0        flow    -          -     not counted
-08  (continued)                      global route  +0.001     0.0        flow    0          -     not counted
-09  frozen RTL, fixed trunk          clock tree    +0.003     0.0        flow    -          -     not counted
-09  (continued)                      global route  +0.002     0.0        flow    0          -     not counted
-09  (continued)                      signoff       -0.164     -0.22      see rec 0          0     47.73% util
-10  read registers, scan_clk tree    clock tree    +0.004     0.0        flow    -          -     not counted
-10  (continued)                      global route  +0.002     0.0        flow    0          -     not counted
-10  (continued)                      signoff       +0.111     0.0        +0.057  0          0     908,440 um2
-11  clock leaves, gate root, wires   clock tree    +0.006     0.0        flow    -          -     not counted
-11  (continued)                      global route  -0.024     -0.0       flow    0          -     not counted
-11  (continued)                      signoff       -0.023     -0.023     +0.051  0          0     933,265 um2
-12  clean build of a5d01f2, ECO      ECO (own ext) +0.123     0.0        +0.028  -          0     920,309 um2
-12  (continued)                      signoff       +0.123     0.0        +0.028  0          1,205 935,876 um2
-=== ================================ ============= ========== ========== ======= ========== ===== ===============
+07  majority target (stopped)        clock tree    -1.170     -115.9     flow    -          -       not counted
+08  T1 start fix, core_clk trunk     placement     -0.96      -17.62     not run -          -       55,266 (0.834 mm2)
+08  (continued)                      clock tree    +0.002     0.0        flow    -          -       not counted
+08  (continued)                      global route  +0.001     0.0        flow    0          -       not counted
+09  frozen RTL, fixed trunk          clock tree    +0.003     0.0        flow    -          -       not counted
+09  (continued)                      global route  +0.002     0.0        flow    0          -       not counted
+09  (continued)                      signoff       -0.164     -0.22      see rec 0          0       47.73% util
+10  read registers, scan_clk tree    clock tree    +0.004     0.0        flow    -          -       not counted
+10  (continued)                      global route  +0.002     0.0        flow    0          -       not counted
+10  (continued)                      signoff       +0.111     0.0        +0.057  0          0       908,440 um2
+11  clock leaves, gate root, wires   clock tree    +0.006     0.0        flow    -          -       not counted
+11  (continued)                      global route  -0.024     -0.0       flow    0          -       not counted
+11  (continued)                      signoff       -0.023     -0.023     +0.051  0          0       933,265 um2
+12  clean build of a5d01f2, ECO      ECO (own ext) +0.123     0.0        +0.028  -          0       920,309 um2
+12  (continued)                      signoff       +0.123     0.0        +0.028  0          1,205   935,876 um2
+=== ================================ ============= ========== ========== ======= ========== ======= ===============
 
 Records: 01_first_synthesis.rst, 02_first_placement.rst, 03_prefix_compare.rst, 04_placement_closed_sorters.rst,
 05_scratch_route_trees.rst, 06_first_route.rst, 07_majority_target.rst, 08_trunk_route.rst, 09_frozen_rtl.rst,
