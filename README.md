@@ -68,7 +68,8 @@ the read registers at their SRAMs, the clock-leaf fixes, and the ECO stage (`mak
 clock leaves and routes the block again on the kept guides. On run 12 it closed setup, hold, clock-pin slew and
 antenna in both modes at every corner, with slew, capacitance, parasitics, power and IR drop met as well (run
 12's whole sign-off). The hand-off views and the hold-buffer report are those of run 12 (`make views`, views/,
-doc/views.rst, doc/hold_buffers.rst); the integration notes (doc/integration.rst) still give run 10's figures.
+doc/views.rst, doc/hold_buffers.rst), and the integration notes (doc/integration.rst) give run 12's figures
+where they were read on it and name run 10 where the floorplan's figures were measured.
 
 Open, each in signoff/pending with its figure: routing and DRC on run 12 (1,204 met3 minimum-area faults, whose
 cause is fixed in eco.tcl at `bd7899f` but not yet run, and one met1 spacing fault not yet traced); core_clk
