@@ -134,10 +134,20 @@ its database, and extraction drops the router's patches, which is what sign-off'
 written by the flow before any extraction, passed both checks. Round 2 kept the database through write_db
 after its own extraction too. eco.tcl now writes the database before the extraction and copies the input file
 when a round keeps it (commit bd7899f). The met1 spacing fault on net5344 has not been traced; it may belong to
-the same lost patches. The ECO stage was started again from 5_route.odb with the fix; its result is not part of
-this record.
+the same lost patches. The ECO stage was run again (``make eco`` at bd7899f, 14 threads, 70 minutes with the final report and GDS).
+It repeated round 1 to the same figures (95 leaves split, setup +0.123 ns and hold +0.028 ns on its own
+extraction, no antenna violation) and round 2 kept the result by copying the file. Sign-off's routing check alone
+on that database (``signoff run --only routing``, --out build/signoff/routing_fix, 578 s)::
 
-Next: the ECO stage's result with the fix through a whole run, with the pending rows of this run's routing and
-DRC misses taken out first if the flow's own checks show them gone (signoff reads signoff/pending when it starts,
-and a row under which nothing fails fails its check); then the release run.
+    FAIL  routing      6 of 8 items passed, 578 s
+            fail pending/rules/Min_Area/met3: nothing fails under the pending row ...: remove the row
+            fail pending/rules/Metal_Spacing/met1: nothing fails under the pending row ...: remove the row
+
+Both routing faults are gone, the met1 spacing fault as well, and the note on missing patches no longer appears;
+the two routing rows were then taken out of signoff/pending. The DRC deck and the other checks have not been run
+on this database, so its DRC rows stay.
+
+Next: the rebuilt database through a whole run, with the DRC rows taken out first if a DRC run alone shows them
+gone (signoff reads signoff/pending when it starts, and a row under which nothing fails fails its check), the
+views and the hold-buffer report made again from it; then the release run.
 

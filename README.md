@@ -20,8 +20,9 @@ corner (build/signoff/run12, runs/12_clean_build_eco.rst):
 Setup (+0.123 ns at ss), hold (+0.028 ns), clock-pin slew (140.3 ps at tt), antenna, electrical, parasitics,
 power, IR drop, LVS, equivalence, bench, coverage, mutants and every other check pass on it. Routing and DRC fail
 on 1,204 met3 areas under the minimum and one met1 spacing fault: the ECO stage wrote its database after
-extract_parasitics, which drops the router's patches. eco.tcl now writes the database first (commit `bd7899f`), and
-that fix has not yet been through a whole run. Earlier runs:
+extract_parasitics, which drops the router's patches. eco.tcl now writes the database first (commit `bd7899f`).
+`make eco` at that commit rebuilt the ECO stage to the same timing figures, and sign-off's routing check alone
+finds none of those faults on it; the DRC deck and a whole run on it have not been run yet. Earlier runs:
 
 - run 09 (flow of commit `aaabd20`): 25 checks pass; antenna, electrical, slack and clocks missed
   (runs/09_frozen_rtl.rst);
@@ -71,8 +72,9 @@ antenna in both modes at every corner, with slew, capacitance, parasitics, power
 doc/views.rst, doc/hold_buffers.rst), and the integration notes (doc/integration.rst) give run 12's figures
 where they were read on it and name run 10 where the floorplan's figures were measured.
 
-Open, each in signoff/pending with its figure: routing and DRC on run 12 (1,204 met3 minimum-area faults, whose
-cause is fixed in eco.tcl at `bd7899f` but not yet run, and one met1 spacing fault not yet traced); core_clk
+Open, each in signoff/pending with its figure: DRC on run 12 (1,204 met3 minimum-area faults and one met1
+spacing fault, which sign-off's routing check no longer finds on the database rebuilt at `bd7899f`; the deck has
+not been run on it, and no whole run has judged it); core_clk
 skew and insertion at ss (0.770 / 3.735 ns in run 12, missed by four attempts at the tree: stock tree, trunk, taps
 at their registers' centroid, equal stage counts with split leaves); the placed WNS (run 08); routed utilization
 (48.67%). Eight mutants of run 11's draw survived the bench; the bench now has checks for five of them
