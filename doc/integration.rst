@@ -7,13 +7,13 @@ x and 10.88 to 2,080.8 um in y. Every coordinate in this chapter counts from the
 outline. Signals enter and leave on the west, east and south edges, the supplies on the west and east edges, and
 the north edge has no pin.
 
-The figures come from run 12, which ``make final`` and ``make eco`` built at commit a5d01f2 from the frozen RTL
-(commit 3bfc859) in an empty build folder, and from its whole sign-off in both modes at every corner, which ended
-in SIGNOFF FAIL on routing and DRC only (1,204 met3 minimum-area faults and one met1 spacing fault; run record
-Clean build with the ECO stage). Run 12 is not signed off. Its open items stand in signoff/pending and are listed
-at the end of this chapter. Floorplan, pins, keep-out and power grid have not changed since run 08; the tables
-that give them were measured on run 10 and name it. Each table names its run and is meant to be replaced as a
-whole.
+The figures come from run 13, the released database (release 1.0): the ECO variant that ``make eco`` built at
+commit bd7899f on the base flow that ``make final`` built at commit a5d01f2 from the frozen RTL (commit 3bfc859)
+in an empty build folder. Its whole sign-off in both modes at every corner, with the release bars, ended in
+SIGNOFF PASS (run record Release run). Run 13 repeats every figure of run 12 but the routing and DRC faults that
+run 12's ECO stage left. The project's own targets that it misses stand in signoff/pending and are listed at the
+end of this chapter. Floorplan, pins, keep-out and power grid have not changed since run 08; the tables that give
+them were measured on run 10 and name it. Each table names its run and is meant to be replaced as a whole.
 
 Pins
 ----
@@ -107,10 +107,10 @@ beside each mux. Each rx branch of that tree carries clock delay cells (19 in al
 flow/scripts/clock_scan_balance.tcl), which bring the mean arrival of its link tree near the core tree's in
 mode shift.
 
-.. table:: Clock ports (constraints, and sinks of run 12)
+.. table:: Clock ports (constraints, and sinks of run 13)
 
    ===================  ===========  =====  ===========  =====  ================================
-   Clock                Port         Edge   Period (ns)  Mode   Sinks in run 12
+   Clock                Port         Edge   Period (ns)  Mode   Sinks in run 13
    ===================  ===========  =====  ===========  =====  ================================
    core_clk             core_clk     south  12.1359      func   10,255 flops, 13 SRAM clock pins
    rx_clk0 to rx_clk9   rx_clk[9:0]  west   24.2718      func   244 flops each
@@ -123,10 +123,10 @@ least and greatest late arrival over the tree's flop and SRAM clock pins (clock 
 scripts/clock_trees.tcl measures them without derates on the sign-off parasitics. Mean is the sign-off's mean
 arrival over the flops (SRAM clock pins left out, each flop taken midway between its early and late arrival with
 the 5% derates). It is the reference of the port budgets. The scan_clk row is taken from the sign-off's flop
-arrivals in mode shift; in run 12 only its mean was read, because the script measures the functional trees
+arrivals in mode shift; in run 13 only its mean was read, because the script measures the functional trees
 only.
 
-.. table:: Insertion delay in ns, run 12 (scripts/clock_trees.tcl and sign-off)
+.. table:: Insertion delay in ns, run 13 (scripts/clock_trees.tcl and sign-off)
 
    ========  =====  =====  =====  =====  =====  =====  =====  =====  =====
    Corner    ss                   tt                   ff
@@ -153,7 +153,7 @@ the top takes the mean as the insertion delay behind the block's core_clk, ro_cl
 trees need no balancing at the top, because rx_data is timed from the rx_clk edge at the pin. The earliest ro_clk
 sink is the readout buffer's clk1 (2.332 ns at ss in run 10).
 
-The port registers of each tree stay close to its mean, which the sign-off checks. In run 12 at ss they lie
+The port registers of each tree stay close to its mean, which the sign-off checks. In run 13 at ss they lie
 within 0.224 ns of the core_clk mean (604 registers) and 0.113 ns of the ro_clk mean (163 registers), both
 against 0.5 ns, and within 0.066 ns of each rx_clk mean (32 registers a link, worst rx_clk4) against 0.728 ns.
 The 32 scan_clk port registers lie within 0.545 ns of the scan_clk mean against 1.5 ns. Every tree passes at
@@ -168,7 +168,7 @@ pin to its capturing edge, setup or hold included. Every input is taken as drive
 every output as loaded by 20 fF, with 1.0 ns as the largest transition. The percentages are of the period of the
 clock named.
 
-.. table:: Port budgets by mode (constraints/func.sdc and shift.sdc, as run 12's sign-off read them)
+.. table:: Port budgets by mode (constraints/func.sdc and shift.sdc, as run 13's sign-off read them)
 
    =====  ==========================  ======  =========  ============  ========  =====  ========  =====
    Mode   Ports                       Delay   Clock      Counted from  Max (ns)  Max %  Min (ns)  Min %
@@ -192,11 +192,11 @@ A delay counted from the mean arrival starts at the clock edge as it reaches one
 arrival is nearest the tree's mean at the corner being timed. The constraints call at_mean_arrival from the
 sign-off's SDC library (/opt/signoff/sdc.tcl), which adds that register's clock pin to set_input_delay and
 set_output_delay as -reference_pin once the tree is built. In run 10 at ss this was ``u_clusters/quad_lists[224]``
-at 3.223 ns for core_clk, against a mean of 3.224 ns; run 12's mean at ss is 3.284 ns (its register was not
+at 3.223 ns for core_clk, against a mean of 3.224 ns; run 13's mean at ss is 3.284 ns (its register was not
 read). The register differs by corner and run, so the top should
 work from the mean figure. For the top, the block's port registers then behave as if clocked at the pin edge plus
 the mean insertion delay of the Clocks table. A top register that captures l2_track, for example, has the 6.5 ns
-budget when its clock arrives at the core_clk pin edge plus 3.284 ns at ss in run 12. Clocked earlier, it loses the
+budget when its clock arrives at the core_clk pin edge plus 3.284 ns at ss in run 13. Clocked earlier, it loses the
 difference from its setup budget, and clocked later, from the 0.3 ns hold that the east outputs keep after that
 edge.
 
@@ -223,13 +223,13 @@ The chip grid must feed the block at the ends of the met5 straps on both the wes
 the 152 points of each net that signoff/power_sources.toml lists (x 0.8 and 2,927.56 um, written by
 flow/scripts/post_pdn.tcl), and the sign-off's drop analysis takes them as ideal supplies.
 
-The sign-off of run 12 puts its power at 165.7 mW on the workload (the testbench run test=workload, mode func,
+The sign-off of run 13 puts its power at 165.7 mW on the workload (the testbench run test=workload, mode func,
 tt_025C_1v80), with every pin annotated. Run 10's split of 163.1 mW was 86.04 mW for the SRAMs, 34.36 mW for
-flops, 21.47 mW for the clock trees and 21.27 mW for other logic; run 12's split was not read. The activity comes from a simulation without cell delays, so glitch power is left out. The
+flops, 21.47 mW for the clock trees and 21.27 mW for other logic; run 13's split was not read. The activity comes from a simulation without cell delays, so glitch power is left out. The
 SRAM share rests only on their typical Liberty view and on the 8 mW per SRAM of the sign-off configuration, so it
 is an estimate.
 
-The static IR drop of run 12 is 0.471% (8.48 mV) on VDD, worst at history bank 3 (1,567.91, 1,820.33 um), and
+The static IR drop of run 13 is 0.471% (8.48 mV) on VDD, worst at history bank 3 (1,567.91, 1,820.33 um), and
 0.447% (8.04 mV) on VSS, worst at history bank 1 (1,567.91, 274.73 um), against 2% on each rail.
 The chip grid's own drop up to the strap ends adds to these figures, so the 2% must be split between the chip grid
 and the block.
@@ -258,7 +258,7 @@ a lockup latch and the final database contains no latch. Tracing every chain fro
 because the two stages of a synchronizer are stitched as one unit. Every scan port meets a buffer at the pin, 14 of
 them added by flow/scripts/port_buffers.tcl once the chains exist and named after the port without brackets
 (port_buffer_scan_in_0). The scan shift simulation passes through all sixteen chains of run 10's netlist with the
-mended names, and of run 12's final netlist.
+mended names, and of run 13's final netlist.
 
 Shift is the only test mode that is timed. The tester:
 
@@ -302,25 +302,24 @@ SRAM estimates
 
 The SRAMs have a typical Liberty view only (TT, 1.8 V, 25 C). It is used at every corner, with the macros' cell
 delays derated by 0.90 on early paths and 1.10 on late paths. Every figure that rests on it is an estimate. These
-are the macro-pin hold figures at ff_n40C_1v95 (in run 12 the least hold slack at any SRAM input is 0.119 ns,
+are the macro-pin hold figures at ff_n40C_1v95 (in run 13 the least hold slack at any SRAM input is 0.119 ns,
 in history's inputs; run 10: 0.094 ns at history bank 1's din0[14]), every figure of the readout buffer, which is clocked by core_clk on port 0 and by
 ro_clk on port 1 and has no timing between its ports, every other path that starts or ends at an SRAM pin, and
 the SRAM share of power and IR drop. The figures per SRAM and the reasoning are in Hold buffers, SRAM estimates.
 The 0.119 ns is how far the real hold requirement at ff may exceed the typical view's before a path fails.
 
-Known misses of run 12
+Known misses of run 13
 ----------------------
 
-Run 12's sign-off ended in SIGNOFF FAIL with 28 checks passed. Setup and hold pass in both modes at every corner
-(worst setup slack 0.123 ns at ss, worst hold slack 0.028 ns), and so do clock-pin slew (140.3 ps at most at tt),
-the port-register skew, slew, capacitance, antennas, the port buffers, parasitics, power, IR drop, LVS, the
-testbench, coverage, mutants, the gate-level simulation and equivalence. The misses stand in signoff/pending:
+Run 13's sign-off passes every check of the sign-off command in both modes at every corner, with the release
+bars (SIGNOFF PASS, 31 checks passed): setup (+0.123 ns at ss), hold (+0.028 ns at ff), clock-pin slew (140.3 ps at
+most at tt), the port-register skew, slew, capacitance, antennas, the port buffers, routing, DRC, LVS,
+parasitics, power, IR drop, the testbench, coverage, mutants, the gate-level simulation and equivalence. The
+project's own targets that it misses stand in signoff/pending:
 
-- routing and DRC: 1,204 met3 shapes under the minimum area, because the ECO stage wrote its database after an
-  extraction that drops the router's patches (fixed in the ECO script, not yet through a whole run), and one
-  met1 spacing fault on one net at (962.29, 1271.7) um, not yet traced,
 - the core_clk tree has 3.735 ns of insertion and 0.770 ns of skew at ss against 3.5 and 0.6 ns, and meets both
-  at tt (2.075 and 0.435 ns) and ff (1.382 and 0.279 ns) (scripts/clock_trees.tcl),
+  at tt (2.075 and 0.435 ns) and ff (1.382 and 0.279 ns) (scripts/clock_trees.tcl); the top balances against
+  the mean arrival of the Clocks table, from which the port budgets count,
 - routed utilization outside the keep-out is 48.67% against 46% within 2 points (scripts/check_floorplan.py),
 - the placed WNS with ideal clocks is -0.96 ns against -0.6 ns (run 08, placement unchanged since), which the
   flow's repair closes after the tree.

@@ -7,58 +7,60 @@ an earlier crossing into a readout buffer on every accept. It is one flat sky130
 clocked at 82.4 MHz (core_clk), with ten forwarded 41.2 MHz link clocks, a 62.5 MHz readout clock and a 20 MHz scan
 clock.
 
-![routed layout of run 12, with a legend of units and colours](runs/layout.png)
+![routed layout of runs 12 and 13, with a legend of units and colours](runs/layout.png)
 
-The block is **not signed off**. The RTL is frozen at commit `3bfc859` (doc/spec.rst, RTL freeze). The latest
-routed database, run 12, was built by `make final` and `make eco` from an empty build folder at commit `a5d01f2`
-(hand-off views and hold-buffer report of `dd98ce7`, made from that database), and judged by a whole `signoff run` in both modes at every
-corner (build/signoff/run12, runs/12_clean_build_eco.rst):
+**Release 1.0 is signed off.** The RTL is frozen at commit `3bfc859` (doc/spec.rst, RTL freeze). The released
+database, run 13, is the ECO variant that `make final` and `make eco` build: the base flow from an empty build
+folder at commit `a5d01f2`, and the ECO stage at `bd7899f`, which changed only the ECO script. Its sign-off
+configuration, hand-off views and hold-buffer report are those of commit `1a3890e`, which changes no flow input.
+Two whole `signoff run`s in both modes at every corner judged it at `1a3890e` (build/signoff/run13 with
+`--record`, build/signoff/release13 with `--release`; runs/13_release.rst):
 
-    SIGNOFF FAIL octant_concentrator (not signed off): 28 passed; failed: routing, drc; not applicable: frozen,
-    levels, faults, record
+    SIGNOFF PASS octant_concentrator: 31 passed; not applicable: frozen, levels, faults
 
-Setup (+0.123 ns at ss), hold (+0.028 ns), clock-pin slew (140.3 ps at tt), antenna, electrical, parasitics,
-power, IR drop, LVS, equivalence, bench, coverage, mutants and every other check pass on it. Routing and DRC fail
-on 1,204 met3 areas under the minimum and one met1 spacing fault: the ECO stage wrote its database after
-extract_parasitics, which drops the router's patches. eco.tcl now writes the database first (commit `bd7899f`).
-`make eco` at that commit rebuilt the ECO stage to the same timing figures, and sign-off's routing check alone
-finds none of those faults on it; the DRC deck and a whole run on it have not been run yet. Earlier runs:
+Three targets that the sign-off command does not measure are missed and stand in signoff/pending with their
+figures, each after at least three attempts: core_clk insertion and skew at ss, routed utilization, and the
+placed WNS of the trial netlist (below). doc/release_notes.rst gives what the release contains and its known
+limits. Earlier runs:
 
 - run 09 (flow of commit `aaabd20`): 25 checks pass; antenna, electrical, slack and clocks missed
   (runs/09_frozen_rtl.rst);
 - run 10 (flow of commit `f371394`, port-buffer names mended on the routed database): every slack item passes;
   slew at ss on 17 scan_out pins and clock-pin slew at tt missed (runs/10_closure_classes.rst);
 - run 11 (flow of commit `fef76a2`): 26 checks pass; one antenna net, one setup endpoint at ss (-0.023 ns) and
-  clock-pin slew at tt (156.2 ps on 17 pins) missed (runs/11_clock_leaves.rst). Run 12's base flow repeats run
-  11 exactly; its ECO stage closed these three.
+  clock-pin slew at tt (156.2 ps on 17 pins) missed (runs/11_clock_leaves.rst);
+- run 12 (`make final` and `make eco` at `a5d01f2` from an empty build folder): 28 checks pass; routing and DRC
+  failed on 1,204 met3 minimum-area faults and one met1 spacing fault, because the ECO stage wrote its
+  database after an extraction that drops the router's patches (runs/12_clean_build_eco.rst). Run 13 is the
+  same ECO stage with that write moved; every other figure repeats run 12's.
 
-The table gives run 12's figures unless the run column says otherwise.
+The table gives run 13's figures (commit `1a3890e`) unless the run column says otherwise.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, every corner, mode func | slack >= 0 | +0.123 ns at ss (u_voter/link_masked[5] to state[3]); met at tt and ff; run 11: -0.023 ns | run 12, signoff | met |
-| Hold, every corner, mode func | slack >= 0 | met at ss, tt and ff (+0.028 ns) | run 12, signoff | met |
-| Setup and hold, mode shift, ports included | slack >= 0 | met at ss, tt and ff (run 09: -0.688 ns at scan_out) | run 12, signoff | met |
-| core_clk skew / insertion | 0.6 / 3.5 ns | 0.770 / 3.735 ns at ss (run 11: 0.695 / 3.642); 0.435 / 2.075 at tt, 0.279 / 1.382 at ff | run 12, `scripts/clock_trees.tcl` | open at ss |
-| rx_clk skew / insertion | 0.5 / 3.0 ns | at most 0.107 / 2.094 ns at ss | run 12, `scripts/clock_trees.tcl` | met |
-| Clock-pin slew at typical | 150 ps | 140.3 ps at worst, no pin over (run 11: 156.2 ps on 17 pins) | run 12, signoff | met |
-| Port-register skew, core_clk and scan_clk | 0.5 / 1.5 ns | 0.224 / 0.545 ns at ss (run 09: scan_clk 1.953 ns) | run 12, signoff | met |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass at every corner in both modes | run 12, signoff | met |
-| Parasitics | every loaded net extracted | every net extracted | run 12, signoff | met |
-| Antenna, DRC, LVS, routing, equivalence | clean | antenna, lvs and equiv pass; routing and drc fail on 1,204 met3 minimum-area faults (patches lost to the ECO stage's extraction before its write) and one met1 spacing fault; drc without density, SRAMs as black boxes | run 12, signoff | open (routing, drc) |
-| Die area | 6,119,000 to 6,132,000 um2 | 6,125,192 um2 (2,928.36 by 2,091.68 um) | run 09, signoff goals | met |
+| Setup, every corner, mode func | slack >= 0 | +0.123 ns at ss (u_voter/link_masked[5] to state[3]); met at tt and ff; run 11: -0.023 ns | run 13, signoff | met |
+| Hold, every corner, mode func | slack >= 0 | met at ss, tt and ff (+0.028 ns at ff) | run 13, signoff | met |
+| Setup and hold, mode shift, ports included | slack >= 0 | met at ss, tt and ff (+0.045 ns hold at ff; run 09: -0.688 ns at scan_out) | run 13, signoff | met |
+| core_clk skew / insertion | 0.6 / 3.5 ns | 0.770 / 3.735 ns at ss (run 11: 0.695 / 3.642); 0.435 / 2.075 at tt, 0.279 / 1.382 at ff | run 13, `scripts/clock_trees.tcl` | open at ss |
+| rx_clk skew / insertion | 0.5 / 3.0 ns | at most 0.107 / 2.094 ns at ss | run 13, `scripts/clock_trees.tcl` | met |
+| Clock-pin slew at typical | 150 ps | 140.3 ps at worst, no pin over (run 11: 156.2 ps on 17 pins) | run 13, signoff | met |
+| Port-register skew, core_clk and scan_clk | 0.5 / 1.5 ns | 0.224 / 0.545 ns at ss (run 09: scan_clk 1.953 ns) | run 13, signoff | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass at every corner in both modes | run 13, signoff | met |
+| Parasitics | every loaded net extracted | every net extracted | run 13, signoff | met |
+| Antenna, DRC, LVS, routing, equivalence | clean | all pass; 0 routing violations and no DRC marker (run 12: 1,204 met3 minimum-area faults and one met1 spacing fault, patches lost to the ECO stage's extraction before its write); DRC without density, SRAMs as black boxes | run 13, signoff | met |
+| Die area | 6,119,000 to 6,132,000 um2 | 6,125,192 um2 (2,928.36 by 2,091.68 um) | run 13, signoff goals | met |
 | Placed cells | about 55,000 (first estimate 35,000) | 55,266 placed (833,842 um2), taps apart | run 08 (placement unchanged since) | met |
 | Placed WNS, ss, ideal clocks | -0.6 ns | -0.96 ns (voter state, first track bank); met after the tree | run 08 | open |
-| Utilization outside the keep-out | 46% | 46.1% placed (run 04), 48.67% routed (run 11: 48.62%) | run 12, `make check-floorplan` | met placed, over routed |
-| Hold-buffer area | under 8% of cell area | 1.76% (16,237 um2 of 920,309) | run 12, doc/hold_buffers.rst | met |
+| Utilization outside the keep-out | 46% | 46.1% placed (run 04), 48.67% routed (run 11: 48.62%) | run 13, `make check-floorplan` | met placed, over routed |
+| Hold-buffer area | under 8% of cell area | 1.76% (16,237 um2 of 920,309) | run 13, doc/hold_buffers.rst | met |
 | Sustained crossing rate | 8.0 core cycles | 8.00 | bench +test=workload | met |
 | L1 latency, every run | 16 cycles | 12 | every bench run | met |
-| Bench, coverage | 9 runs pass, 90% lines and branches | 24 of 24 items, 98.0% lines, 98.3% branches | run 12, signoff | met |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 (90%) in control; survivors 22, 103 and 108 (doc/design_review.rst) | run 12, signoff, and `make ci` on `a5d01f2` | met |
-| Scan shift, every chain | 16 chains | 16 of 16 pass on the routed netlist (12,971 flops) | runs 10 to 12, `make scan-shift` | met |
-| No control output unknown after reset (four-state) | l1_valid, l2_valid, ro_valid | 3 of 3 known | run 12, `make reset-x` | met |
-| Static IR drop, power | 2% per rail | VDD 0.471% (8.48 mV), VSS 0.447%; 165.7 mW on the workload | run 12, signoff | met |
-| Hand-off views | fast clock-to-output below slow | passes at 7,354 points on 1,222 tables; rebuilt views equal the committed ones | run 12, `make handoff`, signoff rebuilt | met |
+| Bench, coverage | 9 runs pass, 90% lines and branches | 24 of 24 items, 98.0% lines, 98.3% branches | run 13, signoff | met |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 (90%) in control; survivors 22, 103 and 108 (doc/design_review.rst) | run 13, signoff, and `make ci` on `a5d01f2` | met |
+| Scan shift, every chain | 16 chains | 16 of 16 pass on the routed netlist (12,971 flops) | runs 10 to 13, `make scan-shift` | met |
+| No control output unknown after reset (four-state) | l1_valid, l2_valid, ro_valid | 3 of 3 known | run 13, `make reset-x` | met |
+| Static IR drop, power | 2% per rail | VDD 0.471% (8.48 mV), VSS 0.447%; 165.7 mW on the workload | run 13, signoff | met |
+| Hand-off views | fast clock-to-output below slow | passes at 7,354 points on 1,222 tables; rebuilt views equal the committed ones | run 13, `make handoff`, signoff rebuilt | met |
 
 ## What is closed and what is open
 
@@ -66,21 +68,19 @@ Closed: the specification (doc/), the full-size RTL of every unit, frozen at `3b
 its vectors, the protocol models (`make model`), the unit tests, all nine testbench runs with 98% coverage, the
 constraints of both modes, the flow from RTL to GDS with the hand-planned core_clk trunk, a balanced scan_clk tree,
 the read registers at their SRAMs, the clock-leaf fixes, and the ECO stage (`make eco`) that resizes, splits the
-clock leaves and routes the block again on the kept guides. On run 12 it closed setup, hold, clock-pin slew and
-antenna in both modes at every corner, with slew, capacitance, parasitics, power and IR drop met as well (run
-12's whole sign-off). The hand-off views and the hold-buffer report are those of run 12 (`make views`, views/,
-doc/views.rst, doc/hold_buffers.rst), and the integration notes (doc/integration.rst) give run 12's figures
-where they were read on it and name run 10 where the floorplan's figures were measured.
+clock leaves and routes the block again on the kept guides. The sign-off command passes every check in both
+modes at every corner on run 13, with the release bars (release 1.0, doc/release_notes.rst). The hand-off views
+and the hold-buffer report are those of run 13 (`make views`, views/, doc/views.rst, doc/hold_buffers.rst), and
+the integration notes (doc/integration.rst) give run 13's figures where they were read on it and name run 10
+where the floorplan's figures were measured.
 
-Open, each in signoff/pending with its figure: DRC on run 12 (1,204 met3 minimum-area faults and one met1
-spacing fault, which sign-off's routing check no longer finds on the database rebuilt at `bd7899f`; the deck has
-not been run on it, and no whole run has judged it); core_clk
-skew and insertion at ss (0.770 / 3.735 ns in run 12, missed by four attempts at the tree: stock tree, trunk, taps
-at their registers' centroid, equal stage counts with split leaves); the placed WNS (run 08); routed utilization
-(48.67%). Eight mutants of run 11's draw survived the bench; the bench now has checks for five of them
-(+test=align and +test=reset_link), each seen to fail on its mutant, and doc/design_review.rst gives the reasons
-why the specification leaves the other three free. The release (`signoff ... --release`, release notes) waits
-for a passing run.
+Open, each in signoff/pending with its figure, all three among the project's own targets: core_clk skew and
+insertion at ss (0.770 / 3.735 ns in run 13, against 0.6 / 3.5; missed by four attempts at the tree: stock tree,
+trunk, taps at their registers' centroid with equal stage counts, split leaves with a gate root; met at tt and
+ff); routed utilization (48.67% against 46% within 2 points, with the outline fixed by the die-area goal); the
+placed WNS of the trial netlist (-0.96 ns against -0.6, run 08; closed by the flow after the tree). One mutant
+of 30 and two of 20 control mutants survive the bench; doc/design_review.rst, Mutant survivors, gives the
+reasons. The clean-checkout comparison of the release is in runs/13_release.rst, Clean rebuild.
 
 The planned size is about 55,000 placed cells, not the first estimate of 35,000: the two merge networks measured
 about twice their estimates at the first synthesis, and LINK_FIFO_DEPTH is 6, the legal depth nearest the
@@ -103,6 +103,7 @@ OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, Python 3 and the sky
 | `make cts`, `make route`, `make final` | clock tree, routing, GDS |
 | `make eco` | up to two repair rounds on the routed database, both resizing only for setup on extracted wiring: the first also splits clock leaves over 110 fF, the second keeps the first's database when it already meets setup, hold, slew, load and the antenna rule; a round that changes cells legalizes them alone and routes the block again on the kept guides, as flow variant eco, whose results are the final ones that sign-off, the views and the own scripts read |
 | `make signoff` | the whole flow with the ECO stage, the hand-off views, a full `signoff run`, and the own scripts (scan shift, four-state reset, clock trees, hold buffers, floorplan) |
+| `signoff run signoff/octant_concentrator.toml --release` | the sign-off with the release bars, under which no item of the command may be open (a run of its own: `--record` is refused beside it) |
 | `make views` | hand-off views: GDS, netlist, LEF, Liberty and SPEF for each corner (each Liberty in a session of its own), both modes' standalone SDC, the hold-buffer report and a checksum manifest (`make handoff` on existing results) |
 | `make model` | the Murphi models of the framing, link reset and readout flush protocols (outside CI) |
 | `make link-test`, `make datapath-test`, `make readout-test`, `make model-test` | unit tests |
