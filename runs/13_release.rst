@@ -105,6 +105,23 @@ attempts.
 Clean rebuild
 -------------
 
-A fresh clone of abb9d11 (whose flow inputs equal bd7899f's) with an empty build folder ran ``make final`` at
-nice 10 beside the two sign-off runs: 2 hours 47 minutes to 6_final.gds, then ``make eco``. Its comparison
-with this database follows below when it has finished.
+A fresh clone of abb9d11, whose flow inputs equal bd7899f's and the release commit's, with an empty build folder
+(/var/cache, outside the main checkout) ran ``make final`` at nice 10 beside the two sign-off runs (2 hours 47
+minutes to 6_final.gds) and then ``make eco`` (69 minutes; round 1 read setup +0.123 ns and hold +0.028 ns, and
+round 2 kept its database, FLW-0733 and FLW-0734 as in run 13). The clone was then moved to commit 2698c18,
+which changes no input of the flow, and ``make views`` redid no flow stage and wrote the hand-off views.
+
+Compared file by file with the released database and views (cmp; the GDS files record by record with the
+dates of their library and structure headers left out, since they hold the time of writing):
+
+- base flow: 1_2_yosys.v, 3_place.odb, 4_cts.odb, 5_route.odb, 6_final.odb, 6_final.def and 6_final.v equal;
+  6_final.gds equal but for its dates;
+- ECO variant: 6_1_eco_first.odb, 6_1_fill.odb, 6_final.odb, 6_final.def, 6_final.v and 6_1_fill.sdc equal;
+  6_final.gds equal but for its dates;
+- hand-off views: the LEF, the three Liberty views, both SDC views, the netlist and the hold-buffer report equal;
+  each SPEF differs only in its ``*DATE`` line and the GDS only in its dates, so the manifest differs in those
+  four checksums and no other.
+
+So the released database is what ``make`` builds from committed files at the pinned thread counts.
+``make signoff`` in the clone (a whole sign-off run and the own scripts) had not finished when this record was
+written.

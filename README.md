@@ -98,7 +98,7 @@ OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, Python 3 and the sky
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (70 minutes in a fresh clone of commit `a5d01f2`, with an empty HOME, on eight cores pinned beside a flow run; under the bound of about 90; it passed): `signoff run ... --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, and the bad-input cases of the hold-buffer and Liberty view checks |
+| `make ci` | the test command (in a fresh clone with an empty HOME, on eight pinned cores: 70 minutes on commit `a5d01f2` beside a flow run, and 96 minutes on commit `591efe3` (the first with the release documents) at low priority beside the clean rebuild's ECO stage and sign-off run, over the bound of about 90 only under that load; both passed): `signoff run ... --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, and the bad-input cases of the hold-buffer and Liberty view checks |
 | `make place` | synthesis, floorplan, scan insertion and placement, a database per stage under build/flow |
 | `make cts`, `make route`, `make final` | clock tree, routing, GDS |
 | `make eco` | up to two repair rounds on the routed database, both resizing only for setup on extracted wiring: the first also splits clock leaves over 110 fF, the second keeps the first's database when it already meets setup, hold, slew, load and the antenna rule; a round that changes cells legalizes them alone and routes the block again on the kept guides, as flow variant eco, whose results are the final ones that sign-off, the views and the own scripts read |
