@@ -123,5 +123,16 @@ dates of their library and structure headers left out, since they hold the time 
   four checksums and no other.
 
 So the released database is what ``make`` builds from committed files at the pinned thread counts.
-``make signoff`` in the clone (a whole sign-off run and the own scripts) had not finished when this record was
-written.
+``make signoff`` in the clone at 2698c18 (a whole ``signoff run`` at its default thread count, then the own
+scripts; 01:37 to 03:22 beside the CI run) gave::
+
+    SIGNOFF PASS octant_concentrator: 30 passed; not applicable: lock, frozen, levels, faults
+
+Lock is not applicable there, because the clone has no locked files beside it; the record check passed all 19
+figures against runs/signoff.csv. Every figure and item equals run 13's but the bench's simulation time and the
+report folders. The own scripts gave 16 of 16 scan chains, 3 of 3 outputs known after reset, the core_clk table
+of run 13 (CLOCK TREES FAIL on core_clk at ss only, 3.735 / 0.770 ns), HOLD BUFFERS PASS, and the floorplan check
+19 of 20 (utilization 48.67%), so ``make signoff`` ends in ``Error 1`` on the two own misses that stand in
+signoff/pending. Its hold-buffer report differs from the committed one only in naming the run (it was made
+without RUN and COMMIT) and in the path of its parasitics. Each run 13 figure of the README's targets table was
+read again there and agrees.

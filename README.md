@@ -21,7 +21,7 @@ Two whole `signoff run`s in both modes at every corner judged it at `1a3890e` (b
 Three targets that the sign-off command does not measure are missed and stand in signoff/pending with their
 figures, each after at least three attempts: core_clk insertion and skew at ss, routed utilization, and the
 placed WNS of the trial netlist (below). doc/release_notes.rst gives what the release contains and its known
-limits. Earlier runs:
+limits. The release is tagged `release-1.0`; each run 13 figure in the table below was read again on a clean rebuild (runs/13_release.rst). Earlier runs:
 
 - run 09 (flow of commit `aaabd20`): 25 checks pass; antenna, electrical, slack and clocks missed
   (runs/09_frozen_rtl.rst);
@@ -80,7 +80,9 @@ trunk, taps at their registers' centroid with equal stage counts, split leaves w
 ff); routed utilization (48.67% against 46% within 2 points, with the outline fixed by the die-area goal); the
 placed WNS of the trial netlist (-0.96 ns against -0.6, run 08; closed by the flow after the tree). One mutant
 of 30 and two of 20 control mutants survive the bench; doc/design_review.rst, Mutant survivors, gives the
-reasons. The clean-checkout comparison of the release is in runs/13_release.rst, Clean rebuild.
+reasons. A fresh clone with an empty build folder rebuilt run 13's databases and text views byte for byte,
+and `make signoff` there passed sign-off with the same figures; it exits with an error only for the two own
+misses above (runs/13_release.rst, Clean rebuild).
 
 The planned size is about 55,000 placed cells, not the first estimate of 35,000: the two merge networks measured
 about twice their estimates at the first synthesis, and LINK_FIFO_DEPTH is 6, the legal depth nearest the
