@@ -22,7 +22,7 @@ equals run 12's byte for byte, so runs/layout.png, drawn from run 12's dump, sho
 Checks run one at a time first
 ------------------------------
 
-- ``signoff run --only routing`` (build/signoff/routing_fix, in the session of bd7899f): no routing fault; it
+- ``signoff run --only routing`` (build/signoff/routing_fix, at commit bd7899f): no routing fault; it
   failed only on the two then-stale routing rows of signoff/pending, which were removed (abb9d11).
 - ``signoff run --only drc`` (build/signoff/drc13, -j 12, 2,797 s): the deck's 236 KLayout rules find nothing;
   it failed only on the two then-stale DRC rows, which commit 1a3890e removes::
