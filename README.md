@@ -9,7 +9,8 @@ clock.
 
 ![routed layout of runs 12 and 13, with a legend of units and colours](runs/layout.png)
 
-**Release 1.0 is signed off.** The RTL is frozen at commit `3bfc859` (doc/spec.rst, RTL freeze). The released
+**Release 1.0 passes the sign-off command, but the block is not signed off**, because two of the project's own
+scripts still fail on it (core_clk insertion and skew at ss, and routed utilization; see below). The RTL is frozen at commit `3bfc859` (doc/spec.rst, RTL freeze). The released
 database, run 13, is the ECO variant that `make final` and `make eco` build: the base flow from an empty build
 folder at commit `a5d01f2`, and the ECO stage at `bd7899f`, which changed only the ECO script. Its sign-off
 configuration, hand-off views and hold-buffer report are those of commit `1a3890e`, which changes no flow input.
@@ -18,8 +19,9 @@ Two whole `signoff run`s in both modes at every corner judged it at `1a3890e` (b
 
     SIGNOFF PASS octant_concentrator: 31 passed; not applicable: frozen, levels, faults
 
-Three targets that the sign-off command does not measure are missed and stand in signoff/pending with their
-figures, each after at least three attempts: core_clk insertion and skew at ss, routed utilization, and the
+The block counts as signed off only when such a run passes and the project's own scripts pass too. Three targets
+that the sign-off command does not measure are missed and stand in signoff/pending with their figures, each after
+at least three attempts: core_clk insertion and skew at ss, routed utilization, and the
 placed WNS of the trial netlist (below). doc/release_notes.rst gives what the release contains and its known
 limits. The release is tagged `release-1.0`; each run 13 figure in the table below was read again on a clean rebuild (runs/13_release.rst). Earlier runs:
 
