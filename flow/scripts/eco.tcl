@@ -78,6 +78,11 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# the late core_clk branches (first round)
+if {[info exists ::env(ECO_TREE)] && $::env(ECO_TREE)} {
+  source [file join $::env(PROJECT_ROOT) flow scripts eco_clock_tree.tcl]
+}
+
 # Clock leaves over the slew limit after extraction. Run 11's tree split its
 # leaves above 125 fF on the placement estimate, and sign-off still read
 # 156 ps at tt on three drivers of 119 to 138 fF. Here the limit is 110 fF
