@@ -102,13 +102,24 @@ six, fourteen for routing and the ECO stage): 08:25 to 09:53 UTC. The ECO stage'
 lines as above, to the last digit, and ``make views`` then wrote LEF, the three Liberty views and both SDC files
 byte for byte equal to those committed in views/.
 
+Sign-off
+--------
+
+A whole ``signoff run signoff/octant_concentrator.toml --record`` on the clean rebuild (build/signoff/run15,
+fourteen jobs, 14:19 to about 15:00 UTC) ended::
+
+    SIGNOFF PASS octant_concentrator: 30 passed; not applicable: frozen, levels, faults, record
+
+with setup slack +0.109 ns and hold slack +0.039 ns (its figures line), 165.8 mW, cell area 936,104 um2 and
+4.27 m of wire; runs/signoff.csv is that run's record. Every check passed, rebuilt (7 of 7) among them, so the
+committed views equal the rebuilt ones.
+
 Not run
 -------
 
-No whole ``signoff run`` had finished on this database when this record was written: the first, started on the
-first machine, was ended with it; a second, with ``--record``, was started on the clean rebuild (build/signoff/run15).
-No ``--release`` run was made for it. The layout picture in runs/ is still run 13's.
-
+No ``--release`` run was made on this database, and the own scripts were not run again on the clean rebuild
+(their figures above are from the first machine's database, whose ECO figures and views the rebuild repeated).
+The layout picture in runs/ is still run 13's.
 Next
 ----
 
