@@ -117,8 +117,10 @@ committed views equal the rebuilt ones.
 Not run
 -------
 
-No ``--release`` run was made on this database, and the own scripts were not run again on the clean rebuild
-(their figures above are from the first machine's database, whose ECO figures and views the rebuild repeated).
+No ``--release`` run was made on this database. On the clean rebuild, ``make clock-trees`` (on build/signoff/run15's
+parasitics) and ``make check-floorplan`` on the ECO database were run again and printed the figures above (core_clk
+2.829 / 3.471 / 0.642 ns at ss, MISS; 19 of 20 floorplan checks, utilization 48.67% FAIL; 16 of 16 chains);
+scan shift, the four-state reset simulation and the hold-buffer report were not run again there.
 The layout picture in runs/ is still run 13's.
 Next
 ----
