@@ -118,10 +118,11 @@ final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final
 	$(ORFS) do-finish && $(ORFS) do-gds
 
-# ECO on the routed database, as a flow variant of its own, in up to two rounds. Both repair setup by
-# resizing only, on extracted wiring; the first also splits clock leaves over the slew limit. The
-# second keeps the first's database when that already meets setup, hold, slew, load and the antenna
-# rule. A round that changes cells legalizes them alone and routes the block again on the kept guides.
+# ECO on the routed database, as a flow variant of its own, in two rounds. Both repair setup by
+# resizing only, on extracted wiring; the first also mends the late core_clk branches and splits clock
+# leaves over the slew limit, and the second delays the early core_clk branches on the first round's
+# routed wiring. Each round legalizes the new and resized cells alone and routes the block again on
+# the kept guides.
 # The flow's final report and GDS follow. The ECO variant's results are the final ones.
 ECO := $(BUILD)/results/sky130hd/$(DESIGN)/eco
 FINAL := $(ECO)
@@ -129,18 +130,23 @@ ECO_REPORTS := $(BUILD)/reports/sky130hd/$(DESIGN)/eco
 ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_clock_tree.tcl flow/scripts/tie_padding.tcl constraints/flow_scan.sdc constraints/flow_scan_ports.sdc $(SDC_FILE)
 ECO_CORES := 14
 eco_round = mkdir -p $(ECO_REPORTS)/round$(1) && \
-  ECO_IN=$(2) ECO_OUT=$(3) ECO_SIZING_ONLY=1 ECO_SPLIT=$(4) ECO_TREE=$(4) ECO_REPORTS=$(ECO_REPORTS)/round$(1) \
+  ECO_IN=$(2) ECO_OUT=$(3) ECO_SIZING_ONLY=1 ECO_SPLIT=$(4) ECO_TREE=$(4) ECO_EARLY=$(5) ECO_REPORTS=$(ECO_REPORTS)/round$(1) \
   SRAM_VIEWS=$(BUILD)/platform FLOW_SDC=$(SDC_FILE) FLOW_SCAN_FREE=1 PROJECT_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) \
   MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
   FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
   openroad -no_init -no_splash -exit -threads $(ECO_CORES) flow/scripts/eco.tcl > $(LOGS)/7_$(1)_eco.log 2>&1
 $(STAMPS)/eco: FORCE
 	$(call stamp,$(ECO_SCRIPTS),finishing)
+$(STAMPS)/eco_early: FORCE
+	$(call stamp,flow/scripts/eco_early_branches.tcl)
 eco: $(ECO)/6_final.gds
-$(ECO)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco
+# each round is a database of its own, so that a change to the second round's
+# early-branch step starts from the first round's database
+$(ECO)/6_1_eco_first.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco
 	@mkdir -p $(ECO) $(LOGS)
-	$(call eco_round,1,$(RESULTS)/5_route.odb,$(ECO)/6_1_eco_first.odb,1)
-	$(call eco_round,2,$(ECO)/6_1_eco_first.odb,$(ECO)/6_1_fill.odb,0)
+	$(call eco_round,1,$(RESULTS)/5_route.odb,$(ECO)/6_1_eco_first.odb,1,0)
+$(ECO)/6_1_fill.odb: $(ECO)/6_1_eco_first.odb $(STAMPS)/eco_early
+	$(call eco_round,2,$(ECO)/6_1_eco_first.odb,$(ECO)/6_1_fill.odb,0,1)
 	cp $(RESULTS)/6_final.sdc $(ECO)/6_1_fill.sdc
 $(ECO)/6_final.gds: $(ECO)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report && $(ORFS) FLOW_VARIANT=eco do-gds

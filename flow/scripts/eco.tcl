@@ -44,11 +44,13 @@ report_check_types -max_slew -max_capacitance -violators
 # buffers and slew repair still add nets where they must.
 set sizing_only [expr {[info exists ::env(ECO_SIZING_ONLY)] && $::env(ECO_SIZING_ONLY)}]
 set split_leaves [expr {[info exists ::env(ECO_SPLIT)] ? $::env(ECO_SPLIT) : !$sizing_only}]
+# the early core_clk branches (second round), after the first round's routing
+set early_branches [expr {[info exists ::env(ECO_EARLY)] && $::env(ECO_EARLY)}]
 
-# A resizing round with no leaves to split has nothing to do on a database that
+# A resizing round with no leaves to split and no early branches to delay has nothing to do on a database that
 # already meets setup, hold, slew, load and the antenna rule on its extracted
 # wiring: it keeps that database rather than route the block again.
-if {$sizing_only && !$split_leaves} {
+if {$sizing_only && !$split_leaves && !$early_branches} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   set slews [sta::max_slew_violation_count]
@@ -81,6 +83,9 @@ foreach inst [$block getInsts] {
 # the late core_clk branches (first round)
 if {[info exists ::env(ECO_TREE)] && $::env(ECO_TREE)} {
   source [file join $::env(PROJECT_ROOT) flow scripts eco_clock_tree.tcl]
+}
+if {$early_branches} {
+  source [file join $::env(PROJECT_ROOT) flow scripts eco_early_branches.tcl]
 }
 
 # Clock leaves over the slew limit after extraction. Run 11's tree split its
