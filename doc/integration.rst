@@ -7,11 +7,11 @@ x and 10.88 to 2,080.8 um in y. Every coordinate in this chapter counts from the
 outline. Signals enter and leave on the west, east and south edges, the supplies on the west and east edges, and
 the north edge has no pin.
 
-The figures come from run 13, the released database (release 1.0): the ECO variant that ``make eco`` built at
-commit bd7899f on the base flow that ``make final`` built at commit a5d01f2 from the frozen RTL (commit 3bfc859)
-in an empty build folder. Its whole sign-off in both modes at every corner, with the release bars, ended in
-SIGNOFF PASS (run record Release run). Run 13 repeats every figure of run 12 but the routing and DRC faults that
-run 12's ECO stage left. The project's own targets that it misses stand in signoff/pending and are listed at the
+The figures come from run 15 (runs/15_early_branches.rst): the ECO variant whose second round slows the early
+core_clk branches (commit b340a81), on the base flow and first ECO round of run 14, built from the frozen RTL
+(commit 3bfc859) in an empty build folder. Its whole sign-off in both modes at every corner ended in SIGNOFF PASS
+at commit 0297ebf (build/signoff/run16, with --record). Figures that name run 13 are those of release 1.0 and
+were not read again on run 15. The project's own targets that it misses stand in signoff/pending and are listed at the
 end of this chapter. Floorplan, pins, keep-out and power grid have not changed since run 08; the tables that give
 them were measured on run 10 and name it. Each table names its run and is meant to be replaced as a whole.
 
@@ -100,17 +100,18 @@ pin lies in the corner, so nothing of the block can be connected there.
 Clocks
 ------
 
-Each functional tree starts at a clock mux (sky130_fd_sc_hd__mux2_4) at its root. The mux's other input is
+Each functional tree starts at a clock mux at its root (sky130_fd_sc_hd__mux2_4; the core_clk mux is mux2_8
+since run 14). The mux's other input is
 scan_clk and its select is test_mode, so in mode shift scan_clk drives all twelve trees through their own muxes.
 scan_clk reaches the muxes through a small tree of its own (flow/scripts/clock_scan.tcl) that ends in a buffer
 beside each mux. Each rx branch of that tree carries clock delay cells (19 in all in run 10, placed by
 flow/scripts/clock_scan_balance.tcl), which bring the mean arrival of its link tree near the core tree's in
 mode shift.
 
-.. table:: Clock ports (constraints, and sinks of run 13)
+.. table:: Clock ports (constraints, and sinks of run 15)
 
    ===================  ===========  =====  ===========  =====  ================================
-   Clock                Port         Edge   Period (ns)  Mode   Sinks in run 13
+   Clock                Port         Edge   Period (ns)  Mode   Sinks in run 15
    ===================  ===========  =====  ===========  =====  ================================
    core_clk             core_clk     south  12.1359      func   10,255 flops, 13 SRAM clock pins
    rx_clk0 to rx_clk9   rx_clk[9:0]  west   24.2718      func   244 flops each
@@ -123,40 +124,42 @@ least and greatest late arrival over the tree's flop and SRAM clock pins (clock 
 scripts/clock_trees.tcl measures them without derates on the sign-off parasitics. Mean is the sign-off's mean
 arrival over the flops (SRAM clock pins left out, each flop taken midway between its early and late arrival with
 the 5% derates). It is the reference of the port budgets. The scan_clk row is taken from the sign-off's flop
-arrivals in mode shift; in run 13 only its mean was read, because the script measures the functional trees
-only.
+arrivals in mode shift; only its mean was read, because the script measures the functional trees only.
 
-.. table:: Insertion delay in ns, run 13 (scripts/clock_trees.tcl and sign-off)
+.. table:: Insertion delay in ns, run 15 (scripts/clock_trees.tcl and sign-off)
 
    ========  =====  =====  =====  =====  =====  =====  =====  =====  =====
    Corner    ss                   tt                   ff
    --------  -------------------  -------------------  -------------------
    Tree      min    mean   max    min    mean   max    min    mean   max
    ========  =====  =====  =====  =====  =====  =====  =====  =====  =====
-   core_clk  2.965  3.284  3.735  1.640  1.832  2.075  1.103  1.228  1.382
-   ro_clk    2.409  3.272  3.344  1.285  1.785  1.827  0.816  1.150  1.177
-   rx_clk0   2.003  2.051  2.094  1.082  1.114  1.141  0.707  0.730  0.749
-   rx_clk1   1.795  1.837  1.856  0.965  0.992  1.005  0.632  0.651  0.660
-   rx_clk2   1.595  1.618  1.635  0.869  0.885  0.896  0.575  0.586  0.595
-   rx_clk3   1.444  1.480  1.491  0.784  0.809  0.815  0.523  0.540  0.544
-   rx_clk4   1.436  1.500  1.517  0.778  0.821  0.831  0.519  0.549  0.556
-   rx_clk5   1.442  1.458  1.469  0.792  0.803  0.812  0.528  0.537  0.543
-   rx_clk6   1.426  1.466  1.480  0.782  0.809  0.820  0.522  0.541  0.550
-   rx_clk7   1.502  1.534  1.554  0.812  0.835  0.849  0.541  0.558  0.568
-   rx_clk8   1.719  1.796  1.825  0.921  0.971  0.990  0.605  0.639  0.651
-   rx_clk9   1.824  1.871  1.900  0.977  1.010  1.029  0.638  0.662  0.674
-   scan_clk  -      4.494  -      -      2.520  -      -      1.688  -
+   core_clk  2.922  3.113  3.437  1.637  1.755  1.951  1.093  1.174  1.302
+   ro_clk    2.403  3.265  3.336  1.282  1.780  1.822  0.814  1.147  1.174
+   rx_clk0   2.003  2.051  2.094  1.082  1.114  1.141  0.706  0.730  0.749
+   rx_clk1   1.795  1.836  1.855  0.965  0.992  1.005  0.632  0.651  0.659
+   rx_clk2   1.593  1.616  1.635  0.867  0.883  0.896  0.574  0.586  0.594
+   rx_clk3   1.446  1.482  1.493  0.786  0.810  0.817  0.524  0.541  0.546
+   rx_clk4   1.436  1.500  1.518  0.778  0.821  0.832  0.519  0.549  0.556
+   rx_clk5   1.442  1.459  1.471  0.793  0.804  0.813  0.528  0.537  0.544
+   rx_clk6   1.425  1.464  1.479  0.781  0.808  0.819  0.522  0.540  0.549
+   rx_clk7   1.503  1.534  1.555  0.813  0.835  0.848  0.542  0.558  0.568
+   rx_clk8   1.718  1.796  1.826  0.920  0.971  0.990  0.604  0.639  0.651
+   rx_clk9   1.823  1.868  1.893  0.977  1.008  1.025  0.638  0.661  0.671
+   scan_clk  -      4.362  -      -      2.460  -      -      1.648  -
    ========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+Min and max are scripts/clock_trees.tcl's on run 15's sign-off parasitics (build/signoff/p15); mean is the
+sign-off's mean arrival of run 15 (build/signoff/run16, its clock_arrival figures).
 
 The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. To balance a top-level register against the block,
 the top takes the mean as the insertion delay behind the block's core_clk, ro_clk or scan_clk pin. The link
 trees need no balancing at the top, because rx_data is timed from the rx_clk edge at the pin. The earliest ro_clk
-sink is the readout buffer's clk1 (2.332 ns at ss in run 10).
+sink is the readout buffer's clk1 (2.403 ns at ss in run 15).
 
-The port registers of each tree stay close to its mean, which the sign-off checks. In run 13 at ss they lie
-within 0.224 ns of the core_clk mean (604 registers) and 0.113 ns of the ro_clk mean (163 registers), both
+The port registers of each tree stay close to its mean, which the sign-off checks. In run 15 at ss they lie
+within 0.191 ns of the core_clk mean (604 registers) and 0.111 ns of the ro_clk mean (163 registers), both
 against 0.5 ns, and within 0.066 ns of each rx_clk mean (32 registers a link, worst rx_clk4) against 0.728 ns.
-The 32 scan_clk port registers lie within 0.545 ns of the scan_clk mean against 1.5 ns. Every tree passes at
+The 32 scan_clk port registers lie within 0.422 ns of the scan_clk mean against 1.5 ns. Every tree passes at
 tt and ff as well.
 
 Port budgets
@@ -168,7 +171,7 @@ pin to its capturing edge, setup or hold included. Every input is taken as drive
 every output as loaded by 20 fF, with 1.0 ns as the largest transition. The percentages are of the period of the
 clock named.
 
-.. table:: Port budgets by mode (constraints/func.sdc and shift.sdc, as run 13's sign-off read them)
+.. table:: Port budgets by mode (constraints/func.sdc and shift.sdc, as run 15's sign-off read them)
 
    =====  ==========================  ======  =========  ============  ========  =====  ========  =====
    Mode   Ports                       Delay   Clock      Counted from  Max (ns)  Max %  Min (ns)  Min %
@@ -192,11 +195,11 @@ A delay counted from the mean arrival starts at the clock edge as it reaches one
 arrival is nearest the tree's mean at the corner being timed. The constraints call at_mean_arrival from the
 sign-off's SDC library (/opt/signoff/sdc.tcl), which adds that register's clock pin to set_input_delay and
 set_output_delay as -reference_pin once the tree is built. In run 10 at ss this was ``u_clusters/quad_lists[224]``
-at 3.223 ns for core_clk, against a mean of 3.224 ns; run 13's mean at ss is 3.284 ns (its register was not
-read). The register differs by corner and run, so the top should
+at 3.223 ns for core_clk, against a mean of 3.224 ns; in run 15 it is ``u_link0/link_up`` at 3.113 ns, the mean at
+ss. The register differs by corner and run, so the top should
 work from the mean figure. For the top, the block's port registers then behave as if clocked at the pin edge plus
 the mean insertion delay of the Clocks table. A top register that captures l2_track, for example, has the 6.5 ns
-budget when its clock arrives at the core_clk pin edge plus 3.284 ns at ss in run 13. Clocked earlier, it loses the
+budget when its clock arrives at the core_clk pin edge plus 3.113 ns at ss in run 15. Clocked earlier, it loses the
 difference from its setup budget, and clocked later, from the 0.3 ns hold that the east outputs keep after that
 edge.
 
@@ -223,13 +226,13 @@ The chip grid must feed the block at the ends of the met5 straps on both the wes
 the 152 points of each net that signoff/power_sources.toml lists (x 0.8 and 2,927.56 um, written by
 flow/scripts/post_pdn.tcl), and the sign-off's drop analysis takes them as ideal supplies.
 
-The sign-off of run 13 puts its power at 165.7 mW on the workload (the testbench run test=workload, mode func,
+The sign-off of run 15 puts its power at 165.7 mW on the workload (the testbench run test=workload, mode func,
 tt_025C_1v80), with every pin annotated. Run 10's split of 163.1 mW was 86.04 mW for the SRAMs, 34.36 mW for
-flops, 21.47 mW for the clock trees and 21.27 mW for other logic; run 13's split was not read. The activity comes from a simulation without cell delays, so glitch power is left out. The
+flops, 21.47 mW for the clock trees and 21.27 mW for other logic; the split of runs 13 and 15 was not read. The activity comes from a simulation without cell delays, so glitch power is left out. The
 SRAM share rests only on their typical Liberty view and on the 8 mW per SRAM of the sign-off configuration, so it
 is an estimate.
 
-The static IR drop of run 13 is 0.471% (8.48 mV) on VDD, worst at history bank 3 (1,567.91, 1,820.33 um), and
+The static IR drop of run 15 is 0.471% (8.48 mV) on VDD, worst at history bank 3 (1,567.91, 1,820.33 um), and
 0.447% (8.04 mV) on VSS, worst at history bank 1 (1,567.91, 274.73 um), against 2% on each rail.
 The chip grid's own drop up to the strap ends adds to these figures, so the 2% must be split between the chip grid
 and the block.
@@ -258,7 +261,7 @@ a lockup latch and the final database contains no latch. Tracing every chain fro
 because the two stages of a synchronizer are stitched as one unit. Every scan port meets a buffer at the pin, 14 of
 them added by flow/scripts/port_buffers.tcl once the chains exist and named after the port without brackets
 (port_buffer_scan_in_0). The scan shift simulation passes through all sixteen chains of run 10's netlist with the
-mended names, and of run 13's final netlist.
+mended names, and of the final netlists of runs 13 and 15.
 
 Shift is the only test mode that is timed. The tester:
 
@@ -302,24 +305,22 @@ SRAM estimates
 
 The SRAMs have a typical Liberty view only (TT, 1.8 V, 25 C). It is used at every corner, with the macros' cell
 delays derated by 0.90 on early paths and 1.10 on late paths. Every figure that rests on it is an estimate. These
-are the macro-pin hold figures at ff_n40C_1v95 (in run 13 the least hold slack at any SRAM input is 0.119 ns,
-in history's inputs; run 10: 0.094 ns at history bank 1's din0[14]), every figure of the readout buffer, which is clocked by core_clk on port 0 and by
+are the macro-pin hold figures at ff_n40C_1v95 (in run 15 the least hold slack at any SRAM input is 0.147 ns,
+at the readout buffer's core_clk-side inputs; run 13: 0.119 ns in history's inputs), every figure of the readout buffer, which is clocked by core_clk on port 0 and by
 ro_clk on port 1 and has no timing between its ports, every other path that starts or ends at an SRAM pin, and
 the SRAM share of power and IR drop. The figures per SRAM and the reasoning are in Hold buffers, SRAM estimates.
-The 0.119 ns is how far the real hold requirement at ff may exceed the typical view's before a path fails.
+The 0.147 ns is how far the real hold requirement at ff may exceed the typical view's before a path fails.
 
-Known misses of run 13
+Known misses of run 15
 ----------------------
 
-Run 13's sign-off passes every check of the sign-off command in both modes at every corner, with the release
-bars (SIGNOFF PASS, 31 checks passed): setup (+0.123 ns at ss), hold (+0.028 ns at ff), clock-pin slew (140.3 ps at
-most at tt), the port-register skew, slew, capacitance, antennas, the port buffers, routing, DRC, LVS,
+Run 15's sign-off passes every check of the sign-off command in both modes at every corner (SIGNOFF PASS, 30
+checks passed in the run with --record): setup (+0.129 ns at ss), hold (+0.053 ns at ff), clock-pin slew (142.4
+ps at most at tt), the port-register skew, slew, capacitance, antennas, the port buffers, routing, DRC, LVS,
 parasitics, power, IR drop, the testbench, coverage, mutants, the gate-level simulation and equivalence. The
+core_clk tree meets 3.5 ns and 0.6 ns at every corner (scripts/clock_trees.tcl; 3.437 and 0.515 ns at ss). The
 project's own targets that it misses stand in signoff/pending:
 
-- the core_clk tree has 3.735 ns of insertion and 0.770 ns of skew at ss against 3.5 and 0.6 ns, and meets both
-  at tt (2.075 and 0.435 ns) and ff (1.382 and 0.279 ns) (scripts/clock_trees.tcl); the top balances against
-  the mean arrival of the Clocks table, from which the port budgets count,
 - routed utilization outside the keep-out is 48.67% against 46% within 2 points (scripts/check_floorplan.py),
 - the placed WNS with ideal clocks is -0.96 ns against -0.6 ns (run 08, placement unchanged since), which the
   flow's repair closes after the tree.

@@ -87,3 +87,33 @@ of skew (rx_clk0 and rx_clk8, ss).
 
 Routed utilization stays 48.67%: the resized cells are smaller, and the area moves by 171 um2 (920,507 to
 920,336 um2 of standard cells in the hold-buffer report).
+
+Sign-off
+--------
+
+A whole ``signoff run signoff/octant_concentrator.toml --record`` on this database at commit 0297ebf
+(build/signoff/run16, fourteen jobs, 20:21 to 21:04 UTC) ended::
+
+    SIGNOFF PASS octant_concentrator: 30 passed; not applicable: frozen, levels, faults, record
+
+Its figures line: setup slack +0.12883 ns (func, ss: u_history/write_step[1] to write_data[0][75]), hold slack
++0.052929 ns (func and shift, ff: u_history/write_data[0][83] to write_data[0][84] through the scan input), power
+165.71 mW, cell area 936,010 um2 (signoff's count, with taps and diodes), wire 4.27 m. Clock-pin slew at tt is
+142.4 ps at worst (u_history bank 1 read_data[9]) against 150; port-register skew at ss is 0.191 ns for core_clk,
+0.111 ns for ro_clk and 0.422 ns for scan_clk; static IR drop 0.471% on VDD and 0.447% on VSS. The rebuilt check
+passed 7 of 7 items, so the committed views equal the rebuilt ones. runs/signoff.csv is this run's record
+(commit b15c299).
+
+Not run
+-------
+
+The database was not rebuilt from a clean checkout of one commit: the base flow and the first ECO round were built
+by the flow of 25b5170 (with flow/scripts/eco.tcl as b340a81 commits it, whose new step the first round does not
+run), and the second round at b340a81. The utilization was not the object of any change here.
+
+Next
+----
+
+Routed utilization (48.67%) stays open: the outline is fixed by the die-area goal, and the cells that the check counts
+(1,002,086 um2, taps and antenna diodes included) would have to lose about 39,900 um2 to reach 48%. A rebuild from a clean checkout of the release commit is
+the next run.
