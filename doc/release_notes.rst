@@ -1,6 +1,77 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of ``octant_concentrator`` is the frozen RTL of commit 3bfc859 laid out by the flow of this repository
+as run 15 (runs/15_early_branches.rst). It differs from release 1.0 only in the layout: the ECO stage's first round
+mends the late core_clk branches (run 14) and its second round slows the early ones by resizing
+(flow/scripts/eco_early_branches.tcl), so that the core_clk tree meets 3.5 ns of insertion and 0.6 ns of skew at
+every corner. Its sign-off configuration, hand-off views and hold-buffer report are those of commit b15c299 (unchanged at the release tag).
+Run 15's whole ``signoff run --release`` on that database (build/signoff/release15) ended in:
+
+    SIGNOFF PASS octant_concentrator: 31 passed; not applicable: frozen, levels, faults
+
+The figures of this chapter are run 15's (build/signoff/run16 with ``--record`` at commit 0297ebf, and
+build/signoff/release15 with ``--release`` at commit b15c299, on the same database), unless a line names another
+run. The release contains what release 1.0 contains (below), with the views, the hold-buffer report, the
+integration notes and runs/signoff.csv of run 15.
+
+==========================================  ===================================================================
+Item                                        Run 15
+==========================================  ===================================================================
+setup, mode func                            +0.129 ns at ss (u_history/write_step[1] to write_data[0][75])
+hold, modes func and shift                  +0.053 ns at ff (u_history/write_data[0][83] to write_data[0][84])
+setup, mode shift                           +7.134 ns at ss; scan_out hold +0.354 ns at ff
+clock-pin slew at tt                        142.4 ps at worst, against 150 ps, no pin of 12,971 over
+port-register skew at ss                    core_clk 0.191 ns, ro_clk 0.111 ns, scan_clk 0.422 ns
+slew, capacitance, fanout, port buffers     no pin over a limit at any corner in either mode
+antenna, routing, DRC, LVS                  clean (DRC without density, SRAMs as black boxes)
+power, static IR drop                       165.7 mW on the workload at tt; 0.471% on VDD, 0.447% on VSS
+bench, coverage, mutants                    24 of 24 items; 98.0% lines, 98.3% branches; 29 of 30, 18 of 20
+die                                         2,928.36 by 2,091.68 um (6,125,192 um2), aspect 1.40
+==========================================  ===================================================================
+
+The project's own scripts on the same database, with the sign-off extraction of build/signoff/p15:
+
+========================================  ======================  =============================================  =====
+Item                                      Target                  Run 15                                         State
+========================================  ======================  =============================================  =====
+scan shift (make scan-shift)              every chain             16 of 16 chains, 12,971 flops                  met
+four-state reset (make reset-x)           3 control outputs       3 of 3 known after reset                       met
+core_clk tree (make clock-trees)          3.5 ns, 0.6 ns skew     ss 3.437 / 0.515, tt 1.951 / 0.314,            met
+                                                                  ff 1.302 / 0.208 ns
+rx_clk trees, every corner                3.0 ns, 0.5 ns skew     2.094 ns and 0.108 ns at worst (ss)            met
+hold-buffer area (make hold-buffers)      under 8% of cell area   1.77% (16,286.9 of 920,336 um2)                met
+floorplan and scan targets                every check             19 of 20 pass; utilization misses (below)      open
+routed utilization (check-floorplan)      46% within 2 points     48.67%                                         open
+========================================  ======================  =============================================  =====
+
+Known limits of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release passes the sign-off command but is not signed off: one of the project's own scripts fails on the
+same database (make check-floorplan, on routed utilization, 48.67% against 46% within 2 points). The clock trees,
+hold buffers and repair after global routing add about 2.5 points after placement; the outline is fixed by the specification's die-area goal, and no change
+aimed at the utilization has been made. The placed WNS of the trial netlist (-0.96 ns against -0.6 ns, run 08)
+stays open as in release 1.0. Both stand in signoff/pending.
+
+Run 15's database was built on one machine from an empty build folder, but across two commits (the base flow and
+the ECO stage's first round at 25b5170's flow, the second round at b340a81), and it has not been rebuilt from a
+clean checkout of the release commit, as release 1.0's and run 14's databases were. The first round repeated run
+14's figures to the last digit there.
+
+What the sign-off leaves out or estimates is as for release 1.0 (below); at the SRAM inputs the least hold slack at
+ff_n40C_1v95 is 0.147 ns in run 15 (doc/hold_buffers.rst, SRAM estimates).
+
+How to rebuild release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout with the tools of the README and an empty build folder, ``make views`` builds the flow, the
+two ECO rounds and the hand-off views (on this machine, fifteen cores, the flow to the end of the first ECO round
+took 86 minutes and the second round 32), and ``make signoff`` then runs the whole sign-off and the own scripts.
+
 Release 1.0
 -----------
 

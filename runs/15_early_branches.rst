@@ -104,6 +104,13 @@ Its figures line: setup slack +0.12883 ns (func, ss: u_history/write_step[1] to 
 passed 7 of 7 items, so the committed views equal the rebuilt ones. runs/signoff.csv is this run's record
 (commit b15c299).
 
+A whole ``signoff run signoff/octant_concentrator.toml --release`` on the same database at commit b15c299
+(build/signoff/release15, fourteen jobs, 21:05 to 21:46 UTC) ended with the same figures and::
+
+    SIGNOFF PASS octant_concentrator: 31 passed; not applicable: frozen, levels, faults
+
+with the record check passing 19 of 19 items against runs/signoff.csv. This is release 1.1 (doc/release_notes.rst).
+
 Not run
 -------
 
