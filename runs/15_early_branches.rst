@@ -122,5 +122,23 @@ Next
 ----
 
 Routed utilization (48.67%) stays open: the outline is fixed by the die-area goal, and the cells that the check counts
-(1,002,086 um2, taps and antenna diodes included) would have to lose about 39,900 um2 to reach 48%. A rebuild from a clean checkout of the release commit is
-the next run.
+(1,002,086 um2, taps and antenna diodes included) would have to lose about 39,900 um2 to reach 48%. A tally of that area on the final database by cell kind
+(a scratch OpenROAD script, not committed; kinds by master and instance name) gave:
+
+=================================  =======  ============
+Kind                               Cells    Area (um2)
+=================================  =======  ============
+logic                              41,385   444,063.4
+flops                              12,971   407,204.3
+tap cells                          52,813    66,079.6
+clock cells and gates               1,941    37,186.9
+repair buffers (after placement)    1,384    18,041.1
+antenna diodes                      6,262    15,670.0
+hold buffers named hold*            1,065     9,790.6
+tie cells                           1,079     4,050.1
+=================================  =======  ============
+
+(The hold-buffer report counts 1,716 hold buffers with 16,286.9 um2, since it also counts delay cells off the
+clock trees that repair added under other names.) No one kind holds 39,900 um2 that could go without a cost
+elsewhere; the antenna diodes, which the global-route repair places with a ratio margin of 30, and the repair
+buffers are the first places to look. A rebuild from a clean checkout of the release commit is the next run.
