@@ -119,18 +119,19 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final
 	$(ORFS) do-finish && $(ORFS) do-gds
 
 # ECO on the routed database, as a flow variant of its own, in two rounds. Both repair setup by
-# resizing only, on extracted wiring; the first also mends the late core_clk branches and splits clock
-# leaves over the slew limit, and the second delays the early core_clk branches on the first round's
+# resizing only, on extracted wiring; the first also mends the late core_clk branches, splits clock
+# leaves over the slew limit and gives lightly loaded logic gates with slack to spare their family's
+# smallest master (area), and the second delays the early core_clk branches on the first round's
 # routed wiring. Each round legalizes the new and resized cells alone and routes the block again on
 # the kept guides.
 # The flow's final report and GDS follow. The ECO variant's results are the final ones.
 ECO := $(BUILD)/results/sky130hd/$(DESIGN)/eco
 FINAL := $(ECO)
 ECO_REPORTS := $(BUILD)/reports/sky130hd/$(DESIGN)/eco
-ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_clock_tree.tcl flow/scripts/tie_padding.tcl constraints/flow_scan.sdc constraints/flow_scan_ports.sdc $(SDC_FILE)
+ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_clock_tree.tcl flow/scripts/eco_downsize.tcl flow/scripts/tie_padding.tcl constraints/flow_scan.sdc constraints/flow_scan_ports.sdc $(SDC_FILE)
 ECO_CORES := 14
 eco_round = mkdir -p $(ECO_REPORTS)/round$(1) && \
-  ECO_IN=$(2) ECO_OUT=$(3) ECO_SIZING_ONLY=1 ECO_SPLIT=$(4) ECO_TREE=$(4) ECO_EARLY=$(5) ECO_REPORTS=$(ECO_REPORTS)/round$(1) \
+  ECO_IN=$(2) ECO_OUT=$(3) ECO_SIZING_ONLY=1 ECO_SPLIT=$(4) ECO_TREE=$(4) ECO_DOWNSIZE=$(4) ECO_EARLY=$(5) ECO_REPORTS=$(ECO_REPORTS)/round$(1) \
   SRAM_VIEWS=$(BUILD)/platform FLOW_SDC=$(SDC_FILE) FLOW_SCAN_FREE=1 PROJECT_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) \
   MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
   FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \

@@ -1,4 +1,5 @@
-# Repair on the routed database: clock leaves over the slew limit, slew and
+# Repair on the routed database: clock leaves over the slew limit, area held by
+# lightly loaded logic gates with slack to spare (first round), slew and
 # load after the antenna diodes that detailed routing added, and setup and hold
 # in both modes. New and resized cells are legalized alone. The global route
 # of the routed database is kept and only the changed nets are routed again
@@ -155,6 +156,12 @@ foreach cell $leaves {
   $copy setPlacementStatus PLACED
 }
 utl::info FLW 732 "eco: $split clock leaf buffers over 110 fF split in two"
+
+# area recovery (first round): lightly loaded logic gates with setup slack to
+# spare take the smallest master of their family, ahead of the repair below
+if {[info exists ::env(ECO_DOWNSIZE)] && $::env(ECO_DOWNSIZE)} {
+  source [file join $::env(PROJECT_ROOT) flow scripts eco_downsize.tcl]
+}
 
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
 source [file join $::env(PROJECT_ROOT) flow scripts tie_padding.tcl]
