@@ -68,6 +68,18 @@ if {$sizing_only && !$split_leaves && !$early_branches} {
 
 remove_fillers
 
+# Area recovery (first round): lightly loaded logic gates with setup slack to
+# spare take the smallest master of their family, ahead of the repair below.
+# The swaps come before the incremental global route starts, so that their nets
+# keep the routed database's guides: a smaller master lies inside the old one's
+# footprint, and detailed routing extends a guide to a pin outside it. Made
+# after the start, the 13,012 swaps of the first try marked their nets for
+# rerouting, and the incremental global route stopped with GRT-0183 (heap
+# underflow during 3D maze routing) on a core_clk trunk net (runs/17).
+if {[info exists ::env(ECO_DOWNSIZE)] && $::env(ECO_DOWNSIZE)} {
+  source [file join $::env(PROJECT_ROOT) flow scripts eco_downsize.tcl]
+}
+
 # the routed database's own guides, kept for every net that the edits leave alone
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment met1 0.45
@@ -156,12 +168,6 @@ foreach cell $leaves {
   $copy setPlacementStatus PLACED
 }
 utl::info FLW 732 "eco: $split clock leaf buffers over 110 fF split in two"
-
-# area recovery (first round): lightly loaded logic gates with setup slack to
-# spare take the smallest master of their family, ahead of the repair below
-if {[info exists ::env(ECO_DOWNSIZE)] && $::env(ECO_DOWNSIZE)} {
-  source [file join $::env(PROJECT_ROOT) flow scripts eco_downsize.tcl]
-}
 
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
 source [file join $::env(PROJECT_ROOT) flow scripts tie_padding.tcl]
