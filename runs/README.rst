@@ -37,12 +37,15 @@ Run Change                           Stage         WNS (ns)   TNS (ns)   Hold   
 14  (continued, clean rebuild)       signoff       +0.109     0.0        +0.039  0          0       936,104 um2
 15  early core_clk branches (ECO)    ECO (own ext) +0.129     0.0        +0.053  -          0       920,336 um2
 15  (continued)                      signoff       +0.129     0.0        +0.053  0          0       936,010 um2
+16  clean rebuild of 22b7fcb        ECO (own ext) +0.129     0.0        +0.053  -          0       920,336 um2
+17  area recovery (ECO downsizing)  ECO (own ext) +0.032     0.0        +0.041  -          0       873,473 um2
 === ================================ ============= ========== ========== ======= ========== ======= ===============
 
 Records: 01_first_synthesis.rst, 02_first_placement.rst, 03_prefix_compare.rst, 04_placement_closed_sorters.rst,
 05_scratch_route_trees.rst, 06_first_route.rst, 07_majority_target.rst, 08_trunk_route.rst, 09_frozen_rtl.rst,
 10_closure_classes.rst, 11_clock_leaves.rst, 12_clean_build_eco.rst, 13_release.rst (release 1.0, SIGNOFF PASS), 14_late_branches.rst (core_clk at ss: insertion met, skew
-0.642 ns), 15_early_branches.rst (core_clk met at every corner, SIGNOFF PASS).
+0.642 ns), 15_early_branches.rst (core_clk met at every corner, SIGNOFF PASS), 16_clean_rebuild.rst (run 15 from a clean checkout,
+the same views), 17_area_recovery.rst (routed utilization 47.89%).
 The signoff rows are signoff's own setup slack with extracted parasitics (run 09's utilization is signoff's,
 over the whole core; run 12's ECO row is the ECO stage's own extraction after its reroute, with sign-off's
 rules, and its cell area the hold-buffer report's standard-cell area); the flow rows are the flow's repair
