@@ -15,6 +15,11 @@ were not read again on run 15. The project's own targets that it misses stand in
 end of this chapter. Floorplan, pins, keep-out and power grid have not changed since run 08; the tables that give
 them were measured on run 10 and name it. Each table names its run and is meant to be replaced as a whole.
 
+Main's database is now run 17 (runs/17_area_recovery.rst, commit 6762885), whose ECO stage gives lightly loaded
+logic gates the smallest master of their family. It keeps run 15's floorplan, pins, placement of every other cell
+and clock-tree structure, and views/ holds its views; the tables of this chapter were not measured again on it.
+Run 17's clock-tree, utilization, hold-buffer and sign-off figures are in its record and in the README.
+
 Pins
 ----
 

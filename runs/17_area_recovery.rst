@@ -98,3 +98,48 @@ scan shift                             16 of 16 chains             16 of 16 chai
 Routed utilization now meets the bound, by 0.11 points. The core_clk tree still meets 3.5 and 0.6 ns at every
 corner, with less room than run 15 (0.014 ns of insertion at ss): the tree's latest sink at ss is now
 u_link7/record_stage[51] below the west-north-east-north tap, where run 15's was in u_tracks.
+
+Clean build and sign-off
+------------------------
+
+The database judged here was built by ``make views`` from a fresh clone at commit 6762885 with build/ linked to
+an empty folder under /var/cache (23:46 UTC on 2026-12-22 to 02:25 UTC on 2026-12-23, the Makefile's thread
+counts, beside the trial runs at lower priority). Its ECO rounds printed the figures above to the last digit, as
+the trial in run 15's build folder had, and its netlist, LEF, Liberty views and both SDC files were byte for byte
+those of the trial (its GDS and SPEF files differ only in their date stamps). Commit 69470c0 adds the views and
+the hold-buffer report and changes no input of the flow; the clone moved to it, ``make views`` wrote the hand-off
+again without rebuilding any stage, and the committed views equal the rebuilt ones.
+
+A whole ``signoff run signoff/octant_concentrator.toml --record`` on that database at 69470c0
+(build/signoff/run17, fourteen jobs, 02:31 to 03:16 UTC) ended::
+
+    SIGNOFF PASS octant_concentrator: 30 passed; not applicable: frozen, levels, faults, record
+
+Its figures: setup slack +0.032411 ns (func, ss: u_link7/timeout_count[5] to u_voter/state[3]), hold slack
++0.041268 ns (func and shift, ff: u_clusters/pair_lists[282] to u_link8/record_stage[34] through the scan input),
+shift setup +7.107 ns at ss, scan_out hold +0.352 ns at ff, power 164.17 mW, cell area 889,426 um2 (signoff's
+count, with taps and diodes; run 15: 936,006), utilisation over the whole core 47.57%, wire 4.31 m. Clock-pin slew
+at tt is 147.8 ps at worst (u_l1/half_sums[12]) against 150; port-register skew at ss is 0.192 ns for core_clk,
+0.113 ns for ro_clk and 0.429 ns for scan_clk; static IR drop 0.469% on VDD and 0.446% on VSS. runs/signoff.csv
+is this run's record (commit 851a2a4).
+
+The project's own scripts on the same database, with build/signoff/run17's parasitics: ``make clock-trees``
+printed the table above (CLOCK TREES PASS), ``make hold-buffers`` (to a scratch report) gave the committed
+doc/hold_buffers.rst again but for the parasitics' folder name (1,717 buffers, 16,296.9 um2, 1.87% of 873,473
+um2; HOLD BUFFERS PASS), ``make check-floorplan`` on the ECO database passed 20 of 20 (utilization 47.89%),
+``make scan-shift`` passed 16 of 16 chains and ``make reset-x`` 3 of 3 outputs.
+
+What this costs
+---------------
+
+Setup slack at ss fell from +0.129 to +0.032 ns, and the core_clk tree's room below its 3.5 ns insertion bound
+at ss from 0.063 to 0.014 ns; clock-pin slew at tt rose from 142.4 to 147.8 ps. The smaller gates load no clock
+net, so the tree moved with the rerouted wiring of both rounds and with the second round's early-branch step,
+which reads it. Each ECO round now repairs antennas more often (82 and 30 nets on the first pass against 31 and 0).
+
+Next
+----
+
+Routed utilization meets its bound by 0.11 points only; a netlist change that adds area would undo it. The
+synthesis cause (ABC's output sizing in the hierarchical flow) is left as it is, since changing it would move
+every stage before the ECO stage.

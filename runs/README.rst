@@ -39,6 +39,7 @@ Run Change                           Stage         WNS (ns)   TNS (ns)   Hold   
 15  (continued)                      signoff       +0.129     0.0        +0.053  0          0       936,010 um2
 16  clean rebuild of 22b7fcb        ECO (own ext) +0.129     0.0        +0.053  -          0       920,336 um2
 17  area recovery (ECO downsizing)  ECO (own ext) +0.032     0.0        +0.041  -          0       873,473 um2
+17  (continued, clean build)        signoff       +0.032     0.0        +0.041  0          0       889,426 um2
 === ================================ ============= ========== ========== ======= ========== ======= ===============
 
 Records: 01_first_synthesis.rst, 02_first_placement.rst, 03_prefix_compare.rst, 04_placement_closed_sorters.rst,
