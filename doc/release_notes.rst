@@ -1,6 +1,73 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of ``octant_concentrator`` is the frozen RTL of commit 3bfc859 laid out by the flow of this repository
+as run 17 (runs/17_area_recovery.rst). It differs from release 1.1 only in the layout: the ECO stage's first
+round also gives logic gates with over 1 ns of setup slack and under 35 fF of extracted load the smallest master
+of their family (flow/scripts/eco_downsize.tcl), which brings routed utilization outside the keep-out to 47.89%,
+within the target of 46% within 2 points. Its database was built by ``make views`` from a clean checkout of commit
+6762885 in an empty build folder. Its sign-off configuration, hand-off views and hold-buffer report are those of
+commit 851a2a4 (unchanged at the release tag). Run 17's whole ``signoff run --release`` on that database at
+851a2a4 (build/signoff/release17) ended in (03:17 to 03:57 UTC, fourteen jobs, the record check passing 19 of 19 items):
+
+    SIGNOFF PASS octant_concentrator: 31 passed; not applicable: frozen, levels, faults
+
+The figures of this chapter are run 17's (build/signoff/run17 with ``--record`` at commit 69470c0, and
+build/signoff/release17 with ``--release`` at commit 851a2a4, on the same database), unless a line names another
+run. The release contains what release 1.1 contains (below), with the views, the hold-buffer report and
+runs/signoff.csv of run 17; the tables of the integration notes are still run 15's and run 10's.
+
+==========================================  ===================================================================
+Item                                        Run 17
+==========================================  ===================================================================
+setup, mode func                            +0.032 ns at ss (u_link7/timeout_count[5] to u_voter/state[3])
+hold, modes func and shift                  +0.041 ns at ff (u_clusters/pair_lists[282] to
+                                            u_link8/record_stage[34] through the scan input)
+setup, mode shift                           +7.107 ns at ss; scan_out hold +0.352 ns at ff
+clock-pin slew at tt                        147.8 ps at worst, against 150 ps, no pin of 12,971 over
+port-register skew at ss                    core_clk 0.192 ns, ro_clk 0.113 ns, scan_clk 0.429 ns
+slew, capacitance, fanout, port buffers     no pin over a limit at any corner in either mode
+antenna, routing, DRC, LVS                  clean (DRC without density, SRAMs as black boxes)
+power, static IR drop                       164.2 mW on the workload at tt; 0.469% on VDD, 0.446% on VSS
+bench, coverage, mutants                    24 of 24 items; 98.0% lines, 98.3% branches; 29 of 30, 18 of 20
+cell area (sign-off's count)                889,426 um2 (run 15: 936,006)
+die                                         2,928.36 by 2,091.68 um (6,125,192 um2), aspect 1.40
+==========================================  ===================================================================
+
+The project's own scripts on the same database, with the sign-off extraction of build/signoff/run17:
+
+========================================  ======================  =============================================  =====
+Item                                      Target                  Run 17                                         State
+========================================  ======================  =============================================  =====
+scan shift (make scan-shift)              every chain             16 of 16 chains, 12,971 flops                  met
+four-state reset (make reset-x)           3 control outputs       3 of 3 known after reset                       met
+core_clk tree (make clock-trees)          3.5 ns, 0.6 ns skew     ss 3.486 / 0.572, tt 1.991 / 0.349,            met
+                                                                  ff 1.326 / 0.230 ns
+rx_clk trees, every corner                3.0 ns, 0.5 ns skew     2.089 ns and 0.105 ns at worst (ss)            met
+hold-buffer area (make hold-buffers)      under 8% of cell area   1.87% (16,296.9 of 873,473 um2)                met
+floorplan and scan targets                every check             20 of 20 pass                                  met
+routed utilization (check-floorplan)      46% within 2 points     47.89%                                         met
+========================================  ======================  =============================================  =====
+
+Known limits of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placed WNS of the trial netlist (-0.96 ns against -0.6 ns, run 08) stays open as in releases 1.0 and 1.1, in
+signoff/pending. Several figures sit close to their bounds: routed utilization by 0.11 points, core_clk insertion
+at ss by 0.014 ns, setup at ss by 0.032 ns and clock-pin slew at tt by 2.2 ps. What the sign-off leaves out or
+estimates is as for release 1.0 (below); at the SRAM inputs the least hold slack at ff_n40C_1v95 is 0.142 ns in
+run 17 (doc/hold_buffers.rst, SRAM estimates).
+
+How to rebuild release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout with the tools of the README and an empty build folder, ``make views`` builds the flow, the
+two ECO rounds and the hand-off views (on this machine, fifteen cores, beside other runs at lower priority, 2 h 39
+min), and ``make signoff`` then runs the whole sign-off and the own scripts.
+
 Release 1.1
 -----------
 

@@ -129,6 +129,14 @@ doc/hold_buffers.rst again but for the parasitics' folder name (1,717 buffers, 1
 um2; HOLD BUFFERS PASS), ``make check-floorplan`` on the ECO database passed 20 of 20 (utilization 47.89%),
 ``make scan-shift`` passed 16 of 16 chains and ``make reset-x`` 3 of 3 outputs.
 
+A whole ``signoff run signoff/octant_concentrator.toml --release`` on the same database at commit 851a2a4
+(build/signoff/release17, fourteen jobs, 03:17 to 03:57 UTC) ended with the same figures and::
+
+    SIGNOFF PASS octant_concentrator: 31 passed; not applicable: frozen, levels, faults
+
+with the record check passing 19 of 19 items against runs/signoff.csv. This is release 1.2
+(doc/release_notes.rst).
+
 What this costs
 ---------------
 

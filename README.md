@@ -28,7 +28,8 @@ On the same database and that run's parasitics: `scripts/clock_trees.tcl` CLOCK 
 against -0.6, run 08, closed by the flow after the tree) stays open in signoff/pending; it is a figure of the
 trial netlist at placement and not of the signed-off database.
 
-Release 1.1 (tag `release-1.1`) is run 15, which passed the sign-off command with `--record` and `--release`
+Release 1.2 (tag `release-1.2`) is run 17, which also passed `signoff run --release` at `851a2a4`
+(doc/release_notes.rst). Release 1.1 (tag `release-1.1`) is run 15, which passed the sign-off command with `--record` and `--release`
 but missed routed utilization (48.67%). Run 16 rebuilt run 15 from a clean checkout of `22b7fcb` and wrote the
 same views byte for byte (runs/16_clean_rebuild.rst).
 
@@ -96,8 +97,10 @@ Open, in signoff/pending with its figure: the placed WNS of the trial netlist (-
 closed by the flow after the tree), a figure of the trial netlist at placement. One mutant of 30 and two of 20
 control mutants survive the bench; doc/design_review.rst, Mutant survivors, gives the reasons. Run 17 meets
 routed utilization by 0.11 points and core_clk insertion at ss by 0.014 ns, and its setup slack at ss is
-+0.032 ns (runs/17_area_recovery.rst, What this costs). No `signoff run --release` had ended on run 17 when this
-was written, so the last release stays 1.1 (run 15).
++0.032 ns (runs/17_area_recovery.rst, What this costs). Release 1.2 (tag `release-1.2`) is run 17: a whole `signoff
+run --release` on the same database at `851a2a4` (build/signoff/release17) ended in `SIGNOFF PASS
+octant_concentrator: 31 passed; not applicable: frozen, levels, faults`, the record check among them
+(doc/release_notes.rst).
 
 The planned size is about 55,000 placed cells, not the first estimate of 35,000: the two merge networks measured
 about twice their estimates at the first synthesis, and LINK_FIFO_DEPTH is 6, the legal depth nearest the
