@@ -305,13 +305,19 @@ copy header     [31:28] 0xA, [27:25] octant, [24:19] depth, [18:12] 0, [11:0] cr
 status header   [31:28] 0x5, [27:25] octant, [24:19] depth, [18:12] 0, [11:0] crossing counter when the header is written
 status word 1   [31:30] 0, [29:20] sync, [19:10] timeout, [9:0] parity flags (bit i for link i)
 status word 2   [31:30] 0, [29:20] accept, [19:10] overflow, [9:0] pattern flags
-status word 3   [31] voter running, [30] 0, [29:20] order flags, [19:10] links up, [9:0] mask
+status word 3   [31] voter running, [30] history full, [29:20] order flags, [19:10] links up, [9:0] mask
 status word 4   [31:24] dropped_full, [23:16] dropped_stale, [15:8] flush_losses, [7:0] command_errors
 =============== ===================================================================================================
 
 A status record shows the flags and counters as they are in the cycle its header is written, so a CLEAR_ERRORS
 taken two or more cycles before that cycle is included. A CLEAR_ERRORS sent ahead of a STATUS_REQUEST is
 always included. Counters saturate at 255.
+
+History full (status word 3 bit 30) is 1 when the count of framed crossings written since the voter's last start
+has reached 64, and 0 below. The count saturates at 64. A core reset and a voter restart clear it, and CLEAR_ERRORS,
+a readout reset or a link reset alone leave it unchanged. Like every other field, the bit shows the count in the
+cycle the header is written, so a header written in the same cycle as the 64th crossing reads 0 and one written a
+cycle later reads 1. Release 1.2 reads 0 in this bit, and release 1.3 brings it in as an ECO.
 
 Readout port
 ~~~~~~~~~~~~
