@@ -71,7 +71,7 @@ $(ECO1)/6_1_functional.odb: $(ECO)/6_final.gds $(ECO1_CONE) $(ECO1_BUILD)/stamps
 	  $(OPENROAD) flow/scripts/eco_functional.tcl > $(ECO1_LOGS)/7_1_functional.log 2>&1
 $(ECO1)/6_1_fill.odb: $(ECO1)/6_1_functional.odb
 	ECO_IN=$< ECO_OUT=$@ ECO_NETS=$(ECO1_REPORTS)/nets.txt ECO_REPORTS=$(ECO1_REPORTS) \
-	  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
+	  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 ECO_THREADS=$(ECO_CORES) \
 	  openroad -no_init -no_splash -exit -threads $(ECO_CORES) flow/scripts/eco_route_held.tcl \
 	  > $(ECO1_LOGS)/7_2_route_held.log 2>&1
 	cp $(ECO)/6_1_fill.sdc $(ECO1)/6_1_fill.sdc
