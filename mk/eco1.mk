@@ -52,7 +52,6 @@ $(ECO1_CONE): $(ECO1_SYNTH) flow/scripts/eco_cone.tcl
 # The ECO's database, a flow variant of its own that starts from release 1.2's final one. The new
 # flop hangs from the clock leaf of status_word[30] and joins that flop's chain just ahead of
 # ECO1_SCAN_NEXT. Only the changed nets are routed, and every other wire is held.
-ECO1 := $(BUILD)/results/sky130hd/$(DESIGN)/eco1
 ECO1_LOGS := $(BUILD)/logs/sky130hd/$(DESIGN)/eco1
 ECO1_REPORTS := $(BUILD)/reports/sky130hd/$(DESIGN)/eco1
 ECO1_CLOCK_REFERENCE := u_config/u_status/status_word\[30\]$$_SDFFE_PP1P_
@@ -77,3 +76,8 @@ $(ECO1)/6_1_fill.odb: $(ECO1)/6_1_functional.odb
 	cp $(ECO)/6_1_fill.sdc $(ECO1)/6_1_fill.sdc
 $(ECO1)/6_final.gds: $(ECO1)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco1 do-6_report && $(ORFS) FLOW_VARIANT=eco1 do-gds
+
+# the four-state reset simulation of the patched RTL
+.PHONY: reset-x-eco1
+reset-x-eco1: $(ECO1_SOURCE)/design.json
+	python3 tests/reset_x/reset_x.py --root . --design $(ECO1_SOURCE)/design.json --out $(TESTS_BUILD)/reset_x_eco1

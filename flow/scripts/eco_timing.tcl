@@ -26,6 +26,7 @@ foreach {corner rc} {slow max fast min} {
 set out [open $::env(OUT).txt w]
 puts $out "database $::env(ODB)"
 puts $out "setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+puts $out "antenna violations [check_antennas]"
 puts $out "slew violations [sta::max_slew_violation_count], load violations [sta::max_capacitance_violation_count]"
 foreach pattern [regexp -all -inline {\S+} $::env(ECO_CELLS)] {
   foreach inst [$block getInsts] {
@@ -36,7 +37,7 @@ foreach pattern [regexp -all -inline {\S+} $::env(ECO_CELLS)] {
     foreach {kind delay} {setup max hold min} {
       set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
       foreach path $paths {
-        puts $out "[$inst getName] $kind [format %.3f [$path slack]] ns to [get_full_name [$path pin]]"
+        puts $out "[$inst getName] $kind [format %.3f [expr {[$path slack] * 1e9}]] ns to [get_full_name [$path pin]]"
       }
     }
   }

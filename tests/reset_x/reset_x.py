@@ -20,6 +20,7 @@ def fail(message):
 def main():
     parser = argparse.ArgumentParser(description="four-state simulation of the RTL through reset")
     parser.add_argument("--root", default=ROOT, help="tree with design.json, the RTL and tb/models")
+    parser.add_argument("--design", help="design.json to read in place of the tree's, its file names taken from the tree")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "tests", "reset_x"))
     parser.add_argument("--timeout", type=int, default=600, help="seconds for compile and run together")
     arguments = parser.parse_args()
@@ -30,7 +31,7 @@ def main():
     pdk = os.environ.get("PDK_ROOT")
     if not pdk:
         fail("PDK_ROOT is not set")
-    design_path = os.path.join(arguments.root, "design.json")
+    design_path = arguments.design or os.path.join(arguments.root, "design.json")
     if not os.path.isfile(design_path):
         fail(f"no {design_path}")
     design = json.load(open(design_path))
