@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROO
   WORK_HOME=$(ROOT)/$(BUILD) FLOW_HOME=$(FLOW_HOME) NUM_CORES=6
 OPENROAD = openroad -no_init -no_splash -exit -threads 6
 
-.PHONY: synth floorplan gpl place cts route final eco views handoff views-case signoff check-floorplan floorplan-case cell-report placed-timing flow-checks ci sram-views clean-flow
+.PHONY: synth floorplan gpl place cts route final eco views handoff views-case sdc-case signoff check-floorplan floorplan-case cell-report placed-timing flow-checks ci sram-views clean-flow
 .PHONY: FORCE
 
 # content stamps
@@ -126,7 +126,10 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final
 # the kept guides.
 # The flow's final report and GDS follow. The ECO variant's results are the final ones.
 ECO := $(BUILD)/results/sky130hd/$(DESIGN)/eco
-FINAL := $(ECO)
+# release 1.3's database: the functional ECO on release 1.2's final one (mk/eco1.mk), which the
+# hand-off views and the own scripts read
+ECO1 := $(BUILD)/results/sky130hd/$(DESIGN)/eco1
+FINAL := $(ECO1)
 ECO_REPORTS := $(BUILD)/reports/sky130hd/$(DESIGN)/eco
 ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_clock_tree.tcl flow/scripts/eco_downsize.tcl flow/scripts/tie_padding.tcl constraints/flow_scan.sdc constraints/flow_scan_ports.sdc $(SDC_FILE)
 ECO_CORES := 14
@@ -159,7 +162,10 @@ SLOW_CORNER := ss_100C_1v60
 TYPICAL_CORNER := tt_025C_1v80
 FAST_CORNER := ff_n40C_1v95
 MODES := func shift
-HOLD_REPORT ?= doc/hold_buffers.rst
+# the run and database commit that the generated hold-buffer report names, so that an unchanged
+# database rebuilds doc/hold_buffers.rst exactly
+HOLD_RUN := 17
+HOLD_COMMIT := 6762885
 # OpenRCX rules of the PDK: maximum RC at the slow corner, nominal at typical, minimum at the fast one
 RCX_ss_100C_1v60 := max
 RCX_tt_025C_1v80 := nom
@@ -167,19 +173,18 @@ RCX_ff_n40C_1v95 := min
 rcx_rules = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(RCX_$(1)).calibre
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_SCRIPTS := flow/scripts/handoff.tcl flow/scripts/handoff_spef.tcl flow/scripts/resolve_sdc.tcl \
-  scripts/check_liberty_views.py
+  scripts/check_liberty_views.py scripts/hold_buffers.py scripts/hold_buffers.tcl
 handoff_liberty = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib \
   $(filter %.lib,$(SRAM_VIEW_FILES))
 
 # The flow first, then the views. 'make handoff' writes the views from the final results as
 # they stand and never starts the flow.
 views: $(HANDOFF)/manifest.sha256
-$(HANDOFF)/manifest.sha256: $(HOLD_REPORT) $(FINAL)/6_final.gds $(addprefix constraints/,$(addsuffix .sdc,$(MODES))) \
+$(HANDOFF)/manifest.sha256: $(FINAL)/6_final.gds $(addprefix constraints/,$(addsuffix .sdc,$(MODES))) \
     $(HANDOFF_SCRIPTS)
 	$(MAKE) --no-print-directory handoff
 
 handoff:
-	@test -f $(HOLD_REPORT) || { echo "handoff: no $(HOLD_REPORT), the hold-buffer report"; exit 1; }
 	@for file in 6_final.odb 6_final.gds 6_final.v; do \
 	  test -f $(FINAL)/$$file || { echo "handoff: no $(FINAL)/$$file"; exit 1; }; \
 	done
@@ -190,13 +195,17 @@ handoff:
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	cp $(FINAL)/6_final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(FINAL)/6_final.v $(HANDOFF)/$(DESIGN).v
-	cp $(HOLD_REPORT) $(HANDOFF)/hold_buffers.rst
 
 # parasitics, one extraction a corner
 	$(foreach corner,$(CORNERS),\
 	  ODB=$(FINAL)/6_final.odb RCX_RULES=$(call rcx_rules,$(corner)) CORNER=$(corner) \
 	    SPEF=$(HANDOFF)/$(DESIGN)_$(corner).spef \
 	    $(OPENROAD) flow/scripts/handoff_spef.tcl > $(HANDOFF_WORK)/spef_$(corner).log &&) true
+
+# hold-buffer report on those parasitics, which sign-off's rebuilt check compares with the committed one
+	python3 scripts/hold_buffers.py --odb $(FINAL)/6_final.odb --spef-dir $(HANDOFF) --spef-name '$(DESIGN)_{corner}.spef' \
+	  --sram-views $(BUILD)/platform --sessions $(HANDOFF_WORK)/hold_buffers --report $(HANDOFF)/hold_buffers.rst \
+	  --run $(HOLD_RUN) --commit $(HOLD_COMMIT) | tee $(HANDOFF_WORK)/hold_buffers.txt
 
 # constraints with the reference pins written in, every corner in one session
 	for mode in $(MODES); do \
@@ -237,6 +246,18 @@ views-case:
 	  | tee build/tests/cases/views_case.txt
 	grep -q "^LIBERTY VIEWS FAIL l1_data\[0\] from core_clk cell_rise at .*: fast .* is not below slow" \
 	  build/tests/cases/views_case.txt
+
+# the constraints copy must stop on a flow switch that no rule rewrites; needs the final database and
+# the hand-off SPEF of the slow corner
+sdc-case:
+	@mkdir -p build/tests/cases
+	rm -f build/tests/cases/sdc_flow_switch.sdc
+	! ODB=$(FINAL)/6_final.odb CORNERS=$(SLOW_CORNER) LIBERTY_$(SLOW_CORNER)="$(call handoff_liberty,$(SLOW_CORNER))" \
+	  SPEF_$(SLOW_CORNER)=$(HANDOFF)/$(DESIGN)_$(SLOW_CORNER).spef MODE_SDC=tests/cases/sdc_flow_switch.sdc \
+	  OUT=build/tests/cases/sdc_flow_switch.sdc $(OPENROAD) flow/scripts/resolve_sdc.tcl | tee build/tests/cases/sdc_case.txt
+	grep -q "flow switch left in line [0-9]* of the hand-off copy of tests/cases/sdc_flow_switch.sdc: set tree_built" \
+	  build/tests/cases/sdc_case.txt
+	test ! -e build/tests/cases/sdc_flow_switch.sdc
 
 # checks on the placed design
 FLOORPLAN_ODB ?= $(RESULTS)/3_3_place_gp.odb
@@ -284,16 +305,21 @@ ci:
 	$(MAKE) scan-shift-placed
 	$(MAKE) hold-buffers-cases
 	$(MAKE) views-case
+	$(MAKE) eco1-source
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/ci_eco1
 
-# the whole flow and the hand-off views (which the rebuilt check compares with views/), the command's
-# full run, and the project's own scripts on the final database
+# Release 1.2's flow and its ECO (release 1.3), the hand-off views of 1.3 (which the ECO configuration's
+# rebuilt check compares with views/), both configurations' whole runs, and the
+# project's own scripts on the ECO's database
 signoff: $(HANDOFF)/manifest.sha256
+	$(MAKE) eco1-source
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run $(ECO1_CONFIG) --out build/signoff/$(DESIGN)_eco1 || status=1; \
 	$(MAKE) scan-shift || status=1; \
-	$(MAKE) reset-x || status=1; \
+	$(MAKE) reset-x-eco1 || status=1; \
 	$(MAKE) clock-trees || status=1; \
-	$(MAKE) hold-buffers || status=1; \
+	$(MAKE) hold-buffers HOLD_REPORT=$(TESTS_BUILD)/hold_buffers_eco1.rst || status=1; \
 	$(MAKE) check-floorplan FLOORPLAN_ODB=$(FINAL)/6_final.odb || status=1; \
 	exit $$status
 

@@ -1,6 +1,6 @@
 SCAN_NETLIST ?= $(FINAL)/6_final.v
 ROUTED_ODB ?= $(FINAL)/6_final.odb
-PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+PARASITICS ?= build/signoff/$(DESIGN)_eco1/parasitics
 SRAM_VIEWS ?= $(BUILD)/platform
 HOLD_REPORT ?= doc/hold_buffers.rst
 TESTS_BUILD := build/tests
@@ -52,7 +52,7 @@ hold-buffers-cases:
 	test ! -e $(HOLD_CASES)/missing_section.rst && test ! -e $(HOLD_CASES)/unknown_class.rst
 
 # each of the project's own checks on an input that it must reject
-test-cases: hold-buffers-cases
+test-cases: hold-buffers-cases sdc-case
 	@mkdir -p $(TESTS_BUILD)/cases
 	python3 tests/cases/scan_shift_held_flop.py $(SCAN_NETLIST) $(TESTS_BUILD)/cases/held_flop.v
 	! python3 tests/scan_shift/scan_shift.py $(TESTS_BUILD)/cases/held_flop.v --out $(TESTS_BUILD)/cases/scan_shift \

@@ -49,6 +49,8 @@ def main():
         "ODB", os.path.join(ROOT, "build/flow/results/sky130hd/octant_concentrator/eco/6_final.odb")))
     parser.add_argument("--spef-dir", default=os.environ.get(
         "SPEF_DIR", os.path.join(ROOT, "build/signoff/octant_concentrator/parasitics")))
+    parser.add_argument("--spef-name", default="{corner}.spef",
+                        help="file name of each corner's parasitics in --spef-dir, with {corner} for the corner")
     parser.add_argument("--sram-views", default=os.environ.get(
         "SRAM_VIEWS", os.path.join(ROOT, "build/flow/platform")))
     parser.add_argument("--constraints", default=os.environ.get("CONSTRAINTS", os.path.join(ROOT, "constraints")))
@@ -97,7 +99,7 @@ def run_sessions(arguments):
 
     # one session for each mode and corner, since an SDC with port budgets can't be swapped in a session
     for mode, corner in SESSIONS:
-        spef = os.path.abspath(os.path.join(arguments.spef_dir, f"{corner}.spef"))
+        spef = os.path.abspath(os.path.join(arguments.spef_dir, arguments.spef_name.format(corner=corner)))
         if not os.path.isfile(spef):
             fail(f"no parasitics at {spef}")
         sdc = os.path.abspath(os.path.join(arguments.constraints, f"{mode}.sdc"))
