@@ -1,17 +1,28 @@
 Release notes
 =============
 
+Each release of ``octant_concentrator`` is a commit of this repository whose layout of the frozen RTL (commit
+3bfc859) passed ``signoff run --release``.
+
+=======  =======  ===  ==============================================================
+Release  Commit   Run  Database
+=======  =======  ===  ==============================================================
+1.2      b4a1e32  17   built by ``make views`` from a clean checkout of 6762885
+1.1      c9b6fce  15   base flow and first ECO round at 25b5170, second round at b340a81
+1.0      591efe3  13   base flow at a5d01f2, ECO stage at bd7899f
+=======  =======  ===  ==============================================================
+
 Release 1.2
 -----------
 
-Release 1.2 of ``octant_concentrator`` is the frozen RTL of commit 3bfc859 laid out by the flow of this repository
-as run 17 (runs/17_area_recovery.rst). It differs from release 1.1 only in the layout: the ECO stage's first
-round also gives logic gates with over 1 ns of setup slack and under 35 fF of extracted load the smallest master
-of their family (flow/scripts/eco_downsize.tcl), which brings routed utilization outside the keep-out to 47.89%,
-within the target of 46% within 2 points. Its database was built by ``make views`` from a clean checkout of commit
-6762885 in an empty build folder. Its sign-off configuration, hand-off views and hold-buffer report are those of
-commit 851a2a4 (unchanged at the release tag). Run 17's whole ``signoff run --release`` on that database at
-851a2a4 (build/signoff/release17) ended in (03:17 to 03:57 UTC, fourteen jobs, the record check passing 19 of 19 items):
+Release 1.2 is commit b4a1e32, the frozen RTL laid out by the flow of this repository as run 17
+(runs/17_area_recovery.rst). It differs from release 1.1 only in the layout: the ECO stage's first round also
+gives logic gates with over 1 ns of setup slack and under 35 fF of extracted load the smallest master of their
+family (flow/scripts/eco_downsize.tcl), which brings routed utilization outside the keep-out to 47.89%, within the
+target of 46% within 2 points. Its database was built by ``make views`` from a clean checkout of commit 6762885 in
+an empty build folder. Its sign-off configuration, hand-off views and hold-buffer report are those of commit
+851a2a4 (unchanged at b4a1e32). Run 17's whole ``signoff run --release`` on that database at 851a2a4
+(build/signoff/release17) ended in (03:17 to 03:57 UTC, fourteen jobs, the record check passing 19 of 19 items):
 
     SIGNOFF PASS octant_concentrator: 31 passed; not applicable: frozen, levels, faults
 
@@ -61,6 +72,13 @@ at ss by 0.014 ns, setup at ss by 0.032 ns and clock-pin slew at tt by 2.2 ps. W
 estimates is as for release 1.0 (below); at the SRAM inputs the least hold slack at ff_n40C_1v95 is 0.142 ns in
 run 17 (doc/hold_buffers.rst, SRAM estimates).
 
+A rebuild from a clean checkout on another machine of the same kind did not repeat run 17. There the second ECO
+round's early-branch step resized 15 core_clk cells instead of 16 and estimated core_clk at ss at 2.916 to
+3.442 ns instead of 2.918 to 3.445 ns. The rebuilt Liberty views differed from the committed ones in 331 to 378
+entries, and both SDC views named another reference register. Setup slack was +0.120 ns and hold slack +0.048 ns
+there, against +0.032 and +0.041 ns in run 17. Earlier versions of the README said that a clean checkout rebuilds
+the database byte for byte. That held on the machine that built it, and not across machines.
+
 How to rebuild release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -71,12 +89,13 @@ min), and ``make signoff`` then runs the whole sign-off and the own scripts.
 Release 1.1
 -----------
 
-Release 1.1 of ``octant_concentrator`` is the frozen RTL of commit 3bfc859 laid out by the flow of this repository
-as run 15 (runs/15_early_branches.rst). It differs from release 1.0 only in the layout: the ECO stage's first round
-mends the late core_clk branches (run 14) and its second round slows the early ones by resizing
+Release 1.1 is commit c9b6fce, the frozen RTL laid out by the flow of this repository as run 15
+(runs/15_early_branches.rst). It differs from release 1.0 only in the layout: the ECO stage's first round mends
+the late core_clk branches (run 14) and its second round slows the early ones by resizing
 (flow/scripts/eco_early_branches.tcl), so that the core_clk tree meets 3.5 ns of insertion and 0.6 ns of skew at
-every corner. Its sign-off configuration, hand-off views and hold-buffer report are those of commit b15c299 (unchanged at the release tag).
-Run 15's whole ``signoff run --release`` on that database (build/signoff/release15) ended in:
+every corner. Its sign-off configuration, hand-off views and hold-buffer report are those of commit b15c299
+(unchanged at c9b6fce). Run 15's whole ``signoff run --release`` on that database (build/signoff/release15) ended
+in:
 
     SIGNOFF PASS octant_concentrator: 31 passed; not applicable: frozen, levels, faults
 
@@ -127,7 +146,9 @@ stays open as in release 1.0. Both stand in signoff/pending.
 Run 15's database was built on one machine from an empty build folder, but across two commits (the base flow and
 the ECO stage's first round at 25b5170's flow, the second round at b340a81), and it has not been rebuilt from a
 clean checkout of the release commit, as release 1.0's and run 14's databases were. The first round repeated run
-14's figures to the last digit there.
+14's figures to the last digit there. Run 16 later rebuilt it on the same machine from a clean checkout of
+22b7fcb, which differs from the release commit in run 15's record only, and ``make views`` wrote the committed
+views byte for byte (runs/16_clean_rebuild.rst).
 
 What the sign-off leaves out or estimates is as for release 1.0 (below); at the SRAM inputs the least hold slack at
 ff_n40C_1v95 is 0.147 ns in run 15 (doc/hold_buffers.rst, SRAM estimates).
@@ -142,10 +163,10 @@ took 86 minutes and the second round 32), and ``make signoff`` then runs the who
 Release 1.0
 -----------
 
-Release 1.0 of ``octant_concentrator`` is the frozen RTL of commit 3bfc859 laid out by the flow of this
-repository as run 13 (runs/13_release.rst). Its database is the ECO variant that ``make final`` and ``make eco``
-build; its sign-off configuration, hand-off views and hold-buffer report are those of commit 1a3890e. Run 13's
-whole ``signoff run --release`` on that database ended in:
+Release 1.0 is commit 591efe3, the frozen RTL laid out by the flow of this repository as run 13
+(runs/13_release.rst). Its database is the ECO variant that ``make final`` and ``make eco`` build; its sign-off
+configuration, hand-off views and hold-buffer report are those of commit 1a3890e. Run 13's whole ``signoff run
+--release`` on that database ended in:
 
     SIGNOFF PASS octant_concentrator: 31 passed; not applicable: frozen, levels, faults
 
@@ -258,7 +279,8 @@ From a clean checkout with the tools of the README, and an empty build folder:
     make signoff      # a whole signoff run and the project's own scripts
 
 Each stage runs at a fixed thread count (six, and fourteen for detailed routing and the ECO stage), so a rebuild
-repeats the database. A fresh clone with an empty build folder rebuilt every database, netlist and text view of
-run 13 byte for byte (the GDS and SPEF files differ only in the dates written into them), and its ``make signoff``
-ended in SIGNOFF PASS with run 13's figures; ``make signoff`` exits with an error while the own misses above
-stand (runs/13_release.rst, Clean rebuild).
+on the same machine repeats the database (on another machine it may not, see Known limits of release 1.2). A fresh
+clone with an empty build folder rebuilt every database, netlist and text view of run 13 byte for byte (the GDS
+and SPEF files differ only in the dates written into them), and its ``make signoff`` ended in SIGNOFF PASS with
+run 13's figures; ``make signoff`` exits with an error while the own misses above stand (runs/13_release.rst,
+Clean rebuild).

@@ -23,7 +23,7 @@ octant_concentrator_CORNER.lib        timing model of mode func at that corner  
 octant_concentrator_CORNER.spef       parasitics of every routed net at that corner            extract_parasitics, one session a corner
 octant_concentrator_func.sdc          constraints of mode func, port budgets resolved          flow/scripts/resolve_sdc.tcl
 octant_concentrator_shift.sdc         constraints of mode shift, port budgets resolved         flow/scripts/resolve_sdc.tcl
-hold_buffers.rst                      hold-buffer area by corner, mode and cause               the Hold buffers chapter, copied
+hold_buffers.rst                      hold-buffer area by corner, mode and cause               scripts/hold_buffers.py, on the SPEF views
 manifest.sha256                       checksum of every file, and the rules of each SPEF       the make recipe
 ====================================  =======================================================  ===============================================
 
@@ -49,17 +49,25 @@ The capacitances are those of run 08. Summed over all 62,433 nets they are 761.0
 technology LEF, whereas the sign-off extraction sets its own, so net resistances differ slightly (1,281 ohm summed
 over the segments of scan_in[0] at ss, against 1,288 ohm in sign-off).
 
+Hold-buffer report
+------------------
+
+``make views`` writes hold_buffers.rst with scripts/hold_buffers.py from the final database and the SPEF views,
+and sign-off's rebuilt check compares it with doc/hold_buffers.rst. The report names a run and the commit of its
+database, which the Makefile sets as HOLD_RUN and HOLD_COMMIT, so that an unchanged database gives the committed
+report again. Both must be changed together with the committed views. The hand-off stops when the report cannot
+be made or when the hold buffers exceed 8% of the standard-cell area.
+
 Constraints
 -----------
 
 The constraints of each mode count every port budget from the mean clock arrival at the clock's registers. They
 do so through at_mean_arrival, which the sign-off command supplies in /opt/signoff/sdc.tcl and which returns
 ``-clock CLOCK -reference_pin PIN`` for the register nearest the mean. A hand-off copy must stand alone without
-that file, so flow/scripts/resolve_sdc.tcl reads the mode's constraints on the final database with all three corners
-loaded, and writes those words in place of each call. Every other command is copied unchanged. With all corners
-loaded, at_mean_arrival picks the register whose arrival is nearest the mean at every corner at once. Since the
-delay counts from that register's clock pin, the budget follows the tree at each corner as the mode's own
-constraints do.
+that file, so flow/scripts/resolve_sdc.tcl reads the mode's constraints on the final database with all three
+corners loaded, and writes those words in place of each call. With all corners loaded, at_mean_arrival picks the
+register whose arrival is nearest the mean at every corner at once. Since the delay counts from that register's
+clock pin, the budget follows the tree at each corner as the mode's own constraints do.
 
 =========  ================================================================  ========================================
 Clock      Reference pin (run 17, views/)                                    Ports
@@ -69,10 +77,16 @@ ro_clk     ``u_readout/u_write_pointer_sync/first_stage[1]$_DFF_PN0_/CLK``   ro_
 scan_clk   ``u_l1/l1_valid$_DFF_PN0_/CLK``                                   scan_in, scan_out
 =========  ================================================================  ========================================
 
-A reference pin counts only on a propagated clock. The copies propagate every clock when ``::clock_tree_built``
-is 1 before they are read, as the mode's constraints do, and otherwise set_propagated_clock must be given. Each
-port is given its -max and -min delay once, against one clock, because OpenSTA cannot replace an input delay
-that has a reference pin.
+The mode's constraints also serve the flow, which reads them before the clock trees exist and, in mode func, with
+test_mode and scan_en left free so that their nets get buffered. Two switches select this. Clocks are propagated
+only when ``::clock_tree_built`` is 1, and the case analysis of mode func is skipped when FLOW_SCAN_FREE is set.
+The copies describe the routed block instead, as an integrator's STA reads it without either switch. They
+propagate every clock (a reference pin counts only on a propagated clock), hold each mode's case analysis
+unconditionally, and replace the comment on the flow's switch with one on the held pins. Every other command is
+copied unchanged. resolve_sdc.tcl stops without writing a copy when a flow switch (``::env``,
+``::clock_tree_built`` or ``info exists``) is left in it, and ``make sdc-case`` shows this on
+tests/cases/sdc_flow_switch.sdc. Each port is given its -max and -min delay once, against one clock, because
+OpenSTA cannot replace an input delay that has a reference pin.
 
 The copies of run 08 were checked against the mode's constraints in OpenROAD on the final database with the
 sign-off parasitics, one corner loaded at a time as in sign-off. Every port with a budget on core_clk, ro_clk or

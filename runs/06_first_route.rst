@@ -54,15 +54,15 @@ each class::
 - Setup in func misses by 20 ps on two history write-data flops, at the stock tree's 2.1 ns of core_clk skew. The
   trunk of run 08 cuts the skew; the flow's own repair had closed it with estimated parasitics.
 - Shift: the scan_out ports of the rx chains are launched by flops whose scan_clk arrives about 3 ns before the
-  mean of the core tree, against which the ports are timed, and scan_in[11] reaches a history flop early. Both need
-  the scan side of the twelve clock muxes brought together, or delay cells from a hold repair under shift.sdc.
-  flow/scripts/eco_shift_hold.tcl does the latter on a routed database: on this run it found 36 endpoints, the
-  worst -2.66 ns with its own extraction, and inserted 69 delay cells, but the detailed route after it stopped
-  with DRT-1010 (non-orthogonal met3 wires on the east output nets of the existing routing). A second try, with
-  the port nets' wires destroyed, stopped the same way on internal nets (a 13 um met2 wire on net5118 and a met1
-  wire of a core_clk leaf net). The router does not read back some of its own wires from this database, so
-  the next try is the metal-only route: every touched net's wires destroyed and the rest kept. The script is
-  not yet part of the flow.
+  mean of the core tree, against which the ports are timed, and scan_in[11] reaches a history flop early. Both
+  need the scan side of the twelve clock muxes brought together, or delay cells from a hold repair under
+  shift.sdc. flow/scripts/eco_shift_hold.tcl (commit c69c456) does the latter on a routed database: on this run it
+  found 36 endpoints, the worst -2.66 ns with its own extraction, and inserted 69 delay cells, but the detailed
+  route after it stopped with DRT-1010 (non-orthogonal met3 wires on the east output nets of the existing
+  routing). A second try, with the port nets' wires destroyed, stopped the same way on internal nets (a 13 um met2
+  wire on net5118 and a met1 wire of a core_clk leaf net). The router does not read back some of its own wires
+  from this database, so the next try is the metal-only route: every touched net's wires destroyed and the rest
+  kept. The script is not yet part of the flow.
 - The clock-pin slew of 491 ps at tt is on 15 history flops behind one clock gate of the stock tree.
 - The rtl check found the copy engine's header register, whose constant bits synthesis removed; fixed in commit
   3bfc859.

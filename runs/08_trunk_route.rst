@@ -34,11 +34,11 @@ The first ``signoff run`` on this database stopped four netlist checks (rtl, str
                 because a signal with the same name was already created
     FAIL  grid  pins: 48 supply pins are on no net of their kind: core_trunk_root/VGND, ... and 43 more
 
-The trunk script named each net after its driver, and global_connect passed over the trunk inverters, which
-are set not to be touched. Both are fixed in the trunk script (commit c577613, checked on a fresh tree: no
-shared name, no loose supply pin, the same slack). This database was mended by flow/scripts/eco_names_supplies.tcl
-(34 nets renamed, 48 pins joined, layout unchanged) and judged again in full from a checkout of 1899288 with the
-macro pin names of 8512efb (build/signoff/run08fix). Scan shift on the mended netlist: see below.
+The trunk script named each net after its driver, and global_connect passed over the trunk inverters, which are
+set not to be touched. Both are fixed in the trunk script (commit c577613, checked on a fresh tree: no shared
+name, no loose supply pin, the same slack). This database was mended by flow/scripts/eco_names_supplies.tcl of
+commit c577613 (34 nets renamed, 48 pins joined, layout unchanged) and judged again in full from a checkout of
+1899288 with the macro pin names of 8512efb (build/signoff/run08fix). Scan shift on the mended netlist: see below.
 
 Sign-off of the mended database (``signoff run`` in full, both modes, every corner)::
 

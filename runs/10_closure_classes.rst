@@ -48,8 +48,8 @@ The first sign-off attempt stopped at the structure check: five combinational lo
 drivers, at the five scan_out ports that port_buffers.tcl had buffered. The layout was right, but the port's old
 net kept the port's name, so the written netlist assigned the port from the buffer while the buffer read the port
 (the scan shift simulation stopped at chain 0 for the same reason). port_buffers.tcl is fixed (5bfcc26), and
-flow/scripts/eco_port_names.tcl swapped the five pairs of names on the final database and wrote the netlist
-again; the layout is unchanged.
+flow/scripts/eco_port_names.tcl of that commit swapped the five pairs of names on the final database and wrote the
+netlist again; the layout is unchanged.
 
 Sign-off of the mended database (``signoff run`` in full with --record, -j 14, build/signoff/run10), as far as
 it had reported when this record was written::
@@ -97,12 +97,12 @@ detailed routing stopped on DRT-1010 in every try. Each try named fewer nets tha
 stage. The script now takes the wiring off every net with a port or macro pin before the first try and allows
 six tries; that version has not been run.
 
-Power and ir stopped with an error: the parasitics do not fit the layout (instance port_buffer_scan_in\[0\]:A
-not found). The port buffers' instance names, and the nets named after them, carry brackets inside the name
+Power and ir stopped with an error: the parasitics do not fit the layout (instance port_buffer_scan_in\[0\]:A not
+found). The port buffers' instance names, and the nets named after them, carry brackets inside the name
 (port_buffer_scan_in[0]), which the SPEF reads as a bus bit; the 28 nets with partial parasitics are the same 28
-names. port_buffers.tcl now writes port_buffer_scan_in_0 and the like, and eco_port_names.tcl renames the 28 on
-run 10's database (checked on a copy: 28 names mended, no bracketed port-buffer name left in the netlist). The
-parasitics, power and ir checks of the mended database have not been run yet.
+names. port_buffers.tcl now writes port_buffer_scan_in_0 and the like, and eco_port_names.tcl (commit 1a7a4c3)
+renames the 28 on run 10's database (checked on a copy: 28 names mended, no bracketed port-buffer name left in the
+netlist). The parasitics, power and ir checks of the mended database have not been run yet.
 
 The whole run ended (build/signoff/run10, 81 minutes)::
 
@@ -114,7 +114,7 @@ antenna, slack and record fail only on run 09's pending rows, which the run read
 fails under any more. runs/signoff.csv was written by this run's --record.
 
 The renamed database was judged again (``signoff run ... --only parasitics,power,ir``, -j 4, build/signoff/run10b,
-the database and netlist written by eco_port_names.tcl, run 10's GDS)::
+the database and netlist written by eco_port_names.tcl of 1a7a4c3, run 10's GDS)::
 
     parasitics   ss, tt, ff: 0 of 62,458 loaded nets have no or partial parasitics
     power        163.1 mW on the run test=workload, mode func, corner tt_025C_1v80, 100% of 229,713 pins annotated

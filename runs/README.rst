@@ -37,19 +37,66 @@ Run Change                           Stage         WNS (ns)   TNS (ns)   Hold   
 14  (continued, clean rebuild)       signoff       +0.109     0.0        +0.039  0          0       936,104 um2
 15  early core_clk branches (ECO)    ECO (own ext) +0.129     0.0        +0.053  -          0       920,336 um2
 15  (continued)                      signoff       +0.129     0.0        +0.053  0          0       936,010 um2
-16  clean rebuild of 22b7fcb        ECO (own ext) +0.129     0.0        +0.053  -          0       920,336 um2
-17  area recovery (ECO downsizing)  ECO (own ext) +0.032     0.0        +0.041  -          0       873,473 um2
-17  (continued, clean build)        signoff       +0.032     0.0        +0.041  0          0       889,426 um2
+16  clean rebuild of 22b7fcb         ECO (own ext) +0.129     0.0        +0.053  -          0       920,336 um2
+17  area recovery (ECO downsizing)   ECO (own ext) +0.032     0.0        +0.041  -          0       873,473 um2
+17  (continued, clean build)         signoff       +0.032     0.0        +0.041  0          0       889,426 um2
 === ================================ ============= ========== ========== ======= ========== ======= ===============
 
-Records: 01_first_synthesis.rst, 02_first_placement.rst, 03_prefix_compare.rst, 04_placement_closed_sorters.rst,
-05_scratch_route_trees.rst, 06_first_route.rst, 07_majority_target.rst, 08_trunk_route.rst, 09_frozen_rtl.rst,
-10_closure_classes.rst, 11_clock_leaves.rst, 12_clean_build_eco.rst, 13_release.rst (release 1.0, SIGNOFF PASS), 14_late_branches.rst (core_clk at ss: insertion met, skew
-0.642 ns), 15_early_branches.rst (core_clk met at every corner, SIGNOFF PASS), 16_clean_rebuild.rst (run 15 from a clean checkout,
-the same views), 17_area_recovery.rst (routed utilization 47.89%).
 The signoff rows are signoff's own setup slack with extracted parasitics (run 09's utilization is signoff's,
 over the whole core; run 12's ECO row is the ECO stage's own extraction after its reroute, with sign-off's
 rules, and its cell area the hold-buffer report's standard-cell area); the flow rows are the flow's repair
 reports with estimated parasitics, and run 08's placement row is flow/scripts/placed_timing.tcl with ideal
 clocks. The layout picture (layout.png) is drawn by scripts/layout_picture.py from a dump of
 flow/scripts/layout_dump.tcl; the record of each run names the database it shows.
+
+Records
+-------
+
+Each run that decided something has a record with the tool's lines, the diagnosis, the fix that followed and the
+figures before and after.
+
+===  ================================  ==============================================================================
+Run  Record                            Outcome
+===  ================================  ==============================================================================
+01   01_first_synthesis.rst            first synthesis; LINK_FIFO_DEPTH 6, the legal depth nearest the cell estimate
+02   02_first_placement.rst            first placement, ideal clocks
+03   03_prefix_compare.rst             prefix-tree compare, with and without the platform's adder map
+04   04_placement_closed_sorters.rst   placement with the sorter and link fixes, 46.1% utilization placed
+05   05_scratch_route_trees.rst        scratch route for the own scripts (clock trees, hold buffers, scan ports)
+06   06_first_route.rst                first route to GDS with the stock clock tree, first whole sign-off
+07   07_majority_target.rst            majority target rule, stopped at global routing on a timing miss at frame_tag
+08   08_trunk_route.rst                hand-planned core_clk trunk, routed
+09   09_frozen_rtl.rst                 flow of commit aaabd20 on the frozen RTL: 25 checks pass; antenna, electrical,
+                                       slack and clocks missed
+10   10_closure_classes.rst            flow of commit f371394, port-buffer names mended on the routed database: every
+                                       slack item passes; slew at ss on 17 scan_out pins and clock-pin slew at tt
+                                       missed
+11   11_clock_leaves.rst               flow of commit fef76a2: 26 checks pass; one antenna net, one setup endpoint at
+                                       ss (-0.023 ns) and clock-pin slew at tt (156.2 ps on 17 pins) missed
+12   12_clean_build_eco.rst            ``make final`` and ``make eco`` at a5d01f2 from an empty build folder: 28
+                                       checks pass; routing and DRC failed on 1,204 met3 minimum-area faults and one
+                                       met1 spacing fault, because the ECO stage wrote its database after an
+                                       extraction that drops the router's patches
+13   13_release.rst                    release 1.0 (commit 591efe3): SIGNOFF PASS at 1a3890e, core_clk 3.735 / 0.770
+                                       ns at ss; rebuilt from a clean checkout with the same figures
+14   14_late_branches.rst              ECO late-branch step (a1473a3), clean rebuild at aaaf341: SIGNOFF PASS,
+                                       core_clk 3.471 / 0.642 ns at ss (insertion met, skew missed)
+15   15_early_branches.rst             release 1.1 (commit c9b6fce), ECO early-branch step (b340a81): SIGNOFF PASS,
+                                       every clock tree met, routed utilization 48.67%
+16   16_clean_rebuild.rst              run 15 rebuilt from a clean checkout of 22b7fcb, the same views byte for byte
+17   17_area_recovery.rst              release 1.2 (commit b4a1e32), ECO area recovery (6762885): SIGNOFF PASS,
+                                       routed utilization 47.89%
+===  ================================  ==============================================================================
+
+CI runs
+-------
+
+``make ci`` ran in a fresh clone with an empty HOME on eight pinned cores. Both runs passed.
+
+=======  =======  ================================================================================================
+Commit   Minutes  Conditions and figures
+=======  =======  ================================================================================================
+a5d01f2  70       beside a flow run; mutants 29 of 30 and 18 of 20 in control
+591efe3  96       the first commit with the release documents, at low priority beside run 13's clean rebuild (ECO
+                  stage and sign-off run)
+=======  =======  ================================================================================================
