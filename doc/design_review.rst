@@ -155,6 +155,71 @@ Not reached by either review: channel capacity between the macros, scan_clk arri
 against the shift-mode port windows, and mask or depth changes in the middle of a crossing. The last is settled in
 the interface chapter (registers sampled for each phase 7) and exercised by ``+test=commands``.
 
+ECO 1 review
+------------
+
+The plan of release 1.3's ECO (status word 3 bit 30, history full, on release 1.2's routed database) was read
+against the requirements and release 1.2 as landed before the ECO was made, and corrected as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The swept gates of status_word[30]'s old next-state logic are removed start cells, and an except entry
+       that matches nothing fails, so an except list of the new cells alone fails a correct ECO; an in-place
+       upsize overlaps its neighbours and the ECO legalization moves it
+     - serious
+     - except names the new flop (clock_tree), the two swept gates (placement) and the changed nets (layers), each
+       group with its reason; new gates are bounded by cells_added; every start cell is locked during placement
+       and nothing is resized
+     - the ECO configuration's frozen check and goals (runs/18_history_full_eco.rst)
+   * - E2
+     - With ``make signoff`` and ``make views`` left on release 1.2, a miss of the ECO database never shows, and
+       views/ can serve only one release
+     - serious
+     - ``make signoff`` builds both databases and runs both configurations and the own scripts on the ECO's
+       database; ``make views`` writes release 1.3's views, judged by the ECO configuration's rebuilt entries
+     - ``make signoff``, the ECO configuration's rebuilt check (runs/18_history_full_eco.rst)
+   * - E3
+     - The project's ECO stage reroutes the whole block, which moves the clock tree and the slack by more than
+       release 1.2 has to spare
+     - serious
+     - flow/scripts/eco_route_held.tcl routes the changed nets alone and holds every other wire as special wiring;
+       frozen layers met1 to met4 with the ECO's nets excepted, nets_rerouted at most 30
+     - the ECO configuration's frozen layer items and goals, ``make clock-trees`` on the ECO's database
+   * - E4
+     - The bench fails any status record whose word 3 bit 30 is set, which every run past 64 crossings gives
+     - minor
+     - eco/tb.patch checks bit 30 against the expected history-full value
+     - every bench run on the patched copy, ``+test=history``
+   * - E5
+     - A link reset alone is not among the new bit's tests
+     - minor
+     - ``+test=history`` resets one link in mid-traffic and checks the bit before and after
+     - ``+test=history``
+   * - E6
+     - The own scripts' parasitics and hold-report paths default to release 1.2's
+     - minor
+     - the defaults name the ECO's parasitics (build/signoff/octant_concentrator_eco1), and ``make signoff``
+       writes the hold report under build/tests
+     - ``make signoff``
+   * - E7
+     - A new scan flop between a synchronizer's stages, or on chain 10 (ro_clk), fails crossings or shift timing
+     - minor
+     - the new flop joins core_clk chain 12 between two status-writer flops, word4[31] and status_word[31]
+     - ``make scan-shift`` (chain 12 of 2,052 flops), the ECO configuration's crossings and slack checks
+   * - E8
+     - A new configuration has no rows in runs/signoff.csv, so its record check fails
+     - minor
+     - a whole ``signoff run --record`` of the ECO configuration is committed
+     - runs/signoff.csv, runs/18_history_full_eco.rst
+
 Mutant survivors
 ----------------
 

@@ -20,8 +20,24 @@ gds = "$build/results/sky130hd/octant_concentrator/eco1/6_final.gds"
 start = "$build/results/sky130hd/octant_concentrator/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["met1", "via", "met2", "via2", "met3", "via3", "met4"]
-except = []
-reason = "to be filled from the first frozen run"
+except = [
+  # clock_tree: the new capture flop on status_word[30]'s leaf
+  "u_config.u_status.word3_history_full$_DFFE_PP_",
+  # placement: release 1.2's next-state gates of status_word[30], left without a load and swept
+  "u_config.u_status._349_", "u_config.u_status._350_",
+  # layers: the new nets, and their old output nets, gone with the swept gates
+  "eco1_net_0", "eco1_net_1", "eco1_net_2", "eco1_net_3", "eco1_net_4", "eco1_net_5",
+  "u_config.u_status._014_", "u_config.u_status._173_",
+  # layers: nets that gained or lost a pin (cone inputs, the swept gates' inputs, written_count[6], the clock
+  # leaf, the scan enable leaf and the chain hop that the new flop joins)
+  "clknet_eco_split_62", "net6378", "status_word[30]", "u_config.u_status._037_", "u_config.u_status.grant_delay[2]",
+  "u_config.u_status.net6224", "u_config.u_status.net9711", "u_config.u_status.next_word[0]",
+  "u_config.u_status.next_word[1]", "u_config.u_status.next_word[2]", "u_config.u_status.next_word[3]",
+  "u_config.u_status.word4[30]", "u_config.u_status.word4[31]", "u_history.u_queue.written_count[6]",
+  # layers: held nets whose met1 lay over a new cell's pins, routed again
+  "net5428", "record_raw[197]", "u_link1.net4610",
+]
+reason = "Release 1.3 adds one capture flop and five gates and sweeps the two gates of status_word[30]'s old next-state logic (runs/18_history_full_eco.rst). The new flop hangs from status_word[30]'s clock leaf and joins chain 12 ahead of status_word[31]. Only the nets whose pins changed, and three held nets whose met1 lay over a new cell's pins, were routed again; every other wire is held."
 
 # the ECO's own targets
 [[goal]]
