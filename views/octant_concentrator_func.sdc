@@ -11,21 +11,14 @@ set_clock_uncertainty -setup 0.7282 [get_clocks rx_clk*]
 set_clock_uncertainty -setup 0.48 [get_clocks ro_clk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
+set_propagated_clock [all_clocks]
 
-# The flow sets FLOW_SCAN_FREE=1 to leave test_mode and scan_en free, so that the resizer buffers
-# their nets, which reach every scan flop and the twelve clock and reset muxes. Neither carries a
-# clock or an input delay, so the only paths that this adds are the reset bypasses, which the
-# reset bounds below cover.
-if {![info exists ::env(FLOW_SCAN_FREE)] || !$::env(FLOW_SCAN_FREE)} {
-  # functional mode: the clock muxes pass the functional clocks and the reset synchronizers
-  # drive their domains
-  set_case_analysis 0 [get_ports test_mode]
-  # scan_en is held low outside shift, so the scan flops take D and the clock gates follow their enables
-  set_case_analysis 0 [get_ports scan_en]
-}
+# test_mode and scan_en must be static in this mode
+# functional mode: the clock muxes pass the functional clocks and the reset synchronizers
+# drive their domains
+set_case_analysis 0 [get_ports test_mode]
+# scan_en is held low outside shift, so the scan flops take D and the clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
 
 # derates
 set_timing_derate -early 0.95 -cell_delay
@@ -54,12 +47,12 @@ for {set link 0} {$link < 10} {incr link} {
 }
 
 # east, trigger processor
-set_output_delay -clock core_clk -reference_pin [get_pins {u_link1/record_words[108]$_SDFFCE_PP0P_/CLK}] -max 6.5 [get_ports {l1_* l2_*}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_link1/record_words[108]$_SDFFCE_PP0P_/CLK}] -min -0.3 [get_ports {l1_* l2_*}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_link0/record_words[108]$_SDFFCE_PP0P_/CLK}] -max 6.5 [get_ports {l1_* l2_*}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_link0/record_words[108]$_SDFFCE_PP0P_/CLK}] -min -0.3 [get_ports {l1_* l2_*}]
 
 # south, command stream
-set_input_delay -clock core_clk -reference_pin [get_pins {u_link1/record_words[108]$_SDFFCE_PP0P_/CLK}] -max 6.1 [get_ports {cmd_valid cmd_data[*]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_link1/record_words[108]$_SDFFCE_PP0P_/CLK}] -min 0.0 [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_link0/record_words[108]$_SDFFCE_PP0P_/CLK}] -max 6.1 [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_link0/record_words[108]$_SDFFCE_PP0P_/CLK}] -min 0.0 [get_ports {cmd_valid cmd_data[*]}]
 
 # south, readout
 set_input_delay -clock ro_clk -reference_pin [get_pins {u_readout/u_write_pointer_sync/first_stage[1]$_DFF_PN0_/CLK}] -max 7.2 [get_ports ro_ready]

@@ -5,9 +5,7 @@ create_clock -name scan_clk -period 50.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 1.5 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
+set_propagated_clock [all_clocks]
 
 # shift mode: the twelve clock muxes pass scan_clk to every tree
 set_case_analysis 1 [get_ports test_mode]
