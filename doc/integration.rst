@@ -7,18 +7,15 @@ x and 10.88 to 2,080.8 um in y. Every coordinate in this chapter counts from the
 outline. Signals enter and leave on the west, east and south edges, the supplies on the west and east edges, and
 the north edge has no pin.
 
-The figures come from run 15 (runs/15_early_branches.rst): the ECO variant whose second round slows the early
-core_clk branches (commit b340a81), on the base flow and first ECO round of run 14, built from the frozen RTL
-(commit 3bfc859) in an empty build folder. Its whole sign-off in both modes at every corner ended in SIGNOFF PASS
-at commit 0297ebf (build/signoff/run16, with --record). Figures that name run 13 are those of release 1.0 and
-were not read again on run 15. The project's own targets that it misses stand in signoff/pending and are listed at the
-end of this chapter. Floorplan, pins, keep-out and power grid have not changed since run 08; the tables that give
-them were measured on run 10 and name it. Each table names its run and is meant to be replaced as a whole.
-
-Main's database is now run 17 (runs/17_area_recovery.rst, commit 6762885), whose ECO stage gives lightly loaded
-logic gates the smallest master of their family. It keeps run 15's floorplan, pins, placement of every other cell
-and clock-tree structure, and views/ holds its views; the tables of this chapter were not measured again on it.
-Run 17's clock-tree, utilization, hold-buffer and sign-off figures are in its record and in the README.
+Release 1.3 is run 18 (runs/18_history_full_eco.rst): release 1.2's database (run 17, rebuilt from a clean
+checkout) with the history-full ECO, which adds one flop and five gates in the status writer and routes 25 nets,
+every other wire held. views/ holds its views. The scan chain table and the reference registers named in the port budgets are
+run 18's. The ECO configuration's frozen check shows ports, pins, pin order and outline unchanged from release 1.2,
+and ``make check-floorplan`` passes 20 of 20 on run 18 (pin sides, link slices, keep-out, macros, utilization
+47.89%). Floorplan, pins, keep-out and power grid have not changed since run 08, so the tables that give them keep
+their run 10 figures and name it. The clock, budget and power tables still give run 15's figures, since they were
+not measured again on run 18; run 18's clock-tree and sign-off figures are in its record and in the README. Each
+table names its run and is meant to be replaced as a whole.
 
 Pins
 ----
@@ -201,7 +198,9 @@ arrival is nearest the tree's mean at the corner being timed. The constraints ca
 sign-off's SDC library (/opt/signoff/sdc.tcl), which adds that register's clock pin to set_input_delay and
 set_output_delay as -reference_pin once the tree is built. In run 10 at ss this was ``u_clusters/quad_lists[224]``
 at 3.223 ns for core_clk, against a mean of 3.224 ns; in run 15 it is ``u_link0/link_up`` at 3.113 ns, the mean at
-ss. The register differs by corner and run, so the top should
+ss. The hand-off constraints of run 18 (views/) name ``u_link0/record_words[108]`` for core_clk,
+``u_readout/u_write_pointer_sync/first_stage[1]`` for ro_clk and ``u_l1/l1_valid`` for scan_clk, the registers
+nearest each tree's mean over the three corners. The register differs by corner and run, so the top should
 work from the mean figure. For the top, the block's port registers then behave as if clocked at the pin edge plus
 the mean insertion delay of the Clocks table. A top register that captures l2_track, for example, has the 6.5 ns
 budget when its clock arrives at the core_clk pin edge plus 3.113 ns at ss in run 15. Clocked earlier, it loses the
@@ -250,17 +249,19 @@ clock gate takes scan_en as its test enable. flow/scripts/scan_stitch.tcl stitch
 placement, each within one clock tree, ordered by nearest neighbour from its scan_in pin with any falling-edge
 flop first. The five core chains are strips of the core_clk flops from west to east with equal counts.
 
-.. table:: Scan chains (run 10, final database)
+.. table:: Scan chains (run 18, final database, make scan-shift)
 
-   ===========  =========  ===========
-   Chain        Tree       Flops
-   ===========  =========  ===========
-   0 to 9       rx_clk[k]  244 each
-   10           ro_clk     276
-   11 to 15     core_clk   2,051 each
-   ===========  =========  ===========
+   =============  =========  ===========
+   Chain          Tree       Flops
+   =============  =========  ===========
+   0 to 9         rx_clk[k]  244 each
+   10             ro_clk     276
+   11, 13 to 15   core_clk   2,051 each
+   12             core_clk   2,052
+   =============  =========  ===========
 
-The chains hold 12,971 flops. Run 10 has no falling-edge flop and no chain crosses between trees, so no chain needs
+The chains hold 12,972 flops. Chain 12 holds the flop that release 1.3 added
+(u_config/u_status/word3_history_full, between word4[31] and status_word[31]); run 10 to run 17 had 12,971. Run 10 has no falling-edge flop and no chain crosses between trees, so no chain needs
 a lockup latch and the final database contains no latch. Tracing every chain from scan_in[k] to scan_out[k] on run
 10's final database gave the lengths above, each on a single tree. No chain ends on a synchronizer's first stage,
 because the two stages of a synchronizer are stitched as one unit. Every scan port meets a buffer at the pin, 14 of

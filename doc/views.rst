@@ -5,10 +5,11 @@ The octant concentrator is handed to chip integration as one flat hard block wit
 ``make views`` builds the flow to its final stage and then writes the views below to build/handoff.
 ``make handoff`` writes them from the final results as they stand and never starts the flow. The Liberty and
 SPEF views come once for each sign-off corner (ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95), and the
-constraints once for each mode. The text views in views/ were written by ``make views`` from run 17's final database (commit
-6762885, rebuilt from a clean checkout; runs/17_area_recovery.rst); those of release 1.1 came from run 15
+constraints once for each mode. The text views in views/ are release 1.3's, written by ``make views`` from run 18's
+final database, the ECO on release 1.2's (commit a12d113; runs/18_history_full_eco.rst). Those of release 1.2 came
+from run 17 (commit 6762885, rebuilt from a clean checkout; runs/17_area_recovery.rst), those of release 1.1 came from run 15
 (commit b340a81), and those of release 1.0 came from runs 12 and 13 (commit dd98ce7, the same files byte for byte). Sign-off's
-rebuilt check compares them in every whole run. The GDS, the netlist and the SPEF files are not committed.
+rebuilt check of the ECO configuration (signoff/octant_concentrator_eco1.toml) compares them in every whole run. The GDS, the netlist and the SPEF files are not committed.
 
 Views
 -----
@@ -70,9 +71,9 @@ register whose arrival is nearest the mean at every corner at once. Since the de
 clock pin, the budget follows the tree at each corner as the mode's own constraints do.
 
 =========  ================================================================  ========================================
-Clock      Reference pin (run 17, views/)                                    Ports
+Clock      Reference pin (run 18, views/)                                    Ports
 =========  ================================================================  ========================================
-core_clk   ``u_link1/record_words[108]$_SDFFCE_PP0P_/CLK``                   l1_*, l2_*, cmd_valid, cmd_data
+core_clk   ``u_link0/record_words[108]$_SDFFCE_PP0P_/CLK``                   l1_*, l2_*, cmd_valid, cmd_data
 ro_clk     ``u_readout/u_write_pointer_sync/first_stage[1]$_DFF_PN0_/CLK``   ro_ready, ro_valid, ro_data
 scan_clk   ``u_l1/l1_valid$_DFF_PN0_/CLK``                                   scan_in, scan_out
 =========  ================================================================  ========================================
