@@ -12,6 +12,62 @@ Release  Commit   Run  Database
 1.0      591efe3  13   base flow at a5d01f2, ECO stage at bd7899f
 =======  =======  ===  ==============================================================
 
+Release 1.3
+-----------
+
+Release 1.3 gives status word 3 bit 30 a meaning: history full, 1 once the count of framed crossings written since
+the voter's last start has reached 64 (doc/interface.rst, Readout buffer and records). Release 1.2 reads 0 there.
+The change is a functional ECO on release 1.2's routed database, run 18 (runs/18_history_full_eco.rst). The frozen
+RTL, bench, constraints and flow are release 1.2's, so ``make`` still rebuilds release 1.2's database; eco/ holds
+the patches of the RTL, the reference model and the testbench, which ``make eco1-source`` applies to a copy, and
+``make eco1`` runs the ECO stage on release 1.2's final database. The ECO's database was built from commit a12d113
+on a clean rebuild of release 1.2 that repeated run 17 exactly. signoff/octant_concentrator_eco1.toml judges it
+with the same limits, a frozen table against release 1.2's database and the ECO's own goals, and views/ holds its
+views.
+
+The cone is one new core_clk flop (u_config/u_status/word3_history_full, a scan flop on chain 12), five gates of
+the new next-state logic of status_word[30], and written_count[6] of the accept queue carried to them. Two gates
+of release 1.2's logic for that bit were swept. Only the new cells were placed, and only the 25 nets whose pins
+changed or that crossed a new cell's pins were routed again; every other wire is held.
+
+=============================  =======  ======  =============================================================
+Frozen figure                  Goal     Run 18  Note
+=============================  =======  ======  =============================================================
+cells_added                    max 40   6       the flop and five gates
+cells_removed                  10       2       u_config/u_status/_349_ and _350_
+cells_resized                  20       0
+cells_moved                    0        0       every start cell locked during placement
+nets_rerouted                  30       25      23 routed by the ECO stage and the two nets of the swept gates
+=============================  =======  ======  =============================================================
+
+The project's own scripts on run 18's database:
+
+========================================  ======================  =============================================  =====
+Item                                      Target                  Run 18                                         State
+========================================  ======================  =============================================  =====
+scan shift (make scan-shift)              every chain             16 of 16 chains, 12,972 flops (chain 12:       met
+                                                                  2,052)
+four-state reset (make reset-x-eco1)      3 control outputs       3 of 3 known after reset, patched RTL          met
+core_clk tree (make clock-trees)          3.5 ns, 0.6 ns skew     ss 3.486 / 0.572, tt 1.991 / 0.349,            met
+                                                                  ff 1.326 / 0.230 ns
+rx_clk trees, every corner                3.0 ns, 0.5 ns skew     2.089 ns and 0.105 ns at worst (ss)            met
+hold buffers (doc/hold_buffers.rst)       under 8% of cell area   1,717 buffers, 16,296.9 um2, 1.87%             met
+utilization (make check-floorplan)        46% within 2 points     47.89%, 20 of 20 items                         met
+========================================  ======================  =============================================  =====
+
+The clock-tree figures were read on the hand-off's extraction of run 18 (build/handoff), which uses the same
+OpenRCX rules as the sign-off's.
+
+Known limits of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's limits stand (below). The placed WNS of the trial netlist stays open in signoff/pending. The new
+flop's scan path is covered by the scan shift simulation, and the mutants drawn on the patched RTL did not fall on
+the ECO's new logic, so the bench's checks of bit 30 were shown to fail on a copy with the bit held at 0 and one
+with it held at 1 instead. The ECO's held-wiring route leaves the router's own block check with four li1
+minimum-step markers on held nets far from the ECO, which are in release 1.2's database too and which sign-off's
+DRC passes. The tables of the integration notes that give clocks, port budgets and power are still run 15's.
+
 Release 1.2
 -----------
 
@@ -78,6 +134,13 @@ round's early-branch step resized 15 core_clk cells instead of 16 and estimated 
 entries, and both SDC views named another reference register. Setup slack was +0.120 ns and hold slack +0.048 ns
 there, against +0.032 and +0.041 ns in run 17. Earlier versions of the README said that a clean checkout rebuilds
 the database byte for byte. That held on the machine that built it, and not across machines.
+
+A second clean rebuild of b4a1e32, on a third machine of the same kind (runs/18_history_full_eco.rst), printed run
+17's figures at every step, both ECO rounds included, and wrote views byte for byte equal to the committed ones.
+So two machines of three repeat run 17 exactly. The one that did not parted in the first ECO round's detailed
+routing; its logs were not at hand, so the cause was not found, and no flow change was made for it. Between
+machines the figures can therefore move by the amounts above: a core_clk cell of the early-branch step, 2 to 3 ps
+of core_clk insertion at ss, up to 0.09 ns of setup slack, and the reference register of the hand-off SDC.
 
 How to rebuild release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
