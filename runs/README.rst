@@ -40,6 +40,7 @@ Run Change                           Stage         WNS (ns)   TNS (ns)   Hold   
 16  clean rebuild of 22b7fcb         ECO (own ext) +0.129     0.0        +0.053  -          0       920,336 um2
 17  area recovery (ECO downsizing)   ECO (own ext) +0.032     0.0        +0.041  -          0       873,473 um2
 17  (continued, clean build)         signoff       +0.032     0.0        +0.041  0          0       889,426 um2
+18  b4a1e32 rebuilt, history ECO     ECO (frozen)  see rec    see rec    see rec -          0       +6 -2 cells
 === ================================ ============= ========== ========== ======= ========== ======= ===============
 
 The signoff rows are signoff's own setup slack with extracted parasitics (run 09's utilization is signoff's,
@@ -86,6 +87,9 @@ Run  Record                            Outcome
 16   16_clean_rebuild.rst              run 15 rebuilt from a clean checkout of 22b7fcb, the same views byte for byte
 17   17_area_recovery.rst              release 1.2 (commit b4a1e32), ECO area recovery (6762885): SIGNOFF PASS,
                                        routed utilization 47.89%
+18   18_history_full_eco.rst           release 1.2 rebuilt on a third machine (run 17's figures byte for byte), then
+                                       the history-full ECO on its database (a12d113): 6 cells added, 2 swept, 25
+                                       nets routed with every other wire held, frozen and own scripts pass
 ===  ================================  ==============================================================================
 
 CI runs
