@@ -64,3 +64,46 @@ new wiring was then copied into the database net by net. From its report::
 
 Its check of the whole block lists four li1 minimum-step markers on held nets far from the ECO (at y 93 and
 1,500 um); the same four are in release 1.2's database, whose sign-off DRC passes.
+
+Frozen figures and own scripts
+------------------------------
+
+``signoff run signoff/octant_concentrator_eco1.toml --only frozen`` on the ECO's database, against release 1.2's
+(build/signoff/eco1_frozen)::
+
+    figures: cells_added=6 cells_removed=2 cells_resized=0 cells_moved=0 nets_rerouted=25
+
+Ports, pins, pin order and outline show no change. Placement shows the two swept gates, the clock tree the new
+flop, and the layers met1 to met4 the 25 nets of the except list: the 23 that the ECO stage routed and the two
+nets of the swept gates, whose wiring went with them. With that list the check passes 14 of 14 items.
+
+The project's own scripts on the ECO's database:
+
+========================================  ===========================================  ============================
+Script                                    Run 18                                       Run 17
+========================================  ===========================================  ============================
+make scan-shift                           16 of 16 chains, 12,972 flops, chain 12      16 of 16, 12,971 flops
+                                          2,052
+make reset-x-eco1 (patched RTL)           3 of 3 known after reset                     3 of 3 (released RTL)
+make clock-trees, core_clk ss             2.914 / 3.486, skew 0.572, 10,269 sinks      2.914 / 3.486, skew 0.572
+make clock-trees, core_clk tt / ff        1.642 / 1.991, 1.095 / 1.326                 the same
+make check-floorplan                      20 of 20, utilization 47.89%                 20 of 20, 47.89%
+hold buffers (make views)                 1,717, 16,296.9 um2, 1.87% of 873,523 um2    1,717, 1.87% of 873,473 um2
+========================================  ===========================================  ============================
+
+The clock-tree script read the hand-off's extraction (build/handoff), made with the same OpenRCX rules as the
+sign-off's, because the sign-off run's own extraction was not yet written. The core_clk tree is unchanged to the
+picosecond: the clock leaf that the new flop joined was routed again, and its sinks stay inside the tree's spread.
+
+Bench and mutants on the patched copy
+-------------------------------------
+
+eco/tb.patch changes the check of word 3's reserved bits into a check of bit 30 against the history count that the
+bench tracks, and adds ``+test=history`` (ten bench runs in all). ``signoff run --only lock,design,bench`` on the
+patched copy passed 25 of 25 bench items; the mutants drawn on the patched RTL were caught 29 of 30 and 18 of 20
+in control, with the three survivors of release 1.2. None of the drawn mutants fell on the ECO's logic, so the new
+checks were shown to fail on scratch copies instead: with the released RTL (bit 30 always 0) the history run
+failed with 24 errors, such as ``history full 0 with the header 1 cycles after the cycle that counts the 64th
+crossing, expected 1``, and with the bit forced to 1 it failed with ``history full 1 after a restart, expected 0``.
+The first form of the bench counted a crossing at its phase 7 and failed on the patched RTL, which counts it in
+cycle 8 as the history chapter of the specification gives; doc/interface.rst now states that cycle.
