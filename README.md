@@ -7,7 +7,7 @@ an earlier crossing into a readout buffer on every accept. It is one flat sky130
 clocked at 82.4 MHz (core_clk), with ten forwarded 41.2 MHz link clocks, a 62.5 MHz readout clock and a 20 MHz scan
 clock. The specification is doc/spec.rst, and doc/integration.rst and doc/views.rst describe the hand-off.
 
-![routed layout of run 17, with a legend of units and colours](runs/layout.png)
+![routed layout of run 18 (release 1.3), with a legend of units and colours](runs/layout.png)
 
 ## Targets
 
