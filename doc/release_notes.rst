@@ -31,9 +31,9 @@ of release 1.2's logic for that bit were swept. Only the new cells were placed, 
 changed or that crossed a new cell's pins were routed again; every other wire is held.
 
 =============================  =======  ======  =============================================================
-Frozen figure                  Goal     Run 18  Note
+Frozen figure                  At most  Run 18  Note
 =============================  =======  ======  =============================================================
-cells_added                    max 40   6       the flop and five gates
+cells_added                    40       6       the flop and five gates
 cells_removed                  10       2       u_config/u_status/_349_ and _350_
 cells_resized                  20       0
 cells_moved                    0        0       every start cell locked during placement

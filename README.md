@@ -74,7 +74,7 @@ builds the flow, the ECO stage and the hand-off views, and `make signoff` then j
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that .ci/run calls: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, and the bad-input cases of the hold-buffer and Liberty view checks (its measured times are in runs/README.rst) |
+| `make ci` | the test command that .ci/run calls: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, the bad-input cases of the hold-buffer and Liberty view checks, and the ECO configuration's lock, design and bench checks on the patched copy (its measured times are in runs/README.rst) |
 | `make place` | synthesis, floorplan, scan insertion and placement, a database per stage under build/flow |
 | `make cts`, `make route`, `make final` | clock tree, routing, GDS |
 | `make eco` | two repair rounds on the routed database (flow variant eco), which give release 1.2's final database |
