@@ -16,7 +16,15 @@ both ECO rounds equalled run 17's: 13,113 gates downsized (49,276 um2), 473 slew
 buffers), 11 hold buffers, antenna rounds of 82, 4 and 1 nets (152, 8 and 4 diodes), setup +0.117 and hold
 +0.037 ns after the first round, and 16 early-branch cells at 2.918 to 3.445 ns in the second. The hand-off
 views that it wrote (LEF, three Liberty views, both SDC files) are byte for byte release 1.2's committed views.
-So the build repeats on this machine as on run 17's. The clean rebuild on another machine of the same kind parted
+So the build repeats on this machine as on run 17's. A whole ``signoff run signoff/octant_concentrator.toml`` on
+that database (build/signoff/octant_concentrator, 16:43 to 18:58 UTC, seven jobs beside the ECO's runs) ended::
+
+    SIGNOFF PASS octant_concentrator: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with run 17's figures to the last digit: setup +0.032411 ns and hold +0.041268 ns, power 164.17 mW, cell area
+889,426 um2, clock-pin slew 147.786 ps, and its record check passing against runs/signoff.csv. Release 1.2's
+configuration has no rebuilt entry now, since views/ holds release 1.3's views; its rebuilt views were compared by
+hand instead and equal the committed views of b4a1e32. The clean rebuild on another machine of the same kind parted
 in the first round's detailed route (release notes, Known limits of release 1.2); its logs were not available here,
 so the cause of that difference was not found, and the figures that moved there are stated in the release notes.
 
