@@ -61,7 +61,11 @@ OpenRCX rules as the sign-off's.
 Known limits of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2's limits stand (below). The placed WNS of the trial netlist stays open in signoff/pending. The new
+Release 1.3 is not signed off. Its whole sign-off run (build/signoff/run18) failed the antenna check on one net
+that the ECO added, eco1_net_1, from eco1_gate_1 (nor2_2, placed beside its inputs at x 922 um) to eco1_gate_0/A1
+about 100 um east: its met3 side-area ratio is 460.9 against 400. The ECO stage checks no antenna rule on its new
+wiring. A diode at that pin, or eco1_gate_1 placed beside its load, followed by the held route again, is the next
+step; the miss stands in signoff/pending. Release 1.2's limits stand (below). The placed WNS of the trial netlist stays open in signoff/pending. The new
 flop's scan path is covered by the scan shift simulation, and the mutants drawn on the patched RTL did not fall on
 the ECO's new logic, so the bench's checks of bit 30 were shown to fail on a copy with the bit held at 0 and one
 with it held at 1 instead. The ECO's held-wiring route leaves the router's own block check with four li1

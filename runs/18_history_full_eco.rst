@@ -115,3 +115,21 @@ failed with 24 errors, such as ``history full 0 with the header 1 cycles after t
 crossing, expected 1``, and with the bit forced to 1 it failed with ``history full 1 after a restart, expected 0``.
 The first form of the bench counted a crossing at its phase 7 and failed on the patched RTL, which counts it in
 cycle 8 as the history chapter of the specification gives; doc/interface.rst now states that cycle.
+
+Sign-off of the ECO configuration
+---------------------------------
+
+A whole ``signoff run signoff/octant_concentrator_eco1.toml --record`` started at 8dda2bb (build/signoff/run18,
+eight jobs, from 18:02 UTC). Rebuilt (7 of 7: the LEF, Liberty and SDC views and the hold-buffer report equal
+those that make views wrote), lock, design, size, structure, frozen (14 of 14), equiv (the ECO netlist against
+the resynthesized patched RTL, 6 of 6), bench (25 of 25), lvs, crossings and drc passed. Antenna failed::
+
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 1 nets break an antenna rule: eco1_net_1 on met3 at eco1_gate_0/A1 (ratio 460.90, at most 400.00)
+
+eco1_net_1 joins eco1_gate_1 (nor2_2), placed beside its inputs next_word[0] and next_word[1] at x 922 um, to
+eco1_gate_0 (a21o_1) about 100 um east, and the router took it on met3. The ECO stage checks no antenna rule on
+its new wiring; the timing script's whole-block count of one antenna net on the trial database was this net,
+and it was taken there for a net of release 1.2. A diode at eco1_gate_0/A1, or eco1_gate_1 placed beside its
+load, then the held route again, is the next step. The rest of the run had not ended when this record was
+written.

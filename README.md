@@ -14,7 +14,7 @@ clock. The specification is doc/spec.rst, and doc/integration.rst and doc/views.
 Release 1.3 adds history full (status word 3 bit 30) as a functional ECO on release 1.2's routed database: run 18
 (runs/18_history_full_eco.rst), built from commit `a12d113` on a clean rebuild of release 1.2 that repeated run 17
 exactly. Its sign-off configuration is signoff/octant_concentrator_eco1.toml. A whole `signoff run --record` of it
-started at commit `8dda2bb`; its result is not yet in this file, and until then release 1.3 is not signed off.
+started at commit `8dda2bb` and failed antenna on one ECO net (below), so release 1.3 is not signed off.
 Release 1.2 is commit `b4a1e32`, run 17, built by `make` from a clean checkout of commit `6762885`
 (runs/17_area_recovery.rst); a whole `signoff run --record` on it at `69470c0` and a whole `signoff run --release`
 at `851a2a4` both ended in SIGNOFF PASS. Earlier releases are in doc/release_notes.rst and every run in
@@ -34,7 +34,7 @@ the other rows of that column wait for its sign-off run.
 | Port-register skew, core_clk and scan_clk | 0.5 / 1.5 ns | with the sign-off run | 0.192 / 0.429 ns at ss | signoff |
 | Slew, capacitance, port buffers | Liberty and SDC limits | with the sign-off run | no pin over a limit, every corner and mode | signoff |
 | Parasitics | every loaded net extracted | with the sign-off run | every net extracted | signoff |
-| Antenna, DRC, LVS, routing, equivalence | clean | with the sign-off run | clean (DRC without density, SRAMs as black boxes) | signoff |
+| Antenna, DRC, LVS, routing, equivalence | clean | antenna **fails** on eco1_net_1 (460.9 against 400); DRC, LVS, equivalence to the patched RTL pass | clean (DRC without density, SRAMs as black boxes) | signoff |
 | Die area | 6,119,000 to 6,132,000 um2 | with the sign-off run | 6,125,192 um2 (2,928.36 by 2,091.68 um) | signoff goals |
 | Placed cells | about 55,000 (first estimate 35,000) | as release 1.2, 6 cells added by the ECO | 55,266 (833,842 um2), taps apart, run 08 | flow |
 | Placed WNS, ss, ideal clocks | -0.6 ns | as release 1.2, **open** | -0.96 ns, run 08, **open** | flow/scripts/placed_timing.tcl |
@@ -59,7 +59,11 @@ hold-buffer, floorplan, scan-shift and four-state reset scripts pass on its data
 doc/hold_buffers.rst are release 1.3's. A clean rebuild of release 1.2 on this machine repeated run 17 byte for
 byte.
 
-Open: release 1.3's whole sign-off run, which was not finished when this file was written. The placed WNS of the
+Open: release 1.3 is not signed off. Its whole sign-off run (build/signoff/run18, started at `8dda2bb`) had
+passed rebuilt, lock, design, size, structure, frozen, equiv, bench (25 of 25), lvs, crossings and drc, and failed
+antenna on one ECO net: eco1_net_1 reaches a met3 ratio of 460.9 against 400 at eco1_gate_0/A1, because the ECO
+stage repairs no antenna on its new wiring (signoff/pending). The rest of that run had not ended when this file
+was written, so runs/signoff.csv has no rows of release 1.3. The placed WNS of the
 trial netlist stands in signoff/pending. One mutant of 30 and two of 20 control mutants survive the bench, for the
 reasons in doc/design_review.rst (Mutant survivors). Routed utilization, core_clk insertion at ss and setup at ss
 meet their bounds with little room. A clean rebuild on one other machine did not repeat run 17's database
