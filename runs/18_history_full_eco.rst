@@ -129,7 +129,7 @@ the resynthesized patched RTL, 6 of 6), bench (25 of 25), lvs, crossings and drc
 
 eco1_net_1 joins eco1_gate_1 (nor2_2), placed beside its inputs next_word[0] and next_word[1] at x 922 um, to
 eco1_gate_0 (a21o_1) about 100 um east, and the router took it on met3. The ECO stage checks no antenna rule on
-its new wiring; the timing script's whole-block count of one antenna net on the trial database was this net,
-and it was taken there for a net of release 1.2. A diode at eco1_gate_0/A1, or eco1_gate_1 placed beside its
+its new wiring. flow/scripts/eco_timing.tcl had counted one antenna net on the trial ECO database (built on
+release 1.2's 5_route.odb), and that net was not looked up then. A diode at eco1_gate_0/A1, or eco1_gate_1 placed beside its
 load, then the held route again, is the next step. The rest of the run had not ended when this record was
 written.
