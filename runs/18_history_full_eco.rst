@@ -122,7 +122,9 @@ Sign-off of the ECO configuration
 A whole ``signoff run signoff/octant_concentrator_eco1.toml --record`` started at 8dda2bb (build/signoff/run18,
 eight jobs, from 18:02 UTC). Rebuilt (7 of 7: the LEF, Liberty and SDC views and the hold-buffer report equal
 those that make views wrote), lock, design, size, structure, frozen (14 of 14), equiv (the ECO netlist against
-the resynthesized patched RTL, 6 of 6), bench (25 of 25), lvs, crossings and drc passed. Antenna failed::
+the resynthesized patched RTL, 6 of 6), bench (25 of 25), lvs, crossings, drc, parasitics, electrical, slack (45
+of 45, both modes at every corner), corners, macros, power, ir, mutants, exceptions, clocks, sdc and constrained
+passed by 20:01 UTC. Antenna failed::
 
     FAIL  antenna      0 of 1 items passed
             fail nets: 1 nets break an antenna rule: eco1_net_1 on met3 at eco1_gate_0/A1 (ratio 460.90, at most 400.00)

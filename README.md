@@ -60,7 +60,9 @@ doc/hold_buffers.rst are release 1.3's. A clean rebuild of release 1.2 on this m
 byte.
 
 Open: release 1.3 is not signed off. Its whole sign-off run (build/signoff/run18, started at `8dda2bb`) had
-passed rebuilt, lock, design, size, structure, frozen, equiv, bench (25 of 25), lvs, crossings and drc, and failed
+passed rebuilt, lock, design, size, structure, frozen, equiv, bench (25 of 25), lvs, crossings, drc, parasitics,
+electrical, slack (45 of 45, both modes at every corner), corners, macros, power, ir, mutants, exceptions, clocks,
+sdc and constrained, and failed
 antenna on one ECO net: eco1_net_1 reaches a met3 ratio of 460.9 against 400 at eco1_gate_0/A1, because the ECO
 stage repairs no antenna on its new wiring (signoff/pending). The rest of that run had not ended when this file
 was written, so runs/signoff.csv has no rows of release 1.3. The placed WNS of the
