@@ -133,5 +133,8 @@ eco1_net_1 joins eco1_gate_1 (nor2_2), placed beside its inputs next_word[0] and
 eco1_gate_0 (a21o_1) about 100 um east, and the router took it on met3. The ECO stage checks no antenna rule on
 its new wiring. flow/scripts/eco_timing.tcl had counted one antenna net on the trial ECO database (built on
 release 1.2's 5_route.odb), and that net was not looked up then. A diode at eco1_gate_0/A1, or eco1_gate_1 placed beside its
-load, then the held route again, is the next step. The rest of the run had not ended when this record was
-written.
+load, then the held route again, is the next step. The run ended at about 20:15 UTC::
+
+    SIGNOFF FAIL octant_concentrator_eco1 (not signed off): 30 passed; failed: antenna; not applicable: levels, faults, record
+
+With a failed check the run wrote no rows to runs/signoff.csv.

@@ -64,8 +64,8 @@ passed rebuilt, lock, design, size, structure, frozen, equiv, bench (25 of 25), 
 electrical, slack (45 of 45, both modes at every corner), corners, macros, power, ir, mutants, exceptions, clocks,
 sdc and constrained, and failed
 antenna on one ECO net: eco1_net_1 reaches a met3 ratio of 460.9 against 400 at eco1_gate_0/A1, because the ECO
-stage repairs no antenna on its new wiring (signoff/pending). The rest of that run had not ended when this file
-was written, so runs/signoff.csv has no rows of release 1.3. The placed WNS of the
+stage repairs no antenna on its new wiring (signoff/pending). The run ended in SIGNOFF FAIL (30 passed; failed:
+antenna), so runs/signoff.csv has no rows of release 1.3. The placed WNS of the
 trial netlist stands in signoff/pending. One mutant of 30 and two of 20 control mutants survive the bench, for the
 reasons in doc/design_review.rst (Mutant survivors). Routed utilization, core_clk insertion at ss and setup at ss
 meet their bounds with little room. A clean rebuild on one other machine did not repeat run 17's database
