@@ -16,20 +16,3 @@ octant_concentrator,setup_slack_ns,0.032411
 octant_concentrator,synth_cells,51953
 octant_concentrator,timed_endpoints,67272
 octant_concentrator,wire_length_um,4.30726e+06
-octant_concentrator_eco1,bench_crossing_cycles,8
-octant_concentrator_eco1,bench_l1_latency_cycles,12
-octant_concentrator_eco1,cell_area_um2,889476
-octant_concentrator_eco1,core_area_um2,5.99863e+06
-octant_concentrator_eco1,die_area_um2,6.12519e+06
-octant_concentrator_eco1,die_aspect,1.4
-octant_concentrator_eco1,excepted_endpoints,37615
-octant_concentrator_eco1,exceptions,29
-octant_concentrator_eco1,hold_slack_ns,0.041354
-octant_concentrator_eco1,max_delays_ns,12
-octant_concentrator_eco1,multicycles,10
-octant_concentrator_eco1,period_ns,12.1359
-octant_concentrator_eco1,power_mw,164.176
-octant_concentrator_eco1,setup_slack_ns,0.032451
-octant_concentrator_eco1,synth_cells,51941
-octant_concentrator_eco1,timed_endpoints,67278
-octant_concentrator_eco1,wire_length_um,4.30808e+06
