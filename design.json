@@ -180,7 +180,8 @@
       "+test=align",
       "+test=link_errors",
       "+test=accepts",
-      "+test=commands"
+      "+test=commands",
+      "+test=history"
     ]
   },
   "spec": "doc/interface.rst",

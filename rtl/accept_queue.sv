@@ -19,7 +19,8 @@ module accept_queue (
   output logic [5:0]  start_depth,
   output logic [2:0]  start_octant,
   output logic [7:0]  dropped_full,
-  output logic [7:0]  dropped_stale
+  output logic [7:0]  dropped_stale,
+  output logic        history_full
 );
 
   localparam int ENTRIES = 4;
@@ -84,6 +85,8 @@ module accept_queue (
   end
 
   assign full_event = request && !voter_restart && !unwritten && full;
+
+  assign history_full = written_count[6];
 
   // written crossings since the last start
   always_ff @(posedge clk or negedge reset_n) begin

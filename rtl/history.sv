@@ -17,7 +17,8 @@ module history (
   output logic          copy_word_cancel,
   output logic [31:0]   copy_word,
   output logic [7:0]    dropped_full,
-  output logic [7:0]    dropped_stale
+  output logic [7:0]    dropped_stale,
+  output logic          history_full
 );
 
   logic         write_running;
@@ -145,7 +146,8 @@ module history (
     .start_depth    (start_depth),
     .start_octant   (start_octant),
     .dropped_full   (dropped_full),
-    .dropped_stale  (dropped_stale)
+    .dropped_stale  (dropped_stale),
+    .history_full   (history_full)
   );
 
   copy_engine u_copy (

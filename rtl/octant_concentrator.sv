@@ -637,6 +637,7 @@ module octant_concentrator #(
   logic [31:0]   copy_word;
   logic [7:0]    dropped_full;
   logic [7:0]    dropped_stale;
+  logic          history_full;
   logic          status_grant;
   logic          status_request;
   logic          status_word_valid;
@@ -662,7 +663,8 @@ module octant_concentrator #(
     .copy_word_cancel(copy_word_cancel),
     .copy_word       (copy_word),
     .dropped_full    (dropped_full),
-    .dropped_stale   (dropped_stale)
+    .dropped_stale   (dropped_stale),
+    .history_full    (history_full)
   );
 
   readout u_readout (
@@ -698,6 +700,7 @@ module octant_concentrator #(
     .crossing_now     (crossing_now),
     .dropped_full     (dropped_full),
     .dropped_stale    (dropped_stale),
+    .history_full     (history_full),
     .flush_losses     (flush_losses),
     .status_grant     (status_grant),
     .cfg_depth        (cfg_depth),

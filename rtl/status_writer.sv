@@ -12,6 +12,7 @@ module status_writer (
   input  logic [9:0]  cfg_mask,
   input  logic [7:0]  dropped_full,
   input  logic [7:0]  dropped_stale,
+  input  logic        history_full,
   input  logic [7:0]  flush_losses,
   input  logic [7:0]  command_errors,
   output logic        status_request,
@@ -25,6 +26,7 @@ module status_writer (
   logic [29:0] word1;
   logic [29:0] word2;
   logic [30:0] word3;
+  logic        word3_history_full;
   logic [31:0] word4;
 
   // pending request, merged with any further request until granted
@@ -57,6 +59,7 @@ module status_writer (
       word1 <= {link_flags[39:30], link_flags[29:20], link_flags[9:0]};
       word2 <= {link_flags[59:50], link_flags[49:40], link_flags[19:10]};
       word3 <= {voter_running, link_flags[69:60], links_up, cfg_mask};
+      word3_history_full <= history_full;
       word4 <= {dropped_full, dropped_stale, flush_losses, command_errors};
     end
   end
@@ -69,7 +72,7 @@ module status_writer (
     end else if (next_word[1]) begin
       status_word <= {2'b00, word2};
     end else if (next_word[2]) begin
-      status_word <= {word3[30], 1'b0, word3[29:0]};
+      status_word <= {word3[30], word3_history_full, word3[29:0]};
     end else if (next_word[3]) begin
       status_word <= word4;
     end
