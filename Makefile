@@ -126,10 +126,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final
 # the kept guides.
 # The flow's final report and GDS follow. The ECO variant's results are the final ones.
 ECO := $(BUILD)/results/sky130hd/$(DESIGN)/eco
-# release 1.3's database: the functional ECO on release 1.2's final one (mk/eco1.mk), which the
-# hand-off views and the own scripts read
-ECO1 := $(BUILD)/results/sky130hd/$(DESIGN)/eco1
-FINAL := $(ECO1)
+# the final database, which the hand-off views and the own scripts read
+FINAL := $(ECO)
 ECO_REPORTS := $(BUILD)/reports/sky130hd/$(DESIGN)/eco
 ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_clock_tree.tcl flow/scripts/eco_downsize.tcl flow/scripts/tie_padding.tcl constraints/flow_scan.sdc constraints/flow_scan_ports.sdc $(SDC_FILE)
 ECO_CORES := 14
@@ -305,21 +303,16 @@ ci:
 	$(MAKE) scan-shift-placed
 	$(MAKE) hold-buffers-cases
 	$(MAKE) views-case
-	$(MAKE) eco1-source
-	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/ci_eco1
 
-# Release 1.2's flow and its ECO (release 1.3), the hand-off views of 1.3 (which the ECO configuration's
-# rebuilt check compares with views/), both configurations' whole runs, and the
-# project's own scripts on the ECO's database
+# the flow, the hand-off views (which the rebuilt check compares with views/), the whole sign-off
+# run and the project's own scripts on the final database
 signoff: $(HANDOFF)/manifest.sha256
-	$(MAKE) eco1-source
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) || status=1; \
-	signoff run $(ECO1_CONFIG) --out build/signoff/$(DESIGN)_eco1 || status=1; \
 	$(MAKE) scan-shift || status=1; \
-	$(MAKE) reset-x-eco1 || status=1; \
+	$(MAKE) reset-x || status=1; \
 	$(MAKE) clock-trees || status=1; \
-	$(MAKE) hold-buffers HOLD_REPORT=$(TESTS_BUILD)/hold_buffers_eco1.rst || status=1; \
+	$(MAKE) hold-buffers HOLD_REPORT=$(TESTS_BUILD)/hold_buffers.rst || status=1; \
 	$(MAKE) check-floorplan FLOORPLAN_ODB=$(FINAL)/6_final.odb || status=1; \
 	exit $$status
 

@@ -1,6 +1,6 @@
 SCAN_NETLIST ?= $(FINAL)/6_final.v
 ROUTED_ODB ?= $(FINAL)/6_final.odb
-PARASITICS ?= build/signoff/$(DESIGN)_eco1/parasitics
+PARASITICS ?= build/signoff/$(DESIGN)/parasitics
 SRAM_VIEWS ?= $(BUILD)/platform
 HOLD_REPORT ?= doc/hold_buffers.rst
 TESTS_BUILD := build/tests

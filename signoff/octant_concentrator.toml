@@ -74,4 +74,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan flop and stitches sixteen chains; the RTL ties scan_out low, reads no scan_in, and takes scan_en only at the clock gates"
 
-# views/ and doc/hold_buffers.rst hold release 1.3's hand-off, judged under signoff/octant_concentrator_eco1.toml
+# hand-off text views: make views writes them to build/handoff from the final database, and views/
+# and doc/ hold the committed copies
+[[rebuilt]]
+committed = "views/octant_concentrator.lef"
+built = "build/handoff/octant_concentrator.lef"
+
+[[rebuilt]]
+committed = "views/octant_concentrator_*.lib"
+built = "build/handoff/octant_concentrator_*.lib"
+
+[[rebuilt]]
+committed = "views/octant_concentrator_*.sdc"
+built = "build/handoff/octant_concentrator_*.sdc"
+
+[[rebuilt]]
+committed = "doc/hold_buffers.rst"
+built = "build/handoff/hold_buffers.rst"
