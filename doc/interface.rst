@@ -174,8 +174,10 @@ framed crossing produces the L1 word, the L2 lists, a history entry and an accep
 produces none of them, and the voter restarts.
 
 The records that contribute to the sums and lists of a framed crossing are the good normal records of unmasked
-links whose tracks and clusters are in order. The mask is sampled for each phase 7, so a change applies to whole
-crossings.
+links whose tracks and clusters are in order. The mask is sampled for each phase 7, and the qualification at that
+phase 7 uses it. A crossing's words are delivered, and their parity flags set, under the mask of the previous
+phase 7. A link unmasked from a crossing's phase 7 takes part in that crossing without a record, so it is flagged
+sync if the crossing is framed, and is aligned from the next crossing.
 
 Realignment
 ~~~~~~~~~~~
@@ -305,7 +307,8 @@ copy header     [31:28] 0xA, [27:25] octant, [24:19] depth, [18:12] 0, [11:0] cr
 status header   [31:28] 0x5, [27:25] octant, [24:19] depth, [18:12] 0, [11:0] crossing counter when the header is written
 status word 1   [31:30] 0, [29:20] sync, [19:10] timeout, [9:0] parity flags (bit i for link i)
 status word 2   [31:30] 0, [29:20] accept, [19:10] overflow, [9:0] pattern flags
-status word 3   [31] voter running, [30] history full, [29:20] order flags, [19:10] links up, [9:0] mask
+status word 3   [31] voter running (1 from phase 0 of the first crossing after a start until the voter restarts),
+                [30] history full, [29:20] order flags, [19:10] links up, [9:0] mask
 status word 4   [31:24] dropped_full, [23:16] dropped_stale, [15:8] flush_losses, [7:0] command_errors
 =============== ===================================================================================================
 
@@ -337,25 +340,27 @@ logic behind it is in reset, and its valid outputs are low.
 ================= =============================================================================================
 Reset             What it does
 ================= =============================================================================================
-rx_rst_n[i]       Stops link i's writes. The core side stops using the link, which is then not up and does not
-                  take part in framing. After the release and the handshake the link is up again and realigns alone.
+rx_rst_n[i]       Stops link i's writes at once. Three core cycles after the assertion the core side drops the link
+                  and reads no more of its words, and the link is then not up and does not take part in framing.
+                  After the release and the handshake the link is up again, at most 15 core cycles after the
+                  release, and realigns alone.
 core_rst_n        Clears the voter, the pipeline, the history count, the accept queue, the configuration registers
                   (to their reset values), the flags and the counters. l1_valid and l2_valid are low. Commands are
                   not taken. The readout side finishes the record it has started, then discards the rest of the
                   buffer, and resumes once the core side is out of reset and the handshake has completed.
 ro_rst_n          Clears the readout side. ro_valid is low during the reset and until the handshake has completed.
                   The core side aborts a record it is writing and discards the buffer, and counts one flush_losses
-                  event if anything was lost.
+                  event if this loses any part of a record started since the last core reset.
 ================= =============================================================================================
 
 The first record after a flush starts with its header.
 
 A domain leaves reset at the second rising edge of its clock after its reset pin rises, because the release
 passes its synchronizer. After a core reset, command bytes are taken from the cycle after that edge, and a byte
-offered earlier is ignored. After a link reset, words are written again once the link handshake has completed, a
-few cycles of both clocks later. The words before that are not written, and the link then realigns. After a
-readout reset, ro_valid stays low until the flush handshake has completed, and ro_ready has no effect while
-ro_valid is low.
+offered earlier is ignored. After a link reset, the first word written is the one registered at the pins at the
+tenth rising edge of rx_clk[i] after the release. It is written at the eleventh edge, at most 22 core cycles after
+the release, and the words before it are not written. The link then realigns. After a readout reset, ro_valid
+stays low until the flush handshake has completed, and ro_ready has no effect while ro_valid is low.
 
 Scan
 ----

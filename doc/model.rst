@@ -101,8 +101,8 @@ other empty entries by link and position.
 The pattern check looks at the words a test record has delivered, so a late test record is judged on its part.
 Word 0 decides whether a record is a test record. A marker in words 1 to 3 does not by itself make a record bad.
 
-The sync flag is set only at framed crossings. The order and pattern flags are set for every delivered record
-of an unmasked link, whether or not the crossing is framed.
+The sync flag is set only at framed crossings. The pattern check is made on every delivered test record, and the
+order check on every good normal record, of an unmasked link, whether or not the crossing is framed.
 
 A restart drops every queued request except the one whose copy is being written, which is finished. A status
 request that arrives while a status record is being written is a new request, not a merged one.
