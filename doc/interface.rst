@@ -321,7 +321,7 @@ has reached 64, and 0 below. The count saturates at 64. A core reset and a voter
 a readout reset or a link reset alone leave it unchanged. Like every other field, the bit shows the count in the
 cycle the header is written. A crossing is counted in the cycle its record is written to the history (cycle 8,
 while the record bus is valid), so a header written in that cycle of the 64th crossing reads 0 and one written a
-cycle later reads 1. After a voter restart the bit reads 0 from at most 16 cycles after the last framed crossing. Release 1.2 reads 0 in this bit, and release 1.3 brings it in as an ECO.
+cycle later reads 1. After a voter restart the bit reads 0 from at most 16 cycles after the last framed crossing.
 
 Readout port
 ~~~~~~~~~~~~
