@@ -76,6 +76,7 @@ module framing_voter (
   logic [7:0] present;
   logic [7:0] newest;
   logic [2:0] newest_tag;
+  logic [2:0] newest_after;
   logic       single_tag;
 
   assign holders = participating & link_holding;
@@ -91,33 +92,50 @@ module framing_voter (
       end
     end
     newest_tag = '0;
+    newest_after = 3'd1;
     for (int t = 0; t < 8; t++) begin
       newest[t] = present[t] && !present[(t+1)%8] && !present[(t+2)%8] && !present[(t+3)%8]
                && !present[(t+4)%8];
       if (newest[t]) begin
         newest_tag = 3'(t);
+        newest_after = 3'((t+1)%8);
       end
     end
   end
 
-  assign single_tag = present == newest;
+  // at most one tag present, which is then the newest, found from present alone to keep it short
+  always_comb begin
+    single_tag = 1'b1;
+    for (int t = 0; t < 8; t++) begin
+      for (int u = t + 1; u < 8; u++) begin
+        if (present[t] && present[u]) begin
+          single_tag = 1'b0;
+        end
+      end
+    end
+  end
 
   // Where no tag is newest, as with a link that reads four crossings from the others, the target
   // is the lowest held tag. A target that too few links can hold ends with them left out of the
   // next hunt, so either case reaches a start.
-  logic [2:0] lowest_tag;
+  // Links that hold different tags target the record after the chosen tag. A link that holds an
+  // older record then reaches the target as it arrives and not from its storage, so the start
+  // needs no give-up of the target while the earliest link fills. The tag after is encoded
+  // alongside the tag, which keeps an incrementer off the path to frame_tag.
+  logic [2:0] lowest_after;
   logic [2:0] target_tag;
 
   always_comb begin
-    lowest_tag = '0;
+    lowest_after = 3'd1;
     for (int t = 7; t >= 0; t--) begin
       if (present[t]) begin
-        lowest_tag = 3'(t);
+        lowest_after = 3'((t+1)%8);
       end
     end
   end
 
-  assign target_tag = newest != '0 ? newest_tag : lowest_tag;
+  assign target_tag = single_tag ? newest_tag
+                    : newest != '0 ? newest_after : lowest_after;
 
   // The start needs a holder whose marker has just arrived, so that phase 0 comes exactly two cycles
   // after the latest link's marker. When every link holds but none has just arrived, all give up one
@@ -150,17 +168,44 @@ module framing_voter (
   logic holders_majority;
   assign voted_accept = {accept_total, 1'b0} > {1'b0, good_total};
 
-  // a target holder whose storage is full ends the wait, like the time limit
+  // a target holder whose storage is full ends the wait ahead of any start, the time limit after it
+  // The time limit counts from the last link that began to hold. A holder whose words arrive fills
+  // within the limit, so the limit ends only a wait whose holders have stopped, and a holder close
+  // to full never gives up the target at the limit, where it would read a word written again.
   logic [4:0] target_count;
-  logic       target_ends;
+  logic       time_limit;
+  logic       full_holder;
+  logic [9:0] holders_before;
+  logic       new_holder;
 
-  assign target_ends = target_count == 5'd31 || (holders & link_full) != '0;
+  assign time_limit = target_count == 5'd31;
+  assign full_holder = (holders & link_full) != '0;
+  assign new_holder = (holders & ~holders_before) != '0;
 
   // A full holder is left out with the links that do not hold, because its storage may already
   // have been written again and it could not hold the next target.
+  logic [9:0] kept;
   logic [9:0] leaving;
+  logic [3:0] kept_total;
+  logic [3:0] full_total;
+  logic [3:0] waited_total;
+  logic       kept_majority;
+  logic       full_outnumbers;
 
-  assign leaving = participating & ~(holders & ~link_full);
+  assign kept = holders & ~link_full;
+  assign leaving = participating & ~kept;
+  assign kept_total = ones(kept);
+  assign full_total = ones(holders & link_full);
+  assign waited_total = ones(participating & ~holders);
+
+  // The counts of a leave-out at a full holder are taken in the cycle after it, off the path to the
+  // state. Where the holders that it keeps are no majority and the full holders outnumber the links
+  // that do not hold, those links are late for the full holders. They are left out with the kept
+  // holders instead, and the full holders hunt again. Where the holders were too few, the holders
+  // are left out as at the time limit.
+  logic       full_leave;
+  logic [9:0] late_excluded;
+  logic [9:0] early_excluded;
 
   // state
   // frame_tag follows the target tag in every cycle of the hunt, keeps the target until the
@@ -193,6 +238,12 @@ module framing_voter (
       record_accept <= 1'b0;
       record_crossing <= '0;
       holders_majority <= 1'b0;
+      holders_before <= '0;
+      kept_majority <= 1'b0;
+      full_outnumbers <= 1'b0;
+      full_leave <= 1'b0;
+      late_excluded <= '0;
+      early_excluded <= '0;
       unframed <= 1'b0;
       voter_restart <= 1'b0;
     end else begin
@@ -203,6 +254,10 @@ module framing_voter (
       unframed <= 1'b0;
       voter_restart <= unframed || restart_requested;
       holders_majority <= {holders_total, 1'b0} > {1'b0, participating_count};
+      holders_before <= holders;
+      kept_majority <= {kept_total, 1'b0} > {1'b0, participating_count};
+      full_outnumbers <= full_total > waited_total;
+      full_leave <= 1'b0;
 
       // while running, the mask is sampled for every phase 7 and holds until the next one
       if (state != RUN || frame_phase == 3'd6) begin
@@ -225,19 +280,37 @@ module framing_voter (
           end
         end
 
-        TARGET: begin
-          target_count <= target_count + 1'b1;
-          if (!any_participating) begin
+        // A start is withdrawn when a holder is full in its cycle, as a link beyond the skew can make
+        // a holder full only then, with its storage already written again.
+        TARGET, START: begin
+          target_count <= new_holder ? '0 : target_count + 1'b1;
+          if (state == START && !full_holder) begin
+            state <= RUN;
+            excluded <= '0;
+            crossing_now[2:0] <= frame_tag;
+          end else if (full_leave && !kept_majority && (full_outnumbers || !holders_majority)) begin
+            state <= HUNT;
+            excluded <= full_outnumbers ? late_excluded : early_excluded;
+          end else if (!any_participating) begin
             state <= HUNT;
             excluded <= '0;
+          end else if (full_holder) begin
+            state <= TARGET;
+            left_out <= leaving;
+            excluded <= excluded | leaving;
+            late_excluded <= excluded | (participating & ~(holders & link_full));
+            early_excluded <= excluded | holders;
+            full_leave <= 1'b1;
+            frame_skip <= 1'b1;
+            frame_tag <= frame_tag + 1'b1;
+            target_count <= '0;
           end else if (all_holding && fresh_holder) begin
             state <= START;
-            excluded <= '0;
           end else if (all_holding) begin
             frame_skip <= 1'b1;
             frame_tag <= frame_tag + 1'b1;
             target_count <= '0;
-          end else if (target_ends) begin
+          end else if (time_limit) begin
             if (holders_majority) begin
               left_out <= leaving;
               excluded <= excluded | leaving;
@@ -248,15 +321,9 @@ module framing_voter (
               // The few links that held the target cannot hold it long enough for the others, as
               // with a link far out of range whose tag reads newest, so the next hunt goes without them.
               state <= HUNT;
-              excluded <= holders;
+              excluded <= excluded | holders;
             end
           end
-        end
-
-        START: begin
-          state <= RUN;
-          excluded <= '0;
-          crossing_now[2:0] <= frame_tag;
         end
 
         RUN: begin

@@ -286,8 +286,9 @@ module link_front_end #(
   // marker, 4 after a complete record, 5 once the record is too long or suspect. A record is
   // suspect when a word was written again before it was read, a delivered tag bit differs from
   // the crossing counter or a discarded word has odd parity, so that a corrupt tag never leads the
-  // link to keep a wrong marker. After a dropped marker the next prediction is the dropped one plus
-  // 1, whatever the dropped record holds.
+  // link to keep a wrong marker. After a marker dropped outside the run the next prediction is the
+  // dropped one plus 1, whatever the dropped record holds. A marker dropped in the run starts a
+  // record like any other, so a wrong prediction is never carried from drop to drop there.
   logic       suspect;
   logic       forced;
   logic [2:0] position;
@@ -312,7 +313,7 @@ module link_front_end #(
     end else if (consume) begin
       if (drop) begin
         position <= 3'd1;
-        forced <= 1'b1;
+        forced <= !frame_running;
         predicted <= predicted + 3'd1;
       end else if (suspect && !forced) begin
         position <= 3'd5;
@@ -365,8 +366,9 @@ module link_front_end #(
         late_marker = (!phase_zero && match_current) || match_behind;
       end
     end else if (frame_targeting) begin
-      link_holding = match_current && !frame_skip;
-      drop = head_marker && predicted_valid && frame_skip;
+      // a full holder drops at once, so a link left out of the wait never holds past its storage
+      link_holding = match_current && !frame_skip && !full;
+      drop = (head_marker && predicted_valid && frame_skip) || (match_current && full);
       discard = head_valid && !link_holding;
     end else begin
       drop = hunt_drop;
@@ -458,7 +460,8 @@ module link_front_end #(
 
   // per-crossing state
   // A link that is late, or reads a word written again, in two crossings in a row asks the voter for
-  // a restart. It can ask again once it has been good or has come up again. A link that waits for
+  // a restart. It can ask again once it has been good in a framed crossing or has come up again. A
+  // crossing was framed when the voter still runs at the phase 0 after it. A link that waits for
   // the marker of a later crossing is neither. A crossing that is neither good nor failed keeps the
   // failure of the one before, because a marker on the phase 7 boundary can fail every other
   // crossing only.
@@ -504,6 +507,9 @@ module link_front_end #(
         if (phase_zero) begin
           aligned <= deliver;
           delivered <= deliver;
+          if (record_good) begin
+            restart_armed <= 1'b1;
+          end
           if (deliver) begin
             test_record <= head_word[TEST];
             record_accept_bit <= head_word[ACCEPT];
@@ -528,7 +534,6 @@ module link_front_end #(
           failing <= 1'b0;
           if (record_good) begin
             failed_last <= 1'b0;
-            restart_armed <= 1'b1;
           end else if (participating && failed) begin
             failed_last <= !(failed_last && restart_armed);
             if (failed_last && restart_armed) begin
