@@ -181,7 +181,8 @@
       "+test=link_errors",
       "+test=accepts",
       "+test=commands",
-      "+test=history"
+      "+test=history",
+      "+test=framing"
     ]
   },
   "spec": "doc/interface.rst",

@@ -37,6 +37,8 @@ module octant_concentrator_tb;
   localparam int X_TESTBAD = 128;
   localparam int X_ORDER = 256;
   localparam int X_ACCFLIP = 512;
+  localparam int X_TAGNEXT = 1024;
+  localparam int X_TAGSKIP = 2048;
 
   // expectation per link and crossing
   localparam int C_GOOD = 0;
@@ -258,6 +260,10 @@ module octant_concentrator_tb;
     logic [31:0] word;
     faults = fault_at[g][i];
     tag = g[2:0];
+    if ((faults & X_TAGNEXT) != 0)
+      tag = tag + 3'd1;
+    if ((faults & X_TAGSKIP) != 0)
+      tag = tag + 3'd2;
     test = 1'b0;
     if (accept_plan[g] < 0)
       accept_plan[g] = chance(accept_percent) ? 1 : 0;
@@ -1604,6 +1610,7 @@ module octant_concentrator_tb;
   int status_header_g = -1;
   bit status_history_full = 1'b0;
   logic [9:0] status_parity;
+  logic [31:0] last_status [5];
 
   // history count: crossings framed since the voter's last start, saturating at 64
   localparam int HISTORY_CROSSINGS = 64;
@@ -1917,6 +1924,8 @@ module octant_concentrator_tb;
     check_counter("command_errors", EV_COMMAND, w[4][7:0], low, high);
     check_counter("flush_losses", EV_FLUSH, w[4][15:8], low, high);
     check_drops(w[4][31:24], w[4][23:16], low, high);
+    for (int k = 0; k < 5; k++)
+      last_status[k] = w[k];
     $display("status record at cycle %0d: %h %h %h %h %h", high, w[0], w[1], w[2], w[3], w[4]);
   endfunction
 
@@ -3424,6 +3433,134 @@ module octant_concentrator_tb;
     final_check();
   endtask
 
+  // framing faults
+  // A record without a marker, then a record whose tag reads one or two crossings ahead, on a link that
+  // is not aligned and so discards it. The bench expects the link good again from the fourth crossing on.
+  task automatic wrong_tag(int i, int faults, string label);
+    int g;
+    int whole;
+    g = generated_upto[i] + 3;
+    while (g % 8 != 0)
+      g++;
+    fault_at[g][i] |= X_NOMARKER;
+    fault_at[g + 1][i] |= faults;
+    step($sformatf("%s: no marker on link %0d in crossing %0d, its tag reads ahead in crossing %0d", label, i, g,
+                   g + 1));
+    wait_for_crossing(g + 3, 600);
+    whole = 0;
+    for (int j = 0; j < 10; j++) begin
+      int seen;
+      wait_l1(200, seen);
+      if (seen < 0)
+        break;
+      if (l1_data[62:59] == LINKS)
+        whole++;
+      else
+        fail($sformatf("%s: crossing %0d framed with %0d records, link %0d not aligned again", label, seen,
+                       l1_data[62:59], i));
+    end
+    step($sformatf("%s: %0d of the 10 crossings from crossing %0d on framed with all ten records", label, whole,
+                   g + 4));
+  endtask
+
+  // Links 0 to 7 and 9 within 0.3 word, link 8 words_late behind them from power-up. Link 8 must be left
+  // out of the sums and flagged (sync, overflow), and the nine framed in every crossing after at most two
+  // restarts.
+  task automatic late_link_from_power_up(int words_late);
+    int start;
+    int runs;
+    int framed;
+    int first_cycle;
+    logic [31:0] status_sync;
+    logic [31:0] status_overflow;
+    setup_links(0, 0.0);
+    for (int i = 0; i < LINKS; i++) begin
+      rx_phase[i] = 3.0 + 0.03 * i * rx_period;
+      word_offset[i] = 40;
+      word_offset_next[i] = 40;
+    end
+    word_offset[8] = 40 - words_late;
+    word_offset_next[8] = word_offset[8];
+    rx_phase[8] = 3.0 + 0.15 * rx_period;
+    link_maybe_begin(8);
+    restart_allowed = 1'b1;
+    framing_expected = 1'b0;
+    #200;
+    start = core_cycle;
+    release_all_resets();
+    step($sformatf("link 8 %0d words behind the other nine from power-up", words_late));
+    wait_cycles(8 * 48);
+    for (int i = 0; i < LINKS; i++) begin
+      add_event(FL_SYNC, i, start, core_cycle, 1'b0);
+      add_event(FL_OVERFLOW, i, start, core_cycle, 1'b0);
+      add_event(FL_TIMEOUT, i, start, core_cycle, 1'b0);
+    end
+    request_status_and_wait();
+    status_overflow = last_status[2];
+    command_clear();
+    wait_commands();
+    runs = segment_count;
+    framed = 0;
+    first_cycle = -1;
+    start = core_cycle;
+    while (framed < 20 && core_cycle - start < 8 * 24) begin
+      int seen;
+      seen = l1_outputs;
+      @(negedge core_clk);
+      if (l1_outputs != seen) begin
+        if (first_cycle < 0)
+          first_cycle = last_l1_cycle;
+        framed++;
+        if (l1_data[62:59] != LINKS - 1)
+          fail($sformatf("link 8 %0d words late: crossing %0d framed with %0d records, not the nine", words_late,
+                         last_g, l1_data[62:59]));
+      end
+    end
+    step($sformatf("link 8 %0d words late: %0d starts of the voter since power-up, %0d of 20 crossings framed after them",
+                   words_late, segment_count, framed));
+    if (runs > 3 || framed < 20 || segment_count != runs || last_l1_cycle - first_cycle != 8 * 19)
+      fail($sformatf("link 8 %0d words late: the nine not framed in every crossing after at most two restarts",
+                     words_late));
+    request_status_and_wait();
+    status_sync = last_status[1];
+    if (!status_sync[20 + 8] || !status_overflow[10 + 8])
+      fail($sformatf("link 8 %0d words late: sync flag %b after the 20 crossings, overflow flag %b before them",
+                     words_late, status_sync[20 + 8], status_overflow[10 + 8]));
+    restart_allowed = 1'b0;
+  endtask
+
+  task automatic run_framing();
+    int ahead [LINKS];
+    ro_mode = RO_RANDOM;
+    ro_ready_percent = 90;
+    late_link_from_power_up(6);
+
+    // skew of SKEW_MAX words, link 6 the earliest and link 5 the latest
+    for (int i = 0; i < LINKS; i++)
+      ahead[i] = SKEW_MAX * ((15 - i) % 10) / 9;
+    core_reset_with_skews(ahead, 10);
+    link_maybe_end(8, 6);
+    framing_expected = 1'b0;
+    begin
+      int g;
+      wait_l1(500, g);
+    end
+    framing_expected = 1'b1;
+    wait_crossings(10);
+    probe_phase();
+    accept_percent = 10;
+    wrong_tag(6, X_TAGNEXT, "tag one ahead on the earliest link");
+
+    // a core reset brings link 6 back if it is still lost
+    link_maybe_begin(6);
+    core_reset_with_skews(ahead, 10);
+    link_maybe_end(6, 6);
+    check_crossings_after_start(10);
+    wrong_tag(5, X_TAGSKIP, "tag two ahead on the latest link");
+    request_status_and_wait();
+    final_check();
+  endtask
+
   initial begin
     wait (config_ready);
     case (test_name)
@@ -3437,6 +3574,7 @@ module octant_concentrator_tb;
       "accepts": run_accepts();
       "commands": run_commands();
       "history": run_history();
+      "framing": run_framing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

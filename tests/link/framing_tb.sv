@@ -6,6 +6,7 @@ module framing_tb #(
 
   localparam int CORE_HALF = 6068;
   localparam int RX_HALF = 2 * CORE_HALF;
+  localparam int RX_PERIOD = 2 * RX_HALF;
 
   logic       core_clk = 1'b0;
   logic       core_reset_n = 1'b0;
@@ -13,6 +14,7 @@ module framing_tb #(
   logic [9:0] rx_reset_n = '0;
   int         rx_phase [10];
   int         rx_drift [10];
+  int         rx_shift [10];
   logic       stopped [10];
 
   initial begin
@@ -21,10 +23,13 @@ module framing_tb #(
 
   for (genvar i = 0; i < 10; i++) begin : g_clock
     initial begin
+      int half;
       #1;
       #(1000 + rx_phase[i]);
       forever begin
-        #(RX_HALF + rx_drift[i]);
+        half = RX_HALF + rx_drift[i] + rx_shift[i];
+        rx_shift[i] = 0;
+        #(half);
         if (!stopped[i]) begin
           rx_clk[i] = !rx_clk[i];
         end
@@ -39,6 +44,11 @@ module framing_tb #(
   int unsigned sent_words [10];
   logic [31:0] rx_data [10];
 
+  // record faults: no marker in one crossing, another tag in the next
+  int unsigned unmarked [10];
+  int unsigned retagged [10];
+  logic [2:0]  retag [10];
+
   function automatic logic [31:0] make_word(input int unsigned crossing, input int link, input int k);
     logic [27:0] data;
     logic [31:0] word;
@@ -51,9 +61,18 @@ module framing_tb #(
   for (genvar i = 0; i < 10; i++) begin : g_stream
     always @(negedge rx_clk[i]) begin
       int unsigned position;
+      logic [31:0] word;
       sent_words[i]++;
       position = sent_words[i] + 4000 - lag[i];
-      rx_data[i] <= quiet[i] ? 32'h1 : make_word(position / 4, i, position % 4);
+      word = make_word(position / 4, i, position % 4);
+      if (position / 4 == unmarked[i] && position % 4 == 0) begin
+        word[28] = 1'b0;
+      end
+      if (position / 4 == retagged[i] && position % 4 != 0) begin
+        word[29] = retag[i][position % 4 - 1];
+      end
+      word[31] = ^word[30:0];
+      rx_data[i] <= quiet[i] ? 32'h1 : word;
     end
   end
 
@@ -178,6 +197,12 @@ module framing_tb #(
   // cannot tell apart; for them only the tag and the words of their own crossing are checked
   logic [9:0]  aliasing = '0;
 
+  // one link watched from a given crossing on
+  int          watch_link = -1;
+  int unsigned watch_from = 0;
+  int          watch_crossings = 0;
+  int          watch_missed = 0;
+
   always @(posedge core_clk) begin
     cycle++;
     if (voter_restart) begin
@@ -216,6 +241,25 @@ module framing_tb #(
         if (link_masked[i] && record_raw[128*i +: 128] != '0) begin
           fail($sformatf("masked link %0d record not zero", i));
         end
+      end
+      if (watch_link >= 0 && !first && expected_crossing >= watch_from) begin
+        watch_crossings++;
+        if (!record_contribute[watch_link]) begin
+          watch_missed++;
+        end
+      end
+    end
+  end
+
+  // flags and restart requests seen since the last clear of these counts
+  logic [69:0] flags_seen = '0;
+  int          restart_requests [10];
+
+  always @(posedge core_clk) begin
+    flags_seen = flags_seen | link_flags;
+    for (int i = 0; i < 10; i++) begin
+      if (link_restart[i]) begin
+        restart_requests[i]++;
       end
     end
   end
@@ -300,6 +344,331 @@ module framing_tb #(
     end
     if (!voter_running) begin
       fail("voter never started");
+    end
+  endtask
+
+  // Word n of link i leaves its pins at placement_time + arrival[i] + (n - placement_word) rx periods.
+  // Each link takes its new lag and clock shift at its next falling edge.
+  int     arrival [10];
+  longint placement_time;
+  longint placement_word;
+
+  // Watch the whole clock vector, because Icarus can miss the edge of a bit selected by a variable.
+  task automatic falling_edge(input int link);
+    logic last;
+    last = rx_clk[link];
+    forever begin
+      @(rx_clk);
+      if (last && !rx_clk[link]) begin
+        break;
+      end
+      last = rx_clk[link];
+    end
+  endtask
+
+  task automatic place_links();
+    longint word;
+    word = sent_words[0];
+    placement_time = $time;
+    placement_word = word + 4000 - lag[0];
+    for (int i = 0; i < 10; i++) begin
+      longint now;
+      longint due;
+      longint words;
+      falling_edge(i);
+      #1;
+      now = $time;
+      word = sent_words[i];
+      word = word + 4000 - lag[i];
+      due = placement_time + arrival[i] - (now - 1) - (placement_word - word) * RX_PERIOD;
+      words = due / RX_PERIOD;
+      if (due % RX_PERIOD < 0) begin
+        words--;
+      end
+      lag[i] += int'(words);
+      rx_shift[i] = int'(due - words * RX_PERIOD);
+    end
+  endtask
+
+  // every link later by the same amount, with no word lost
+  task automatic shift_links(input int amount);
+    for (int i = 0; i < 10; i++) begin
+      falling_edge(i);
+      #1;
+      rx_shift[i] = amount;
+    end
+    cycles(8);
+  endtask
+
+  // the link's clock stops for a number of rx periods, so its words arrive that much later
+  task automatic hold_clock(input int link, input int words);
+    falling_edge(link);
+    #1;
+    stopped[link] = 1'b1;
+    #(2 * words * RX_HALF + RX_HALF / 2 - 1);
+    stopped[link] = 1'b0;
+  endtask
+
+  // every reset asserted while the links are placed, then the chosen rx resets and the core released
+  task automatic start_placed(input logic [9:0] released);
+    core_reset_n = 1'b0;
+    rx_reset_n = '0;
+    cycles(2);
+    place_links();
+    cycles(4);
+    rx_reset_n = released;
+    cycles(3);
+    core_reset_n = 1'b1;
+  endtask
+
+  int unsigned random_state = 32'h1d87_2b41;
+
+  function automatic int next_random(input int range);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return int'(random_state % range);
+  endfunction
+
+  // every reset released in a random order within three core cycles
+  task automatic release_scattered();
+    int release_ns [11];
+    for (int j = 0; j < 11; j++) begin
+      release_ns[j] = next_random(6 * CORE_HALF / 1000);
+    end
+    for (int t = 0; t <= 6 * CORE_HALF / 1000; t++) begin
+      for (int j = 0; j < 10; j++) begin
+        if (release_ns[j] == t) begin
+          rx_reset_n[j] = 1'b1;
+        end
+      end
+      if (release_ns[10] == t) begin
+        core_reset_n = 1'b1;
+      end
+      #1000;
+    end
+  endtask
+
+  function automatic int unsigned link_crossing(input int link);
+    return (sent_words[link] + 4000 - lag[link]) / 4;
+  endfunction
+
+  function automatic logic [9:0] seen(input int f);
+    return flags_seen[10*f +: 10];
+  endfunction
+
+  task automatic clear_seen();
+    flags_seen = '0;
+    for (int i = 0; i < 10; i++) begin
+      restart_requests[i] = 0;
+    end
+  endtask
+
+  // A record without a marker, then a discarded record whose tag reads ahead, at a skew of DEPTH-2
+  // words with link 6 the earliest and link 5 the latest. The next complete record must teach the
+  // link its tag again, so that it is aligned from the fourth crossing on.
+  task automatic wrong_tag(input int link, input int ahead, input string label);
+    int unsigned crossing;
+    int          waited;
+    for (int i = 0; i < 10; i++) begin
+      arrival[i] = (DEPTH - 2) * RX_PERIOD * ((i + 4) % 10) / 9;
+    end
+    start_placed('1);
+    wait_running(400);
+    cycles(8 * 20);
+    crossing = (link_crossing(link) + 3 + 7) / 8 * 8;
+    reset_counts();
+    clear_seen();
+    expect_gapless = 1;
+    unmarked[link] = crossing;
+    retagged[link] = crossing + 1;
+    retag[link] = 3'(crossing + 1 + ahead);
+    watch_link = link;
+    watch_from = crossing + 4;
+    watch_crossings = 0;
+    watch_missed = 0;
+    waited = 0;
+    while (watch_crossings < 10 && waited < 8 * 30) begin
+      cycles(1);
+      waited++;
+    end
+    watch_link = -1;
+    unmarked[link] = 0;
+    retagged[link] = 0;
+    if (watch_crossings < 10) begin
+      fail($sformatf("%s: %0d of 10 crossings framed from crossing %0d on", label, watch_crossings, crossing + 4));
+    end
+    if (watch_missed != 0) begin
+      fail({$sformatf("%s: link %0d not aligned again, missing from %0d of %0d crossings from crossing %0d on",
+                      label, link, watch_missed, watch_crossings, crossing + 4),
+            $sformatf(" (sync %b, overflow %b, restart requests %0d)", flags_seen[30 + link], flags_seen[40 + link],
+                      restart_requests[link])});
+    end
+    if (restarts != 0) begin
+      fail($sformatf("%s: %0d voter restarts", label, restarts));
+    end
+    for (int i = 0; i < 10; i++) begin
+      if (i != link && contributions[i] != framed) begin
+        fail($sformatf("%s: link %0d contributed %0d of %0d", label, i, contributions[i], framed));
+      end
+    end
+    expect_gapless = 0;
+  endtask
+
+  // Links 0 to 7 and 9 within 0.3 word, link 8 words_late behind them from the start or after a stop
+  // of its clock. Link 8 must be left out and flagged, and the nine framed in every crossing after at
+  // most two restarts.
+  task automatic late_link(input int words_late, input bit mid_run);
+    string label;
+    int    settle_restarts;
+    bit    overflow_late;
+    label = $sformatf("link 8 %0d words late from the start", words_late);
+    if (mid_run) begin
+      label = $sformatf("link 8 falls %0d words behind in mid-run", words_late);
+    end
+    for (int i = 0; i < 10; i++) begin
+      arrival[i] = RX_PERIOD * 3 * i / 100;
+    end
+    arrival[8] = mid_run ? RX_PERIOD * 15 / 100 : words_late * RX_PERIOD + RX_PERIOD * 15 / 100;
+    start_placed('1);
+    if (mid_run) begin
+      wait_running(400);
+      cycles(8 * 10);
+      hold_clock(8, words_late);
+    end
+    reset_counts();
+    clear_seen();
+    cycles(8 * 48);
+    settle_restarts = restarts;
+    overflow_late = flags_seen[48];
+    clear_flags();
+    reset_counts();
+    clear_seen();
+    expect_gapless = 1;
+    cycles(8 * 20);
+    expect_gapless = 0;
+    if (settle_restarts + restarts > 2 || framed != 20) begin
+      fail($sformatf("%s: %0d voter restarts in 68 crossings, %0d of the last 20 framed, voter running %b", label,
+                     settle_restarts + restarts, framed, voter_running));
+    end else begin
+      expect_run(label, 20, 10'h2ff);
+    end
+    if (contributions[8] != 0) begin
+      fail($sformatf("%s: link 8 contributed %0d of %0d", label, contributions[8], framed));
+    end
+    if (!flags_seen[38] || !overflow_late) begin
+      fail($sformatf("%s: link 8 sync flag %b in the last 20 crossings, overflow flag %b before them", label,
+                     flags_seen[38], overflow_late));
+    end
+    if (((seen(3) | seen(4)) & 10'h2ff) != '0) begin
+      fail($sformatf("%s: sync flags %b, overflow flags %b in the last 20 crossings", label, seen(3), seen(4)));
+    end
+  endtask
+
+  // Skew of exactly DEPTH-2 words, links 0 to 2 at the early end within 0.1 word, link 3 at the late
+  // end. No start may leave an overflow flag, whatever the phase of the link clocks.
+  task automatic legal_skew_starts();
+    int flagged;
+    int starts;
+    flagged = 0;
+    starts = 0;
+    arrival[0] = 0;
+    arrival[1] = RX_PERIOD * 5 / 100;
+    arrival[2] = RX_PERIOD * 10 / 100;
+    arrival[3] = (DEPTH - 2) * RX_PERIOD;
+    for (int i = 4; i < 10; i++) begin
+      arrival[i] = (DEPTH - 2) * RX_PERIOD * (i - 3) / 7;
+    end
+    for (int step = 0; step < 24; step++) begin
+      string label;
+      if (step % 2 == 0) begin
+        label = $sformatf("core reset alone, phase step %0d", step / 2);
+        if (step == 0) begin
+          start_placed('1);
+        end else begin
+          // the odd 211 ps keeps these phases off the twelfths that the scattered starts use
+          core_reset_n = 1'b0;
+          shift_links(RX_PERIOD / 12 + 211);
+          cycles(step % 5);
+          core_reset_n = 1'b1;
+        end
+      end else begin
+        label = $sformatf("every reset scattered, phase step %0d", step / 2);
+        for (int i = 0; i < 10; i++) begin
+          arrival[i] += RX_PERIOD * 5 / 12;
+        end
+        core_reset_n = 1'b0;
+        rx_reset_n = '0;
+        cycles(2);
+        place_links();
+        cycles(4);
+        release_scattered();
+      end
+      cycles(2);
+      clear_seen();
+      wait_running(400);
+      cycles(8 * 2);
+      reset_counts();
+      cycles(8 * 10);
+      starts++;
+      expect_run(label, 10, '1);
+      if (seen(4) != '0) begin
+        flagged++;
+        fail($sformatf("%s: overflow flags %b after a start at a skew of %0d words", label, seen(4), DEPTH - 2));
+      end
+    end
+    $display("legal skew: %0d of %0d starts left an overflow flag", flagged, starts);
+  endtask
+
+  // Repeated start at the largest skew: link 0 DEPTH-2 words before link 9, the others within the
+  // first half. Link 9 comes up while the voter waits for a target, so the start is made
+  // without it, and it then asks for a restart. No overflow flag may follow the restart.
+  task automatic repeated_start(input int phase);
+    string label;
+    int    waited;
+    label = $sformatf("repeated start at the largest skew, phase %0d ps", phase);
+    arrival[0] = phase;
+    for (int i = 1; i < 9; i++) begin
+      arrival[i] = phase + (DEPTH - 2) * RX_PERIOD * i / 16;
+    end
+    arrival[9] = phase + (DEPTH - 2) * RX_PERIOD;
+    start_placed(10'h1ff);
+    waited = 0;
+    while (!frame_targeting && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    if (!frame_targeting) begin
+      fail($sformatf("%s: no target wait", label));
+    end
+    rx_reset_n[9] = 1'b1;
+    clear_seen();
+    waited = 0;
+    while (restart_requests[9] == 0 && waited < 8 * 40) begin
+      cycles(1);
+      waited++;
+    end
+    if (restart_requests[9] == 0) begin
+      fail($sformatf("%s: link 9 never asked for a restart", label));
+    end
+    waited = 0;
+    reset_counts();
+    while (restarts == 0 && waited < 16) begin
+      cycles(1);
+      waited++;
+    end
+    if (restarts == 0) begin
+      fail($sformatf("%s: no voter restart after link 9 asked for one", label));
+    end
+    clear_flags();
+    clear_seen();
+    wait_running(400);
+    cycles(8 * 4);
+    reset_counts();
+    cycles(8 * 10);
+    expect_run(label, 10, '1);
+    if (seen(4) != '0) begin
+      fail($sformatf("%s: overflow flags %b after the restart", label, seen(4)));
     end
   endtask
 
@@ -627,6 +996,25 @@ module framing_tb #(
     cycles(8 * 10);
     expect_run("link clock stopped, words lost", 10, '1);
 
+    // a wrong tag in a discarded record
+    $display("failures before the framing fault cases: %0d", failures);
+    wrong_tag(6, 1, "tag one ahead on the earliest link");
+    wrong_tag(5, 2, "tag two ahead on the latest link");
+
+    // one link beyond the absorbable skew behind the others
+    for (int words = DEPTH; words <= DEPTH + 3; words++) begin
+      late_link(words, 1'b0);
+      late_link(words, 1'b1);
+    end
+
+    // starts at the legal skew
+    legal_skew_starts();
+
+    // repeated start at the largest skew, at twelve phases
+    for (int phase = 0; phase < RX_PERIOD; phase += RX_PERIOD / 12) begin
+      repeated_start(phase);
+    end
+
     if (failures == 0) begin
       $display("PASS framing_tb DEPTH=%0d", DEPTH);
       $finish;
@@ -636,7 +1024,7 @@ module framing_tb #(
   end
 
   initial begin
-    #(200_000_000);
+    #(600_000_000);
     $fatal(1, "FAIL framing_tb DEPTH=%0d: time-out", DEPTH);
   end
 
