@@ -20,6 +20,7 @@ module framing_voter (
   output logic        frame_skip,
   output logic [9:0]  link_masked,
   output logic [9:0]  sync_error,
+  output logic [9:0]  skew_error,
   output logic [9:0]  accept_error,
   output logic        record_valid,
   output logic [11:0] record_crossing,
@@ -204,6 +205,7 @@ module framing_voter (
   // holders instead, and the full holders hunt again. Where the holders were too few, the holders
   // are left out as at the time limit.
   logic       full_leave;
+  logic [9:0] late_links;
   logic [9:0] late_excluded;
   logic [9:0] early_excluded;
 
@@ -242,14 +244,17 @@ module framing_voter (
       kept_majority <= 1'b0;
       full_outnumbers <= 1'b0;
       full_leave <= 1'b0;
+      late_links <= '0;
       late_excluded <= '0;
       early_excluded <= '0;
+      skew_error <= '0;
       unframed <= 1'b0;
       voter_restart <= 1'b0;
     end else begin
       frame_phase <= phase_next;
       frame_skip <= 1'b0;
       left_out <= '0;
+      skew_error <= '0;
       record_valid <= 1'b0;
       unframed <= 1'b0;
       voter_restart <= unframed || restart_requested;
@@ -291,6 +296,11 @@ module framing_voter (
           end else if (full_leave && !kept_majority && (full_outnumbers || !holders_majority)) begin
             state <= HUNT;
             excluded <= full_outnumbers ? late_excluded : early_excluded;
+
+            // links left out as late for the full holders lie beyond the skew that storage absorbs
+            if (full_outnumbers) begin
+              skew_error <= late_links;
+            end
           end else if (!any_participating) begin
             state <= HUNT;
             excluded <= '0;
@@ -298,6 +308,7 @@ module framing_voter (
             state <= TARGET;
             left_out <= leaving;
             excluded <= excluded | leaving;
+            late_links <= participating & ~(holders & link_full);
             late_excluded <= excluded | (participating & ~(holders & link_full));
             early_excluded <= excluded | holders;
             full_leave <= 1'b1;

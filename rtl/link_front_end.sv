@@ -13,6 +13,7 @@ module link_front_end #(
   input  logic         frame_skip,
   input  logic         link_masked,
   input  logic         sync_error,
+  input  logic         skew_error,
   input  logic         accept_error,
   input  logic         clear_errors,
   output logic         link_up,
@@ -34,6 +35,10 @@ module link_front_end #(
   localparam int ADDRESS_WIDTH = $clog2(DEPTH);
   localparam int OFFSET = 2 ** (POINTER_WIDTH - 1) - DEPTH;
   localparam int FILL_HIGH = DEPTH - 2;
+
+  // Within the legal skew a link's marker is at most DEPTH/4 crossings ahead of the counter at
+  // phase 0, so a marker held further ahead at phase 0 was predicted from a corrupt tag.
+  localparam int AHEAD_LIMIT = DEPTH / 4;
 
   localparam int MARKER = 28;
   localparam int ACCEPT = 29;
@@ -272,6 +277,7 @@ module link_front_end #(
   logic       match_current;
   logic [2:0] ahead;
   logic       match_ahead;
+  logic       too_far_ahead;
   logic       match_behind;
   logic       phase_zero;
   logic       phase_delivery;
@@ -345,6 +351,7 @@ module link_front_end #(
   assign ahead = predicted - frame_tag;
   assign match_ahead = head_marker && predicted_valid && ahead != 3'd0 && !ahead[2];
   assign match_behind = head_marker && predicted_valid && ahead[2];
+  assign too_far_ahead = match_ahead && ahead > 3'(AHEAD_LIMIT);
   assign phase_zero = frame_phase == 3'd0;
   assign phase_delivery = frame_phase == 3'd2 || frame_phase == 3'd4 || frame_phase == 3'd6;
 
@@ -361,8 +368,8 @@ module link_front_end #(
         late = phase_delivery && !head_valid;
       end else begin
         deliver = phase_zero && match_current && !link_masked;
-        drop = !deliver && match_ahead && full;
-        discard = head_valid && !deliver && !(match_ahead && !full);
+        drop = !deliver && match_ahead && (full || (phase_zero && too_far_ahead));
+        discard = head_valid && !deliver && !(match_ahead && !drop);
         late_marker = (!phase_zero && match_current) || match_behind;
       end
     end else if (frame_targeting) begin
@@ -575,7 +582,7 @@ module link_front_end #(
     flag_set[PATTERN_FLAG] = frame_running && phase_seven && delivered && test_record && pattern_error;
     flag_set[TIMEOUT_FLAG] = timed_out;
     flag_set[SYNC_FLAG] = sync_error;
-    flag_set[OVERFLOW_FLAG] = load && read_stale;
+    flag_set[OVERFLOW_FLAG] = (load && read_stale) || skew_error;
     flag_set[ACCEPT_FLAG] = accept_error;
     flag_set[ORDER_FLAG] = frame_running && phase_seven && record_good && !test_record && disorder;
   end

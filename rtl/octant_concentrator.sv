@@ -212,6 +212,7 @@ module octant_concentrator #(
   logic          frame_skip;
   logic [9:0]    link_masked;
   logic [9:0]    sync_error;
+  logic [9:0]    skew_error;
   logic [9:0]    accept_error;
   logic [9:0]    link_up;
   logic [9:0]    link_active;
@@ -254,6 +255,7 @@ module octant_concentrator #(
     .frame_skip       (frame_skip),
     .link_masked      (link_masked[0]),
     .sync_error       (sync_error[0]),
+    .skew_error       (skew_error[0]),
     .accept_error     (accept_error[0]),
     .clear_errors     (clear_errors),
     .link_up          (link_up[0]),
@@ -286,6 +288,7 @@ module octant_concentrator #(
     .frame_skip       (frame_skip),
     .link_masked      (link_masked[1]),
     .sync_error       (sync_error[1]),
+    .skew_error       (skew_error[1]),
     .accept_error     (accept_error[1]),
     .clear_errors     (clear_errors),
     .link_up          (link_up[1]),
@@ -318,6 +321,7 @@ module octant_concentrator #(
     .frame_skip       (frame_skip),
     .link_masked      (link_masked[2]),
     .sync_error       (sync_error[2]),
+    .skew_error       (skew_error[2]),
     .accept_error     (accept_error[2]),
     .clear_errors     (clear_errors),
     .link_up          (link_up[2]),
@@ -350,6 +354,7 @@ module octant_concentrator #(
     .frame_skip       (frame_skip),
     .link_masked      (link_masked[3]),
     .sync_error       (sync_error[3]),
+    .skew_error       (skew_error[3]),
     .accept_error     (accept_error[3]),
     .clear_errors     (clear_errors),
     .link_up          (link_up[3]),
@@ -382,6 +387,7 @@ module octant_concentrator #(
     .frame_skip       (frame_skip),
     .link_masked      (link_masked[4]),
     .sync_error       (sync_error[4]),
+    .skew_error       (skew_error[4]),
     .accept_error     (accept_error[4]),
     .clear_errors     (clear_errors),
     .link_up          (link_up[4]),
@@ -414,6 +420,7 @@ module octant_concentrator #(
     .frame_skip       (frame_skip),
     .link_masked      (link_masked[5]),
     .sync_error       (sync_error[5]),
+    .skew_error       (skew_error[5]),
     .accept_error     (accept_error[5]),
     .clear_errors     (clear_errors),
     .link_up          (link_up[5]),
@@ -446,6 +453,7 @@ module octant_concentrator #(
     .frame_skip       (frame_skip),
     .link_masked      (link_masked[6]),
     .sync_error       (sync_error[6]),
+    .skew_error       (skew_error[6]),
     .accept_error     (accept_error[6]),
     .clear_errors     (clear_errors),
     .link_up          (link_up[6]),
@@ -478,6 +486,7 @@ module octant_concentrator #(
     .frame_skip       (frame_skip),
     .link_masked      (link_masked[7]),
     .sync_error       (sync_error[7]),
+    .skew_error       (skew_error[7]),
     .accept_error     (accept_error[7]),
     .clear_errors     (clear_errors),
     .link_up          (link_up[7]),
@@ -510,6 +519,7 @@ module octant_concentrator #(
     .frame_skip       (frame_skip),
     .link_masked      (link_masked[8]),
     .sync_error       (sync_error[8]),
+    .skew_error       (skew_error[8]),
     .accept_error     (accept_error[8]),
     .clear_errors     (clear_errors),
     .link_up          (link_up[8]),
@@ -542,6 +552,7 @@ module octant_concentrator #(
     .frame_skip       (frame_skip),
     .link_masked      (link_masked[9]),
     .sync_error       (sync_error[9]),
+    .skew_error       (skew_error[9]),
     .accept_error     (accept_error[9]),
     .clear_errors     (clear_errors),
     .link_up          (link_up[9]),
@@ -581,6 +592,7 @@ module octant_concentrator #(
     .frame_skip     (frame_skip),
     .link_masked    (link_masked),
     .sync_error     (sync_error),
+    .skew_error     (skew_error),
     .accept_error   (accept_error),
     .record_valid   (record_valid),
     .record_crossing(record_crossing),

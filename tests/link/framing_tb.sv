@@ -86,6 +86,7 @@ module framing_tb #(
   logic          frame_skip;
   logic [9:0]    link_masked;
   logic [9:0]    sync_error;
+  logic [9:0]    skew_error;
   logic [9:0]    accept_error;
   logic [9:0]    link_up;
   logic [9:0]    link_active;
@@ -125,6 +126,7 @@ module framing_tb #(
       .frame_skip       (frame_skip),
       .link_masked      (link_masked[i]),
       .sync_error       (sync_error[i]),
+      .skew_error       (skew_error[i]),
       .accept_error     (accept_error[i]),
       .clear_errors     (clear_errors),
       .link_up          (link_up[i]),
@@ -165,6 +167,7 @@ module framing_tb #(
     .frame_skip     (frame_skip),
     .link_masked    (link_masked),
     .sync_error     (sync_error),
+    .skew_error     (skew_error),
     .accept_error   (accept_error),
     .record_valid   (record_valid),
     .record_crossing(record_crossing),

@@ -35,6 +35,7 @@ module link_tb #(
   logic         frame_skip = 1'b0;
   logic         link_masked = 1'b0;
   logic         sync_error = 1'b0;
+  logic         skew_error = 1'b0;
   logic         accept_error = 1'b0;
   logic         clear_errors = 1'b0;
   logic [31:0]  rx_data = '0;
@@ -67,6 +68,7 @@ module link_tb #(
     .frame_skip       (frame_skip),
     .link_masked      (link_masked),
     .sync_error       (sync_error),
+    .skew_error       (skew_error),
     .accept_error     (accept_error),
     .clear_errors     (clear_errors),
     .link_up          (link_up),
