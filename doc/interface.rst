@@ -118,7 +118,9 @@ A tracker follows every word that leaves and predicts the tag of the next marker
 marker and exactly three further words) the predicted tag is that record's tag plus 1. A marker at any other
 position, a record longer than four words, a stale word, a delivered tag bit that differs from the crossing
 counter, or a discarded word with odd parity leaves the prediction invalid until the next complete record. When a
-link gives up a marker it holds, the next prediction is the given-up marker's prediction plus 1. While the link's
+link gives up a marker it holds while the voter hunts or waits for a target, the next prediction is the given-up
+marker's prediction plus 1. A marker given up while the voter runs starts a record like any other, and that record
+gives the next prediction, so a wrong prediction is never carried from one give-up to the next. While the link's
 header timeout has expired the prediction is invalid, because records may have been lost, and it is learned again
 from the next complete record.
 
@@ -139,19 +141,32 @@ After a core reset, and whenever the voter restarts, framing starts again as fol
    holds it. A holding link whose storage, as seen through the synchronized write pointer, holds
    LINK_FIFO_DEPTH - 2 words gives up that record and holds the next marker.
 2. When every participating link holds a marker and they do not all hold the same tag, the voter chooses the
-   target crossing tag T as the newest held tag, the one from which every other held tag is 0 to 3 behind modulo
-   8, or, where no tag is newest in this sense, the lowest held tag. Links holding another tag discard records
-   until they hold the marker predicted as T.
+   target crossing tag T as the tag after the newest held tag, the newest being the one from which every other
+   held tag is 0 to 3 behind modulo 8. Where no tag is newest in this sense, T is the tag after the lowest held
+   tag. Links holding another tag discard records until they hold the marker predicted as T, so a link that held
+   an older record reaches T as it arrives and not from its storage. When every participating link holds the
+   same tag, that tag is T.
 3. Phase 0 of crossing T starts two core cycles after the last participating link's marker of T became its head
    word. This needs the marker of at least one link to be fresh, that is to have become the head word in the
    cycle in which it could first be read. When every link holds T and none is fresh, every link gives up one
-   record and T + 1 is the target.
-4. When the links holding T are a majority of the participating links, and 32 core cycles have passed since T was
-   chosen or a holder's storage is full (LINK_FIFO_DEPTH words), the links not holding T and the holders whose
-   storage is full are left out of this start and flagged (sync), and T + 1 is the target. Without such a
-   majority the start returns to step 1, and the links that held T take no part until the next start. A link
-   whose tag reads newest but which cannot hold it while the others reach it, such as a link resumed many
-   crossings behind, is so left out instead of drawing every start after it.
+   record and T + 1 is the target. No start is made while a holder's storage is full (LINK_FIFO_DEPTH words),
+   and a start decided in the cycle before is withdrawn, so step 4 applies instead.
+4. A holder whose storage is full ends the wait. The links not holding T and the full holders are left out and
+   flagged (sync), every holder gives up T, and T + 1 is the target. One cycle later the voter compares the
+   counts of that cycle. When the holders that were not full are no majority of the participating links and the
+   full holders outnumber the links that did not hold T, the other links are late for the full holders. The start
+   then returns to step 1 with the full holders and without the other links. When the holders of T were no
+   majority, the start returns to step 1 without the links that held T. A link whose tag reads newest but which
+   cannot hold it while the others reach it, such as a link resumed many crossings behind, is so left out
+   instead of drawing every start after it.
+5. When 32 core cycles pass since T was chosen or since a link last began to hold it, without a full holder, the
+   wait ends as well. When the holders of T are a majority of the participating links, the links not holding T
+   are left out and flagged (sync), and T + 1 is the target. Otherwise the start returns to step 1 without the
+   links that held T.
+
+Links left out take no part until the start is made, also across a return to step 1, and every link takes part
+again from phase 0. When no participating link is left, the links left out take part again at once. A link that
+holds T while it is left out gives T up when its storage is full.
 
 The tag has three bits, so a link that is a multiple of eight crossings away from the others, less what its
 storage can absorb, holds a marker that reads as T and is aligned with that other crossing. No check at the link
@@ -186,8 +201,8 @@ LINK_FIFO_DEPTH words while it holds gives the record up. If the marker of the c
 its phase 0, the link is late for that crossing and waits for the next. A marker of one of the four crossings
 before the one in progress also makes the link late. A participating link that is late, or reads a stale word,
 in two crossings without a good record between them requests a restart, because the phase no longer suits it. A
-link requests one restart, and can request another only after it has had a good record or its write side has
-come up again.
+link requests one restart, and can request another only after it has had a good record in a framed crossing or
+its write side has come up again.
 
 Skew
 ~~~~
@@ -198,6 +213,14 @@ framing chapter of the specification. LINK_FIFO_DEPTH is 6 in this block, the le
 cell count nearest 35,000 (see the size record in runs/), so a skew of 4 words is absorbed. At a skew of 5 words the
 earliest link works or reads stale words, depending on the synchronizer, and from 6 words on it always reads
 stale words. Stale words flag overflow and sync and leave the link out of the sums.
+
+When the link beyond the absorbable skew is the latest, the others fill their storage while they wait for its
+marker, and the first of them to become full ends the wait. Where the full holders are most of the links, they
+return to the hunt without the late link and start without it. The late link is then late in every crossing,
+requests its one restart, and after the next start stays out of the sums with its sync flag set at every framed
+crossing. The links that waited for it can read stale words and set their overflow flags before that start. For
+some synchronizer phases the alignment model, with 3 links, finds starts that repeat without framing in this case
+(protocol models chapter, fault Q8).
 
 Voted bits
 ~~~~~~~~~~

@@ -14,19 +14,21 @@ as built, with the head queue of two words.
 
 The rules below marked as corrected differ from the protocol as first drafted. The specification and the RTL
 take the corrected rules, and each counterexample is listed as a directed test at the end of this document.
-The faults Q1 and Q2 found in the RTL's alignment rules are corrected in the RTL, Q3 is removed with Q1, and Q4
-is open.
+The faults Q1 to Q7 found in the RTL's alignment rules are corrected in the RTL. Q8, a case beyond the
+absorbable skew, is open.
 
 Running the models
 ------------------
 
 Rumur 2025.02.02 generates the verifier, which is compiled with ``cc -O2 -mcx16`` and runs on 4 threads.
-``alignment_depth5`` and ``alignment_late`` are copies of ``alignment_queue.m`` with other constants, which
-``mk/model.mk`` writes into the build folder. ``ALIGNMENT_RULES`` sets constants in these three models. By
-default they check the rules of the RTL, and
-``ALIGNMENT_RULES="FULL_LEFT_OUT=false LATE_BEHIND=false FAILURE_KEPT=false"`` gives the rules before the
-corrections of Q1 and Q2, on which those faults were found. ``alignment.m`` is not in the default list and runs
-with ``make model MODEL_NAMES=alignment``.
+``alignment_depth5``, ``alignment_late``, ``alignment_beyond_late`` and ``alignment_beyond_early`` are copies of
+``alignment_queue.m`` with other constants, which ``mk/model.mk`` writes into the build folder.
+``ALIGNMENT_RULES`` sets constants in these models. By default they check the rules of the RTL.
+``ALIGNMENT_RULES="DROP_TEACHES=false FULL_FIRST=false HOLDER_LIMIT=false ARM_FRAMED=false TARGET_AFTER=false
+TARGET_GUARD=false"`` gives the rules before the corrections of Q3 to Q7, and
+``FULL_LEFT_OUT=false LATE_BEHIND=false FAILURE_KEPT=false`` added to them gives the rules before Q1 and Q2, on
+which those faults were found. ``alignment.m`` and the two beyond-the-skew models are not in the default list and
+run with ``make model MODEL_NAMES=...``. The beyond-the-skew models fail (open fault Q8).
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +36,7 @@ with ``make model MODEL_NAMES=alignment``.
    * - model
      - size
      - rules of the RTL
-     - rules before Q1 and Q2
+     - rules before Q3 to Q7
      - run time
    * - ``flush.m``
      - 4-word buffer, 2-word records, pointers modulo 8
@@ -48,26 +50,37 @@ with ``make model MODEL_NAMES=alignment``.
      - below 1 s
    * - ``alignment_queue``
      - 3 links, DEPTH 4, skew up to 2 words in range
-     - 1,899,358 states, 4,739,728 rules fired
-     - fails (Q3) after 1,695,200 states
-     - 53 s, 45 s
+     - 2,282,506 states, 5,715,480 rules fired
+     - 1,908,634 states, 4,765,400 rules fired
+     - 66 s, 54 s
    * - ``alignment_depth5``
      - 3 links, DEPTH 5, skew up to 3 words in range
-     - 3,354,599 states, 8,271,344 rules fired
-     - fails (Q1) after 3,235,312 states
-     - 86 s, 88 s
+     - 3,965,770 states, 9,826,300 rules fired
+     - fails (Q4) after 3,093,893 states
+     - 108 s, 81 s
    * - ``alignment_late``
      - 3 links, DEPTH 7, one link 5 words late
+     - 41,082 states, 94,216 rules fired
      - 30,090 states, 69,672 rules fired
-     - fails (Q2) after 35,408 states
-     - below 1 s, 1 s
+     - 1 s, below 1 s
+   * - ``alignment_beyond_late``
+     - 3 links, DEPTH 5, one link 4 to 5.5 words late
+     - fails (Q8) after 2,134,172 states
+     - fails (Q8)
+     - 64 s
+   * - ``alignment_beyond_early``
+     - 3 links, DEPTH 5, one link 4 to 5.5 words early
+     - fails (Q8) after 315,624 states
+     - fails (Q8)
+     - 10 s
    * - ``alignment.m``
      - 3 links, DEPTH 4, one-word head register
-     - 3,127,850 states, 25,616,432 rules fired
+     - 3,167,152 states, 25,930,848 rules fired
      - not applicable
-     - 112 s
+     - 113 s
 
-A full ``make model`` takes 2 min 51 s with the rules of the RTL, generation and compilation included.
+A full ``make model`` takes 3 min 28 s with the rules of the RTL, generation and compilation included, while a
+place and route job shared the machine.
 
 Common modelling
 ----------------
@@ -195,7 +208,8 @@ link never goes down once it is up. Out-of-range skews and a silent link are onl
 from the start. Link masks, parity errors and walking-pattern errors are not modelled, and the rx clock phase
 drift is represented by the per-word synchronizer delay only. A storage word read in the cycle that it is
 rewritten is treated as overwritten, with its new wrap bit. The phase-7 tag check never decides in the model,
-because the prediction is exact when no bit is corrupted.
+because the prediction is exact when no bit is corrupted. The voter is that of the first draft, without the
+target of the tag after the newest (Q4) and the rules of Q6 and Q7, which the head queue model checks.
 
 Corrected rules
 ^^^^^^^^^^^^^^^
@@ -241,8 +255,10 @@ A7. A realigning link that holds its marker for the next crossing drops it when 
 DEPTH. Without the guard a link that is early by a record or more holds for up to 8 cycles, and its write
 pointer laps the read pointer twice, which the fill and the wrap bit can no longer detect.
 
-A8. After a drop, the next marker's prediction is the dropped marker's prediction plus one. The tag bits of
-the dropped record are not used, because it can hold overwritten words.
+A8. After a drop in HUNT or TARGET, the next marker's prediction is the dropped marker's prediction plus one. The
+tag bits of the dropped record are not used, because it can hold overwritten words. A record dropped while
+realigning in RUN is passed to the tracker like any other, so its own words give the next prediction (Q5). With
+exact tags in the model both give the same prediction.
 
 A9. The skew that the FIFO absorbs is a difference of arrival times of at most DEPTH-2 rx periods, with the rx
 clock phase included. Links DEPTH-2 whole words apart whose rx clocks differ in phase by one core cycle or more
@@ -260,10 +276,11 @@ Phase 0 is the cycle after the voter sees all holders, which is 2 cycles after t
 readable. Links outside the vote (timed out) keep draining their storage, so that a marker clears their
 timeout again.
 
-The RTL takes these rules with three differences, which ``alignment_queue.m`` checks. A leave-out (A1) moves the
+The RTL takes these rules with four differences, which ``alignment_queue.m`` checks. A leave-out (A1) moves the
 target to T+1 with every holder giving up T, instead of starting at once. The hunt (A5) drops at a fill of
 DEPTH-2 taken from the previous cycle, and a dropping link reports the next tag. The start has a cycle of its own
-(phase 7), so phase 0 comes 2 cycles after the latest marker became the head word.
+(phase 7), so phase 0 comes 2 cycles after the latest marker became the head word, and a full holder withdraws
+it. Where the held tags differ, the target is the tag after the chosen one.
 
 Link alignment with the head queue
 ----------------------------------
@@ -274,10 +291,12 @@ DEPTH slots, the synchronized write pointer with a delay of 2 or 3 core cycles c
 queue of two words with a stale flag for each word, the fresh-marker registers, the tag tracker (position,
 forced prediction, tag bits and predicted tag), the dropping register, the header timeout and the record and
 restart registers. The fill is full at DEPTH, reported to the voter in the same cycle and used by the link one
-cycle later, and high at DEPTH-2, used one cycle later in the hunt. The voter has the hunt, target, start and run
-states, the target tag over holding and dropping links (the newest, else the lowest), frame_skip, the target
-count, the mask of links left out (also the holders of a target that found no majority, EXCLUDE_HOLDERS),
-the holder majority of the previous cycle, the phase and the low three bits of the crossing counter. The header
+cycle later in the target, start and run states, and high at DEPTH-2, used one cycle later in the hunt. The voter
+has the hunt, target, start and run states, the target tag over holding and dropping links (the tag after the
+newest, else after the lowest, where the tags differ), frame_skip, the target count with its restart at a new
+holder, the mask of links left out (also the holders of a target that found no majority, EXCLUDE_HOLDERS), the
+holders and the holder majority of the previous cycle, the registered counts of a leave-out at a full holder and
+the two masks that its following cycle can take, the phase and the low three bits of the crossing counter. The header
 timeout and the target wait are 32 cycles as in the RTL. Words carry their crossing number modulo 8 and their
 position. A word is stale when its slot was written again before it was read, and the lap bit shows an odd
 number of rewrites only, as in the RTL.
@@ -286,7 +305,9 @@ The starting states are those of ``alignment.m``. Link 0 arrives first, links 1 
 cycles later, the first word can be at any position of a record, a link can start down and come up once at any
 later cycle, and link 0 can be silent. A skew is in range when the arrival times differ by at most 2(DEPTH-2)
 core cycles. ``alignment_late`` starts links 0 and 1 together at DEPTH 7 and brings link 2 up at any later cycle,
-5 words after them.
+5 words after them. ``alignment_beyond_late`` starts links 0 and 1 within one core cycle and link 2 4 to 5.5 words
+after them at DEPTH 5, all up from the start, and ``alignment_beyond_early`` starts link 0 4 to 5.5 words before
+links 1 and 2, which lie within 1.5 words of each other.
 
 .. list-table::
    :header-rows: 1
@@ -313,36 +334,46 @@ core cycles. ``alignment_late`` starts links 0 and 1 together at DEPTH 7 and bri
        DEPTH 7) of the start or of a link coming up
      - invariant
      - in range
+   * - the two links within the skew are good at one framed crossing in every 240 core cycles
+     - invariant
+     - ``alignment_beyond_late`` and ``alignment_beyond_early``
 
-``EVERY_READ=true`` extends the fourth check to every word that enters a head queue. Covers confirm that a link
+The fourth check covers every word that enters a head queue (``EVERY_READ``, false limits it to delivered
+words). Covers confirm that a link
 coming up late ends aligned, that an out-of-range link is framed out, that a stale word reaches a head queue,
 that a silent link is left out, that a restart is requested, that a link is left out of a start, that a record
 is given up in the hunt and that the target moves on. In ``alignment_late`` only the first cover and the
 restart apply.
 
-With the rules of the RTL, three changes to the model were each run once to see that the checks are not vacuous.
-Without the dropping report the hunt cycles forever (links 0 and 1 together, link 2 three core cycles later).
-With a head queue of one word, a link in range fails again after its restart. With the fresh-marker condition
-removed no check fails at DEPTH 4 or 5, so the model does not show that rule to be needed.
+Changes to the model were each run once to see that the checks are not vacuous. Without the dropping report the
+hunt cycles forever (links 0 and 1 together, link 2 three core cycles later). With a head queue of one word, a link
+in range fails again after its restart. With the fresh-marker condition removed no check fails at DEPTH 4 or 5, so
+the model does not show that rule to be needed. With the rules of the RTL and ``TARGET_AFTER=false`` alone,
+``alignment_depth5`` fails the check on every read (Q4) after 3,235,517 states. With ``TARGET_GUARD``,
+``HOLDER_LIMIT``, ``FULL_FIRST`` or ``ARM_FRAMED`` false alone, ``alignment_queue`` passes (2,257,892, 2,285,400,
+2,234,032 and 2,275,548 states), and so does ``alignment_depth5`` without ``TARGET_GUARD`` (3,942,456 states). The
+model therefore shows the rule of Q4 to be needed and not the others, which the directed tests of Q1, Q5 and Q6
+and the reasons given with each rule support.
 
 The model confirms the following rules of the RTL. The hunt threshold of DEPTH-2 with the
 dropping report does not livelock at a skew of DEPTH-2. The two-word queue delivers every word of an in-range
 link before it is written again. The three-crossing window and the drop at full while realigning keep every
 write pointer within two laps.
 
-A variant in which link_full is registered, so that the voter sees the full threshold one cycle later in the
-target state, also passes all three models (1,887,732, 3,385,215 and 30,090 states). The model does not check
-that a link taking part reads no stale word in the target state, and the directed test of Q1 fails with that
-variant at DEPTH 6, 8 and 12. A holder one word behind the full holder is not full at the leave-out and then reads
-its next word one cycle later, after it was written again. link_full therefore stays combinational.
+link_full stays combinational. With the full threshold registered, so that the voter sees it one cycle later in
+the target state, the models pass, but the directed test of Q1 fails at DEPTH 6, 8 and 12. A holder one word
+behind the full holder is not full at the leave-out and then reads its next word one cycle later, after it was
+written again.
 
 The model leaves out the following. A link never goes down once it is up. Masks, parity and walking-pattern
 errors, accept bits, error flags, sync and accept errors and the record bus are not modelled, so the suspect rule
-of the tracker is exercised by stale words and tag errors only. DEPTH is 4, 5 and 7 against 6 to 12, there are 3
+of the tracker is exercised by stale words and tag errors only. No tag bit is ever wrong in the model, so a wrong
+but valid prediction (Q5) does not occur in it. DEPTH is 4, 5 and 7 against 6 to 12, there are 3
 links against 10, and crossing numbers are kept modulo 8 only. The Gray code is not modelled, its lag is. The rx
 clock phase drift is represented by the per-word synchronizer delay only, and a slot read in the cycle that it is
 rewritten counts as stale. Out-of-range skews and a silent link are checked only with all links up from the
-start, and a link more than a record late only at DEPTH 7 with one skew.
+start, a link more than a record late only at DEPTH 7 with one skew, and a link beyond the skew only at DEPTH 5
+with 3 links, where each framed crossing needs both other links good.
 
 Faults of the first RTL rules
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -379,20 +410,65 @@ only for participating links, so a link that was left out and then holds the new
 rest of the wait, up to 32 cycles. At DEPTH 4, with links 0, 1 and 2 arriving 0, 0 and 4 core cycles apart, every
 synchronizer delay at 3 cycles and link 0 coming up in the target state, link 2 is left out, holds, and its write
 pointer passes the read pointer twice (9 unread words in 4 slots). The lap bit then shows overwritten words as
-valid. With the change of Q1 the model no longer reaches this at DEPTH 4 or 5. A guard of its own (left-out
-holders counted in the full condition) has not been checked.
+valid. With the change of Q1 the model no longer reaches this at DEPTH 4 or 5, with the rules of the RTL either.
+It reaches it again at DEPTH 4 when drops in the target state learn their tag from the dropped record, a variant
+of Q5 that the RTL does not take. Corrected rule (``TARGET_GUARD``), taken by the RTL as a guard of its own: a link
+that holds the target's marker in the target or start state drops it once its own full threshold (of the previous
+cycle) is reached, whether it takes part or not.
 
 Q4. At the largest skew a link in range reads a stale word when a start is repeated. At DEPTH 5, links 0, 1 and
-2 arrive 0, 4 and 6 core cycles apart and link 2 comes up in the target state. With the changes of Q1 and Q2, the
-start is made without link 2, which is then late twice and requests a restart. In the hunt that follows, link 2
-holds an older record than links 0 and 1 while its storage fills behind it. The voter targets the newer tag T and
-link 2 discards its record at one word per cycle, so its marker of T is already stored when it reaches it and is
-not fresh. Every link holds T and none is fresh, the target moves to T+1, and link 0, three words before link 2,
-reads a stale word and sets its overflow flag. No stale word is delivered and the links align within the bound,
-but the margin that the specification derives does not hold here. ``EVERY_READ=true`` shows it. No rule change
-has been checked, and the fault is open. Its cost is one stale word read by the earliest link within the legal
-skew, which sets that link's overflow flag. The stale word is never delivered, so no wrong data reaches the
-record bus, and the links align within the bound.
+2 arrive 0, 4 and 6 core cycles apart and link 2 comes up in the target state. The start is made without link 2,
+which is then late twice and requests a restart. In the hunt that follows, link 2 holds an older record than links
+0 and 1 while its storage fills behind it. The voter targets the newer tag T and link 2 discards its record at one
+word per cycle, so its marker of T is already stored when it reaches it and is not fresh. Every link holds T and
+none is fresh, the target moves to T+1, and link 0, three words before link 2, reads a stale word and sets its
+overflow flag. Corrected rule (``TARGET_AFTER``), taken by the RTL: where the held tags differ, the target is the
+tag after the newest (after the lowest where no tag is newest). Link 2 then discards its stored records and reaches
+the target as it arrives, fresh, and links 0 and 1 give up T at once. With the check on every read, the model
+passes at DEPTH 4 and 5 and in ``alignment_late``, and without the rule it fails at DEPTH 5 as above.
+
+Q5. A wrong but valid prediction is carried from give-up to give-up. A link whose prediction points one to three
+crossings ahead holds each marker in run until its storage is full, drops it and predicts the dropped prediction
+plus 1, so it stays ahead, is never aligned and never fails. Corrected rule (``DROP_TEACHES``), taken by the RTL: a
+marker dropped in run starts a record like any other, whose words give the next prediction. Drops in the hunt, the
+target and the start state keep the dropped prediction plus 1. Those states end in a delivery, whose tag bits are
+checked, or in the run, and a holder one word behind a full holder can read a stale word after a leave-out, which
+would lose it the next target if its drop learned from the record. The model has no wrong tag bits and does not
+reach Q5. It shows that the rule costs no check.
+
+Q6. A late link a little beyond the absorbable skew stops framing of all links. The others hold the target and
+fill while they wait for it. Where the late link's marker arrives in the cycle before the others become full, the
+start is made with their storage written again, the crossing has a good record on the late link only, and the
+voter restarts. Where the others become full first, the leave-out takes every full holder, which can be every
+link but the late one, and with the late link alone left the wait ends and the exclusions are cleared. A good
+record in the unframed crossing also arms the late link's next restart. Corrected rules (``FULL_FIRST`` and
+``ARM_FRAMED``), taken by the RTL. The full-holder check comes ahead of the start, and a start is withdrawn in its
+own cycle when a holder is full. In the cycle after a leave-out at a full holder, when its holders that were not
+full are no majority of the participating links and its full holders outnumber its links that did not hold, the
+voter hunts again with the full holders and without the other links, which stay out until the next start.
+Exclusions accumulate across the hunts of one start. A good record arms another restart only in a framed
+crossing. The two beyond-the-skew configurations fail with these rules and with the rules before Q3 to Q7 (Q8),
+so the model does not show the rules to be needed. The directed test with one link six words late at DEPTH 6
+does.
+
+Q7. The time limit of a wait makes a holder close to full give up the target. With the target one record later
+(Q4), the directed test of Q1 at DEPTH 12 reaches the 32-cycle limit one cycle before link 1 becomes full, and link
+1 reads a stale word after giving up. Corrected rule (``HOLDER_LIMIT``), taken by the RTL: the limit counts from
+the choice of T and again from each cycle in which a link begins to hold T. A holder whose words arrive becomes
+full within the limit, so the limit only ends a wait whose holders have stopped or that has none. The model has
+DEPTH 4 to 7, where a holder becomes full long before the limit, and does not reach Q7.
+
+Q8 (open). With one link beyond the absorbable skew, the two other links are not always framed. In
+``alignment_beyond_late`` (DEPTH 5, link 2 four to five and a half words after links 0 and 1) the voter restarts
+in a repeating pattern with the same synchronizer delays in every round. In one pattern the start is made while
+links 0 and 1 are at a fill of DEPTH-1, one cycle before they become full, they read stale words after the start,
+and only link 2 is good. In another, link 1 is left out as the first full holder, link 0 becomes full at the
+start with link 2, the start is withdrawn, and link 0 starts alone, so that the first crossing has one good
+record of 3. In ``alignment_beyond_early`` (link 0 four to five and a half words early) link 0 reads stale words
+and link 2 is not yet aligned in the first crossing, so that only link 1 is good. Both configurations fail their
+framing bound with the rules before and after Q3 to Q7. With 3 links every framed crossing needs both links within
+the skew. The directed tests of Q6, with 10 links, frame every crossing after one restart, but the model does not
+show that such a pattern cannot repeat with 10 links.
 
 Directed tests
 --------------
@@ -444,7 +520,7 @@ differences between links in rx words.
    cycle unmask link 0 and send it a record without markers, so that it cannot hold the target. The wait ends at
    link 1's full storage. No link that takes part may read a stale word in the target state, and after the start
    all 10 links must be good. With the first rules link 1 stays in and reads stale words, at DEPTH 6, 8 and 12.
-   The repeating pattern of the model is not reproduced in the testbench.
+   The repeating pattern of the model is not reproduced in the testbench. At DEPTH 12 the same case covers Q7.
 #. Link more than a record late (Q2). With links 0 to 8 aligned and equal skews, release rx_rst_n[9] so that
    link 9 arrives 5 words after the others (4 at DEPTH 6), with its rx clock in the same core cycle as the latest
    of them. Link 9 must request one restart and then be good, with no sync or overflow flag. With the first rules
@@ -452,5 +528,12 @@ differences between links in rx words.
    3 core cycles in turn (``FAILURE_KEPT`` alone) is checked in the model only.
 #. Repeated start at the largest skew (Q4). Start with link 0 four words before link 9, release rx_rst_n[9] in the
    target state so that the start is made without it, and let link 9 request its restart. No overflow flag may be
-   set after the restart on a link within the legal skew. While Q4 is open the RTL can set link 0's, so this
-   case is not in the testbench.
+   set after the restart on a link within the legal skew.
+#. Wrong tag on a framed link (Q5). With ten clean links framed at a skew of 4 words at DEPTH 6, clear the marker
+   bit of one record of the earliest link (with even parity), and let its next record carry the tag of the
+   crossing after it in words 1 to 3. The link must be aligned again within a few crossings. The same with the tag
+   two crossings ahead on the latest link, and at DEPTH 12 with the tag one ahead on the earliest link.
+#. Late link beyond the skew (Q6). At DEPTH 6, nine links within 0.3 word of each other and one link 6 to 9
+   words later, from power-up and after the late link falls behind in mid-run. The late link must stay out of the
+   sums with its sync flag set, and the nine must frame every crossing after at most a couple of restarts. At
+   DEPTH 12 the same with 12 to 15 words.

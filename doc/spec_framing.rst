@@ -133,10 +133,14 @@ Position Meaning
 A record is suspect when one of its words is stale, when a delivered word's tag bit differs from the crossing
 counter, or when a discarded word has odd parity, because its tag could then be wrong and a wrong prediction can
 make the link keep a marker for up to three crossings. A delivered word with odd parity and a correct tag bit does
-not make the record suspect. When a link gives up (drops) a held marker, the next prediction is the dropped
-marker's prediction plus 1, whatever the words of the dropped record hold, since they may be stale. While the
-header timeout has expired the tracker is held at position 0, because a link whose words stopped may have lost
-records, and a held and dropped marker would otherwise carry the wrong tag on from drop to drop (finding T1).
+not make the record suspect. When a link gives up (drops) a held marker in the hunt, the target or the start
+state, the next prediction is the dropped marker's prediction plus 1, whatever the words of the dropped record
+hold, since they may be stale. Every such drop ends in a delivery, whose tag bits are checked, or in the run. In
+the run a dropped marker starts a record like any other, and the record's own words give the next prediction.
+A prediction that points one to three crossings ahead would otherwise make the link hold every marker until its
+storage is full and predict the next one ahead again, so that it is never aligned. While the header timeout has
+expired the tracker is held at position 0, because a link whose words stopped may have lost records, and a held
+and dropped marker would otherwise carry the wrong tag on from drop to drop (finding T1).
 
 Head word control
 ^^^^^^^^^^^^^^^^^
@@ -155,8 +159,10 @@ hunt                         that marker, with the fill high  drop, and report l
                              or frame_skip                    predicted tag plus 1 until the next marker is
                                                               held
 hunt                         anything else                    discard
-target, start                marker matching frame_tag        hold, and report link_holding
-target, start                marker, with frame_skip          drop
+target, start                marker matching frame_tag,       hold, and report link_holding
+                             fill not full
+target, start                marker, with frame_skip, or the  drop
+                             held marker with the fill full
 target, start                anything else                    discard
 run, phase 0                 marker matching frame_tag, link  deliver word 0, the link is aligned
                              not masked
@@ -172,8 +178,10 @@ run, otherwise               marker of one of the four        discard, the link 
 run, otherwise               anything else                    discard
 ============================ ================================ ===============================================
 
-The full and high thresholds in the table are those of the previous cycle's fill. A link that drops a record in
-the hunt reports the next tag from the same cycle on, so a link that waits is seen waiting in every cycle. Without
+The full and high thresholds in the table are those of the previous cycle's fill. A holder that takes part is
+given up one cycle after its storage is full by the voter's frame_skip as well. A holder that was left out of the
+wait is not seen by the voter, and the full threshold keeps it from holding past its storage. A link that drops
+a record in the hunt reports the next tag from the same cycle on, so a link that waits is seen waiting in every cycle. Without
 that, the gaps between two held records of links whose storages fill at different times can keep the voter from
 ever seeing all links wait at once. A masked link is never aligned and delivers nothing, but it follows the other
 rules, so that it is aligned at the first phase 0 after it is unmasked. The voter leaves masked links out of every
@@ -229,7 +237,9 @@ A link that takes part and is late, or reads a stale word, in two crossings with
 raises restart_request for one cycle, in cycle 8 of the second. A crossing in which the link is neither good nor
 failing does not end the count, because a marker that arrives on the boundary of phase 7 and phase 0 with a
 changing synchronizer delay fails only every other crossing. The link requests a restart once, and again only
-after it has had a good record or has come up again. A link that waits for the marker of a later crossing is
+after it has had a good record in a framed crossing or has come up again. The link takes a crossing as framed
+when the voter still runs at the phase 0 after it, and a late link that alone is good in an unframed crossing
+therefore does not arm its next restart. A link that waits for the marker of a later crossing is
 neither late nor failing. A link whose marker is one to four crossings behind the counter is late, so a link that
 comes up more than a record behind the others is realigned by its restart.
 
@@ -246,53 +256,82 @@ that byte.
 A start needs every participating link to hold the marker of the target tag T and one of them to hold a fresh
 marker. Phase 0 then comes two cycles after the latest link's marker entered its head queue, which the margins
 below assume. When every link holds T but none is fresh, as after a restart with records already stored, every
-link drops one record and the voter targets T + 1, whose marker reaches the latest link fresh.
+link drops one record and the voter targets T + 1, whose marker reaches the latest link fresh. No start is made
+with a holder whose storage is full, because such a holder has had its storage written again behind the held
+record.
 
 ====== ================================ ====================================================================
 State  Left when                        Next
 ====== ================================ ====================================================================
-hunt   every participating link holds   target with T, the target tag
+hunt   every participating link holds   target with T, the tag after the chosen tag
        or drops, and not all hold the
        same tag
-hunt   every participating link holds   start (in the next cycle, phase 7)
+hunt   every participating link holds   start (in the next cycle, phase 7), with T the held tag
        the same tag, one of them fresh
 hunt   every participating link holds   hunt, frame_skip for one cycle
        or drops, otherwise
+target the cycle after a leave-out at   hunt. The links other than the full holders of that cycle are left
+       a full holder, when its kept     out until the next start.
+       holders are no majority and its
+       full holders outnumber the links
+       that did not hold
+target the cycle after a leave-out at   hunt, with the holders of T of that cycle left out until the next
+       a full holder, when its kept     start
+       holders are no majority and the
+       holders of T were no majority
+target no link takes part               hunt, every link taking part again
+target a holder of T is full            target with T + 1 and frame_skip. The links that do not hold T and the
+                                        full holders are left out, with sync_error for them.
 target every participating link holds   start
        T, one of them fresh
 target every participating link holds   target with T + 1, frame_skip for one cycle
        T, none fresh
-target 32 cycles after T was chosen,    target with T + 1 and frame_skip, when the holders of T are a
-       or a holder of T is full         majority of the participating links. The links that do not hold T
-                                        and the holders that are full are left out, with sync_error for
-                                        them. Otherwise hunt, with the holders of T left out until the
-                                        next start.
-target no link takes part               hunt
-start  one cycle (phase 7)              run, phase 0, the counter's low three bits take T
+target 32 cycles after T was chosen     target with T + 1 and frame_skip, when the holders of T are a
+       or a link last began to hold T   majority of the participating links. The links that do not hold T
+                                        are left out, with sync_error for them. Otherwise hunt, with the
+                                        holders of T left out until the next start.
+start  one cycle (phase 7), no holder   run, phase 0, the counter's low three bits take T, every link
+       full                             taking part again
+start  one cycle (phase 7), a holder    as target with a full holder
+       full
 run    phase 7, crossing not framed     hunt, voter_restart in cycle 9
 run    phase 0, restart_request from    hunt, voter_restart in cycle 9
        a link
 ====== ================================ ====================================================================
 
-A holder that is full at the leave-out has had its storage written again behind the held record, so it would read
-stale words after it gives up T and could not hold T + 1. It is therefore left out with the others and realigns in
-run. When every participating link is left out, the next cycle has no participating link and the voter returns to
-the hunt.
+The rows of a state are taken in the order of the table. A holder that is full at the leave-out would read stale
+words after it gives up T and could not hold T + 1. It is therefore left out with the links that do not hold T,
+and it realigns in run. Where the full holders are most of the links, as when the latest link lies beyond the
+absorbable skew, the holders that remain are too few, and the late link alone would set the phase. The full
+holders then hunt again and the late links stay out. The counts of the leave-out cycle (holders that are not full
+against the participating links, full holders against the links that do not hold) are registered and used one
+cycle later, which keeps them off the path to the state register. A start decided in the cycle in which the
+last holder arrived is withdrawn in its own cycle when a holder has become full, because a late link can bring
+its marker in the cycle before the others become full.
+
+The time limit counts from the choice of T and again from each cycle in which a link begins to hold T. A holder
+whose words arrive becomes full in less than 32 cycles, so the limit ends only a wait whose holders have stopped or
+that has none. A holder one word short of full never gives up T at the limit, where it would read a word written
+again.
 
 The newest tag is found from the set of tags that participating links hold or report while dropping: tag t is
 newest when it is in the set and none of t+1 to t+4 (modulo 8) is, so that every other tag is 0 to 3 behind it.
-Where no tag is newest, the target is the lowest tag in the set. frame_tag follows this target tag in every cycle
-of the hunt, keeps T in the target and start states, and then counts with the crossing counter. The target tag
-reaches only frame_tag, not the state register.
+Where no tag is newest, the lowest tag in the set is chosen. When the set holds more than one tag, the target is
+the tag after the chosen one. A link that holds an older record than the others, with the newer records already
+in its storage, then reaches the target as it arrives, fresh, and not from its storage. The earliest link gives
+up its held record at once instead of holding it while the latest link drains its storage. frame_tag follows
+this target tag in every cycle of the hunt, keeps T in the target and start states, and then counts with the
+crossing counter. The target tag and the tag after it are encoded side by side, so the target tag reaches only
+frame_tag and no incrementer lies on that path.
 
 A target wait that ends without a majority of holders leaves its holders out until the next start. This covers a
 link whose tags read ahead of the others but which cannot hold its marker while they catch up, such as a link
 resumed 14 crossings behind, whose tag reads two crossings ahead (finding T1). Without the rule every hunt chose
 that link's tag again, and framing stopped. Where no tag is newest, the lowest tag makes one of the two groups the
-holders, so the same rule reaches a start. The left-out links return at the start and are flagged in run. When
-no participating link is left in the hunt, the left-out links return at once.
-The majority of holders for a leave-out is taken one cycle before it is used,
-which keeps the count off the path to the state register.
+holders, so the same rule reaches a start. Links left out stay out across a return to the hunt, return at the
+start and are flagged in run. When no participating link is left, the left-out links return at once. The majority
+of holders for a leave-out is taken one cycle before it is used, which keeps the count off the path to the state
+register.
 
 In run, the counter increments at the end of every phase 7. At phase 7 the voter counts the good records of
 participating links and the participating links. The crossing is framed when the good records are more than half
@@ -325,7 +364,9 @@ link output that the voter reads leaves the link from a register or from the hea
 the synchronized pointer reaches the voter through the Gray decode, one subtraction and the full compare, and
 otherwise only the threshold registers and, through the Gray code compare, the head queue. The voter takes
 link_full in the same cycle because a wait that ends one cycle later lets a holder one word behind the full holder
-read a stale word after the leave-out. The storage read multiplexer and the word checks lie between registers of
+read a stale word after the leave-out. link_full also reaches the state register from the start state, where it
+withdraws a start. The counts of a leave-out are registered, and the counts that need link_full reach only
+registers. The storage read multiplexer and the word checks lie between registers of
 the link front end itself.
 
 Storage depth and skew
@@ -361,11 +402,20 @@ less the number read by t. Both counts advance by one word per 2c and the reads 
 2Sc + deltaL - deltaE, so the fill is at most S + 1, DEPTH - 1 at the legal skew. E therefore never reaches the
 full threshold (DEPTH) while it waits for phase 0, neither in the target state nor when it realigns in run. In the
 hunt E can reach the high threshold (DEPTH - 2) just before L's marker arrives. It then drops that record and
-reports the next tag, the voter targets that tag, and the start is made one record later with the same margins.
+reports the next tag, the voter targets the tag after it, and the start is made on L's fresh marker with the same
+margins.
+
+The margins hold only for a start on a fresh marker. When L holds an older record than the others in the hunt,
+with the newer ones already in its storage, a target of the newest tag would reach L from its storage, and the
+give-up of T that follows would come while E holds T past its storage. The target of the tag after the newest
+keeps L reaching the target as it arrives. The model of the head queue, which checks every read once the links
+have been aligned, then finds no stale word read by a link within the legal skew (protocol models chapter).
 
 At S = DEPTH - 1 the early margin is c - deltaL. When the latest link's synchronizer resolves early, the link
 still works. Otherwise it reads stale words, whose records are not good and whose overflow and sync flags are
-set. Beyond DEPTH - 1 this always happens.
+set. Beyond DEPTH - 1 this always happens. When the link beyond the skew is the latest, the others are early by
+more than their storage absorbs and fill while they wait for it. The first full holder ends the wait, and where
+the full holders are most of the links the voter hunts again without the late link (framing voter above).
 
 Ports
 ~~~~~

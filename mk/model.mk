@@ -6,14 +6,21 @@ MODEL_TIME_LIMIT ?= 300
 RUMUR ?= rumur
 MODEL_CC ?= cc
 
-# the head queue model at three sizes, with the constants that ALIGNMENT_RULES sets
-# (ALIGNMENT_RULES="FULL_LEFT_OUT=false LATE_BEHIND=false FAILURE_KEPT=false" gives the rules before Q1 and Q2)
+# the head queue model at three sizes and with a link beyond the skew, with the constants that ALIGNMENT_RULES sets
+# (ALIGNMENT_RULES="DROP_TEACHES=false FULL_FIRST=false HOLDER_LIMIT=false ARM_FRAMED=false TARGET_AFTER=false
+# TARGET_GUARD=false" gives the rules before Q3 to Q7, and FULL_LEFT_OUT=false LATE_BEHIND=false FAILURE_KEPT=false
+# those before Q1 and Q2)
 ALIGNMENT_RULES ?=
-MODEL_QUEUE_NAMES := alignment_queue alignment_depth5 alignment_late
+MODEL_QUEUE_NAMES := alignment_queue alignment_depth5 alignment_late alignment_beyond_late alignment_beyond_early
 MODEL_SETTINGS_alignment_queue := $(ALIGNMENT_RULES)
 MODEL_SETTINGS_alignment_depth5 := DEPTH=5 RECOVERY_BOUND=70 $(ALIGNMENT_RULES)
 MODEL_SETTINGS_alignment_late := DEPTH=7 FIRST_HIGH=0 SECOND_LOW=10 SECOND_HIGH=10 SILENT=false JOINING=true \
   ALL_CASES=false RECOVERY_BOUND=80 $(ALIGNMENT_RULES)
+# not in the default list, open fault Q8
+MODEL_SETTINGS_alignment_beyond_late := DEPTH=5 FIRST_HIGH=1 SECOND_LOW=8 SECOND_HIGH=11 SILENT=false ALL_CASES=false \
+  BEYOND_BOUND=120 $(ALIGNMENT_RULES)
+MODEL_SETTINGS_alignment_beyond_early := DEPTH=5 FIRST_LOW=8 FIRST_HIGH=11 SECOND_LOW=8 SECOND_HIGH=11 SILENT=false \
+  ALL_CASES=false OUTLIER=0 BEYOND_BOUND=120 $(ALIGNMENT_RULES)
 
 .PHONY: model model-settings
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c

@@ -252,8 +252,9 @@ begin
     discard_step(i);
   elsif links[i].head_full then
     if marker_held(i) & predicted_valid(i) & predicted(i) = (crossing + 1) % TAGS then
+      -- a record given up in run teaches the next prediction like any other
       if fill(i) >= DEPTH then
-        drop_record(i);
+        pass_tracker(i);
       endif;
     else
       pass_tracker(i);

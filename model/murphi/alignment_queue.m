@@ -22,7 +22,10 @@ const
 
   -- checks
   RECOVERY_BOUND: 60;
-  EVERY_READ: false;
+  EVERY_READ: true;
+  -- a link beyond the skew of the other two (0 or 2), whose pair must then be framed within the bound, 0 for none
+  OUTLIER: 2;
+  BEYOND_BOUND: 0;
 
   -- rules of Q1 and Q2 as in the RTL, false gives the rules that the findings were made on
   FULL_LEFT_OUT: true;
@@ -32,6 +35,19 @@ const
   EXCLUDE_HOLDERS: true;
   -- a link that timed out forgets its tag prediction (T1); false gives the rule before
   TIMEOUT_FORGETS: true;
+  -- a marker dropped in the run starts a record that teaches the prediction; false keeps the dropped one plus 1
+  DROP_TEACHES: true;
+  -- a holder in the target or start state drops its marker once its storage is full; false holds on
+  TARGET_GUARD: true;
+  -- a full holder ends a wait ahead of the start and withdraws a start, and when the holders it keeps are
+  -- no majority the late links are left out instead; false gives the rule before
+  FULL_FIRST: true;
+  -- the time limit of a wait counts from the last link that began to hold; false counts from the target
+  HOLDER_LIMIT: true;
+  -- a good record arms another restart only in a framed crossing; false arms it in any crossing
+  ARM_FRAMED: true;
+  -- links that hold different tags in the hunt target the record after the chosen tag (Q4); false targets the tag
+  TARGET_AFTER: true;
 
 type
   link_t: 0..LINKS-1;
@@ -83,6 +99,13 @@ var
   skip: boolean;
   excluded: array [link_t] of boolean;
   holders_majority: boolean;
+  holders_before: array [link_t] of boolean;
+  kept_majority: boolean;
+  full_outnumbers: boolean;
+  full_leave: boolean;
+  late_excluded: array [link_t] of boolean;
+  early_excluded: array [link_t] of boolean;
+  beyond_wait: 0..BEYOND_BOUND;
   in_range: boolean;
   rise_left: boolean;
   settled: boolean;
@@ -221,7 +244,7 @@ begin
       if state != HUNT then
         undefine links[i].high;
       endif;
-      if state != RUN then
+      if state = HUNT | (state != RUN & !TARGET_GUARD) then
         undefine links[i].full;
       endif;
       if state != HUNT & state != TARGET then
@@ -251,6 +274,19 @@ begin
   if state != TARGET then
     undefine target_count;
     holders_majority := false;
+  endif;
+  if state != TARGET | !HOLDER_LIMIT then
+    for i: link_t do
+      holders_before[i] := false;
+    endfor;
+  endif;
+  if !full_leave then
+    kept_majority := false;
+    full_outnumbers := false;
+    for i: link_t do
+      late_excluded[i] := false;
+      early_excluded[i] := false;
+    endfor;
   endif;
   if state = HUNT then
     undefine tag;
@@ -336,7 +372,14 @@ var
   delivery_phase: boolean;
   taking: 0..LINKS;
   holder_count: 0..LINKS;
+  kept_count: 0..LINKS;
+  full_count: 0..LINKS;
+  waited_count: 0..LINKS;
   good_count: 0..LINKS;
+  full_holder: boolean;
+  full_leave_next: boolean;
+  new_holder: boolean;
+  time_limit: boolean;
   all_holding: boolean;
   all_waiting: boolean;
   newest_found: boolean;
@@ -419,8 +462,8 @@ begin
         late_marker[i] := (phase != 0 & match_current[i]) | (LATE_BEHIND & match_behind[i]);
       endif;
     elsif targeting then
-      holding[i] := match_current[i] & !skip;
-      drop[i] := head_marker[i] & valid[i] & skip;
+      holding[i] := match_current[i] & !skip & !(TARGET_GUARD & links[i].full);
+      drop[i] := (head_marker[i] & valid[i] & skip) | (TARGET_GUARD & match_current[i] & links[i].full);
       discard[i] := head_valid[i] & !holding[i];
     else
       drop[i] := hunt_drop[i];
@@ -438,6 +481,11 @@ begin
   good_count := 0;
   fresh_holder := false;
   target_ends := false;
+  full_holder := false;
+  new_holder := false;
+  kept_count := 0;
+  full_count := 0;
+  waited_count := 0;
   restart_requested := false;
   for t: tag_t do
     present[t] := false;
@@ -455,10 +503,20 @@ begin
       endif;
       if link_full[i] then
         target_ends := true;
+        full_holder := true;
+        full_count := full_count + 1;
+      else
+        kept_count := kept_count + 1;
+      endif;
+      if !holders_before[i] then
+        new_holder := true;
       endif;
     endif;
     if participating[i] & (holding[i] | link_dropping[i]) then
       present[link_tag[i]] := true;
+    endif;
+    if participating[i] & !holding[i] then
+      waited_count := waited_count + 1;
     endif;
     if participating[i] & links[i].record_good then
       good_count := good_count + 1;
@@ -499,7 +557,8 @@ begin
   else
     majority := 2 * holder_count > taking;
   endif;
-  if state = TARGET & target_count = TARGET_WAIT - 1 then
+  time_limit := state = TARGET & target_count = TARGET_WAIT - 1;
+  if time_limit then
     target_ends := true;
   endif;
 
@@ -523,6 +582,9 @@ begin
     if all_good then
       recovery := 0;
       settled := true;
+    endif;
+    if BEYOND_BOUND > 0 & forall i: link_t do i != OUTLIER -> (participating[i] & links[i].record_good) endforall then
+      beyond_wait := 0;
     endif;
   endif;
 
@@ -585,7 +647,9 @@ begin
           links[i].failing := false;
           if links[i].record_good then
             links[i].failed_last := false;
-            links[i].restart_armed := true;
+            if majority | !ARM_FRAMED then
+              links[i].restart_armed := true;
+            endif;
           elsif active(i) & failed then
             if in_range then
               assert links[i].restart_armed | !links[i].failed_last "link in range fails again after its restart";
@@ -617,7 +681,7 @@ begin
       elsif consume[i] then
         if drop[i] then
           links[i].position := 1;
-          links[i].forced := true;
+          links[i].forced := !(DROP_TEACHES & running);
           links[i].predicted := (links[i].predicted + 1) % TAGS;
         elsif suspect & !links[i].forced then
           links[i].position := 5;
@@ -701,12 +765,16 @@ begin
   -- framing voter, registers
   next_state := state;
   skip := false;
+  full_leave_next := false;
   switch state
   case HUNT:
     if newest_found | !EXCLUDE_HOLDERS then
       tag := newest_tag;
     else
       tag := lowest_tag;
+    endif;
+    if TARGET_AFTER & !single_tag then
+      tag := (tag + 1) % TAGS;
     endif;
     if taking = 0 then
       for i: link_t do
@@ -723,18 +791,53 @@ begin
       skip := true;
     endif;
 
-  case TARGET:
-    if taking = 0 then
+  case TARGET, START:
+    if HOLDER_LIMIT & new_holder & !time_limit then
+      target_count := 0;
+    elsif state = TARGET & !time_limit then
+      target_count := target_count + 1;
+    endif;
+    if state = START & !(FULL_FIRST & full_holder) then
+      next_state := RUN;
+      phase := 0;
+      for i: link_t do
+        excluded[i] := false;
+      endfor;
+    elsif full_leave & !kept_majority & (full_outnumbers | !holders_majority) then
+      next_state := HUNT;
+      for i: link_t do
+        if full_outnumbers then
+          excluded[i] := late_excluded[i];
+        else
+          excluded[i] := early_excluded[i];
+        endif;
+      endfor;
+    elsif taking = 0 then
       next_state := HUNT;
       for i: link_t do
         excluded[i] := false;
       endfor;
+    elsif FULL_FIRST & full_holder then
+      next_state := TARGET;
+      for i: link_t do
+        late_excluded[i] := excluded[i] | (participating[i] & !(holders[i] & link_full[i]));
+        early_excluded[i] := excluded[i] | holders[i];
+        if participating[i] & (!holders[i] | link_full[i]) then
+          excluded[i] := true;
+        endif;
+      endfor;
+      full_leave_next := true;
+      skip := true;
+      tag := (tag + 1) % TAGS;
+      target_count := 0;
     elsif all_holding & fresh_holder then
       next_state := START;
       phase := 7;
-      for i: link_t do
-        excluded[i] := false;
-      endfor;
+      if !FULL_FIRST then
+        for i: link_t do
+          excluded[i] := false;
+        endfor;
+      endif;
     elsif all_holding then
       skip := true;
       tag := (tag + 1) % TAGS;
@@ -752,19 +855,14 @@ begin
       else
         next_state := HUNT;
         for i: link_t do
-          excluded[i] := EXCLUDE_HOLDERS & holders[i];
+          if FULL_FIRST then
+            excluded[i] := excluded[i] | holders[i];
+          else
+            excluded[i] := EXCLUDE_HOLDERS & holders[i];
+          endif;
         endfor;
       endif;
-    else
-      target_count := target_count + 1;
     endif;
-
-  case START:
-    next_state := RUN;
-    phase := 0;
-    for i: link_t do
-      excluded[i] := false;
-    endfor;
 
   case RUN:
     if restart_requested then
@@ -778,6 +876,12 @@ begin
     endif;
     phase := (phase + 1) % 8;
   endswitch;
+  full_leave := full_leave_next;
+  kept_majority := 2 * kept_count > taking;
+  full_outnumbers := full_count > waited_count;
+  for i: link_t do
+    holders_before[i] := holders[i];
+  endfor;
   holders_majority := majority;
   state := next_state;
 
@@ -786,6 +890,9 @@ begin
   normalize();
   if in_range & cycle_parity = 0 & recovery < RECOVERY_BOUND & exists i: link_t do links[i].up endexists then
     recovery := recovery + 1;
+  endif;
+  if BEYOND_BOUND > 0 & cycle_parity = 0 & beyond_wait < BEYOND_BOUND & forall i: link_t do i != OUTLIER -> links[i].up endforall then
+    beyond_wait := beyond_wait + 1;
   endif;
 end;
 end;
@@ -815,6 +922,9 @@ begin
     clear_link(i);
     links[i].restart_armed := false;
     excluded[i] := false;
+    holders_before[i] := false;
+    late_excluded[i] := false;
+    early_excluded[i] := false;
     if up[i] then
       come_up(i);
     endif;
@@ -832,6 +942,10 @@ begin
   undefine target_count;
   skip := false;
   holders_majority := false;
+  kept_majority := false;
+  full_outnumbers := false;
+  full_leave := false;
+  beyond_wait := 0;
   in_range := high - low <= 2 * SKEW_LIMIT;
   rise_left := in_range;
   late_joined := false;
@@ -843,6 +957,9 @@ end;
 
 invariant "links align"
   recovery < RECOVERY_BOUND;
+
+invariant "the pair framed beside a link beyond the skew"
+  BEYOND_BOUND = 0 | beyond_wait < BEYOND_BOUND;
 
 assume "only the last link joins late"
   !JOINING | (links[0].up & links[1].up);
@@ -857,7 +974,7 @@ assume "a silent link only with the other links up and no late link"
   !links[0].silent | (SILENT & links[0].up & links[1].up & links[2].up);
 
 cover "link that came up late is aligned"
-  late_joined & state = RUN & phase = 7 & forall i: link_t do active(i) -> links[i].record_good endforall;
+  BEYOND_BOUND > 0 | late_joined & state = RUN & phase = 7 & forall i: link_t do active(i) -> links[i].record_good endforall;
 
 cover "out-of-range link framed out"
   !ALL_CASES | (!in_range & state = RUN & phase = 7 & exists i: link_t do active(i) & !links[i].record_good endexists);
