@@ -183,31 +183,23 @@ module framing_voter (
   assign full_holder = (holders & link_full) != '0;
   assign new_holder = (holders & ~holders_before) != '0;
 
-  // A full holder is left out with the links that do not hold, because its storage may already
-  // have been written again and it could not hold the next target.
-  logic [9:0] kept;
-  logic [9:0] leaving;
-  logic [3:0] kept_total;
-  logic [3:0] full_total;
-  logic [3:0] waited_total;
-  logic       kept_majority;
-  logic       full_outnumbers;
+  // A holder whose storage is full while the wait goes on shows a skew beyond what storage absorbs.
+  // Its cycle records the links that are full holders, that have just arrived and that do not hold,
+  // and the next cycle, in the hunt, leaves out one side. The late side (the links that do not hold,
+  // or where every link holds, those that have just arrived) goes when the rest are a majority,
+  // flagged as beyond the skew. Otherwise the full holders go, as the early side. Counting from the
+  // recorded sets keeps the adders off the path to the state.
+  logic       full_pending;
+  logic [9:0] full_taking_part;
+  logic [9:0] full_early;
+  logic [9:0] full_fresh;
+  logic [9:0] start_fresh;
+  logic [9:0] full_late;
+  logic [9:0] late_side;
+  logic       rest_majority;
 
-  assign kept = holders & ~link_full;
-  assign leaving = participating & ~kept;
-  assign kept_total = ones(kept);
-  assign full_total = ones(holders & link_full);
-  assign waited_total = ones(participating & ~holders);
-
-  // The counts of a leave-out at a full holder are taken in the cycle after it, off the path to the
-  // state. Where the holders that it keeps are no majority and the full holders outnumber the links
-  // that do not hold, those links are late for the full holders. They are left out with the kept
-  // holders instead, and the full holders hunt again. Where the holders were too few, the holders
-  // are left out as at the time limit.
-  logic       full_leave;
-  logic [9:0] late_links;
-  logic [9:0] late_excluded;
-  logic [9:0] early_excluded;
+  assign late_side = full_late != '0 ? full_late : full_fresh;
+  assign rest_majority = {ones(full_taking_part & ~late_side), 1'b0} > {1'b0, ones(full_taking_part)};
 
   // state
   // frame_tag follows the target tag in every cycle of the hunt, keeps the target until the
@@ -241,12 +233,12 @@ module framing_voter (
       record_crossing <= '0;
       holders_majority <= 1'b0;
       holders_before <= '0;
-      kept_majority <= 1'b0;
-      full_outnumbers <= 1'b0;
-      full_leave <= 1'b0;
-      late_links <= '0;
-      late_excluded <= '0;
-      early_excluded <= '0;
+      full_pending <= 1'b0;
+      full_taking_part <= '0;
+      full_early <= '0;
+      full_fresh <= '0;
+      start_fresh <= '0;
+      full_late <= '0;
       skew_error <= '0;
       unframed <= 1'b0;
       voter_restart <= 1'b0;
@@ -260,9 +252,7 @@ module framing_voter (
       voter_restart <= unframed || restart_requested;
       holders_majority <= {holders_total, 1'b0} > {1'b0, participating_count};
       holders_before <= holders;
-      kept_majority <= {kept_total, 1'b0} > {1'b0, participating_count};
-      full_outnumbers <= full_total > waited_total;
-      full_leave <= 1'b0;
+      full_pending <= 1'b0;
 
       // while running, the mask is sampled for every phase 7 and holds until the next one
       if (state != RUN || frame_phase == 3'd6) begin
@@ -275,7 +265,16 @@ module framing_voter (
           if (!any_participating) begin
             excluded <= '0;
           end
-          if (all_waiting && !(all_holding && single_tag)) begin
+          if (full_pending) begin
+            if (late_side != '0 && rest_majority) begin
+              left_out <= late_side;
+              skew_error <= late_side;
+              excluded <= excluded | late_side;
+            end else begin
+              left_out <= full_early;
+              excluded <= excluded | full_early;
+            end
+          end else if (all_waiting && !(all_holding && single_tag)) begin
             state <= TARGET;
             target_count <= '0;
           end else if (all_waiting && fresh_holder) begin
@@ -293,38 +292,27 @@ module framing_voter (
             state <= RUN;
             excluded <= '0;
             crossing_now[2:0] <= frame_tag;
-          end else if (full_leave && !kept_majority && (full_outnumbers || !holders_majority)) begin
-            state <= HUNT;
-            excluded <= full_outnumbers ? late_excluded : early_excluded;
-
-            // links left out as late for the full holders lie beyond the skew that storage absorbs
-            if (full_outnumbers) begin
-              skew_error <= late_links;
-            end
           end else if (!any_participating) begin
             state <= HUNT;
             excluded <= '0;
           end else if (full_holder) begin
-            state <= TARGET;
-            left_out <= leaving;
-            excluded <= excluded | leaving;
-            late_links <= participating & ~(holders & link_full);
-            late_excluded <= excluded | (participating & ~(holders & link_full));
-            early_excluded <= excluded | holders;
-            full_leave <= 1'b1;
-            frame_skip <= 1'b1;
-            frame_tag <= frame_tag + 1'b1;
-            target_count <= '0;
+            state <= HUNT;
+            full_pending <= 1'b1;
+            full_taking_part <= participating;
+            full_early <= holders & link_full;
+            full_fresh <= (state == START ? start_fresh : holders & link_fresh) & ~link_full;
+            full_late <= participating & ~holders;
           end else if (all_holding && fresh_holder) begin
             state <= START;
+            start_fresh <= holders & link_fresh;
           end else if (all_holding) begin
             frame_skip <= 1'b1;
             frame_tag <= frame_tag + 1'b1;
             target_count <= '0;
           end else if (time_limit) begin
             if (holders_majority) begin
-              left_out <= leaving;
-              excluded <= excluded | leaving;
+              left_out <= participating & ~holders;
+              excluded <= excluded | (participating & ~holders);
               frame_skip <= 1'b1;
               frame_tag <= frame_tag + 1'b1;
               target_count <= '0;
