@@ -102,7 +102,7 @@ specification.
    * - S2
      - Link 9, two words behind, held marker n while the others held n+1, and stayed late and excluded for ever
      - serious
-     - The start chooses the newest held tag and older links discard up to it. A link late or stale in two crossings in a row requests a restart
+     - Where the held tags differ, the start targets the tag after the newest held tag, and links holding older records discard up to it. A link late or stale in two crossings in a row requests a restart
      - ``+test=align``, ``make model``
    * - S3
      - The tag was not complete at phase 0, so a link one record early mixed two crossings in the sums
@@ -139,11 +139,11 @@ Found later
      - Covered by
    * - T1
      - Link 0 resumes 14 crossings behind, so its tags read two crossings ahead. The start
-       targets the newest held tag, which is link 0's, link 0 fills before the others hold it, no majority forms,
+       targets the tag after the newest held tag, which is link 0's, link 0 fills before the others hold it, no majority forms,
        and framing stops for 2,400 cycles although nine links are healthy
      - serious
      - A target wait that ends without a majority of holders leaves the holders out until the next start, and where
-       no held tag is newest the target is the lowest held tag. The bench's case (a link clock stopped with its
+       no held tag is newest the target is the tag after the lowest held tag. The bench's case (a link clock stopped with its
        words running on) also showed a stale tag prediction after the header timeout, which kept the link out
        for good; the tracker now forgets its prediction while the link is timed out. Alignment models rerun with the rule (make model,
        all pass). A link a multiple of eight crossings away, less its storage, still aligns with that crossing,

@@ -93,7 +93,8 @@ timeout     32 core cycles pass in which the link's head word is never a marker 
             restarts while the link is down
 sync        the link takes part but its record is not good at the qualification of a framed crossing, or it is
             left out at a start
-overflow    a stale word reaches the head queue
+overflow    a stale word reaches the head queue, or the voter leaves the link out as late for the full holders
+            of a target (Start, step 4)
 accept      the link's accept bit differs from the voted accept of a framed crossing
 order       a good normal record's tracks are not in non-increasing pT or its clusters not in non-decreasing phi
 =========== =====================================================================================================
@@ -114,15 +115,15 @@ the head queue is the link's head word. A word leaves the link front end when it
 delivered at a crossing phase or discarded. A word whose lap bit shows that it was written again before it was
 read is stale. A stale word is never taken as a marker and sets the overflow flag.
 
-A tracker follows every word that leaves and predicts the tag of the next marker. After a complete record (a
-marker and exactly three further words) the predicted tag is that record's tag plus 1. A marker at any other
-position, a record longer than four words, a stale word, a delivered tag bit that differs from the crossing
-counter, or a discarded word with odd parity leaves the prediction invalid until the next complete record. When a
-link gives up a marker it holds while the voter hunts or waits for a target, the next prediction is the given-up
-marker's prediction plus 1. A marker given up while the voter runs starts a record like any other, and that record
-gives the next prediction, so a wrong prediction is never carried from one give-up to the next. While the link's
-header timeout has expired the prediction is invalid, because records may have been lost, and it is learned again
-from the next complete record.
+A tracker follows every word that leaves and predicts the tag of the next marker. After a complete record (a marker
+and exactly three further words) the predicted tag is that record's tag plus 1. A record cut short by a marker, a
+record longer than four words, a stale word, a delivered tag bit that differs from the crossing counter, or a
+discarded word with odd parity leaves the prediction invalid until a complete record that starts after the event.
+When a link gives up a marker it holds while the voter hunts or waits for a target, the next prediction is the
+given-up marker's prediction plus 1. A marker given up while the voter runs starts a record like any other, and
+that record gives the next prediction, so a wrong prediction is never carried from one give-up to the next. While
+the link's header timeout has expired the prediction is invalid, because records may have been lost, and it is
+learned again from the first complete record after the one whose marker ends the expiry.
 
 Participating links
 ~~~~~~~~~~~~~~~~~~~
@@ -152,27 +153,36 @@ After a core reset, and whenever the voter restarts, framing starts again as fol
    record and T + 1 is the target. No start is made while a holder's storage is full (LINK_FIFO_DEPTH words),
    and a start decided in the cycle before is withdrawn, so step 4 applies instead.
 4. A holder whose storage is full ends the wait. The links not holding T and the full holders are left out and
-   flagged (sync), every holder gives up T, and T + 1 is the target. One cycle later the voter compares the
-   counts of that cycle. When the holders that were not full are no majority of the participating links and the
-   full holders outnumber the links that did not hold T, the other links are late for the full holders. The start
-   then returns to step 1 with the full holders and without the other links. When the holders of T were no
-   majority, the start returns to step 1 without the links that held T. A link whose tag reads newest but which
-   cannot hold it while the others reach it, such as a link resumed many crossings behind, is so left out
-   instead of drawing every start after it.
+   flagged (sync), every holder gives up T, and T + 1 is the target. One cycle later the voter compares the counts
+   of that cycle. When the holders that were not full are no majority of the participating links and the full
+   holders outnumber the links that did not hold T, the other links (those that did not hold T and the holders that
+   were not full) are late for the full holders. They are flagged (overflow), and the start returns to step 1 with
+   the full holders and without them. The same happens within the legal skew when a link that cannot hold T keeps
+   the others waiting until most of them are full, so the overflow flag is then set on links that lie within the
+   skew. When the holders of T were no majority, the start returns to step 1 without the links that held T. A link
+   whose tag reads newest but which cannot hold it while the others reach it, such as a link resumed many crossings
+   behind, is so left out instead of drawing every start after it.
 5. When 32 core cycles pass since T was chosen or since a link last began to hold it, without a full holder, the
    wait ends as well. When the holders of T are a majority of the participating links, the links not holding T
    are left out and flagged (sync), and T + 1 is the target. Otherwise the start returns to step 1 without the
    links that held T.
 
-Links left out take no part until the start is made, also across a return to step 1, and every link takes part
-again from phase 0. When no participating link is left, the links left out take part again at once. A link that
-holds T while it is left out gives T up when its storage is full.
+Links left out take no part until the start is made, also across a return to step 1. When no participating link
+is left, the links left out take part again at once. A link that holds T while it is left out gives T up when its
+storage is full.
+
+A link left out of a start takes part again from the start, and one within the legal skew is aligned by the third
+crossing of the run (by the fourth at LINK_FIFO_DEPTH 12) when its words arrive no later than those of the latest
+link of the start. One that arrives later is late in every crossing and requests a restart (see Realignment), after
+which it takes part in the next start. When the links left out are half of the participating links or more, the
+first crossing of the run can be unframed, and the voter restarts.
 
 The tag has three bits, so a link that is a multiple of eight crossings away from the others, less what its
 storage can absorb, holds a marker that reads as T and is aligned with that other crossing. No check at the link
 can tell it apart.
 
-The crossing counter's low three bits are set to T at the start. Its upper bits run on.
+Outside the run state the counter holds. At the start its low three bits take T and its upper bits are kept,
+without a carry, so crossing numbers can repeat after a restart.
 
 Running
 ~~~~~~~
@@ -197,14 +207,16 @@ sync if the crossing is framed, and is aligned from the next crossing.
 Realignment
 ~~~~~~~~~~~
 
-A participating link whose record is not good discards words until its head word is the marker predicted for one
-of the next three crossings, and holds it until that crossing's phase 0. A link whose storage fills to
-LINK_FIFO_DEPTH words while it holds gives the record up. If the marker of the crossing in progress arrives after
-its phase 0, the link is late for that crossing and waits for the next. A marker of one of the four crossings
-before the one in progress also makes the link late. A participating link that is late, or reads a stale word,
-in two crossings without a good record between them requests a restart, because the phase no longer suits it. A
-link requests one restart, and can request another only after it has had a good record in a framed crossing or
-its write side has come up again.
+A participating link whose record is not good discards words until its head word is the marker predicted for one of
+the next three crossings, and holds it until that crossing's phase 0. A link whose storage fills to LINK_FIFO_DEPTH
+words while it holds gives the record up. At phase 0 a link that is not aligned also gives up a held marker
+predicted more than LINK_FIFO_DEPTH/4 crossings (rounded down, 1 in this block) ahead of the counter, because no
+link within the legal skew holds one that far ahead at phase 0 (framing chapter of the specification). If the
+marker of the crossing in progress arrives after its phase 0, the link is late for that crossing and waits for the
+next. A marker of one of the four crossings before the one in progress also makes the link late. A participating
+link that is late, or reads a stale word, in two crossings without a good record between them requests a restart,
+because the phase no longer suits it. A link requests one restart, and can request another only after it has had a
+good record in a framed crossing or its write side has come up again.
 
 Skew
 ~~~~
@@ -217,12 +229,14 @@ earliest link works or reads stale words, depending on the synchronizer, and fro
 stale words. Stale words flag overflow and sync and leave the link out of the sums.
 
 When the link beyond the absorbable skew is the latest, the others fill their storage while they wait for its
-marker, and the first of them to become full ends the wait. Where the full holders are most of the links, they
-return to the hunt without the late link and start without it. The late link is then late in every crossing,
-requests its one restart, and after the next start stays out of the sums with its sync flag set at every framed
-crossing. The links that waited for it can read stale words and set their overflow flags before that start. For
-some synchronizer phases the alignment model, with 3 links, finds starts that repeat without framing in this case
-(protocol models chapter, fault Q8).
+marker, and the first of them to become full ends the wait. Where the full holders outnumber the links that do not
+hold, the late link is left out and flagged (overflow and sync), and the full holders return to the hunt and start
+without it. The late link is then late in every crossing, requests its one restart, and after the next start stays
+out of the sums with its sync flag set at every framed crossing. The others frame every crossing after at most two
+restarts in the testbench, with one link 6 to 9 words behind nine others at LINK_FIFO_DEPTH 6 (8 to 11 at 8, 12 to
+15 at 12), from power-up and after the link falls behind in mid-run. The links that waited for the late link can
+read stale words and set their overflow flags before that start. For some synchronizer phases the alignment model,
+with 3 links, finds starts that repeat without framing in this case (protocol models chapter, fault Q8).
 
 Voted bits
 ~~~~~~~~~~

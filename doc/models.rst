@@ -27,7 +27,8 @@ Rumur 2025.02.02 generates the verifier, which is compiled with ``cc -O2 -mcx16`
 ``ALIGNMENT_RULES="DROP_TEACHES=false FULL_FIRST=false HOLDER_LIMIT=false ARM_FRAMED=false TARGET_AFTER=false
 TARGET_GUARD=false"`` gives the rules before the corrections of Q3 to Q7, and
 ``FULL_LEFT_OUT=false LATE_BEHIND=false FAILURE_KEPT=false`` added to them gives the rules before Q1 and Q2, on
-which those faults were found. ``alignment.m`` and the two beyond-the-skew models are not in the default list and
+which those faults were found. ``AHEAD_DROP=false`` gives the run state without the ahead limit, and
+``AHEAD_LIMIT`` sets the limit (DEPTH/4 by default). ``alignment.m`` and the two beyond-the-skew models are not in the default list and
 run with ``make model MODEL_NAMES=...``. The beyond-the-skew models fail (open fault Q8).
 
 .. list-table::
@@ -52,12 +53,12 @@ run with ``make model MODEL_NAMES=...``. The beyond-the-skew models fail (open f
      - 3 links, DEPTH 4, skew up to 2 words in range
      - 2,282,506 states, 5,715,480 rules fired
      - 1,908,634 states, 4,765,400 rules fired
-     - 66 s, 54 s
+     - 65 s, 54 s
    * - ``alignment_depth5``
      - 3 links, DEPTH 5, skew up to 3 words in range
      - 3,965,770 states, 9,826,300 rules fired
      - fails (Q4) after 3,093,893 states
-     - 108 s, 81 s
+     - 113 s, 81 s
    * - ``alignment_late``
      - 3 links, DEPTH 7, one link 5 words late
      - 41,082 states, 94,216 rules fired
@@ -79,8 +80,10 @@ run with ``make model MODEL_NAMES=...``. The beyond-the-skew models fail (open f
      - not applicable
      - 113 s
 
-A full ``make model`` takes 3 min 28 s with the rules of the RTL, generation and compilation included, while a
-place and route job shared the machine.
+A full ``make model`` takes 3 min 31 s with the rules of the RTL, generation and compilation included, while other
+jobs shared the machine. The state counts with the ahead limit equal those without it, so the limit changes no
+reachable state of the default models. The columns of the rules before Q3 to Q7, the beyond-the-skew models and
+``alignment.m`` come from runs without the ahead limit, which were not repeated.
 
 Common modelling
 ----------------
@@ -209,7 +212,9 @@ from the start. Link masks, parity errors and walking-pattern errors are not mod
 drift is represented by the per-word synchronizer delay only. A storage word read in the cycle that it is
 rewritten is treated as overwritten, with its new wrap bit. The phase-7 tag check never decides in the model,
 because the prediction is exact when no bit is corrupted. The voter is that of the first draft, without the
-target of the tag after the newest (Q4) and the rules of Q6 and Q7, which the head queue model checks.
+target of the tag after the newest (Q4) and the rules of Q6 and Q7, which the head queue model checks. A
+realigning link holds only the marker of the next crossing, so the ahead limit of the RTL, which is 1 at DEPTH 4,
+has nothing to drop and is not modelled.
 
 Corrected rules
 ^^^^^^^^^^^^^^^
@@ -330,6 +335,9 @@ links 1 and 2, which lie within 1.5 words of each other.
    * - a link that has used its restart does not fail two crossings in a row
      - assertion
      - in range
+   * - no link holds a marker more than AHEAD_LIMIT crossings ahead of the counter at phase 0
+     - assertion
+     - in range
    * - every participating link is good at one framed crossing within 120 core cycles (140 at DEPTH 5, 160 at
        DEPTH 7) of the start or of a link coming up
      - invariant
@@ -354,6 +362,14 @@ the model does not show that rule to be needed. With the rules of the RTL and ``
 2,234,032 and 2,275,548 states), and so does ``alignment_depth5`` without ``TARGET_GUARD`` (3,942,456 states). The
 model therefore shows the rule of Q4 to be needed and not the others, which the directed tests of Q1, Q5 and Q6
 and the reasons given with each rule support.
+
+The ahead limit has its own assertion, checked on the head word ahead of the drop, so a pass shows that the rule
+never fires within the skew. With ``ALIGNMENT_RULES="AHEAD_LIMIT=0"`` (one below DEPTH/4 at DEPTH 4, 5 and 7),
+``alignment_depth5`` fails that assertion after 2,679,782 states (69 s). Link 0, 2 to 2.5 words earlier than links
+1 and 2, comes up while they run, learns its tag from one record and holds the marker of the next crossing at
+phase 0. With the same setting ``alignment_queue`` passes (2,234,678 states), because at DEPTH 4 no link within the
+skew holds any marker ahead at phase 0 (k < DEPTH/4 in the framing chapter), and ``alignment_late`` passes (41,082
+states), because its early links are aligned at every phase 0 once link 2 has joined.
 
 The model confirms the following rules of the RTL. The hunt threshold of DEPTH-2 with the
 dropping report does not livelock at a skew of DEPTH-2. The two-word queue delivers every word of an in-range

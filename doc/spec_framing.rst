@@ -169,6 +169,8 @@ run, phase 0                 marker matching frame_tag, link  deliver word 0, th
 run, aligned, phase 2, 4, 6  head queue not empty             deliver word k at phase 2k
 run, aligned, phase 2, 4, 6  head queue empty                 the link is late and no longer aligned
 run, aligned, phase 1, 3, 5  any                              hold
+run, phase 0                 marker more than AHEAD_LIMIT     drop
+                             crossings ahead
 run, otherwise               marker of one of the next three  hold, or drop once the fill is full
                              crossings
 run, otherwise               marker matching frame_tag        discard, the link is late for this crossing
@@ -189,7 +191,12 @@ count, and their record on the record bus is 0.
 
 A link that is not aligned keeps a marker of any of the next three crossings, not only of the next one. A link
 at the largest legal skew sees its marker up to 2(DEPTH - 2)c + 4c before that crossing's phase 0, which is 24c,
-three crossings, at depth 12.
+three crossings, at depth 12. At phase 0, though, a link within the legal skew never holds a marker more than
+AHEAD_LIMIT = DEPTH/4 (rounded down) crossings ahead of the counter (Storage depth and skew). A marker held further
+ahead at phase 0 was predicted from a corrupt tag, so it is dropped there, and the dropped record's own words teach
+the prediction. Without the limit, the latest link, taught a tag two crossings ahead by a discarded record, holds
+the next marker until its storage is full and reads words written again after the drop. At DEPTH 8 and 12 a tag
+two crossings ahead lies within the limit, and that link is realigned by a restart instead.
 
 Checks and record
 ^^^^^^^^^^^^^^^^^
@@ -225,7 +232,7 @@ pattern  at phase 7, a delivered record with the test bit in word 0 failed the w
          the words it delivered
 timeout  in every cycle in which the header timeout has expired
 sync     the voter's sync_error is high
-overflow a stale word enters the head queue
+overflow a stale word enters the head queue, or the voter's skew_error is high
 accept   the voter's accept_error is high
 order    at phase 7, a good normal record failed an order check
 ======== ===========================================================================================
@@ -271,7 +278,7 @@ hunt   every participating link holds   start (in the next cycle, phase 7), with
 hunt   every participating link holds   hunt, frame_skip for one cycle
        or drops, otherwise
 target the cycle after a leave-out at   hunt. The links other than the full holders of that cycle are left
-       a full holder, when its kept     out until the next start.
+       a full holder, when its kept     out until the next start, with skew_error for them.
        holders are no majority and its
        full holders outnumber the links
        that did not hold
@@ -303,7 +310,10 @@ The rows of a state are taken in the order of the table. A holder that is full a
 words after it gives up T and could not hold T + 1. It is therefore left out with the links that do not hold T,
 and it realigns in run. Where the full holders are most of the links, as when the latest link lies beyond the
 absorbable skew, the holders that remain are too few, and the late link alone would set the phase. The full
-holders then hunt again and the late links stay out. The counts of the leave-out cycle (holders that are not full
+holders then hunt again and the late links stay out. The voter raises skew_error for the late links for one cycle,
+which sets their overflow flag, the flag of a skew beyond what storage absorbs. The holders that were not full
+count among them, and so do links within the legal skew when one link that cannot hold T keeps the others
+waiting until most of them are full. The counts of the leave-out cycle (holders that are not full
 against the participating links, full holders against the links that do not hold) are registered and used one
 cycle later, which keeps them off the path to the state register. A start decided in the cycle in which the
 last holder arrived is withdrawn in its own cycle when a holder has become full, because a late link can bring
@@ -411,6 +421,29 @@ give-up of T that follows would come while E holds T past its storage. The targe
 keeps L reaching the target as it arrives. The model of the head queue, which checks every read once the links
 have been aligned, then finds no stale word read by a link within the legal skew (protocol models chapter).
 
+A link that is not aligned, e words earlier than L (0 <= e <= DEPTH - 2), holds the marker of crossing X + k at
+phase 0 of crossing X only if that marker is its head word by then. The marker is written at wL - 2ec + 8kc and is
+the head word at the earliest at wL - 2ec + 8kc + deltaE + 2c. Phase 0 of X is at wL + deltaL + 4c, so the link
+holds it at phase 0 only when
+
+   8kc <= 2ec + 2c + deltaL - deltaE < (2e + 4)c <= 2 DEPTH c,
+
+that is k < DEPTH/4. A link within the legal skew is therefore never more than AHEAD_LIMIT = DEPTH/4 (rounded
+down) crossings ahead at phase 0. The marker of X + AHEAD_LIMIT + 1, the first that would be dropped, becomes the
+head word more than (8 AHEAD_LIMIT + 8 - 2 DEPTH)c after phase 0 of X, so the rule never fires within the legal
+skew at any depth from 6 to 12.
+
+===== =========== ================= =============================================
+DEPTH AHEAD_LIMIT Largest k (legal) Margin of the first dropped marker
+===== =========== ================= =============================================
+6     1           1                 more than 4c (at least 5 cycles)
+8     2           1                 more than 8c (at least 9 cycles)
+12    3           2                 more than 8c (at least 9 cycles)
+===== =========== ================= =============================================
+
+The smallest margin, more than 2c, is at DEPTH 7 and 11. The alignment model checks the limit at DEPTH 4, 5 and 7
+(protocol models chapter).
+
 At S = DEPTH - 1 the early margin is c - deltaL. When the latest link's synchronizer resolves early, the link
 still works. Otherwise it reads stale words, whose records are not good and whose overflow and sync flags are
 set. Beyond DEPTH - 1 this always happens. When the link beyond the skew is the latest, the others are early by
@@ -437,6 +470,7 @@ frame_tag          in  3     crossing counter's low three bits
 frame_skip         in  1     drop the held marker
 link_masked        in  1     mask bit as sampled by the voter
 sync_error         in  1     set the sync flag
+skew_error         in  1     set the overflow flag
 accept_error       in  1     set the accept flag
 clear_errors       in  1     clear the flags and allow another restart request
 link_up            out 1     core side reads the link
@@ -479,6 +513,7 @@ frame_tag          out 3
 frame_skip         out 1
 link_masked        out 10    bit i to link i
 sync_error         out 10
+skew_error         out 10    links left out as late for the full holders
 accept_error       out 10
 record_valid       out 1     record bus
 record_crossing    out 12

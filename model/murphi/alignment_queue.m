@@ -48,6 +48,10 @@ const
   ARM_FRAMED: true;
   -- links that hold different tags in the hunt target the record after the chosen tag (Q4); false targets the tag
   TARGET_AFTER: true;
+  -- a link that is not aligned gives up at phase 0 a marker held more than AHEAD_LIMIT crossings ahead, whose
+  -- record then teaches the prediction; false holds it until the storage is full
+  AHEAD_DROP: true;
+  AHEAD_LIMIT: DEPTH / 4;
 
 type
   link_t: 0..LINKS-1;
@@ -351,6 +355,7 @@ var
   match_current: array [link_t] of boolean;
   match_ahead: array [link_t] of boolean;
   match_behind: array [link_t] of boolean;
+  too_far: array [link_t] of boolean;
   deliver: array [link_t] of boolean;
   discard: array [link_t] of boolean;
   drop: array [link_t] of boolean;
@@ -426,11 +431,16 @@ begin
     match_current[i] := false;
     match_ahead[i] := false;
     match_behind[i] := false;
+    too_far[i] := false;
     if state != HUNT & head_marker[i] & valid[i] then
       ahead := (links[i].predicted + TAGS - tag) % TAGS;
       match_current[i] := ahead = 0;
       match_ahead[i] := ahead >= 1 & ahead <= 3;
       match_behind[i] := ahead >= 4;
+      too_far[i] := match_ahead[i] & ahead > AHEAD_LIMIT;
+    endif;
+    if running & phase = 0 & in_range then
+      assert !too_far[i] "marker held beyond the ahead limit at phase 0 within the skew";
     endif;
     hunt_drop[i] := false;
     if state = HUNT & head_marker[i] & valid[i] then
@@ -457,8 +467,8 @@ begin
         late[i] := delivery_phase & !head_valid[i];
       else
         deliver[i] := phase = 0 & match_current[i];
-        drop[i] := !deliver[i] & match_ahead[i] & links[i].full;
-        discard[i] := head_valid[i] & !deliver[i] & !(match_ahead[i] & !links[i].full);
+        drop[i] := !deliver[i] & match_ahead[i] & (links[i].full | (AHEAD_DROP & phase = 0 & too_far[i]));
+        discard[i] := head_valid[i] & !deliver[i] & !(match_ahead[i] & !drop[i]);
         late_marker[i] := (phase != 0 & match_current[i]) | (LATE_BEHIND & match_behind[i]);
       endif;
     elsif targeting then
