@@ -518,10 +518,12 @@ module framing_tb #(
     expect_gapless = 0;
   endtask
 
-  // Links 0 to 7 and 9 within 0.3 word, link 8 words_late behind them from the start or after a stop
-  // of its clock. Link 8 must be left out and flagged, and the nine framed in every crossing after at
-  // most two restarts.
-  task automatic late_link(input int words_late, input bit mid_run);
+  // Links 0 to 7 and 9 within 0.3 word, or in two groups with the links of later_group offset_percent
+  // hundredths of a word behind the rest, and link 8 words_late behind the early group from the start
+  // or after a stop of its clock. Link 8 must be left out and flagged, and the nine framed in every
+  // crossing after at most two restarts.
+  task automatic late_link(input int words_late, input bit mid_run, input logic [9:0] later_group = '0,
+                           input int offset_percent = 0);
     string label;
     int    settle_restarts;
     bit    overflow_late;
@@ -529,8 +531,15 @@ module framing_tb #(
     if (mid_run) begin
       label = $sformatf("link 8 falls %0d words behind in mid-run", words_late);
     end
+    if (later_group != '0) begin
+      label = $sformatf("%s, links %b %0d.%02d words after the rest", label, later_group, offset_percent / 100,
+                        offset_percent % 100);
+    end
     for (int i = 0; i < 10; i++) begin
       arrival[i] = RX_PERIOD * 3 * i / 100;
+      if (later_group[i]) begin
+        arrival[i] += RX_PERIOD * offset_percent / 100;
+      end
     end
     arrival[8] = mid_run ? RX_PERIOD * 15 / 100 : words_late * RX_PERIOD + RX_PERIOD * 15 / 100;
     start_placed('1);
@@ -566,6 +575,114 @@ module framing_tb #(
     if (((seen(3) | seen(4)) & 10'h2ff) != '0) begin
       fail($sformatf("%s: sync flags %b, overflow flags %b in the last 20 crossings", label, seen(3), seen(4)));
     end
+  endtask
+
+  // Links 1 to 5 one word before links 0 and 6 to 9, all ten within 1.4 words. Link 0 loses the marker
+  // of the target to a quiet record as soon as the voter waits for it, so the others fill while they
+  // wait. The start is retried with a later release until the hunt ends in a target wait.
+  // A link that waited may still be flagged overflow as late for the full holders, so an overflow
+  // without a stale read is printed and not failed.
+  task automatic lost_marker_in_wait();
+    string       label;
+    bit          reached;
+    bit          held;
+    bit          waiting;
+    logic [2:0]  target;
+    int          waited;
+    int          run_restarts;
+    logic [9:0]  stale_seen;
+    logic [9:0]  skew_seen;
+    logic [9:0]  unexplained;
+    label = "marker lost in a target wait";
+    for (int i = 0; i < 10; i++) begin
+      arrival[i] = rx_phase[i] + (i >= 1 && i <= 5 ? 0 : RX_PERIOD);
+    end
+    reached = 0;
+    for (int attempt = 0; attempt < 16 && !reached; attempt++) begin
+      if (attempt == 0) begin
+        start_placed('1);
+      end else begin
+        core_reset_n = 1'b0;
+        rx_reset_n = '0;
+        cycles(4 + attempt);
+        rx_reset_n = '1;
+        core_reset_n = 1'b1;
+      end
+      for (waited = 0; waited < 200 && !voter_running && !frame_targeting; waited++) begin
+        cycles(1);
+      end
+
+      // a start straight from the hunt is no wait, and it lasts one cycle
+      cycles(1);
+      reached = frame_targeting;
+    end
+    if (!reached) begin
+      fail($sformatf("%s: no target wait reached", label));
+      return;
+    end
+
+    // lose one record of link 0, and watch it through the wait
+    clear_flags();
+    clear_seen();
+    reset_counts();
+    stale_seen = '0;
+    skew_seen = '0;
+    held = 0;
+    target = frame_tag;
+    waiting = 1;
+    quiet[0] = 1'b1;
+    for (waited = 0; waited < 400 && !voter_running; waited++) begin
+      if (waited == 8) begin
+        quiet[0] = 1'b0;
+      end
+      waiting &= frame_targeting && frame_tag == target;
+      if (waiting && link_holding[0]) begin
+        held = 1;
+      end
+      stale_seen |= stale_load;
+      skew_seen |= skew_error;
+      cycles(1);
+    end
+    quiet[0] = 1'b0;
+    if (held) begin
+      fail($sformatf("%s: link 0 held the target, so no marker was lost in the wait", label));
+    end
+    if (!voter_running) begin
+      fail($sformatf("%s: voter never started", label));
+    end
+
+    // every crossing framed from the fifth of the run on, with no restart
+    reset_counts();
+    for (waited = 0; waited < 8 * 4; waited++) begin
+      stale_seen |= stale_load;
+      skew_seen |= skew_error;
+      cycles(1);
+    end
+    run_restarts = restarts;
+    reset_counts();
+    expect_gapless = 1;
+    for (waited = 0; waited < 8 * 20; waited++) begin
+      stale_seen |= stale_load;
+      skew_seen |= skew_error;
+      cycles(1);
+    end
+    expect_gapless = 0;
+    run_restarts += restarts;
+    if (run_restarts != 0) begin
+      fail($sformatf("%s: %0d voter restarts in the first 24 crossings of the run", label, run_restarts));
+    end
+    expect_run(label, 20, '1);
+
+    // flags
+    if (!flags_seen[30]) begin
+      fail($sformatf("%s: link 0 left out without its sync flag (sync %b, overflow %b)", label, seen(3), seen(4)));
+    end
+    unexplained = seen(4) & ~stale_seen & ~skew_seen;
+    if (unexplained != '0) begin
+      fail($sformatf("%s: overflow flags %b without a stale read or a skew error", label, unexplained));
+    end
+    $display("%s: overflow %b, sync %b, stale reads %b, overflow without a stale read %b", label, seen(4), seen(3),
+             stale_seen, seen(4) & ~stale_seen & 10'h3fe);
   endtask
 
   // Skew of exactly DEPTH-2 words, links 0 to 2 at the early end within 0.1 word, link 3 at the late
@@ -626,26 +743,60 @@ module framing_tb #(
   // Repeated start at the largest skew: link 0 DEPTH-2 words before link 9, the others within the
   // first half. Link 9 comes up while the voter waits for a target, so the start is made
   // without it, and it then asks for a restart. No overflow flag may follow the restart.
+  // Where link 9 still joins the start, the start is retried with link 9 released four cycles
+  // later in the wait.
   task automatic repeated_start(input int phase);
     string label;
     int    waited;
+    int    attempts;
+    bit    joined;
     label = $sformatf("repeated start at the largest skew, phase %0d ps", phase);
     arrival[0] = phase;
     for (int i = 1; i < 9; i++) begin
       arrival[i] = phase + (DEPTH - 2) * RX_PERIOD * i / 16;
     end
     arrival[9] = phase + (DEPTH - 2) * RX_PERIOD;
-    start_placed(10'h1ff);
-    waited = 0;
-    while (!frame_targeting && waited < 400) begin
-      cycles(1);
-      waited++;
+    joined = 1;
+    attempts = 0;
+    for (int attempt = 0; attempt < 6 && joined; attempt++) begin
+      attempts++;
+      if (attempt == 0) begin
+        start_placed(10'h1ff);
+      end else begin
+        core_reset_n = 1'b0;
+        rx_reset_n = '0;
+        cycles(4);
+        rx_reset_n = 10'h1ff;
+        cycles(3);
+        core_reset_n = 1'b1;
+      end
+      waited = 0;
+      while (!frame_targeting && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+      if (!frame_targeting) begin
+        fail($sformatf("%s: no target wait", label));
+      end
+      cycles(4 * attempt);
+      rx_reset_n[9] = 1'b1;
+      clear_seen();
+      reset_counts();
+
+      // link 9 in the first framed crossing means that it joined the start
+      waited = 0;
+      while (framed == 0 && waited < 8 * 40) begin
+        cycles(1);
+        waited++;
+      end
+      joined = contributions[9] != 0;
     end
-    if (!frame_targeting) begin
-      fail($sformatf("%s: no target wait", label));
+    if (joined) begin
+      fail($sformatf("%s: link 9 joined the start in every attempt", label));
+    end else if (attempts > 1) begin
+      $display("%s: link 9 left out of the start with its release %0d cycles into the wait", label,
+               4 * (attempts - 1));
     end
-    rx_reset_n[9] = 1'b1;
-    clear_seen();
     waited = 0;
     while (restart_requests[9] == 0 && waited < 8 * 40) begin
       cycles(1);
@@ -1009,6 +1160,22 @@ module framing_tb #(
       late_link(words, 1'b0);
       late_link(words, 1'b1);
     end
+
+    // the same with the nine in two groups, five and four or six and three, within the legal skew
+    // At DEPTH 6 the widest offset is 3.5 words, because the later group spreads over 0.27 word more.
+    begin
+      int widest;
+      widest = DEPTH > 6 ? 400 : 350;
+      late_link(DEPTH + 2, 1'b0, 10'h2e0, 200);
+      late_link(DEPTH, 1'b0, 10'h2e0, 150);
+      late_link(DEPTH + 3, 1'b0, 10'h2e0, widest);
+      late_link(DEPTH + 2, 1'b0, 10'h2c0, 200);
+      late_link(DEPTH + 1, 1'b0, 10'h2c0, 300);
+      late_link(DEPTH, 1'b0, 10'h2c0, widest);
+    end
+
+    // one marker lost while the voter waits for it
+    lost_marker_in_wait();
 
     // starts at the legal skew
     legal_skew_starts();
