@@ -93,8 +93,8 @@ timeout     32 core cycles pass in which the link's head word is never a marker 
             restarts while the link is down
 sync        the link takes part but its record is not good at the qualification of a framed crossing, or it is
             left out at a start
-overflow    a stale word reaches the head queue, or the voter leaves the link out as late for the full holders
-            of a target (Start, step 4)
+overflow    a stale word reaches the head queue, or the voter leaves the link out as the late side of a target
+            wait that a full holder ended (Start, step 4)
 accept      the link's accept bit differs from the voted accept of a framed crossing
 order       a good normal record's tracks are not in non-increasing pT or its clusters not in non-decreasing phi
 =========== =====================================================================================================
@@ -152,20 +152,20 @@ After a core reset, and whenever the voter restarts, framing starts again as fol
    cycle in which it could first be read. When every link holds T and none is fresh, every link gives up one
    record and T + 1 is the target. No start is made while a holder's storage is full (LINK_FIFO_DEPTH words),
    and a start decided in the cycle before is withdrawn, so step 4 applies instead.
-4. A holder whose storage is full ends the wait. The links not holding T and the full holders are left out and
-   flagged (sync), every holder gives up T, and T + 1 is the target. One cycle later the voter compares the counts
-   of that cycle. When the holders that were not full are no majority of the participating links and the full
-   holders outnumber the links that did not hold T, the other links (those that did not hold T and the holders that
-   were not full) are late for the full holders. They are flagged (overflow), and the start returns to step 1 with
-   the full holders and without them. The same happens within the legal skew when a link that cannot hold T keeps
-   the others waiting until most of them are full, so the overflow flag is then set on links that lie within the
-   skew. When the holders of T were no majority, the start returns to step 1 without the links that held T. A link
-   whose tag reads newest but which cannot hold it while the others reach it, such as a link resumed many crossings
-   behind, is so left out instead of drawing every start after it.
+4. A holder whose storage is full ends the wait, and the start returns to step 1. The late side of the wait is
+   formed by the links that do not hold T or, when every link holds T, by the holders below full whose marker has
+   just arrived. For a withdrawn start these are the links whose marker arrived in the cycle that entered the start. In the first
+   cycle back in step 1 one side is left out. When the late side is not empty and the links that took part in the
+   wait, less the late side, are a majority of them, the late side is left out and flagged (sync and overflow).
+   Otherwise the full holders are left out as the early side and flagged (sync). Full holders that are not left out
+   give up T in step 1 and can read stale words there.
 5. When 32 core cycles pass since T was chosen or since a link last began to hold it, without a full holder, the
-   wait ends as well. When the holders of T are a majority of the participating links, the links not holding T
-   are left out and flagged (sync), and T + 1 is the target. Otherwise the start returns to step 1 without the
-   links that held T.
+   wait ends as well. When the holders of T are a majority of the participating links, the links not holding T are
+   left out and flagged (sync), and T + 1 is the target. Otherwise the start returns to step 1 without the links
+   that held T.
+
+A link whose tag reads newest but which cannot hold it while the others reach it, such as a link resumed many
+crossings behind, is left out by step 4 or 5 instead of drawing every start after it.
 
 Links left out take no part until the start is made, also across a return to step 1. When no participating link
 is left, the links left out take part again at once. A link that holds T while it is left out gives T up when its
@@ -229,14 +229,14 @@ earliest link works or reads stale words, depending on the synchronizer, and fro
 stale words. Stale words flag overflow and sync and leave the link out of the sums.
 
 When the link beyond the absorbable skew is the latest, the others fill their storage while they wait for its
-marker, and the first of them to become full ends the wait. Where the full holders outnumber the links that do not
-hold, the late link is left out and flagged (overflow and sync), and the full holders return to the hunt and start
-without it. The late link is then late in every crossing, requests its one restart, and after the next start stays
-out of the sums with its sync flag set at every framed crossing. The others frame every crossing after at most two
-restarts in the testbench, with one link 6 to 9 words behind nine others at LINK_FIFO_DEPTH 6 (8 to 11 at 8, 12 to
-15 at 12), from power-up and after the link falls behind in mid-run. The links that waited for the late link can
-read stale words and set their overflow flags before that start. For some synchronizer phases the alignment model,
-with 3 links, finds starts that repeat without framing in this case (protocol models chapter, fault Q8).
+marker, and the first of them to become full ends the wait. The late link is then the late side (Start, step 4), so
+it is left out and flagged (overflow and sync), and the others return to the hunt and start without it. The late
+link is then late in every crossing, requests its one restart, and after the next start stays out of the sums with
+its sync flag set at every framed crossing. The others frame every crossing after at most two restarts in the
+testbench, with one link 6 to 9 words behind nine others at LINK_FIFO_DEPTH 6 (8 to 11 at 8, 12 to 15 at 12), from
+power-up and after the link falls behind in mid-run. The links that waited for the late link can read stale words
+and set their overflow flags before that start. For some synchronizer phases the alignment model, with 3 links,
+finds starts that repeat without framing in this case (protocol models chapter, fault Q8).
 
 Voted bits
 ~~~~~~~~~~

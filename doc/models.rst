@@ -15,21 +15,23 @@ as built, with the head queue of two words.
 The rules below marked as corrected differ from the protocol as first drafted. The specification and the RTL
 take the corrected rules, and each counterexample is listed as a directed test at the end of this document.
 The faults Q1 to Q7 found in the RTL's alignment rules are corrected in the RTL. Q8, a case beyond the
-absorbable skew, is open.
+absorbable skew, and Q9, a recovery within the skew that exceeds the model's bound, are open.
 
 Running the models
 ------------------
 
 Rumur 2025.02.02 generates the verifier, which is compiled with ``cc -O2 -mcx16`` and runs on 4 threads.
 ``alignment_depth5``, ``alignment_late``, ``alignment_beyond_late`` and ``alignment_beyond_early`` are copies of
-``alignment_queue.m`` with other constants, which ``mk/model.mk`` writes into the build folder.
-``ALIGNMENT_RULES`` sets constants in these models. By default they check the rules of the RTL.
-``ALIGNMENT_RULES="DROP_TEACHES=false FULL_FIRST=false HOLDER_LIMIT=false ARM_FRAMED=false TARGET_AFTER=false
-TARGET_GUARD=false"`` gives the rules before the corrections of Q3 to Q7, and
-``FULL_LEFT_OUT=false LATE_BEHIND=false FAILURE_KEPT=false`` added to them gives the rules before Q1 and Q2, on
-which those faults were found. ``AHEAD_DROP=false`` gives the run state without the ahead limit, and
-``AHEAD_LIMIT`` sets the limit (DEPTH/4 by default). ``alignment.m`` and the two beyond-the-skew models are not in the default list and
-run with ``make model MODEL_NAMES=...``. The beyond-the-skew models fail (open fault Q8).
+``alignment_queue.m`` with other constants, which ``mk/model.mk`` writes into the build folder. ``ALIGNMENT_RULES``
+sets constants in these models. By default they check the rules of the RTL. ``ALIGNMENT_RULES="DROP_TEACHES=false
+FULL_FIRST=false HOLDER_LIMIT=false ARM_FRAMED=false TARGET_AFTER=false TARGET_GUARD=false"`` gives the rules
+before the corrections of Q3 to Q7, and ``FULL_LEFT_OUT=false LATE_BEHIND=false FAILURE_KEPT=false`` added to them
+gives the rules before Q1 and Q2, on which those faults were found. ``AHEAD_DROP=false`` gives the run state
+without the ahead limit, and ``AHEAD_LIMIT`` sets the limit (DEPTH/4 by default). ``SIDE_LEFT_OUT=false`` gives the
+leave-out at a full holder that took the full holders together with every link that was not a holder below full
+(Q6). ``alignment.m`` and the two beyond-the-skew models are not in the default list and run with ``make model
+MODEL_NAMES=...``. The beyond-the-skew models fail (open fault Q8), and with the rules of the RTL
+``alignment_queue`` and ``alignment_depth5`` fail their recovery bound (open fault Q9).
 
 .. list-table::
    :header-rows: 1
@@ -37,53 +39,63 @@ run with ``make model MODEL_NAMES=...``. The beyond-the-skew models fail (open f
    * - model
      - size
      - rules of the RTL
+     - ``SIDE_LEFT_OUT=false``
      - rules before Q3 to Q7
      - run time
    * - ``flush.m``
      - 4-word buffer, 2-word records, pointers modulo 8
      - 39,196 states, 782,032 rules fired
      - same
+     - same
      - 1 s
    * - ``link_reset.m``
      - write pointer modulo 8
      - 15,484 states, 99,019 rules fired
      - same
+     - same
      - below 1 s
    * - ``alignment_queue``
      - 3 links, DEPTH 4, skew up to 2 words in range
-     - 2,282,506 states, 5,715,480 rules fired
+     - fails (Q9) after 2,611,174 states
+     - 2,282,776 states, 5,716,044 rules fired
      - 1,908,634 states, 4,765,400 rules fired
-     - 65 s, 54 s
+     - 73 s, 63 s, 54 s
    * - ``alignment_depth5``
      - 3 links, DEPTH 5, skew up to 3 words in range
-     - 3,965,770 states, 9,826,300 rules fired
+     - fails (Q9) after 4,041,254 states
+     - 3,966,402 states, 9,827,888 rules fired
      - fails (Q4) after 3,093,893 states
-     - 113 s, 81 s
+     - 111 s, 108 s, 81 s
    * - ``alignment_late``
      - 3 links, DEPTH 7, one link 5 words late
      - 41,082 states, 94,216 rules fired
+     - same
      - 30,090 states, 69,672 rules fired
-     - 1 s, below 1 s
+     - 1 s, 1 s, below 1 s
    * - ``alignment_beyond_late``
      - 3 links, DEPTH 5, one link 4 to 5.5 words late
+     - fails (Q8) after 2,662,304 states
      - fails (Q8) after 2,134,172 states
      - fails (Q8)
-     - 64 s
+     - 77 s, 64 s
    * - ``alignment_beyond_early``
      - 3 links, DEPTH 5, one link 4 to 5.5 words early
+     - fails (Q8) after 357,880 states
      - fails (Q8) after 315,624 states
      - fails (Q8)
-     - 10 s
+     - 10 s, 10 s
    * - ``alignment.m``
      - 3 links, DEPTH 4, one-word head register
      - 3,167,152 states, 25,930,848 rules fired
      - not applicable
+     - not applicable
      - 113 s
 
-A full ``make model`` takes 3 min 31 s with the rules of the RTL, generation and compilation included, while other
-jobs shared the machine. The state counts with the ahead limit equal those without it, so the limit changes no
-reachable state of the default models. The columns of the rules before Q3 to Q7, the beyond-the-skew models and
-``alignment.m`` come from runs without the ahead limit, which were not repeated.
+A full ``make model`` takes 3 min 34 s with the rules of the RTL and 3 min 20 s with ``SIDE_LEFT_OUT=false``,
+generation and compilation included, while other jobs shared the machine. The state counts with the ahead limit
+equal those without it, so the limit changes no reachable state of the default models. The column of the rules
+before Q3 to Q7, the beyond-the-skew models with ``SIDE_LEFT_OUT=false`` and ``alignment.m`` come from runs
+without the ahead limit, which were not repeated.
 
 Common modelling
 ----------------
@@ -281,8 +293,8 @@ Phase 0 is the cycle after the voter sees all holders, which is 2 cycles after t
 readable. Links outside the vote (timed out) keep draining their storage, so that a marker clears their
 timeout again.
 
-The RTL takes these rules with four differences, which ``alignment_queue.m`` checks. A leave-out (A1) moves the
-target to T+1 with every holder giving up T, instead of starting at once. The hunt (A5) drops at a fill of
+The RTL takes these rules with four differences, which ``alignment_queue.m`` checks. A wait that a full holder
+ends (A1) returns to the hunt and leaves out one side, instead of starting at once. The hunt (A5) drops at a fill of
 DEPTH-2 taken from the previous cycle, and a dropping link reports the next tag. The start has a cycle of its own
 (phase 7), so phase 0 comes 2 cycles after the latest marker became the head word, and a full holder withdraws
 it. Where the held tags differ, the target is the tag after the chosen one.
@@ -291,19 +303,19 @@ Link alignment with the head queue
 ----------------------------------
 
 ``alignment_queue.m`` steps the link front ends and the framing voter one core cycle at a time with the rules and
-registers of the RTL. Each link has its writer (one word every 2 core cycles, no back-pressure), a storage of
-DEPTH slots, the synchronized write pointer with a delay of 2 or 3 core cycles chosen for each word, the head
-queue of two words with a stale flag for each word, the fresh-marker registers, the tag tracker (position,
-forced prediction, tag bits and predicted tag), the dropping register, the header timeout and the record and
-restart registers. The fill is full at DEPTH, reported to the voter in the same cycle and used by the link one
-cycle later in the target, start and run states, and high at DEPTH-2, used one cycle later in the hunt. The voter
-has the hunt, target, start and run states, the target tag over holding and dropping links (the tag after the
-newest, else after the lowest, where the tags differ), frame_skip, the target count with its restart at a new
-holder, the mask of links left out (also the holders of a target that found no majority, EXCLUDE_HOLDERS), the
-holders and the holder majority of the previous cycle, the registered counts of a leave-out at a full holder and
-the two masks that its following cycle can take, the phase and the low three bits of the crossing counter. The header
-timeout and the target wait are 32 cycles as in the RTL. Words carry their crossing number modulo 8 and their
-position. A word is stale when its slot was written again before it was read, and the lap bit shows an odd
+registers of the RTL. Each link has its writer (one word every 2 core cycles, no back-pressure), a storage of DEPTH
+slots, the synchronized write pointer with a delay of 2 or 3 core cycles chosen for each word, the head queue of
+two words with a stale flag for each word, the fresh-marker registers, the tag tracker (position, forced
+prediction, tag bits and predicted tag), the dropping register, the header timeout and the record and restart
+registers. The fill is full at DEPTH, reported to the voter in the same cycle and used by the link one cycle later
+in the target, start and run states, and high at DEPTH-2, used one cycle later in the hunt. The voter has the hunt,
+target, start and run states, the target tag over holding and dropping links (the tag after the newest, else after
+the lowest, where the tags differ), frame_skip, the target count with its restart at a new holder, the mask of
+links left out (also the holders of a target that found no majority, EXCLUDE_HOLDERS), the holders and the holder
+majority of the previous cycle, the two sides of a wait that a full holder ended with the choice between them, the
+fresh holders of the cycle that entered the start, the phase and the low three bits of the crossing counter. The
+header timeout and the target wait are 32 cycles as in the RTL. Words carry their crossing number modulo 8 and
+their position. A word is stale when its slot was written again before it was read, and the lap bit shows an odd
 number of rewrites only, as in the RTL.
 
 The starting states are those of ``alignment.m``. Link 0 arrives first, links 1 and 2 arrive 0 to 2·DEPTH+1 core
@@ -402,10 +414,11 @@ next are stale, the marker of T+1 among them. Their prediction becomes invalid a
 wait ends at a full holder without a majority, the voter returns to the hunt, and the same pattern starts again.
 At DEPTH 5, with links 0, 1 and 2 arriving 0, 1 and 2 core cycles apart and every synchronizer delay at 3 cycles,
 the state repeats every 48 core cycles. A full threshold cannot end a wait before the storage is overwritten,
-because the synchronized fill lags the writes by up to two words. Corrected rule (``FULL_LEFT_OUT``), taken
-by the RTL: the leave-out also leaves out every holder whose storage is full, so the links left out are
-participating & ~(holders & ~link_full) instead of participating & ~holders. The full holders rejoin in run and
-realign there. With this rule the model passes at DEPTH 4 and 5.
+because the synchronized fill lags the writes by up to two words. Corrected rule (``FULL_LEFT_OUT``): the
+leave-out also leaves out every holder whose storage is full, so the links left out are participating &
+~(holders & ~link_full) instead of participating & ~holders. With this rule the model passes at DEPTH 4 and 5. In
+the RTL a full holder ends the wait ahead of the time limit (Q6), so the time limit never finds one, and
+``FULL_LEFT_OUT`` matters only with ``FULL_FIRST=false``.
 
 Q2. A link that comes up more than a record late is never realigned. This needs DEPTH 7 or more. Links 0 and 1
 are aligned and link 2 comes up 5 words (10 core cycles) after them, which is in range at DEPTH 7. Its marker of
@@ -459,13 +472,14 @@ voter restarts. Where the others become full first, the leave-out takes every fu
 link but the late one, and with the late link alone left the wait ends and the exclusions are cleared. A good
 record in the unframed crossing also arms the late link's next restart. Corrected rules (``FULL_FIRST`` and
 ``ARM_FRAMED``), taken by the RTL. The full-holder check comes ahead of the start, and a start is withdrawn in its
-own cycle when a holder is full. In the cycle after a leave-out at a full holder, when its holders that were not
-full are no majority of the participating links and its full holders outnumber its links that did not hold, the
-voter hunts again with the full holders and without the other links, which stay out until the next start.
+own cycle when a holder is full. The wait then returns to the hunt, whose first cycle leaves out one side
+(``SIDE_LEFT_OUT``). The late side is the links that did not hold or, where every link held, the holders below full
+whose marker had just arrived (for a withdrawn start, in the cycle that entered it). It is left out when it is not
+empty and the other links that took part are a majority of them. Otherwise the full holders are left out.
 Exclusions accumulate across the hunts of one start. A good record arms another restart only in a framed
-crossing. The two beyond-the-skew configurations fail with these rules and with the rules before Q3 to Q7 (Q8),
-so the model does not show the rules to be needed. The directed test with one link six words late at DEPTH 6
-does.
+crossing. The two beyond-the-skew configurations fail with these rules, with ``SIDE_LEFT_OUT=false`` and with the
+rules before Q3 to Q7 (Q8), so the model does not show the rules to be needed. The directed test with one link six
+words late at DEPTH 6 does.
 
 Q7. The time limit of a wait makes a holder close to full give up the target. With the target one record later
 (Q4), the directed test of Q1 at DEPTH 12 reaches the 32-cycle limit one cycle before link 1 becomes full, and link
@@ -476,15 +490,29 @@ DEPTH 4 to 7, where a holder becomes full long before the limit, and does not re
 
 Q8 (open). With one link beyond the absorbable skew, the two other links are not always framed. In
 ``alignment_beyond_late`` (DEPTH 5, link 2 four to five and a half words after links 0 and 1) the voter restarts
-in a repeating pattern with the same synchronizer delays in every round. In one pattern the start is made while
-links 0 and 1 are at a fill of DEPTH-1, one cycle before they become full, they read stale words after the start,
-and only link 2 is good. In another, link 1 is left out as the first full holder, link 0 becomes full at the
-start with link 2, the start is withdrawn, and link 0 starts alone, so that the first crossing has one good
-record of 3. In ``alignment_beyond_early`` (link 0 four to five and a half words early) link 0 reads stale words
-and link 2 is not yet aligned in the first crossing, so that only link 1 is good. Both configurations fail their
-framing bound with the rules before and after Q3 to Q7. With 3 links every framed crossing needs both links within
-the skew. The directed tests of Q6, with 10 links, frame every crossing after one restart, but the model does not
-show that such a pattern cannot repeat with 10 links.
+every 32 core cycles with the same synchronizer delays in every round. The start is made while links 0 and 1 are
+at a fill of DEPTH-1, one cycle before they become full, they read stale words after the start, and only link 2 is
+good. In ``alignment_beyond_early`` (link 0 four to five and a half words early) the voter restarts every 48 core
+cycles. Link 0 is full when the marker of link 2 arrives, link 2 is the late side and is left out, links 0 and 1
+start, and in the first crossing link 0 reads stale words and link 2 is not aligned, so that only link 1 is good.
+Both configurations fail their framing bound with the rules of the RTL, with ``SIDE_LEFT_OUT=false`` and with the
+rules before Q3 to Q7. With 3 links every framed crossing needs both links within the skew, and two of 3 links
+are a majority of the wait, so the early link beyond the skew and one link within it outvote the late side. The
+directed tests of Q6, with 10 links, frame every crossing after one restart, but the model does not show that
+such a pattern cannot repeat with 10 links.
+
+Q9 (open). A start can be made by the earliest link alone, within the skew. At DEPTH 4, links 0 and 2 arrive 0
+and 3 core cycles apart, link 0 holds T in the target state and link 1, 3 core cycles after link 0, comes up
+during the wait. Link 0 becomes full, link 1 does not hold and is left out as the late side, and link 0 stays in.
+It gives up T in the hunt, reads stale words and loses its prediction. In the next wait link 2 becomes full while
+link 0 cannot hold, link 0 is a late side of 1 of 2 links, and link 2 is left out as the early side. Link 0 then
+starts alone. Links 1 and 2 arrive one and a half words after it, at the boundary of phase 7 and phase 0, and with
+synchronizer delays that alternate between crossings each of them is late in every other crossing, never twice
+in a row, while two good records of 3 frame every crossing. ``alignment_queue`` fails its recovery bound of 120
+core cycles after 2,611,174 states, and with a bound of 200 core cycles after 2,721,574 states (73 s), where the
+pattern lasts 20 crossings before a restart. ``alignment_depth5`` fails its bound of 140 core cycles after
+4,041,254 states with the same pattern. With ``SIDE_LEFT_OUT=false`` both pass, because link 0 is left out with
+link 1 as a full holder.
 
 Directed tests
 --------------

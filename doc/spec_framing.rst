@@ -180,14 +180,14 @@ run, otherwise               marker of one of the four        discard, the link 
 run, otherwise               anything else                    discard
 ============================ ================================ ===============================================
 
-The full and high thresholds in the table are those of the previous cycle's fill. A holder that takes part is
-given up one cycle after its storage is full by the voter's frame_skip as well. A holder that was left out of the
-wait is not seen by the voter, and the full threshold keeps it from holding past its storage. A link that drops
-a record in the hunt reports the next tag from the same cycle on, so a link that waits is seen waiting in every cycle. Without
-that, the gaps between two held records of links whose storages fill at different times can keep the voter from
-ever seeing all links wait at once. A masked link is never aligned and delivers nothing, but it follows the other
-rules, so that it is aligned at the first phase 0 after it is unmasked. The voter leaves masked links out of every
-count, and their record on the record bus is 0.
+The full and high thresholds in the table are those of the previous cycle's fill. A holder that takes part is given
+up one cycle after its storage is full in any case, because the voter is then back in the hunt, where the fill is
+high. A holder that was left out of the wait is not seen by the voter, and the full threshold keeps it from holding
+past its storage. A link that drops a record in the hunt reports the next tag from the same cycle on, so a link
+that waits is seen waiting in every cycle. Without that, the gaps between two held records of links whose storages
+fill at different times can keep the voter from ever seeing all links wait at once. A masked link is never aligned
+and delivers nothing, but it follows the other rules, so that it is aligned at the first phase 0 after it is
+unmasked. The voter leaves masked links out of every count, and their record on the record bus is 0.
 
 A link that is not aligned keeps a marker of any of the next three crossings, not only of the next one. A link
 at the largest legal skew sees its marker up to 2(DEPTH - 2)c + 4c before that crossing's phase 0, which is 24c,
@@ -270,6 +270,10 @@ record.
 ====== ================================ ====================================================================
 State  Left when                        Next
 ====== ================================ ====================================================================
+hunt   first cycle after a wait that a  hunt. The late side is left out until the next start, with sync_error
+       full holder ended                and skew_error for it, when the other links that took part are a
+                                        majority of them. Otherwise the full holders are left out, with
+                                        sync_error for them.
 hunt   every participating link holds   target with T, the tag after the chosen tag
        or drops, and not all hold the
        same tag
@@ -277,18 +281,9 @@ hunt   every participating link holds   start (in the next cycle, phase 7), with
        the same tag, one of them fresh
 hunt   every participating link holds   hunt, frame_skip for one cycle
        or drops, otherwise
-target the cycle after a leave-out at   hunt. The links other than the full holders of that cycle are left
-       a full holder, when its kept     out until the next start, with skew_error for them.
-       holders are no majority and its
-       full holders outnumber the links
-       that did not hold
-target the cycle after a leave-out at   hunt, with the holders of T of that cycle left out until the next
-       a full holder, when its kept     start
-       holders are no majority and the
-       holders of T were no majority
 target no link takes part               hunt, every link taking part again
-target a holder of T is full            target with T + 1 and frame_skip. The links that do not hold T and the
-                                        full holders are left out, with sync_error for them.
+target a holder of T is full            hunt. The participating links, the full holders and the late side are
+                                        recorded for the next cycle.
 target every participating link holds   start
        T, one of them fresh
 target every participating link holds   target with T + 1, frame_skip for one cycle
@@ -299,25 +294,27 @@ target 32 cycles after T was chosen     target with T + 1 and frame_skip, when t
                                         holders of T left out until the next start.
 start  one cycle (phase 7), no holder   run, phase 0, the counter's low three bits take T, every link
        full                             taking part again
-start  one cycle (phase 7), a holder    as target with a full holder
-       full
+start  one cycle (phase 7), a holder    as target with a full holder, the late side taken from the cycle
+       full                             that entered the start
 run    phase 7, crossing not framed     hunt, voter_restart in cycle 9
 run    phase 0, restart_request from    hunt, voter_restart in cycle 9
        a link
 ====== ================================ ====================================================================
 
-The rows of a state are taken in the order of the table. A holder that is full at the leave-out would read stale
-words after it gives up T and could not hold T + 1. It is therefore left out with the links that do not hold T,
-and it realigns in run. Where the full holders are most of the links, as when the latest link lies beyond the
-absorbable skew, the holders that remain are too few, and the late link alone would set the phase. The full
-holders then hunt again and the late links stay out. The voter raises skew_error for the late links for one cycle,
-which sets their overflow flag, the flag of a skew beyond what storage absorbs. The holders that were not full
-count among them, and so do links within the legal skew when one link that cannot hold T keeps the others
-waiting until most of them are full. The counts of the leave-out cycle (holders that are not full
-against the participating links, full holders against the links that do not hold) are registered and used one
-cycle later, which keeps them off the path to the state register. A start decided in the cycle in which the
-last holder arrived is withdrawn in its own cycle when a holder has become full, because a late link can bring
-its marker in the cycle before the others become full.
+The rows of a state are taken in the order of the table. A full holder shows a skew beyond what storage absorbs
+between two sides of the wait. The early side is the full holders. The late side is the links that do not hold T
+or, when every link holds T, the holders whose marker has just arrived and that are not full. A start needs a fresh
+holder, but in the start cycle no marker is fresh any more, so for a withdrawn start the late side is the set of
+fresh holders recorded in the cycle that entered the start from the target state. A start entered from the hunt
+records none, because a holder in the hunt gives up its marker at the high threshold and cannot be full one cycle
+later. The late side is left out when it is not empty and the links that took part in the wait, less the late side,
+are more than half of them, and its skew_error for one cycle sets the overflow flag, the flag of a skew beyond what
+storage absorbs. Otherwise the full holders are left out. Full holders that stay give up T in the hunt, where their
+fill is high, and the words they read next can be stale. Each leave-out adds to the links left out until the next
+start. The sets are registered in the cycle of the full holder and counted in the cycle after, which keeps the
+adders off the path to the state register. A start decided in the cycle in which the last holder arrived is
+withdrawn in its own cycle when a holder has become full, because a late link can bring its marker in the cycle
+before the others become full.
 
 The time limit counts from the choice of T and again from each cycle in which a link begins to hold T. A holder
 whose words arrive becomes full in less than 32 cycles, so the limit ends only a wait whose holders have stopped or
@@ -369,15 +366,14 @@ Cycle Phase      Logic
 
 record_crossing, record_contribute, record_accept and record_raw hold from cycle 8 until they are loaded again at
 the end of the next phase 7, so they are stable until the next record_valid. The longest core_clk paths run from a
-link's registers through its hold and drop decisions and the voter's choice of tag to the voter's state. Every
-link output that the voter reads leaves the link from a register or from the head word logic, except link_full, so
-the synchronized pointer reaches the voter through the Gray decode, one subtraction and the full compare, and
-otherwise only the threshold registers and, through the Gray code compare, the head queue. The voter takes
-link_full in the same cycle because a wait that ends one cycle later lets a holder one word behind the full holder
-read a stale word after the leave-out. link_full also reaches the state register from the start state, where it
-withdraws a start. The counts of a leave-out are registered, and the counts that need link_full reach only
-registers. The storage read multiplexer and the word checks lie between registers of
-the link front end itself.
+link's registers through its hold and drop decisions and the voter's choice of tag to the voter's state. Every link
+output that the voter reads leaves the link from a register or from the head word logic, except link_full, so the
+synchronized pointer reaches the voter through the Gray decode, one subtraction and the full compare, and otherwise
+only the threshold registers and, through the Gray code compare, the head queue. The voter takes link_full in the
+same cycle because a wait that ends one cycle later lets a holder one word behind the full holder read a stale word
+after the leave-out. link_full also reaches the state register from the start state, where it withdraws a start.
+The sets of a leave-out at a full holder, which need link_full, reach only registers. The storage read multiplexer
+and the word checks lie between registers of the link front end itself.
 
 Storage depth and skew
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -447,8 +443,8 @@ The smallest margin, more than 2c, is at DEPTH 7 and 11. The alignment model che
 At S = DEPTH - 1 the early margin is c - deltaL. When the latest link's synchronizer resolves early, the link
 still works. Otherwise it reads stale words, whose records are not good and whose overflow and sync flags are
 set. Beyond DEPTH - 1 this always happens. When the link beyond the skew is the latest, the others are early by
-more than their storage absorbs and fill while they wait for it. The first full holder ends the wait, and where
-the full holders are most of the links the voter hunts again without the late link (framing voter above).
+more than their storage absorbs and fill while they wait for it. The first full holder ends the wait, and the
+late link, as the late side, is left out of the hunt that follows (framing voter above).
 
 Ports
 ~~~~~
@@ -513,7 +509,7 @@ frame_tag          out 3
 frame_skip         out 1
 link_masked        out 10    bit i to link i
 sync_error         out 10
-skew_error         out 10    links left out as late for the full holders
+skew_error         out 10    late side left out of a wait that a full holder ended
 accept_error       out 10
 record_valid       out 1     record bus
 record_crossing    out 12

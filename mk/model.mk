@@ -9,7 +9,8 @@ MODEL_CC ?= cc
 # the head queue model at three sizes and with a link beyond the skew, with the constants that ALIGNMENT_RULES sets
 # (ALIGNMENT_RULES="DROP_TEACHES=false FULL_FIRST=false HOLDER_LIMIT=false ARM_FRAMED=false TARGET_AFTER=false
 # TARGET_GUARD=false" gives the rules before Q3 to Q7, and FULL_LEFT_OUT=false LATE_BEHIND=false FAILURE_KEPT=false
-# those before Q1 and Q2, and AHEAD_DROP=false the run state without the ahead limit)
+# those before Q1 and Q2, AHEAD_DROP=false the run state without the ahead limit, and SIDE_LEFT_OUT=false the
+# leave-out at a full holder that took every holder below full with the links that did not hold)
 ALIGNMENT_RULES ?=
 MODEL_QUEUE_NAMES := alignment_queue alignment_depth5 alignment_late alignment_beyond_late alignment_beyond_early
 MODEL_SETTINGS_alignment_queue := $(ALIGNMENT_RULES)

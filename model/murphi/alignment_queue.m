@@ -42,6 +42,10 @@ const
   -- a full holder ends a wait ahead of the start and withdraws a start, and when the holders it keeps are
   -- no majority the late links are left out instead; false gives the rule before
   FULL_FIRST: true;
+  -- with FULL_FIRST, the wait that a full holder ends leaves out one side in the hunt's first cycle, the late side
+  -- when the rest are a majority, else the full holders; false leaves out the full holders and every other link
+  -- that is not a holder below full
+  SIDE_LEFT_OUT: true;
   -- the time limit of a wait counts from the last link that began to hold; false counts from the target
   HOLDER_LIMIT: true;
   -- a good record arms another restart only in a framed crossing; false arms it in any crossing
@@ -109,6 +113,10 @@ var
   full_leave: boolean;
   late_excluded: array [link_t] of boolean;
   early_excluded: array [link_t] of boolean;
+  side_late: array [link_t] of boolean;
+  side_early: array [link_t] of boolean;
+  late_leaves: boolean;
+  start_fresh: array [link_t] of boolean;
   beyond_wait: 0..BEYOND_BOUND;
   in_range: boolean;
   rise_left: boolean;
@@ -284,12 +292,24 @@ begin
       holders_before[i] := false;
     endfor;
   endif;
-  if !full_leave then
+  if !full_leave | SIDE_LEFT_OUT then
     kept_majority := false;
     full_outnumbers := false;
     for i: link_t do
       late_excluded[i] := false;
       early_excluded[i] := false;
+    endfor;
+  endif;
+  if !full_leave | !SIDE_LEFT_OUT then
+    late_leaves := false;
+    for i: link_t do
+      side_late[i] := false;
+      side_early[i] := false;
+    endfor;
+  endif;
+  if state != START then
+    for i: link_t do
+      undefine start_fresh[i];
     endfor;
   endif;
   if state = HUNT then
@@ -383,6 +403,7 @@ var
   good_count: 0..LINKS;
   full_holder: boolean;
   full_leave_next: boolean;
+  late_count: 0..LINKS;
   new_holder: boolean;
   time_limit: boolean;
   all_holding: boolean;
@@ -786,12 +807,22 @@ begin
     if TARGET_AFTER & !single_tag then
       tag := (tag + 1) % TAGS;
     endif;
-    if taking = 0 then
+    -- the leave-out of a full holder's wait replaces the clear of an empty hunt, as in the RTL
+    if SIDE_LEFT_OUT & full_leave then
+      for i: link_t do
+        if late_leaves then
+          excluded[i] := excluded[i] | side_late[i];
+        else
+          excluded[i] := excluded[i] | side_early[i];
+        endif;
+      endfor;
+    elsif taking = 0 then
       for i: link_t do
         excluded[i] := false;
       endfor;
     endif;
-    if all_waiting & (newest_found | EXCLUDE_HOLDERS) & !(all_holding & single_tag) then
+    if SIDE_LEFT_OUT & full_leave then
+    elsif all_waiting & (newest_found | EXCLUDE_HOLDERS) & !(all_holding & single_tag) then
       next_state := TARGET;
       target_count := 0;
     elsif all_waiting & (newest_found | EXCLUDE_HOLDERS) & fresh_holder then
@@ -813,7 +844,7 @@ begin
       for i: link_t do
         excluded[i] := false;
       endfor;
-    elsif full_leave & !kept_majority & (full_outnumbers | !holders_majority) then
+    elsif !SIDE_LEFT_OUT & full_leave & !kept_majority & (full_outnumbers | !holders_majority) then
       next_state := HUNT;
       for i: link_t do
         if full_outnumbers then
@@ -827,6 +858,34 @@ begin
       for i: link_t do
         excluded[i] := false;
       endfor;
+    elsif FULL_FIRST & SIDE_LEFT_OUT & full_holder then
+      -- a start entered from the hunt has no recorded arrivals, and no holder can be full in its cycle
+      if state = START then
+        assert !isundefined(start_fresh[0]) "start from the hunt withdrawn";
+      endif;
+      next_state := HUNT;
+      full_leave_next := true;
+      late_count := 0;
+      for i: link_t do
+        side_late[i] := participating[i] & !holders[i];
+        side_early[i] := holders[i] & link_full[i];
+        if side_late[i] then
+          late_count := late_count + 1;
+        endif;
+      endfor;
+      if late_count = 0 then
+        for i: link_t do
+          if state = START then
+            side_late[i] := start_fresh[i] & !link_full[i];
+          else
+            side_late[i] := holders[i] & links[i].fresh & !link_full[i];
+          endif;
+          if side_late[i] then
+            late_count := late_count + 1;
+          endif;
+        endfor;
+      endif;
+      late_leaves := late_count > 0 & 2 * (taking - late_count) > taking;
     elsif FULL_FIRST & full_holder then
       next_state := TARGET;
       for i: link_t do
@@ -843,6 +902,9 @@ begin
     elsif all_holding & fresh_holder then
       next_state := START;
       phase := 7;
+      for i: link_t do
+        start_fresh[i] := holders[i] & links[i].fresh;
+      endfor;
       if !FULL_FIRST then
         for i: link_t do
           excluded[i] := false;
@@ -935,6 +997,9 @@ begin
     holders_before[i] := false;
     late_excluded[i] := false;
     early_excluded[i] := false;
+    side_late[i] := false;
+    side_early[i] := false;
+    undefine start_fresh[i];
     if up[i] then
       come_up(i);
     endif;
@@ -955,6 +1020,7 @@ begin
   kept_majority := false;
   full_outnumbers := false;
   full_leave := false;
+  late_leaves := false;
   beyond_wait := 0;
   in_range := high - low <= 2 * SKEW_LIMIT;
   rise_left := in_range;
