@@ -220,6 +220,72 @@ against the requirements and release 1.2 as landed before the ECO was made, and 
      - a whole ``signoff run --record`` of the ECO configuration is committed
      - runs/signoff.csv, runs/18_history_full_eco.rst
 
+Framing repair review
+---------------------
+
+The repaired framing rules (a wrong tag prediction given up in run, a target wait ended at a full holder ahead of
+the start, the target after the newest held tag, the overflow flag of a link left out as late, and the give-up of
+a marker held more than LINK_FIFO_DEPTH/4 crossings ahead at phase 0) were worked through with concrete arrivals
+in scratch simulations of the unit bench at depths 6, 8 and 12, against the interface and framing chapters and
+the RTL of commit bebb550. The findings and what followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Nine links within 2.3 words in two groups (five, then four about 2 words later) and one link DEPTH+2
+       words behind: the first five became full together, the leave-out took every holder not yet full as
+       late, the start went with five links, its first crossing was not framed, and framing restarted every
+       48 cycles for good
+     - serious
+     - The cycle in which a holder becomes full records the full holders, the links that do not hold and, where
+       every link holds, those that have just arrived. The first cycle of the hunt that follows leaves out that
+       late side when the rest are a majority, else the full holders (commit 2412c53)
+     - framing_tb late-link cases in two groups at depths 6, 8 and 12; the review's 192 arrival patterns
+       (scratch) frame all of the last 40 crossings at each depth
+   * - F2
+     - The same with a 6/3 split: three links within the legal skew were late in every crossing, spent their one
+       restart request and stayed out for good, CLEAR_ERRORS included
+     - serious
+     - as F1
+     - as F1
+   * - F3
+     - One link loses a marker during a target wait with ten links within one word: overflow set on six links
+       that read no stale word, and a start whose first crossing was not framed
+     - minor
+     - as F1. Only the link that did not hold is flagged overflow (with sync); the full holders carry overflow
+       only where they read a word written again while they waited
+     - framing_tb lost-marker case
+   * - F4
+     - A discarded record whose tag reads two crossings ahead, on the latest link at depths 8 and 12: the link
+       holds the next marker through two phase 0s, reads words written again and asks for one restart
+     - minor
+     - None at those depths. The give-up limit of LINK_FIFO_DEPTH/4 (2 at depth 8, 3 at depth 12) lies above
+       the lead that the legal skew allows, and a lower limit would leave no margin at depth 8. The link is
+       aligned again after the one restart. At depth 6, the block's depth, the marker is given up at phase 0 and
+       no restart follows
+     - framing_tb wrong-tag case, a listed miss at depths 8 and 12; ``+test=framing`` at depth 6
+   * - F5
+     - The repeated-start case (models chapter, fault Q4) does not reach its restart at depth 12 at three
+       phases, because link 9 joins the start
+     - minor
+     - the test retries up to six times, releasing link 9 four cycles later in the target wait each time, until
+       link 9 is missing from the first framed crossing, and fails if it joins every start
+     - framing_tb repeated-start case
+   * - F6
+     - The framing chapter gave clear_errors the power to arm another restart request, and the Link checks table
+       flagged sync for every link left out at a start, while holders left out at the time limit without a
+       majority carry no flag
+     - minor
+     - documents corrected to the RTL
+     - interface and framing chapters
+
 Mutant survivors
 ----------------
 

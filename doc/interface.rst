@@ -162,7 +162,7 @@ After a core reset, and whenever the voter restarts, framing starts again as fol
 5. When 32 core cycles pass since T was chosen or since a link last began to hold it, without a full holder, the
    wait ends as well. When the holders of T are a majority of the participating links, the links not holding T are
    left out and flagged (sync), and T + 1 is the target. Otherwise the start returns to step 1 without the links
-   that held T.
+   that held T, which are not flagged.
 
 A link whose tag reads newest but which cannot hold it while the others reach it, such as a link resumed many
 crossings behind, is left out by step 4 or 5 instead of drawing every start after it.

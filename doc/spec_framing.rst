@@ -468,7 +468,7 @@ link_masked        in  1     mask bit as sampled by the voter
 sync_error         in  1     set the sync flag
 skew_error         in  1     set the overflow flag
 accept_error       in  1     set the accept flag
-clear_errors       in  1     clear the flags and allow another restart request
+clear_errors       in  1     clear the flags
 link_up            out 1     core side reads the link
 link_active        out 1     link up and header timeout not expired
 link_holding       out 1     holds a marker as the current state asks
