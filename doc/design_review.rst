@@ -265,7 +265,7 @@ the RTL of commit bebb550. The findings and what followed:
    * - F4
      - A discarded record whose tag reads two crossings ahead, on the latest link at depths 8 and 12: the link
        holds the next marker through two phase 0s, reads words written again and asks for one restart
-     - minor
+     - serious
      - None at those depths. The give-up limit of LINK_FIFO_DEPTH/4 (2 at depth 8, 3 at depth 12) lies above
        the lead that the legal skew allows, and a lower limit would leave no margin at depth 8. The link is
        aligned again after the one restart. At depth 6, the block's depth, the marker is given up at phase 0 and
@@ -285,6 +285,16 @@ the RTL of commit bebb550. The findings and what followed:
      - minor
      - documents corrected to the RTL
      - interface and framing chapters
+   * - F7
+     - The alignment model with the rule of F1 (three links, DEPTH 4 and 5): a full holder kept in the hunt reads
+       words written again and loses its prediction, the next wait leaves out the only other holder as the early
+       side, and the start goes with one link. The two others lie on the phase 7/0 boundary and are late in
+       alternate crossings, never twice in a row, so every crossing is framed with two of three records and
+       neither link asks for a restart
+     - minor
+     - None. The pattern needs the start to go with one link of three; it was not reproduced with ten links, and
+       the model fault stays open (models chapter, Q9)
+     - ``make model`` (alignment_queue and alignment_depth5 fail), a listed miss
 
 Mutant survivors
 ----------------
