@@ -7,15 +7,13 @@ x and 10.88 to 2,080.8 um in y. Every coordinate in this chapter counts from the
 outline. Signals enter and leave on the west, east and south edges, the supplies on the west and east edges, and
 the north edge has no pin.
 
-Release 1.3 is run 18 (runs/18_history_full_eco.rst): release 1.2's database (run 17, rebuilt from a clean
-checkout) with the history-full ECO, which adds one flop and five gates in the status writer and routes 25 nets,
-every other wire held. views/ holds its views. The scan chain table and the reference registers named in the port budgets are
-run 18's. The ECO configuration's frozen check shows ports, pins, pin order and outline unchanged from release 1.2,
-and ``make check-floorplan`` passes 20 of 20 on run 18 (pin sides, link slices, keep-out, macros, utilization
-47.89%). Floorplan, pins, keep-out and power grid have not changed since run 08, so the tables that give them keep
-their run 10 figures and name it. The clock, budget and power tables still give run 15's figures, since they were
-not measured again on run 18; run 18's clock-tree and sign-off figures are in its record and in the README. Each
-table names its run and is meant to be replaced as a whole.
+Release 1.4 is run 19 (runs/19_framing_repair.rst), laid out by the flow from the RTL of commit 2412c53, which
+carries the framing repair and status word 3 bit 30 (history full). views/ holds its views. The scan chain table
+and the reference registers named in the port budgets are run 19's. Floorplan, pins, keep-out and power grid are
+set by scripts that have not changed since run 08, so the tables that give them keep their run 10 figures and name
+it, and ``make check-floorplan`` checks them again on every final database. The clock, budget and power tables give
+run 15's figures, since they were not measured again; run 19's clock-tree and sign-off figures are in its record
+and in the README. Each table names its run and is meant to be replaced as a whole.
 
 Pins
 ----
@@ -249,25 +247,23 @@ clock gate takes scan_en as its test enable. flow/scripts/scan_stitch.tcl stitch
 placement, each within one clock tree, ordered by nearest neighbour from its scan_in pin with any falling-edge
 flop first. The five core chains are strips of the core_clk flops from west to east with equal counts.
 
-.. table:: Scan chains (run 18, final database, make scan-shift)
+.. table:: Scan chains (run 19, final database, make scan-shift)
 
    =============  =========  ===========
    Chain          Tree       Flops
    =============  =========  ===========
    0 to 9         rx_clk[k]  244 each
    10             ro_clk     276
-   11, 13 to 15   core_clk   2,051 each
-   12             core_clk   2,052
+   11, 13         core_clk   2,066 each
+   12, 14, 15     core_clk   2,065 each
    =============  =========  ===========
 
-The chains hold 12,972 flops. Chain 12 holds the flop that release 1.3 added
-(u_config/u_status/word3_history_full, between word4[31] and status_word[31]); run 10 to run 17 had 12,971. Run 10 has no falling-edge flop and no chain crosses between trees, so no chain needs
+The chains hold 13,043 flops. No flop is clocked on a falling edge and no chain crosses between trees, so no chain needs
 a lockup latch and the final database contains no latch. Tracing every chain from scan_in[k] to scan_out[k] on run
-10's final database gave the lengths above, each on a single tree. No chain ends on a synchronizer's first stage,
+19's final netlist gave the lengths above, each on a single tree. No chain ends on a synchronizer's first stage,
 because the two stages of a synchronizer are stitched as one unit. Every scan port meets a buffer at the pin, 14 of
 them added by flow/scripts/port_buffers.tcl once the chains exist and named after the port without brackets
-(port_buffer_scan_in_0). The scan shift simulation passes through all sixteen chains of run 10's netlist with the
-mended names, and of the final netlists of runs 13 and 15.
+(port_buffer_scan_in_0). The scan shift simulation (``make scan-shift``) passes through all sixteen chains of the final netlist.
 
 Shift is the only test mode that is timed. The tester:
 
