@@ -118,7 +118,7 @@ final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final
 	$(ORFS) do-finish && $(ORFS) do-gds
 
-# ECO on the routed database, as a flow variant of its own, in two rounds. Both repair setup by
+# ECO on the routed database, as a flow variant of its own, in three rounds. All repair setup by
 # resizing only, on extracted wiring; the first also mends the late core_clk branches, splits clock
 # leaves over the slew limit and gives lightly loaded logic gates with slack to spare their family's
 # smallest master (area), and the second delays the early core_clk branches on the first round's
@@ -147,8 +147,12 @@ eco: $(ECO)/6_final.gds
 $(ECO)/6_1_eco_first.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco
 	@mkdir -p $(ECO) $(LOGS)
 	$(call eco_round,1,$(RESULTS)/5_route.odb,$(ECO)/6_1_eco_first.odb,1,0)
-$(ECO)/6_1_fill.odb: $(ECO)/6_1_eco_first.odb $(STAMPS)/eco_early
-	$(call eco_round,2,$(ECO)/6_1_eco_first.odb,$(ECO)/6_1_fill.odb,0,1)
+$(ECO)/6_1_eco_second.odb: $(ECO)/6_1_eco_first.odb $(STAMPS)/eco_early
+	$(call eco_round,2,$(ECO)/6_1_eco_first.odb,$(ECO)/6_1_eco_second.odb,0,1)
+# a third round repairs what the second round's routing left (run 19: two slew faults at ss on
+# a gate that the antenna diodes loaded), and keeps the database when nothing is left
+$(ECO)/6_1_fill.odb: $(ECO)/6_1_eco_second.odb
+	$(call eco_round,3,$(ECO)/6_1_eco_second.odb,$(ECO)/6_1_fill.odb,0,0)
 	cp $(RESULTS)/6_final.sdc $(ECO)/6_1_fill.sdc
 $(ECO)/6_final.gds: $(ECO)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report && $(ORFS) FLOW_VARIANT=eco do-gds

@@ -108,6 +108,7 @@ if {$early_branches} {
 # diodes on a leaf count as load but not as a reason to leave it whole.
 set split 0
 set copies 1
+set moved {}
 set scene [sta::find_scene slow]
 set leaves {}
 if {$split_leaves} {
@@ -166,6 +167,20 @@ foreach cell $leaves {
   }
   $copy setLocation [expr {$sum_x / ([llength $loads] - $half)}] [expr {$sum_y / ([llength $loads] - $half)}]
   $copy setPlacementStatus PLACED
+
+  # The original moves to the loads that it keeps. Left where the tree put it, run 19's
+  # clkbuf_2_0_0_core_trunk_east_south_memory_clock_regs drove its five registers over
+  # 330 um of wire, 170 ps at tt against the limit of 150.
+  set sum_x 0
+  set sum_y 0
+  foreach point [lrange $loads 0 $half-1] {
+    lassign $point load x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $inst setLocation [expr {$sum_x / $half}] [expr {$sum_y / $half}]
+  $inst setPlacementStatus PLACED
+  lappend moved [$inst getName]
 }
 utl::info FLW 732 "eco: $split clock leaf buffers over 110 fF split in two"
 
@@ -185,7 +200,7 @@ if {$sizing_only} {
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      && [dict get $masters $name] eq [[$inst getMaster] getName] && $name ni $moved} {
     $inst setPlacementStatus LOCKED
   }
 }
