@@ -169,7 +169,7 @@ module framing_voter (
   logic holders_majority;
   assign voted_accept = {accept_total, 1'b0} > {1'b0, good_total};
 
-  // a target holder whose storage is full ends the wait ahead of any start, the time limit after it
+  // a target holder one word short of full ends the wait ahead of any start, the time limit after it
   // The time limit counts from the last link that began to hold. A holder whose words arrive fills
   // within the limit, so the limit ends only a wait whose holders have stopped, and a holder close
   // to full never gives up the target at the limit, where it would read a word written again.
@@ -183,22 +183,25 @@ module framing_voter (
   assign full_holder = (holders & link_full) != '0;
   assign new_holder = (holders & ~holders_before) != '0;
 
-  // A holder whose storage is full while the wait goes on shows a skew beyond what storage absorbs.
-  // Its cycle records the links that are full holders, that have just arrived and that do not hold,
+  // A full holder while the wait goes on shows a skew beyond what storage absorbs. Its cycle
+  // records the full holders, the links that do not hold and the holders below the high threshold,
   // and the next cycle, in the hunt, leaves out one side. The late side (the links that do not hold,
-  // or where every link holds, those that have just arrived) goes when the rest are a majority,
+  // or where every link holds, those below the high threshold) goes when the rest are a majority,
   // flagged as beyond the skew. Otherwise the full holders go, as the early side. Counting from the
   // recorded sets keeps the adders off the path to the state.
+  // In the target and start states a holder's link_dropping is its high threshold of the cycle
+  // before, because frame_skip is low in every cycle with a full holder. The links between the two
+  // sides then go with the side whose fill they share, so that one link ahead of nine others is
+  // taken for the early side and not the latest of the nine for the late side.
   logic       full_pending;
   logic [9:0] full_taking_part;
   logic [9:0] full_early;
-  logic [9:0] full_fresh;
-  logic [9:0] start_fresh;
+  logic [9:0] full_low;
   logic [9:0] full_late;
   logic [9:0] late_side;
   logic       rest_majority;
 
-  assign late_side = full_late != '0 ? full_late : full_fresh;
+  assign late_side = full_late != '0 ? full_late : full_low;
   assign rest_majority = {ones(full_taking_part & ~late_side), 1'b0} > {1'b0, ones(full_taking_part)};
 
   // state
@@ -236,8 +239,7 @@ module framing_voter (
       full_pending <= 1'b0;
       full_taking_part <= '0;
       full_early <= '0;
-      full_fresh <= '0;
-      start_fresh <= '0;
+      full_low <= '0;
       full_late <= '0;
       skew_error <= '0;
       unframed <= 1'b0;
@@ -285,7 +287,8 @@ module framing_voter (
         end
 
         // A start is withdrawn when a holder is full in its cycle, as a link beyond the skew can make
-        // a holder full only then, with its storage already written again.
+        // a holder full only then, with its storage already written again. Within the legal skew a
+        // holder is at most DEPTH - 2 words full in the start cycle.
         TARGET, START: begin
           target_count <= new_holder ? '0 : target_count + 1'b1;
           if (state == START && !full_holder) begin
@@ -300,11 +303,10 @@ module framing_voter (
             full_pending <= 1'b1;
             full_taking_part <= participating;
             full_early <= holders & link_full;
-            full_fresh <= (state == START ? start_fresh : holders & link_fresh) & ~link_full;
+            full_low <= holders & ~link_full & ~link_dropping;
             full_late <= participating & ~holders;
           end else if (all_holding && fresh_holder) begin
             state <= START;
-            start_fresh <= holders & link_fresh;
           end else if (all_holding) begin
             frame_skip <= 1'b1;
             frame_tag <= frame_tag + 1'b1;

@@ -34,6 +34,7 @@ module link_front_end #(
   localparam int POINTER_WIDTH = $clog2(2 * DEPTH);
   localparam int ADDRESS_WIDTH = $clog2(DEPTH);
   localparam int OFFSET = 2 ** (POINTER_WIDTH - 1) - DEPTH;
+  localparam int FILL_NEARLY_FULL = DEPTH - 1;
   localparam int FILL_HIGH = DEPTH - 2;
 
   // Within the legal skew a link's marker is at most DEPTH/4 crossings ahead of the counter at
@@ -167,6 +168,7 @@ module link_front_end #(
   logic                     readable;
   logic                     single;
   logic                     full_now;
+  logic                     nearly_full_now;
   logic                     high_now;
   logic                     full;
   logic                     high;
@@ -179,21 +181,27 @@ module link_front_end #(
   assign difference = {1'b0, write_code} - {1'b0, read_code};
   assign full_now = difference[POINTER_WIDTH] ? difference >= (POINTER_WIDTH+1)'(2 ** (POINTER_WIDTH + 1) - DEPTH)
                                               : difference >= (POINTER_WIDTH+1)'(DEPTH);
+  assign nearly_full_now = difference[POINTER_WIDTH]
+                         ? difference >= (POINTER_WIDTH+1)'(2 ** (POINTER_WIDTH + 1) - DEPTH - 1)
+                         : difference >= (POINTER_WIDTH+1)'(FILL_NEARLY_FULL);
   assign high_now = difference[POINTER_WIDTH] ? difference >= (POINTER_WIDTH+1)'(2 ** (POINTER_WIDTH + 1) - DEPTH - 2)
                                               : difference >= (POINTER_WIDTH+1)'(FILL_HIGH);
 
   // The synchronized fill lags the writes, so it cannot show an overwrite. A word read with a lap
   // bit that differs from the read lap is one that was written again, and counts as an overflow.
-  // link_full stays combinational. Registered, it ends a target wait one cycle later, and a holder
-  // one word behind the full one then reads a stale word after the leave-out.
-  assign link_full = link_up && full_now;
+  // The voter sees a holder one word short of full (link_full), because the synchronized fill lags
+  // the writes and a holder that shows DEPTH - 1 when the last marker arrives can already have its
+  // storage written again. Within the legal skew no holder shows it before phase 0. link_full stays
+  // combinational. Registered, it ends a target wait one cycle later, and a holder one word behind
+  // the full one then reads a stale word after the leave-out.
+  assign link_full = link_up && nearly_full_now;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       full <= 1'b0;
       high <= 1'b0;
     end else begin
-      full <= link_full;
+      full <= link_up && full_now;
       high <= link_up && high_now;
     end
   end
@@ -254,6 +262,24 @@ module link_front_end #(
     end
   end
 
+  // accept bit of the oldest stored word, the third of a held record
+  // It is taken only while the head queue is full and holds still, so that it belongs to the record
+  // of the head word. Like the head queue, it is loaded only under the synchronized pointer.
+  logic third_accept;
+  logic third_valid;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      third_valid <= 1'b0;
+    end else begin
+      third_valid <= readable && head_count == 2'd2 && !consume && !read_stale;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    third_accept <= read_entry[ACCEPT];
+  end
+
   // fresh marker: the head word arrived in the previous cycle as the only readable word, so its
   // arrival time is known to the cycle, which the start of the crossing phase needs
   logic stored;
@@ -278,6 +304,7 @@ module link_front_end #(
   logic [2:0] ahead;
   logic       match_ahead;
   logic       too_far_ahead;
+  logic       held_tag_wrong;
   logic       match_behind;
   logic       phase_zero;
   logic       phase_delivery;
@@ -352,6 +379,14 @@ module link_front_end #(
   assign match_ahead = head_marker && predicted_valid && ahead != 3'd0 && !ahead[2];
   assign match_behind = head_marker && predicted_valid && ahead[2];
   assign too_far_ahead = match_ahead && ahead > 3'(AHEAD_LIMIT);
+
+  // Words 1 and 2 of a held record carry the low two bits of its own tag. A held marker whose bits
+  // differ from the prediction was predicted from a corrupt tag, and holding it until the predicted
+  // crossing would leave a backlog that makes the link late. Tags one to three crossings off always
+  // differ in these bits.
+  assign held_tag_wrong = (head_count == 2'd2 && !next_stale && next_word[ACCEPT] != predicted[0])
+                       || (third_valid && third_accept != predicted[1]);
+
   assign phase_zero = frame_phase == 3'd0;
   assign phase_delivery = frame_phase == 3'd2 || frame_phase == 3'd4 || frame_phase == 3'd6;
 
@@ -368,7 +403,7 @@ module link_front_end #(
         late = phase_delivery && !head_valid;
       end else begin
         deliver = phase_zero && match_current && !link_masked;
-        drop = !deliver && match_ahead && (full || (phase_zero && too_far_ahead));
+        drop = !deliver && match_ahead && (full || (phase_zero && too_far_ahead) || held_tag_wrong);
         discard = head_valid && !deliver && !(match_ahead && !drop);
         late_marker = (!phase_zero && match_current) || match_behind;
       end
