@@ -49,6 +49,10 @@ module framing_tb #(
   int unsigned retagged [10];
   logic [2:0]  retag [10];
 
+  // extra words sent at the next record boundary, without marker and with even parity, so that the
+  // link falls that many words behind
+  int unsigned filler [10];
+
   function automatic logic [31:0] make_word(input int unsigned crossing, input int link, input int k);
     logic [27:0] data;
     logic [31:0] word;
@@ -64,12 +68,18 @@ module framing_tb #(
       logic [31:0] word;
       sent_words[i]++;
       position = sent_words[i] + 4000 - lag[i];
-      word = make_word(position / 4, i, position % 4);
-      if (position / 4 == unmarked[i] && position % 4 == 0) begin
-        word[28] = 1'b0;
-      end
-      if (position / 4 == retagged[i] && position % 4 != 0) begin
-        word[29] = retag[i][position % 4 - 1];
+      if (filler[i] != 0 && position % 4 == 0) begin
+        filler[i]--;
+        lag[i]++;
+        word = {4'b0000, 28'(sent_words[i] * 28'h0012345)};
+      end else begin
+        word = make_word(position / 4, i, position % 4);
+        if (position / 4 == unmarked[i] && position % 4 == 0) begin
+          word[28] = 1'b0;
+        end
+        if (position / 4 == retagged[i] && position % 4 != 0) begin
+          word[29] = retag[i][position % 4 - 1];
+        end
       end
       word[31] = ^word[30:0];
       rx_data[i] <= quiet[i] ? 32'h1 : word;
@@ -468,18 +478,20 @@ module framing_tb #(
   endtask
 
   // A record without a marker, then a discarded record whose tag reads ahead, at a skew of DEPTH-2
-  // words with link 6 the earliest and link 5 the latest. The next complete record must teach the
-  // link its tag again, so that it is aligned from the fourth crossing on.
-  task automatic wrong_tag(input int link, input int ahead, input string label);
+  // words. The link numbered latest comes last and the one after it first (links 5 and 6 by default),
+  // and the record without a marker is of the next crossing whose tag is first_tag. The next complete
+  // record must teach the link its tag again, so that it is aligned from the fourth crossing on.
+  task automatic wrong_tag(input int link, input int ahead, input string label, input int latest = 5,
+                           input int first_tag = 0);
     int unsigned crossing;
     int          waited;
     for (int i = 0; i < 10; i++) begin
-      arrival[i] = (DEPTH - 2) * RX_PERIOD * ((i + 4) % 10) / 9;
+      arrival[i] = (DEPTH - 2) * RX_PERIOD * ((i + 9 - latest) % 10) / 9;
     end
     start_placed('1);
     wait_running(400);
     cycles(8 * 20);
-    crossing = (link_crossing(link) + 3 + 7) / 8 * 8;
+    crossing = (link_crossing(link) + 3 + 7) / 8 * 8 + first_tag;
     reset_counts();
     clear_seen();
     expect_gapless = 1;
@@ -518,15 +530,48 @@ module framing_tb #(
     expect_gapless = 0;
   endtask
 
+  // The late link must be left out and flagged, and the other nine framed in every crossing after at
+  // most two restarts. Restarts are counted over 48 crossings of settling and the 20 crossings checked.
+  task automatic expect_left_out(input string label, input int late);
+    logic [9:0] others;
+    int         settle_restarts;
+    bit         overflow_late;
+    others = ~(10'b1 << late);
+    reset_counts();
+    clear_seen();
+    cycles(8 * 48);
+    settle_restarts = restarts;
+    overflow_late = flags_seen[40 + late];
+    clear_flags();
+    reset_counts();
+    clear_seen();
+    expect_gapless = 1;
+    cycles(8 * 20);
+    expect_gapless = 0;
+    if (settle_restarts + restarts > 2 || framed != 20) begin
+      fail($sformatf("%s: %0d voter restarts in 68 crossings, %0d of the last 20 framed, voter running %b", label,
+                     settle_restarts + restarts, framed, voter_running));
+    end else begin
+      expect_run(label, 20, others);
+    end
+    if (contributions[late] != 0) begin
+      fail($sformatf("%s: link %0d contributed %0d of %0d", label, late, contributions[late], framed));
+    end
+    if (!flags_seen[30 + late] || !overflow_late) begin
+      fail($sformatf("%s: link %0d sync flag %b in the last 20 crossings, overflow flag %b before them", label, late,
+                     flags_seen[30 + late], overflow_late));
+    end
+    if (((seen(3) | seen(4)) & others) != '0) begin
+      fail($sformatf("%s: sync flags %b, overflow flags %b in the last 20 crossings", label, seen(3), seen(4)));
+    end
+  endtask
+
   // Links 0 to 7 and 9 within 0.3 word, or in two groups with the links of later_group offset_percent
   // hundredths of a word behind the rest, and link 8 words_late behind the early group from the start
-  // or after a stop of its clock. Link 8 must be left out and flagged, and the nine framed in every
-  // crossing after at most two restarts.
+  // or after a stop of its clock.
   task automatic late_link(input int words_late, input bit mid_run, input logic [9:0] later_group = '0,
                            input int offset_percent = 0);
     string label;
-    int    settle_restarts;
-    bit    overflow_late;
     label = $sformatf("link 8 %0d words late from the start", words_late);
     if (mid_run) begin
       label = $sformatf("link 8 falls %0d words behind in mid-run", words_late);
@@ -548,33 +593,75 @@ module framing_tb #(
       cycles(8 * 10);
       hold_clock(8, words_late);
     end
-    reset_counts();
-    clear_seen();
-    cycles(8 * 48);
-    settle_restarts = restarts;
-    overflow_late = flags_seen[48];
-    clear_flags();
-    reset_counts();
-    clear_seen();
-    expect_gapless = 1;
-    cycles(8 * 20);
-    expect_gapless = 0;
-    if (settle_restarts + restarts > 2 || framed != 20) begin
-      fail($sformatf("%s: %0d voter restarts in 68 crossings, %0d of the last 20 framed, voter running %b", label,
-                     settle_restarts + restarts, framed, voter_running));
+    expect_left_out(label, 8);
+  endtask
+
+  // result line of one named test
+  int test_failures = 0;
+
+  task automatic begin_test();
+    test_failures = failures;
+  endtask
+
+  task automatic end_test(input string label);
+    if (failures == test_failures) begin
+      $display("PASS %s", label);
     end else begin
-      expect_run(label, 20, 10'h2ff);
+      $display("FAIL %s: %0d failures", label, failures - test_failures);
     end
-    if (contributions[8] != 0) begin
-      fail($sformatf("%s: link 8 contributed %0d of %0d", label, contributions[8], framed));
+  endtask
+
+  // Links 1 to 9 within 0.23 word of each other and link 0 DEPTH-0.75 words after the latest of them
+  // (DEPTH-0.52 after the earliest), all from power-up. The rx clocks sit phase_percent hundredths of a
+  // word after a reference edge. Link 0 lies beyond what its storage absorbs but less than DEPTH words
+  // behind.
+  task automatic short_late_link(input int phase_percent);
+    string label;
+    int    phase;
+    label = $sformatf("link 0 %0d.25 to %0d.48 words behind nine links from power-up, phase %0d.%02d word", DEPTH - 1,
+                      DEPTH - 1, phase_percent / 100, phase_percent % 100);
+    begin_test();
+    phase = RX_PERIOD * phase_percent / 100;
+    for (int i = 1; i < 10; i++) begin
+      arrival[i] = phase + RX_PERIOD * 23 * (i - 1) / 800;
     end
-    if (!flags_seen[38] || !overflow_late) begin
-      fail($sformatf("%s: link 8 sync flag %b in the last 20 crossings, overflow flag %b before them", label,
-                     flags_seen[38], overflow_late));
+    arrival[0] = phase + RX_PERIOD * (100 * DEPTH - 52) / 100;
+    start_placed('1);
+    expect_left_out(label, 0);
+    end_test(label);
+  endtask
+
+  // Ten links within 0.5 word, link 7 the earliest and the others 0.2 to 0.5 word after it, framed. Link 7
+  // then sends DEPTH extra words after one record, so that it lies DEPTH-0.5 to DEPTH-0.2 words behind
+  // the others. The rx clocks sit phase_percent hundredths of a word after a reference edge.
+  task automatic fallen_behind_link(input int phase_percent);
+    string label;
+    int    phase;
+    int    other;
+    label = $sformatf("link 7 falls %0d words behind in mid-run, to %0d.50 to %0d.80 words behind, phase %0d.%02d word",
+                      DEPTH, DEPTH - 1, DEPTH - 1, phase_percent / 100, phase_percent % 100);
+    begin_test();
+    phase = RX_PERIOD * phase_percent / 100;
+    other = 0;
+    for (int i = 0; i < 10; i++) begin
+      if (i == 7) begin
+        arrival[i] = phase;
+      end else begin
+        arrival[i] = phase + RX_PERIOD * (20 + 30 * other / 8) / 100;
+        other++;
+      end
     end
-    if (((seen(3) | seen(4)) & 10'h2ff) != '0) begin
-      fail($sformatf("%s: sync flags %b, overflow flags %b in the last 20 crossings", label, seen(3), seen(4)));
-    end
+    start_placed('1);
+    wait_running(400);
+    cycles(8 * 10);
+    reset_counts();
+    expect_gapless = 1;
+    cycles(8 * 10);
+    expect_gapless = 0;
+    expect_run({label, ", before the fault"}, 10, '1);
+    filler[7] = DEPTH;
+    expect_left_out(label, 7);
+    end_test(label);
   endtask
 
   // Links 1 to 5 one word before links 0 and 6 to 9, all ten within 1.4 words. Link 0 loses the marker
@@ -1154,6 +1241,36 @@ module framing_tb #(
     $display("failures before the framing fault cases: %0d", failures);
     wrong_tag(6, 1, "tag one ahead on the earliest link");
     wrong_tag(5, 2, "tag two ahead on the latest link");
+
+    // the same on link 3, the latest, from a crossing with tag 6
+    begin
+      string label;
+      label = $sformatf("tag two ahead on link 3, the latest, at a skew of %0d words", DEPTH - 2);
+      begin_test();
+      wrong_tag(3, 2, label, 3, 6);
+      end_test(label);
+    end
+
+    // one link less than DEPTH words but beyond the absorbable skew behind the others
+    // A word is two core cycles, so eight phases across half a word step the synchronizers through a
+    // whole core cycle.
+    begin
+      int failed_phases;
+      failed_phases = 0;
+      for (int step = 0; step < 8; step++) begin
+        short_late_link(50 * step / 8);
+        failed_phases += failures != test_failures;
+      end
+      $display("%s link 0 %0d.25 to %0d.48 words behind from power-up: %0d of 8 phases failed",
+               failed_phases == 0 ? "PASS" : "FAIL", DEPTH - 1, DEPTH - 1, failed_phases);
+      failed_phases = 0;
+      for (int step = 0; step < 8; step++) begin
+        fallen_behind_link(50 * step / 8);
+        failed_phases += failures != test_failures;
+      end
+      $display("%s link 7 falls %0d words behind in mid-run: %0d of 8 phases failed",
+               failed_phases == 0 ? "PASS" : "FAIL", DEPTH, failed_phases);
+    end
 
     // one link beyond the absorbable skew behind the others
     for (int words = DEPTH; words <= DEPTH + 3; words++) begin
