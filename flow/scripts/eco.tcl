@@ -188,6 +188,65 @@ set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
 source [file join $::env(PROJECT_ROOT) flow scripts tie_padding.tcl]
 # slew and load first, after the diodes that detailed routing added
 repair_design -slew_margin 20 -cap_margin 20
+
+# Here repair_design times the nets that it changes on wire-load estimates (EST-0027), so a weak
+# driver of a long routed wire can stay over the slew limit: in run 19 an o21ai_1 into 34 fF of
+# wire read 1.07 ns at ss after every round. Each driver of a pin still over its limit takes the
+# weakest stronger master of its family that brings the net within 80% of it on the extracted wiring.
+with_output_to_variable slew_report {report_check_types -max_slew -violators}
+set slew_drivers {}
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name limit]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "eco: slew violator $name not found"
+  }
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    dict set slew_drivers [get_full_name [get_cells -of_objects $driver]] [list $net $limit]
+  }
+}
+set upsized 0
+dict for {name item} $slew_drivers {
+  lassign $item net limit
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  if {[$inst isDoNotTouch]} {
+    utl::warn FLW 739 "eco: $name is dont_touch and keeps its slew fault"
+    continue
+  }
+  set original [[$inst getMaster] getName]
+  if {![regexp {^(.*_)([0-9]+)$} $original -> family drive]} {
+    utl::warn FLW 739 "eco: $name ($original) has no drive strength in its name and keeps its slew fault"
+    continue
+  }
+  set candidates {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp {^(.*_)([0-9]+)$} [$master getName] -> other strength] && $other eq $family && $strength > $drive} {
+        lappend candidates [list $strength [$master getName]]
+      }
+    }
+  }
+  set chosen ""
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $candidate 1]]
+    set worst [tcl::mathfunc::max 0 {*}[lmap pin [get_pins -of_objects $net] {get_property $pin slew_max}]]
+    if {$worst <= 0.8 * $limit} {
+      set chosen [lindex $candidate 1]
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    $inst swapMaster [[ord::get_db] findMaster $original]
+    utl::warn FLW 737 "eco: $name ($original) has no stronger master that clears its slew limit"
+    continue
+  }
+  incr upsized
+  utl::info FLW 738 [format "eco: %s %s to %s, worst slew on its net %.3f ns (limit %.2f)" $name $original $chosen $worst $limit]
+}
+utl::info FLW 736 "eco: $upsized drivers over the slew limit after repair_design upsized"
 if {$sizing_only} {
   repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
