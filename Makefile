@@ -198,11 +198,13 @@ handoff:
 	cp $(FINAL)/6_final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(FINAL)/6_final.v $(HANDOFF)/$(DESIGN).v
 
-# parasitics, one extraction a corner
+# parasitics, one extraction a corner, side by side
+	pids=""; \
 	$(foreach corner,$(CORNERS),\
 	  ODB=$(FINAL)/6_final.odb RCX_RULES=$(call rcx_rules,$(corner)) CORNER=$(corner) \
 	    SPEF=$(HANDOFF)/$(DESIGN)_$(corner).spef \
-	    $(OPENROAD) flow/scripts/handoff_spef.tcl > $(HANDOFF_WORK)/spef_$(corner).log &&) true
+	    $(OPENROAD) flow/scripts/handoff_spef.tcl > $(HANDOFF_WORK)/spef_$(corner).log & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid; done
 
 # hold-buffer report on those parasitics, which sign-off's rebuilt check compares with the committed one
 	python3 scripts/hold_buffers.py --odb $(FINAL)/6_final.odb --spef-dir $(HANDOFF) --spef-name '$(DESIGN)_{corner}.spef' \
@@ -218,15 +220,17 @@ handoff:
 	    $(OPENROAD) flow/scripts/resolve_sdc.tcl > $(HANDOFF_WORK)/sdc_$$mode.log; \
 	done
 
-# Liberty and LEF, one session a corner
+# Liberty and LEF, one session a corner, the sessions side by side
+	pids=""; \
 	for corner in $(CORNERS); do \
 	  lef=$$(test $$corner != $(TYPICAL_CORNER) || echo $(HANDOFF)/$(DESIGN).lef); \
 	  ODB=$(FINAL)/6_final.odb SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef \
 	    LIBERTY="$(call handoff_liberty,$$corner)" \
 	    CORNER=$$corner SDC=$(HANDOFF)/$(DESIGN)_func.sdc MODEL_SDC=$(HANDOFF_WORK)/model_$$corner.sdc \
 	    LIB=$(HANDOFF)/$(DESIGN)_$$corner.lib LEF=$$lef \
-	    $(OPENROAD) flow/scripts/handoff.tcl > $(HANDOFF_WORK)/views_$$corner.log; \
-	done
+	    $(OPENROAD) flow/scripts/handoff.tcl > $(HANDOFF_WORK)/views_$$corner.log & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done
 	python3 scripts/check_liberty_views.py --slow $(HANDOFF)/$(DESIGN)_$(SLOW_CORNER).lib \
 	  --typical $(HANDOFF)/$(DESIGN)_$(TYPICAL_CORNER).lib --fast $(HANDOFF)/$(DESIGN)_$(FAST_CORNER).lib \
 	  --show "l1_data[0]" | tee $(HANDOFF_WORK)/liberty_views.txt
