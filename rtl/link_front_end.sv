@@ -263,21 +263,26 @@ module link_front_end #(
   end
 
   // accept bit of the oldest stored word, the third of a held record
-  // It is taken only while the head queue is full and holds still, so that it belongs to the record
-  // of the head word. Like the head queue, it is loaded only under the synchronized pointer.
+  // It is loaded only while the head queue is full and holds still, so that it belongs to the record
+  // of the head word, and like the head queue only under the synchronized pointer.
+  logic third_load;
   logic third_accept;
   logic third_valid;
+
+  assign third_load = readable && head_count == 2'd2 && !consume && !read_stale;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       third_valid <= 1'b0;
     end else begin
-      third_valid <= readable && head_count == 2'd2 && !consume && !read_stale;
+      third_valid <= third_load;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    third_accept <= read_entry[ACCEPT];
+    if (third_load) begin
+      third_accept <= read_entry[ACCEPT];
+    end
   end
 
   // fresh marker: the head word arrived in the previous cycle as the only readable word, so its
