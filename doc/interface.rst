@@ -150,15 +150,17 @@ After a core reset, and whenever the voter restarts, framing starts again as fol
 3. Phase 0 of crossing T starts two core cycles after the last participating link's marker of T became its head
    word. This needs the marker of at least one link to be fresh, that is to have become the head word in the
    cycle in which it could first be read. When every link holds T and none is fresh, every link gives up one
-   record and T + 1 is the target. No start is made while a holder's storage is full (LINK_FIFO_DEPTH words),
-   and a start decided in the cycle before is withdrawn, so step 4 applies instead.
-4. A holder whose storage is full ends the wait, and the start returns to step 1. The late side of the wait is
-   formed by the links that do not hold T or, when every link holds T, by the holders below full whose marker has
-   just arrived. For a withdrawn start these are the links whose marker arrived in the cycle that entered the start. In the first
-   cycle back in step 1 one side is left out. When the late side is not empty and the links that took part in the
-   wait, less the late side, are a majority of them, the late side is left out and flagged (sync and overflow).
-   Otherwise the full holders are left out as the early side and flagged (sync). Full holders that are not left out
-   give up T in step 1 and can read stale words there.
+   record and T + 1 is the target. No start is made while a holder is full, and a start decided in the cycle
+   before is withdrawn when a holder is full in it, so step 4 applies instead. For the voter a holder is full
+   when its storage, as seen through the synchronized write pointer, holds LINK_FIFO_DEPTH - 1 words or more.
+4. A full holder ends the wait, and the start returns to step 1. The late side of the wait is formed by the
+   links that do not hold T or, when every link holds T, by the holders whose storage held fewer than
+   LINK_FIFO_DEPTH - 2 words in the cycle before. Holders between the two thresholds belong to neither side, so
+   they count with the rest and are not left out. In the first cycle back in step 1 one side is left out. When
+   the late side is not empty and the links that took part in the wait, less the late side, are a majority of
+   them, the late side is left out and flagged (sync and overflow). Otherwise the full holders are left out as
+   the early side and flagged (sync). Full holders that are not left out give up T in step 1 and can read stale
+   words there.
 5. When 32 core cycles pass since T was chosen or since a link last began to hold it, without a full holder, the
    wait ends as well. When the holders of T are a majority of the participating links, the links not holding T are
    left out and flagged (sync), and T + 1 is the target. Otherwise the start returns to step 1 without the links
@@ -211,12 +213,14 @@ A participating link whose record is not good discards words until its head word
 the next three crossings, and holds it until that crossing's phase 0. A link whose storage fills to LINK_FIFO_DEPTH
 words while it holds gives the record up. At phase 0 a link that is not aligned also gives up a held marker
 predicted more than LINK_FIFO_DEPTH/4 crossings (rounded down, 1 in this block) ahead of the counter, because no
-link within the legal skew holds one that far ahead at phase 0 (framing chapter of the specification). If the
-marker of the crossing in progress arrives after its phase 0, the link is late for that crossing and waits for the
-next. A marker of one of the four crossings before the one in progress also makes the link late. A participating
-link that is late, or reads a stale word, in two crossings without a good record between them requests a restart,
-because the phase no longer suits it. A link requests one restart, and can request another only after it has had a
-good record in a framed crossing or its write side has come up again.
+link within the legal skew holds one that far ahead at phase 0 (framing chapter of the specification). While the
+voter runs, a link also gives up a held marker one cycle after word 1 or word 2 of the held record becomes readable,
+when that word's tag bit differs from the predicted tag. If the marker of the crossing in progress arrives after its
+phase 0, the link is late for that crossing and waits for the next. A marker of one of the four crossings before
+the one in progress also makes the link late. A participating link that is late, or reads a stale word, in two
+crossings without a good record between them requests a restart, because the phase no longer suits it. A link
+requests one restart, and can request another only after it has had a good record in a framed crossing or its
+write side has come up again.
 
 Skew
 ~~~~
@@ -224,19 +228,17 @@ Skew
 The storage and the head queue absorb an inter-link skew of LINK_FIFO_DEPTH - 2 words, measured between the
 rx_clk edges that write word 0 of the same crossing on the earliest and the latest link. The derivation is in the
 framing chapter of the specification. LINK_FIFO_DEPTH is 6 in this block, the legal value that brings the placed
-cell count nearest 35,000 (see the size record in runs/), so a skew of 4 words is absorbed. At a skew of 5 words the
-earliest link works or reads stale words, depending on the synchronizer, and from 6 words on it always reads
-stale words. Stale words flag overflow and sync and leave the link out of the sums.
+cell count nearest 35,000 (see the size record in runs/), so a skew of 4 words is absorbed.
 
-When the link beyond the absorbable skew is the latest, the others fill their storage while they wait for its
-marker, and the first of them to become full ends the wait. The late link is then the late side (Start, step 4), so
-it is left out and flagged (overflow and sync), and the others return to the hunt and start without it. The late
-link is then late in every crossing, requests its one restart, and after the next start stays out of the sums with
-its sync flag set at every framed crossing. The others frame every crossing after at most two restarts in the
-testbench, with one link 6 to 9 words behind nine others at LINK_FIFO_DEPTH 6 (8 to 11 at 8, 12 to 15 at 12), from
-power-up and after the link falls behind in mid-run. The links that waited for the late link can read stale words
-and set their overflow flags before that start. For some synchronizer phases the alignment model, with 3 links,
-finds starts that repeat without framing in this case (protocol models chapter, fault Q8).
+A link that lies more than LINK_FIFO_DEPTH - 2 words before or after the others is framed with them or left out,
+depending on the synchronizer phases, and from LINK_FIFO_DEPTH to LINK_FIFO_DEPTH + 3 words it is always left out
+(Start, steps 4 and 5). A link left out this way contributes to no framed crossing and is flagged sync at every
+one. A late link is left out as the late side of a wait, flagged overflow there, and is late in every crossing, so
+it requests its one restart. An early link is flagged overflow only when it reads a word written again. The others
+frame every crossing after at most two restarts and then carry no sync or overflow flag, although some of them
+can be flagged while the start settles. The testbench checks this with one link LINK_FIFO_DEPTH - 0.75 to
+LINK_FIFO_DEPTH + 3.15 words behind nine others at LINK_FIFO_DEPTH 6, 8 and 12, from power-up and after the link
+falls behind in mid-run.
 
 Voted bits
 ~~~~~~~~~~

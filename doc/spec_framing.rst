@@ -58,12 +58,15 @@ Read side
 The read pointer on core_clk is kept as a storage address and as an index in the offset code of the write pointer
 (index + OFFSET), whose top bit is the lap bit because OFFSET + DEPTH is half the code range. The fill, the number
 of stored words that the reader sees, is the write index less the read index modulo 2 x DEPTH. A word is read only
-when the fill is above zero, so the storage flops are sampled by the core clock only after the synchronized
-pointer has shown them written. The tests for a fill of zero and of one word compare the synchronized Gray code
-with the Gray codes of the read pointer and of the next read pointer, so no arithmetic lies between the
-synchronizer and the head queue. The read multiplexer is the only logic between the storage and the head queue,
-and together with the two synchronizer inputs it forms the link's crossing paths to core_clk, bounded by the
-constraints.
+when the fill is above zero, so the head queue takes a storage word only after the synchronized pointer has shown
+it written. The tests for a fill of zero and of one word compare the synchronized Gray code with the Gray codes of
+the read pointer and of the next read pointer, so no arithmetic lies between the synchronizer and the head queue.
+The read multiplexer is the only logic between the storage and the head queue, and together with the two
+synchronizer inputs it forms the link's crossing paths to core_clk, bounded by the constraints. The multiplexer
+also feeds one more flop, third_accept, which takes the accept bit at the read address in every cycle, also while
+that slot is being written. Its value is used only in the cycle after one in which the head queue was full and held
+still and the word at the read address was readable and not stale (third_valid), so only a value taken from a word
+that the synchronized pointer has shown written is used.
 
 The head queue holds the two oldest words read from the storage. It takes a word in every cycle in which the
 fill is above zero and it has room, counting the room that a consumption in the same cycle makes. Its front word
@@ -74,10 +77,12 @@ queue together hold DEPTH + 2 words.
 The synchronized fill lags the writes by up to two words, so it cannot show an overwrite in time. Instead, a word
 whose stored lap bit differs from the read lap was written again before it was read. Such a stale word sets the
 overflow flag when it enters the head queue, is never taken as a marker, makes its record not good and its
-prediction invalid. The fill only limits how long a link keeps a marker. It is full at DEPTH, reported to the
-voter at once (link_full) and used by the link one cycle later, and high at DEPTH - 2, used by the link one cycle
-later in the hunt. The synchronized Gray code is decoded by a prefix tree of XORs, and both thresholds are
-compared on the signed difference of the two codes, so the wrap modulo 2 x DEPTH needs no second adder.
+prediction invalid. The fill only limits how long a link keeps a marker. The link itself gives up a held marker
+at full (DEPTH) and, in the hunt, at high (DEPTH - 2), both taken from the fill of the cycle before. The voter sees
+a fill of DEPTH - 1 or more in the same cycle (link_full), one word short of full, because a holder that shows
+DEPTH - 1 can already have its storage written again (Storage depth and skew). The synchronized Gray code is
+decoded by a prefix tree of XORs, and the three thresholds are compared on the signed difference of the two codes,
+so the wrap modulo 2 x DEPTH needs no second adder.
 
 A fresh marker is one that entered the head queue as the only readable word in the cycle in which it became
 readable, with nothing stored before it. Its arrival is then known to the cycle, and the link reports it
@@ -132,7 +137,7 @@ Position Meaning
 
 A record is suspect when one of its words is stale, when a delivered word's tag bit differs from the crossing
 counter, or when a discarded word has odd parity, because its tag could then be wrong and a wrong prediction can
-make the link keep a marker for up to three crossings. A delivered word with odd parity and a correct tag bit does
+make the link hold a marker of another crossing. A delivered word with odd parity and a correct tag bit does
 not make the record suspect. When a link gives up (drops) a held marker in the hunt, the target or the start
 state, the next prediction is the dropped marker's prediction plus 1, whatever the words of the dropped record
 hold, since they may be stale. Every such drop ends in a delivery, whose tag bits are checked, or in the run. In
@@ -171,8 +176,9 @@ run, aligned, phase 2, 4, 6  head queue empty                 the link is late a
 run, aligned, phase 1, 3, 5  any                              hold
 run, phase 0                 marker more than AHEAD_LIMIT     drop
                              crossings ahead
-run, otherwise               marker of one of the next three  hold, or drop once the fill is full
-                             crossings
+run, otherwise               marker of one of the next three  hold, or drop once the fill is full or word 1
+                             crossings                        or 2 of the record carries another tag bit
+                                                              than predicted
 run, otherwise               marker matching frame_tag        discard, the link is late for this crossing
                              after phase 0
 run, otherwise               marker of one of the four        discard, the link is late for this crossing
@@ -181,9 +187,9 @@ run, otherwise               anything else                    discard
 ============================ ================================ ===============================================
 
 The full and high thresholds in the table are those of the previous cycle's fill. A holder that takes part is given
-up one cycle after its storage is full in any case, because the voter is then back in the hunt, where the fill is
-high. A holder that was left out of the wait is not seen by the voter, and the full threshold keeps it from holding
-past its storage. A link that drops a record in the hunt reports the next tag from the same cycle on, so a link
+up in the cycle after it shows link_full, because the voter is then back in the hunt, where its fill is high. A
+holder that was left out of the wait is not seen by the voter, and the full threshold keeps it from holding past
+its storage. A link that drops a record in the hunt reports the next tag from the same cycle on, so a link
 that waits is seen waiting in every cycle. Without that, the gaps between two held records of links whose storages
 fill at different times can keep the voter from ever seeing all links wait at once. A masked link is never aligned
 and delivers nothing, but it follows the other rules, so that it is aligned at the first phase 0 after it is
@@ -191,12 +197,15 @@ unmasked. The voter leaves masked links out of every count, and their record on 
 
 A link that is not aligned keeps a marker of any of the next three crossings, not only of the next one. A link
 at the largest legal skew sees its marker up to 2(DEPTH - 2)c + 4c before that crossing's phase 0, which is 24c,
-three crossings, at depth 12. At phase 0, though, a link within the legal skew never holds a marker more than
-AHEAD_LIMIT = DEPTH/4 (rounded down) crossings ahead of the counter (Storage depth and skew). A marker held further
-ahead at phase 0 was predicted from a corrupt tag, so it is dropped there, and the dropped record's own words teach
-the prediction. Without the limit, the latest link, taught a tag two crossings ahead by a discarded record, holds
-the next marker until its storage is full and reads words written again after the drop. At DEPTH 8 and 12 a tag
-two crossings ahead lies within the limit, and that link is realigned by a restart instead.
+three crossings, at depth 12. Two rules give up a held marker whose prediction came from a corrupt tag, so that
+the link does not hold it for crossings while its storage fills behind it. At phase 0 a link within the legal skew
+never holds a marker more than AHEAD_LIMIT = DEPTH/4 (rounded down) crossings ahead of the counter (Storage depth
+and skew), so a marker held further ahead at phase 0 is dropped there. In every run cycle outside the delivery of
+a record (phase 7, phase 0, or while the link is not aligned), a held marker is also dropped when word 1, the
+second word of the head queue, or word 2, the oldest stored word while the head queue is full (third_accept),
+carries an accept bit that differs from bit 0 or bit 1 of the prediction (held_tag_wrong). Tags one to three
+crossings apart differ in these two bits. In both cases the dropped record starts a record like any other, whose
+own words give the next prediction.
 
 Checks and record
 ^^^^^^^^^^^^^^^^^
@@ -264,8 +273,9 @@ A start needs every participating link to hold the marker of the target tag T an
 marker. Phase 0 then comes two cycles after the latest link's marker entered its head queue, which the margins
 below assume. When every link holds T but none is fresh, as after a restart with records already stored, every
 link drops one record and the voter targets T + 1, whose marker reaches the latest link fresh. No start is made
-with a holder whose storage is full, because such a holder has had its storage written again behind the held
-record.
+while a holder shows link_full, a fill of DEPTH - 1 or more, because the synchronized fill lags the writes by up to
+two words, so such a holder can already have its storage written again behind the held record. Within the legal
+skew no holder shows it in the target or start state (Storage depth and skew).
 
 ====== ================================ ====================================================================
 State  Left when                        Next
@@ -282,7 +292,7 @@ hunt   every participating link holds   start (in the next cycle, phase 7), with
 hunt   every participating link holds   hunt, frame_skip for one cycle
        or drops, otherwise
 target no link takes part               hunt, every link taking part again
-target a holder of T is full            hunt. The participating links, the full holders and the late side are
+target a holder of T shows link_full    hunt. The participating links, the full holders and the late side are
                                         recorded for the next cycle.
 target every participating link holds   start
        T, one of them fresh
@@ -293,33 +303,34 @@ target 32 cycles after T was chosen     target with T + 1 and frame_skip, when t
                                         are left out, with sync_error for them. Otherwise hunt, with the
                                         holders of T left out until the next start.
 start  one cycle (phase 7), no holder   run, phase 0, the counter's low three bits take T, every link
-       full                             taking part again
-start  one cycle (phase 7), a holder    as target with a full holder, the late side taken from the cycle
-       full                             that entered the start
+       shows link_full                  taking part again
+start  one cycle (phase 7), a holder    as target with a full holder
+       shows link_full
 run    phase 7, crossing not framed     hunt, voter_restart in cycle 9
 run    phase 0, restart_request from    hunt, voter_restart in cycle 9
        a link
 ====== ================================ ====================================================================
 
-The rows of a state are taken in the order of the table. A full holder shows a skew beyond what storage absorbs
-between two sides of the wait. The early side is the full holders. The late side is the links that do not hold T
-or, when every link holds T, the holders whose marker has just arrived and that are not full. A start needs a fresh
-holder, but in the start cycle no marker is fresh any more, so for a withdrawn start the late side is the set of
-fresh holders recorded in the cycle that entered the start from the target state. A start entered from the hunt
-records none, because a holder in the hunt gives up its marker at the high threshold and cannot be full one cycle
-later. The late side is left out when it is not empty and the links that took part in the wait, less the late side,
-are more than half of them, and its skew_error for one cycle sets the overflow flag, the flag of a skew beyond what
-storage absorbs. Otherwise the full holders are left out. Full holders that stay give up T in the hunt, where their
-fill is high, and the words they read next can be stale. Each leave-out adds to the links left out until the next
+The rows of a state are taken in the order of the table. A full holder (one that shows link_full) indicates a
+skew beyond what storage absorbs between two sides of the wait. The early side is the full holders. The late side
+is the links that do not hold T or, when every link holds T, the holders below the high threshold, whose fill was
+below DEPTH - 2 in the cycle before, so that one link ahead of nine others is taken for the early side and not the
+latest of the nine for the late side. In the target and start states a holder reports that threshold on
+link_dropping, because frame_skip is low in every cycle with a full holder. Holders at the high threshold that do
+not show link_full are on neither side. They count with the rest for the majority and are not left out. The late
+side is left out when it is not empty and the links that took part in the wait, less the late side, are more
+than half of them, and its skew_error for one cycle sets the overflow flag, the flag of a skew beyond what storage
+absorbs. Otherwise the full holders are left out. Full holders that stay give up T in the hunt, where their fill
+is high, and the words they read next can be stale. Each leave-out adds to the links left out until the next
 start. The sets are registered in the cycle of the full holder and counted in the cycle after, which keeps the
 adders off the path to the state register. A start decided in the cycle in which the last holder arrived is
-withdrawn in its own cycle when a holder has become full, because a late link can bring its marker in the cycle
-before the others become full.
+withdrawn in its own cycle when a holder shows link_full, because a late link can bring its marker in the cycle
+before the others reach the threshold.
 
 The time limit counts from the choice of T and again from each cycle in which a link begins to hold T. A holder
-whose words arrive becomes full in less than 32 cycles, so the limit ends only a wait whose holders have stopped or
-that has none. A holder one word short of full never gives up T at the limit, where it would read a word written
-again.
+whose words arrive shows link_full in less than 32 cycles, so the limit ends only a wait whose holders have stopped
+or that has none. A full holder is taken ahead of the limit in the same cycle, so no holder at DEPTH - 1 or more
+gives up T at the limit, where it would read a word written again.
 
 The newest tag is found from the set of tags that participating links hold or report while dropping: tag t is
 newest when it is in the set and none of t+1 to t+4 (modulo 8) is, so that every other tag is 0 to 3 behind it.
@@ -403,13 +414,15 @@ paths and the phase drift, so no word of a link within the legal skew is ever st
 word, word j would leave one word earlier in the sum and the margin would be c - deltaL, nothing in the metastable
 case, so the queue holds two words.
 
-The fill of E seen through the synchronizer in a cycle t is the number of words written before t - deltaE - c
-less the number read by t. Both counts advance by one word per 2c and the reads lag the writes by
-2Sc + deltaL - deltaE, so the fill is at most S + 1, DEPTH - 1 at the legal skew. E therefore never reaches the
-full threshold (DEPTH) while it waits for phase 0, neither in the target state nor when it realigns in run. In the
-hunt E can reach the high threshold (DEPTH - 2) just before L's marker arrives. It then drops that record and
-reports the next tag, the voter targets the tag after it, and the start is made on L's fresh marker with the same
-margins.
+The fill of E seen through the synchronizer in a cycle t is the number of words written before t - deltaE - c less
+the number read by t. Until phase 0, E has read words 0 and 1 only. In the start cycle, t0 - c, it shows word j
+when 2jc + deltaE <= 2Sc + deltaL + 2c, so its fill is at most S, DEPTH - 2 at the legal skew, and earlier cycles
+of the wait show less. No holder within the legal skew therefore shows link_full (DEPTH - 1) in the target or start
+state. In run both counts advance by one word per 2c and the reads lag the writes by 2Sc + deltaL - deltaE, so the
+fill is at most S + 1, DEPTH - 1 at the legal skew, and E never reaches the full threshold (DEPTH) when it realigns
+in run. In the hunt E can reach the high threshold (DEPTH - 2) just before L's marker arrives. It then drops that
+record and reports the next tag, the voter targets the tag after it, and the start is made on L's fresh marker with
+the same margins.
 
 The margins hold only for a start on a fresh marker. When L holds an older record than the others in the hunt,
 with the newer ones already in its storage, a target of the newest tag would reach L from its storage, and the
@@ -440,11 +453,13 @@ DEPTH AHEAD_LIMIT Largest k (legal) Margin of the first dropped marker
 The smallest margin, more than 2c, is at DEPTH 7 and 11. The alignment model checks the limit at DEPTH 4, 5 and 7
 (protocol models chapter).
 
-At S = DEPTH - 1 the early margin is c - deltaL. When the latest link's synchronizer resolves early, the link
-still works. Otherwise it reads stale words, whose records are not good and whose overflow and sync flags are
-set. Beyond DEPTH - 1 this always happens. When the link beyond the skew is the latest, the others are early by
-more than their storage absorbs and fill while they wait for it. The first full holder ends the wait, and the
-late link, as the late side, is left out of the hunt that follows (framing voter above).
+Beyond the legal skew the fill of E in the start cycle can reach DEPTH - 1. From S = DEPTH - 1 on, the early
+margin is c - deltaL or less, so the storage of E can be written again behind the held record while its
+synchronized fill, which lags the writes by up to two words, shows no more than DEPTH - 1. The voter therefore
+takes DEPTH - 1 as full. A holder that shows it ends the wait or withdraws the start decided in the cycle before,
+and one side of the wait is left out (Framing voter). When the link beyond the skew is the latest, the others fill
+while they wait for it, the first full holder ends the wait, and the late link, as the late side, is left out of
+the hunt that follows. The outcome at the ports is given in the interface chapter (Skew).
 
 Ports
 ~~~~~
@@ -473,7 +488,7 @@ link_up            out 1     core side reads the link
 link_active        out 1     link up and header timeout not expired
 link_holding       out 1     holds a marker as the current state asks
 link_dropping      out 1     gives up a record in the hunt
-link_full          out 1     fill at DEPTH or more
+link_full          out 1     fill at DEPTH - 1 or more, in the same cycle
 link_fresh         out 1     the head word is a fresh marker
 link_tag           out 3     predicted tag of the held marker, or of the next one while giving up
 record_good        out 1     good record, from cycle 7 to the next phase 6
