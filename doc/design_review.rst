@@ -227,7 +227,10 @@ The repaired framing rules (a wrong tag prediction given up in run, a target wai
 the start, the target after the newest held tag, the overflow flag of a link left out as late, and the give-up of
 a marker held more than LINK_FIFO_DEPTH/4 crossings ahead at phase 0) were worked through with concrete arrivals
 in scratch simulations of the unit bench at depths 6, 8 and 12, against the interface and framing chapters and
-the RTL of commit bebb550. The findings and what followed:
+the RTL of commit bebb550. F8 and F9 were found on the RTL of commit 2412c53. The fixes stand in the RTL of commit
+9529e03 (the voter's full threshold at LINK_FIFO_DEPTH - 1, the late side below the high threshold, and the drop
+of a held marker whose own tag bits differ from its prediction), with the framing tests of commit a373efd, on
+which ``make link-test`` passes 12 of 12 (link_tb and framing_tb at depths 6, 8 and 12, in Verilator and Icarus).
 
 .. list-table::
    :header-rows: 1
@@ -244,11 +247,13 @@ the RTL of commit bebb550. The findings and what followed:
        late, the start went with five links, its first crossing was not framed, and framing restarted every
        48 cycles for good
      - serious
-     - The cycle in which a holder becomes full records the full holders, the links that do not hold and, where
-       every link holds, those that have just arrived. The first cycle of the hunt that follows leaves out that
-       late side when the rest are a majority, else the full holders (commit 2412c53)
-     - framing_tb late-link cases in two groups at depths 6, 8 and 12; the review's 192 arrival patterns
-       (scratch) frame all of the last 40 crossings at each depth
+     - The cycle in which a holder shows link_full (a fill of LINK_FIFO_DEPTH - 1) records the full holders, the
+       links that do not hold and, where every link holds, the holders below the high threshold. The first cycle
+       of the hunt that follows leaves out that late side when the rest are a majority, else the full holders
+       (commits 2412c53 and 9529e03)
+     - framing_tb late-link cases in two groups at depths 6, 8 and 12 (``make link-test``). The review's 192
+       arrival patterns (scratch) framed all of the last 40 crossings at each depth on the RTL of 2412c53 and
+       were not repeated on 9529e03
    * - F2
      - The same with a 6/3 split: three links within the legal skew were late in every crossing, spent their one
        restart request and stayed out for good, CLEAR_ERRORS included
@@ -260,17 +265,17 @@ the RTL of commit bebb550. The findings and what followed:
        that read no stale word, and a start whose first crossing was not framed
      - minor
      - as F1. Only the link that did not hold is flagged overflow (with sync); the full holders carry overflow
-       only where they read a word written again while they waited
+       only where they read a word written again
      - framing_tb lost-marker case
    * - F4
      - A discarded record whose tag reads two crossings ahead, on the latest link at depths 8 and 12: the link
        holds the next marker through two phase 0s, reads words written again and asks for one restart
      - serious
-     - None at those depths. The give-up limit of LINK_FIFO_DEPTH/4 (2 at depth 8, 3 at depth 12) lies above
-       the lead that the legal skew allows, and a lower limit would leave no margin at depth 8. The link is
-       aligned again after the one restart. At depth 6, the block's depth, the marker is given up at phase 0 and
-       no restart follows
-     - framing_tb wrong-tag case, a listed miss at depths 8 and 12; ``+test=framing`` at depth 6
+     - A link that holds a marker in the run drops it one cycle after word 1 or word 2 of the held record is
+       readable with a tag bit other than predicted (held_tag_wrong), and the record's own words teach the tag
+       (commit 9529e03). The ahead limit stays
+     - framing_tb cases "tag two ahead on the latest link" and F9's case at depths 6, 8 and 12
+       (``make link-test``); ``+test=framing`` at depth 6
    * - F5
      - The repeated-start case (models chapter, fault Q4) does not reach its restart at depth 12 at three
        phases, because link 9 joins the start
@@ -292,9 +297,59 @@ the RTL of commit bebb550. The findings and what followed:
        alternate crossings, never twice in a row, so every crossing is framed with two of three records and
        neither link asks for a restart
      - minor
-     - None. The pattern needs the start to go with one link of three; it was not reproduced with ten links, and
-       the model fault stays open (models chapter, Q9)
-     - ``make model`` (alignment_queue and alignment_depth5 fail), a listed miss
+     - None in the RTL. The pattern needs the start to go with one link of three and was not reproduced with ten
+       links. The model's result is given in the protocol models chapter (Faults of the first RTL rules, Q9)
+     - ``make model`` (alignment_queue, alignment_depth5)
+   * - F8
+     - One link LINK_FIFO_DEPTH - 0.75 to LINK_FIFO_DEPTH - 0.2 words behind nine others, from power-up or after
+       it falls behind in mid-run: the nine hold the target with a synchronized fill of DEPTH - 1, never DEPTH,
+       when the late link's fresh marker arrives, the start is made, the nine read words written again, only the
+       late link is good, and the same start follows for good
+     - serious
+     - The voter takes a fill of LINK_FIFO_DEPTH - 1 as full (link_full), which no holder within the legal skew
+       shows in the target or start state, so the wait ends or the start is withdrawn one word earlier and the
+       late link is left out as the late side. Where every link holds, the late side is the holders below the
+       high threshold, so that one link ahead of nine is left out as the early side (commit 9529e03)
+     - framing_tb cases "link 0 5.25 to 5.48 words behind nine links from power-up" and "link 7 falls 6 words
+       behind in mid-run", 8 rx clock phases each, named with 7.25 to 7.48 and 8 words at depth 8 and 11.25 to
+       11.48 and 12 words at depth 12 (``make link-test``). On the RTL of 2412c53 they fail at 8 of 8 and 3 of 8 phases at each depth
+   * - F9
+     - Link 3, the latest at a skew of DEPTH - 2 words, sends a record without a marker from a crossing with tag 6
+       and then a record whose words 1 to 3 carry the tag two crossings ahead: at depths 8 and 12 it holds the
+       next marker for the crossing predicted, is missing from the crossings that follow and requests a restart,
+       which costs the other nine a crossing
+     - serious
+     - as F4
+     - framing_tb case "tag two ahead on link 3, the latest, at a skew of N words" at depths 6, 8 and 12
+       (``make link-test``). On the RTL of 2412c53 it fails at depths 8 and 12 with one voter restart and passes
+       at depth 6
+
+Open points of the framing repair:
+
+- The framing tests run at unit level (link front ends and voter) with ideal clocks. The new cases have no phase
+  drift, and no test models a synchronizer that goes metastable, which the margins of the framing chapter
+  (Storage depth and skew) allow for.
+- The wrong-tag cases require the link to be aligned again from the fourth crossing after the one without a
+  marker. That figure is the testbench's convention and not a figure of the specification.
+- held_tag_wrong compares two tag bits, so it finds a prediction one to three crossings off but not one exactly
+  four off. A held marker in the run is predicted one to three crossings ahead of the counter (match_ahead) and
+  at phase 0 at most LINK_FIFO_DEPTH/4 ahead (too_far_ahead, 1, 2 and 3 at depths 6, 8 and 12), both in the link
+  front end, so a record of the current crossing or a later one is at most three crossings from its
+  prediction. A record behind the counter can be four off, and no test has such a case.
+- Reading the RTL shows that a link whose link_up falls at frame phase 6 or 7 still loads record_contribute
+  from its record_good at phase 7, while the voter, which no longer counts the link as taking part, leaves its
+  record out of the good count. No test simulates this.
+- A link that loses one marker in a target wait is left out as the late side and flagged overflow, although it
+  read no stale word (framing_tb lost-marker case), so the overflow flag does not tell a lost marker from a skew
+  beyond the storage.
+- The testbench places one link beyond the skew only behind nine others, at skews of LINK_FIFO_DEPTH - 0.52
+  words and more. A link between LINK_FIFO_DEPTH - 2 and LINK_FIFO_DEPTH - 0.52 words behind, and one link ahead
+  of nine others, were checked only by a scratch sweep of the unit bench (quarter-word steps up to
+  LINK_FIFO_DEPTH + 3 words, 8 rx clock phases, depths 6, 8 and 12).
+- third_accept takes the accept bit at the storage read address in every cycle, also while that slot is being
+  written, and its value is used only under third_valid. It is a crossing path from rx_clk that the head queue's
+  rule (a storage word taken only under the synchronized pointer) does not cover.
+- The layout and sign-off of the RTL with these rules are recorded in the run records in runs/.
 
 Mutant survivors
 ----------------

@@ -230,15 +230,16 @@ rx_clk edges that write word 0 of the same crossing on the earliest and the late
 framing chapter of the specification. LINK_FIFO_DEPTH is 6 in this block, the legal value that brings the placed
 cell count nearest 35,000 (see the size record in runs/), so a skew of 4 words is absorbed.
 
-A link that lies more than LINK_FIFO_DEPTH - 2 words before or after the others is framed with them or left out,
-depending on the synchronizer phases, and from LINK_FIFO_DEPTH to LINK_FIFO_DEPTH + 3 words it is always left out
-(Start, steps 4 and 5). A link left out this way contributes to no framed crossing and is flagged sync at every
-one. A late link is left out as the late side of a wait, flagged overflow there, and is late in every crossing, so
-it requests its one restart. An early link is flagged overflow only when it reads a word written again. The others
-frame every crossing after at most two restarts and then carry no sync or overflow flag, although some of them
-can be flagged while the start settles. The testbench checks this with one link LINK_FIFO_DEPTH - 0.75 to
-LINK_FIFO_DEPTH + 3.15 words behind nine others at LINK_FIFO_DEPTH 6, 8 and 12, from power-up and after the link
-falls behind in mid-run.
+A link that lies more than LINK_FIFO_DEPTH - 2 words after or before the others is framed with them or left out,
+depending on the synchronizer phases (Start, steps 4 and 5). It is always left out from LINK_FIFO_DEPTH - 1 to
+LINK_FIFO_DEPTH + 3 words after the others, and from LINK_FIFO_DEPTH to LINK_FIFO_DEPTH + 3 words before them. A
+link left out this way contributes to no framed crossing and is flagged sync at every one. A late link is left out
+as the late side of a wait, flagged overflow there, and is late in every crossing, so it requests its one restart.
+An early link is flagged overflow only when it reads a word written again. The others frame every crossing after at
+most two restarts and then carry no sync or overflow flag, although some of them can be flagged while the start
+settles. The testbench checks this with one link behind nine others at skews from LINK_FIFO_DEPTH - 0.52 to
+LINK_FIFO_DEPTH + 3.15 words at LINK_FIFO_DEPTH 6, 8 and 12, from power-up and after the link falls behind in
+mid-run.
 
 Voted bits
 ~~~~~~~~~~
