@@ -1075,7 +1075,7 @@ module framing_tb #(
     // Link 1 is one word ahead of links 2 to 9 and link 0 three words behind them, masked until the
     // voter waits for a target. Link 0 then loses the target's marker to a quiet record, and the
     // wait ends at the first full holder. The full holders must be left out, because their storage
-    // has been written again, so no link that takes part reads a stale word in the target state.
+    // can have been written again, so no link that takes part reads a stale word in the target state.
     // The start is retried with a later release until the hunt ends in a target wait.
     expect_gapless = 0;
     begin
