@@ -346,9 +346,6 @@ Open points of the framing repair:
   words and more. A link between LINK_FIFO_DEPTH - 2 and LINK_FIFO_DEPTH - 0.52 words behind, and one link ahead
   of nine others, were checked only by a scratch sweep of the unit bench (quarter-word steps up to
   LINK_FIFO_DEPTH + 3 words, 8 rx clock phases, depths 6, 8 and 12).
-- third_accept takes the accept bit at the storage read address in every cycle, also while that slot is being
-  written, and its value is used only under third_valid. It is a crossing path from rx_clk that the head queue's
-  rule (a storage word taken only under the synchronized pointer) does not cover.
 - The layout and sign-off of the RTL with these rules are recorded in the run records in runs/.
 
 Mutant survivors

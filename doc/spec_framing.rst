@@ -63,10 +63,10 @@ it written. The tests for a fill of zero and of one word compare the synchronize
 the read pointer and of the next read pointer, so no arithmetic lies between the synchronizer and the head queue.
 The read multiplexer is the only logic between the storage and the head queue, and together with the two
 synchronizer inputs it forms the link's crossing paths to core_clk, bounded by the constraints. The multiplexer
-also feeds one more flop, third_accept, which takes the accept bit at the read address in every cycle, also while
-that slot is being written. Its value is used only in the cycle after one in which the head queue was full and held
-still and the word at the read address was readable and not stale (third_valid), so only a value taken from a word
-that the synchronized pointer has shown written is used.
+also feeds one more flop, third_accept, which takes the accept bit at the read address only in a cycle in which the
+head queue is full and holds still and the word at the read address is readable and not stale. Like the head
+queue, it therefore takes only a word that the synchronized pointer has shown written, and third_valid marks the
+cycle after such a load.
 
 The head queue holds the two oldest words read from the storage. It takes a word in every cycle in which the
 fill is above zero and it has room, counting the room that a consumption in the same cycle makes. Its front word
