@@ -229,8 +229,9 @@ a marker held more than LINK_FIFO_DEPTH/4 crossings ahead at phase 0) were worke
 in scratch simulations of the unit bench at depths 6, 8 and 12, against the interface and framing chapters and
 the RTL of commit bebb550. F8 and F9 were found on the RTL of commit 2412c53. The fixes stand in the RTL of commit
 9529e03 (the voter's full threshold at LINK_FIFO_DEPTH - 1, the late side below the high threshold, and the drop
-of a held marker whose own tag bits differ from its prediction), with the framing tests of commit a373efd, on
-which ``make link-test`` passes 12 of 12 (link_tb and framing_tb at depths 6, 8 and 12, in Verilator and Icarus).
+of a held marker whose own tag bits differ from its prediction) and b41917e (third_accept loaded under the
+synchronized pointer), with the framing tests of commit a373efd. On the RTL of b41917e ``make link-test`` passes
+12 of 12 (link_tb and framing_tb at depths 6, 8 and 12, in Verilator and Icarus).
 
 .. list-table::
    :header-rows: 1
@@ -346,6 +347,16 @@ Open points of the framing repair:
   words and more. A link between LINK_FIFO_DEPTH - 2 and LINK_FIFO_DEPTH - 0.52 words behind, and one link ahead
   of nine others, were checked only by a scratch sweep of the unit bench (quarter-word steps up to
   LINK_FIFO_DEPTH + 3 words, 8 rx clock phases, depths 6, 8 and 12).
+- Reading the RTL shows that the dropping register can still be set from the hunt in the first cycle of a
+  target wait, so a holder that shows a fill of LINK_FIFO_DEPTH - 1 in exactly that cycle is counted on the
+  early side of a leave-out. No test places a holder so.
+- held_tag_wrong does not look at parity, so a bit 29 corrupted in word 1 or word 2 of a record whose marker
+  was predicted correctly makes the link give up that marker, which costs the link about one more crossing. The
+  record would have failed its parity check in any case. The rule acts only in the run, not in the hunt or the
+  target wait.
+- A lag between LINK_FIFO_DEPTH - 1.2 and LINK_FIFO_DEPTH - 1 words behind (from about LINK_FIFO_DEPTH - 1.5
+  words ahead) is left out or framed depending on the rx clock phase, and a link so left out can join again with
+  all ten framed. In the scratch sweep no such case read a stale word.
 - The layout and sign-off of the RTL with these rules are recorded in the run records in runs/.
 
 Mutant survivors
