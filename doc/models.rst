@@ -14,88 +14,87 @@ as built, with the head queue of two words.
 
 The rules below marked as corrected differ from the protocol as first drafted. The specification and the RTL
 take the corrected rules, and each counterexample is listed as a directed test at the end of this document.
-The faults Q1 to Q7 found in the RTL's alignment rules are corrected in the RTL. Q8, a case beyond the
-absorbable skew, and Q9, a recovery within the skew that exceeds the model's bound, are open.
+The faults Q1 to Q7 and Q9 found in the RTL's alignment rules are corrected in the RTL. Q8, a case beyond the
+absorbable skew, is open in the model.
 
 Running the models
 ------------------
 
 Rumur 2025.02.02 generates the verifier, which is compiled with ``cc -O2 -mcx16`` and runs on 4 threads.
-``alignment_depth5``, ``alignment_late``, ``alignment_beyond_late`` and ``alignment_beyond_early`` are copies of
-``alignment_queue.m`` with other constants, which ``mk/model.mk`` writes into the build folder. ``ALIGNMENT_RULES``
-sets constants in these models. By default they check the rules of the RTL. ``ALIGNMENT_RULES="DROP_TEACHES=false
-FULL_FIRST=false HOLDER_LIMIT=false ARM_FRAMED=false TARGET_AFTER=false TARGET_GUARD=false"`` gives the rules
-before the corrections of Q3 to Q7, and ``FULL_LEFT_OUT=false LATE_BEHIND=false FAILURE_KEPT=false`` added to them
-gives the rules before Q1 and Q2, on which those faults were found. ``AHEAD_DROP=false`` gives the run state
-without the ahead limit, and ``AHEAD_LIMIT`` sets the limit (DEPTH/4 by default). ``SIDE_LEFT_OUT=false`` gives the
-leave-out at a full holder that took the full holders together with every link that was not a holder below full
-(Q6). ``alignment.m`` and the two beyond-the-skew models are not in the default list and run with ``make model
-MODEL_NAMES=...``. The beyond-the-skew models fail (open fault Q8), and with the rules of the RTL
-``alignment_queue`` and ``alignment_depth5`` fail their recovery bound (open fault Q9).
+``alignment_depth5``, ``alignment_late``, ``alignment_wrong_tag``, ``alignment_beyond_late`` and
+``alignment_beyond_early`` are copies of ``alignment_queue.m`` with other constants, which ``mk/model.mk`` writes into
+the build folder. ``ALIGNMENT_RULES`` sets constants in these models. By default they check the rules of the RTL, and
+each rule constant set to false gives the rule before it (``NEARLY_FULL``, ``LOW_LATE``, ``HELD_TAG_DROP``,
+``SIDE_LEFT_OUT``, ``AHEAD_DROP``, ``TARGET_AFTER``, ``ARM_FRAMED``, ``HOLDER_LIMIT``, ``FULL_FIRST``, ``TARGET_GUARD``,
+``DROP_TEACHES``, ``FAILURE_KEPT``, ``LATE_BEHIND`` and ``FULL_LEFT_OUT``, described with their faults below).
+``AHEAD_LIMIT`` sets the ahead limit (DEPTH/4 by default). ``alignment.m`` and the two beyond-the-skew models are not
+in the default list and run with ``make model MODEL_NAMES=...``.
+
+The table gives the results with the rules of the RTL. The beyond-the-skew models fail (open fault Q8).
 
 .. list-table::
    :header-rows: 1
 
    * - model
      - size
-     - rules of the RTL
-     - ``SIDE_LEFT_OUT=false``
-     - rules before Q3 to Q7
+     - result
      - run time
    * - ``flush.m``
      - 4-word buffer, 2-word records, pointers modulo 8
-     - 39,196 states, 782,032 rules fired
-     - same
-     - same
+     - pass, 39,196 states, 782,032 rules fired
      - 1 s
    * - ``link_reset.m``
      - write pointer modulo 8
-     - 15,484 states, 99,019 rules fired
-     - same
-     - same
+     - pass, 15,484 states, 99,019 rules fired
      - below 1 s
    * - ``alignment_queue``
      - 3 links, DEPTH 4, skew up to 2 words in range
-     - fails (Q9) after 2,611,174 states
-     - 2,282,776 states, 5,716,044 rules fired
-     - 1,908,634 states, 4,765,400 rules fired
-     - 73 s, 63 s, 54 s
+     - pass, 2,392,814 states, 6,062,184 rules fired
+     - 68 s
    * - ``alignment_depth5``
      - 3 links, DEPTH 5, skew up to 3 words in range
-     - fails (Q9) after 4,041,254 states
-     - 3,966,402 states, 9,827,888 rules fired
-     - fails (Q4) after 3,093,893 states
-     - 111 s, 108 s, 81 s
+     - pass, 4,066,014 states, 10,225,768 rules fired
+     - 113 s
    * - ``alignment_late``
      - 3 links, DEPTH 7, one link 5 words late
-     - 41,082 states, 94,216 rules fired
-     - same
-     - 30,090 states, 69,672 rules fired
-     - 1 s, 1 s, below 1 s
+     - pass, 41,202 states, 95,176 rules fired
+     - 1 s
+   * - ``alignment_wrong_tag``
+     - 3 links up from the start, DEPTH 5, skew up to 3 words, one record with a wrong tag
+     - pass, 2,373,722 states, 6,263,988 rules fired
+     - 65 s
    * - ``alignment_beyond_late``
      - 3 links, DEPTH 5, one link 4 to 5.5 words late
-     - fails (Q8) after 2,662,304 states
-     - fails (Q8) after 2,134,172 states
-     - fails (Q8)
-     - 77 s, 64 s
+     - fails the framing bound (Q8) after 358,806 states
+     - 11 s
    * - ``alignment_beyond_early``
      - 3 links, DEPTH 5, one link 4 to 5.5 words early
-     - fails (Q8) after 357,880 states
-     - fails (Q8) after 315,624 states
-     - fails (Q8)
-     - 10 s, 10 s
+     - fails the framing bound (Q8) after 633,620 states
+     - 20 s
    * - ``alignment.m``
      - 3 links, DEPTH 4, one-word head register
-     - 3,167,152 states, 25,930,848 rules fired
-     - not applicable
-     - not applicable
-     - 113 s
+     - pass, 3,167,152 states, 25,930,848 rules fired
+     - 100 s
 
-A full ``make model`` takes 3 min 34 s with the rules of the RTL and 3 min 20 s with ``SIDE_LEFT_OUT=false``,
-generation and compilation included, while other jobs shared the machine. The state counts with the ahead limit
-equal those without it, so the limit changes no reachable state of the default models. The column of the rules
-before Q3 to Q7, the beyond-the-skew models with ``SIDE_LEFT_OUT=false`` and ``alignment.m`` come from runs
-without the ahead limit, which were not repeated.
+``make model`` with the default list takes 4 min 40 s, generation and compilation included, while other jobs
+shared the machine.
+
+Each of the three rules of the RTL's last change was also run alone at its earlier value, to see that the checks
+are not vacuous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model and setting
+     - result
+   * - ``alignment_queue`` with ``NEARLY_FULL=false``
+     - fails "links align" (Q9) after 2,552,100 states
+   * - ``alignment_queue`` with ``LOW_LATE=false``
+     - fails "start from the hunt withdrawn" after 947,812 states
+   * - ``alignment_wrong_tag`` with ``HELD_TAG_DROP=false``
+     - fails "word read after it was overwritten" after 691,595 states
+
+The rule variants of Q1 to Q7 were not run against the model as it now stands.
 
 Common modelling
 ----------------
@@ -294,7 +293,8 @@ readable. Links outside the vote (timed out) keep draining their storage, so tha
 timeout again.
 
 The RTL takes these rules with four differences, which ``alignment_queue.m`` checks. A wait that a full holder
-ends (A1) returns to the hunt and leaves out one side, instead of starting at once. The hunt (A5) drops at a fill of
+ends (A1) returns to the hunt and leaves out one side, instead of starting at once, and the voter sees a holder as
+full at DEPTH-1 (Q9). The hunt (A5) drops at a fill of
 DEPTH-2 taken from the previous cycle, and a dropping link reports the next tag. The start has a cycle of its own
 (phase 7), so phase 0 comes 2 cycles after the latest marker became the head word, and a full holder withdraws
 it. Where the held tags differ, the target is the tag after the chosen one.
@@ -306,14 +306,16 @@ Link alignment with the head queue
 registers of the RTL. Each link has its writer (one word every 2 core cycles, no back-pressure), a storage of DEPTH
 slots, the synchronized write pointer with a delay of 2 or 3 core cycles chosen for each word, the head queue of
 two words with a stale flag for each word, the fresh-marker registers, the tag tracker (position, forced
-prediction, tag bits and predicted tag), the dropping register, the header timeout and the record and restart
-registers. The fill is full at DEPTH, reported to the voter in the same cycle and used by the link one cycle later
-in the target, start and run states, and high at DEPTH-2, used one cycle later in the hunt. The voter has the hunt,
+prediction, tag bits and predicted tag), the dropping register, the accept bit of the third stored word with its
+valid flag, the header timeout and the record and restart registers. The voter sees a link as full at a fill of
+DEPTH-1 in the same cycle (link_full). The link's own full threshold is DEPTH, used one cycle later in the target,
+start and run states, and its high threshold is DEPTH-2, used one cycle later in the hunt and, through
+link_dropping, by the leave-out of the target and start states. The voter has the hunt,
 target, start and run states, the target tag over holding and dropping links (the tag after the newest, else after
 the lowest, where the tags differ), frame_skip, the target count with its restart at a new holder, the mask of
 links left out (also the holders of a target that found no majority, EXCLUDE_HOLDERS), the holders and the holder
 majority of the previous cycle, the two sides of a wait that a full holder ended with the choice between them, the
-fresh holders of the cycle that entered the start, the phase and the low three bits of the crossing counter. The
+phase and the low three bits of the crossing counter. The
 header timeout and the target wait are 32 cycles as in the RTL. Words carry their crossing number modulo 8 and
 their position. A word is stale when its slot was written again before it was read, and the lap bit shows an odd
 number of rewrites only, as in the RTL.
@@ -325,6 +327,11 @@ core cycles. ``alignment_late`` starts links 0 and 1 together at DEPTH 7 and bri
 5 words after them. ``alignment_beyond_late`` starts links 0 and 1 within one core cycle and link 2 4 to 5.5 words
 after them at DEPTH 5, all up from the start, and ``alignment_beyond_early`` starts link 0 4 to 5.5 words before
 links 1 and 2, which lie within 1.5 words of each other.
+
+``alignment_wrong_tag`` (``WRONG_TAG``) starts every link up at every skew of DEPTH 5 and lets one link, at any
+point of the run after every link has been good once, send one record without its marker followed by one record
+whose accept bits carry the tag of a crossing 1, 2 or 3 later, as in the directed test of Q5. The prediction is
+then wrong by that many crossings. The parity of both records is even, and every later record is clean.
 
 .. list-table::
    :header-rows: 1
@@ -357,31 +364,36 @@ links 1 and 2, which lie within 1.5 words of each other.
    * - the two links within the skew are good at one framed crossing in every 240 core cycles
      - invariant
      - ``alignment_beyond_late`` and ``alignment_beyond_early``
+   * - a held marker is dropped on its tag bits only when its prediction differs from its record's tag
+     - assertion
+     - all
+   * - the link with the wrong tag requests no restart before it is good again at a framed crossing
+     - assertion
+     - ``alignment_wrong_tag``, in range
+   * - every participating link is good at one framed crossing within 140 core cycles of the wrong tag
+     - invariant
+     - ``alignment_wrong_tag``
 
 The fourth check covers every word that enters a head queue (``EVERY_READ``, false limits it to delivered
 words). Covers confirm that a link
 coming up late ends aligned, that an out-of-range link is framed out, that a stale word reaches a head queue,
 that a silent link is left out, that a restart is requested, that a link is left out of a start, that a record
 is given up in the hunt and that the target moves on. In ``alignment_late`` only the first cover and the
-restart apply.
+restart apply. In ``alignment_wrong_tag`` a cover confirms that a held marker is dropped on its tag bits alone, and
+the ahead-limit assertion is not checked on the link with the wrong tag until it is good again, because a wrong
+prediction can point past the limit.
 
-Changes to the model were each run once to see that the checks are not vacuous. Without the dropping report the
-hunt cycles forever (links 0 and 1 together, link 2 three core cycles later). With a head queue of one word, a link
-in range fails again after its restart. With the fresh-marker condition removed no check fails at DEPTH 4 or 5, so
-the model does not show that rule to be needed. With the rules of the RTL and ``TARGET_AFTER=false`` alone,
-``alignment_depth5`` fails the check on every read (Q4) after 3,235,517 states. With ``TARGET_GUARD``,
-``HOLDER_LIMIT``, ``FULL_FIRST`` or ``ARM_FRAMED`` false alone, ``alignment_queue`` passes (2,257,892, 2,285,400,
-2,234,032 and 2,275,548 states), and so does ``alignment_depth5`` without ``TARGET_GUARD`` (3,942,456 states). The
-model therefore shows the rule of Q4 to be needed and not the others, which the directed tests of Q1, Q5 and Q6
-and the reasons given with each rule support.
-
-The ahead limit has its own assertion, checked on the head word ahead of the drop, so a pass shows that the rule
-never fires within the skew. With ``ALIGNMENT_RULES="AHEAD_LIMIT=0"`` (one below DEPTH/4 at DEPTH 4, 5 and 7),
-``alignment_depth5`` fails that assertion after 2,679,782 states (69 s). Link 0, 2 to 2.5 words earlier than links
-1 and 2, comes up while they run, learns its tag from one record and holds the marker of the next crossing at
-phase 0. With the same setting ``alignment_queue`` passes (2,234,678 states), because at DEPTH 4 no link within the
-skew holds any marker ahead at phase 0 (k < DEPTH/4 in the framing chapter), and ``alignment_late`` passes (41,082
-states), because its early links are aligned at every phase 0 once link 2 has joined.
+The following checks of vacuity were made on the model before the rules of Q9 and the held-tag drop and were
+not run again. Without the dropping report the hunt cycles forever (links 0 and 1 together, link 2 three core
+cycles later). With a head queue of one word, a link in range fails again after its restart. With the
+fresh-marker condition removed no check fails at DEPTH 4 or 5, so the model does not show that rule to be needed.
+With ``TARGET_AFTER=false`` alone ``alignment_depth5`` fails the check on every read (Q4), and with
+``TARGET_GUARD``, ``HOLDER_LIMIT``, ``FULL_FIRST`` or ``ARM_FRAMED`` false alone the default models passed, so the
+model shows the rule of Q4 to be needed and not those four, which the directed tests of Q1, Q5 and Q6 and the
+reasons given with each rule support. With ``AHEAD_LIMIT=0`` ``alignment_depth5`` fails the ahead-limit assertion
+(link 0, 2 to 2.5 words earlier than links 1 and 2, comes up while they run, learns its tag from one record and
+holds the marker of the next crossing at phase 0), while ``alignment_queue`` passes, because at DEPTH 4 no link
+within the skew holds any marker ahead at phase 0 (k < DEPTH/4 in the framing chapter).
 
 The model confirms the following rules of the RTL. The hunt threshold of DEPTH-2 with the
 dropping report does not livelock at a skew of DEPTH-2. The two-word queue delivers every word of an in-range
@@ -394,10 +406,14 @@ behind the full holder is not full at the leave-out and then reads its next word
 written again.
 
 The model leaves out the following. A link never goes down once it is up. Masks, parity and walking-pattern
-errors, accept bits, error flags, sync and accept errors and the record bus are not modelled, so the suspect rule
-of the tracker is exercised by stale words and tag errors only. No tag bit is ever wrong in the model, so a wrong
-but valid prediction (Q5) does not occur in it. DEPTH is 4, 5 and 7 against 6 to 12, there are 3
-links against 10, and crossing numbers are kept modulo 8 only. The Gray code is not modelled, its lag is. The rx
+errors, the accept vote, error flags, sync and accept errors and the record bus are not modelled, so the suspect
+rule of the tracker is exercised by stale words and tag errors only. Tag bits are wrong only in
+``alignment_wrong_tag``, in one record of one link per run, after a record whose marker is lost, and only by 1 to 3
+crossings. At DEPTH 5 the ahead limit is 1, so a prediction 2 or 3 crossings ahead is also dropped at phase 0 by
+the limit, and the case of a wrong prediction held within a limit of 2 or 3 (DEPTH 8 to 12) is represented only by
+the prediction 1 ahead within the limit of 1. The third stored word is kept as the word itself and its accept bit is
+taken from its record's tag when it is used, which gives the same bit as the RTL's flop. DEPTH is 4, 5 and 7
+against 6 to 12, there are 3 links against 10, and crossing numbers are kept modulo 8 only. The Gray code is not modelled, its lag is. The rx
 clock phase drift is represented by the per-word synchronizer delay only, and a slot read in the cycle that it is
 rewritten counts as stale. Out-of-range skews and a silent link are checked only with all links up from the
 start, a link more than a record late only at DEPTH 7 with one skew, and a link beyond the skew only at DEPTH 5
@@ -462,8 +478,17 @@ plus 1, so it stays ahead, is never aligned and never fails. Corrected rule (``D
 marker dropped in run starts a record like any other, whose words give the next prediction. Drops in the hunt, the
 target and the start state keep the dropped prediction plus 1. Those states end in a delivery, whose tag bits are
 checked, or in the run, and a holder one word behind a full holder can read a stale word after a leave-out, which
-would lose it the next target if its drop learned from the record. The model has no wrong tag bits and does not
-reach Q5. It shows that the rule costs no check.
+would lose it the next target if its drop learned from the record. A wrong prediction within the ahead limit
+still holds its marker through as many phase 0s as it is ahead, and the records that arrive meanwhile leave a
+backlog that makes the link late or stale. Corrected rule (``HELD_TAG_DROP``), taken by the RTL: a link that is not
+aligned in the run also drops a held marker when word 1 (the second word of the head queue) or word 2 (the oldest
+stored word, sampled while the queue is full and still) carries a tag bit that differs from the prediction. Tags 1
+to 3 crossings off always differ in these two bits. In ``alignment_wrong_tag`` with ``HELD_TAG_DROP=false``, a link
+loses one marker and then learns a tag one crossing ahead, with the three links at equal skew. It holds the
+next marker through phase 0 for the predicted crossing, its storage fills meanwhile, and it reads a word that was
+written again. With the rule the link drops that marker once word 1 is in the head queue and learns the tag from
+the record, and the model finds every link good again within its bound, with no restart.
+``alignment_wrong_tag`` was not run with ``DROP_TEACHES=false``.
 
 Q6. A late link a little beyond the absorbable skew stops framing of all links. The others hold the target and
 fill while they wait for it. Where the late link's marker arrives in the cycle before the others become full, the
@@ -473,13 +498,12 @@ link but the late one, and with the late link alone left the wait ends and the e
 record in the unframed crossing also arms the late link's next restart. Corrected rules (``FULL_FIRST`` and
 ``ARM_FRAMED``), taken by the RTL. The full-holder check comes ahead of the start, and a start is withdrawn in its
 own cycle when a holder is full. The wait then returns to the hunt, whose first cycle leaves out one side
-(``SIDE_LEFT_OUT``). The late side is the links that did not hold or, where every link held, the holders below full
-whose marker had just arrived (for a withdrawn start, in the cycle that entered it). It is left out when it is not
-empty and the other links that took part are a majority of them. Otherwise the full holders are left out.
+(``SIDE_LEFT_OUT``). The late side is the links that did not hold or, where every link held, the holders that are
+neither full nor at the high threshold of the previous cycle (Q9). It is left out when it is not empty and the other
+links that took part are a majority of them. Otherwise the full holders are left out.
 Exclusions accumulate across the hunts of one start. A good record arms another restart only in a framed
-crossing. The two beyond-the-skew configurations fail with these rules, with ``SIDE_LEFT_OUT=false`` and with the
-rules before Q3 to Q7 (Q8), so the model does not show the rules to be needed. The directed test with one link six
-words late at DEPTH 6 does.
+crossing. The two beyond-the-skew configurations fail with these rules (Q8), so the model does not show the rules
+to be needed. The directed test with one link six words late at DEPTH 6 does.
 
 Q7. The time limit of a wait makes a holder close to full give up the target. With the target one record later
 (Q4), the directed test of Q1 at DEPTH 12 reaches the 32-cycle limit one cycle before link 1 becomes full, and link
@@ -488,31 +512,45 @@ the choice of T and again from each cycle in which a link begins to hold T. A ho
 full within the limit, so the limit only ends a wait whose holders have stopped or that has none. The model has
 DEPTH 4 to 7, where a holder becomes full long before the limit, and does not reach Q7.
 
-Q8 (open). With one link beyond the absorbable skew, the two other links are not always framed. In
-``alignment_beyond_late`` (DEPTH 5, link 2 four to five and a half words after links 0 and 1) the voter restarts
-every 32 core cycles with the same synchronizer delays in every round. The start is made while links 0 and 1 are
-at a fill of DEPTH-1, one cycle before they become full, they read stale words after the start, and only link 2 is
-good. In ``alignment_beyond_early`` (link 0 four to five and a half words early) the voter restarts every 48 core
-cycles. Link 0 is full when the marker of link 2 arrives, link 2 is the late side and is left out, links 0 and 1
-start, and in the first crossing link 0 reads stale words and link 2 is not aligned, so that only link 1 is good.
-Both configurations fail their framing bound with the rules of the RTL, with ``SIDE_LEFT_OUT=false`` and with the
-rules before Q3 to Q7. With 3 links every framed crossing needs both links within the skew, and two of 3 links
-are a majority of the wait, so the early link beyond the skew and one link within it outvote the late side. The
-directed tests of Q6, with 10 links, frame every crossing after one restart, but the model does not show that
-such a pattern cannot repeat with 10 links.
+Q8 (open). With one link beyond the absorbable skew, the two other links are not always framed. Both
+beyond-the-skew configurations fail their framing bound with the rules of the RTL, and with 3 links either failure
+comes from a leave-out in which one of the two links within the skew goes with the link beyond it.
 
-Q9 (open). A start can be made by the earliest link alone, within the skew. At DEPTH 4, links 0 and 2 arrive 0
-and 3 core cycles apart, link 0 holds T in the target state and link 1, 3 core cycles after link 0, comes up
-during the wait. Link 0 becomes full, link 1 does not hold and is left out as the late side, and link 0 stays in.
-It gives up T in the hunt, reads stale words and loses its prediction. In the next wait link 2 becomes full while
-link 0 cannot hold, link 0 is a late side of 1 of 2 links, and link 2 is left out as the early side. Link 0 then
-starts alone. Links 1 and 2 arrive one and a half words after it, at the boundary of phase 7 and phase 0, and with
-synchronizer delays that alternate between crossings each of them is late in every other crossing, never twice
-in a row, while two good records of 3 frame every crossing. ``alignment_queue`` fails its recovery bound of 120
-core cycles after 2,611,174 states, and with a bound of 200 core cycles after 2,721,574 states (73 s), where the
-pattern lasts 20 crossings before a restart. ``alignment_depth5`` fails its bound of 140 core cycles after
-4,041,254 states with the same pattern. With ``SIDE_LEFT_OUT=false`` both pass, because link 0 is left out with
-link 1 as a full holder.
+In ``alignment_beyond_late`` (links 0, 1 and 2 arriving 0, 1 and 8 core cycles apart) the pattern repeats every 72
+core cycles. Links 0 and 1 hold the target and link 2's marker arrives fresh in the cycle in which link 0 reaches
+DEPTH-1. Link 1, one word below link 0, was below the high threshold in the cycle before, so the late side is links
+1 and 2, the rest (link 0) is no majority, and link 0 is left out as the early side. Links 1 and 2 start. Link 0
+holds the target on its own full threshold of DEPTH, which lags the writes, rejoins at the start with its storage
+written again and reads stale words, so that link 0 is never good with link 1.
+
+In ``alignment_beyond_early`` (links 0, 1 and 2 arriving 0, 8 and 10 core cycles apart) the pattern repeats every 70
+to 72 core cycles. Link 0 becomes a full holder while link 2 does not yet hold, link 2 is the late side and links 0 and 1
+are a majority of 3, so link 2, one word behind link 1, is left out. In the next wait link 0 is full again with
+link 1 below the high threshold, link 1 is the late side of 2 links and no rest is a majority, and link 0 is left
+out. Link 1 starts alone, link 0 rejoins and works at the edge of its storage, and link 2 reaches its marker after
+phase 0 in every crossing until it requests its restart.
+
+With 3 links two links are a majority of the wait, so the link beyond the skew and one link within it can outvote
+the third, and a framed crossing needs both links within the skew. With 10 links the nine within the skew are
+the majority, and the directed tests of Q6 (nine links within 0.3 word) frame every crossing after at most two
+restarts. The model does not show whether nine links spread over more than one core cycle can split at the high
+threshold in the same way, with the full holders among them left out as the early side.
+
+Q9. A start can be made by the earliest link alone, within the skew. At DEPTH 4, links 0 and 2 arrive 0 and 3 core
+cycles apart, link 0 holds T in the target state and link 1, 3 core cycles after link 0, comes up during the wait.
+With the full threshold at DEPTH for the voter, link 0 becomes full, link 1 does not hold and is left out as the
+late side, and link 0 stays in. It gives up T in the hunt, reads stale words and loses its prediction. In the next
+wait link 2 becomes full while link 0 cannot hold, link 0 is a late side of 1 of 2 links, and link 2 is left out as
+the early side. Link 0 then starts alone. Links 1 and 2 arrive one and a half words after it, at the boundary of
+phase 7 and phase 0, and with synchronizer delays that alternate between crossings each of them is late in every
+other crossing, never twice in a row, while two good records of 3 frame every crossing. Corrected rules
+(``NEARLY_FULL`` and ``LOW_LATE``), taken by the RTL. The voter sees a holder as full at a fill of DEPTH-1, so that a
+wait ends, or a start is withdrawn, one word before the holder's storage can be written again, while the link's
+own thresholds stay at DEPTH. Where every link holds, the late side is the holders that are neither full nor at the
+high threshold of the previous cycle, in place of the holders whose marker had just arrived. With ``NEARLY_FULL=false``
+``alignment_queue`` fails its recovery bound again. With ``LOW_LATE=false`` it fails the assertion that a start
+entered from the hunt is never withdrawn, because with the threshold at DEPTH-1 a holder can be full in such a
+start, which has no recorded arrivals for the old late side. The two rules are therefore needed together.
 
 Directed tests
 --------------
@@ -576,8 +614,14 @@ differences between links in rx words.
 #. Wrong tag on a framed link (Q5). With ten clean links framed at a skew of 4 words at DEPTH 6, clear the marker
    bit of one record of the earliest link (with even parity), and let its next record carry the tag of the
    crossing after it in words 1 to 3. The link must be aligned again within a few crossings. The same with the tag
-   two crossings ahead on the latest link, and at DEPTH 12 with the tag one ahead on the earliest link.
+   two crossings ahead on the latest link at a skew of DEPTH-2 words, at DEPTH 6, 8 and 12, with no restart, which
+   covers ``HELD_TAG_DROP``, and at DEPTH 12 with the tag one ahead on the earliest link.
 #. Late link beyond the skew (Q6). At DEPTH 6, nine links within 0.3 word of each other and one link 6 to 9
    words later, from power-up and after the late link falls behind in mid-run. The late link must stay out of the
    sums with its sync flag set, and the nine must frame every crossing after at most a couple of restarts. At
    DEPTH 12 the same with 12 to 15 words.
+#. Late link just beyond the skew (Q8, Q9). Nine links within 0.23 word of each other and one link DEPTH-0.75
+   words after the latest of them, from power-up, and ten links framed within 0.5 word of which the earliest falls
+   DEPTH-0.5 to DEPTH-0.2 words behind in mid-run, each at eight rx clock phases across one core cycle and at
+   DEPTH 6, 8 and 12. The late link must be left out and the nine framed in every crossing checked, after at most
+   two restarts, which covers ``NEARLY_FULL`` and ``LOW_LATE``.

@@ -56,6 +56,20 @@ const
   -- record then teaches the prediction; false holds it until the storage is full
   AHEAD_DROP: true;
   AHEAD_LIMIT: DEPTH / 4;
+  -- the voter sees a link as full one word short of DEPTH, while the link's own full threshold stays at DEPTH;
+  -- false reports DEPTH
+  NEARLY_FULL: true;
+  -- where every link holds at a full holder, the late side is the holders below the high threshold; false takes
+  -- the holders whose marker had just arrived
+  LOW_LATE: true;
+  -- a link that is not aligned in the run drops a held marker when words 1 and 2 of its record carry tag bits
+  -- that differ from the prediction; false holds it
+  HELD_TAG_DROP: true;
+
+  -- one record of one link in the run carries the tag of a crossing 1 to 3 later, after a record without marker
+  WRONG_TAG: false;
+  -- every link up from the start
+  ALL_UP: false;
 
 type
   link_t: 0..LINKS-1;
@@ -95,6 +109,11 @@ type
     restart_request: boolean;
     record_first: word_t;
     record_clean: boolean;
+    third_valid: boolean;
+    third: word_t;
+    corrupt: tag_t;
+    corrupt_as: tag_t;
+    wrong_tag: boolean;
   end;
 
 var
@@ -123,6 +142,8 @@ var
   settled: boolean;
   late_joined: boolean;
   recovery: 0..RECOVERY_BOUND;
+  wrong_tag_left: boolean;
+  tag_drop_seen: boolean;
 
 function crossing_of(w: word_t): tag_t;
 begin
@@ -134,11 +155,22 @@ begin
   return w % 4;
 end;
 
--- the accept bit of word k carries bit k-1 of the crossing
-function accept_bit(w: word_t): 0..1;
+-- tag that a record's accept bits carry
+function tag_of(i: link_t; w: word_t): tag_t;
+begin
+  if !isundefined(links[i].corrupt) then
+    if crossing_of(w) = links[i].corrupt then
+      return links[i].corrupt_as;
+    endif;
+  endif;
+  return crossing_of(w);
+end;
+
+-- the accept bit of word k carries bit k-1 of the tag
+function accept_bit(i: link_t; w: word_t): 0..1;
 var c: tag_t;
 begin
-  c := crossing_of(w);
+  c := tag_of(i, w);
   if position_of(w) = 1 then
     return c % 2;
   elsif position_of(w) = 2 then
@@ -159,8 +191,14 @@ begin
   return t % 2;
 end;
 
+-- the record before the corrupt one has lost its marker
 function is_marker(i: link_t; w: word_t): boolean;
 begin
+  if !isundefined(links[i].corrupt) then
+    if crossing_of(w) = (links[i].corrupt + TAGS - 1) % TAGS then
+      return false;
+    endif;
+  endif;
   return position_of(w) = 0 & !links[i].silent;
 end;
 
@@ -213,6 +251,9 @@ begin
   links[i].restart_request := false;
   undefine links[i].record_first;
   undefine links[i].record_clean;
+  links[i].third_valid := false;
+  undefine links[i].third;
+  links[i].wrong_tag := false;
 end;
 
 -- rebase after the link reset handshake
@@ -253,8 +294,11 @@ begin
       if !(links[i].position = 4 | links[i].dropping | (links[i].forced & links[i].position >= 1 & links[i].position <= 3)) then
         undefine links[i].predicted;
       endif;
-      if state != HUNT then
+      if state = RUN | (state != HUNT & !LOW_LATE) then
         undefine links[i].high;
+      endif;
+      if !links[i].third_valid then
+        undefine links[i].third;
       endif;
       if state = HUNT | (state != RUN & !TARGET_GUARD) then
         undefine links[i].full;
@@ -307,7 +351,7 @@ begin
       side_early[i] := false;
     endfor;
   endif;
-  if state != START then
+  if state != START | LOW_LATE then
     for i: link_t do
       undefine start_fresh[i];
     endfor;
@@ -333,11 +377,18 @@ begin
     if !isundefined(links[i].second) then
       links[i].second := (links[i].second + WORDS - 4 * k) % WORDS;
     endif;
+    if !isundefined(links[i].third) then
+      links[i].third := (links[i].third + WORDS - 4 * k) % WORDS;
+    endif;
     if !isundefined(links[i].record_first) then
       links[i].record_first := (links[i].record_first + WORDS - 4 * k) % WORDS;
     endif;
     if !isundefined(links[i].predicted) then
       links[i].predicted := (links[i].predicted + TAGS - k) % TAGS;
+    endif;
+    if !isundefined(links[i].corrupt) then
+      links[i].corrupt := (links[i].corrupt + TAGS - k) % TAGS;
+      links[i].corrupt_as := (links[i].corrupt_as + TAGS - k) % TAGS;
     endif;
     if !isundefined(links[i].tag_bits) then
       if links[i].position = 2 then
@@ -376,6 +427,7 @@ var
   match_ahead: array [link_t] of boolean;
   match_behind: array [link_t] of boolean;
   too_far: array [link_t] of boolean;
+  held_wrong: array [link_t] of boolean;
   deliver: array [link_t] of boolean;
   discard: array [link_t] of boolean;
   drop: array [link_t] of boolean;
@@ -426,6 +478,8 @@ var
   failed: boolean;
   read_entry: word_t;
   read_stale: boolean;
+  peek_entry: word_t;
+  peek_stale: boolean;
   laps: 0..DISTANCE_MAX;
   age: 0..3;
   was_stored: boolean;
@@ -437,6 +491,7 @@ begin
   rise[0] := rise0;
   rise[1] := rise1;
   rise[2] := rise2;
+  tag_drop_seen := false;
   running := state = RUN;
   targeting := state = TARGET | state = START;
   delivery_phase := running & (phase = 2 | phase = 4 | phase = 6);
@@ -445,7 +500,11 @@ begin
   for i: link_t do
     now_fill[i] := fill(i);
     readable[i] := links[i].up & now_fill[i] > 0;
-    link_full[i] := links[i].up & now_fill[i] >= DEPTH;
+    if NEARLY_FULL then
+      link_full[i] := links[i].up & now_fill[i] >= DEPTH - 1;
+    else
+      link_full[i] := links[i].up & now_fill[i] >= DEPTH;
+    endif;
     head_valid[i] := links[i].count > 0;
     head_marker[i] := head_valid[i] & !links[i].head_stale & is_marker(i, links[i].head);
     valid[i] := links[i].position = 4;
@@ -460,11 +519,13 @@ begin
       match_behind[i] := ahead >= 4;
       too_far[i] := match_ahead[i] & ahead > AHEAD_LIMIT;
     endif;
-    if running & phase = 0 & in_range then
+    -- a wrong tag can predict any crossing, so the check holds for exact tags only
+    if running & phase = 0 & in_range & !links[i].wrong_tag then
       assert !too_far[i] "marker held beyond the ahead limit at phase 0 within the skew";
     endif;
+    -- in the target and start states only the late side of a full holder reads it
     hunt_drop[i] := false;
-    if state = HUNT & head_marker[i] & valid[i] then
+    if (state = HUNT | (LOW_LATE & targeting)) & head_marker[i] & valid[i] then
       hunt_drop[i] := links[i].high | (skip & !links[i].dropping);
     endif;
     link_dropping[i] := hunt_drop[i] | links[i].dropping;
@@ -476,6 +537,7 @@ begin
       endif;
     endif;
 
+    held_wrong[i] := false;
     deliver[i] := false;
     discard[i] := false;
     drop[i] := false;
@@ -487,8 +549,26 @@ begin
         deliver[i] := delivery_phase & head_valid[i];
         late[i] := delivery_phase & !head_valid[i];
       else
+        -- words 1 and 2 of the held record, the second from the storage one cycle before
+        held_wrong[i] := false;
+        if HELD_TAG_DROP & match_ahead[i] then
+          if links[i].count = 2 then
+            if !links[i].second_stale then
+              held_wrong[i] := accept_bit(i, links[i].second) != links[i].predicted % 2;
+            endif;
+          endif;
+          if links[i].third_valid then
+            held_wrong[i] := held_wrong[i] | accept_bit(i, links[i].third) != (links[i].predicted / 2) % 2;
+          endif;
+          if held_wrong[i] then
+            assert links[i].predicted != tag_of(i, links[i].head) "held marker dropped on tag bits of another record";
+          endif;
+        endif;
         deliver[i] := phase = 0 & match_current[i];
-        drop[i] := !deliver[i] & match_ahead[i] & (links[i].full | (AHEAD_DROP & phase = 0 & too_far[i]));
+        drop[i] := !deliver[i] & match_ahead[i] & (links[i].full | (AHEAD_DROP & phase = 0 & too_far[i]) | held_wrong[i]);
+        if WRONG_TAG & drop[i] & held_wrong[i] & !links[i].full & !(AHEAD_DROP & phase = 0 & too_far[i]) then
+          tag_drop_seen := true;
+        endif;
         discard[i] := head_valid[i] & !deliver[i] & !(match_ahead[i] & !drop[i]);
         late_marker[i] := (phase != 0 & match_current[i]) | (LATE_BEHIND & match_behind[i]);
       endif;
@@ -623,6 +703,13 @@ begin
   for i: link_t do
     if cycle_parity = parity_of(i) then
       links[i].next_word := (links[i].next_word + 1) % WORDS;
+      -- the corrupt record is out of the storage once the writer is four records past it
+      if !isundefined(links[i].corrupt) then
+        if links[i].next_word = 4 * ((links[i].corrupt + 5) % TAGS) then
+          undefine links[i].corrupt;
+          undefine links[i].corrupt_as;
+        endif;
+      endif;
       if links[i].up then
         links[i].distance := links[i].distance + 1;
         links[i].inflight := links[i].inflight + 1;
@@ -649,7 +736,7 @@ begin
       endif;
       tag_error := false;
       if deliver[i] & phase != 0 then
-        tag_error := accept_bit(links[i].head) != tag_bit(tag, phase);
+        tag_error := accept_bit(i, links[i].head) != tag_bit(tag, phase);
       endif;
       suspect := head_valid[i] & (links[i].head_stale | tag_error);
       failed := links[i].failing | late[i] | late_marker[i] | (load[i] & read_stale);
@@ -681,11 +768,17 @@ begin
             if majority | !ARM_FRAMED then
               links[i].restart_armed := true;
             endif;
+            if majority & isundefined(links[i].corrupt) then
+              links[i].wrong_tag := false;
+            endif;
           elsif active(i) & failed then
             if in_range then
               assert links[i].restart_armed | !links[i].failed_last "link in range fails again after its restart";
             endif;
             if links[i].failed_last & links[i].restart_armed then
+              if in_range then
+                assert !links[i].wrong_tag "restart after a wrong tag";
+              endif;
               links[i].restart_request := true;
               links[i].restart_armed := false;
               links[i].failed_last := false;
@@ -722,11 +815,11 @@ begin
         elsif links[i].position != 0 & links[i].position != 5 then
           if links[i].forced then
           elsif links[i].position = 1 then
-            links[i].tag_bits := accept_bit(links[i].head);
+            links[i].tag_bits := accept_bit(i, links[i].head);
           elsif links[i].position = 2 then
-            links[i].tag_bits := links[i].tag_bits % 2 + 2 * accept_bit(links[i].head);
+            links[i].tag_bits := links[i].tag_bits % 2 + 2 * accept_bit(i, links[i].head);
           elsif links[i].position = 3 then
-            links[i].predicted := (links[i].tag_bits + 4 * accept_bit(links[i].head) + 1) % TAGS;
+            links[i].predicted := (links[i].tag_bits + 4 * accept_bit(i, links[i].head) + 1) % TAGS;
           endif;
           links[i].position := links[i].position + 1;
         endif;
@@ -749,13 +842,25 @@ begin
       endif;
 
       -- fill thresholds, used one cycle later
-      links[i].full := link_full[i];
+      links[i].full := now_fill[i] >= DEPTH;
       links[i].high := now_fill[i] >= FILL_HIGH;
 
       -- fresh marker
       was_stored := links[i].stored;
       links[i].stored := readable[i] & (now_fill[i] != 1 | !load[i]);
       links[i].fresh := load_head[i] & now_fill[i] = 1 & !was_stored;
+
+      -- accept bit of the oldest stored word while the head queue is full and holds still
+      links[i].third_valid := false;
+      if HELD_TAG_DROP & readable[i] & links[i].count = 2 & !consume[i] then
+        laps := (links[i].distance - 1) / DEPTH;
+        peek_entry := (links[i].next_word + WORDS - links[i].distance + DEPTH * laps) % WORDS;
+        peek_stale := laps % 2 = 1;
+        if !peek_stale then
+          links[i].third_valid := true;
+          links[i].third := peek_entry;
+        endif;
+      endif;
 
       -- head queue
       if consume[i] & links[i].count = 2 then
@@ -859,8 +964,9 @@ begin
         excluded[i] := false;
       endfor;
     elsif FULL_FIRST & SIDE_LEFT_OUT & full_holder then
-      -- a start entered from the hunt has no recorded arrivals, and no holder can be full in its cycle
-      if state = START then
+      -- the fresh holders of a start are recorded in the target state only, so a start entered from the hunt
+      -- must not be withdrawn when they are the late side
+      if state = START & !LOW_LATE then
         assert !isundefined(start_fresh[0]) "start from the hunt withdrawn";
       endif;
       next_state := HUNT;
@@ -875,7 +981,9 @@ begin
       endfor;
       if late_count = 0 then
         for i: link_t do
-          if state = START then
+          if LOW_LATE then
+            side_late[i] := holders[i] & !link_full[i] & !link_dropping[i];
+          elsif state = START then
             side_late[i] := start_fresh[i] & !link_full[i];
           else
             side_late[i] := holders[i] & links[i].fresh & !link_full[i];
@@ -902,9 +1010,11 @@ begin
     elsif all_holding & fresh_holder then
       next_state := START;
       phase := 7;
-      for i: link_t do
-        start_fresh[i] := holders[i] & links[i].fresh;
-      endfor;
+      if !LOW_LATE then
+        for i: link_t do
+          start_fresh[i] := holders[i] & links[i].fresh;
+        endfor;
+      endif;
       if !FULL_FIRST then
         for i: link_t do
           excluded[i] := false;
@@ -969,6 +1079,19 @@ begin
 end;
 end;
 
+ruleset i: link_t; shift: 1..3 do
+rule "record with a wrong tag"
+  WRONG_TAG & wrong_tag_left & settled & state = RUN & active(i) &
+  position_of(links[i].next_word) = 0 & cycle_parity = parity_of(i)
+==>
+  links[i].corrupt := (crossing_of(links[i].next_word) + 1) % TAGS;
+  links[i].corrupt_as := (links[i].corrupt + shift) % TAGS;
+  wrong_tag_left := false;
+  links[i].wrong_tag := true;
+  recovery := 0;
+end;
+end;
+
 ruleset offset1: FIRST_LOW..FIRST_HIGH; offset2: SECOND_LOW..SECOND_HIGH; up0: boolean; up1: boolean; up2: boolean; silent0: boolean; start: 0..3 do
 startstate "links at their skews"
 var
@@ -991,6 +1114,8 @@ begin
     links[i].offset := offset[i];
     links[i].next_word := (WORDS + start - offset[i] / 2) % WORDS;
     links[i].up := false;
+    undefine links[i].corrupt;
+    undefine links[i].corrupt_as;
     clear_link(i);
     links[i].restart_armed := false;
     excluded[i] := false;
@@ -1027,6 +1152,8 @@ begin
   late_joined := false;
   settled := false;
   recovery := 0;
+  wrong_tag_left := WRONG_TAG;
+  tag_drop_seen := false;
   normalize();
 end;
 end;
@@ -1040,6 +1167,9 @@ invariant "the pair framed beside a link beyond the skew"
 assume "only the last link joins late"
   !JOINING | (links[0].up & links[1].up);
 
+assume "every link up"
+  !ALL_UP | (links[0].up & links[1].up & links[2].up);
+
 assume "links ordered by offset"
   links[1].offset <= links[2].offset;
 
@@ -1050,7 +1180,7 @@ assume "a silent link only with the other links up and no late link"
   !links[0].silent | (SILENT & links[0].up & links[1].up & links[2].up);
 
 cover "link that came up late is aligned"
-  BEYOND_BOUND > 0 | late_joined & state = RUN & phase = 7 & forall i: link_t do active(i) -> links[i].record_good endforall;
+  BEYOND_BOUND > 0 | ALL_UP | late_joined & state = RUN & phase = 7 & forall i: link_t do active(i) -> links[i].record_good endforall;
 
 cover "out-of-range link framed out"
   !ALL_CASES | (!in_range & state = RUN & phase = 7 & exists i: link_t do active(i) & !links[i].record_good endexists);
@@ -1072,3 +1202,6 @@ cover "record given up in the hunt"
 
 cover "target moved on"
   !ALL_CASES | (state = TARGET & skip);
+
+cover "held marker dropped on its tag bits"
+  !WRONG_TAG | tag_drop_seen;
