@@ -41,6 +41,10 @@ Run Change                           Stage         WNS (ns)   TNS (ns)   Hold   
 17  area recovery (ECO downsizing)   ECO (own ext) +0.032     0.0        +0.041  -          0       873,473 um2
 17  (continued, clean build)         signoff       +0.032     0.0        +0.041  0          0       889,426 um2
 18  b4a1e32 rebuilt, history ECO     ECO (frozen)  see rec    see rec    see rec -          0       +6 -2 cells
+19  framing repair (2412c53)         clock tree    -0.061     -0.2       flow    -          -       not counted
+19  (continued)                      global route  +0.001     0.0        flow    0          -       not counted
+19  (continued)                      ECO (own ext) +0.044     0.0        +0.042  -          0       not counted
+19  (continued)                      signoff       +0.044     0.0        +0.053  0          0       893,596 um2
 === ================================ ============= ========== ========== ======= ========== ======= ===============
 
 The signoff rows are signoff's own setup slack with extracted parasitics (run 09's utilization is signoff's,
@@ -90,6 +94,9 @@ Run  Record                            Outcome
 18   18_history_full_eco.rst           release 1.2 rebuilt on a third machine (run 17's figures byte for byte), then
                                        the history-full ECO on its database (a12d113): 6 cells added, 2 swept, 25
                                        nets routed with every other wire held, frozen and own scripts pass
+19   19_framing_repair.rst             layout of 2412c53 (framing repair) from an empty build folder: SIGNOFF FAIL on
+                                       clock-pin slew at tt (170.0 ps on 5 pins) and slew at ss (1.066 ns on 2
+                                       pins); core_clk insertion at ss 3.503 ns, over its 3.5 ns target
 ===  ================================  ==============================================================================
 
 CI runs
