@@ -107,7 +107,11 @@ a copy at their centroid and left the original in place, still 330 to 440 um fro
 (0.256 ns at ss with the ECO's own extraction, the slowest core_clk sink, which the second round then took as
 its slew bound). The split now moves the original to the centroid of the loads that it keeps.
 
-The slew fault at ss appeared in the second round's routing: its own repair had left no slew violation before
-the reroute, and its extraction after it read 1.07 ns on the two pins. A third ECO round now repairs what the
-second round's routing leaves, and keeps the database as it is when nothing is left. Both changes were tried on
-this database before the next run (runs/20_late_link_mend.rst).
+The slew fault at ss was already in the routed database before the ECO stage (1.10 ns) and was still there
+after each round (1.06 and 1.07 ns): an o21ai_1 drives 34 fF of wire, and repair_design, which in the ECO
+session times the nets that it changes on wire-load estimates (EST-0027), left it. Each round now gives a driver
+still over its limit after repair_design the weakest stronger master of its family that clears it on the
+extracted wiring. On this database, timed in a scratch session with the second round's extraction, that step
+made the gate an o21ai_2 at 0.649 ns. A third ECO round also repairs what the second round's routing leaves, and
+keeps the database when nothing is left. The leaf-split change was not tried on this database; run 20 is its
+first use.
