@@ -664,6 +664,84 @@ module framing_tb #(
     end_test(label);
   endtask
 
+  // stale reads of link 0 while counted
+  bit stale_watch = 0;
+  bit stale_link0 = 0;
+
+  always @(posedge core_clk) begin
+    if (stale_watch && stale_load[0]) begin
+      stale_link0 = 1;
+    end
+  end
+
+  // Links 1 to 9 evenly spread over width_percent hundredths of a word, link 1 the earliest, and link 0
+  // beyond_percent hundredths of a word beyond the legal skew, behind link 1 or ahead of link 9. The skew of
+  // the ten is then DEPTH-2 words plus beyond_percent. The nine must frame every crossing after at most two
+  // restarts and carry no flag once settled. Link 0 may be framed in every crossing without a stale read, or
+  // left out with its sync flag.
+  task automatic spread_nine(input bit ahead, input int width_percent, input int beyond_percent,
+                             input int phase_percent);
+    string      label;
+    int         phase;
+    int         base;
+    int         skew_percent;
+    int         settle_restarts;
+    logic [9:0] nine;
+    logic [6:0] nine_flags;
+    skew_percent = 100 * (DEPTH - 2) + beyond_percent;
+    label = $sformatf("nine links spread over %0d.%02d words, link 0 %0d.%02d words %s, phase %0d.%02d word",
+                      width_percent / 100, width_percent % 100, skew_percent / 100, skew_percent % 100,
+                      ahead ? "ahead of the latest" : "behind the earliest", phase_percent / 100,
+                      phase_percent % 100);
+    begin_test();
+    nine = 10'h3fe;
+    phase = RX_PERIOD * phase_percent / 100;
+    base = ahead ? phase + RX_PERIOD * (skew_percent - width_percent) / 100 : phase;
+    for (int i = 1; i < 10; i++) begin
+      arrival[i] = base + RX_PERIOD * width_percent * (i - 1) / 800;
+    end
+    arrival[0] = ahead ? phase : phase + RX_PERIOD * skew_percent / 100;
+    start_placed('1);
+
+    // settle for 48 crossings, then count 20
+    reset_counts();
+    clear_seen();
+    cycles(8 * 48);
+    settle_restarts = restarts;
+    clear_flags();
+    reset_counts();
+    clear_seen();
+    stale_link0 = 0;
+    stale_watch = 1;
+    expect_gapless = 1;
+    cycles(8 * 20);
+    expect_gapless = 0;
+    stale_watch = 0;
+
+    if (settle_restarts + restarts > 2 || framed != 20) begin
+      fail($sformatf("%s: %0d voter restarts in 68 crossings, %0d of the last 20 framed", label,
+                     settle_restarts + restarts, framed));
+    end else begin
+      expect_run(label, 20, nine);
+    end
+    for (int f = 0; f < 7; f++) begin
+      nine_flags[f] = (seen(f) & nine) != '0;
+    end
+    if (nine_flags != '0) begin
+      fail($sformatf("%s: flags on the nine in the last 20 crossings, sync %b, overflow %b, all kinds %b", label,
+                     seen(3) & nine, seen(4) & nine, nine_flags));
+    end
+    if (contributions[0] == 0) begin
+      if (!flags_seen[30]) begin
+        fail($sformatf("%s: link 0 left out without its sync flag", label));
+      end
+    end else if (contributions[0] != framed || stale_link0) begin
+      fail($sformatf("%s: link 0 contributed %0d of %0d, stale reads %b", label, contributions[0], framed,
+                     stale_link0));
+    end
+    end_test(label);
+  endtask
+
   // Links 1 to 5 one word before links 0 and 6 to 9, all ten within 1.4 words. Link 0 loses the marker
   // of the target to a quiet record as soon as the voter waits for it, so the others fill while they
   // wait. The start is retried with a later release until the hunt ends in a target wait.
@@ -1289,6 +1367,25 @@ module framing_tb #(
       late_link(DEPTH + 2, 1'b0, 10'h2c0, 200);
       late_link(DEPTH + 1, 1'b0, 10'h2c0, 300);
       late_link(DEPTH, 1'b0, 10'h2c0, widest);
+    end
+
+    // nine links spread over 2 words or the legal skew, link 0 beyond the skew
+    begin
+      int failed_phases;
+      failed_phases = 0;
+      for (int step = 0; step < 4; step++) begin
+        spread_nine(1'b0, 200, 150, 50 * step / 4);
+        failed_phases += failures != test_failures;
+      end
+      $display("%s nine links spread over 2 words, link 0 %0d.50 words behind the earliest: %0d of 4 phases failed",
+               failed_phases == 0 ? "PASS" : "FAIL", DEPTH - 1, failed_phases);
+      failed_phases = 0;
+      for (int step = 0; step < 4; step++) begin
+        spread_nine(1'b1, 100 * (DEPTH - 2), 200, 50 * step / 4);
+        failed_phases += failures != test_failures;
+      end
+      $display("%s nine links spread over %0d words, link 0 %0d words ahead of the latest: %0d of 4 phases failed",
+               failed_phases == 0 ? "PASS" : "FAIL", DEPTH - 2, DEPTH, failed_phases);
     end
 
     // one marker lost while the voter waits for it
