@@ -230,8 +230,11 @@ in scratch simulations of the unit bench at depths 6, 8 and 12, against the inte
 the RTL of commit bebb550. F8 and F9 were found on the RTL of commit 2412c53. The fixes stand in the RTL of commit
 9529e03 (the voter's full threshold at LINK_FIFO_DEPTH - 1, the late side below the high threshold, and the drop
 of a held marker whose own tag bits differ from its prediction) and b41917e (third_accept loaded under the
-synchronized pointer), with the framing tests of commit a373efd. On the RTL of b41917e ``make link-test`` passes
-12 of 12 (link_tb and framing_tb at depths 6, 8 and 12, in Verilator and Icarus).
+synchronized pointer), with the framing tests of commit a373efd. F10 and F11 were found at commit 7cac17f, whose
+RTL is that of b41917e, and have no fix in the RTL. At 7cac17f with the framing_tb cases of F10 and F11,
+``make link-test`` passes 6 of 12. link_tb passes at depths 6, 8 and 12 in Verilator and Icarus, and framing_tb
+fails at every depth in both, on the cases of F10 at every depth and on those of F11 at depth 12, while its other
+cases pass.
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +327,36 @@ synchronized pointer), with the framing tests of commit a373efd. On the RTL of b
      - framing_tb case "tag two ahead on link 3, the latest, at a skew of N words" at depths 6, 8 and 12
        (``make link-test``). On the RTL of 2412c53 it fails at depths 8 and 12 with one voter restart and passes
        at depth 6
+   * - F10
+     - Links 1 to 9 spread evenly over 2 words, link 1 the earliest, and link 0 LINK_FIFO_DEPTH - 0.5 words after
+       link 1. At depth 6 and phase 0, links 1 and 2 show link_full in the first wait while links 0 and 5 to 9
+       are below the high threshold, so the late side holds six of the ten links, the rest are no majority, and
+       links 1 and 2 are left out as the early side. The next wait leaves out links 3 and 4 in the same way, and
+       the start goes with links 0 and 5 to 9. Links 1 to 4 take part again at the start, links 3 and 4 are
+       aligned, and links 1 and 2 are missing from every crossing, link 1 reading stale words in each. Links 1
+       and 2 request a restart, the same starts follow it, and links 1 and 2 stay out for good, flagged sync and
+       overflow, while link 0 is framed. The same at depths 8 and 12, with link 1 alone from phase 0.25 word. A
+       scratch sweep of the unit bench shows it for even spreads of 1.75 words to LINK_FIFO_DEPTH - 2 words with
+       link 0 1.25 to 1.9 words beyond the skew
+     - serious
+     - open. The RTL has no fix
+     - framing_tb case "nine links spread over 2 words, link 0 N.50 words behind the earliest" (5.50, 7.50 and
+       11.50 at depths 6, 8 and 12), 4 rx clock phases from 0 to 0.37 word (``make link-test``). It fails at 4
+       of 4 phases at each depth in Verilator and Icarus
+   * - F11
+     - Links 1 to 9 spread evenly over LINK_FIFO_DEPTH - 2 words and link 0 LINK_FIFO_DEPTH words before link 9,
+       the latest. At depth 12 and phase 0, link 0 shows link_full (a fill of 11) while link 9 does not yet hold
+       T, so link 9 is the late side, the rest are a majority, and link 9 is left out with the overflow flag
+       although it lies within the legal skew of links 1 to 8. The start goes with the other nine, link 9 is
+       late in every crossing and requests a restart, the same leave-out follows it, and link 9 stays out for
+       good, flagged sync, while link 0 is framed. The same at phases up to 0.18 word. From phase 0.25 word, and
+       at depths 6 and 8, link 0 is left out and the nine are framed. A scratch sweep of the unit bench shows it
+       at depth 12 for spreads of 9.5 and 10 words with link 0 1.75 to 2.1 words beyond the skew
+     - serious
+     - open. The RTL has no fix
+     - framing_tb case "nine links spread over N words, link 0 N + 2 words ahead of the latest" at depths 6, 8
+       and 12, 4 rx clock phases from 0 to 0.37 word (``make link-test``). It fails at depth 12 at 2 of 4 phases
+       (0 and 0.12 word) in Verilator and Icarus, and passes at depths 6 and 8
 
 Open points of the framing repair:
 
@@ -343,10 +376,20 @@ Open points of the framing repair:
 - A link that loses one marker in a target wait is left out as the late side and flagged overflow, although it
   read no stale word (framing_tb lost-marker case), so the overflow flag does not tell a lost marker from a skew
   beyond the storage.
-- The testbench places one link beyond the skew only behind nine others, at skews of LINK_FIFO_DEPTH - 0.52
-  words and more. A link between LINK_FIFO_DEPTH - 2 and LINK_FIFO_DEPTH - 0.52 words behind, and one link ahead
-  of nine others, were checked only by a scratch sweep of the unit bench (quarter-word steps up to
+- Apart from the cases of F10 and F11, the testbench places one link beyond the skew only behind nine others
+  within 0.3 word or in two groups, at skews of LINK_FIFO_DEPTH - 0.52 words and more. A link between
+  LINK_FIFO_DEPTH - 2 and LINK_FIFO_DEPTH - 0.52 words behind nine close together, and one link ahead of nine
+  close together, were checked only by a scratch sweep of the unit bench (quarter-word steps up to
   LINK_FIFO_DEPTH + 3 words, 8 rx clock phases, depths 6, 8 and 12).
+- The spread of about 1.5 words within which the interface chapter (Skew) states that the others frame every
+  crossing after at most two restarts rests on a scratch sweep of the unit bench in Verilator: the nine spread
+  evenly over 0.5 to LINK_FIFO_DEPTH - 2 words, link 0 0.25 to 2.1 words beyond the skew behind or ahead of them,
+  8 rx clock phases, depths 6, 8 and 12. No spread of 1.5 words or less failed there, and every failure was of
+  the kind of F10 or F11.
+- The interface's bound of LINK_FIFO_DEPTH - 1 words after the others (Skew) did not say whether the distance
+  counts from the earliest or the latest of the others when they are spread. The interface and framing chapters
+  now count it from the earliest of the others for a link after them and from the latest for a link before
+  them, so that it is the skew of all ten links, and the cases of F10 and F11 are named that way.
 - Reading the RTL shows that the dropping register can still be set from the hunt in the first cycle of a
   target wait, so a holder that shows a fill of LINK_FIFO_DEPTH - 1 in exactly that cycle is counted on the
   early side of a leave-out. No test places a holder so.

@@ -230,16 +230,32 @@ rx_clk edges that write word 0 of the same crossing on the earliest and the late
 framing chapter of the specification. LINK_FIFO_DEPTH is 6 in this block, the legal value that brings the placed
 cell count nearest 35,000 (see the size record in runs/), so a skew of 4 words is absorbed.
 
-A link that lies more than LINK_FIFO_DEPTH - 2 words after or before the others is framed with them or left out,
-depending on the synchronizer phases (Start, steps 4 and 5). It is always left out from LINK_FIFO_DEPTH - 1 to
-LINK_FIFO_DEPTH + 3 words after the others, and from LINK_FIFO_DEPTH to LINK_FIFO_DEPTH + 3 words before them. A
-link left out this way contributes to no framed crossing and is flagged sync at every one. A late link is left out
-as the late side of a wait, flagged overflow there, and is late in every crossing, so it requests its one restart.
-An early link is flagged overflow only when it reads a word written again. The others frame every crossing after at
-most two restarts and then carry no sync or overflow flag, although some of them can be flagged while the start
-settles. The testbench checks this with one link behind nine others at skews from LINK_FIFO_DEPTH - 0.52 to
-LINK_FIFO_DEPTH + 3.15 words at LINK_FIFO_DEPTH 6, 8 and 12, from power-up and after the link falls behind in
-mid-run.
+A link beyond that skew lies more than LINK_FIFO_DEPTH - 2 words after the earliest of the others or before the
+latest of them, so its distance from the others is the skew of all ten links. While the others lie within about
+1.5 words of each other, such a link is framed with them or left out, depending on the synchronizer phases (Start,
+steps 4 and 5). It is always left out from LINK_FIFO_DEPTH - 1 to LINK_FIFO_DEPTH + 3 words after the others, and
+from LINK_FIFO_DEPTH to LINK_FIFO_DEPTH + 3 words before them. A link left out this way contributes to no framed
+crossing and is flagged sync at every one. A late link is left out as the late side of a wait, flagged overflow
+there, and is late in every crossing, so it requests its one restart. An early link is flagged overflow only when
+it reads a word written again. The others frame every crossing after at most two restarts and then carry no sync
+or overflow flag, although some of them can be flagged while the start settles. The testbench checks this at
+LINK_FIFO_DEPTH 6, 8 and 12 with one link behind nine others within 0.3 word, at skews from LINK_FIFO_DEPTH - 0.52
+to LINK_FIFO_DEPTH + 3.15 words, from power-up and after the link falls behind in mid-run, and with the nine in two
+groups up to 4 words apart (3.5 at LINK_FIFO_DEPTH 6) and the link LINK_FIFO_DEPTH to LINK_FIFO_DEPTH + 3 words
+behind the earlier group.
+
+A wider spread of the others is an open fault of the RTL. With the others spread evenly over 1.75 words or more
+and the link about LINK_FIFO_DEPTH - 0.75 to LINK_FIFO_DEPTH - 0.1 words after the earliest of them, the earliest
+one or two of the others can reach the full threshold first and be left out as the early side, because the others
+below the high threshold count with the late link on the late side. They take part again at the start with their
+storage written again, read stale words in every crossing, spend their restart and stay out for good, flagged sync
+and overflow, while the late link is framed. At LINK_FIFO_DEPTH 12, with the others spread over 9.5 words or more
+and the link about 11.75 to 12.1 words before the latest of them, the latest of the others, although within the
+legal skew, is left out as the late side with the overflow flag, is late in every crossing and stays out, flagged
+sync. The testbench cases "nine links spread over 2 words, link 0 LINK_FIFO_DEPTH - 0.5 words behind the earliest"
+and "nine links spread over LINK_FIFO_DEPTH - 2 words, link 0 LINK_FIFO_DEPTH words ahead of the latest" require
+that the nine frame every crossing after at most two restarts with no flag once settled, and that link 0 is framed
+without a stale read or left out. Both fail on this RTL.
 
 Voted bits
 ~~~~~~~~~~

@@ -311,21 +311,26 @@ run    phase 0, restart_request from    hunt, voter_restart in cycle 9
        a link
 ====== ================================ ====================================================================
 
-The rows of a state are taken in the order of the table. A full holder (one that shows link_full) indicates a
-skew beyond what storage absorbs between two sides of the wait. The early side is the full holders. The late side
-is the links that do not hold T or, when every link holds T, the holders below the high threshold, whose fill was
-below DEPTH - 2 in the cycle before, so that one link ahead of nine others is taken for the early side and not the
-latest of the nine for the late side. In the target and start states a holder reports that threshold on
-link_dropping, because frame_skip is low in every cycle with a full holder. Holders at the high threshold that do
-not show link_full are on neither side. They count with the rest for the majority and are not left out. The late
-side is left out when it is not empty and the links that took part in the wait, less the late side, are more
-than half of them, and its skew_error for one cycle sets the overflow flag, the flag of a skew beyond what storage
-absorbs. Otherwise the full holders are left out. Full holders that stay give up T in the hunt, where their fill
-is high, and the words they read next can be stale. Each leave-out adds to the links left out until the next
-start. The sets are registered in the cycle of the full holder and counted in the cycle after, which keeps the
-adders off the path to the state register. A start decided in the cycle in which the last holder arrived is
-withdrawn in its own cycle when a holder shows link_full, because a late link can bring its marker in the cycle
-before the others reach the threshold.
+The rows of a state are taken in the order of the table. A full holder (one that shows link_full) indicates a skew
+beyond what storage absorbs between two sides of the wait. The early side is the full holders. The late side is the
+links that do not hold T or, when every link holds T, the holders below the high threshold, whose fill was below
+DEPTH - 2 in the cycle before, so that one link ahead of nine others is taken for the early side and not the latest
+of the nine for the late side. In the target and start states a holder reports that threshold on link_dropping,
+because frame_skip is low in every cycle with a full holder. Holders at the high threshold that do not show
+link_full are on neither side. They count with the rest for the majority and are not left out. The late side is
+left out when it is not empty and the links that took part in the wait, less the late side, are more than half of
+them, and its skew_error for one cycle sets the overflow flag, the flag of a skew beyond what storage absorbs.
+Otherwise the full holders are left out. These sets part the wait as intended only while the links within the skew
+lie within about 1.5 words of each other. When they are spread wider, a link within the skew can still be below the
+high threshold, or not yet hold T, when the first holder shows link_full, and it then counts on the late side. The
+earliest links within the skew are then left out as the early side, or at DEPTH 12 the latest one as the late side,
+instead of the link beyond the skew. This is an open fault, and its outcome at the ports and its tests are given in
+the interface chapter (Skew). Full holders that stay give up T in the hunt, where their fill is high, and the words
+they read next can be stale. Each leave-out adds to the links left out until the next start. The sets are
+registered in the cycle of the full holder and counted in the cycle after, which keeps the adders off the path to
+the state register. A start decided in the cycle in which the last holder arrived is withdrawn in its own cycle
+when a holder shows link_full, because a late link can bring its marker in the cycle before the others reach the
+threshold.
 
 The time limit counts from the choice of T and again from each cycle in which a link begins to hold T. A holder
 whose words arrive shows link_full in less than 32 cycles, so the limit ends only a wait whose holders have stopped
