@@ -462,3 +462,44 @@ passes on both, as the reasons below expect.
      - The voter takes link 2's tag into the set of held tags while link 2 does not take part
      - With link 2 down, a start targets the tag that link 2 predicted last
      - ``+test=align``: the start sweep of mutant 25 repeated with link 2 in reset
+
+The mutant check on the RTL as it stands leaves four survivors in the framing logic, numbered below as in that
+draw. The bench check was seen to fail on a copy of the RTL with mutant 102 put in by hand, and all eleven bench
+runs pass on the RTL itself. Mutants 104, 105 and 110 were put in the same way, and ``+test=framing`` passes on
+each. The framing unit testbench at depths 6, 8 and 12 and a search of several hundred further starts and mid-run faults
+on the unit (lost markers, wrong tags, links that jump ahead, fall behind or start beyond the skew) found no
+difference at the voter's outputs for 102 and 105, and for 104 only a start one crossing later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 30
+
+   * - Mutant
+     - Change
+     - Effect at the ports
+     - Caught by, or reason
+   * - 102
+     - u_link5 never drops in the target and start states, so a marker given up there is discarded as a word
+       and the link learns its next prediction from the given-up record
+     - A wrong tag in the given-up record leaves link 5 without the marker of T + 1, and the start is made
+       four crossings later
+     - ``+test=framing``: with link 8 LINK_FIFO_DEPTH words behind the nine, two core resets released at word 1 of
+       a crossing with tag 0, the second with a wrong tag in link 5's record of the given-up target, must frame the
+       same crossing first after the same delay with nine records (Interface, Storage and head queue and Start)
+   * - 104
+     - u_link0 never sets dropping, as mutant 103 of the earlier draw
+     - After link 0 gives up a record in the hunt, the voter waits for its next marker before it targets, and
+       after a leave-out the start can come one crossing later
+     - None. The interface fixes the target only once every participating link holds a marker, and link 0 holds
+       none between the give-up and its next marker
+   * - 105
+     - u_link2 never shows full while it is up
+     - Link 2 keeps a held marker past LINK_FIFO_DEPTH words in the run and in a target wait that it is left out of
+     - None found. The full threshold is seen through the synchronized write pointer, so when the RTL gives the
+       marker up its next words are already written again, and both read stale words and flag overflow alike
+   * - 110
+     - The voter's target count after a target wait that ends in the hunt is off by one, as mutant 108 of the
+       earlier draw
+     - None. The count is cleared whenever the hunt chooses a target, and the start state leaves in its first
+       cycle, so its value in the hunt is never read
+     - Equivalent (Specification, Framing voter)

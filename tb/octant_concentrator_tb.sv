@@ -3529,11 +3529,74 @@ module octant_concentrator_tb;
     restart_allowed = 1'b0;
   endtask
 
+  // A link that gives up a held marker while the voter waits for a target predicts that marker's tag plus 1,
+  // whatever the words of its record hold. With link 8 LINK_FIFO_DEPTH words behind the other nine, the first
+  // wait after a core reset ends at the time limit, and the nine give up the target and start at the crossing
+  // after it. A second core reset released at the same word of a record, with a wrong tag in link 5's record of
+  // the given-up target, must frame the same crossing first, after the same delay and with the same records.
+  task automatic given_up_target();
+    int ahead [LINKS];
+    int g;
+    int g_release;
+    int release_cycle;
+    int start;
+    int offset [2];
+    int delay [2];
+    int records [2];
+    accept_percent = 0;
+    for (int i = 0; i < LINKS; i++)
+      ahead[i] = FIFO_DEPTH;
+    ahead[8] = 0;
+    restart_allowed = 1'b1;
+    framing_expected = 1'b0;
+    start = core_cycle;
+    core_reset_with_skews(ahead, 10);
+    wait_l1(8 * 40, g);
+    wait_crossings(2);
+    for (int run = 0; run < 2; run++) begin
+      @(negedge core_clk);
+      #(core_period / 4.0);
+      core_rst_n = 1'b0;
+      reset_generation++;
+      generation_cycle = core_cycle;
+      mark_unresolved(2);
+      mark_requests_lost();
+      wait_cycles(6);
+      while (link_crossing_now(0) % 8 != 0 || driven_word[0] % 4 != 1)
+        @(negedge core_clk);
+      g_release = link_crossing_now(0);
+      if (run == 1)
+        fault_at[g_release + offset[0] - 1][5] |= X_BADTAG;
+      core_released();
+      core_rst_n = 1'b1;
+      release_cycle = core_cycle;
+      wait_l1(8 * 40, g);
+      offset[run] = g - g_release;
+      delay[run] = last_l1_cycle - release_cycle;
+      records[run] = l1_data[62:59];
+      step($sformatf("given-up target%s: release at word 1 of crossing %0d, crossing %0d framed first with %0d records, l1 after %0d cycles",
+                     run == 1 ? ", wrong tag on link 5" : "", g_release, g, records[run], delay[run]));
+      wait_crossings(2);
+    end
+    if (records[0] != LINKS - 1)
+      fail($sformatf("given-up target: first crossing framed with %0d records, not the nine", records[0]));
+    if (offset[1] != offset[0] || delay[1] != delay[0] || records[1] != records[0])
+      fail($sformatf("given-up target: with a wrong tag in link 5's given-up record, crossing %0d after the release framed first with %0d records after %0d cycles, without it %0d with %0d after %0d",
+                     offset[1], records[1], delay[1], offset[0], records[0], delay[0]));
+    for (int i = 0; i < LINKS; i++) begin
+      add_event(FL_SYNC, i, start, core_cycle, 1'b0);
+      add_event(FL_OVERFLOW, i, start, core_cycle, 1'b0);
+      add_event(FL_TIMEOUT, i, start, core_cycle, 1'b0);
+    end
+    restart_allowed = 1'b0;
+  endtask
+
   task automatic run_framing();
     int ahead [LINKS];
     ro_mode = RO_RANDOM;
     ro_ready_percent = 90;
     late_link_from_power_up(6);
+    given_up_target();
 
     // skew of SKEW_MAX words, link 6 the earliest and link 5 the latest
     for (int i = 0; i < LINKS; i++)
