@@ -196,8 +196,8 @@ arrival is nearest the tree's mean at the corner being timed. The constraints ca
 sign-off's SDC library (/opt/signoff/sdc.tcl), which adds that register's clock pin to set_input_delay and
 set_output_delay as -reference_pin once the tree is built. In run 10 at ss this was ``u_clusters/quad_lists[224]``
 at 3.223 ns for core_clk, against a mean of 3.224 ns; in run 15 it is ``u_link0/link_up`` at 3.113 ns, the mean at
-ss. The hand-off constraints of run 18 (views/) name ``u_link0/record_words[108]`` for core_clk,
-``u_readout/u_write_pointer_sync/first_stage[1]`` for ro_clk and ``u_l1/l1_valid`` for scan_clk, the registers
+ss. The hand-off constraints of run 20 (views/) name ``u_tracks/quad_partial[75]`` for core_clk,
+``u_readout/u_reader/delivered[7]`` for ro_clk and ``u_tracks/quad_partial[483]`` for scan_clk, the registers
 nearest each tree's mean over the three corners. The register differs by corner and run, so the top should
 work from the mean figure. For the top, the block's port registers then behave as if clocked at the pin edge plus
 the mean insertion delay of the Clocks table. A top register that captures l2_track, for example, has the 6.5 ns
@@ -247,20 +247,20 @@ clock gate takes scan_en as its test enable. flow/scripts/scan_stitch.tcl stitch
 placement, each within one clock tree, ordered by nearest neighbour from its scan_in pin with any falling-edge
 flop first. The five core chains are strips of the core_clk flops from west to east with equal counts.
 
-.. table:: Scan chains (run 19, final database, make scan-shift)
+.. table:: Scan chains (run 20, final database, make scan-shift)
 
    =============  =========  ===========
    Chain          Tree       Flops
    =============  =========  ===========
    0 to 9         rx_clk[k]  244 each
    10             ro_clk     276
-   11, 13         core_clk   2,066 each
-   12, 14, 15     core_clk   2,065 each
+   11, 13         core_clk   2,068 each
+   12, 14, 15     core_clk   2,067 each
    =============  =========  ===========
 
-The chains hold 13,043 flops. No flop is clocked on a falling edge and no chain crosses between trees, so no chain needs
+The chains hold 13,053 flops. No flop is clocked on a falling edge and no chain crosses between trees, so no chain needs
 a lockup latch and the final database contains no latch. Tracing every chain from scan_in[k] to scan_out[k] on run
-19's final netlist gave the lengths above, each on a single tree. No chain ends on a synchronizer's first stage,
+20's final netlist gave the lengths above, each on a single tree. No chain ends on a synchronizer's first stage,
 because the two stages of a synchronizer are stitched as one unit. Every scan port meets a buffer at the pin, 14 of
 them added by flow/scripts/port_buffers.tcl once the chains exist and named after the port without brackets
 (port_buffer_scan_in_0). The scan shift simulation (``make scan-shift``) passes through all sixteen chains of the final netlist.
@@ -271,7 +271,7 @@ Shift is the only test mode that is timed. The tester:
 2. releases every reset while scan_clk is low and keeps it released for the whole shift, because in test_mode
    each reset pin drives its domain past the synchronizer and a low pin would clear the flops being shifted,
 3. shifts on the rising edge of scan_clk, at a period of at least 50 ns, within the scan budgets above, which
-   takes 2,051 cycles to load the longest chains,
+   takes 2,068 cycles to load the longest chains,
 4. asserts every reset before it returns test_mode and scan_en to 0.
 
 While scan_en is 1 every clock gate is open. Neither mode times a capture cycle (test_mode at 1 and scan_en at

@@ -71,11 +71,11 @@ register whose arrival is nearest the mean at every corner at once. Since the de
 clock pin, the budget follows the tree at each corner as the mode's own constraints do.
 
 =========  ================================================================  ========================================
-Clock      Reference pin (run 18, views/)                                    Ports
+Clock      Reference pin (run 20, views/)                                    Ports
 =========  ================================================================  ========================================
-core_clk   ``u_link0/record_words[108]$_SDFFCE_PP0P_/CLK``                   l1_*, l2_*, cmd_valid, cmd_data
-ro_clk     ``u_readout/u_write_pointer_sync/first_stage[1]$_DFF_PN0_/CLK``   ro_ready, ro_valid, ro_data
-scan_clk   ``u_l1/l1_valid$_DFF_PN0_/CLK``                                   scan_in, scan_out
+core_clk   ``u_tracks/quad_partial[75]$_DFF_P_/CLK``                         l1_*, l2_*, cmd_valid, cmd_data
+ro_clk     ``u_readout/u_reader/delivered[7]$_DFFE_PN0P_/CLK``               ro_ready, ro_valid, ro_data
+scan_clk   ``u_tracks/quad_partial[483]$_DFF_P_/CLK``                        scan_in, scan_out
 =========  ================================================================  ========================================
 
 The mode's constraints also serve the flow, which reads them before the clock trees exist and, in mode func, with
