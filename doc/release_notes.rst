@@ -1,8 +1,8 @@
 Release notes
 =============
 
-Each release of ``octant_concentrator`` is a commit of this repository whose layout of the frozen RTL (commit
-3bfc859) passed ``signoff run --release``.
+Each release of ``octant_concentrator`` is a commit of this repository whose layout passed
+``signoff run --release``. Releases 1.0 to 1.2 lay out the frozen RTL of commit 3bfc859.
 
 =======  =======  ===  ==============================================================
 Release  Commit   Run  Database
@@ -11,6 +11,16 @@ Release  Commit   Run  Database
 1.1      c9b6fce  15   base flow and first ECO round at 25b5170, second round at b340a81
 1.0      591efe3  13   base flow at a5d01f2, ECO stage at bd7899f
 =======  =======  ===  ==============================================================
+
+After release 1.3
+-----------------
+
+The RTL now carries the history-full bit of release 1.3 and the framing repairs (commits 34cb7bf to b41917e), and
+the block is laid out from it, so release 1.3's ECO files lie in eco/release13 outside the build. Runs 19 and 20
+laid it out (runs/19_framing_repair.rst, runs/20_late_link_mend.rst). Neither is signed off: run 19 failed
+clock-pin slew at tt and slew at ss, and run 20, with the flow fixes for both, failed hold at ff_n40C_1v95 by
+0.001 ns on one scan path. No release has been made since 1.2. Run 20's views are in views/, and the framing
+faults F10 and F11 of the design review stand open in its RTL.
 
 Release 1.3
 -----------

@@ -113,5 +113,35 @@ not slow. Run 19 missed the insertion by 3 ps with the leaf left in place.
 Sign-off
 --------
 
-A whole ``signoff run signoff/octant_concentrator.toml --record -j 14`` on this database was started at commit
-ac91491, with the views committed; its result is added here when it ends.
+The whole sign-off (``signoff run signoff/octant_concentrator.toml --record -j 14``, started at commit ac91491 with
+the views committed, 21:02 to 21:57) ended in SIGNOFF FAIL on one check, every other check passing:
+
+.. code-block:: text
+
+   SIGNOFF FAIL octant_concentrator (not signed off): 29 passed; failed: slack; not applicable: frozen, levels, faults, record
+   fail hold/func/ff_n40C_1v95: -0.001263 ns (at least 0), u_history/u_bank1/read_data[8]$_DFF_P_/Q to
+        u_history/u_bank1/read_data[9]$_DFF_P_/SCD; 1 of 31748 endpoints miss, by 0.001263 ns in all
+
+The same endpoint misses in mode shift. It is a scan path from one history-bank register to the next, with no
+cell between Q and SCD, launched on core_trunk_west_south_memory (1.088 ns at ff) and captured on
+core_trunk_east_south_memory (1.423 ns). The ECO stage's own extraction read +0.014 ns there, so the 15 ps that
+sign-off's extraction takes off it left the margin of the last repair (0.03 ns before the reroute) too thin. One
+hold buffer at that SCD pin, placed and routed by a scripted step on this database, is the next change; it was not
+made in this session. Run 19's two faults are gone: clock-pin slew at tt is 146.6 ps at worst (150 allowed) and no
+pin is over a slew limit at ss. The record rows were not committed.
+
+=========================================  ==========================  ==========================
+Figure                                     Run 19                      Run 20
+=========================================  ==========================  ==========================
+setup, mode func, ss                       +0.044 ns                   +0.078 ns
+hold, every mode and corner                +0.053 ns                   **-0.001 ns** (one endpoint)
+setup, mode shift, ss                      +3.340 ns                   +5.636 ns
+clock-pin slew at tt                       **170.0 ps** (5 pins over)  146.6 ps
+slew at ss                                 **1.066 ns** (2 pins over)  no pin over
+cell area                                  893,596 um2                 894,642 um2
+power on the workload, static IR drop      164.4 mW, 0.470%            164.5 mW, 0.469%
+bench, coverage                            26 of 26, 97.8% / 97.7%     26 of 26, 97.8% / 97.9%
+mutants (all, control)                     29 of 30, 16 of 20          29 of 30, 17 of 20
+=========================================  ==========================  ==========================
+
+The bench of run 20 includes the +test=framing case of commit f9915a7, which kills control mutant 102.

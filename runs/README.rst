@@ -48,6 +48,7 @@ Run Change                           Stage         WNS (ns)   TNS (ns)   Hold   
 20  late-link mend (b41917e)         clock tree    +0.011     0.0        flow    -          -       not counted
 20  (continued)                      global route  -0.009     -0.0       flow    0          -       not counted
 20  (continued)                      ECO (own ext) +0.107     0.0        +0.014  -          0       not counted
+20  (continued)                      signoff       +0.078     0.0        -0.001  0          0       894,642 um2
 === ================================ ============= ========== ========== ======= ========== ======= ===============
 
 The signoff rows are signoff's own setup slack with extracted parasitics (run 09's utilization is signoff's,
@@ -101,7 +102,8 @@ Run  Record                            Outcome
                                        clock-pin slew at tt (170.0 ps on 5 pins) and slew at ss (1.066 ns on 2
                                        pins); core_clk insertion at ss 3.503 ns, over its 3.5 ns target
 20   20_late_link_mend.rst             layout of b41917e (late-link mend) with the ECO fixes of run 19 and a probe-cell
-                                       step (52a3a25): own scripts pass but core_clk at ss (0.658 / 3.594 ns)
+                                       step (52a3a25): SIGNOFF FAIL on one hold endpoint at ff (-0.001 ns), every
+                                       other check passing; own scripts pass but core_clk at ss (0.658 / 3.594 ns)
 ===  ================================  ==============================================================================
 
 CI runs
