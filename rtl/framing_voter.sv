@@ -1,4 +1,6 @@
-module framing_voter (
+module framing_voter #(
+  parameter int DEPTH = 8
+) (
   input  logic        clk,
   input  logic        reset_n,
   input  logic [9:0]  cfg_mask,
@@ -8,6 +10,7 @@ module framing_voter (
   input  logic [9:0]  link_dropping,
   input  logic [9:0]  link_full,
   input  logic [9:0]  link_fresh,
+  input  logic [59:0] link_words,
   input  logic [29:0] link_tag,
   input  logic [9:0]  link_good,
   input  logic [9:0]  link_accept,
@@ -183,26 +186,103 @@ module framing_voter (
   assign full_holder = (holders & link_full) != '0;
   assign new_holder = (holders & ~holders_before) != '0;
 
-  // A full holder while the wait goes on shows a skew beyond what storage absorbs. Its cycle
-  // records the full holders, the links that do not hold and the holders below the high threshold,
-  // and the next cycle, in the hunt, leaves out one side. The late side (the links that do not hold,
-  // or where every link holds, those below the high threshold) goes when the rest are a majority,
-  // flagged as beyond the skew. Otherwise the full holders go, as the early side. Counting from the
-  // recorded sets keeps the adders off the path to the state.
-  // In the target and start states a holder's link_dropping is its high threshold of the cycle
-  // before, because frame_skip is low in every cycle with a full holder. The links between the two
-  // sides then go with the side whose fill they share, so that one link ahead of nine others is
-  // taken for the early side and not the latest of the nine for the late side.
-  logic       full_pending;
-  logic [9:0] full_taking_part;
-  logic [9:0] full_early;
-  logic [9:0] full_low;
-  logic [9:0] full_late;
-  logic [9:0] late_side;
-  logic       rest_majority;
+  // A full holder while the wait goes on shows a skew beyond what storage absorbs. Its cycle records
+  // the links taking part, the full holders and each link's arrival against the target record, and
+  // the hunt then leaves out one side, decided over three pipeline cycles to keep the comparisons off
+  // the path to the state. The arrivals are in half words, so two links compare to within half a
+  // word. The late side is every link more than DEPTH - 2 words (and a half) behind the earliest, the
+  // early side every link as far ahead of the latest. Either side alone can hold links within the
+  // legal skew of the others, so the smaller side goes, and of two equal sides the one that leaves
+  // the others over fewer words, the late side on a tie. The late side is flagged as beyond the skew.
+  // Where no link is that far behind, the full holders go as the early side.
+  localparam int BEYOND = 2 * DEPTH - 3;
 
-  assign late_side = full_late != '0 ? full_late : full_low;
-  assign rest_majority = {ones(full_taking_part & ~late_side), 1'b0} > {1'b0, ones(full_taking_part)};
+  typedef logic [5:0] arrival_t;
+
+  function automatic arrival_t most_of(input logic [59:0] arrivals);
+    arrival_t level1 [5];
+    arrival_t level2 [3];
+    arrival_t level3 [2];
+    for (int i = 0; i < 5; i++) begin
+      level1[i] = arrivals[12*i +: 6] > arrivals[12*i+6 +: 6] ? arrivals[12*i +: 6] : arrivals[12*i+6 +: 6];
+    end
+    level2[0] = level1[0] > level1[1] ? level1[0] : level1[1];
+    level2[1] = level1[2] > level1[3] ? level1[2] : level1[3];
+    level2[2] = level1[4];
+    level3[0] = level2[0] > level2[1] ? level2[0] : level2[1];
+    level3[1] = level2[2];
+    return level3[0] > level3[1] ? level3[0] : level3[1];
+  endfunction
+
+  function automatic arrival_t least_of(input logic [59:0] arrivals);
+    arrival_t level1 [5];
+    arrival_t level2 [3];
+    arrival_t level3 [2];
+    for (int i = 0; i < 5; i++) begin
+      level1[i] = arrivals[12*i +: 6] < arrivals[12*i+6 +: 6] ? arrivals[12*i +: 6] : arrivals[12*i+6 +: 6];
+    end
+    level2[0] = level1[0] < level1[1] ? level1[0] : level1[1];
+    level2[1] = level1[2] < level1[3] ? level1[2] : level1[3];
+    level2[2] = level1[4];
+    level3[0] = level2[0] < level2[1] ? level2[0] : level2[1];
+    level3[1] = level2[2];
+    return level3[0] < level3[1] ? level3[0] : level3[1];
+  endfunction
+
+  // arrivals of the links in a set, the others as the lowest or the highest value
+  function automatic logic [59:0] for_most(input logic [59:0] arrivals, input logic [9:0] links);
+    for (int i = 0; i < 10; i++) begin
+      for_most[6*i +: 6] = links[i] ? arrivals[6*i +: 6] : 6'd0;
+    end
+  endfunction
+
+  function automatic logic [59:0] for_least(input logic [59:0] arrivals, input logic [9:0] links);
+    for (int i = 0; i < 10; i++) begin
+      for_least[6*i +: 6] = links[i] ? arrivals[6*i +: 6] : 6'd63;
+    end
+  endfunction
+
+  logic [3:0]  full_step;
+  logic [9:0]  full_taking_part;
+  logic [9:0]  full_early;
+  logic [59:0] full_arrivals;
+  arrival_t    arrival_most;
+  arrival_t    arrival_least;
+  logic [9:0]  beyond_late;
+  logic [9:0]  beyond_early;
+  logic [3:0]  late_count;
+  logic [3:0]  early_count;
+  arrival_t    without_late;
+  arrival_t    without_early;
+  logic        take_late;
+
+  assign take_late = late_count < early_count || (late_count == early_count && without_late <= without_early);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      arrival_most <= '0;
+      arrival_least <= '0;
+      beyond_late <= '0;
+      beyond_early <= '0;
+      late_count <= '0;
+      early_count <= '0;
+      without_late <= '0;
+      without_early <= '0;
+    end else begin
+      arrival_most <= most_of(for_most(full_arrivals, full_taking_part));
+      arrival_least <= least_of(for_least(full_arrivals, full_taking_part));
+
+      for (int i = 0; i < 10; i++) begin
+        beyond_late[i] <= full_taking_part[i] && 7'(full_arrivals[6*i +: 6]) + 7'(BEYOND) <= 7'(arrival_most);
+        beyond_early[i] <= full_taking_part[i] && 7'(full_arrivals[6*i +: 6]) >= 7'(arrival_least) + 7'(BEYOND);
+      end
+
+      late_count <= ones(beyond_late);
+      early_count <= ones(beyond_early);
+      without_late <= arrival_most - least_of(for_least(full_arrivals, full_taking_part & ~beyond_late));
+      without_early <= most_of(for_most(full_arrivals, full_taking_part & ~beyond_early)) - arrival_least;
+    end
+  end
 
   // state
   // frame_tag follows the target tag in every cycle of the hunt, keeps the target until the
@@ -236,11 +316,10 @@ module framing_voter (
       record_crossing <= '0;
       holders_majority <= 1'b0;
       holders_before <= '0;
-      full_pending <= 1'b0;
+      full_step <= '0;
       full_taking_part <= '0;
       full_early <= '0;
-      full_low <= '0;
-      full_late <= '0;
+      full_arrivals <= '0;
       skew_error <= '0;
       unframed <= 1'b0;
       voter_restart <= 1'b0;
@@ -254,7 +333,7 @@ module framing_voter (
       voter_restart <= unframed || restart_requested;
       holders_majority <= {holders_total, 1'b0} > {1'b0, participating_count};
       holders_before <= holders;
-      full_pending <= 1'b0;
+      full_step <= {full_step[2:0], 1'b0};
 
       // while running, the mask is sampled for every phase 7 and holds until the next one
       if (state != RUN || frame_phase == 3'd6) begin
@@ -267,15 +346,20 @@ module framing_voter (
           if (!any_participating) begin
             excluded <= '0;
           end
-          if (full_pending) begin
-            if (late_side != '0 && rest_majority) begin
-              left_out <= late_side;
-              skew_error <= late_side;
-              excluded <= excluded | late_side;
-            end else begin
+          if (full_step[3]) begin
+            if (beyond_late == '0) begin
               left_out <= full_early;
               excluded <= excluded | full_early;
+            end else if (take_late) begin
+              left_out <= beyond_late;
+              skew_error <= beyond_late;
+              excluded <= excluded | beyond_late;
+            end else begin
+              left_out <= beyond_early;
+              excluded <= excluded | beyond_early;
             end
+          end else if (full_step[2:0] != '0) begin
+            // the leave-out is still being decided
           end else if (all_waiting && !(all_holding && single_tag)) begin
             state <= TARGET;
             target_count <= '0;
@@ -300,11 +384,10 @@ module framing_voter (
             excluded <= '0;
           end else if (full_holder) begin
             state <= HUNT;
-            full_pending <= 1'b1;
+            full_step[0] <= 1'b1;
             full_taking_part <= participating;
             full_early <= holders & link_full;
-            full_low <= holders & ~link_full & ~link_dropping;
-            full_late <= participating & ~holders;
+            full_arrivals <= link_words;
           end else if (all_holding && fresh_holder) begin
             state <= START;
           end else if (all_holding) begin

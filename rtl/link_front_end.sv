@@ -22,6 +22,7 @@ module link_front_end #(
   output logic         link_dropping,
   output logic         link_full,
   output logic         link_fresh,
+  output logic [5:0]   link_words,
   output logic [2:0]   link_tag,
   output logic         record_good,
   output logic         record_accept_bit,
@@ -385,10 +386,11 @@ module link_front_end #(
   assign match_behind = head_marker && predicted_valid && ahead[2];
   assign too_far_ahead = match_ahead && ahead > 3'(AHEAD_LIMIT);
 
-  // Words 1 and 2 of a held record carry the low two bits of its own tag. A held marker whose bits
-  // differ from the prediction was predicted from a corrupt tag, and holding it until the predicted
-  // crossing would leave a backlog that makes the link late. Tags one to three crossings off always
-  // differ in these bits.
+  // Words 1 and 2 of a held record carry the low two bits of its own tag. A link that is not aligned
+  // and holds a marker whose bits differ from the prediction was predicted from a corrupt tag, and
+  // holding it until the predicted crossing would leave a backlog that makes the link late. Tags one
+  // to three crossings off always differ in these bits. An aligned link's prediction was confirmed
+  // by its last record, so there the bits mark a corrupt record, which delivery checks.
   assign held_tag_wrong = (head_count == 2'd2 && !next_stale && next_word[ACCEPT] != predicted[0])
                        || (third_valid && third_accept != predicted[1]);
 
@@ -408,7 +410,7 @@ module link_front_end #(
         late = phase_delivery && !head_valid;
       end else begin
         deliver = phase_zero && match_current && !link_masked;
-        drop = !deliver && match_ahead && (full || (phase_zero && too_far_ahead) || held_tag_wrong);
+        drop = !deliver && match_ahead && (full || (phase_zero && too_far_ahead) || (held_tag_wrong && !aligned));
         discard = head_valid && !deliver && !(match_ahead && !drop);
         late_marker = (!phase_zero && match_current) || match_behind;
       end
@@ -425,6 +427,48 @@ module link_front_end #(
   end
 
   assign consume = deliver || discard;
+
+  // arrival against the target record
+  // The words that the link has of the record before the target and of the target itself, as seen
+  // through the synchronized write pointer, in half words with the last bit set when the count did
+  // not step in the cycle before. The voter compares them across links when a holder fills, to tell
+  // the links beyond the skew. A link further behind reads 0.
+  localparam int WORDS_WIDTH = POINTER_WIDTH + 3;
+
+  logic [WORDS_WIDTH-1:0] stored_words;
+  logic [WORDS_WIDTH-1:0] record_base;
+  logic [WORDS_WIDTH-1:0] arrived_words;
+  logic                   in_target;
+  logic                   in_previous;
+  logic [4:0]             arrived_now;
+  logic [4:0]             arrived_last;
+
+  logic [POINTER_WIDTH:0] fill;
+
+  assign fill = difference[POINTER_WIDTH] ? difference + (POINTER_WIDTH+1)'(2 * DEPTH) : difference;
+  assign stored_words = WORDS_WIDTH'(fill);
+  assign in_target = link_holding || (predicted_valid && predicted == frame_tag);
+  assign in_previous = position != 3'd0 && position < 3'd4 && predicted == frame_tag - 3'd1;
+  assign record_base = in_target ? WORDS_WIDTH'(4) : WORDS_WIDTH'(position);
+  assign arrived_words = record_base + WORDS_WIDTH'(head_count) + stored_words;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      arrived_now <= '0;
+      arrived_last <= '0;
+    end else begin
+      arrived_last <= arrived_now;
+      if (!link_up || !(in_target || in_previous)) begin
+        arrived_now <= '0;
+      end else if (arrived_words > WORDS_WIDTH'(31)) begin
+        arrived_now <= 5'd31;
+      end else begin
+        arrived_now <= 5'(arrived_words);
+      end
+    end
+  end
+
+  assign link_words = arrived_now == '0 ? '0 : {arrived_now, arrived_now == arrived_last};
 
   // giving up a held record in the hunt
   // A link whose storage fills while it holds gives up the record and holds the next marker. It

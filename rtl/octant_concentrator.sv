@@ -219,6 +219,7 @@ module octant_concentrator #(
   logic [9:0]    link_holding;
   logic [9:0]    link_dropping;
   logic [9:0]    link_full;
+  logic [59:0]   link_words;
   logic [9:0]    link_fresh;
   logic [29:0]   link_tag;
   logic [9:0]    link_good;
@@ -264,6 +265,7 @@ module octant_concentrator #(
     .link_dropping    (link_dropping[0]),
     .link_full        (link_full[0]),
     .link_fresh       (link_fresh[0]),
+    .link_words       (link_words[6*0 +: 6]),
     .link_tag         (link_tag[3*0 +: 3]),
     .record_good      (link_good[0]),
     .record_accept_bit(link_accept[0]),
@@ -297,6 +299,7 @@ module octant_concentrator #(
     .link_dropping    (link_dropping[1]),
     .link_full        (link_full[1]),
     .link_fresh       (link_fresh[1]),
+    .link_words       (link_words[6*1 +: 6]),
     .link_tag         (link_tag[3*1 +: 3]),
     .record_good      (link_good[1]),
     .record_accept_bit(link_accept[1]),
@@ -330,6 +333,7 @@ module octant_concentrator #(
     .link_dropping    (link_dropping[2]),
     .link_full        (link_full[2]),
     .link_fresh       (link_fresh[2]),
+    .link_words       (link_words[6*2 +: 6]),
     .link_tag         (link_tag[3*2 +: 3]),
     .record_good      (link_good[2]),
     .record_accept_bit(link_accept[2]),
@@ -363,6 +367,7 @@ module octant_concentrator #(
     .link_dropping    (link_dropping[3]),
     .link_full        (link_full[3]),
     .link_fresh       (link_fresh[3]),
+    .link_words       (link_words[6*3 +: 6]),
     .link_tag         (link_tag[3*3 +: 3]),
     .record_good      (link_good[3]),
     .record_accept_bit(link_accept[3]),
@@ -396,6 +401,7 @@ module octant_concentrator #(
     .link_dropping    (link_dropping[4]),
     .link_full        (link_full[4]),
     .link_fresh       (link_fresh[4]),
+    .link_words       (link_words[6*4 +: 6]),
     .link_tag         (link_tag[3*4 +: 3]),
     .record_good      (link_good[4]),
     .record_accept_bit(link_accept[4]),
@@ -429,6 +435,7 @@ module octant_concentrator #(
     .link_dropping    (link_dropping[5]),
     .link_full        (link_full[5]),
     .link_fresh       (link_fresh[5]),
+    .link_words       (link_words[6*5 +: 6]),
     .link_tag         (link_tag[3*5 +: 3]),
     .record_good      (link_good[5]),
     .record_accept_bit(link_accept[5]),
@@ -462,6 +469,7 @@ module octant_concentrator #(
     .link_dropping    (link_dropping[6]),
     .link_full        (link_full[6]),
     .link_fresh       (link_fresh[6]),
+    .link_words       (link_words[6*6 +: 6]),
     .link_tag         (link_tag[3*6 +: 3]),
     .record_good      (link_good[6]),
     .record_accept_bit(link_accept[6]),
@@ -495,6 +503,7 @@ module octant_concentrator #(
     .link_dropping    (link_dropping[7]),
     .link_full        (link_full[7]),
     .link_fresh       (link_fresh[7]),
+    .link_words       (link_words[6*7 +: 6]),
     .link_tag         (link_tag[3*7 +: 3]),
     .record_good      (link_good[7]),
     .record_accept_bit(link_accept[7]),
@@ -528,6 +537,7 @@ module octant_concentrator #(
     .link_dropping    (link_dropping[8]),
     .link_full        (link_full[8]),
     .link_fresh       (link_fresh[8]),
+    .link_words       (link_words[6*8 +: 6]),
     .link_tag         (link_tag[3*8 +: 3]),
     .record_good      (link_good[8]),
     .record_accept_bit(link_accept[8]),
@@ -561,6 +571,7 @@ module octant_concentrator #(
     .link_dropping    (link_dropping[9]),
     .link_full        (link_full[9]),
     .link_fresh       (link_fresh[9]),
+    .link_words       (link_words[6*9 +: 6]),
     .link_tag         (link_tag[3*9 +: 3]),
     .record_good      (link_good[9]),
     .record_accept_bit(link_accept[9]),
@@ -570,7 +581,9 @@ module octant_concentrator #(
     .record_contribute(record_contribute[9])
   );
 
-  framing_voter u_voter (
+  framing_voter #(
+    .DEPTH(LINK_FIFO_DEPTH)
+  ) u_voter (
     .clk            (core_clock),
     .reset_n        (core_reset_n),
     .cfg_mask       (cfg_mask),
@@ -580,6 +593,7 @@ module octant_concentrator #(
     .link_dropping  (link_dropping),
     .link_full      (link_full),
     .link_fresh     (link_fresh),
+    .link_words     (link_words),
     .link_tag       (link_tag),
     .link_good      (link_good),
     .link_accept    (link_accept),

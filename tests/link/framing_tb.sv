@@ -104,6 +104,7 @@ module framing_tb #(
   logic [9:0]    link_dropping;
   logic [9:0]    link_full;
   logic [9:0]    link_fresh;
+  logic [59:0]   link_words;
   logic [29:0]   link_tag;
   logic [9:0]    link_good;
   logic [9:0]    link_accept;
@@ -145,6 +146,7 @@ module framing_tb #(
       .link_dropping    (link_dropping[i]),
       .link_full        (link_full[i]),
       .link_fresh       (link_fresh[i]),
+      .link_words       (link_words[6*i +: 6]),
       .link_tag         (link_tag[3*i +: 3]),
       .record_good      (link_good[i]),
       .record_accept_bit(link_accept[i]),
@@ -155,7 +157,9 @@ module framing_tb #(
     );
   end
 
-  framing_voter u_voter (
+  framing_voter #(
+    .DEPTH(DEPTH)
+  ) u_voter (
     .clk            (core_clk),
     .reset_n        (core_reset_n),
     .cfg_mask       (cfg_mask),
@@ -165,6 +169,7 @@ module framing_tb #(
     .link_dropping  (link_dropping),
     .link_full      (link_full),
     .link_fresh     (link_fresh),
+    .link_words     (link_words),
     .link_tag       (link_tag),
     .link_good      (link_good),
     .link_accept    (link_accept),
