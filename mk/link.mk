@@ -3,7 +3,7 @@ LINK_RTL := rtl/link_front_end.sv rtl/link_writer.sv rtl/framing_voter.sv rtl/sy
 LINK_DEPTHS := 6 8 12
 LINK_BENCHES := link_tb framing_tb
 
-.PHONY: link-test link-lint link-synth
+.PHONY: link-test link-case link-lint link-synth
 
 # verilator lint, then each bench at each depth in verilator and in icarus (four-state)
 link-test: link-lint
@@ -32,6 +32,35 @@ link-test: link-lint
 	  done; \
 	done; \
 	echo "link-test: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -gt 0
+
+# one group of framing cases alone, e.g. make link-case CASE=held_tag (spread_a, spread_b, held_tag), and
+# LINK_DEPTHS=12 for spread_b, which is given for that depth only
+link-case:
+	@test -n "$(CASE)" || { echo "link-case: set CASE"; exit 1; }
+	@mkdir -p $(LINK_BUILD)
+	@passed=0; failed=0; \
+	for depth in $(LINK_DEPTHS); do \
+	  run=$(LINK_BUILD)/framing_tb_$$depth; \
+	  mkdir -p $$run; \
+	  if verilator --binary --timing -Wno-fatal -j 2 -GDEPTH=$$depth --top-module framing_tb -Mdir $$run/obj \
+	       tests/link/framing_tb.sv $(LINK_RTL) > $$run/build.log 2>&1 \
+	     && $$run/obj/Vframing_tb +case=$(CASE) > $$run/verilator_$(CASE).log 2>&1 \
+	     && grep -q "^PASS framing_tb DEPTH=$$depth case $(CASE)" $$run/verilator_$(CASE).log; then \
+	    passed=$$((passed + 1)); echo "PASS verilator framing_tb DEPTH=$$depth case $(CASE)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL verilator framing_tb DEPTH=$$depth case $(CASE) (see $$run)"; \
+	  fi; \
+	  if iverilog -g2012 -Pframing_tb.DEPTH=$$depth -s framing_tb -o $$run/icarus.vvp \
+	       tests/link/framing_tb.sv $(LINK_RTL) > $$run/icarus_build.log 2>&1 \
+	     && vvp -n $$run/icarus.vvp +case=$(CASE) > $$run/icarus_$(CASE).log 2>&1 \
+	     && grep -q "^PASS framing_tb DEPTH=$$depth case $(CASE)" $$run/icarus_$(CASE).log; then \
+	    passed=$$((passed + 1)); echo "PASS icarus framing_tb DEPTH=$$depth case $(CASE)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL icarus framing_tb DEPTH=$$depth case $(CASE) (see $$run)"; \
+	  fi; \
+	done; \
+	echo "link-case $(CASE): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -gt 0
 
 link-lint:

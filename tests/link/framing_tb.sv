@@ -53,6 +53,11 @@ module framing_tb #(
   // link falls that many words behind
   int unsigned filler [10];
 
+  // tag bit (bit 29) of one word of one crossing inverted, with the parity left odd or made even again
+  int unsigned flipped [10];
+  int          flipped_word [10];
+  bit          flipped_odd [10];
+
   function automatic logic [31:0] make_word(input int unsigned crossing, input int link, input int k);
     logic [27:0] data;
     logic [31:0] word;
@@ -82,6 +87,10 @@ module framing_tb #(
         end
       end
       word[31] = ^word[30:0];
+      if (position / 4 == flipped[i] && position % 4 == flipped_word[i]) begin
+        word[29] = !word[29];
+        word[31] = word[31] ^ !flipped_odd[i];
+      end
       rx_data[i] <= quiet[i] ? 32'h1 : word;
     end
   end
@@ -664,37 +673,34 @@ module framing_tb #(
     end_test(label);
   endtask
 
-  // stale reads of link 0 while counted
-  bit stale_watch = 0;
-  bit stale_link0 = 0;
+  // stale reads of one link while counted, and links left out by the voter
+  bit         stale_watch = 0;
+  int         stale_link = 0;
+  bit         stale_read = 0;
+  logic [9:0] left_out_seen = '0;
 
   always @(posedge core_clk) begin
-    if (stale_watch && stale_load[0]) begin
-      stale_link0 = 1;
+    if (stale_watch && stale_load[stale_link]) begin
+      stale_read = 1;
     end
+    left_out_seen = left_out_seen | u_voter.left_out;
   end
 
   // Links 1 to 9 evenly spread over width_percent hundredths of a word, link 1 the earliest, and link 0
   // beyond_percent hundredths of a word beyond the legal skew, behind link 1 or ahead of link 9. The skew of
-  // the ten is then DEPTH-2 words plus beyond_percent. The nine must frame every crossing after at most two
-  // restarts and carry no flag once settled. Link 0 may be framed in every crossing without a stale read, or
-  // left out with its sync flag.
+  // the ten is then DEPTH-2 words plus beyond_percent.
   task automatic spread_nine(input bit ahead, input int width_percent, input int beyond_percent,
                              input int phase_percent);
-    string      label;
-    int         phase;
-    int         base;
-    int         skew_percent;
-    int         settle_restarts;
-    logic [9:0] nine;
-    logic [6:0] nine_flags;
+    string label;
+    int    phase;
+    int    base;
+    int    skew_percent;
     skew_percent = 100 * (DEPTH - 2) + beyond_percent;
     label = $sformatf("nine links spread over %0d.%02d words, link 0 %0d.%02d words %s, phase %0d.%02d word",
                       width_percent / 100, width_percent % 100, skew_percent / 100, skew_percent % 100,
                       ahead ? "ahead of the latest" : "behind the earliest", phase_percent / 100,
                       phase_percent % 100);
     begin_test();
-    nine = 10'h3fe;
     phase = RX_PERIOD * phase_percent / 100;
     base = ahead ? phase + RX_PERIOD * (skew_percent - width_percent) / 100 : phase;
     for (int i = 1; i < 10; i++) begin
@@ -702,16 +708,33 @@ module framing_tb #(
     end
     arrival[0] = ahead ? phase : phase + RX_PERIOD * skew_percent / 100;
     start_placed('1);
+    expect_spread(label, 0);
+    end_test(label);
+  endtask
+
+  // The nine links other than the outlier must frame every crossing after at most two restarts and carry
+  // no flag once settled. The outlier may be framed in every crossing without a stale read, or left out
+  // with its sync flag.
+  task automatic expect_spread(input string label, input int outlier);
+    int         settle_restarts;
+    int         failures_before;
+    logic [9:0] nine;
+    logic [6:0] nine_flags;
+    string      counts;
+    failures_before = failures;
+    nine = ~(10'b1 << outlier);
 
     // settle for 48 crossings, then count 20
     reset_counts();
     clear_seen();
+    left_out_seen = '0;
     cycles(8 * 48);
     settle_restarts = restarts;
     clear_flags();
     reset_counts();
     clear_seen();
-    stale_link0 = 0;
+    stale_link = outlier;
+    stale_read = 0;
     stale_watch = 1;
     expect_gapless = 1;
     cycles(8 * 20);
@@ -731,15 +754,72 @@ module framing_tb #(
       fail($sformatf("%s: flags on the nine in the last 20 crossings, sync %b, overflow %b, all kinds %b", label,
                      seen(3) & nine, seen(4) & nine, nine_flags));
     end
-    if (contributions[0] == 0) begin
-      if (!flags_seen[30]) begin
-        fail($sformatf("%s: link 0 left out without its sync flag", label));
+    if (contributions[outlier] == 0) begin
+      if (!flags_seen[30 + outlier]) begin
+        fail($sformatf("%s: link %0d left out without its sync flag", label, outlier));
       end
-    end else if (contributions[0] != framed || stale_link0) begin
-      fail($sformatf("%s: link 0 contributed %0d of %0d, stale reads %b", label, contributions[0], framed,
-                     stale_link0));
+    end else if (contributions[outlier] != framed || stale_read) begin
+      fail($sformatf("%s: link %0d contributed %0d of %0d, stale reads %b", label, outlier, contributions[outlier],
+                     framed, stale_read));
     end
+
+    // what happened, on a failure
+    if (failures != failures_before) begin
+      counts = "";
+      for (int i = 0; i < 10; i++) begin
+        counts = {counts, $sformatf(" %0d", contributions[i])};
+      end
+      $display("%s: links 0 to 9 contributed%s of %0d, %0d restarts, left out by the voter %b, sync %b, overflow %b",
+               label, counts, framed, settle_restarts + restarts, left_out_seen, seen(3), seen(4));
+    end
+  endtask
+
+  // Ten links from power-up at spread_percent hundredths of a word after a common reference, which lies
+  // phase_percent hundredths of a word after a reference edge.
+  int spread_percent [10];
+
+  task automatic spread_ten(input string name, input int outlier, input int phase_percent);
+    string label;
+    int    phase;
+    label = $sformatf("%s, phase %0d.%02d word", name, phase_percent / 100, phase_percent % 100);
+    begin_test();
+    phase = RX_PERIOD * phase_percent / 100;
+    for (int i = 0; i < 10; i++) begin
+      arrival[i] = phase + RX_PERIOD * spread_percent[i] / 100;
+    end
+    start_placed('1);
+    expect_spread(label, outlier);
     end_test(label);
+  endtask
+
+  // Nine links spread over 1.95 words from link 7, and link 9 DEPTH-0.49 words after link 7.
+  task automatic spread_case_a();
+    string name;
+    int    failed_phases;
+    spread_percent = '{49, 171, 97, 195, 122, 24, 73, 0, 146, 100 * DEPTH - 49};
+    name = $sformatf("nine links spread over 1.95 words from link 7, link 9 %0d.%02d words after link 7",
+                     spread_percent[9] / 100, spread_percent[9] % 100);
+    failed_phases = 0;
+    for (int step = 0; step < 8; step++) begin
+      spread_ten(name, 9, 50 * step / 8);
+      failed_phases += failures != test_failures;
+    end
+    $display("%s %s: %0d of 8 phases failed", failed_phases == 0 ? "PASS" : "FAIL", name, failed_phases);
+  endtask
+
+  // Link 9 first, the other nine 2.27 to 12.08 words after it, within 9.81 words of each other. Given for
+  // DEPTH 12, where the legal skew is 10 words.
+  task automatic spread_case_b();
+    string name;
+    int    failed_phases;
+    spread_percent = '{963, 718, 227, 1208, 350, 840, 472, 595, 1085, 0};
+    name = "link 9 12.08 words before link 3, the other nine spread over 9.81 words from 2.27 words after it";
+    failed_phases = 0;
+    for (int step = 0; step < 8; step++) begin
+      spread_ten(name, 9, 50 * step / 8);
+      failed_phases += failures != test_failures;
+    end
+    $display("%s %s: %0d of 8 phases failed", failed_phases == 0 ? "PASS" : "FAIL", name, failed_phases);
   endtask
 
   // Links 1 to 5 one word before links 0 and 6 to 9, all ten within 1.4 words. Link 0 loses the marker
@@ -991,10 +1071,191 @@ module framing_tb #(
     end
   endtask
 
+  // record of one link in one crossing, taken from the record bus when a record of another link shows
+  // that crossing
+  int           capture_link = -1;
+  int unsigned  capture_crossing = 0;
+  bit           captured = 0;
+  logic [127:0] captured_words;
+  logic [9:0]   captured_contribute;
+  bit           captured_good;
+  bit           captured_sync;
+  int           held_drops = 0;
+  logic [9:0]   run_drop;
+
+  for (genvar i = 0; i < 10; i++) begin : g_drop
+    assign run_drop[i] = frame_running && g_link[i].u_link.drop;
+  end
+
+  always @(posedge core_clk) begin
+    if (capture_link >= 0) begin
+      if (run_drop[capture_link]) begin
+        held_drops++;
+      end
+      if (record_valid && !captured) begin
+        for (int i = 0; i < 10; i++) begin
+          if (i != capture_link && record_contribute[i] && record_raw[128*i+12 +: 16] == capture_crossing[15:0]) begin
+            captured = 1;
+          end
+        end
+        if (captured) begin
+          captured_words = record_raw[128*capture_link +: 128];
+          captured_contribute = record_contribute;
+          captured_good = link_good[capture_link];
+          captured_sync = sync_error[capture_link];
+        end
+      end
+    end
+  end
+
+  // Ten links at the largest legal skew, link 9 the earliest. Once they are framed, the tag bit of word 1
+  // or 2 of one crossing of link 9 is inverted, with odd parity or with the parity made even again. The
+  // crossing is one whose records carry the accept bit (crossing bit 4 set). Link 9 holds the marker of
+  // that crossing before its phase 0, when the faulty word can already be in its head queue, and must
+  // still deliver the record as sent, which is not good. The other nine frame the crossing, and link 9
+  // is framed again two crossings later at the latest.
+  task automatic held_tag(input int word, input bit odd);
+    string        label;
+    string        parity;
+    int unsigned  crossing;
+    int           waited;
+    logic [31:0]  sent;
+    logic [69:0]  allowed;
+    parity = "even";
+    if (odd) begin
+      parity = "odd";
+    end
+    label = $sformatf("tag bit of word %0d inverted with %s parity on link 9, the earliest at a skew of %0d words",
+                      word, parity, DEPTH - 2);
+    begin_test();
+    arrival[9] = 0;
+    for (int i = 0; i < 9; i++) begin
+      arrival[i] = (DEPTH - 2) * RX_PERIOD * (i + 1) / 9;
+    end
+    start_placed('1);
+    wait_running(400);
+    cycles(8 * 20);
+
+    // framed without a flag before the fault
+    clear_flags();
+    clear_seen();
+    reset_counts();
+    expect_gapless = 1;
+    cycles(8 * 10);
+    expect_run({label, ", before the fault"}, 10, '1);
+    if (link_flags != '0) begin
+      fail($sformatf("%s, before the fault: flags %h", label, link_flags));
+    end
+
+    // fault, then ten crossings from two after it
+    crossing = link_crossing(9) + 3;
+    while (crossing[4] == 1'b0) begin
+      crossing++;
+    end
+    flipped[9] = crossing;
+    flipped_word[9] = word;
+    flipped_odd[9] = odd;
+    captured = 0;
+    held_drops = 0;
+    capture_crossing = crossing;
+    capture_link = 9;
+    watch_from = crossing + 2;
+    watch_crossings = 0;
+    watch_missed = 0;
+    watch_link = 9;
+    reset_counts();
+    waited = 0;
+    while (watch_crossings < 10 && waited < 8 * 40) begin
+      cycles(1);
+      waited++;
+    end
+    watch_link = -1;
+    capture_link = -1;
+    flipped[9] = 0;
+    expect_gapless = 0;
+
+    // the faulty crossing
+    if (!captured) begin
+      fail($sformatf("%s: crossing %0d not framed", label, crossing));
+    end else begin
+      if (captured_contribute[8:0] != '1) begin
+        fail($sformatf("%s: crossing %0d framed with links %b contributing", label, crossing, captured_contribute));
+      end
+      for (int k = 0; k < 4; k++) begin
+        sent = make_word(crossing, 9, k);
+        if (k == word) begin
+          sent[29] = !sent[29];
+          sent[31] = sent[31] ^ !odd;
+        end
+        if (captured_words[32*k +: 32] != sent) begin
+          fail($sformatf("%s: link 9 word %0d of crossing %0d recorded as %h, sent %h", label, k, crossing,
+                         captured_words[32*k +: 32], sent));
+        end
+      end
+      if (captured_good || !captured_sync) begin
+        fail($sformatf("%s: link 9 in crossing %0d good %b, sync %b", label, crossing, captured_good, captured_sync));
+      end
+    end
+
+    // flags, and the links framed after it
+    if (flags_seen[9] != odd) begin
+      fail($sformatf("%s: link 9 parity flag %b", label, flags_seen[9]));
+    end
+    allowed = '0;
+    allowed[39] = 1'b1;
+    allowed[9] = odd;
+    if ((flags_seen & ~allowed) != '0) begin
+      fail($sformatf("%s: flags %h beyond link 9 sync and parity", label, flags_seen & ~allowed));
+    end
+    if (watch_crossings < 10) begin
+      fail($sformatf("%s: %0d of 10 crossings framed from crossing %0d on", label, watch_crossings, crossing + 2));
+    end
+    if (watch_missed != 0) begin
+      fail($sformatf("%s: link 9 missing from %0d of %0d crossings from crossing %0d on", label, watch_missed,
+                     watch_crossings, crossing + 2));
+    end
+    if (restarts != 0) begin
+      fail($sformatf("%s: %0d voter restarts", label, restarts));
+    end
+    for (int i = 0; i < 9; i++) begin
+      if (contributions[i] != framed) begin
+        fail($sformatf("%s: link %0d contributed %0d of %0d", label, i, contributions[i], framed));
+      end
+    end
+    if (failures != test_failures) begin
+      $display("%s: link 9 gave up a held marker %0d times in the run, contributed %0d of %0d, %0d restarts, flags %h",
+               label, held_drops, contributions[9], framed, restarts, flags_seen);
+    end
+    end_test(label);
+  endtask
+
+  task automatic held_tag_cases();
+    int failed_variants;
+    failed_variants = 0;
+    for (int word = 1; word <= 2; word++) begin
+      held_tag(word, 1'b1);
+      failed_variants += failures != test_failures;
+      held_tag(word, 1'b0);
+      failed_variants += failures != test_failures;
+    end
+    $display("%s tag bit inverted on link 9 while it holds its marker, at a skew of %0d words: %0d of 4 variants failed",
+             failed_variants == 0 ? "PASS" : "FAIL", DEPTH - 2, failed_variants);
+  endtask
+
+  task automatic finish_bench(input string scope);
+    if (failures == 0) begin
+      $display("PASS framing_tb DEPTH=%0d%s", DEPTH, scope);
+      $finish;
+    end else begin
+      $fatal(1, "FAIL framing_tb DEPTH=%0d%s: %0d failures", DEPTH, scope, failures);
+    end
+  endtask
+
   int far_lags [3] = '{56, 48, 57};
 
   initial begin
     int unsigned seed;
+    string       selected;
     seed = 7;
     for (int i = 0; i < 10; i++) begin
       rx_phase[i] = 1000 * i + 537 * (i % 3);
@@ -1005,6 +1266,22 @@ module framing_tb #(
       lag[i] = (DEPTH - 2) * i / 9;
     end
     lag[9] = DEPTH - 2;
+
+    // one group of cases alone (+case=spread_a, spread_b or held_tag)
+    if ($value$plusargs("case=%s", selected)) begin
+      cycles(2);
+      check_known = 1;
+      if (selected == "spread_a") begin
+        spread_case_a();
+      end else if (selected == "spread_b" && DEPTH == 12) begin
+        spread_case_b();
+      end else if (selected == "held_tag") begin
+        held_tag_cases();
+      end else begin
+        fail($sformatf("no case %s at DEPTH %0d", selected, DEPTH));
+      end
+      finish_bench({" case ", selected});
+    end
 
     // start from reset, skews spread from 0 to DEPTH-2 words
     cycles(2);
@@ -1399,16 +1676,22 @@ module framing_tb #(
       repeated_start(phase);
     end
 
-    if (failures == 0) begin
-      $display("PASS framing_tb DEPTH=%0d", DEPTH);
-      $finish;
-    end else begin
-      $fatal(1, "FAIL framing_tb DEPTH=%0d: %0d failures", DEPTH, failures);
+    // nine links spread over 1.95 words, link 9 beyond the skew
+    spread_case_a();
+
+    // link 9 first, beyond the skew, the other nine within it
+    if (DEPTH == 12) begin
+      spread_case_b();
     end
+
+    // tag bit fault on a link that holds its marker
+    held_tag_cases();
+
+    finish_bench("");
   end
 
   initial begin
-    #(600_000_000);
+    #(800_000_000);
     $fatal(1, "FAIL framing_tb DEPTH=%0d: time-out", DEPTH);
   end
 
