@@ -231,10 +231,11 @@ the RTL of commit bebb550. F8 and F9 were found on the RTL of commit 2412c53. Th
 9529e03 (the voter's full threshold at LINK_FIFO_DEPTH - 1, the late side below the high threshold, and the drop
 of a held marker whose own tag bits differ from its prediction) and b41917e (third_accept loaded under the
 synchronized pointer), with the framing tests of commit a373efd. F10 and F11 were found at commit 7cac17f, whose
-RTL is that of b41917e, and have no fix in the RTL. At 7cac17f with the framing_tb cases of F10 and F11,
-``make link-test`` passes 6 of 12. link_tb passes at depths 6, 8 and 12 in Verilator and Icarus, and framing_tb
-fails at every depth in both, on the cases of F10 at every depth and on those of F11 at depth 12, while its other
-cases pass.
+RTL is that of b41917e, and F12 on the same RTL. Their fix is the RTL of commit 902c1c3: a full holder records
+every link's arrival in half words, the voter leaves out the smaller of the sides beyond LINK_FIFO_DEPTH - 1.5
+words of the other end, and the held-tag drop applies only to a link that is not aligned. The framing_tb cases of
+F10 and F11 and those of commit 5139ed0, with the arrivals of the failing cases below, fail on the RTL of 5b016f7
+and pass on 902c1c3 at depths 6, 8 and 12 in Verilator and Icarus (``make link-test``).
 
 .. list-table::
    :header-rows: 1
@@ -339,10 +340,13 @@ cases pass.
        scratch sweep of the unit bench shows it for even spreads of 1.75 words to LINK_FIFO_DEPTH - 2 words with
        link 0 1.25 to 1.9 words beyond the skew
      - serious
-     - open. The RTL has no fix
+     - The late side is every link that arrived LINK_FIFO_DEPTH - 1.5 words or more after the earliest, from the
+       arrivals that the full holder's cycle records, so links within the legal skew are never on it, and of the
+       two sides the smaller is left out (commit 902c1c3)
      - framing_tb case "nine links spread over 2 words, link 0 N.50 words behind the earliest" (5.50, 7.50 and
-       11.50 at depths 6, 8 and 12), 4 rx clock phases from 0 to 0.37 word (``make link-test``). It fails at 4
-       of 4 phases at each depth in Verilator and Icarus
+       11.50 at depths 6, 8 and 12), 4 rx clock phases, and "nine links spread over 1.95 words from link 7, link 9
+       N.51 words after link 7", 8 phases (``make link-test``). On the RTL of 5b016f7 they fail at 4 of 4 and 7 of
+       8 phases at each depth
    * - F11
      - Links 1 to 9 spread evenly over LINK_FIFO_DEPTH - 2 words and link 0 LINK_FIFO_DEPTH words before link 9,
        the latest. At depth 12 and phase 0, link 0 shows link_full (a fill of 11) while link 9 does not yet hold
@@ -353,10 +357,26 @@ cases pass.
        at depths 6 and 8, link 0 is left out and the nine are framed. A scratch sweep of the unit bench shows it
        at depth 12 for spreads of 9.5 and 10 words with link 0 1.75 to 2.1 words beyond the skew
      - serious
-     - open. The RTL has no fix
+     - as F10. The early side is every link that arrived LINK_FIFO_DEPTH - 1.5 words or more before the latest,
+       and here it is link 0 alone, while the late side holds links 8 and 9 (commit 902c1c3)
      - framing_tb case "nine links spread over N words, link 0 N + 2 words ahead of the latest" at depths 6, 8
-       and 12, 4 rx clock phases from 0 to 0.37 word (``make link-test``). It fails at depth 12 at 2 of 4 phases
-       (0 and 0.12 word) in Verilator and Icarus, and passes at depths 6 and 8
+       and 12, 4 rx clock phases, and "link 9 12.08 words before link 3, the other nine spread over 9.81 words
+       from 2.27 words after it" at depth 12, 8 phases (``make link-test``). On the RTL of 5b016f7 they fail at
+       depth 12 at 2 of 4 and 4 of 8 phases
+   * - F12
+     - Ten links framed at the largest legal skew, link 9 the earliest, and bit 29 of word 1 of link 9's record of
+       crossing X inverted, with odd or with even parity. At phase 7 of X - 1 link 9 holds the marker of X with
+       word 1 as the second word of its head queue, held_tag_wrong is set, and the marker is dropped. Record X of
+       link 9 is discarded, its words are 0 in the copy, its parity flag stays clear, and it contributes again
+       from X + 2
+     - serious
+     - The held-tag drop applies only to a link that is not aligned. An aligned link keeps its marker, and the
+       record is delivered, fails the tag check, and sets the parity flag when its parity is odd (commit 902c1c3)
+     - framing_tb case "tag bit inverted on link 9 while it holds its marker, at a skew of N words", four variants
+       (word 1 or word 2, odd or even parity) at depths 6, 8 and 12 (``make link-test``). On the RTL of 5b016f7
+       the two word-1 variants fail at each depth. The word-2 variants pass there too, because word 2 is taken
+       into third_accept only in a cycle without a read, and an aligned link reads word 3 of the record before at
+       phase 6, so the word-2 term is never set at phase 7 for an aligned link. They stand as guards
 
 Open points of the framing repair:
 
@@ -379,24 +399,28 @@ Open points of the framing repair:
 - Apart from the cases of F10 and F11, the testbench places one link beyond the skew only behind nine others
   within 0.3 word or in two groups, at skews of LINK_FIFO_DEPTH - 0.52 words and more. A link between
   LINK_FIFO_DEPTH - 2 and LINK_FIFO_DEPTH - 0.52 words behind nine close together, and one link ahead of nine
-  close together, were checked only by a scratch sweep of the unit bench (quarter-word steps up to
-  LINK_FIFO_DEPTH + 3 words, 8 rx clock phases, depths 6, 8 and 12).
-- The spread of about 1.5 words within which the interface chapter (Skew) states that the others frame every
-  crossing after at most two restarts rests on a scratch sweep of the unit bench in Verilator: the nine spread
-  evenly over 0.5 to LINK_FIFO_DEPTH - 2 words, link 0 0.25 to 2.1 words beyond the skew behind or ahead of them,
-  8 rx clock phases, depths 6, 8 and 12. No spread of 1.5 words or less failed there, and every failure was of
-  the kind of F10 or F11.
+  close together, were checked on the RTL of b41917e only by a scratch sweep of the unit bench (quarter-word steps
+  up to LINK_FIFO_DEPTH + 3 words, 8 rx clock phases, depths 6, 8 and 12), which was not repeated on 902c1c3.
+- On the RTL of 902c1c3 a scratch sweep of the unit bench in Verilator placed the nine spread evenly over 0.5 to
+  LINK_FIFO_DEPTH - 2 words in half-word steps and link 0 0.25 to 2 words beyond the skew in quarter-word steps,
+  behind or ahead of them, at 4 rx clock phases (512, 768 and 1,280 cases at depths 6, 8 and 12). Every case at
+  depths 6 and 8 passed, and so did every case with link 0 behind. At depth 12, 12 cases failed, all with the nine
+  spread over 9.5 or 10 words and link 0 0.75 to 1.5 words ahead of the latest: both sides hold one link, and the
+  latest of the nine (link 9) is left out in place of link 0. In 10 of them links 0 to 8 lie within the legal skew
+  as well, so link 9 is beyond the skew of links 0 to 8 just as link 0 is beyond that of links 1 to 9, and the two
+  remaining spreads differ by half a word or less, which the arrivals do not resolve. In the other two (spread 10 words, link 0 1.5 words ahead), links 0 to 8 lie over
+  10.25 words, within the half word that the arrivals cannot resolve. The nine are framed and link 0 is not in
+  those cases only in the test's own convention, so they are listed here and not in the testbench.
 - The interface's bound of LINK_FIFO_DEPTH - 1 words after the others (Skew) did not say whether the distance
   counts from the earliest or the latest of the others when they are spread. The interface and framing chapters
   now count it from the earliest of the others for a link after them and from the latest for a link before
   them, so that it is the skew of all ten links, and the cases of F10 and F11 are named that way.
-- Reading the RTL shows that the dropping register can still be set from the hunt in the first cycle of a
-  target wait, so a holder that shows a fill of LINK_FIFO_DEPTH - 1 in exactly that cycle is counted on the
-  early side of a leave-out. No test places a holder so.
-- held_tag_wrong does not look at parity, so a bit 29 corrupted in word 1 or word 2 of a record whose marker
-  was predicted correctly makes the link give up that marker, which costs the link about one more crossing. The
-  record would have failed its parity check in any case. The rule acts only in the run, not in the hunt or the
-  target wait.
+- held_tag_wrong does not look at parity, so a bit 29 corrupted in word 1 or word 2 of the held record of a link
+  that is not aligned, and whose marker was predicted correctly, makes the link give up that marker, which costs
+  it about one more crossing. The rule acts only in the run, not in the hunt or the target wait.
+- The arrival of a link further behind than the record before the target reads 0, the same as one at the start
+  of that record, so the early side is then formed against that floor. No test places a link so far behind with
+  the others spread.
 - A lag between LINK_FIFO_DEPTH - 1.2 and LINK_FIFO_DEPTH - 1 words behind (from about LINK_FIFO_DEPTH - 1.5
   words ahead) is left out or framed depending on the rx clock phase, and a link so left out can join again with
   all ten framed. In the scratch sweep no such case read a stale word.

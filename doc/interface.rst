@@ -153,14 +153,16 @@ After a core reset, and whenever the voter restarts, framing starts again as fol
    record and T + 1 is the target. No start is made while a holder is full, and a start decided in the cycle
    before is withdrawn when a holder is full in it, so step 4 applies instead. For the voter a holder is full
    when its storage, as seen through the synchronized write pointer, holds LINK_FIFO_DEPTH - 1 words or more.
-4. A full holder ends the wait, and the start returns to step 1. The late side of the wait is formed by the
-   links that do not hold T or, when every link holds T, by the holders whose storage held fewer than
-   LINK_FIFO_DEPTH - 2 words in the cycle before. Holders between the two thresholds belong to neither side, so
-   they count with the rest and are not left out. In the first cycle back in step 1 one side is left out. When
-   the late side is not empty and the links that took part in the wait, less the late side, are a majority of
-   them, the late side is left out and flagged (sync and overflow). Otherwise the full holders are left out as
-   the early side and flagged (sync). Full holders that are not left out give up T in step 1 and can read stale
-   words there.
+4. A full holder ends the wait, and the start returns to step 1. In the full holder's cycle the block records
+   each link's arrival, the words of the record before T and of T that its storage has received, to within half a
+   word. The late side of the wait is formed by the links that arrived LINK_FIFO_DEPTH - 1.5 words or more after
+   the earliest, the early side by those that arrived as far before the latest. A link within the legal skew of the
+   earliest link is never on the late side, and one within the legal skew of the latest never on the early side. In
+   the fourth cycle back in step 1 one side is left out. When the late side is empty, the full holders are left out
+   and flagged (sync). Otherwise the smaller side is left out, and of two sides of equal size the one whose removal
+   leaves the other links over the shorter spread, the late side when the spreads are equal too. A late side left out
+   is flagged sync and overflow, an early side sync. Full holders that are not left out give up T in step 1 and can
+   read stale words there.
 5. When 32 core cycles pass since T was chosen or since a link last began to hold it, without a full holder, the
    wait ends as well. When the holders of T are a majority of the participating links, the links not holding T are
    left out and flagged (sync), and T + 1 is the target. Otherwise the start returns to step 1 without the links
@@ -214,8 +216,9 @@ the next three crossings, and holds it until that crossing's phase 0. A link who
 words while it holds gives the record up. At phase 0 a link that is not aligned also gives up a held marker
 predicted more than LINK_FIFO_DEPTH/4 crossings (rounded down, 1 in this block) ahead of the counter, because no
 link within the legal skew holds one that far ahead at phase 0 (framing chapter of the specification). While the
-voter runs, a link also gives up a held marker one cycle after word 1 or word 2 of the held record becomes readable,
-when that word's tag bit differs from the predicted tag. If the marker of the crossing in progress arrives after its
+voter runs, a link that is not aligned also gives up a held marker one cycle after word 1 or word 2 of the held
+record becomes readable, when that word's tag bit differs from the predicted tag. An aligned link keeps its marker,
+and a record whose tag bit was corrupted is delivered, is not good, and sets the parity flag when its parity is odd. If the marker of the crossing in progress arrives after its
 phase 0, the link is late for that crossing and waits for the next. A marker of one of the four crossings before
 the one in progress also makes the link late. A participating link that is late, or reads a stale word, in two
 crossings without a good record between them requests a restart, because the phase no longer suits it. A link
@@ -231,31 +234,19 @@ framing chapter of the specification. LINK_FIFO_DEPTH is 6 in this block, the le
 cell count nearest 35,000 (see the size record in runs/), so a skew of 4 words is absorbed.
 
 A link beyond that skew lies more than LINK_FIFO_DEPTH - 2 words after the earliest of the others or before the
-latest of them, so its distance from the others is the skew of all ten links. While the others lie within about
-1.5 words of each other, such a link is framed with them or left out, depending on the synchronizer phases (Start,
-steps 4 and 5). It is always left out from LINK_FIFO_DEPTH - 1 to LINK_FIFO_DEPTH + 3 words after the others, and
-from LINK_FIFO_DEPTH to LINK_FIFO_DEPTH + 3 words before them. A link left out this way contributes to no framed
-crossing and is flagged sync at every one. A late link is left out as the late side of a wait, flagged overflow
-there, and is late in every crossing, so it requests its one restart. An early link is flagged overflow only when
-it reads a word written again. The others frame every crossing after at most two restarts and then carry no sync
-or overflow flag, although some of them can be flagged while the start settles. The testbench checks this at
-LINK_FIFO_DEPTH 6, 8 and 12 with one link behind nine others within 0.3 word, at skews from LINK_FIFO_DEPTH - 0.52
-to LINK_FIFO_DEPTH + 3.15 words, from power-up and after the link falls behind in mid-run, and with the nine in two
-groups up to 4 words apart (3.5 at LINK_FIFO_DEPTH 6) and the link LINK_FIFO_DEPTH to LINK_FIFO_DEPTH + 3 words
-behind the earlier group.
-
-A wider spread of the others is an open fault of the RTL. With the others spread evenly over 1.75 words or more
-and the link about LINK_FIFO_DEPTH - 0.75 to LINK_FIFO_DEPTH - 0.1 words after the earliest of them, the earliest
-one or two of the others can reach the full threshold first and be left out as the early side, because the others
-below the high threshold count with the late link on the late side. They take part again at the start with their
-storage written again, read stale words in every crossing, spend their restart and stay out for good, flagged sync
-and overflow, while the late link is framed. At LINK_FIFO_DEPTH 12, with the others spread over 9.5 words or more
-and the link about 11.75 to 12.1 words before the latest of them, the latest of the others, although within the
-legal skew, is left out as the late side with the overflow flag, is late in every crossing and stays out, flagged
-sync. The testbench cases "nine links spread over 2 words, link 0 LINK_FIFO_DEPTH - 0.5 words behind the earliest"
-and "nine links spread over LINK_FIFO_DEPTH - 2 words, link 0 LINK_FIFO_DEPTH words ahead of the latest" require
-that the nine frame every crossing after at most two restarts with no flag once settled, and that link 0 is framed
-without a stale read or left out. Both fail on this RTL.
+latest of them, so its distance from the others is the skew of all ten links. Such a link is left out of the start
+as one side of a wait (Start, step 4) when it lies LINK_FIFO_DEPTH - 1.5 words or more from the far end of the
+others, and between LINK_FIFO_DEPTH - 2 and LINK_FIFO_DEPTH - 1.5 words it is framed with them or left out,
+depending on the synchronizer phases. A link left out this way contributes to no framed crossing and is flagged sync
+at every one. A late link is left out as the late side of a wait, flagged overflow there, and is late in every
+crossing, so it requests its one restart. An early link is flagged overflow only when it reads a word written
+again. The others frame every crossing after at most two restarts and then carry no sync or overflow flag, although
+some of them can be flagged while the start settles. The testbench checks this at LINK_FIFO_DEPTH 6, 8 and 12 with
+one link behind nine others within 0.3 word, at skews from LINK_FIFO_DEPTH - 0.52 to LINK_FIFO_DEPTH + 3.15 words,
+from power-up and after the link falls behind in mid-run, with the nine in two groups up to 4 words apart (3.5 at
+LINK_FIFO_DEPTH 6) and the link LINK_FIFO_DEPTH to LINK_FIFO_DEPTH + 3 words behind the earlier group, with the nine
+spread evenly over 2 words and the link LINK_FIFO_DEPTH - 0.5 words behind the earliest, and with the nine spread
+over the legal skew and the link LINK_FIFO_DEPTH words ahead of the latest.
 
 Voted bits
 ~~~~~~~~~~

@@ -176,9 +176,9 @@ run, aligned, phase 2, 4, 6  head queue empty                 the link is late a
 run, aligned, phase 1, 3, 5  any                              hold
 run, phase 0                 marker more than AHEAD_LIMIT     drop
                              crossings ahead
-run, otherwise               marker of one of the next three  hold, or drop once the fill is full or word 1
-                             crossings                        or 2 of the record carries another tag bit
-                                                              than predicted
+run, otherwise               marker of one of the next three  hold, or drop once the fill is full or, while
+                             crossings                        not aligned, word 1 or 2 of the record
+                                                              carries another tag bit than predicted
 run, otherwise               marker matching frame_tag        discard, the link is late for this crossing
                              after phase 0
 run, otherwise               marker of one of the four        discard, the link is late for this crossing
@@ -200,12 +200,14 @@ at the largest legal skew sees its marker up to 2(DEPTH - 2)c + 4c before that c
 three crossings, at depth 12. Two rules give up a held marker whose prediction came from a corrupt tag, so that
 the link does not hold it for crossings while its storage fills behind it. At phase 0 a link within the legal skew
 never holds a marker more than AHEAD_LIMIT = DEPTH/4 (rounded down) crossings ahead of the counter (Storage depth
-and skew), so a marker held further ahead at phase 0 is dropped there. In every run cycle outside the delivery of
-a record (phase 7, phase 0, or while the link is not aligned), a held marker is also dropped when word 1, the
-second word of the head queue, or word 2, the oldest stored word while the head queue is full (third_accept),
-carries an accept bit that differs from bit 0 or bit 1 of the prediction (held_tag_wrong). Tags one to three
-crossings apart differ in these two bits. In both cases the dropped record starts a record like any other, whose
-own words give the next prediction.
+and skew), so a marker held further ahead at phase 0 is dropped there. While the link is not aligned, a held marker is
+also dropped when word 1, the second word of the head queue, or word 2, the oldest stored word while the head queue
+is full (third_accept), carries an accept bit that differs from bit 0 or bit 1 of the prediction (held_tag_wrong).
+Tags one to three crossings apart differ in these two bits. In both cases the dropped record starts a record like
+any other, whose own words give the next prediction. An aligned link holds the next crossing's marker at phase 7
+and phase 0 with a prediction that its last record confirmed, so there a differing tag bit marks a corrupt record
+and not a wrong prediction. The link keeps the marker, and the record is delivered and fails the tag check, and the
+parity check when the bit flip left odd parity.
 
 Checks and record
 ^^^^^^^^^^^^^^^^^
@@ -280,10 +282,11 @@ skew no holder shows it in the target or start state (Storage depth and skew).
 ====== ================================ ====================================================================
 State  Left when                        Next
 ====== ================================ ====================================================================
-hunt   first cycle after a wait that a  hunt. The late side is left out until the next start, with sync_error
-       full holder ended                and skew_error for it, when the other links that took part are a
-                                        majority of them. Otherwise the full holders are left out, with
-                                        sync_error for them.
+hunt   fourth cycle after a wait that a hunt. One side of the wait is left out until the next start (below),
+       full holder ended                the late side with sync_error and skew_error, the early side or the
+                                        full holders with sync_error.
+hunt   second and third cycle after     hunt, the side being decided
+       such a wait
 hunt   every participating link holds   target with T, the tag after the chosen tag
        or drops, and not all hold the
        same tag
@@ -292,8 +295,8 @@ hunt   every participating link holds   start (in the next cycle, phase 7), with
 hunt   every participating link holds   hunt, frame_skip for one cycle
        or drops, otherwise
 target no link takes part               hunt, every link taking part again
-target a holder of T shows link_full    hunt. The participating links, the full holders and the late side are
-                                        recorded for the next cycle.
+target a holder of T shows link_full    hunt. The participating links, the full holders and every link's
+                                        arrival are recorded.
 target every participating link holds   start
        T, one of them fresh
 target every participating link holds   target with T + 1, frame_skip for one cycle
@@ -312,23 +315,29 @@ run    phase 0, restart_request from    hunt, voter_restart in cycle 9
 ====== ================================ ====================================================================
 
 The rows of a state are taken in the order of the table. A full holder (one that shows link_full) indicates a skew
-beyond what storage absorbs between two sides of the wait. The early side is the full holders. The late side is the
-links that do not hold T or, when every link holds T, the holders below the high threshold, whose fill was below
-DEPTH - 2 in the cycle before, so that one link ahead of nine others is taken for the early side and not the latest
-of the nine for the late side. In the target and start states a holder reports that threshold on link_dropping,
-because frame_skip is low in every cycle with a full holder. Holders at the high threshold that do not show
-link_full are on neither side. They count with the rest for the majority and are not left out. The late side is
-left out when it is not empty and the links that took part in the wait, less the late side, are more than half of
-them, and its skew_error for one cycle sets the overflow flag, the flag of a skew beyond what storage absorbs.
-Otherwise the full holders are left out. These sets part the wait as intended only while the links within the skew
-lie within about 1.5 words of each other. When they are spread wider, a link within the skew can still be below the
-high threshold, or not yet hold T, when the first holder shows link_full, and it then counts on the late side. The
-earliest links within the skew are then left out as the early side, or at DEPTH 12 the latest one as the late side,
-instead of the link beyond the skew. This is an open fault, and its outcome at the ports and its tests are given in
-the interface chapter (Skew). Full holders that stay give up T in the hunt, where their fill is high, and the words
-they read next can be stale. Each leave-out adds to the links left out until the next start. The sets are
-registered in the cycle of the full holder and counted in the cycle after, which keeps the adders off the path to
-the state register. A start decided in the cycle in which the last holder arrived is withdrawn in its own cycle
+beyond what storage absorbs between two sides of the wait. In its cycle the voter records each link's arrival
+(link_words), the number of words that the link has of the record before T and of T itself, marker included, as
+seen through its synchronized write pointer. A link that holds T or predicts it next counts 4 plus its head queue
+and its fill, a link within the record before T its tracker position plus its head queue and fill, and any other
+link 0. The count is doubled, plus 1 when it did not step in the cycle before, which gives half words. The links
+register it at the same core edge, and every link writes one word per two core cycles, so two arrivals differ by
+the links' offset in half words rounded up or down, that is to within half a word.
+
+Over the next three cycles the hunt forms two sides. The late side is every participating link whose arrival lies
+2 DEPTH - 3 half words or more (DEPTH - 1.5 words) below the highest, the early side every link as far above the
+lowest. A link within the legal skew of DEPTH - 2 words of the earliest link is therefore never on the late side,
+and one within it of the latest never on the early side. A link between DEPTH - 2 and DEPTH - 1.5 words from the
+other end can fall on either side or on none. When the late side is empty, no link lies that far behind, and the
+full holders are left out with sync_error. Otherwise the smaller side is left out. Of two equal sides, the one whose removal leaves the other links' arrivals
+over fewer half words goes, and the late side on a tie. With one link beyond the skew, the other side holds at least
+the earliest or the latest of the others, so a side of one link against a side of two or more is the link beyond
+the skew. Where both sides hold one link, the two remaining spreads decide, and they differ by less than a word from
+the true ones. The late side's skew_error for one cycle sets the overflow flag, the flag of a skew beyond what
+storage absorbs, and both sides get sync_error. Full holders that stay give up T in the hunt, where their fill is
+high, and the words they read next can be stale. Each leave-out adds to the links left out until the next start.
+The maximum and minimum arrival, the two sides and their counts, and the two remaining spreads each take one
+registered cycle, which keeps the comparisons off the path to the state register. The hunt starts no wait while
+the side is being decided. A start decided in the cycle in which the last holder arrived is withdrawn in its own cycle
 when a holder shows link_full, because a late link can bring its marker in the cycle before the others reach the
 threshold.
 
@@ -464,7 +473,7 @@ synchronized fill, which lags the writes by up to two words, shows no more than 
 takes DEPTH - 1 as full. A holder that shows it ends the wait or withdraws the start decided in the cycle before,
 and one side of the wait is left out (Framing voter). When the link beyond the skew is the latest, the others fill
 while they wait for it, the first full holder ends the wait, and the late link, as the late side, is left out of
-the hunt that follows. The outcome at the ports is given in the interface chapter (Skew).
+the hunt that follows. When it is the earliest, it is the full holder, and it is left out as the early side. The outcome at the ports is given in the interface chapter (Skew).
 
 Ports
 ~~~~~
@@ -495,6 +504,7 @@ link_holding       out 1     holds a marker as the current state asks
 link_dropping      out 1     gives up a record in the hunt
 link_full          out 1     fill at DEPTH - 1 or more, in the same cycle
 link_fresh         out 1     the head word is a fresh marker
+link_words         out 6     arrival against the target record in half words, registered
 link_tag           out 3     predicted tag of the held marker, or of the next one while giving up
 record_good        out 1     good record, from cycle 7 to the next phase 6
 record_accept_bit  out 1     accept bit of word 0
@@ -504,7 +514,7 @@ record_words       out 128   the record, word k in bits 32k+31:32k, from cycle 8
 record_contribute  out 1     the record contributes, from cycle 8
 ================== === ===== =========================================================================
 
-framing_voter has one clock, core_clk.
+framing_voter has one clock, core_clk, and the parameter DEPTH (LINK_FIFO_DEPTH).
 
 ================== === ===== =========================================================================
 Port               Dir Width Function
@@ -517,6 +527,7 @@ link_holding       in  10
 link_dropping      in  10
 link_full          in  10
 link_fresh         in  10
+link_words         in  60    link i in bits 6i+5:6i
 link_tag           in  30    link i in bits 3i+2:3i
 link_good          in  10    record_good
 link_accept        in  10    record_accept_bit
