@@ -187,90 +187,119 @@ module framing_voter #(
   assign new_holder = (holders & ~holders_before) != '0;
 
   // A full holder while the wait goes on shows a skew beyond what storage absorbs. Its cycle records
-  // the links taking part, the full holders and each link's arrival against the target record, and
-  // the hunt then leaves out one side, decided over three pipeline cycles to keep the comparisons off
-  // the path to the state. The arrivals are in half words, so two links compare to within half a
-  // word. The late side is every link more than DEPTH - 2 words (and a half) behind the earliest, the
-  // early side every link as far ahead of the latest. Either side alone can hold links within the
-  // legal skew of the others, so the smaller side goes, and of two equal sides the one that leaves
-  // the others over fewer words, the late side on a tie. The late side is flagged as beyond the skew.
-  // Where no link is that far behind, the full holders go as the early side.
+  // the links taking part and the full holders, and the next cycle takes each link's arrival against
+  // the target record. The hunt then leaves out one side, decided over a pipeline of eight cycles with
+  // at most two comparisons in each, which keeps the decision off the paths of the state. The
+  // arrivals are in half words, so two links compare to within half a word. The late side is every
+  // link more than DEPTH - 2 words (and a half) behind the earliest, the early side every link as far
+  // ahead of the latest. Either side alone can hold links within the legal skew of the others, so the
+  // smaller side goes, and of two equal sides the one that leaves the others over fewer words, the
+  // late side on a tie. The late side is flagged as beyond the skew. Where no link is that far behind,
+  // the full holders go as the early side.
   localparam int BEYOND = 2 * DEPTH - 3;
+  localparam int DECIDE_STEPS = 9;
 
   typedef logic [5:0] arrival_t;
 
-  function automatic arrival_t most_of(input logic [59:0] arrivals);
-    arrival_t level1 [5];
-    arrival_t level2 [3];
-    arrival_t level3 [2];
-    for (int i = 0; i < 5; i++) begin
-      level1[i] = arrivals[12*i +: 6] > arrivals[12*i+6 +: 6] ? arrivals[12*i +: 6] : arrivals[12*i+6 +: 6];
-    end
-    level2[0] = level1[0] > level1[1] ? level1[0] : level1[1];
-    level2[1] = level1[2] > level1[3] ? level1[2] : level1[3];
-    level2[2] = level1[4];
-    level3[0] = level2[0] > level2[1] ? level2[0] : level2[1];
-    level3[1] = level2[2];
-    return level3[0] > level3[1] ? level3[0] : level3[1];
+  function automatic arrival_t higher(input arrival_t first, input arrival_t second);
+    return first > second ? first : second;
   endfunction
 
-  function automatic arrival_t least_of(input logic [59:0] arrivals);
-    arrival_t level1 [5];
-    arrival_t level2 [3];
-    arrival_t level3 [2];
+  function automatic arrival_t lower(input arrival_t first, input arrival_t second);
+    return first < second ? first : second;
+  endfunction
+
+  // the highest of ten down to three, and of three down to one
+  function automatic logic [17:0] highest_three(input logic [59:0] arrivals);
+    arrival_t pair [5];
     for (int i = 0; i < 5; i++) begin
-      level1[i] = arrivals[12*i +: 6] < arrivals[12*i+6 +: 6] ? arrivals[12*i +: 6] : arrivals[12*i+6 +: 6];
+      pair[i] = higher(arrivals[12*i +: 6], arrivals[12*i+6 +: 6]);
     end
-    level2[0] = level1[0] < level1[1] ? level1[0] : level1[1];
-    level2[1] = level1[2] < level1[3] ? level1[2] : level1[3];
-    level2[2] = level1[4];
-    level3[0] = level2[0] < level2[1] ? level2[0] : level2[1];
-    level3[1] = level2[2];
-    return level3[0] < level3[1] ? level3[0] : level3[1];
+    return {pair[4], higher(pair[2], pair[3]), higher(pair[0], pair[1])};
+  endfunction
+
+  function automatic logic [17:0] lowest_three(input logic [59:0] arrivals);
+    arrival_t pair [5];
+    for (int i = 0; i < 5; i++) begin
+      pair[i] = lower(arrivals[12*i +: 6], arrivals[12*i+6 +: 6]);
+    end
+    return {pair[4], lower(pair[2], pair[3]), lower(pair[0], pair[1])};
+  endfunction
+
+  function automatic arrival_t highest_one(input logic [17:0] three);
+    return higher(higher(three[5:0], three[11:6]), three[17:12]);
+  endfunction
+
+  function automatic arrival_t lowest_one(input logic [17:0] three);
+    return lower(lower(three[5:0], three[11:6]), three[17:12]);
   endfunction
 
   // arrivals of the links in a set, the others as the lowest or the highest value
-  function automatic logic [59:0] for_most(input logic [59:0] arrivals, input logic [9:0] links);
+  function automatic logic [59:0] for_highest(input logic [59:0] arrivals, input logic [9:0] links);
     for (int i = 0; i < 10; i++) begin
-      for_most[6*i +: 6] = links[i] ? arrivals[6*i +: 6] : 6'd0;
+      for_highest[6*i +: 6] = links[i] ? arrivals[6*i +: 6] : 6'd0;
     end
   endfunction
 
-  function automatic logic [59:0] for_least(input logic [59:0] arrivals, input logic [9:0] links);
+  function automatic logic [59:0] for_lowest(input logic [59:0] arrivals, input logic [9:0] links);
     for (int i = 0; i < 10; i++) begin
-      for_least[6*i +: 6] = links[i] ? arrivals[6*i +: 6] : 6'd63;
+      for_lowest[6*i +: 6] = links[i] ? arrivals[6*i +: 6] : 6'd63;
     end
   endfunction
 
-  logic [3:0]  full_step;
-  logic [9:0]  full_taking_part;
-  logic [9:0]  full_early;
-  logic [59:0] full_arrivals;
-  arrival_t    arrival_most;
-  arrival_t    arrival_least;
-  logic [9:0]  beyond_late;
-  logic [9:0]  beyond_early;
-  logic [3:0]  late_count;
-  logic [3:0]  early_count;
-  arrival_t    without_late;
-  arrival_t    without_early;
-  logic        take_late;
+  logic [DECIDE_STEPS-1:0] full_step;
+  logic                    deciding;
+  logic [9:0]              full_taking_part;
+  logic [9:0]              full_early;
+  logic [59:0]             full_arrivals;
+  logic [17:0]             most_three;
+  logic [17:0]             least_three;
+  arrival_t                arrival_most;
+  arrival_t                arrival_least;
+  logic [9:0]              beyond_late;
+  logic [9:0]              beyond_early;
+  logic [3:0]              late_count;
+  logic [3:0]              early_count;
+  logic [17:0]             rest_least_three;
+  logic [17:0]             rest_most_three;
+  arrival_t                rest_least;
+  arrival_t                rest_most;
+  arrival_t                without_late;
+  arrival_t                without_early;
+  logic                    take_late;
 
-  assign take_late = late_count < early_count || (late_count == early_count && without_late <= without_early);
+  assign deciding = full_step[DECIDE_STEPS-2:0] != '0;
+
+  // arrivals of the cycle after the full holder's, as every link registers its own
+  always_ff @(posedge clk) begin
+    if (full_step[0]) begin
+      full_arrivals <= link_words;
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      most_three <= '0;
+      least_three <= '0;
       arrival_most <= '0;
       arrival_least <= '0;
       beyond_late <= '0;
       beyond_early <= '0;
       late_count <= '0;
       early_count <= '0;
+      rest_least_three <= '0;
+      rest_most_three <= '0;
+      rest_least <= '0;
+      rest_most <= '0;
       without_late <= '0;
       without_early <= '0;
+      take_late <= 1'b0;
     end else begin
-      arrival_most <= most_of(for_most(full_arrivals, full_taking_part));
-      arrival_least <= least_of(for_least(full_arrivals, full_taking_part));
+      most_three <= highest_three(for_highest(full_arrivals, full_taking_part));
+      least_three <= lowest_three(for_lowest(full_arrivals, full_taking_part));
+
+      arrival_most <= highest_one(most_three);
+      arrival_least <= lowest_one(least_three);
 
       for (int i = 0; i < 10; i++) begin
         beyond_late[i] <= full_taking_part[i] && 7'(full_arrivals[6*i +: 6]) + 7'(BEYOND) <= 7'(arrival_most);
@@ -279,8 +308,16 @@ module framing_voter #(
 
       late_count <= ones(beyond_late);
       early_count <= ones(beyond_early);
-      without_late <= arrival_most - least_of(for_least(full_arrivals, full_taking_part & ~beyond_late));
-      without_early <= most_of(for_most(full_arrivals, full_taking_part & ~beyond_early)) - arrival_least;
+      rest_least_three <= lowest_three(for_lowest(full_arrivals, full_taking_part & ~beyond_late));
+      rest_most_three <= highest_three(for_highest(full_arrivals, full_taking_part & ~beyond_early));
+
+      rest_least <= lowest_one(rest_least_three);
+      rest_most <= highest_one(rest_most_three);
+
+      without_late <= arrival_most - rest_least;
+      without_early <= rest_most - arrival_least;
+
+      take_late <= late_count < early_count || (late_count == early_count && without_late <= without_early);
     end
   end
 
@@ -319,7 +356,6 @@ module framing_voter #(
       full_step <= '0;
       full_taking_part <= '0;
       full_early <= '0;
-      full_arrivals <= '0;
       skew_error <= '0;
       unframed <= 1'b0;
       voter_restart <= 1'b0;
@@ -333,7 +369,7 @@ module framing_voter #(
       voter_restart <= unframed || restart_requested;
       holders_majority <= {holders_total, 1'b0} > {1'b0, participating_count};
       holders_before <= holders;
-      full_step <= {full_step[2:0], 1'b0};
+      full_step <= {full_step[DECIDE_STEPS-2:0], 1'b0};
 
       // while running, the mask is sampled for every phase 7 and holds until the next one
       if (state != RUN || frame_phase == 3'd6) begin
@@ -346,7 +382,7 @@ module framing_voter #(
           if (!any_participating) begin
             excluded <= '0;
           end
-          if (full_step[3]) begin
+          if (full_step[DECIDE_STEPS-1]) begin
             if (beyond_late == '0) begin
               left_out <= full_early;
               excluded <= excluded | full_early;
@@ -358,7 +394,7 @@ module framing_voter #(
               left_out <= beyond_early;
               excluded <= excluded | beyond_early;
             end
-          end else if (full_step[2:0] != '0) begin
+          end else if (deciding) begin
             // the leave-out is still being decided
           end else if (all_waiting && !(all_holding && single_tag)) begin
             state <= TARGET;
@@ -387,7 +423,6 @@ module framing_voter #(
             full_step[0] <= 1'b1;
             full_taking_part <= participating;
             full_early <= holders & link_full;
-            full_arrivals <= link_words;
           end else if (all_holding && fresh_holder) begin
             state <= START;
           end else if (all_holding) begin
