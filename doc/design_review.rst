@@ -231,11 +231,11 @@ the RTL of commit bebb550. F8 and F9 were found on the RTL of commit 2412c53. Th
 9529e03 (the voter's full threshold at LINK_FIFO_DEPTH - 1, the late side below the high threshold, and the drop
 of a held marker whose own tag bits differ from its prediction) and b41917e (third_accept loaded under the
 synchronized pointer), with the framing tests of commit a373efd. F10 and F11 were found at commit 7cac17f, whose
-RTL is that of b41917e, and F12 on the same RTL. Their fix is the RTL of commit 902c1c3: a full holder records
+RTL is that of b41917e, and F12 on the same RTL. Their fix is the RTL of commits 902c1c3 and 83a17e1: a full holder records
 every link's arrival in half words, the voter leaves out the smaller of the sides beyond LINK_FIFO_DEPTH - 1.5
 words of the other end, and the held-tag drop applies only to a link that is not aligned. The framing_tb cases of
 F10 and F11 and those of commit 5139ed0, with the arrivals of the failing cases below, fail on the RTL of 5b016f7
-and pass on 902c1c3 at depths 6, 8 and 12 in Verilator and Icarus (``make link-test``).
+and pass on 83a17e1 at depths 6, 8 and 12 in Verilator and Icarus (``make link-test``).
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +342,7 @@ and pass on 902c1c3 at depths 6, 8 and 12 in Verilator and Icarus (``make link-t
      - serious
      - The late side is every link that arrived LINK_FIFO_DEPTH - 1.5 words or more after the earliest, from the
        arrivals that the full holder's cycle records, so links within the legal skew are never on it, and of the
-       two sides the smaller is left out (commit 902c1c3)
+       two sides the smaller is left out (commits 902c1c3 and 83a17e1)
      - framing_tb case "nine links spread over 2 words, link 0 N.50 words behind the earliest" (5.50, 7.50 and
        11.50 at depths 6, 8 and 12), 4 rx clock phases, and "nine links spread over 1.95 words from link 7, link 9
        N.51 words after link 7", 8 phases (``make link-test``). On the RTL of 5b016f7 they fail at 4 of 4 and 7 of
@@ -358,7 +358,7 @@ and pass on 902c1c3 at depths 6, 8 and 12 in Verilator and Icarus (``make link-t
        at depth 12 for spreads of 9.5 and 10 words with link 0 1.75 to 2.1 words beyond the skew
      - serious
      - as F10. The early side is every link that arrived LINK_FIFO_DEPTH - 1.5 words or more before the latest,
-       and here it is link 0 alone, while the late side holds links 8 and 9 (commit 902c1c3)
+       and here it is link 0 alone, while the late side holds links 8 and 9 (commits 902c1c3 and 83a17e1)
      - framing_tb case "nine links spread over N words, link 0 N + 2 words ahead of the latest" at depths 6, 8
        and 12, 4 rx clock phases, and "link 9 12.08 words before link 3, the other nine spread over 9.81 words
        from 2.27 words after it" at depth 12, 8 phases (``make link-test``). On the RTL of 5b016f7 they fail at
@@ -400,8 +400,8 @@ Open points of the framing repair:
   within 0.3 word or in two groups, at skews of LINK_FIFO_DEPTH - 0.52 words and more. A link between
   LINK_FIFO_DEPTH - 2 and LINK_FIFO_DEPTH - 0.52 words behind nine close together, and one link ahead of nine
   close together, were checked on the RTL of b41917e only by a scratch sweep of the unit bench (quarter-word steps
-  up to LINK_FIFO_DEPTH + 3 words, 8 rx clock phases, depths 6, 8 and 12), which was not repeated on 902c1c3.
-- On the RTL of 902c1c3 a scratch sweep of the unit bench in Verilator placed the nine spread evenly over 0.5 to
+  up to LINK_FIFO_DEPTH + 3 words, 8 rx clock phases, depths 6, 8 and 12), which was not repeated on 83a17e1.
+- On the RTL of 83a17e1 a scratch sweep of the unit bench in Verilator placed the nine spread evenly over 0.5 to
   LINK_FIFO_DEPTH - 2 words in half-word steps and link 0 0.25 to 2 words beyond the skew in quarter-word steps,
   behind or ahead of them, at 4 rx clock phases (512, 768 and 1,280 cases at depths 6, 8 and 12). Every case at
   depths 6 and 8 passed, and so did every case with link 0 behind. At depth 12, 12 cases failed, all with the nine

@@ -153,12 +153,12 @@ After a core reset, and whenever the voter restarts, framing starts again as fol
    record and T + 1 is the target. No start is made while a holder is full, and a start decided in the cycle
    before is withdrawn when a holder is full in it, so step 4 applies instead. For the voter a holder is full
    when its storage, as seen through the synchronized write pointer, holds LINK_FIFO_DEPTH - 1 words or more.
-4. A full holder ends the wait, and the start returns to step 1. In the full holder's cycle the block records
-   each link's arrival, the words of the record before T and of T that its storage has received, to within half a
+4. A full holder ends the wait, and the start returns to step 1. In the cycle after the full holder's the block
+   records each link's arrival, the words of the record before T and of T that its storage has received, to within half a
    word. The late side of the wait is formed by the links that arrived LINK_FIFO_DEPTH - 1.5 words or more after
    the earliest, the early side by those that arrived as far before the latest. A link within the legal skew of the
    earliest link is never on the late side, and one within the legal skew of the latest never on the early side. In
-   the fourth cycle back in step 1 one side is left out. When the late side is empty, the full holders are left out
+   the ninth cycle back in step 1 one side is left out, and no wait starts before. When the late side is empty, the full holders are left out
    and flagged (sync). Otherwise the smaller side is left out, and of two sides of equal size the one whose removal
    leaves the other links over the shorter spread, the late side when the spreads are equal too. A late side left out
    is flagged sync and overflow, an early side sync. Full holders that are not left out give up T in step 1 and can

@@ -282,11 +282,11 @@ skew no holder shows it in the target or start state (Storage depth and skew).
 ====== ================================ ====================================================================
 State  Left when                        Next
 ====== ================================ ====================================================================
-hunt   fourth cycle after a wait that a hunt. One side of the wait is left out until the next start (below),
+hunt   ninth cycle after a wait that a  hunt. One side of the wait is left out until the next start (below),
        full holder ended                the late side with sync_error and skew_error, the early side or the
                                         full holders with sync_error.
-hunt   second and third cycle after     hunt, the side being decided
-       such a wait
+hunt   first to eighth cycle after such hunt, the side being decided
+       a wait
 hunt   every participating link holds   target with T, the tag after the chosen tag
        or drops, and not all hold the
        same tag
@@ -315,15 +315,15 @@ run    phase 0, restart_request from    hunt, voter_restart in cycle 9
 ====== ================================ ====================================================================
 
 The rows of a state are taken in the order of the table. A full holder (one that shows link_full) indicates a skew
-beyond what storage absorbs between two sides of the wait. In its cycle the voter records each link's arrival
-(link_words), the number of words that the link has of the record before T and of T itself, marker included, as
+beyond what storage absorbs between two sides of the wait. The voter records the links taking part and the full
+holders in its cycle, and each link's arrival (link_words) in the cycle after, the number of words that the link has of the record before T and of T itself, marker included, as
 seen through its synchronized write pointer. A link that holds T or predicts it next counts 4 plus its head queue
 and its fill, a link within the record before T its tracker position plus its head queue and fill, and any other
 link 0. The count is doubled, plus 1 when it did not step in the cycle before, which gives half words. The links
 register it at the same core edge, and every link writes one word per two core cycles, so two arrivals differ by
 the links' offset in half words rounded up or down, that is to within half a word.
 
-Over the next three cycles the hunt forms two sides. The late side is every participating link whose arrival lies
+Over the next cycles the hunt forms two sides. The late side is every participating link whose arrival lies
 2 DEPTH - 3 half words or more (DEPTH - 1.5 words) below the highest, the early side every link as far above the
 lowest. A link within the legal skew of DEPTH - 2 words of the earliest link is therefore never on the late side,
 and one within it of the latest never on the early side. A link between DEPTH - 2 and DEPTH - 1.5 words from the
@@ -335,8 +335,9 @@ the skew. Where both sides hold one link, the two remaining spreads decide, and 
 the true ones. The late side's skew_error for one cycle sets the overflow flag, the flag of a skew beyond what
 storage absorbs, and both sides get sync_error. Full holders that stay give up T in the hunt, where their fill is
 high, and the words they read next can be stale. Each leave-out adds to the links left out until the next start.
-The maximum and minimum arrival, the two sides and their counts, and the two remaining spreads each take one
-registered cycle, which keeps the comparisons off the path to the state register. The hunt starts no wait while
+The decision is a pipeline of eight registered cycles with at most two comparisons in each (the highest and lowest
+arrival in two, the sides, their counts and the remaining highest and lowest in three, the spreads and the choice in
+one each), which keeps it off the paths to the state register. The hunt starts no wait while
 the side is being decided. A start decided in the cycle in which the last holder arrived is withdrawn in its own cycle
 when a holder shows link_full, because a late link can bring its marker in the cycle before the others reach the
 threshold.
