@@ -14,23 +14,26 @@ as built, with the head queue of two words.
 
 The rules below marked as corrected differ from the protocol as first drafted. The specification and the RTL
 take the corrected rules, and each counterexample is listed as a directed test at the end of this document.
-The faults Q1 to Q7 and Q9 found in the RTL's alignment rules are corrected in the RTL. Q8, a case beyond the
-absorbable skew, is open in the model.
+The faults Q1 to Q9 found in the RTL's alignment rules are corrected in the RTL. Q10, a fault of the leave-out by
+arrival that corrects Q8, is open, and ``alignment_queue`` fails on it.
 
 Running the models
 ------------------
 
 Rumur 2025.02.02 generates the verifier, which is compiled with ``cc -O2 -mcx16`` and runs on 4 threads.
-``alignment_depth5``, ``alignment_late``, ``alignment_wrong_tag``, ``alignment_beyond_late`` and
-``alignment_beyond_early`` are copies of ``alignment_queue.m`` with other constants, which ``mk/model.mk`` writes into
-the build folder. ``ALIGNMENT_RULES`` sets constants in these models. By default they check the rules of the RTL, and
-each rule constant set to false gives the rule before it (``NEARLY_FULL``, ``LOW_LATE``, ``HELD_TAG_DROP``,
-``SIDE_LEFT_OUT``, ``AHEAD_DROP``, ``TARGET_AFTER``, ``ARM_FRAMED``, ``HOLDER_LIMIT``, ``FULL_FIRST``, ``TARGET_GUARD``,
-``DROP_TEACHES``, ``FAILURE_KEPT``, ``LATE_BEHIND`` and ``FULL_LEFT_OUT``, described with their faults below).
-``AHEAD_LIMIT`` sets the ahead limit (DEPTH/4 by default). ``alignment.m`` and the two beyond-the-skew models are not
-in the default list and run with ``make model MODEL_NAMES=...``.
+``alignment_depth5``, ``alignment_late``, ``alignment_wrong_tag``, ``alignment_corrupt_tag``,
+``alignment_beyond_late`` and ``alignment_beyond_early`` are copies of ``alignment_queue.m`` with other constants,
+which ``mk/model.mk`` writes into the build folder. ``ALIGNMENT_RULES`` sets constants in these models. By default
+they check the rules of the RTL, and each rule constant set to false gives the rule before it (``ARRIVAL_LEFT_OUT``,
+``ALIGNED_KEEPS``, ``NEARLY_FULL``, ``LOW_LATE``, ``HELD_TAG_DROP``, ``SIDE_LEFT_OUT``, ``AHEAD_DROP``,
+``TARGET_AFTER``, ``ARM_FRAMED``, ``HOLDER_LIMIT``, ``FULL_FIRST``, ``TARGET_GUARD``, ``DROP_TEACHES``,
+``FAILURE_KEPT``, ``LATE_BEHIND`` and ``FULL_LEFT_OUT``, described with their faults below). ``SIDE_LEFT_OUT`` and
+``LOW_LATE`` take effect only with ``ARRIVAL_LEFT_OUT=false``. ``GIVEN_UP_ARRIVAL=true`` gives a correction of Q10
+that the RTL does not take. ``AHEAD_LIMIT`` sets the ahead limit (DEPTH/4 by default) and ``BEYOND`` the distance
+between the two sides at a full holder (2·DEPTH-3 half words). ``alignment.m`` is not in the default list and runs
+with ``make model MODEL_NAMES=alignment``.
 
-The table gives the results with the rules of the RTL. The beyond-the-skew models fail (open fault Q8).
+The table gives the results with the rules of the RTL. ``alignment_queue`` fails on Q10, and the other models pass.
 
 .. list-table::
    :header-rows: 1
@@ -49,52 +52,78 @@ The table gives the results with the rules of the RTL. The beyond-the-skew model
      - below 1 s
    * - ``alignment_queue``
      - 3 links, DEPTH 4, skew up to 2 words in range
-     - pass, 2,392,814 states, 6,062,184 rules fired
-     - 68 s
+     - fails "link in range fails again after its restart" (Q10) after 3,323,380 states
+     - 101 s
    * - ``alignment_depth5``
      - 3 links, DEPTH 5, skew up to 3 words in range
-     - pass, 4,066,014 states, 10,225,768 rules fired
-     - 113 s
+     - pass, 6,220,467 states, 15,618,648 rules fired
+     - 198 s
    * - ``alignment_late``
      - 3 links, DEPTH 7, one link 5 words late
-     - pass, 41,202 states, 95,176 rules fired
-     - 1 s
+     - pass, 44,080 states, 101,692 rules fired
+     - 2 s
    * - ``alignment_wrong_tag``
-     - 3 links up from the start, DEPTH 5, skew up to 3 words, one record with a wrong tag
-     - pass, 2,373,722 states, 6,263,988 rules fired
-     - 65 s
+     - 3 links up from the start, DEPTH 5, skew up to 3 words, one record with a wrong tag after a lost marker
+     - pass, 1,840,897 states, 4,960,684 rules fired
+     - 62 s
+   * - ``alignment_corrupt_tag``
+     - as ``alignment_wrong_tag``, the marker before the wrong tag kept
+     - pass, 1,980,137 states, 5,371,748 rules fired
+     - 66 s
    * - ``alignment_beyond_late``
      - 3 links, DEPTH 5, one link 4 to 5.5 words late
-     - fails the framing bound (Q8) after 358,806 states
-     - 11 s
+     - pass, 172,794 states, 445,968 rules fired
+     - 5 s
    * - ``alignment_beyond_early``
      - 3 links, DEPTH 5, one link 4 to 5.5 words early
-     - fails the framing bound (Q8) after 633,620 states
-     - 20 s
+     - pass, 257,079 states, 663,256 rules fired
+     - 9 s
    * - ``alignment.m``
      - 3 links, DEPTH 4, one-word head register
      - pass, 3,167,152 states, 25,930,848 rules fired
-     - 100 s
+     - 103 s
 
-``make model`` with the default list takes 4 min 40 s, generation and compilation included, while other jobs
-shared the machine.
+``make model`` with the default list takes 8 min 26 s, generation and compilation included, while other jobs
+shared the machine, and fails on ``alignment_queue``. ``alignment_depth5`` comes closest to the limit of 300 s.
 
-Each of the three rules of the RTL's last change was also run alone at its earlier value, to see that the checks
-are not vacuous.
+The two rules of the RTL's last change and some earlier ones were also run at their earlier value, to see that the
+checks are not vacuous.
 
 .. list-table::
    :header-rows: 1
 
    * - model and setting
      - result
-   * - ``alignment_queue`` with ``NEARLY_FULL=false``
+   * - ``alignment_beyond_late`` with ``ARRIVAL_LEFT_OUT=false``
+     - fails the framing bound (Q8) after 361,930 states
+   * - ``alignment_beyond_early`` with ``ARRIVAL_LEFT_OUT=false``
+     - fails the framing bound (Q8) after 740,076 states
+   * - ``alignment_queue``, ``alignment_depth5``, ``alignment_late`` and ``alignment_wrong_tag`` with
+       ``ARRIVAL_LEFT_OUT=false``
+     - pass, 2,395,868, 4,071,404, 41,210 and 2,373,998 states
+   * - ``alignment_corrupt_tag`` with ``ALIGNED_KEEPS=false``
+     - pass, 2,036,031 states
+   * - ``alignment_beyond_late`` and ``alignment_beyond_early`` with ``FULL_FIRST=false``
+     - fail the framing bound after 2,005,700 and 417,415 states
+   * - ``alignment_beyond_late`` and ``alignment_beyond_early`` with ``ARM_FRAMED=false``
+     - pass with the same states as with the rule
+   * - ``alignment_beyond_late`` with ``NEARLY_FULL=false``
+     - fails the framing bound after 537,246 states
+   * - ``alignment_beyond_early`` and ``alignment_depth5`` with ``NEARLY_FULL=false``
+     - pass, 250,978 and 6,403,348 states
+   * - ``alignment_queue`` with ``ARRIVAL_LEFT_OUT=false`` and ``ALIGNED_KEEPS=false``
+     - pass, 2,392,814 states, 6,062,184 rules fired
+   * - ``alignment_queue`` with ``ARRIVAL_LEFT_OUT=false``, ``ALIGNED_KEEPS=false`` and ``NEARLY_FULL=false``
      - fails "links align" (Q9) after 2,552,100 states
-   * - ``alignment_queue`` with ``LOW_LATE=false``
+   * - ``alignment_queue`` with ``ARRIVAL_LEFT_OUT=false``, ``ALIGNED_KEEPS=false`` and ``LOW_LATE=false``
      - fails "start from the hunt withdrawn" after 947,812 states
-   * - ``alignment_wrong_tag`` with ``HELD_TAG_DROP=false``
+   * - ``alignment_wrong_tag`` with ``ARRIVAL_LEFT_OUT=false``, ``ALIGNED_KEEPS=false`` and ``HELD_TAG_DROP=false``
      - fails "word read after it was overwritten" after 691,595 states
 
-The rule variants of Q1 to Q7 were not run against the model as it now stands.
+The leave-out by arrival is therefore needed by the beyond-the-skew models only. The last three rows were run on the
+model without ``ARRIVAL_LEFT_OUT`` and ``ALIGNED_KEEPS``, which reached the same states and rules in
+``alignment_queue`` as the model with both set to false, so they stand for that setting. The rule variants of Q1 to Q7
+other than ``FULL_FIRST`` and ``ARM_FRAMED`` were not run against the model as it now stands.
 
 Common modelling
 ----------------
@@ -309,16 +338,28 @@ two words with a stale flag for each word, the fresh-marker registers, the tag t
 prediction, tag bits and predicted tag), the dropping register, the accept bit of the third stored word with its
 valid flag, the header timeout and the record and restart registers. The voter sees a link as full at a fill of
 DEPTH-1 in the same cycle (link_full). The link's own full threshold is DEPTH, used one cycle later in the target,
-start and run states, and its high threshold is DEPTH-2, used one cycle later in the hunt and, through
-link_dropping, by the leave-out of the target and start states. The voter has the hunt,
+start and run states, and its high threshold is DEPTH-2, used one cycle later in the hunt. Each link also has its
+arrival against the target record (link_words). The voter has the hunt,
 target, start and run states, the target tag over holding and dropping links (the tag after the newest, else after
 the lowest, where the tags differ), frame_skip, the target count with its restart at a new holder, the mask of
 links left out (also the holders of a target that found no majority, EXCLUDE_HOLDERS), the holders and the holder
-majority of the previous cycle, the two sides of a wait that a full holder ended with the choice between them, the
-phase and the low three bits of the crossing counter. The
+majority of the previous cycle, the side that a full holder's wait leaves out with the hunt cycles still to go before
+it is left out, the phase and the low three bits of the crossing counter. The
 header timeout and the target wait are 32 cycles as in the RTL. Words carry their crossing number modulo 8 and
 their position. A word is stale when its slot was written again before it was read, and the lap bit shows an odd
 number of rewrites only, as in the RTL.
+
+The arrival follows the RTL. A link that holds the target or predicts it counts 4 words for the record before and adds
+its head queue and its synchronized fill. A link within the record before the target (position 1 to 3 with the
+prediction of the tag before the target) counts its position in place of the 4. Any other link reads 0. The register
+holds twice that count, plus 1 when the count did not step in the cycle before. The model steps one core cycle at a
+time and its writer sends one word every two cycles, so the half-word bit has the meaning it has in the RTL, and since
+each word crosses in 2 or 3 core cycles, the arrivals of two links can differ from their skew by half a word either
+way. A full holder records the arrivals and the side to leave out, and the hunt leaves the side out in its fourth
+cycle and decides nothing in the three cycles before, as the RTL's pipeline does. The arrivals are kept only outside
+the run and while a link has a synchronized fill of DEPTH-3 or more, because a holder shows link_full at a fill of
+DEPTH-1, two cycles later at the earliest, and an assertion checks that a full holder never finds an arrival that was
+not kept.
 
 The starting states are those of ``alignment.m``. Link 0 arrives first, links 1 and 2 arrive 0 to 2·DEPTH+1 core
 cycles later, the first word can be at any position of a record, a link can start down and come up once at any
@@ -332,6 +373,8 @@ links 1 and 2, which lie within 1.5 words of each other.
 point of the run after every link has been good once, send one record without its marker followed by one record
 whose accept bits carry the tag of a crossing 1, 2 or 3 later, as in the directed test of Q5. The prediction is
 then wrong by that many crossings. The parity of both records is even, and every later record is clean.
+``alignment_corrupt_tag`` (``MARKER_LOST=false``) is the same with the marker of the record before kept, so that an
+aligned link predicts the record with the wrong tag and holds its marker at phase 7.
 
 .. list-table::
    :header-rows: 1
@@ -369,10 +412,10 @@ then wrong by that many crossings. The parity of both records is even, and every
      - all
    * - the link with the wrong tag requests no restart before it is good again at a framed crossing
      - assertion
-     - ``alignment_wrong_tag``, in range
+     - ``alignment_wrong_tag`` and ``alignment_corrupt_tag``, in range
    * - every participating link is good at one framed crossing within 140 core cycles of the wrong tag
      - invariant
-     - ``alignment_wrong_tag``
+     - ``alignment_wrong_tag`` and ``alignment_corrupt_tag``
 
 The fourth check covers every word that enters a head queue (``EVERY_READ``, false limits it to delivered
 words). Covers confirm that a link
@@ -381,7 +424,8 @@ that a silent link is left out, that a restart is requested, that a link is left
 is given up in the hunt and that the target moves on. In ``alignment_late`` only the first cover and the
 restart apply. In ``alignment_wrong_tag`` a cover confirms that a held marker is dropped on its tag bits alone, and
 the ahead-limit assertion is not checked on the link with the wrong tag until it is good again, because a wrong
-prediction can point past the limit.
+prediction can point past the limit. In ``alignment_corrupt_tag`` a cover confirms instead that an aligned link holds
+the marker of the record with the wrong tag at phase 7.
 
 The following checks of vacuity were made on the model before the rules of Q9 and the held-tag drop and were
 not run again. Without the dropping report the hunt cycles forever (links 0 and 1 together, link 2 three core
@@ -405,19 +449,21 @@ the target state, the models pass, but the directed test of Q1 fails at DEPTH 6,
 behind the full holder is not full at the leave-out and then reads its next word one cycle later, after it was
 written again.
 
-The model leaves out the following. A link never goes down once it is up. Masks, parity and walking-pattern
-errors, the accept vote, error flags, sync and accept errors and the record bus are not modelled, so the suspect
-rule of the tracker is exercised by stale words and tag errors only. Tag bits are wrong only in
-``alignment_wrong_tag``, in one record of one link per run, after a record whose marker is lost, and only by 1 to 3
-crossings. At DEPTH 5 the ahead limit is 1, so a prediction 2 or 3 crossings ahead is also dropped at phase 0 by
-the limit, and the case of a wrong prediction held within a limit of 2 or 3 (DEPTH 8 to 12) is represented only by
+The model leaves out the following. A link never goes down once it is up. Masks, parity and walking-pattern errors,
+the accept vote, error flags, sync and accept errors and the record bus are not modelled, so the suspect rule of the
+tracker is exercised by stale words and tag errors only. Tag bits are wrong only in ``alignment_wrong_tag`` and
+``alignment_corrupt_tag``, in one record of one link per run, after a record whose marker is lost or kept, and only by
+1 to 3 crossings. At DEPTH 5 the ahead limit is 1, so a prediction 2 or 3 crossings ahead is also dropped at phase 0
+by the limit, and the case of a wrong prediction held within a limit of 2 or 3 (DEPTH 8 to 12) is represented only by
 the prediction 1 ahead within the limit of 1. The third stored word is kept as the word itself and its accept bit is
-taken from its record's tag when it is used, which gives the same bit as the RTL's flop. DEPTH is 4, 5 and 7
-against 6 to 12, there are 3 links against 10, and crossing numbers are kept modulo 8 only. The Gray code is not modelled, its lag is. The rx
-clock phase drift is represented by the per-word synchronizer delay only, and a slot read in the cycle that it is
-rewritten counts as stale. Out-of-range skews and a silent link are checked only with all links up from the
-start, a link more than a record late only at DEPTH 7 with one skew, and a link beyond the skew only at DEPTH 5
-with 3 links, where each framed crossing needs both other links good.
+taken from its record's tag when it is used, which gives the same bit as the RTL's flop. DEPTH is 4, 5 and 7 against 6
+to 12, there are 3 links against 10, and crossing numbers are kept modulo 8 only. The Gray code is not modelled, its
+lag is. The rx clock phase drift is represented by the per-word synchronizer delay only, and a slot read in the cycle
+that it is rewritten counts as stale. Out-of-range skews and a silent link are checked only with all links up from the
+start, a link more than a record late only at DEPTH 7 with one skew, and a link beyond the skew only at DEPTH 5 with 3
+links, where each framed crossing needs both other links good. In the RTL a link whose last marker came without a
+valid prediction, after it came up or timed out, compares a prediction left from before with the tag before the
+target. The model has no such value and lets the link read 0 until it has a prediction.
 
 Faults of the first RTL rules
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -473,22 +519,25 @@ the target as it arrives, fresh, and links 0 and 1 give up T at once. With the c
 passes at DEPTH 4 and 5 and in ``alignment_late``, and without the rule it fails at DEPTH 5 as above.
 
 Q5. A wrong but valid prediction is carried from give-up to give-up. A link whose prediction points one to three
-crossings ahead holds each marker in run until its storage is full, drops it and predicts the dropped prediction
-plus 1, so it stays ahead, is never aligned and never fails. Corrected rule (``DROP_TEACHES``), taken by the RTL: a
-marker dropped in run starts a record like any other, whose words give the next prediction. Drops in the hunt, the
-target and the start state keep the dropped prediction plus 1. Those states end in a delivery, whose tag bits are
-checked, or in the run, and a holder one word behind a full holder can read a stale word after a leave-out, which
-would lose it the next target if its drop learned from the record. A wrong prediction within the ahead limit
-still holds its marker through as many phase 0s as it is ahead, and the records that arrive meanwhile leave a
-backlog that makes the link late or stale. Corrected rule (``HELD_TAG_DROP``), taken by the RTL: a link that is not
-aligned in the run also drops a held marker when word 1 (the second word of the head queue) or word 2 (the oldest
-stored word, sampled while the queue is full and still) carries a tag bit that differs from the prediction. Tags 1
-to 3 crossings off always differ in these two bits. In ``alignment_wrong_tag`` with ``HELD_TAG_DROP=false``, a link
-loses one marker and then learns a tag one crossing ahead, with the three links at equal skew. It holds the
-next marker through phase 0 for the predicted crossing, its storage fills meanwhile, and it reads a word that was
-written again. With the rule the link drops that marker once word 1 is in the head queue and learns the tag from
-the record, and the model finds every link good again within its bound, with no restart.
-``alignment_wrong_tag`` was not run with ``DROP_TEACHES=false``.
+crossings ahead holds each marker in run until its storage is full, drops it and predicts the dropped prediction plus
+1, so it stays ahead, is never aligned and never fails. Corrected rule (``DROP_TEACHES``), taken by the RTL: a marker
+dropped in run starts a record like any other, whose words give the next prediction. Drops in the hunt, the target and
+the start state keep the dropped prediction plus 1. Those states end in a delivery, whose tag bits are checked, or in
+the run, and a holder one word behind a full holder can read a stale word after a leave-out, which would lose it the
+next target if its drop learned from the record. A wrong prediction within the ahead limit still holds its marker
+through as many phase 0s as it is ahead, and the records that arrive meanwhile leave a backlog that makes the link
+late or stale. Corrected rule (``HELD_TAG_DROP``), taken by the RTL: a link that is not aligned in the run also drops
+a held marker when word 1 (the second word of the head queue) or word 2 (the oldest stored word, sampled while the
+queue is full and still) carries a tag bit that differs from the prediction. Tags 1 to 3 crossings off always differ
+in these two bits. In ``alignment_wrong_tag`` with ``HELD_TAG_DROP=false``, a link loses one marker and then learns a
+tag one crossing ahead, with the three links at equal skew. It holds the next marker through phase 0 for the predicted
+crossing, its storage fills meanwhile, and it reads a word that was written again. With the rule the link drops that
+marker once word 1 is in the head queue and learns the tag from the record, and the model finds every link good again
+within its bound, with no restart. ``alignment_wrong_tag`` was not run with ``DROP_TEACHES=false``. The RTL limits the
+drop to a link that is not aligned (``ALIGNED_KEEPS``), because an aligned link's last record confirmed the
+prediction, so that the bits mark a corrupt record, which is delivered and fails its tag check.
+``alignment_corrupt_tag`` passes with and without the rule, because a record that an aligned link gives up is no error
+in the model, so the model does not show the rule to be needed.
 
 Q6. A late link a little beyond the absorbable skew stops framing of all links. The others hold the target and
 fill while they wait for it. Where the late link's marker arrives in the cycle before the others become full, the
@@ -497,13 +546,11 @@ voter restarts. Where the others become full first, the leave-out takes every fu
 link but the late one, and with the late link alone left the wait ends and the exclusions are cleared. A good
 record in the unframed crossing also arms the late link's next restart. Corrected rules (``FULL_FIRST`` and
 ``ARM_FRAMED``), taken by the RTL. The full-holder check comes ahead of the start, and a start is withdrawn in its
-own cycle when a holder is full. The wait then returns to the hunt, whose first cycle leaves out one side
-(``SIDE_LEFT_OUT``). The late side is the links that did not hold or, where every link held, the holders that are
-neither full nor at the high threshold of the previous cycle (Q9). It is left out when it is not empty and the other
-links that took part are a majority of them. Otherwise the full holders are left out.
+own cycle when a holder is full. The wait then returns to the hunt, which leaves out one side of the wait (Q8).
 Exclusions accumulate across the hunts of one start. A good record arms another restart only in a framed
-crossing. The two beyond-the-skew configurations fail with these rules (Q8), so the model does not show the rules
-to be needed. The directed test with one link six words late at DEPTH 6 does.
+crossing. With ``FULL_FIRST=false`` both beyond-the-skew models fail their framing bound, and with
+``ARM_FRAMED=false`` they pass, so the model shows the first rule to be needed and not the second. The directed test
+with one link six words late at DEPTH 6 shows both to be needed.
 
 Q7. The time limit of a wait makes a holder close to full give up the target. With the target one record later
 (Q4), the directed test of Q1 at DEPTH 12 reaches the 32-cycle limit one cycle before link 1 becomes full, and link
@@ -512,9 +559,14 @@ the choice of T and again from each cycle in which a link begins to hold T. A ho
 full within the limit, so the limit only ends a wait whose holders have stopped or that has none. The model has
 DEPTH 4 to 7, where a holder becomes full long before the limit, and does not reach Q7.
 
-Q8 (open). With one link beyond the absorbable skew, the two other links are not always framed. Both
-beyond-the-skew configurations fail their framing bound with the rules of the RTL, and with 3 links either failure
-comes from a leave-out in which one of the two links within the skew goes with the link beyond it.
+Q8. With one link beyond the absorbable skew, the two other links are not always framed. The first leave-out at a
+full holder (``SIDE_LEFT_OUT``, with ``LOW_LATE`` of Q9) takes for the late side the links that did not hold or,
+where every link held, the holders that are neither full nor at the high threshold of the previous cycle. It leaves
+out the late side when that is not empty and the other links that took part are a majority of them, and the full
+holders otherwise. With that rule (``ARRIVAL_LEFT_OUT=false``) both beyond-the-skew configurations fail their framing
+bound, and with 3 links either failure comes from a leave-out in which one of the two links within the skew goes
+with the link beyond it. With 3 links two links are a majority of the wait, so the link beyond the skew and one link
+within it can outvote the third.
 
 In ``alignment_beyond_late`` (links 0, 1 and 2 arriving 0, 1 and 8 core cycles apart) the pattern repeats every 72
 core cycles. Links 0 and 1 hold the target and link 2's marker arrives fresh in the cycle in which link 0 reaches
@@ -530,33 +582,66 @@ link 1 below the high threshold, link 1 is the late side of 2 links and no rest 
 out. Link 1 starts alone, link 0 rejoins and works at the edge of its storage, and link 2 reaches its marker after
 phase 0 in every crossing until it requests its restart.
 
-With 3 links two links are a majority of the wait, so the link beyond the skew and one link within it can outvote
-the third, and a framed crossing needs both links within the skew. With 10 links the nine within the skew are
-the majority, and the directed tests of Q6 (nine links within 0.3 word) frame every crossing after at most two
-restarts. The model does not show whether nine links spread over more than one core cycle can split at the high
-threshold in the same way, with the full holders among them left out as the early side.
+Corrected rule (``ARRIVAL_LEFT_OUT``), taken by the RTL. A full holder records the arrival of every link against
+the target record in half words, as described for the model above. The late side is every link that took part and
+is at least 2·DEPTH-3 half words below the highest arrival, and the early side every such link at least as far
+above the lowest. The smaller side is left out, of two equal sides the one whose removal leaves the others'
+arrivals over fewer half words, and the late side on a tie. The late side is flagged as beyond the skew. Where no
+link is on the late side, the full holders are left out as the early side. The side is left out in the fourth
+cycle of the hunt. The size of the side replaces the majority, so a single link beyond the skew is the smaller side
+on either end. With the rule both beyond-the-skew configurations pass. The directed tests with nine links spread
+over 2 words or the legal skew and one link beyond it cover 10 links.
 
 Q9. A start can be made by the earliest link alone, within the skew. At DEPTH 4, links 0 and 2 arrive 0 and 3 core
 cycles apart, link 0 holds T in the target state and link 1, 3 core cycles after link 0, comes up during the wait.
-With the full threshold at DEPTH for the voter, link 0 becomes full, link 1 does not hold and is left out as the
-late side, and link 0 stays in. It gives up T in the hunt, reads stale words and loses its prediction. In the next
-wait link 2 becomes full while link 0 cannot hold, link 0 is a late side of 1 of 2 links, and link 2 is left out as
-the early side. Link 0 then starts alone. Links 1 and 2 arrive one and a half words after it, at the boundary of
-phase 7 and phase 0, and with synchronizer delays that alternate between crossings each of them is late in every
-other crossing, never twice in a row, while two good records of 3 frame every crossing. Corrected rules
-(``NEARLY_FULL`` and ``LOW_LATE``), taken by the RTL. The voter sees a holder as full at a fill of DEPTH-1, so that a
-wait ends, or a start is withdrawn, one word before the holder's storage can be written again, while the link's
-own thresholds stay at DEPTH. Where every link holds, the late side is the holders that are neither full nor at the
-high threshold of the previous cycle, in place of the holders whose marker had just arrived. With ``NEARLY_FULL=false``
-``alignment_queue`` fails its recovery bound again. With ``LOW_LATE=false`` it fails the assertion that a start
-entered from the hunt is never withdrawn, because with the threshold at DEPTH-1 a holder can be full in such a
-start, which has no recorded arrivals for the old late side. The two rules are therefore needed together.
+With the full threshold at DEPTH for the voter, link 0 becomes full, link 1 does not hold and is left out as the late
+side, and link 0 stays in. It gives up T in the hunt, reads stale words and loses its prediction. In the next wait
+link 2 becomes full while link 0 cannot hold, link 0 is a late side of 1 of 2 links, and link 2 is left out as the
+early side. Link 0 then starts alone. Links 1 and 2 arrive one and a half words after it, at the boundary of phase 7
+and phase 0, and with synchronizer delays that alternate between crossings each of them is late in every other
+crossing, never twice in a row, while two good records of 3 frame every crossing. Corrected rules (``NEARLY_FULL``,
+taken by the RTL, and ``LOW_LATE``, which the rule of Q8 replaces). The voter sees a holder as full at a fill of
+DEPTH-1, so that a wait ends, or a start is withdrawn, one word before the holder's storage can be written again,
+while the link's own thresholds stay at DEPTH. Where every link holds, the late side is the holders that are neither
+full nor at the high threshold of the previous cycle, in place of the holders whose marker had just arrived. With
+``ARRIVAL_LEFT_OUT=false``, ``alignment_queue`` fails its recovery bound again when ``NEARLY_FULL`` is false, and
+fails the assertion that a start entered from the hunt is never withdrawn when ``LOW_LATE`` is false, because with the
+threshold at DEPTH-1 a holder can be full in such a start, which has no recorded arrivals for the old late side. The
+two rules are therefore needed together with the first leave-out of Q8. With the rule of Q8, ``alignment_beyond_late``
+fails its framing bound when ``NEARLY_FULL`` is false, so that rule is still needed.
+
+Q10 (open). A link within the skew that gives up the record before the target reads an arrival of 0, and is left out
+as beyond the skew. In ``alignment_queue`` links 0 and 1 arrive 0 and 2 core cycles apart, and link 2 comes up during
+a target wait 4 core cycles after link 0, which is the legal skew at DEPTH 4. Link 2 has no prediction yet in that
+wait, reads 0 and is left out, misses phase 0 at the start and spends its restart. In the hunt after the restart, link
+2 still holds the marker of T-1 while links 0 and 1 hold T. Its fill reaches the high threshold and it gives up T-1,
+so that its prediction becomes T, which is the target. For the three cycles in which it discards the rest of record
+T-1, its position is 1 to 3 with the prediction T, so it is neither in the record before the target nor in the
+target, and it reads 0. Link 0 shows link_full in the next cycle, and the arrivals read 16, 14 and 0 half words,
+where link 2 counted in the record before the target would read 12. Link 2 is the late side against an early side
+of links 0 and 1, and is left out and flagged beyond the skew. Links 0 and 1 start without it, its marker reaches
+the head queue one cycle after phase 0, and it fails at two phase 7s in a row with its restart spent (assertion
+"link in range fails again after its restart"). It then stays out as long as links 0 and 1 stay good.
+
+A correction that the RTL does not take (``GIVEN_UP_ARRIVAL``) compares, in a record that the link gave up, the
+prediction with the target itself, because the prediction after a give-up names the record after it. With it
+``alignment_depth5``, ``alignment_late``, ``alignment_wrong_tag`` and both beyond-the-skew models pass (6,421,614,
+44,488, 1,842,661, 169,912 and 254,434 states), and ``alignment_queue`` fails the same assertion after 3,336,499
+states on the threshold between the sides. Link 2, 4 core cycles after link 0, has 6 words of the two records where
+link 0 has 8. Link 0's last word crossed in 2 cycles and link 2's in 3, so the arrivals read 17 and 12 half words,
+2·DEPTH-3 apart, and links 2 and 0 are a late and an early side of one link each. The late side goes, because links 0
+and 1 (17 and 15) lie closer together than links 1 and 2. With ``BEYOND`` at 2·DEPTH-2 as well, ``alignment_queue``
+passes (4,176,075 states) and ``alignment_beyond_early`` passes, but ``alignment_beyond_late`` fails its framing bound
+after 1,924,674 states. There link 2, 8 core cycles after links 0 and 1, reads 13 half words against their 20, is on
+neither side, and the full holders, links 0 and 1, are left out wait after wait. The synchronizer can move each
+arrival by half a word, so a link at the legal skew of DEPTH-2 words and a link DEPTH-1 words behind can both read
+DEPTH-1.5 words, and in the model neither 2·DEPTH-3 nor 2·DEPTH-2 half words separates them.
 
 Directed tests
 --------------
 
-Each counterexample is a testbench case. DEPTH is LINK_FIFO_DEPTH, 6 in the RTL, and skews are arrival
-differences between links in rx words.
+Each counterexample is a testbench case, except that of Q10, which is not in the testbench yet. DEPTH is
+LINK_FIFO_DEPTH, 6 in the RTL, and skews are arrival differences between links in rx words.
 
 #. Record publishing (F1). Write one complete readout record and check that the published write pointer
    changes by one Gray count per core cycle and that ro_valid rises only when the whole record is visible.
@@ -615,7 +700,8 @@ differences between links in rx words.
    bit of one record of the earliest link (with even parity), and let its next record carry the tag of the
    crossing after it in words 1 to 3. The link must be aligned again within a few crossings. The same with the tag
    two crossings ahead on the latest link at a skew of DEPTH-2 words, at DEPTH 6, 8 and 12, with no restart, which
-   covers ``HELD_TAG_DROP``, and at DEPTH 12 with the tag one ahead on the earliest link.
+   covers ``HELD_TAG_DROP``, and at DEPTH 12 with the tag one ahead on the earliest link. A wrong tag in a record
+   whose marker reaches an aligned link (``ALIGNED_KEEPS``) is checked in the model only.
 #. Late link beyond the skew (Q6). At DEPTH 6, nine links within 0.3 word of each other and one link 6 to 9
    words later, from power-up and after the late link falls behind in mid-run. The late link must stay out of the
    sums with its sync flag set, and the nine must frame every crossing after at most a couple of restarts. At
@@ -624,4 +710,14 @@ differences between links in rx words.
    words after the latest of them, from power-up, and ten links framed within 0.5 word of which the earliest falls
    DEPTH-0.5 to DEPTH-0.2 words behind in mid-run, each at eight rx clock phases across one core cycle and at
    DEPTH 6, 8 and 12. The late link must be left out and the nine framed in every crossing checked, after at most
-   two restarts, which covers ``NEARLY_FULL`` and ``LOW_LATE``.
+   two restarts, which covers ``NEARLY_FULL`` and the leave-out by arrival.
+#. Nine links spread, one beyond the skew (Q8). Nine links evenly spread over 2 words with link 0 DEPTH-0.5 words
+   behind the earliest of them, and nine links spread over DEPTH-2 words with link 0 DEPTH words ahead of the
+   latest, each at four rx clock phases across half a word and at DEPTH 6, 8 and 12. The nine must frame every
+   crossing after at most two restarts and carry no flag once settled, and link 0 must be framed without a stale
+   read or left out with its sync flag.
+#. Link giving up the record before the target (Q10), not in the testbench. Bring a link up during a target wait at
+   the legal skew behind the others, so that it spends its restart, and let it hold the marker of the record before
+   the target in the next hunt until its fill reaches the high threshold, with a holder of the target reaching
+   link_full while it discards the rest of that record. The link must not be left out or flagged, and must be good
+   at the start that follows.

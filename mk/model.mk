@@ -1,28 +1,33 @@
 MODEL_DIR ?= model/murphi
 MODEL_BUILD ?= build/model
-MODEL_NAMES ?= flush link_reset alignment_queue alignment_depth5 alignment_late alignment_wrong_tag
+MODEL_NAMES ?= flush link_reset alignment_queue alignment_depth5 alignment_late alignment_wrong_tag alignment_corrupt_tag \
+  alignment_beyond_late alignment_beyond_early
 MODEL_THREADS ?= 4
 MODEL_TIME_LIMIT ?= 300
 RUMUR ?= rumur
 MODEL_CC ?= cc
 
-# the head queue model at three sizes and with a link beyond the skew, with the constants that ALIGNMENT_RULES sets
+# the head queue model at three sizes, with a wrong or corrupt tag and with a link beyond the skew, with the constants
+# that ALIGNMENT_RULES sets
 # (ALIGNMENT_RULES="DROP_TEACHES=false FULL_FIRST=false HOLDER_LIMIT=false ARM_FRAMED=false TARGET_AFTER=false
 # TARGET_GUARD=false" gives the rules before Q3 to Q7, and FULL_LEFT_OUT=false LATE_BEHIND=false FAILURE_KEPT=false
 # those before Q1 and Q2, AHEAD_DROP=false the run state without the ahead limit, SIDE_LEFT_OUT=false the
 # leave-out at a full holder that took every holder below full with the links that did not hold, NEARLY_FULL=false
-# and LOW_LATE=false the full report and late side before Q9, and HELD_TAG_DROP=false a held marker kept whatever
-# the tag bits of its record)
+# and LOW_LATE=false the full report and late side before Q9, HELD_TAG_DROP=false a held marker kept whatever the tag
+# bits of its record, ARRIVAL_LEFT_OUT=false the leave-out before Q8, which SIDE_LEFT_OUT and LOW_LATE then select,
+# ALIGNED_KEEPS=false the held-tag drop on an aligned link too, and GIVEN_UP_ARRIVAL=true the correction of Q10 that
+# the RTL does not take)
 ALIGNMENT_RULES ?=
-MODEL_QUEUE_NAMES := alignment_queue alignment_depth5 alignment_late alignment_wrong_tag alignment_beyond_late \
-  alignment_beyond_early
+MODEL_QUEUE_NAMES := alignment_queue alignment_depth5 alignment_late alignment_wrong_tag alignment_corrupt_tag \
+  alignment_beyond_late alignment_beyond_early
 MODEL_SETTINGS_alignment_queue := $(ALIGNMENT_RULES)
 MODEL_SETTINGS_alignment_depth5 := DEPTH=5 RECOVERY_BOUND=70 $(ALIGNMENT_RULES)
 MODEL_SETTINGS_alignment_late := DEPTH=7 FIRST_HIGH=0 SECOND_LOW=10 SECOND_HIGH=10 SILENT=false JOINING=true \
   ALL_CASES=false RECOVERY_BOUND=80 $(ALIGNMENT_RULES)
 MODEL_SETTINGS_alignment_wrong_tag := DEPTH=5 SILENT=false ALL_UP=true ALL_CASES=false WRONG_TAG=true \
   RECOVERY_BOUND=70 $(ALIGNMENT_RULES)
-# not in the default list, open fault Q8
+MODEL_SETTINGS_alignment_corrupt_tag := DEPTH=5 SILENT=false ALL_UP=true ALL_CASES=false WRONG_TAG=true \
+  MARKER_LOST=false RECOVERY_BOUND=70 $(ALIGNMENT_RULES)
 MODEL_SETTINGS_alignment_beyond_late := DEPTH=5 FIRST_HIGH=1 SECOND_LOW=8 SECOND_HIGH=11 SILENT=false ALL_CASES=false \
   BEYOND_BOUND=120 $(ALIGNMENT_RULES)
 MODEL_SETTINGS_alignment_beyond_early := DEPTH=5 FIRST_LOW=8 FIRST_HIGH=11 SECOND_LOW=8 SECOND_HIGH=11 SILENT=false \

@@ -65,9 +65,20 @@ const
   -- a link that is not aligned in the run drops a held marker when words 1 and 2 of its record carry tag bits
   -- that differ from the prediction; false holds it
   HELD_TAG_DROP: true;
+  -- with FULL_FIRST, a full holder records every link's arrival in half words and the hunt leaves out, in its
+  -- fourth cycle, the smaller side beyond 2 * DEPTH - 3 half words from the other end; false gives SIDE_LEFT_OUT
+  ARRIVAL_LEFT_OUT: true;
+  BEYOND: 2 * DEPTH - 3;
+  -- a link in the rest of a record that it gave up, whose prediction is then the tag after that record, compares
+  -- that tag with the target, which the RTL does not do; false compares it with the tag before the target
+  GIVEN_UP_ARRIVAL: false;
+  -- the held-tag drop spares an aligned link, whose record is then delivered and checked; false drops it too
+  ALIGNED_KEEPS: true;
 
   -- one record of one link in the run carries the tag of a crossing 1 to 3 later, after a record without marker
   WRONG_TAG: false;
+  -- false keeps the marker of the record before, so that an aligned link holds the marker of the wrong tag
+  MARKER_LOST: true;
   -- every link up from the start
   ALL_UP: false;
 
@@ -114,6 +125,7 @@ type
     corrupt: tag_t;
     corrupt_as: tag_t;
     wrong_tag: boolean;
+    words: 0..63;
   end;
 
 var
@@ -135,6 +147,7 @@ var
   side_late: array [link_t] of boolean;
   side_early: array [link_t] of boolean;
   late_leaves: boolean;
+  leave_wait: 0..3;
   start_fresh: array [link_t] of boolean;
   beyond_wait: 0..BEYOND_BOUND;
   in_range: boolean;
@@ -194,7 +207,7 @@ end;
 -- the record before the corrupt one has lost its marker
 function is_marker(i: link_t; w: word_t): boolean;
 begin
-  if !isundefined(links[i].corrupt) then
+  if MARKER_LOST & !isundefined(links[i].corrupt) then
     if crossing_of(w) = (links[i].corrupt + TAGS - 1) % TAGS then
       return false;
     endif;
@@ -210,6 +223,12 @@ end;
 function active(i: link_t): boolean;
 begin
   return links[i].up & links[i].timeout < HEADER_TIMEOUT;
+end;
+
+-- a full holder needs a fill of DEPTH-3 two cycles before, so the arrivals matter only from there on
+function filling(): boolean;
+begin
+  return exists i: link_t do links[i].up & fill(i) >= DEPTH - 3 endexists;
 end;
 
 function parity_of(i: link_t): 0..1;
@@ -254,6 +273,11 @@ begin
   links[i].third_valid := false;
   undefine links[i].third;
   links[i].wrong_tag := false;
+  if ARRIVAL_LEFT_OUT then
+    links[i].words := 0;
+  else
+    undefine links[i].words;
+  endif;
 end;
 
 -- rebase after the link reset handshake
@@ -291,10 +315,15 @@ begin
       elsif links[i].position = 2 then
         links[i].tag_bits := links[i].tag_bits % 2;
       endif;
-      if !(links[i].position = 4 | links[i].dropping | (links[i].forced & links[i].position >= 1 & links[i].position <= 3)) then
+      -- the arrival reads the prediction within a record too, the stale one after a suspect record included
+      if ARRIVAL_LEFT_OUT then
+        if links[i].position = 0 then
+          undefine links[i].predicted;
+        endif;
+      elsif !(links[i].position = 4 | links[i].dropping | (links[i].forced & links[i].position >= 1 & links[i].position <= 3)) then
         undefine links[i].predicted;
       endif;
-      if state = RUN | (state != HUNT & !LOW_LATE) then
+      if state = RUN | (state != HUNT & (!LOW_LATE | ARRIVAL_LEFT_OUT)) then
         undefine links[i].high;
       endif;
       if !links[i].third_valid then
@@ -309,13 +338,13 @@ begin
       if state = START | (state = RUN & phase >= 1 & phase <= 6) then
         links[i].stored := false;
       endif;
-      if state != RUN | phase = 0 then
+      if state != RUN | (phase = 0 & !ALIGNED_KEEPS) then
         links[i].aligned := false;
       endif;
       if !links[i].aligned | phase = 7 then
         links[i].record_error := false;
       endif;
-      if !links[i].aligned then
+      if !links[i].aligned | phase = 0 then
         undefine links[i].record_first;
         undefine links[i].record_clean;
       endif;
@@ -325,6 +354,10 @@ begin
       if state != RUN | phase != 0 then
         links[i].restart_request := false;
       endif;
+    endif;
+    -- link_words is read only at a full holder, two cycles after the run at the earliest
+    if !ARRIVAL_LEFT_OUT | state = RUN then
+      undefine links[i].words;
     endif;
   endfor;
   if state != TARGET then
@@ -336,7 +369,7 @@ begin
       holders_before[i] := false;
     endfor;
   endif;
-  if !full_leave | SIDE_LEFT_OUT then
+  if !full_leave | SIDE_LEFT_OUT | ARRIVAL_LEFT_OUT then
     kept_majority := false;
     full_outnumbers := false;
     for i: link_t do
@@ -344,7 +377,10 @@ begin
       early_excluded[i] := false;
     endfor;
   endif;
-  if !full_leave | !SIDE_LEFT_OUT then
+  if !full_leave | !ARRIVAL_LEFT_OUT then
+    undefine leave_wait;
+  endif;
+  if !full_leave | !(SIDE_LEFT_OUT | ARRIVAL_LEFT_OUT) then
     late_leaves := false;
     for i: link_t do
       side_late[i] := false;
@@ -356,7 +392,7 @@ begin
       undefine start_fresh[i];
     endfor;
   endif;
-  if state = HUNT then
+  if state = HUNT & !(ARRIVAL_LEFT_OUT & filling()) then
     undefine tag;
   endif;
   if state = HUNT | state = TARGET then
@@ -456,6 +492,19 @@ var
   full_holder: boolean;
   full_leave_next: boolean;
   late_count: 0..LINKS;
+  early_count: 0..LINKS;
+  arrival: array [link_t] of 0..31;
+  link_words: array [link_t] of 0..63;
+  arriving: boolean;
+  reach: 0..63;
+  in_target: boolean;
+  in_previous: boolean;
+  most: 0..63;
+  least: 0..63;
+  kept_most: 0..63;
+  kept_least: 0..63;
+  beyond_late: array [link_t] of boolean;
+  beyond_early: array [link_t] of boolean;
   new_holder: boolean;
   time_limit: boolean;
   all_holding: boolean;
@@ -493,6 +542,7 @@ begin
   rise[2] := rise2;
   tag_drop_seen := false;
   running := state = RUN;
+  arriving := ARRIVAL_LEFT_OUT & filling();
   targeting := state = TARGET | state = START;
   delivery_phase := running & (phase = 2 | phase = 4 | phase = 6);
 
@@ -525,7 +575,7 @@ begin
     endif;
     -- in the target and start states only the late side of a full holder reads it
     hunt_drop[i] := false;
-    if (state = HUNT | (LOW_LATE & targeting)) & head_marker[i] & valid[i] then
+    if (state = HUNT | (LOW_LATE & !ARRIVAL_LEFT_OUT & targeting)) & head_marker[i] & valid[i] then
       hunt_drop[i] := links[i].high | (skip & !links[i].dropping);
     endif;
     link_dropping[i] := hunt_drop[i] | links[i].dropping;
@@ -560,6 +610,9 @@ begin
           if links[i].third_valid then
             held_wrong[i] := held_wrong[i] | accept_bit(i, links[i].third) != (links[i].predicted / 2) % 2;
           endif;
+          if ALIGNED_KEEPS & links[i].aligned then
+            held_wrong[i] := false;
+          endif;
           if held_wrong[i] then
             assert links[i].predicted != tag_of(i, links[i].head) "held marker dropped on tag bits of another record";
           endif;
@@ -584,6 +637,43 @@ begin
     consume[i] := deliver[i] | discard[i];
     load[i] := readable[i] & (links[i].count != 2 | consume[i]);
     load_head[i] := load[i] & (links[i].count = 0 | (links[i].count = 1 & consume[i]));
+  endfor;
+
+  -- arrival against the target record, in words of the record before it and of the target
+  for i: link_t do
+    arrival[i] := 0;
+    link_words[i] := 0;
+    if !isundefined(links[i].words) then
+      link_words[i] := links[i].words;
+    endif;
+    if arriving & links[i].up & !isundefined(tag) then
+      in_target := holding[i];
+      in_previous := false;
+      if !isundefined(links[i].predicted) then
+        if valid[i] & links[i].predicted = tag then
+          in_target := true;
+        endif;
+        if links[i].position >= 1 & links[i].position <= 3 then
+          if GIVEN_UP_ARRIVAL & links[i].forced then
+            in_previous := links[i].predicted = tag;
+          else
+            in_previous := links[i].predicted = (tag + TAGS - 1) % TAGS;
+          endif;
+        endif;
+      endif;
+      if in_target then
+        reach := 4 + links[i].count + now_fill[i];
+      elsif in_previous then
+        reach := links[i].position + links[i].count + now_fill[i];
+      else
+        reach := 0;
+      endif;
+      if reach > 31 then
+        arrival[i] := 31;
+      else
+        arrival[i] := reach;
+      endif;
+    endif;
   endfor;
 
   -- framing voter, combinational
@@ -891,6 +981,17 @@ begin
       endif;
     endif;
 
+    -- link_words, with the half-word bit set when the arrival did not step in the cycle before
+    if !arriving then
+      undefine links[i].words;
+    elsif arrival[i] = 0 then
+      links[i].words := 0;
+    elsif link_words[i] = 0 | link_words[i] / 2 != arrival[i] then
+      links[i].words := 2 * arrival[i];
+    else
+      links[i].words := 2 * arrival[i] + 1;
+    endif;
+
     if rise[i] then
       come_up(i);
       rise_left := false;
@@ -913,7 +1014,16 @@ begin
       tag := (tag + 1) % TAGS;
     endif;
     -- the leave-out of a full holder's wait replaces the clear of an empty hunt, as in the RTL
-    if SIDE_LEFT_OUT & full_leave then
+    if ARRIVAL_LEFT_OUT & full_leave & leave_wait > 0 then
+      -- side still being decided
+      leave_wait := leave_wait - 1;
+      full_leave_next := true;
+      if taking = 0 then
+        for i: link_t do
+          excluded[i] := false;
+        endfor;
+      endif;
+    elsif (SIDE_LEFT_OUT | ARRIVAL_LEFT_OUT) & full_leave then
       for i: link_t do
         if late_leaves then
           excluded[i] := excluded[i] | side_late[i];
@@ -926,7 +1036,7 @@ begin
         excluded[i] := false;
       endfor;
     endif;
-    if SIDE_LEFT_OUT & full_leave then
+    if (SIDE_LEFT_OUT | ARRIVAL_LEFT_OUT) & full_leave then
     elsif all_waiting & (newest_found | EXCLUDE_HOLDERS) & !(all_holding & single_tag) then
       next_state := TARGET;
       target_count := 0;
@@ -949,7 +1059,7 @@ begin
       for i: link_t do
         excluded[i] := false;
       endfor;
-    elsif !SIDE_LEFT_OUT & full_leave & !kept_majority & (full_outnumbers | !holders_majority) then
+    elsif !SIDE_LEFT_OUT & !ARRIVAL_LEFT_OUT & full_leave & !kept_majority & (full_outnumbers | !holders_majority) then
       next_state := HUNT;
       for i: link_t do
         if full_outnumbers then
@@ -962,6 +1072,58 @@ begin
       next_state := HUNT;
       for i: link_t do
         excluded[i] := false;
+      endfor;
+    elsif FULL_FIRST & ARRIVAL_LEFT_OUT & full_holder then
+      next_state := HUNT;
+      full_leave_next := true;
+      leave_wait := 3;
+      most := 0;
+      least := 63;
+      for i: link_t do
+        assert isundefined(links[i].words) -> !links[i].up "arrival not kept for a full holder";
+        if participating[i] & link_words[i] > most then
+          most := link_words[i];
+        endif;
+        if participating[i] & link_words[i] < least then
+          least := link_words[i];
+        endif;
+      endfor;
+
+      -- sides beyond the skew
+      late_count := 0;
+      early_count := 0;
+      for i: link_t do
+        beyond_late[i] := participating[i] & link_words[i] + BEYOND <= most;
+        beyond_early[i] := participating[i] & link_words[i] >= least + BEYOND;
+        if beyond_late[i] then
+          late_count := late_count + 1;
+        endif;
+        if beyond_early[i] then
+          early_count := early_count + 1;
+        endif;
+      endfor;
+      kept_most := 0;
+      kept_least := 63;
+      for i: link_t do
+        if participating[i] & !beyond_late[i] & link_words[i] < kept_least then
+          kept_least := link_words[i];
+        endif;
+        if participating[i] & !beyond_early[i] & link_words[i] > kept_most then
+          kept_most := link_words[i];
+        endif;
+      endfor;
+
+      -- smaller side, of equal sides the one that leaves the narrower spread
+      late_leaves := late_count > 0 & (late_count < early_count | (late_count = early_count & most - kept_least <= kept_most - least));
+      for i: link_t do
+        side_late[i] := late_leaves & beyond_late[i];
+        if late_leaves then
+          side_early[i] := false;
+        elsif late_count = 0 then
+          side_early[i] := holders[i] & link_full[i];
+        else
+          side_early[i] := beyond_early[i];
+        endif;
       endfor;
     elsif FULL_FIRST & SIDE_LEFT_OUT & full_holder then
       -- the fresh holders of a start are recorded in the target state only, so a start entered from the hunt
@@ -1204,4 +1366,10 @@ cover "target moved on"
   !ALL_CASES | (state = TARGET & skip);
 
 cover "held marker dropped on its tag bits"
-  !WRONG_TAG | tag_drop_seen;
+  !WRONG_TAG | !MARKER_LOST | tag_drop_seen;
+
+cover "aligned link holds the marker of a wrong tag"
+  !WRONG_TAG | MARKER_LOST | exists i: link_t do
+    state = RUN & phase = 7 & links[i].aligned & links[i].count > 0 & !links[i].head_stale &
+    !isundefined(links[i].corrupt) & links[i].head = 4 * links[i].corrupt
+  endexists;
