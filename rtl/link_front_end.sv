@@ -432,7 +432,8 @@ module link_front_end #(
   // The words that the link has of the record before the target and of the target itself, as seen
   // through the synchronized write pointer, in half words with the last bit set when the count did
   // not step in the cycle before. The voter compares them across links when a holder fills, to tell
-  // the links beyond the skew. A link further behind reads 0.
+  // the links beyond the skew. A link further behind reads 0. A record given up outside the run
+  // already predicts the marker after it.
   localparam int WORDS_WIDTH = POINTER_WIDTH + 3;
 
   logic [WORDS_WIDTH-1:0] stored_words;
@@ -448,7 +449,7 @@ module link_front_end #(
   assign fill = difference[POINTER_WIDTH] ? difference + (POINTER_WIDTH+1)'(2 * DEPTH) : difference;
   assign stored_words = WORDS_WIDTH'(fill);
   assign in_target = link_holding || (predicted_valid && predicted == frame_tag);
-  assign in_previous = position != 3'd0 && position < 3'd4 && predicted == frame_tag - 3'd1;
+  assign in_previous = position != 3'd0 && position < 3'd4 && predicted == (forced ? frame_tag : frame_tag - 3'd1);
   assign record_base = in_target ? WORDS_WIDTH'(4) : WORDS_WIDTH'(position);
   assign arrived_words = record_base + WORDS_WIDTH'(head_count) + stored_words;
 
