@@ -8,8 +8,8 @@
 # root. Each core_clk driver over
 # ECO_TREE_LOAD fF whose sinks all arrive in the late part of the tree (later
 # than the earliest sink plus half the skew bound, at ss without derates) has
-# its loads split in two by position, and a copy drives the far half from the
-# centroid of its loads. Drivers above early sinks stay as they are, so the
+# its loads split in two by position, and a copy beside it drives the far
+# half. Drivers above early sinks stay as they are, so the
 # early side of the tree does not move, and so do drivers of fewer than six
 # loads: their wire runs to a distant group, and a copy would only move it
 # onto the net above.
@@ -263,16 +263,16 @@ foreach item [lsort -index 0 $split_drivers] {
   $copy_net setSigType CLOCK
   [$copy findITerm A] connect [[$inst findITerm A] getNet]
   [$copy findITerm $output] connect $copy_net
-  set sum_x 0
-  set sum_y 0
   foreach point [lrange $loads $half end] {
     lassign $point iterm x y
     $iterm disconnect
     $iterm connect $copy_net
-    incr sum_x $x
-    incr sum_y $y
   }
-  $copy setLocation [expr {$sum_x / ([llength $loads] - $half)}] [expr {$sum_y / ([llength $loads] - $half)}]
+  # The copy stands beside the original, so the wire to the far half stays on a split net.
+  # Placed at that half's centroid in run 20, the copies put that wire on the net above:
+  # clkbuf_0_u_tracks/pair_clk went from 135 to 349 fF (0.536 ns edge at ss), and the latest
+  # pair sink went from 3.419 to 3.619 ns.
+  $copy setLocation {*}[$inst getLocation]
   $copy setPlacementStatus PLACED
   lappend ::eco_tree_splits [list $inst $copy]
   utl::info FLW 742 [format "eco: %s (%.0f fF, sinks %.3f to %.3f ns) split, %d of %d loads to clk_eco_tree_%d" \

@@ -8,15 +8,22 @@
 # early branches from the top of the tree down by resizing: a cell whose earliest
 # sink arrives before the mark (the tree's latest sink less ECO_EARLY_SKEW) takes
 # the weaker master that brings that sink to the mark while its latest sink stays
-# ahead of the tree's latest. A cell whose own spread leaves no such master keeps
+# ahead of the tree's latest and of the ceiling. A cell whose own spread leaves no such master keeps
 # the weakest that fits, and its cells below are taken in turn.
 #
 # Sinks are those of scripts/clock_trees.tcl: register and SRAM clock pins, clock
 # gates left out, at ss without derates.
 global block
-set early_skew [expr {[info exists ::env(ECO_EARLY_SKEW)] ? $::env(ECO_EARLY_SKEW) : 0.55}]
+# Sign-off read run 20's earliest sink 0.066 ns before this step's own figure (2.936 against
+# 3.002 ns, on the weakened core_trunk_west_south branches after routing), so the mark keeps
+# that much below the 0.55 ns that the tree aims for.
+set early_skew [expr {[info exists ::env(ECO_EARLY_SKEW)] ? $::env(ECO_EARLY_SKEW) : 0.48}]
 # a slowed branch's latest sink stays this far ahead of the tree's latest
 set early_guard 0.01
+# No slowed branch ends after ECO_CEILING either. Bound only by the tree's latest sink, run 20's
+# step took the history read registers below core_trunk_east_south from 3.316 to 3.586 ns, up to the
+# u_tracks pair sinks at 3.619 ns that the first round had left over the 3.5 ns insertion target.
+set early_ceiling [expr {[info exists ::env(ECO_CEILING)] ? $::env(ECO_CEILING) : 3.40}]
 
 set early_sinks {}
 foreach pin [all_registers -clock_pins] {
@@ -72,9 +79,9 @@ if {[llength $items] == 0} {
 }
 lassign [early_span $items] earliest latest
 set early_mark [expr {$latest - $early_skew}]
-set early_cap [expr {$latest - $early_guard}]
-utl::info FLW 750 [format "eco: core_clk at ss before the early-branch step: %d sinks, %.3f to %.3f ns, mark %.3f ns" \
-  [llength $items] $earliest $latest $early_mark]
+set early_cap [expr {min($latest, $early_ceiling) - $early_guard}]
+utl::info FLW 750 [format "eco: core_clk at ss before the early-branch step: %d sinks, %.3f to %.3f ns, mark %.3f ns, cap %.3f ns" \
+  [llength $items] $earliest $latest $early_mark $early_cap]
 
 # the tree: sinks below each cell, and each cell's cells below
 array unset early_below
