@@ -153,13 +153,15 @@ $(ECO)/6_1_eco_second.odb: $(ECO)/6_1_eco_first.odb $(STAMPS)/eco_early
 # a gate that the antenna diodes loaded), and keeps the database when nothing is left
 $(ECO)/6_1_eco_third.odb: $(ECO)/6_1_eco_second.odb
 	$(call eco_round,3,$(ECO)/6_1_eco_second.odb,$(ECO)/6_1_eco_third.odb,0,0)
-# probe cells that the rounds' repair took as buffers go back to buf_8 (flow/scripts/eco_masters.tcl)
+# probe cells that the rounds' repair took as buffers go back to buf_8, and hold endpoints still
+# under the margin get a delay cell (flow/scripts/eco_masters.tcl)
 $(STAMPS)/eco_masters: FORCE
-	$(call stamp,flow/scripts/eco_masters.tcl)
+	$(call stamp,flow/scripts/eco_masters.tcl constraints/flow_scan.sdc constraints/flow_scan_ports.sdc $(SDC_FILE))
 $(ECO)/6_1_fill.odb: $(ECO)/6_1_eco_third.odb $(STAMPS)/eco_masters
 	mkdir -p $(ECO_REPORTS)/round4 && \
 	  ECO_IN=$(ECO)/6_1_eco_third.odb ECO_OUT=$(ECO)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS)/round4 \
-	  SRAM_VIEWS=$(BUILD)/platform MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
+	  SRAM_VIEWS=$(BUILD)/platform FLOW_SDC=$(SDC_FILE) FLOW_SCAN_FREE=1 PROJECT_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) \
+	  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
 	  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
 	  openroad -no_init -no_splash -exit -threads $(ECO_CORES) flow/scripts/eco_masters.tcl > $(LOGS)/7_4_eco.log 2>&1
 	cp $(RESULTS)/6_final.sdc $(ECO)/6_1_fill.sdc

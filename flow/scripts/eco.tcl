@@ -50,15 +50,23 @@ set early_branches [expr {[info exists ::env(ECO_EARLY)] && $::env(ECO_EARLY)}]
 
 # A resizing round with no leaves to split and no early branches to delay has nothing to do on a database that
 # already meets setup, hold, slew, load and the antenna rule on its extracted
-# wiring: it keeps that database rather than route the block again.
-if {$sizing_only && !$split_leaves && !$early_branches} {
+# wiring: it keeps that database rather than route the block again. Its hold
+# must reach hold_keep, since every later routing moves hold: run 20 kept its
+# second round's database at +0.014 ns, and after the fourth round's routing
+# the same endpoint read -0.001 ns. When it repairs, its margin also covers the
+# 16 ps that run 20's second round lost to its own routing (no endpoint under
+# 0.03 ns before it, +0.014 ns after).
+set last_round [expr {$sizing_only && !$split_leaves && !$early_branches}]
+set hold_keep 0.03
+set hold_margin [expr {$last_round ? 0.05 : 0.03}]
+if {$last_round} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   set slews [sta::max_slew_violation_count]
   set loads [sta::max_capacitance_violation_count]
   set antennas [check_antennas]
   utl::info FLW 733 "eco: setup $setup, hold $hold, $slews slew and $loads load violations, $antennas antenna nets"
-  if {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0 && $antennas == 0} {
+  if {$setup >= 0 && $hold >= $hold_keep && $slews == 0 && $loads == 0 && $antennas == 0} {
     utl::info FLW 734 "eco: nothing to repair; the database is kept as it is"
     # a copy of the file: extraction has dropped the router's patches from the database in memory
     file copy -force $::env(ECO_IN) $::env(ECO_OUT)
@@ -249,7 +257,7 @@ dict for {name item} $slew_drivers {
 utl::info FLW 736 "eco: $upsized drivers over the slew limit after repair_design upsized"
 if {$sizing_only} {
   repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
-  repair_timing -hold -hold_margin 0.03 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
 } else {
   repair_timing -setup -setup_margin 0.1 -verbose
   repair_timing -hold -hold_margin 0.05 -verbose

@@ -2,13 +2,61 @@
 # repair_design made load_slew2571 a probec_p_8, whose pins lie on met3 to met5: the final report
 # stopped with PSM-0069 (VDD not connected to it). Such a cell takes buf_8, the same footprint, and
 # the block is routed again on the kept guides.
+#
+# This is also the last step on hold. Run 20's third round kept a database whose worst hold
+# endpoint at ff read +0.014 ns (u_history/u_bank1/read_data[9] SCD), and after this step's
+# routing the same endpoint read -0.001 ns, with this extraction as with sign-off's. Every hold
+# endpoint under ECO_HOLD_FINAL on this session's extraction now gets a delay cell in front of
+# its pin, the smallest that brings it to that margin while its setup slack at ss stays at 0.1 ns
+# or more, so that one more routing leaves it above zero.
 set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-read_liberty $cells/sky130_fd_sc_hd__ss_100C_1v60.lib
+define_corners slow fast
+read_liberty -corner slow $cells/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $cells/sky130_fd_sc_hd__ff_n40C_1v95.lib
 foreach library [glob $::env(SRAM_VIEWS)/*.lib] {
-  read_liberty $library
+  read_liberty -corner slow $library
+  read_liberty -corner fast $library
 }
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+read_sdc [file join $::env(PROJECT_ROOT) constraints flow_scan.sdc]
+read_sdc [file join $::env(PROJECT_ROOT) constraints flow_scan_ports.sdc]
+set_propagated_clock [all_clocks]
+source [file join $::env(FLOW_HOME) platforms sky130hd setRC.tcl]
+
+# extracted parasitics as in eco.tcl
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+proc extract {stage} {
+  global rules
+  foreach {corner rc} {slow max fast min} {
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $rules.$rc.calibre
+    write_spef $::env(ECO_REPORTS)/${stage}_$corner.spef
+    read_spef -corner $corner $::env(ECO_REPORTS)/${stage}_$corner.spef
+  }
+}
+extract before
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# hold endpoints under the margin, each once (a scan data pin ends paths of two clocks)
+set hold_final [expr {[info exists ::env(ECO_HOLD_FINAL)] ? $::env(ECO_HOLD_FINAL) : 0.03}]
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_final] {
+  set pin [$path pin]
+  set name [get_full_name $pin]
+  if {[$pin is_top_level_port]} {
+    utl::warn FLW 763 [format "eco: hold at port %s is %.3f ns and takes no delay cell here" \
+      $name [expr {[$path slack] * 1e9}]]
+  } elseif {![dict exists $hold_ends $name]} {
+    dict set hold_ends $name [expr {[$path slack] * 1e9}]
+  }
+}
+utl::info FLW 762 "eco: [dict size $hold_ends] hold endpoints under $hold_final ns"
+
 remove_fillers
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -17,6 +65,11 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 global_route -start_incremental
+
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 set replacements {sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__buf_8}
 set swapped 0
@@ -29,9 +82,75 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 761 "eco: $swapped probe cells replaced"
-if {$swapped == 0} {
+
+# delay cells, timed with the new nets unrouted
+proc end_slack {pin delay} {
+  set paths [find_timing_paths -to $pin -path_delay $delay -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1.0
+  }
+  return [expr {[[lindex $paths 0] slack] * 1e9}]
+}
+set delay_cells {sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd3_1}
+set dbu [$block getDbUnitsPerMicron]
+set inserted 0
+set area 0.0
+dict for {name slack} $hold_ends {
+  set pin [get_pins $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set chosen ""
+  foreach master $delay_cells {
+    # the resizer names the cell hold followed by a number, in the endpoint's module
+    insert_buffer -buffer_cell $master -load_pins $pin -buffer_name hold -net_name net_hold \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set buffered [$iterm getNet]
+    foreach other [$buffered getITerms] {
+      if {[$other isOutputSignal]} {
+        set cell [$other getInst]
+      }
+    }
+    set hold [end_slack $pin min]
+    set setup [end_slack $pin max]
+    if {$hold >= $hold_final && $setup >= 0.1} {
+      set chosen $master
+      break
+    }
+    foreach other [$buffered getITerms] {
+      $other disconnect
+    }
+    $iterm connect $net
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $buffered
+  }
+  if {$chosen eq ""} {
+    utl::warn FLW 765 [format "eco: %s keeps %.3f ns of hold, no delay cell fits its setup" $name $slack]
+    continue
+  }
+  incr inserted
+  set area [expr {$area + double([[$cell getMaster] getWidth]) * [[$cell getMaster] getHeight] / $dbu / $dbu}]
+  utl::info FLW 764 [format "eco: %s (%s) in front of %s, hold %.3f to %.3f ns, setup %.3f ns" \
+    [$cell getName] $chosen $name $slack $hold $setup]
+}
+utl::info FLW 766 [format "eco: %d delay cells in front of hold endpoints, %.1f um2" $inserted $area]
+
+if {$swapped == 0 && $inserted == 0} {
   file copy -force $::env(ECO_IN) $::env(ECO_OUT)
   exit
+}
+
+# placed cells stay where they are; only the new cells move
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 global_connect
 check_placement
@@ -55,3 +174,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 write_db $::env(ECO_OUT)
+extract after
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
