@@ -1247,6 +1247,153 @@ module framing_tb #(
              failed_variants == 0 ? "PASS" : "FAIL", DEPTH - 2, failed_variants);
   endtask
 
+  // links discarding the rest of a record given up outside the run, predicting the target, at the
+  // cycle in which a full holder ends a target wait
+  localparam logic [1:0] START_STATE = 2'd2;
+
+  logic [9:0] giving_up;
+  logic [9:0] given_up_at_full = '0;
+  logic [9:0] skew_seen = '0;
+  bit         given_up_watch = 0;
+  int         given_up_arrivals [10];
+  bit         arrivals_pending = 0;
+
+  for (genvar i = 0; i < 10; i++) begin : g_given_up
+    assign giving_up[i] = g_link[i].u_link.forced && g_link[i].u_link.position != 3'd0
+                       && g_link[i].u_link.position < 3'd4 && g_link[i].u_link.predicted == frame_tag;
+  end
+
+  always @(posedge core_clk) begin
+    if (given_up_watch) begin
+      if ((u_voter.state == TARGET_STATE || u_voter.state == START_STATE) && u_voter.any_participating
+          && u_voter.full_holder && (giving_up & u_voter.participating) != '0 && given_up_at_full == '0) begin
+        given_up_at_full = giving_up & u_voter.participating;
+        arrivals_pending = 1;
+      end else if (arrivals_pending && u_voter.full_step[1]) begin
+        for (int i = 0; i < 10; i++) begin
+          given_up_arrivals[i] = int'(u_voter.full_arrivals[6*i +: 6]);
+        end
+        arrivals_pending = 0;
+      end
+      if (given_up_at_full != '0) begin
+        skew_seen = skew_seen | skew_error;
+      end
+    end
+  end
+
+  // Links 0 to 8 spread evenly over 3 words from link 0 and link 9 DEPTH-2 words after link 0, so all ten
+  // lie within the legal skew. Links 0 to 8 come up from power-up and link 9 some core cycles after the
+  // core. The latest of the nine can learn its tag a record before the others and hold the record before
+  // theirs, while the hunt waits for link 9 to learn its own. Where that link gives the record up at its
+  // high threshold in the cycle in which link 9 first holds, the target wait begins with it discarding the
+  // rest of the record, and the earliest links show link_full before it is done. The release of link 9 is
+  // retried from 26 cycles down to 6 until that happens. A link that gave up its record there must not be
+  // left out as beyond the skew, and after at most two restarts all ten must frame every crossing without
+  // a sync or overflow flag.
+  task automatic given_up_record(input int phase_percent);
+    string       label;
+    string       counts;
+    int          phase;
+    int          release_delay;
+    int          waited;
+    int          run_restarts;
+    int          highest;
+    int          first;
+    label = $sformatf("record before the target given up in the hunt at a full-holder leave-out, link 9 %0d words after link 0, phase %0d.%02d word",
+                      DEPTH - 2, phase_percent / 100, phase_percent % 100);
+    begin_test();
+    phase = RX_PERIOD * phase_percent / 100;
+    for (int i = 0; i < 9; i++) begin
+      arrival[i] = phase + 3 * RX_PERIOD * i / 8;
+    end
+    arrival[9] = phase + (DEPTH - 2) * RX_PERIOD;
+
+    // retry the release of link 9 until a link gives up a record as a full holder ends the wait
+    given_up_at_full = '0;
+    for (release_delay = 26; release_delay >= 6 && given_up_at_full == '0; release_delay--) begin
+      start_placed(10'h1ff);
+      given_up_at_full = '0;
+      skew_seen = '0;
+      arrivals_pending = 0;
+      given_up_watch = 1;
+      cycles(release_delay);
+      rx_reset_n[9] = 1'b1;
+      reset_counts();
+      for (waited = 0; waited < 8 * 20 && given_up_at_full == '0; waited++) begin
+        cycles(1);
+      end
+    end
+    if (given_up_at_full == '0) begin
+      given_up_watch = 0;
+      fail($sformatf("%s: no target wait ended by a full holder while a link gave up its record", label));
+      end_test(label);
+      return;
+    end
+    release_delay++;
+
+    // settle for 48 crossings, then count 20
+    clear_seen();
+    cycles(8 * 48);
+    run_restarts = restarts;
+    clear_flags();
+    reset_counts();
+    clear_seen();
+    expect_gapless = 1;
+    cycles(8 * 20);
+    expect_gapless = 0;
+    given_up_watch = 0;
+    run_restarts += restarts;
+
+    // the link that gave up its record, and the rules of the spread cases for all ten
+    if ((skew_seen & given_up_at_full) != '0) begin
+      fail($sformatf("%s: links %b, giving up a record at the leave-out, flagged beyond the skew", label,
+                     skew_seen & given_up_at_full));
+    end
+    if ((skew_seen & ~given_up_at_full) != '0) begin
+      fail($sformatf("%s: links %b flagged beyond the skew", label, skew_seen & ~given_up_at_full));
+    end
+    if (run_restarts > 2 || framed != 20) begin
+      fail($sformatf("%s: %0d voter restarts in 68 crossings, %0d of the last 20 framed", label, run_restarts,
+                     framed));
+    end else begin
+      expect_run(label, 20, '1);
+    end
+    if ((seen(3) | seen(4)) != '0) begin
+      fail($sformatf("%s: sync flags %b, overflow flags %b in the last 20 crossings", label, seen(3), seen(4)));
+    end
+
+    // the leave-out that the case reached
+    counts = "";
+    highest = 0;
+    first = -1;
+    for (int i = 0; i < 10; i++) begin
+      counts = {counts, $sformatf(" %0d", contributions[i])};
+      if (given_up_arrivals[i] > highest) begin
+        highest = given_up_arrivals[i];
+      end
+      if (first < 0 && given_up_at_full[i]) begin
+        first = i;
+      end
+    end
+    $display("%s: link 9 released %0d cycles after the core, links %b giving up a record, link %0d read %0d half words against %0d, beyond the skew %b",
+             label, release_delay, given_up_at_full, first, given_up_arrivals[first], highest, skew_seen);
+    if (failures != test_failures) begin
+      $display("%s: links 0 to 9 contributed%s of %0d, %0d restarts", label, counts, framed, run_restarts);
+    end
+    end_test(label);
+  endtask
+
+  task automatic given_up_cases();
+    int failed_phases;
+    failed_phases = 0;
+    for (int step = 0; step < 4; step++) begin
+      given_up_record(50 * step / 4);
+      failed_phases += failures != test_failures;
+    end
+    $display("%s record before the target given up in the hunt at a full-holder leave-out, link 9 %0d words after link 0: %0d of 4 phases failed",
+             failed_phases == 0 ? "PASS" : "FAIL", DEPTH - 2, failed_phases);
+  endtask
+
   task automatic finish_bench(input string scope);
     if (failures == 0) begin
       $display("PASS framing_tb DEPTH=%0d%s", DEPTH, scope);
@@ -1272,7 +1419,7 @@ module framing_tb #(
     end
     lag[9] = DEPTH - 2;
 
-    // one group of cases alone (+case=spread_a, spread_b or held_tag)
+    // one group of cases alone (+case=spread_a, spread_b, held_tag or given_up)
     if ($value$plusargs("case=%s", selected)) begin
       cycles(2);
       check_known = 1;
@@ -1282,6 +1429,8 @@ module framing_tb #(
         spread_case_b();
       end else if (selected == "held_tag") begin
         held_tag_cases();
+      end else if (selected == "given_up") begin
+        given_up_cases();
       end else begin
         fail($sformatf("no case %s at DEPTH %0d", selected, DEPTH));
       end
@@ -1691,6 +1840,9 @@ module framing_tb #(
 
     // tag bit fault on a link that holds its marker
     held_tag_cases();
+
+    // record before the target given up in the hunt as a full holder ends the wait
+    given_up_cases();
 
     finish_bench("");
   end
