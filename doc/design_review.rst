@@ -231,11 +231,12 @@ the RTL of commit bebb550. F8 and F9 were found on the RTL of commit 2412c53. Th
 9529e03 (the voter's full threshold at LINK_FIFO_DEPTH - 1, the late side below the high threshold, and the drop
 of a held marker whose own tag bits differ from its prediction) and b41917e (third_accept loaded under the
 synchronized pointer), with the framing tests of commit a373efd. F10 and F11 were found at commit 7cac17f, whose
-RTL is that of b41917e, and F12 on the same RTL. Their fix is the RTL of commits 902c1c3 and 83a17e1: a full holder records
+RTL is that of b41917e, and F12 on the same RTL. F13 was found by the alignment model on the RTL of 83a17e1. The fix of all four is the RTL of
+commits 902c1c3, 83a17e1 and 642ed70: a full holder records
 every link's arrival in half words, the voter leaves out the smaller of the sides beyond LINK_FIFO_DEPTH - 1.5
 words of the other end, and the held-tag drop applies only to a link that is not aligned. The framing_tb cases of
 F10 and F11 and those of commit 5139ed0, with the arrivals of the failing cases below, fail on the RTL of 5b016f7
-and pass on 83a17e1 at depths 6, 8 and 12 in Verilator and Icarus (``make link-test``).
+and pass on 642ed70 at depths 6, 8 and 12 in Verilator and Icarus (``make link-test``).
 
 .. list-table::
    :header-rows: 1
@@ -377,6 +378,21 @@ and pass on 83a17e1 at depths 6, 8 and 12 in Verilator and Icarus (``make link-t
        the two word-1 variants fail at each depth. The word-2 variants pass there too, because word 2 is taken
        into third_accept only in a cycle without a read, and an aligned link reads word 3 of the record before at
        phase 6, so the word-2 term is never set at phase 7 for an aligned link. They stand as guards
+   * - F13
+     - Alignment model, DEPTH 4, three links: a link within the legal skew gives up the record before the target
+       in the hunt at its high threshold and predicts the target while it discards the rest of that record. A
+       full holder then ends the wait, and the link reads an arrival of 0 (against 16 and 14 half words), is left
+       out as the late side, fails twice with its restart spent, and stays out
+     - serious
+     - A record given up outside the run counts as the record before the target when the tracker predicts the
+       target (commit 642ed70)
+     - ``make model`` (alignment_queue, whose rule GIVEN_UP_ARRIVAL is the RTL's), and framing_tb case "record
+       before the target given up in the hunt at a full-holder leave-out", 4 rx clock phases at depths 6, 8 and 12
+       (``make link-test``). All ten links lie within the legal skew, link 8 is discarding the rest of its given-up
+       record when links 0 and 1 become full, and the case checks that link 8 gets no skew_error. On the RTL of
+       93fb3f8 it fails at 4 of 4 phases at each depth in Verilator and Icarus (link 8 reads 0 half words against
+       22, 26 and 34), and on 642ed70 it passes (16, 20 and 28). In that case links 0 and 1 are left out as the
+       full holders and take part again from the start, which the case does not check
 
 Open points of the framing repair:
 

@@ -319,7 +319,8 @@ beyond what storage absorbs between two sides of the wait. The voter records the
 holders in its cycle, and each link's arrival (link_words) in the cycle after, the number of words that the link has of the record before T and of T itself, marker included, as
 seen through its synchronized write pointer. A link that holds T or predicts it next counts 4 plus its head queue
 and its fill, a link within the record before T its tracker position plus its head queue and fill, and any other
-link 0. The count is doubled, plus 1 when it did not step in the cycle before, which gives half words. The links
+link 0. A record given up outside the run counts as the record before T when the marker after it is T, because the
+tracker already predicts that marker while the link discards the rest of the record. The count is doubled, plus 1 when it did not step in the cycle before, which gives half words. The links
 register it at the same core edge, and every link writes one word per two core cycles, so two arrivals differ by
 the links' offset in half words rounded up or down, that is to within half a word.
 
