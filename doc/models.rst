@@ -14,8 +14,9 @@ as built, with the head queue of two words.
 
 The rules below marked as corrected differ from the protocol as first drafted. The specification and the RTL
 take the corrected rules, and each counterexample is listed as a directed test at the end of this document.
-The faults Q1 to Q9 found in the RTL's alignment rules are corrected in the RTL. Q10, a fault of the leave-out by
-arrival that corrects Q8, is open, and ``alignment_queue`` fails on it.
+The faults Q1 to Q9 found in the RTL's alignment rules and the first part of Q10 are corrected in the RTL. The
+second part of Q10, the threshold between the two sides of the leave-out by arrival, is open, and
+``alignment_queue`` fails on it.
 
 Running the models
 ------------------
@@ -27,13 +28,15 @@ which ``mk/model.mk`` writes into the build folder. ``ALIGNMENT_RULES`` sets con
 they check the rules of the RTL, and each rule constant set to false gives the rule before it (``ARRIVAL_LEFT_OUT``,
 ``ALIGNED_KEEPS``, ``NEARLY_FULL``, ``LOW_LATE``, ``HELD_TAG_DROP``, ``SIDE_LEFT_OUT``, ``AHEAD_DROP``,
 ``TARGET_AFTER``, ``ARM_FRAMED``, ``HOLDER_LIMIT``, ``FULL_FIRST``, ``TARGET_GUARD``, ``DROP_TEACHES``,
-``FAILURE_KEPT``, ``LATE_BEHIND`` and ``FULL_LEFT_OUT``, described with their faults below). ``SIDE_LEFT_OUT`` and
-``LOW_LATE`` take effect only with ``ARRIVAL_LEFT_OUT=false``. ``GIVEN_UP_ARRIVAL=true`` gives a correction of Q10
-that the RTL does not take. ``AHEAD_LIMIT`` sets the ahead limit (DEPTH/4 by default) and ``BEYOND`` the distance
-between the two sides at a full holder (2·DEPTH-3 half words). ``alignment.m`` is not in the default list and runs
-with ``make model MODEL_NAMES=alignment``.
+``FAILURE_KEPT``, ``LATE_BEHIND``, ``FULL_LEFT_OUT`` and ``GIVEN_UP_ARRIVAL``, described with their faults below).
+``SIDE_LEFT_OUT`` and ``LOW_LATE`` take effect only with ``ARRIVAL_LEFT_OUT=false``. ``BEYOND_FALLBACK``,
+``FALLBACK_OUTNUMBERED`` and ``FALLBACK_REPEATED`` are candidate rules for the second part of Q10, which the RTL does
+not take and which are false by default. ``AHEAD_LIMIT`` sets the ahead limit (DEPTH/4 by default) and ``BEYOND``
+the distance between the two sides at a full holder (2·DEPTH-3 half words). ``alignment.m`` is not in the default
+list and runs with ``make model MODEL_NAMES=alignment``.
 
-The table gives the results with the rules of the RTL. ``alignment_queue`` fails on Q10, and the other models pass.
+The table gives the results with the rules of the RTL. ``alignment_queue`` fails on the second part of Q10, and the
+other models pass.
 
 .. list-table::
    :header-rows: 1
@@ -52,48 +55,53 @@ The table gives the results with the rules of the RTL. ``alignment_queue`` fails
      - below 1 s
    * - ``alignment_queue``
      - 3 links, DEPTH 4, skew up to 2 words in range
-     - fails "link in range fails again after its restart" (Q10) after 3,323,380 states
+     - fails "link in range fails again after its restart" (second part of Q10) after 3,333,602 states
      - 101 s
    * - ``alignment_depth5``
      - 3 links, DEPTH 5, skew up to 3 words in range
-     - pass, 6,220,467 states, 15,618,648 rules fired
-     - 198 s
+     - pass, 6,421,614 states, 16,003,872 rules fired
+     - 203 s
    * - ``alignment_late``
      - 3 links, DEPTH 7, one link 5 words late
-     - pass, 44,080 states, 101,692 rules fired
-     - 2 s
+     - pass, 44,488 states, 102,268 rules fired
+     - 1 s
    * - ``alignment_wrong_tag``
      - 3 links up from the start, DEPTH 5, skew up to 3 words, one record with a wrong tag after a lost marker
-     - pass, 1,840,897 states, 4,960,684 rules fired
-     - 62 s
+     - pass, 1,842,661 states, 4,950,744 rules fired
+     - 64 s
    * - ``alignment_corrupt_tag``
      - as ``alignment_wrong_tag``, the marker before the wrong tag kept
-     - pass, 1,980,137 states, 5,371,748 rules fired
-     - 66 s
+     - pass, 2,074,689 states, 5,603,904 rules fired
+     - 72 s
    * - ``alignment_beyond_late``
      - 3 links, DEPTH 5, one link 4 to 5.5 words late
-     - pass, 172,794 states, 445,968 rules fired
-     - 5 s
+     - pass, 169,912 states, 439,392 rules fired
+     - 6 s
    * - ``alignment_beyond_early``
      - 3 links, DEPTH 5, one link 4 to 5.5 words early
-     - pass, 257,079 states, 663,256 rules fired
+     - pass, 254,434 states, 657,400 rules fired
      - 9 s
    * - ``alignment.m``
      - 3 links, DEPTH 4, one-word head register
      - pass, 3,167,152 states, 25,930,848 rules fired
      - 103 s
 
-``make model`` with the default list takes 8 min 26 s, generation and compilation included, while other jobs
-shared the machine, and fails on ``alignment_queue``. ``alignment_depth5`` comes closest to the limit of 300 s.
+``make model`` with the default list takes 9 min 0 s, generation and compilation included, while other jobs shared the
+machine, and fails on ``alignment_queue``. ``alignment_depth5`` comes closest to the limit of 300 s. In another run at
+a load average of 18 to 27 on 15 cores it took 260 s, with the same states. ``alignment.m`` is outside the default
+list and was not run for this table, so its row gives an earlier result.
 
-The two rules of the RTL's last change and some earlier ones were also run at their earlier value, to see that the
-checks are not vacuous.
+Some rules of the RTL were also run at their earlier value, to see that the checks are not vacuous. The rows with
+``ARRIVAL_LEFT_OUT=false`` were run with ``GIVEN_UP_ARRIVAL=false``, which has no effect with that setting, and the
+other rows with every other rule as in the RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - model and setting
      - result
+   * - ``alignment_queue`` with ``GIVEN_UP_ARRIVAL=false``
+     - fails "link in range fails again after its restart" (first part of Q10) after 3,402,685 states
    * - ``alignment_beyond_late`` with ``ARRIVAL_LEFT_OUT=false``
      - fails the framing bound (Q8) after 361,930 states
    * - ``alignment_beyond_early`` with ``ARRIVAL_LEFT_OUT=false``
@@ -102,15 +110,15 @@ checks are not vacuous.
        ``ARRIVAL_LEFT_OUT=false``
      - pass, 2,395,868, 4,071,404, 41,210 and 2,373,998 states
    * - ``alignment_corrupt_tag`` with ``ALIGNED_KEEPS=false``
-     - pass, 2,036,031 states
+     - pass, 2,131,007 states
    * - ``alignment_beyond_late`` and ``alignment_beyond_early`` with ``FULL_FIRST=false``
-     - fail the framing bound after 2,005,700 and 417,415 states
+     - fail the framing bound after 2,066,788 and 434,768 states
    * - ``alignment_beyond_late`` and ``alignment_beyond_early`` with ``ARM_FRAMED=false``
      - pass with the same states as with the rule
    * - ``alignment_beyond_late`` with ``NEARLY_FULL=false``
-     - fails the framing bound after 537,246 states
+     - fails the framing bound after 531,068 states
    * - ``alignment_beyond_early`` and ``alignment_depth5`` with ``NEARLY_FULL=false``
-     - pass, 250,978 and 6,403,348 states
+     - pass, 249,065 and 6,565,995 states
    * - ``alignment_queue`` with ``ARRIVAL_LEFT_OUT=false`` and ``ALIGNED_KEEPS=false``
      - pass, 2,392,814 states, 6,062,184 rules fired
    * - ``alignment_queue`` with ``ARRIVAL_LEFT_OUT=false``, ``ALIGNED_KEEPS=false`` and ``NEARLY_FULL=false``
@@ -351,7 +359,8 @@ number of rewrites only, as in the RTL.
 
 The arrival follows the RTL. A link that holds the target or predicts it counts 4 words for the record before and adds
 its head queue and its synchronized fill. A link within the record before the target (position 1 to 3 with the
-prediction of the tag before the target) counts its position in place of the 4. Any other link reads 0. The register
+prediction of the tag before the target) counts its position in place of the 4. So does a link within a record that
+it gave up outside the run, whose prediction already names the target (Q10). Any other link reads 0. The register
 holds twice that count, plus 1 when the count did not step in the cycle before. The model steps one core cycle at a
 time and its writer sends one word every two cycles, so the half-word bit has the meaning it has in the RTL, and since
 each word crosses in 2 or 3 core cycles, the arrivals of two links can differ from their skew by half a word either
@@ -610,37 +619,103 @@ threshold at DEPTH-1 a holder can be full in such a start, which has no recorded
 two rules are therefore needed together with the first leave-out of Q8. With the rule of Q8, ``alignment_beyond_late``
 fails its framing bound when ``NEARLY_FULL`` is false, so that rule is still needed.
 
-Q10 (open). A link within the skew that gives up the record before the target reads an arrival of 0, and is left out
-as beyond the skew. In ``alignment_queue`` links 0 and 1 arrive 0 and 2 core cycles apart, and link 2 comes up during
-a target wait 4 core cycles after link 0, which is the legal skew at DEPTH 4. Link 2 has no prediction yet in that
-wait, reads 0 and is left out, misses phase 0 at the start and spends its restart. In the hunt after the restart, link
-2 still holds the marker of T-1 while links 0 and 1 hold T. Its fill reaches the high threshold and it gives up T-1,
-so that its prediction becomes T, which is the target. For the three cycles in which it discards the rest of record
-T-1, its position is 1 to 3 with the prediction T, so it is neither in the record before the target nor in the
-target, and it reads 0. Link 0 shows link_full in the next cycle, and the arrivals read 16, 14 and 0 half words,
-where link 2 counted in the record before the target would read 12. Link 2 is the late side against an early side
-of links 0 and 1, and is left out and flagged beyond the skew. Links 0 and 1 start without it, its marker reaches
-the head queue one cycle after phase 0, and it fails at two phase 7s in a row with its restart spent (assertion
-"link in range fails again after its restart"). It then stays out as long as links 0 and 1 stay good.
+Q10. The leave-out by arrival of Q8 can take a link within the skew. The fault has two parts. The first is corrected
+in the RTL and the second is open.
 
-A correction that the RTL does not take (``GIVEN_UP_ARRIVAL``) compares, in a record that the link gave up, the
-prediction with the target itself, because the prediction after a give-up names the record after it. With it
-``alignment_depth5``, ``alignment_late``, ``alignment_wrong_tag`` and both beyond-the-skew models pass (6,421,614,
-44,488, 1,842,661, 169,912 and 254,434 states), and ``alignment_queue`` fails the same assertion after 3,336,499
-states on the threshold between the sides. Link 2, 4 core cycles after link 0, has 6 words of the two records where
-link 0 has 8. Link 0's last word crossed in 2 cycles and link 2's in 3, so the arrivals read 17 and 12 half words,
-2·DEPTH-3 apart, and links 2 and 0 are a late and an early side of one link each. The late side goes, because links 0
-and 1 (17 and 15) lie closer together than links 1 and 2. With ``BEYOND`` at 2·DEPTH-2 as well, ``alignment_queue``
-passes (4,176,075 states) and ``alignment_beyond_early`` passes, but ``alignment_beyond_late`` fails its framing bound
-after 1,924,674 states. There link 2, 8 core cycles after links 0 and 1, reads 13 half words against their 20, is on
-neither side, and the full holders, links 0 and 1, are left out wait after wait. The synchronizer can move each
-arrival by half a word, so a link at the legal skew of DEPTH-2 words and a link DEPTH-1 words behind can both read
-DEPTH-1.5 words, and in the model neither 2·DEPTH-3 nor 2·DEPTH-2 half words separates them.
+In the first part a link that gives up the record before the target reads an arrival of 0. In ``alignment_queue``
+links 0 and 1 arrive 0 and 2 core cycles apart, and link 2 comes up during a target wait 4 core cycles after link 0,
+which is the legal skew at DEPTH 4. Link 2 has no prediction yet in that wait, reads 0 and is left out, misses phase 0
+at the start and spends its restart. In the hunt after the restart, link 2 still holds the marker of T-1 while links 0
+and 1 hold T. Its fill reaches the high threshold and it gives up T-1, so that its prediction becomes T, which is the
+target. For the three cycles in which it discards the rest of record T-1, its position is 1 to 3 with the prediction
+T, so it is neither in the record before the target nor in the target, and it reads 0. Link 0 shows link_full in the
+next cycle, and the arrivals read 16, 14 and 0 half words, where link 2 counted in the record before the target would
+read 12. Link 2 is the late side against an early side of links 0 and 1, and is left out and flagged beyond the skew.
+Links 0 and 1 start without it, its marker reaches the head queue one cycle after phase 0, and it fails at two phase
+7s in a row with its restart spent (assertion "link in range fails again after its restart"). Corrected rule
+(``GIVEN_UP_ARRIVAL``), taken by the RTL: a link in the rest of a record that it gave up outside the run compares its
+prediction with the target itself, because after the give-up the prediction already names the record after the one
+given up. With ``GIVEN_UP_ARRIVAL=false``, ``alignment_queue`` fails in this way after 3,402,685 states.
+
+The second part is the threshold between the sides. With the correction, ``alignment_queue`` fails the same assertion
+after 3,333,602 states on the same start. A full holder appears at all because link 2, after its restart, enters the
+hunt with the marker of T-1 while links 0 and 1 hold T. It gives that record up only at the high threshold and then
+discards the rest of it at one word per cycle, so that its marker of T comes out of the storage rather than arriving
+fresh, no start can be made (A4), and meanwhile link 0, two words ahead of it, reaches a fill of DEPTH-1. Link 0's
+last words crossed in 2 core cycles and link 2's in 3, so the arrivals read 17, 15 and 12 half words. Links 0 and 2
+are 2·DEPTH-3 apart and form an early and a late side of one link each. The late side goes, because links 0 and 1 lie
+closer together than links 1 and 2, and link 2 fails again as in the first part.
+
+The synchronizer can move each arrival by half a word. A link at the legal skew of DEPTH-2 words whose words cross in
+3 cycles, behind an early link whose words cross in 2, gives the same synchronized pointers as a link DEPTH-1 words
+behind whose words cross in 2, behind an early link whose words cross in 3. Both read 2·DEPTH-3 half words behind, so
+no comparison of arrivals at a full holder tells them apart, and that distance must be decided in some other way. With
+``BEYOND`` at 2·DEPTH-2, ``alignment_queue`` passes (4,176,075 states) and ``alignment_beyond_early`` passes, but
+``alignment_beyond_late`` fails its framing bound after 1,924,674 states. There link 2, 8 core cycles after links 0
+and 1, reads 13 half words against their 20, is on neither side, and the full holders, links 0 and 1, are left out
+wait after wait.
+
+Three candidate rules were run as model constants on top of the rules of the RTL, which takes none of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - ``BEYOND_FALLBACK``
+     - ``BEYOND_FALLBACK`` and ``FALLBACK_OUTNUMBERED``
+     - ``BEYOND_FALLBACK`` and ``FALLBACK_REPEATED``
+   * - ``alignment_queue``
+     - fails (second part of Q10) after 3,416,693 states
+     - pass, 4,175,891 states
+     - pass, 4,933,730 states, 12,409,760 rules fired, 191 s
+   * - ``alignment_depth5``
+     - not run
+     - not run
+     - pass, 6,598,509 states, 16,458,392 rules fired, 216 s
+   * - ``alignment_late``
+     - not run
+     - not run
+     - pass, 44,488 states
+   * - ``alignment_wrong_tag``
+     - not run
+     - not run
+     - pass, 2,452,418 states
+   * - ``alignment_corrupt_tag``
+     - not run
+     - not run
+     - pass, 2,938,176 states
+   * - ``alignment_beyond_late``
+     - pass, 169,912 states
+     - fails the framing bound after 1,287,746 states
+     - pass, 414,816 states
+   * - ``alignment_beyond_early``
+     - pass, 254,434 states
+     - pass, 254,434 states
+     - pass, 267,570 states
+
+``BEYOND_FALLBACK`` takes the sides 2·DEPTH-2 half words apart, and 2·DEPTH-3 apart only where that finds no link.
+``alignment_queue`` fails in the same way, because the second step finds link 2 at 12 against 17, and the
+beyond-the-skew models reach the same states as with the rule of the RTL.
+
+``FALLBACK_OUTNUMBERED`` adds that the second step is taken only when its late side is smaller than the full
+holders, and that the full holders are left out otherwise. In ``alignment_beyond_late`` links 0 and 1 become full one
+at a time. Link 1 is full first with link 2 at 11 against 18 half words, a late side of one against one full holder,
+so link 1 is left out, and in the next wait the same happens to link 0. Link 2 then starts alone, and the pattern
+repeats every 56 core cycles.
+
+``FALLBACK_REPEATED`` instead takes the second step only at the second full holder at which it finds a link, counted
+from the last framed crossing at which every link that is up was good, and leaves out the full holders at the first.
+It rests on the two counterexamples above. A link within the skew that is left out as a full holder rejoins, and
+the links can all be good before the next such full holder. A link beyond the skew keeps them from all being good, so
+that the next full holder leaves it out. With this rule every model of the default list passes (``flush.m`` and
+``link_reset.m`` do not contain it). In the RTL it would need a second set of side comparisons in the leave-out
+pipeline and one flag. It was checked with 3 links at DEPTH 4 and 5 only, so ten links spread over the skew, which can
+become full holders one at a time, are not covered, and neither are DEPTH 6 to 12.
 
 Directed tests
 --------------
 
-Each counterexample is a testbench case, except that of Q10, which is not in the testbench yet. DEPTH is
+Each counterexample is a testbench case, except those of Q10, which are not in the testbench yet. DEPTH is
 LINK_FIFO_DEPTH, 6 in the RTL, and skews are arrival differences between links in rx words.
 
 #. Record publishing (F1). Write one complete readout record and check that the published write pointer
@@ -716,8 +791,12 @@ LINK_FIFO_DEPTH, 6 in the RTL, and skews are arrival differences between links i
    latest, each at four rx clock phases across half a word and at DEPTH 6, 8 and 12. The nine must frame every
    crossing after at most two restarts and carry no flag once settled, and link 0 must be framed without a stale
    read or left out with its sync flag.
-#. Link giving up the record before the target (Q10), not in the testbench. Bring a link up during a target wait at
-   the legal skew behind the others, so that it spends its restart, and let it hold the marker of the record before
-   the target in the next hunt until its fill reaches the high threshold, with a holder of the target reaching
-   link_full while it discards the rest of that record. The link must not be left out or flagged, and must be good
-   at the start that follows.
+#. Link giving up the record before the target (first part of Q10), not in the testbench. Bring a link up during a
+   target wait at the legal skew behind the others, so that it spends its restart, and let it hold the marker of the
+   record before the target in the next hunt until its fill reaches the high threshold, with a holder of the target
+   reaching link_full while it discards the rest of that record. The link must not be left out or flagged, and must
+   be good at the start that follows.
+#. Link at the legal skew behind a full holder (second part of Q10), not in the testbench. Start with link 9 DEPTH-2
+   words after link 0, with the rx clock phases placed so that link 0's words are seen after 2 core cycles and link
+   9's after 3, and let link 9 hold the marker of the record before the target in a hunt, as in the previous test,
+   until link 0 becomes a full holder. Link 9 must not be left out or flagged. The rules of the RTL leave it out.

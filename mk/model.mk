@@ -15,8 +15,9 @@ MODEL_CC ?= cc
 # leave-out at a full holder that took every holder below full with the links that did not hold, NEARLY_FULL=false
 # and LOW_LATE=false the full report and late side before Q9, HELD_TAG_DROP=false a held marker kept whatever the tag
 # bits of its record, ARRIVAL_LEFT_OUT=false the leave-out before Q8, which SIDE_LEFT_OUT and LOW_LATE then select,
-# ALIGNED_KEEPS=false the held-tag drop on an aligned link too, and GIVEN_UP_ARRIVAL=true the correction of Q10 that
-# the RTL does not take)
+# ALIGNED_KEEPS=false the held-tag drop on an aligned link too, and GIVEN_UP_ARRIVAL=false the arrival before the
+# first part of Q10; BEYOND_FALLBACK=true, alone or with FALLBACK_OUTNUMBERED=true or FALLBACK_REPEATED=true, gives a
+# candidate threshold between the sides that the RTL does not take)
 ALIGNMENT_RULES ?=
 MODEL_QUEUE_NAMES := alignment_queue alignment_depth5 alignment_late alignment_wrong_tag alignment_corrupt_tag \
   alignment_beyond_late alignment_beyond_early

@@ -70,8 +70,16 @@ const
   ARRIVAL_LEFT_OUT: true;
   BEYOND: 2 * DEPTH - 3;
   -- a link in the rest of a record that it gave up, whose prediction is then the tag after that record, compares
-  -- that tag with the target, which the RTL does not do; false compares it with the tag before the target
-  GIVEN_UP_ARRIVAL: false;
+  -- that tag with the target; false compares it with the tag before the target
+  GIVEN_UP_ARRIVAL: true;
+  -- candidates for the threshold between the sides, not in the RTL: the sides are taken BEYOND + 1 half words
+  -- apart, and BEYOND apart only where that finds no link (BEYOND_FALLBACK); the closer sides are taken only
+  -- when the late side is smaller than the full holders (FALLBACK_OUTNUMBERED), or only at the second such full
+  -- holder since every link that is up was last good at one framed crossing (FALLBACK_REPEATED); a fallback not
+  -- taken leaves out the full holders
+  BEYOND_FALLBACK: false;
+  FALLBACK_OUTNUMBERED: false;
+  FALLBACK_REPEATED: false;
   -- the held-tag drop spares an aligned link, whose record is then delivered and checked; false drops it too
   ALIGNED_KEEPS: true;
 
@@ -157,6 +165,7 @@ var
   recovery: 0..RECOVERY_BOUND;
   wrong_tag_left: boolean;
   tag_drop_seen: boolean;
+  fallback_declined: boolean;
 
 function crossing_of(w: word_t): tag_t;
 begin
@@ -503,6 +512,8 @@ var
   least: 0..63;
   kept_most: 0..63;
   kept_least: 0..63;
+  gap: 0..63;
+  take_fallback: boolean;
   beyond_late: array [link_t] of boolean;
   beyond_early: array [link_t] of boolean;
   new_holder: boolean;
@@ -520,6 +531,7 @@ var
   target_ends: boolean;
   restart_requested: boolean;
   all_good: boolean;
+  all_up_good: boolean;
   first_set: boolean;
   first: word_t;
   tag_error: boolean;
@@ -783,6 +795,10 @@ begin
     if all_good then
       recovery := 0;
       settled := true;
+    endif;
+    all_up_good := forall i: link_t do active(i) -> (participating[i] & links[i].record_good) endforall;
+    if all_up_good then
+      fallback_declined := false;
     endif;
     if BEYOND_BOUND > 0 & forall i: link_t do i != OUTLIER -> (participating[i] & links[i].record_good) endforall then
       beyond_wait := 0;
@@ -1090,11 +1106,15 @@ begin
       endfor;
 
       -- sides beyond the skew
+      gap := BEYOND;
+      if BEYOND_FALLBACK then
+        gap := BEYOND + 1;
+      endif;
       late_count := 0;
       early_count := 0;
       for i: link_t do
-        beyond_late[i] := participating[i] & link_words[i] + BEYOND <= most;
-        beyond_early[i] := participating[i] & link_words[i] >= least + BEYOND;
+        beyond_late[i] := participating[i] & link_words[i] + gap <= most;
+        beyond_early[i] := participating[i] & link_words[i] >= least + gap;
         if beyond_late[i] then
           late_count := late_count + 1;
         endif;
@@ -1102,6 +1122,36 @@ begin
           early_count := early_count + 1;
         endif;
       endfor;
+
+      -- closer sides where the wider gap finds none
+      if BEYOND_FALLBACK & late_count = 0 & early_count = 0 then
+        for i: link_t do
+          beyond_late[i] := participating[i] & link_words[i] + BEYOND <= most;
+          beyond_early[i] := participating[i] & link_words[i] >= least + BEYOND;
+          if beyond_late[i] then
+            late_count := late_count + 1;
+          endif;
+          if beyond_early[i] then
+            early_count := early_count + 1;
+          endif;
+        endfor;
+        take_fallback := true;
+        if FALLBACK_OUTNUMBERED & late_count >= full_count then
+          take_fallback := false;
+        endif;
+        if FALLBACK_REPEATED & late_count + early_count > 0 & !fallback_declined then
+          take_fallback := false;
+          fallback_declined := true;
+        endif;
+        if !take_fallback then
+          late_count := 0;
+          early_count := 0;
+          for i: link_t do
+            beyond_late[i] := false;
+            beyond_early[i] := false;
+          endfor;
+        endif;
+      endif;
       kept_most := 0;
       kept_least := 63;
       for i: link_t do
@@ -1316,6 +1366,7 @@ begin
   recovery := 0;
   wrong_tag_left := WRONG_TAG;
   tag_drop_seen := false;
+  fallback_declined := false;
   normalize();
 end;
 end;
