@@ -715,7 +715,7 @@ become full holders one at a time, are not covered, and neither are DEPTH 6 to 1
 Directed tests
 --------------
 
-Each counterexample is a testbench case, except those of Q10, which are not in the testbench yet. DEPTH is
+Each counterexample is a testbench case, except the second part of Q10, which is not in the testbench yet. DEPTH is
 LINK_FIFO_DEPTH, 6 in the RTL, and skews are arrival differences between links in rx words.
 
 #. Record publishing (F1). Write one complete readout record and check that the published write pointer
@@ -791,11 +791,12 @@ LINK_FIFO_DEPTH, 6 in the RTL, and skews are arrival differences between links i
    latest, each at four rx clock phases across half a word and at DEPTH 6, 8 and 12. The nine must frame every
    crossing after at most two restarts and carry no flag once settled, and link 0 must be framed without a stale
    read or left out with its sync flag.
-#. Link giving up the record before the target (first part of Q10), not in the testbench. Bring a link up during a
-   target wait at the legal skew behind the others, so that it spends its restart, and let it hold the marker of the
-   record before the target in the next hunt until its fill reaches the high threshold, with a holder of the target
-   reaching link_full while it discards the rest of that record. The link must not be left out or flagged, and must
-   be good at the start that follows.
+#. Link giving up the record before the target (first part of Q10). A link within the legal skew holds the marker
+   of the record before the target in a hunt until its fill reaches the high threshold, and a holder of the target
+   reaches link_full while it discards the rest of that record. The link must not be flagged beyond the skew. The
+   framing_tb case "record before the target given up in the hunt at a full-holder leave-out" builds this with ten
+   links, link 9 DEPTH-2 words after link 0 and released late, and link 8 giving up the record. It does not bring
+   the link up during a target wait or spend its restart first, as the model's trace does.
 #. Link at the legal skew behind a full holder (second part of Q10), not in the testbench. Start with link 9 DEPTH-2
    words after link 0, with the rx clock phases placed so that link 0's words are seen after 2 core cycles and link
    9's after 3, and let link 9 hold the marker of the record before the target in a hunt, as in the previous test,
