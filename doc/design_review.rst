@@ -393,6 +393,20 @@ and pass on 642ed70 at depths 6, 8 and 12 in Verilator and Icarus (``make link-t
        93fb3f8 it fails at 4 of 4 phases at each depth in Verilator and Icarus (link 8 reads 0 half words against
        22, 26 and 34), and on 642ed70 it passes (16, 20 and 28). In that case links 0 and 1 are left out as the
        full holders and take part again from the start, which the case does not check
+   * - F14
+     - Alignment model, DEPTH 4, three links 0, 2 and 4 core cycles apart, link 2 at the legal skew and up during
+       a target wait. Link 2 holds the marker of the record before the target in the next hunt and gives it up at
+       its high threshold, so its marker of the target comes from storage and no start is made. Link 0 becomes a
+       full holder. Link 0's last words crossed the synchronizer in 2 cycles and link 2's in 3, so the arrivals
+       read 17, 15 and 12 half words, 2 DEPTH - 3 apart. Both sides hold one link, the tie goes to the late side,
+       and link 2 is left out and flagged, and fails again with its restart spent. A link DEPTH - 1 words behind
+       with the synchronizer delays the other way round reads the same
+     - serious
+     - open. The RTL has no fix. A candidate rule (FALLBACK_REPEATED in the models chapter: the first such full
+       holder leaves out the full holders, and the leave-out by arrival acts only at the next) passes every model
+       of the default list with three links at DEPTH 4 and 5, and is not in the RTL
+     - ``make model`` (alignment_queue fails on it). No framing_tb case: the unit bench's synchronizers take a
+       fixed 2 cycles
 
 Open points of the framing repair:
 

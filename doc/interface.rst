@@ -248,6 +248,11 @@ LINK_FIFO_DEPTH 6) and the link LINK_FIFO_DEPTH to LINK_FIFO_DEPTH + 3 words beh
 spread evenly over 2 words and the link LINK_FIFO_DEPTH - 0.5 words behind the earliest, and with the nine spread
 over the legal skew and the link LINK_FIFO_DEPTH words ahead of the latest.
 
+One case within the legal skew is an open fault of the RTL (design review, F14). When a link at the legal skew
+gives up the record before the target in the hunt and a full holder then ends the wait, a synchronizer that takes a
+cycle longer on that link can make it read LINK_FIFO_DEPTH - 1.5 words behind the earliest, and it can be left out
+as the late side, flagged sync and overflow, and stay out once its restart is spent.
+
 Voted bits
 ~~~~~~~~~~
 
