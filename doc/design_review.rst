@@ -557,3 +557,31 @@ difference at the voter's outputs for 102 and 105, and for 104 only a start one 
      - None. The count is cleared whenever the hunt chooses a target, and the start state leaves in its first
        cycle, so its value in the hunt is never read
      - Equivalent (Specification, Framing voter)
+
+The mutant check on the RTL of 642ed70 (``signoff run --only bench,coverage,mutants``, build/signoff/bench_main)
+passes at 28 of 30 and 17 of 20 in control, with five survivors, numbered below as in that draw. 104 and 105 are the
+changes of the same numbers above, and 22 that of the first table. 24 and 96 were put by hand into copies of the
+RTL and run in the framing unit testbench at depths 6, 8 and 12 in Verilator, which fails on each (17, 17 and 40
+failing lines for 24, 11, 17 and 20 for 96). The top-level bench, which the mutant check runs, has no case that
+reaches them, so they stand as survivors there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 30
+
+   * - Mutant
+     - Change
+     - Effect at the ports
+     - Caught by, or reason
+   * - 24
+     - u_link1 counts as in the record before the target only while it holds, not while its tracker already
+       predicts the target (predicted_valid stuck at 0 in in_target)
+     - At a full holder, link 1 with the target's marker in storage but not yet in its head queue reads an
+       arrival of 0 and can be left out as the late side
+     - framing_tb "nine links spread over N words, link 0 N + 2 words ahead of the latest" at every depth. No
+       top-level bench case
+   * - 96
+     - u_link1 loads third_accept in the cycles in which it reads a word, not in those in which it holds
+     - A link that is not aligned compares the tag bit of another word than word 2 of its held record, and gives
+       up or keeps a held marker wrongly
+     - framing_tb held-tag cases at every depth. No top-level bench case
