@@ -192,7 +192,9 @@ foreach cell $leaves {
 }
 utl::info FLW 732 "eco: $split clock leaf buffers over 110 fF split in two"
 
-set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
+# probec_p_8 passes for a buffer, but its pins lie on met3 to met5, above the routing layers, and run 21's
+# first round stopped in the router's guide processing on one (u_history/wire5114, resized by repair_design)
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
 source [file join $::env(PROJECT_ROOT) flow scripts tie_padding.tcl]
 # slew and load first, after the diodes that detailed routing added
 repair_design -slew_margin 20 -cap_margin 20
