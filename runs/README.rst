@@ -49,6 +49,8 @@ Run Change                           Stage         WNS (ns)   TNS (ns)   Hold   
 20  (continued)                      global route  -0.009     -0.0       flow    0          -       not counted
 20  (continued)                      ECO (own ext) +0.107     0.0        +0.014  -          0       not counted
 20  (continued)                      signoff       +0.078     0.0        -0.001  0          0       894,642 um2
+21  leave-out by arrival (642ed70)   clock tree    -0.416     -4.1       flow    -          -       not counted
+21  (continued)                      global route  -0.144     -0.7       flow    0          -       not counted
 === ================================ ============= ========== ========== ======= ========== ======= ===============
 
 The signoff rows are signoff's own setup slack with extracted parasitics (run 09's utilization is signoff's,
@@ -104,6 +106,8 @@ Run  Record                            Outcome
 20   20_late_link_mend.rst             layout of b41917e (late-link mend) with the ECO fixes of run 19 and a probe-cell
                                        step (52a3a25): SIGNOFF FAIL on one hold endpoint at ff (-0.001 ns), every
                                        other check passing; own scripts pass but core_clk at ss (0.658 / 3.594 ns)
+21   21_leave_out_by_arrival.rst      layout of 642ed70 (leave-out by arrival): two stopped trials of earlier commits,
+                                       then the flow of b16edbb; its ECO stage was running at the time of writing
 ===  ================================  ==============================================================================
 
 CI runs

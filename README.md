@@ -11,65 +11,70 @@ clock. The specification is doc/spec.rst, and doc/integration.rst and doc/views.
 
 ## Targets
 
-Run 20 (runs/20_late_link_mend.rst) lays the block out from the RTL of commit `b41917e`, which carries the history-full
-status bit (status word 3 bit 30) and the framing repairs, with the flow of commit `52a3a25`. Its database was built
-by `make eco` in a build folder that held run 19; every stage ran again from synthesis. Its views, hold-buffer
-report and layout picture are committed (`ac91491`). A whole `signoff run --record` of it at `ac91491` ended in
-SIGNOFF FAIL: 29 checks passed, and slack failed on one hold endpoint at ff_n40C_1v95 by 0.001 ns (a scan path
-inside u_history/u_bank1, in both modes). So run 20 is not signed off, no release was made from it, and
-runs/signoff.csv still holds release 1.2's rows. Release 1.3 (run 18,
-an ECO on release 1.2) was never signed off. Release 1.2 is commit `b4a1e32`, run 17, signed off by
-`signoff run --record` and `--release` (SIGNOFF PASS). Earlier releases are in doc/release_notes.rst and every
-run in runs/README.rst. The figures of this README come from run 20's database and its sign-off run at commit `ac91491`, unless a row names another.
+The RTL at the head (commit `642ed70` and later) carries the framing voter's leave-out by arrival and the held-tag
+mend (runs/21_leave_out_by_arrival.rst). It is not laid out and signed off yet: run 21, its layout with the flow
+of commit `b16edbb`, was in its ECO stage when these figures were written, so the layout rows below are still run
+20's. Run 20 lays out the older RTL of `b41917e`, and its whole `signoff run --record` at `ac91491` ended in
+SIGNOFF FAIL on one hold endpoint at ff_n40C_1v95 (-0.001 ns), with 29 checks passing; its record rows were not
+committed. views/ and doc/hold_buffers.rst are run 20's, so they do not match the RTL at the head. Release 1.2 is
+commit `b4a1e32`, run 17, signed off by `signoff run --record` and `--release` (SIGNOFF PASS), and runs/signoff.csv
+holds its rows. Release 1.3 (run 18, an ECO on release 1.2) was never signed off. Earlier releases are in
+doc/release_notes.rst and every run in runs/README.rst. The RTL rows come from build/signoff/bench_main,
+`make link-test`, `make model` and `make reset-x` on `642ed70`, the layout rows from run 20's database and its sign-off run at `ac91491`.
 
-| Target | Limit | run 20 | release 1.2 (run 17) | Measured by |
-|---|---|---|---|---|
-| Run and commits | | run 20: RTL of `b41917e`, database of `52a3a25` | run 17 at `b4a1e32` | |
-| Setup, mode func, every corner | slack >= 0 | +0.078 ns at ss | +0.032 ns at ss | signoff |
-| Hold, modes func and shift, every corner | slack >= 0 | **-0.001 ns at ff**, 1 of 31,748 endpoints (u_history/u_bank1/read_data[8] to read_data[9]/SCD) | +0.041 ns at ff | signoff |
-| Setup, mode shift | slack >= 0 | +5.636 ns at ss | +7.107 ns at ss | signoff |
-| core_clk skew / insertion | 0.6 / 3.5 ns | **missed at ss: 0.658 / 3.594 ns**; tt 0.402 / 2.054, ff 0.272 / 1.375 | 0.572 / 3.486 ns at ss | `make clock-trees` |
-| rx_clk skew / insertion | 0.5 / 3.0 ns | at most 0.109 / 2.140 ns at ss | at most 0.105 / 2.089 ns at ss | `make clock-trees` |
-| Clock-pin slew at tt | 150 ps | 146.6 ps at worst | 147.8 ps | signoff |
-| Port skew, slew, capacitance, fanout, port buffers, parasitics | sign-off, Liberty and SDC limits | every item passes | passes | signoff |
-| Antenna, DRC, LVS, routing, equivalence, crossings | clean | clean (DRC without density, SRAMs as black boxes) | clean | signoff |
-| Die area | 6,119,000 to 6,132,000 um2 | 6,125,192 um2 (2,928.36 by 2,091.68 um) | the same | signoff goals |
-| Static IR drop, power | 2% per rail | 0.469% at 164.5 mW on the workload | 0.469% at 164.2 mW | signoff |
-| Placed WNS, ss, ideal clocks | -0.6 ns | **open** (-0.96 ns in run 08) | **open** | flow/scripts/placed_timing.tcl |
-| Utilization outside the keep-out | 46% within 2 points | 47.98% routed | 47.89% routed | `make check-floorplan` |
-| Hold-buffer area | under 8% of cell area | 1.89% (1,745 buffers, 16,582.2 um2) | 1.87% | doc/hold_buffers.rst |
-| Bench, coverage, mutants | 9 runs pass, 90% lines and branches; 85% of 30, 70% of 20 | 26 of 26 items, 97.8% lines, 97.9% branches, 29 of 30 and 17 of 20 | 24 of 24, 98.0%, 98.3%, 29 of 30, 18 of 20 | signoff |
-| Scan shift | every chain | 16 of 16 chains, 13,053 flops, routed netlist | 16 of 16 | `make scan-shift` |
-| No control output unknown after reset | l1_valid, l2_valid, ro_valid | 3 of 3 known | 3 of 3 | `make reset-x` |
-| Hand-off views | fast below slow, rebuilt views equal | 7,354 points on 1,222 tables pass, rebuilt 7 of 7 | pass | `make views`, signoff |
-| Framing unit bench | every case | **6 of 12** runs pass: framing_tb fails at every depth on the open faults F10 and F11 alone | | `make link-test` |
+| Target | Limit | RTL of `642ed70` | run 20 (RTL of `b41917e`) | release 1.2 (run 17) | Measured by |
+|---|---|---|---|---|---|
+| Bench, coverage, mutants | 9 runs pass, 90% lines and branches; 85% of 30, 70% of 20 | 26 of 26 items, 97.5% lines, 97.6% branches, 28 of 30 and 17 of 20 | 26 of 26, 97.8%, 97.9%, 29 of 30, 17 of 20 | 24 of 24, 98.0%, 98.3%, 29 of 30, 18 of 20 | signoff |
+| Framing unit bench | every case | 12 of 12 runs pass | 6 of 12 (F10, F11) | | `make link-test` |
+| Protocol models | every model of the default list | **alignment_queue fails** on F14 (second part of Q10); 8 of 9 pass | 6 of 6 of its list | | `make model` |
+| Setup, mode func, every corner | slack >= 0 | not laid out | +0.078 ns at ss | +0.032 ns at ss | signoff |
+| Hold, modes func and shift, every corner | slack >= 0 | not laid out | **-0.001 ns at ff**, 1 of 31,748 endpoints | +0.041 ns at ff | signoff |
+| Setup, mode shift | slack >= 0 | not laid out | +5.636 ns at ss | +7.107 ns at ss | signoff |
+| core_clk skew / insertion | 0.6 / 3.5 ns | not laid out | **missed at ss: 0.658 / 3.594 ns**; tt 0.402 / 2.054, ff 0.272 / 1.375 | 0.572 / 3.486 ns at ss | `make clock-trees` |
+| rx_clk skew / insertion | 0.5 / 3.0 ns | not laid out | at most 0.109 / 2.140 ns at ss | at most 0.105 / 2.089 ns at ss | `make clock-trees` |
+| Clock-pin slew at tt | 150 ps | not laid out | 146.6 ps at worst | 147.8 ps | signoff |
+| Port skew, slew, capacitance, fanout, port buffers, parasitics | sign-off, Liberty and SDC limits | not laid out | every item passes | passes | signoff |
+| Antenna, DRC, LVS, routing, equivalence, crossings | clean | not laid out | clean (DRC without density, SRAMs as black boxes) | clean | signoff |
+| Die area | 6,119,000 to 6,132,000 um2 | the same floorplan | 6,125,192 um2 (2,928.36 by 2,091.68 um) | the same | signoff goals |
+| Static IR drop, power | 2% per rail | not laid out | 0.469% at 164.5 mW on the workload | 0.469% at 164.2 mW | signoff |
+| Placed WNS, ss, ideal clocks | -0.6 ns | **open** | **open** (-0.96 ns in run 08) | **open** | flow/scripts/placed_timing.tcl |
+| Utilization outside the keep-out | 46% within 2 points | not laid out | 47.98% routed | 47.89% routed | `make check-floorplan` |
+| Hold-buffer area | under 8% of cell area | not laid out | 1.89% (1,745 buffers, 16,582.2 um2) | 1.87% | doc/hold_buffers.rst |
+| Scan shift | every chain | not laid out | 16 of 16 chains, 13,053 flops, routed netlist | 16 of 16 | `make scan-shift` |
+| No control output unknown after reset | l1_valid, l2_valid, ro_valid | 3 of 3 known | 3 of 3 known | 3 of 3 | `make reset-x` |
+| Hand-off views | fast below slow, rebuilt views equal | not laid out | 7,354 points on 1,222 tables pass, rebuilt 7 of 7 | pass | `make views`, signoff |
 
 ## What is closed and what is open
 
-Closed: the specification, the RTL of every unit, the reference model, the protocol models, the unit tests and the
-testbench, the constraints of both modes, and the flow from RTL to GDS with its ECO stage. The framing faults of
-the last review are mended in the RTL: one link LINK_FIFO_DEPTH - 1 to LINK_FIFO_DEPTH words behind nine others
-close together is now left out (F8), and a wrong tag two crossings ahead on the latest link no longer restarts
-the voter at depths 8 and 12 (F4, F9). The alignment models pass with the RTL's rules, so Q9 is closed. Run 19's
-sign-off faults (clock-pin slew at tt, slew at ss) have flow fixes, and run 20 was laid out with them: its sign-off passes clock-pin slew (146.6 ps) and slew. The
-scripts and patches of release 1.3's ECO lie in eco/release13, outside the build and CI.
+Closed: the specification, the RTL of every unit, the reference model, the unit tests and the testbench, the
+constraints of both modes, and the flow from RTL to GDS with its ECO stage. The framing faults of the last review
+are mended in the RTL: a full holder now records every link's arrival in half words, and the voter leaves out the
+smaller of the sides more than LINK_FIFO_DEPTH - 1.5 words from the other end, so links within the skew are no
+longer left out when the others are spread (F10, F11, and F13 from the alignment model). An aligned link keeps
+its record when a tag bit of the next record is corrupt (F12). Each has framing_tb cases that fail on the RTL
+before the mend, and the beyond-the-skew alignment models now pass (Q8 closed). The ECO stage now keeps hold at
+0.03 ns through its rounds, puts a delay cell in front of any endpoint still under that, keeps its core_clk tree
+edits below 3.40 ns at ss, and no longer takes probec_p_8, which stopped run 21's first ECO round in the router.
+The scripts and patches of release 1.3's ECO lie in eco/release13, outside the build and CI.
 
 Open:
-- Run 20 is not signed off: hold misses by 0.001 ns at ff on one scan path (u_history/u_bank1/read_data[8] to
-  read_data[9]/SCD, Q straight to SCD across two memory trunks), which the ECO's own extraction read at +0.014 ns.
-  A scripted hold-buffer step on the routed database, then a whole sign-off, is the next change (runs/20).
-- Framing faults F10 and F11 (doc/design_review.rst): with the nine in-skew links spread over 1.75 words or more
-  and one link beyond the absorbable skew, the voter's late side, taken from the high threshold, can leave the
-  earliest in-skew links out for good; at depth 12 a mirror case leaves the latest in-skew link out. Their
-  framing_tb cases fail, so `make link-test` passes 6 of 12. The beyond-the-skew alignment models fail on the
-  same mechanism (Q8, models chapter). No RTL fix exists yet.
-- core_clk at ss misses its targets in run 20 (0.658 ns skew, 3.594 ns insertion), after run 19 had missed
-  insertion by 3 ps. The latest sink is the leaf that the split now moves to its registers (runs/20).
-- The ECO session's dont_use list misses probec_*; flow/scripts/eco_masters.tcl swaps such a cell back after
-  the three rounds.
-- Control mutant 102 is now killed by a +test=framing case; 104, 105 and 110 survive the bench (doc/design_review.rst, Mutant survivors).
+- No layout of the RTL at the head is signed off. Run 21 (RTL `642ed70`, flow `b16edbb`) ended the tree step at
+  -0.416 ns and global routing at -0.144 ns of setup (u_voter/state[3], the vote's adder tree), with no overflow,
+  and was in its ECO stage at the time of writing. Its views, own-script figures and a whole sign-off are the next
+  step. Run 20's hold miss at ff and core_clk miss at ss are the faults that the ECO changes address; neither
+  change has been seen on a finished layout yet.
+- Framing fault F14 (doc/design_review.rst, second part of Q10 in the models chapter): a link at the legal skew
+  that gives up the record before the target in the hunt can read LINK_FIFO_DEPTH - 1.5 words behind through
+  one cycle of synchronizer delay and be left out. `make model` fails on alignment_queue for it. A candidate rule
+  passes every model and is not in the RTL. No framing_tb case, since the unit bench's synchronizers take a fixed
+  2 cycles.
+- A scratch sweep of 1,280 spread cases at depth 12 left the latest of nine links out in place of the link ahead of
+  them in 12 cases, where both sides hold one link and the two remaining spreads differ by half a word or less
+  (design review, open points).
+- Mutants 24 and 96 of the head's draw survive the top-level bench and are caught only by the framing unit bench;
+  104 and 105 survive as before (design review, Mutant survivors).
 - The placed WNS of the trial netlist stands in signoff/pending. The clock, budget and power tables of
-  doc/integration.rst are still run 15's. CI was not run locally on these commits.
+  doc/integration.rst are still run 15's.
 
 ## Building
 
@@ -82,7 +87,7 @@ builds the flow, the ECO stage and the hand-off views, and `make signoff` then j
 | `make ci` | the test command that .ci/run calls: sign-off's lock, design, bench, coverage and mutant checks, the four-state reset simulation, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check, scan shift on the placed netlist, and the bad-input cases of the hold-buffer and Liberty view checks |
 | `make place` | synthesis, floorplan, scan insertion and placement, a database per stage under build/flow |
 | `make cts`, `make route`, `make final` | clock tree, routing, GDS |
-| `make eco` | three repair rounds on the routed database (flow variant eco), which give the final database |
+| `make eco` | three repair rounds on the routed database (flow variant eco) and a last step that swaps probe cells and puts delay cells in front of endpoints under 0.03 ns of hold, which give the final database |
 | `make views` | the flow, then the hand-off views in build/handoff: GDS, netlist, LEF, Liberty and SPEF of each corner, both modes' SDC, the hold-buffer report and a checksum manifest |
 | `make handoff` | the hand-off views from the final results as they stand |
 | `make signoff` | the views, a whole `signoff run` of signoff/octant_concentrator.toml, and the project's own scripts on the final database |
