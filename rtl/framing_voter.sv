@@ -197,6 +197,7 @@ module framing_voter #(
   // late side on a tie. The late side is flagged as beyond the skew. Where no link is that far behind,
   // the full holders go as the early side.
   localparam int BEYOND = 2 * DEPTH - 3;
+  localparam int BEYOND_WIDE = BEYOND + 1;
   localparam int DECIDE_STEPS = 9;
 
   typedef logic [5:0] arrival_t;
@@ -267,6 +268,23 @@ module framing_voter #(
   arrival_t                without_late;
   arrival_t                without_early;
   logic                    take_late;
+  logic [9:0]              late_wide;
+  logic [9:0]              early_wide;
+  logic [9:0]              late_near;
+  logic [9:0]              early_near;
+  logic                    declining;
+  logic                    fallback_declined;
+
+  // sides a half word further apart first, which one cycle more of synchronizer delay on a link at the legal
+  // skew cannot reach
+  always_comb begin
+    for (int i = 0; i < 10; i++) begin
+      late_wide[i] = full_taking_part[i] && 7'(full_arrivals[6*i +: 6]) + 7'(BEYOND_WIDE) <= 7'(arrival_most);
+      early_wide[i] = full_taking_part[i] && 7'(full_arrivals[6*i +: 6]) >= 7'(arrival_least) + 7'(BEYOND_WIDE);
+      late_near[i] = full_taking_part[i] && 7'(full_arrivals[6*i +: 6]) + 7'(BEYOND) <= 7'(arrival_most);
+      early_near[i] = full_taking_part[i] && 7'(full_arrivals[6*i +: 6]) >= 7'(arrival_least) + 7'(BEYOND);
+    end
+  end
 
   assign deciding = full_step[DECIDE_STEPS-2:0] != '0;
 
@@ -294,6 +312,7 @@ module framing_voter #(
       without_late <= '0;
       without_early <= '0;
       take_late <= 1'b0;
+      declining <= 1'b0;
     end else begin
       most_three <= highest_three(for_highest(full_arrivals, full_taking_part));
       least_three <= lowest_three(for_lowest(full_arrivals, full_taking_part));
@@ -301,9 +320,20 @@ module framing_voter #(
       arrival_most <= highest_one(most_three);
       arrival_least <= lowest_one(least_three);
 
-      for (int i = 0; i < 10; i++) begin
-        beyond_late[i] <= full_taking_part[i] && 7'(full_arrivals[6*i +: 6]) + 7'(BEYOND) <= 7'(arrival_most);
-        beyond_early[i] <= full_taking_part[i] && 7'(full_arrivals[6*i +: 6]) >= 7'(arrival_least) + 7'(BEYOND);
+      // Sides found only at the nearer distance can be a link at the legal skew whose words crossed a cycle
+      // later, so the first such wait since every link was last good leaves out the full holders instead.
+      if ((late_wide | early_wide) != '0) begin
+        beyond_late <= late_wide;
+        beyond_early <= early_wide;
+        declining <= 1'b0;
+      end else if (fallback_declined) begin
+        beyond_late <= late_near;
+        beyond_early <= early_near;
+        declining <= 1'b0;
+      end else begin
+        beyond_late <= '0;
+        beyond_early <= '0;
+        declining <= (late_near | early_near) != '0;
       end
 
       late_count <= ones(beyond_late);
@@ -354,6 +384,7 @@ module framing_voter #(
       holders_majority <= 1'b0;
       holders_before <= '0;
       full_step <= '0;
+      fallback_declined <= 1'b0;
       full_taking_part <= '0;
       full_early <= '0;
       skew_error <= '0;
@@ -383,6 +414,9 @@ module framing_voter #(
             excluded <= '0;
           end
           if (full_step[DECIDE_STEPS-1]) begin
+            if (declining) begin
+              fallback_declined <= 1'b1;
+            end
             if (beyond_late == '0) begin
               left_out <= full_early;
               excluded <= excluded | full_early;
@@ -456,6 +490,9 @@ module framing_voter #(
             frame_tag <= frame_tag + 1'b1;
             participated <= participating;
             crossing_now <= crossing_now + 1'b1;
+            if (majority && (participating & ~link_good) == '0) begin
+              fallback_declined <= 1'b0;
+            end
             if (!majority) begin
               state <= HUNT;
               unframed <= 1'b1;
