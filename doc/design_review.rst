@@ -231,10 +231,10 @@ the RTL of commit bebb550. F8 and F9 were found on the RTL of commit 2412c53. Th
 9529e03 (the voter's full threshold at LINK_FIFO_DEPTH - 1, the late side below the high threshold, and the drop
 of a held marker whose own tag bits differ from its prediction) and b41917e (third_accept loaded under the
 synchronized pointer), with the framing tests of commit a373efd. F10 and F11 were found at commit 7cac17f, whose
-RTL is that of b41917e, and F12 on the same RTL. F13 was found by the alignment model on the RTL of 83a17e1. The fix of all four is the RTL of
-commits 902c1c3, 83a17e1 and 642ed70: a full holder records
-every link's arrival in half words, the voter leaves out the smaller of the sides beyond LINK_FIFO_DEPTH - 1.5
-words of the other end, and the held-tag drop applies only to a link that is not aligned. The framing_tb cases of
+RTL is that of b41917e, and F12 on the same RTL. F13 and F14 were found by the alignment model on the RTL of 83a17e1. The fix of all five is the
+RTL of commits 902c1c3, 83a17e1, 642ed70 and 5994b95: a full holder records
+every link's arrival in half words, the voter leaves out the smaller of the sides LINK_FIFO_DEPTH - 1 words or more
+from the other end (LINK_FIFO_DEPTH - 1.5 words where none is that far, from the second such wait on), and the held-tag drop applies only to a link that is not aligned. The framing_tb cases of
 F10 and F11 and those of commit 5139ed0, with the arrivals of the failing cases below, fail on the RTL of 5b016f7
 and pass on 642ed70 at depths 6, 8 and 12 in Verilator and Icarus (``make link-test``).
 
@@ -341,9 +341,9 @@ and pass on 642ed70 at depths 6, 8 and 12 in Verilator and Icarus (``make link-t
        scratch sweep of the unit bench shows it for even spreads of 1.75 words to LINK_FIFO_DEPTH - 2 words with
        link 0 1.25 to 1.9 words beyond the skew
      - serious
-     - The late side is every link that arrived LINK_FIFO_DEPTH - 1.5 words or more after the earliest, from the
-       arrivals that the full holder's cycle records, so links within the legal skew are never on it, and of the
-       two sides the smaller is left out (commits 902c1c3 and 83a17e1)
+     - The late side is every link that arrived LINK_FIFO_DEPTH - 1 words or more after the earliest (see F14 for
+       the nearer distance), from the arrivals that the full holder's cycle records, so links within the legal skew
+       are never on it, and of the two sides the smaller is left out (commits 902c1c3, 83a17e1 and 5994b95)
      - framing_tb case "nine links spread over 2 words, link 0 N.50 words behind the earliest" (5.50, 7.50 and
        11.50 at depths 6, 8 and 12), 4 rx clock phases, and "nine links spread over 1.95 words from link 7, link 9
        N.51 words after link 7", 8 phases (``make link-test``). On the RTL of 5b016f7 they fail at 4 of 4 and 7 of
@@ -358,8 +358,8 @@ and pass on 642ed70 at depths 6, 8 and 12 in Verilator and Icarus (``make link-t
        at depths 6 and 8, link 0 is left out and the nine are framed. A scratch sweep of the unit bench shows it
        at depth 12 for spreads of 9.5 and 10 words with link 0 1.75 to 2.1 words beyond the skew
      - serious
-     - as F10. The early side is every link that arrived LINK_FIFO_DEPTH - 1.5 words or more before the latest,
-       and here it is link 0 alone, while the late side holds links 8 and 9 (commits 902c1c3 and 83a17e1)
+     - as F10. The early side is every link that arrived as far before the latest, and here it is link 0 alone,
+       while the late side holds link 9 and can hold link 8 (commits 902c1c3, 83a17e1 and 5994b95)
      - framing_tb case "nine links spread over N words, link 0 N + 2 words ahead of the latest" at depths 6, 8
        and 12, 4 rx clock phases, and "link 9 12.08 words before link 3, the other nine spread over 9.81 words
        from 2.27 words after it" at depth 12, 8 phases (``make link-test``). On the RTL of 5b016f7 they fail at
@@ -402,11 +402,11 @@ and pass on 642ed70 at depths 6, 8 and 12 in Verilator and Icarus (``make link-t
        and link 2 is left out and flagged, and fails again with its restart spent. A link DEPTH - 1 words behind
        with the synchronizer delays the other way round reads the same
      - serious
-     - open. The RTL has no fix. A candidate rule (FALLBACK_REPEATED in the models chapter: the first such full
-       holder leaves out the full holders, and the leave-out by arrival acts only at the next) passes every model
-       of the default list with three links at DEPTH 4 and 5, and is not in the RTL
-     - ``make model`` (alignment_queue fails on it). No framing_tb case: the unit bench's synchronizers take a
-       fixed 2 cycles
+     - The sides are taken 2 DEPTH - 2 half words apart, and 2 DEPTH - 3 apart only where that finds no link and
+       not in the first such wait after a framed crossing in which every participating link was good, which
+       leaves out the full holders instead (commit 5994b95, the models' BEYOND_FALLBACK and FALLBACK_REPEATED)
+     - ``make model`` (alignment_queue). No framing_tb case: the unit bench's synchronizers take a fixed 2
+       cycles
 
 Open points of the framing repair:
 

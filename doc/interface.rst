@@ -155,9 +155,12 @@ After a core reset, and whenever the voter restarts, framing starts again as fol
    when its storage, as seen through the synchronized write pointer, holds LINK_FIFO_DEPTH - 1 words or more.
 4. A full holder ends the wait, and the start returns to step 1. In the cycle after the full holder's the block
    records each link's arrival, the words of the record before T and of T that its storage has received, to within half a
-   word. The late side of the wait is formed by the links that arrived LINK_FIFO_DEPTH - 1.5 words or more after
-   the earliest, the early side by those that arrived as far before the latest. A link within the legal skew of the
-   earliest link is never on the late side, and one within the legal skew of the latest never on the early side. In
+   word. The late side of the wait is formed by the links that arrived LINK_FIFO_DEPTH - 1 words or more after
+   the earliest, the early side by those that arrived as far before the latest. Where neither side holds a link,
+   they are formed at LINK_FIFO_DEPTH - 1.5 words, except in the first such wait after a framed crossing in which
+   every participating link was good, where both stay empty. A link within the legal skew of the earliest link is
+   never on the late side, and one within the legal skew of the latest never on the early side, also when one
+   synchronizer takes a cycle more. In
    the ninth cycle back in step 1 one side is left out, and no wait starts before. When the late side is empty, the full holders are left out
    and flagged (sync). Otherwise the smaller side is left out, and of two sides of equal size the one whose removal
    leaves the other links over the shorter spread, the late side when the spreads are equal too. A late side left out
@@ -235,9 +238,10 @@ cell count nearest 35,000 (see the size record in runs/), so a skew of 4 words i
 
 A link beyond that skew lies more than LINK_FIFO_DEPTH - 2 words after the earliest of the others or before the
 latest of them, so its distance from the others is the skew of all ten links. Such a link is left out of the start
-as one side of a wait (Start, step 4) when it lies LINK_FIFO_DEPTH - 1.5 words or more from the far end of the
-others, and between LINK_FIFO_DEPTH - 2 and LINK_FIFO_DEPTH - 1.5 words it is framed with them or left out,
-depending on the synchronizer phases. A link left out this way contributes to no framed crossing and is flagged sync
+as one side of a wait (Start, step 4) when it lies LINK_FIFO_DEPTH - 1 words or more from the far end of the
+others, at the latest in its second wait when it lies between LINK_FIFO_DEPTH - 1.5 and LINK_FIFO_DEPTH - 1 words,
+and between LINK_FIFO_DEPTH - 2 and LINK_FIFO_DEPTH - 1.5 words it is framed with them or left out, depending on
+the synchronizer phases. A link left out this way contributes to no framed crossing and is flagged sync
 at every one. A late link is left out as the late side of a wait, flagged overflow there, and is late in every
 crossing, so it requests its one restart. An early link is flagged overflow only when it reads a word written
 again. The others frame every crossing after at most two restarts and then carry no sync or overflow flag, although
@@ -247,11 +251,6 @@ from power-up and after the link falls behind in mid-run, with the nine in two g
 LINK_FIFO_DEPTH 6) and the link LINK_FIFO_DEPTH to LINK_FIFO_DEPTH + 3 words behind the earlier group, with the nine
 spread evenly over 2 words and the link LINK_FIFO_DEPTH - 0.5 words behind the earliest, and with the nine spread
 over the legal skew and the link LINK_FIFO_DEPTH words ahead of the latest.
-
-One case within the legal skew is an open fault of the RTL (design review, F14). When a link at the legal skew
-gives up the record before the target in the hunt and a full holder then ends the wait, a synchronizer that takes a
-cycle longer on that link can make it read LINK_FIFO_DEPTH - 1.5 words behind the earliest, and it can be left out
-as the late side, flagged sync and overflow, and stay out once its restart is spent.
 
 Voted bits
 ~~~~~~~~~~

@@ -325,10 +325,15 @@ register it at the same core edge, and every link writes one word per two core c
 the links' offset in half words rounded up or down, that is to within half a word.
 
 Over the next cycles the hunt forms two sides. The late side is every participating link whose arrival lies
-2 DEPTH - 3 half words or more (DEPTH - 1.5 words) below the highest, the early side every link as far above the
-lowest. A link within the legal skew of DEPTH - 2 words of the earliest link is therefore never on the late side,
-and one within it of the latest never on the early side. A link between DEPTH - 2 and DEPTH - 1.5 words from the
-other end can fall on either side or on none. When the late side is empty, no link lies that far behind, and the
+2 DEPTH - 2 half words or more (DEPTH - 1 words) below the highest, the early side every link as far above the
+lowest. A synchronizer can take one cycle more on a link's last word, which moves its arrival by half a word, so a
+link within the legal skew of DEPTH - 2 words of the earliest link is never on the late side, and one within it of
+the latest never on the early side. Where neither side holds a link at that distance, the sides are taken at
+2 DEPTH - 3 half words (DEPTH - 1.5 words). A link at the legal skew can reach that distance through a slow
+synchronizer, so the first such wait after a framed crossing in which every participating link was good leaves out
+the full holders instead (fallback_declined), and only the next one takes the nearer sides. A link beyond the skew
+is then left out at its second wait. A link between DEPTH - 2 and DEPTH - 1 words from the other end can fall on
+either side or on none. When the late side is empty, no link lies that far behind, and the
 full holders are left out with sync_error. Otherwise the smaller side is left out. Of two equal sides, the one whose removal leaves the other links' arrivals
 over fewer half words goes, and the late side on a tie. With one link beyond the skew, the other side holds at least
 the earliest or the latest of the others, so a side of one link against a side of two or more is the link beyond

@@ -191,8 +191,8 @@ module framing_voter #(
   // the target record. The hunt then leaves out one side, decided over a pipeline of eight cycles with
   // at most two comparisons in each, which keeps the decision off the paths of the state. The
   // arrivals are in half words, so two links compare to within half a word. The late side is every
-  // link more than DEPTH - 2 words (and a half) behind the earliest, the early side every link as far
-  // ahead of the latest. Either side alone can hold links within the legal skew of the others, so the
+  // link DEPTH - 1 words or more behind the earliest, the early side every link as far ahead of the
+  // latest, or where neither holds a link, half a word nearer (below). Either side alone can hold links within the legal skew of the others, so the
   // smaller side goes, and of two equal sides the one that leaves the others over fewer words, the
   // late side on a tie. The late side is flagged as beyond the skew. Where no link is that far behind,
   // the full holders go as the early side.

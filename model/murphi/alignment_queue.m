@@ -77,9 +77,9 @@ const
   -- when the late side is smaller than the full holders (FALLBACK_OUTNUMBERED), or only at the second such full
   -- holder since every link that is up was last good at one framed crossing (FALLBACK_REPEATED); a fallback not
   -- taken leaves out the full holders
-  BEYOND_FALLBACK: false;
+  BEYOND_FALLBACK: true;
   FALLBACK_OUTNUMBERED: false;
-  FALLBACK_REPEATED: false;
+  FALLBACK_REPEATED: true;
   -- the held-tag drop spares an aligned link, whose record is then delivered and checked; false drops it too
   ALIGNED_KEEPS: true;
 

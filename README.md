@@ -49,8 +49,9 @@ doc/release_notes.rst and every run in runs/README.rst. The RTL rows come from b
 Closed: the specification, the RTL of every unit, the reference model, the unit tests and the testbench, the
 constraints of both modes, and the flow from RTL to GDS with its ECO stage. The framing faults of the last review
 are mended in the RTL: a full holder now records every link's arrival in half words, and the voter leaves out the
-smaller of the sides more than LINK_FIFO_DEPTH - 1.5 words from the other end, so links within the skew are no
-longer left out when the others are spread (F10, F11, and F13 from the alignment model). An aligned link keeps
+smaller of the sides LINK_FIFO_DEPTH - 1 words or more from the other end (half a word nearer only where none is
+that far, and not in the first such wait), so links within the skew are no longer left out when the others are
+spread or a synchronizer is slow (F10, F11, and F13 and F14 from the alignment model). An aligned link keeps
 its record when a tag bit of the next record is corrupt (F12). Each has framing_tb cases that fail on the RTL
 before the mend, and the beyond-the-skew alignment models now pass (Q8 closed). The ECO stage now keeps hold at
 0.03 ns through its rounds, puts a delay cell in front of any endpoint still under that, keeps its core_clk tree
