@@ -14,9 +14,7 @@ as built, with the head queue of two words.
 
 The rules below marked as corrected differ from the protocol as first drafted. The specification and the RTL
 take the corrected rules, and each counterexample is listed as a directed test at the end of this document.
-The faults Q1 to Q9 found in the RTL's alignment rules and the first part of Q10 are corrected in the RTL. The
-second part of Q10, the threshold between the two sides of the leave-out by arrival, is open, and
-``alignment_queue`` fails on it.
+The faults Q1 to Q10 found in the RTL's alignment rules are corrected in the RTL.
 
 Running the models
 ------------------
@@ -28,15 +26,14 @@ which ``mk/model.mk`` writes into the build folder. ``ALIGNMENT_RULES`` sets con
 they check the rules of the RTL, and each rule constant set to false gives the rule before it (``ARRIVAL_LEFT_OUT``,
 ``ALIGNED_KEEPS``, ``NEARLY_FULL``, ``LOW_LATE``, ``HELD_TAG_DROP``, ``SIDE_LEFT_OUT``, ``AHEAD_DROP``,
 ``TARGET_AFTER``, ``ARM_FRAMED``, ``HOLDER_LIMIT``, ``FULL_FIRST``, ``TARGET_GUARD``, ``DROP_TEACHES``,
-``FAILURE_KEPT``, ``LATE_BEHIND``, ``FULL_LEFT_OUT`` and ``GIVEN_UP_ARRIVAL``, described with their faults below).
-``SIDE_LEFT_OUT`` and ``LOW_LATE`` take effect only with ``ARRIVAL_LEFT_OUT=false``. ``BEYOND_FALLBACK``,
-``FALLBACK_OUTNUMBERED`` and ``FALLBACK_REPEATED`` are candidate rules for the second part of Q10, which the RTL does
-not take and which are false by default. ``AHEAD_LIMIT`` sets the ahead limit (DEPTH/4 by default) and ``BEYOND``
+``FAILURE_KEPT``, ``LATE_BEHIND``, ``FULL_LEFT_OUT``, ``GIVEN_UP_ARRIVAL``, ``BEYOND_FALLBACK`` and
+``FALLBACK_REPEATED``, described with their faults below). ``SIDE_LEFT_OUT`` and ``LOW_LATE`` take effect only with
+``ARRIVAL_LEFT_OUT=false``, and ``FALLBACK_REPEATED`` only with ``BEYOND_FALLBACK``. ``FALLBACK_OUTNUMBERED`` is a
+candidate rule for the second part of Q10 that the RTL does not take, false by default. ``AHEAD_LIMIT`` sets the ahead limit (DEPTH/4 by default) and ``BEYOND``
 the distance between the two sides at a full holder (2·DEPTH-3 half words). ``alignment.m`` is not in the default
 list and runs with ``make model MODEL_NAMES=alignment``.
 
-The table gives the results with the rules of the RTL. ``alignment_queue`` fails on the second part of Q10, and the
-other models pass.
+The table gives the results with the rules of the RTL of commit 5994b95. Every model passes.
 
 .. list-table::
    :header-rows: 1
@@ -55,39 +52,39 @@ other models pass.
      - below 1 s
    * - ``alignment_queue``
      - 3 links, DEPTH 4, skew up to 2 words in range
-     - fails "link in range fails again after its restart" (second part of Q10) after 3,333,602 states
-     - 101 s
+     - pass, 4,933,730 states, 12,409,760 rules fired
+     - 166 s
    * - ``alignment_depth5``
      - 3 links, DEPTH 5, skew up to 3 words in range
-     - pass, 6,421,614 states, 16,003,872 rules fired
-     - 203 s
+     - pass, 6,598,509 states, 16,458,392 rules fired
+     - 215 s
    * - ``alignment_late``
      - 3 links, DEPTH 7, one link 5 words late
      - pass, 44,488 states, 102,268 rules fired
      - 1 s
    * - ``alignment_wrong_tag``
      - 3 links up from the start, DEPTH 5, skew up to 3 words, one record with a wrong tag after a lost marker
-     - pass, 1,842,661 states, 4,950,744 rules fired
-     - 64 s
+     - pass, 2,452,418 states, 6,585,660 rules fired
+     - 77 s
    * - ``alignment_corrupt_tag``
      - as ``alignment_wrong_tag``, the marker before the wrong tag kept
-     - pass, 2,074,689 states, 5,603,904 rules fired
-     - 72 s
+     - pass, 2,938,176 states, 7,939,164 rules fired
+     - 96 s
    * - ``alignment_beyond_late``
      - 3 links, DEPTH 5, one link 4 to 5.5 words late
-     - pass, 169,912 states, 439,392 rules fired
-     - 6 s
+     - pass, 414,816 states, 1,085,328 rules fired
+     - 13 s
    * - ``alignment_beyond_early``
      - 3 links, DEPTH 5, one link 4 to 5.5 words early
-     - pass, 254,434 states, 657,400 rules fired
-     - 9 s
+     - pass, 267,570 states, 691,928 rules fired
+     - 8 s
    * - ``alignment.m``
      - 3 links, DEPTH 4, one-word head register
      - pass, 3,167,152 states, 25,930,848 rules fired
      - 103 s
 
-``make model`` with the default list takes 9 min 0 s, generation and compilation included, while other jobs shared the
-machine, and fails on ``alignment_queue``. ``alignment_depth5`` comes closest to the limit of 300 s. In another run at
+``make model`` with the default list took about 11 minutes, generation and compilation included, while the top-level
+bench and the unit bench shared the machine. ``alignment_depth5`` comes closest to the limit of 300 s. In another run at
 a load average of 18 to 27 on 15 cores it took 260 s, with the same states. ``alignment.m`` is outside the default
 list and was not run for this table, so its row gives an earlier result.
 
@@ -619,8 +616,8 @@ threshold at DEPTH-1 a holder can be full in such a start, which has no recorded
 two rules are therefore needed together with the first leave-out of Q8. With the rule of Q8, ``alignment_beyond_late``
 fails its framing bound when ``NEARLY_FULL`` is false, so that rule is still needed.
 
-Q10. The leave-out by arrival of Q8 can take a link within the skew. The fault has two parts. The first is corrected
-in the RTL and the second is open.
+Q10. The leave-out by arrival of Q8 can take a link within the skew. The fault has two parts, and both are corrected
+in the RTL.
 
 In the first part a link that gives up the record before the target reads an arrival of 0. In ``alignment_queue``
 links 0 and 1 arrive 0 and 2 core cycles apart, and link 2 comes up during a target wait 4 core cycles after link 0,
@@ -655,7 +652,8 @@ no comparison of arrivals at a full holder tells them apart, and that distance m
 and 1, reads 13 half words against their 20, is on neither side, and the full holders, links 0 and 1, are left out
 wait after wait.
 
-Three candidate rules were run as model constants on top of the rules of the RTL, which takes none of them.
+Three candidate rules were run as model constants on the rules of commit 642ed70. The RTL takes the third
+(commit 5994b95), and the table's last column is its result.
 
 .. list-table::
    :header-rows: 1
@@ -703,14 +701,17 @@ at a time. Link 1 is full first with link 2 at 11 against 18 half words, a late 
 so link 1 is left out, and in the next wait the same happens to link 0. Link 2 then starts alone, and the pattern
 repeats every 56 core cycles.
 
-``FALLBACK_REPEATED`` instead takes the second step only at the second full holder at which it finds a link, counted
+Corrected rule (``BEYOND_FALLBACK`` with ``FALLBACK_REPEATED``), taken by the RTL. ``FALLBACK_REPEATED`` takes the
+second step only at the second full holder at which it finds a link, counted
 from the last framed crossing at which every link that is up was good, and leaves out the full holders at the first.
 It rests on the two counterexamples above. A link within the skew that is left out as a full holder rejoins, and
 the links can all be good before the next such full holder. A link beyond the skew keeps them from all being good, so
 that the next full holder leaves it out. With this rule every model of the default list passes (``flush.m`` and
-``link_reset.m`` do not contain it). In the RTL it would need a second set of side comparisons in the leave-out
-pipeline and one flag. It was checked with 3 links at DEPTH 4 and 5 only, so ten links spread over the skew, which can
-become full holders one at a time, are not covered, and neither are DEPTH 6 to 12.
+``link_reset.m`` do not contain it). The RTL clears the flag at a framed crossing in which every participating link
+was good, so a masked link does not keep it set, which the model, without masks, does not need to tell apart. The
+rule was checked with 3 links at DEPTH 4 and 5 only, so ten links spread over the skew, which can become full
+holders one at a time, are not covered by the models, and neither are DEPTH 6 to 12. The framing unit testbench
+covers ten links at DEPTH 6, 8 and 12 with a fixed synchronizer delay.
 
 Directed tests
 --------------
