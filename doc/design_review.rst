@@ -405,8 +405,9 @@ and pass on 642ed70 at depths 6, 8 and 12 in Verilator and Icarus (``make link-t
      - The sides are taken 2 DEPTH - 2 half words apart, and 2 DEPTH - 3 apart only where that finds no link and
        not in the first such wait after a framed crossing in which every participating link was good, which
        leaves out the full holders instead (commit 5994b95, the models' BEYOND_FALLBACK and FALLBACK_REPEATED)
-     - ``make model`` (alignment_queue). No framing_tb case: the unit bench's synchronizers take a fixed 2
-       cycles
+     - ``make model`` (alignment_queue passes with the rule, 4,933,730 states, and fails without
+       FALLBACK_REPEATED after 3,416,693). No framing_tb case: the unit bench's synchronizers take a fixed 2 cycles.
+       The framing_tb cases and the scratch sweep below were run again on 5994b95 with the same results
 
 Open points of the framing repair:
 
@@ -431,7 +432,7 @@ Open points of the framing repair:
   LINK_FIFO_DEPTH - 2 and LINK_FIFO_DEPTH - 0.52 words behind nine close together, and one link ahead of nine
   close together, were checked on the RTL of b41917e only by a scratch sweep of the unit bench (quarter-word steps
   up to LINK_FIFO_DEPTH + 3 words, 8 rx clock phases, depths 6, 8 and 12), which was not repeated on 83a17e1.
-- On the RTL of 83a17e1 a scratch sweep of the unit bench in Verilator placed the nine spread evenly over 0.5 to
+- On the RTL of 83a17e1, and again on 642ed70 and 5994b95, a scratch sweep of the unit bench in Verilator placed the nine spread evenly over 0.5 to
   LINK_FIFO_DEPTH - 2 words in half-word steps and link 0 0.25 to 2 words beyond the skew in quarter-word steps,
   behind or ahead of them, at 4 rx clock phases (512, 768 and 1,280 cases at depths 6, 8 and 12). Every case at
   depths 6 and 8 passed, and so did every case with link 0 behind. At depth 12, 12 cases failed, all with the nine
