@@ -27,10 +27,15 @@ one cycle)
 A link discarding the rest of a record     That record counts as the record before the target (642ed70). Design
 given up outside the run read an arrival   review F13, first part of Q10 in the models chapter
 of 0
+One synchronizer cycle more on a link at   Sides are taken DEPTH - 1 words apart, and DEPTH - 1.5 words apart only
+the legal skew read it DEPTH - 1.5 words   where that finds no link and not in the first such wait since every
+behind the full holder                     participating link was good (5994b95). Design review F14, second part
+                                           of Q10
 =========================================  =========================================================================
 
 The first layout of 902c1c3 was stopped after its clock tree on the setup miss, and a second, of 83a17e1, after
-its clock tree when the alignment model found F13 (its tree step had met setup at +0.013 ns).
+its clock tree when the alignment model found F13 (its tree step had met setup at +0.013 ns). The layout below is
+of 642ed70, before F14's repair.
 
 Tests
 -----
@@ -59,10 +64,12 @@ words and link 0 0.25 to 2 words beyond the skew, behind or ahead, at 4 rx clock
 cases failed at depths 6 and 8, and 12 of 1,280 at depth 12, all with link 0 ahead and both sides holding one link
 (design review, open points of the framing repair).
 
-The alignment models were brought to the new rules (commits 679ebe6, c7325aa). The beyond-the-skew models pass and
-join the default list, so Q8 is closed. ``alignment_queue`` fails on the second part of Q10 (design review, F14): a
-link at the legal skew whose words take one synchronizer cycle longer than the full holder's reads at the side
-threshold and is left out. A candidate rule passes every model and is not in the RTL.
+The alignment models were brought to the new rules (commits 679ebe6, c7325aa, 2a02797). The beyond-the-skew models
+pass and join the default list, so Q8 is closed. On 642ed70's rules ``alignment_queue`` failed on the second part of
+Q10 (design review, F14): a link at the legal skew whose words take one synchronizer cycle longer than the full
+holder's read at the side threshold and was left out. With the rule of 5994b95 every model of the default list
+passes (alignment_queue 4,933,730 states in 166 s). framing_tb and the scratch sweep give the same results on
+5994b95 as on 642ed70.
 
 The top-level bench on 642ed70 (``signoff run --only lock,design,bench,coverage,mutants``, build/signoff/bench_main)
 passed 26 of 26 items, with 97.5% of lines, 97.6% of branches, and mutants at 28 of 30 and 17 of 20 in control.
@@ -90,7 +97,8 @@ of the round's database did too, so neither the new tree split nor the kept guid
 names probec_* (b16edbb), and ``make eco`` was started again at 03:12; its first round passed the guide processing.
 The round's repair before the reroute read +0.066 ns of setup and +0.031 ns of hold on its own extraction.
 
-At the time of writing the ECO stage was still running, so the views, the project's own scripts and the sign-off
-of run 21 are not here. The ECO changes of this run (the copy of a split tree driver beside it, a 3.40 ns ceiling
+The rerun of the first round was stopped in its detailed routing when the alignment model's F14 changed the voter
+again (5994b95), since its database no longer matched the RTL. So run 21 has no final database, views, own-script
+figures or sign-off, and the next run lays out the head with the flow of b16edbb. The ECO changes of this run (the copy of a split tree driver beside it, a 3.40 ns ceiling
 and a 0.48 ns mark for the early-branch step, hold kept at 0.03 ns in round 3 and delay cells for endpoints still
 under it in the last step) were tested only on run 20's databases, as their commit messages say.

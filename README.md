@@ -11,22 +11,23 @@ clock. The specification is doc/spec.rst, and doc/integration.rst and doc/views.
 
 ## Targets
 
-The RTL at the head (commit `642ed70` and later) carries the framing voter's leave-out by arrival and the held-tag
-mend (runs/21_leave_out_by_arrival.rst). It is not laid out and signed off yet: run 21, its layout with the flow
-of commit `b16edbb`, was in its ECO stage when these figures were written, so the layout rows below are still run
-20's. Run 20 lays out the older RTL of `b41917e`, and its whole `signoff run --record` at `ac91491` ended in
-SIGNOFF FAIL on one hold endpoint at ff_n40C_1v95 (-0.001 ns), with 29 checks passing; its record rows were not
-committed. views/ and doc/hold_buffers.rst are run 20's, so they do not match the RTL at the head. Release 1.2 is
-commit `b4a1e32`, run 17, signed off by `signoff run --record` and `--release` (SIGNOFF PASS), and runs/signoff.csv
-holds its rows. Release 1.3 (run 18, an ECO on release 1.2) was never signed off. Earlier releases are in
-doc/release_notes.rst and every run in runs/README.rst. The RTL rows come from build/signoff/bench_main,
-`make link-test`, `make model` and `make reset-x` on `642ed70`, the layout rows from run 20's database and its sign-off run at `ac91491`.
+The RTL at the head (commit `5994b95` and later) carries the framing voter's leave-out by arrival and the held-tag
+mend (runs/21_leave_out_by_arrival.rst). It is not laid out and signed off: run 21 laid out `642ed70` as far as the
+first ECO round with the flow of `b16edbb`, and was stopped when the alignment model's last fault (F14) changed the
+voter again. The layout rows below are therefore still run 20's, which lays out the older RTL of `b41917e` and whose
+whole `signoff run --record` at `ac91491` ended in SIGNOFF FAIL on one hold endpoint at ff_n40C_1v95 (-0.001 ns),
+with 29 checks passing; its record rows were not committed. views/ and doc/hold_buffers.rst are run 20's, so they
+do not match the RTL at the head. Release 1.2 is commit `b4a1e32`, run 17, signed off by `signoff run --record` and
+`--release` (SIGNOFF PASS), and runs/signoff.csv holds its rows. Release 1.3 (run 18, an ECO on release 1.2) was
+never signed off. Earlier releases are in doc/release_notes.rst and every run in runs/README.rst. The RTL rows come
+from build/signoff/bench_main, `make link-test`, `make model` and `make reset-x` on `5994b95`, and the layout rows
+from run 20's database and its sign-off run at `ac91491`.
 
-| Target | Limit | RTL of `642ed70` | run 20 (RTL of `b41917e`) | release 1.2 (run 17) | Measured by |
+| Target | Limit | RTL of `5994b95` | run 20 (RTL of `b41917e`) | release 1.2 (run 17) | Measured by |
 |---|---|---|---|---|---|
 | Bench, coverage, mutants | 9 runs pass, 90% lines and branches; 85% of 30, 70% of 20 | 26 of 26 items, 97.5% lines, 97.6% branches, 28 of 30 and 17 of 20 | 26 of 26, 97.8%, 97.9%, 29 of 30, 17 of 20 | 24 of 24, 98.0%, 98.3%, 29 of 30, 18 of 20 | signoff |
 | Framing unit bench | every case | 12 of 12 runs pass | 6 of 12 (F10, F11) | | `make link-test` |
-| Protocol models | every model of the default list | **alignment_queue fails** on F14 (second part of Q10); 8 of 9 pass | 6 of 6 of its list | | `make model` |
+| Protocol models | every model of the default list | 9 of 9 pass | 6 of 6 of its list | | `make model` |
 | Setup, mode func, every corner | slack >= 0 | not laid out | +0.078 ns at ss | +0.032 ns at ss | signoff |
 | Hold, modes func and shift, every corner | slack >= 0 | not laid out | **-0.001 ns at ff**, 1 of 31,748 endpoints | +0.041 ns at ff | signoff |
 | Setup, mode shift | slack >= 0 | not laid out | +5.636 ns at ss | +7.107 ns at ss | signoff |
@@ -52,23 +53,22 @@ are mended in the RTL: a full holder now records every link's arrival in half wo
 smaller of the sides LINK_FIFO_DEPTH - 1 words or more from the other end (half a word nearer only where none is
 that far, and not in the first such wait), so links within the skew are no longer left out when the others are
 spread or a synchronizer is slow (F10, F11, and F13 and F14 from the alignment model). An aligned link keeps
-its record when a tag bit of the next record is corrupt (F12). Each has framing_tb cases that fail on the RTL
-before the mend, and the beyond-the-skew alignment models now pass (Q8 closed). The ECO stage now keeps hold at
+its record when a tag bit of the next record is corrupt (F12). F10 to F13 have framing_tb cases that fail on the
+RTL before the mend, and every alignment model of the default list passes, the beyond-the-skew models included
+(Q8 and Q10 closed). The ECO stage now keeps hold at
 0.03 ns through its rounds, puts a delay cell in front of any endpoint still under that, keeps its core_clk tree
 edits below 3.40 ns at ss, and no longer takes probec_p_8, which stopped run 21's first ECO round in the router.
 The scripts and patches of release 1.3's ECO lie in eco/release13, outside the build and CI.
 
 Open:
-- No layout of the RTL at the head is signed off. Run 21 (RTL `642ed70`, flow `b16edbb`) ended the tree step at
-  -0.416 ns and global routing at -0.144 ns of setup (u_voter/state[3], the vote's adder tree), with no overflow,
-  and was in its ECO stage at the time of writing. Its views, own-script figures and a whole sign-off are the next
-  step. Run 20's hold miss at ff and core_clk miss at ss are the faults that the ECO changes address; neither
-  change has been seen on a finished layout yet.
-- Framing fault F14 (doc/design_review.rst, second part of Q10 in the models chapter): a link at the legal skew
-  that gives up the record before the target in the hunt can read LINK_FIFO_DEPTH - 1.5 words behind through
-  one cycle of synchronizer delay and be left out. `make model` fails on alignment_queue for it. A candidate rule
-  passes every model and is not in the RTL. No framing_tb case, since the unit bench's synchronizers take a fixed
-  2 cycles.
+- No layout of the RTL at the head is signed off, and none is finished. Run 21's layout of `642ed70` ended its tree
+  step at -0.416 ns and global routing at -0.144 ns of setup (u_voter/state[3], through the participating count's
+  adder tree to the vote), with no overflow, and its first ECO round stopped in the router on a probec_p_8, which
+  the ECO no longer takes (`b16edbb`). `make eco` from the synthesis of the head, `make handoff`, the views and a
+  whole sign-off are the next step. The ECO's hold and core_clk changes, which answer run 20's misses, have not
+  been seen on a finished layout.
+- F14 is mended by a rule that the models check with three links at DEPTH 4 and 5; no framing_tb case reaches it,
+  since the unit bench's synchronizers take a fixed 2 cycles.
 - A scratch sweep of 1,280 spread cases at depth 12 left the latest of nine links out in place of the link ahead of
   them in 12 cases, where both sides hold one link and the two remaining spreads differ by half a word or less
   (design review, open points).
