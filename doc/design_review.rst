@@ -559,8 +559,9 @@ difference at the voter's outputs for 102 and 105, and for 104 only a start one 
        cycle, so its value in the hunt is never read
      - Equivalent (Specification, Framing voter)
 
-The mutant check on the RTL of 642ed70 (``signoff run --only bench,coverage,mutants``, build/signoff/bench_main)
-passes at 28 of 30 and 17 of 20 in control, with five survivors, numbered below as in that draw. 104 and 105 are the
+The mutant check on the RTL of 642ed70 and again on 5994b95 (``signoff run --only bench,coverage,mutants``,
+build/signoff/bench_main) passes at 28 of 30 and 17 of 20 in control, with the same five survivors, numbered below as
+in that draw. 104 and 105 are the
 changes of the same numbers above, and 22 that of the first table. 24 and 96 were put by hand into the link front
 end of copies of the RTL, so into every link and not link 1 alone, and run in the framing unit testbench at depths 6, 8 and 12 in Verilator, which fails on each (17, 17 and 40
 failing lines for 24, 11, 17 and 20 for 96). The top-level bench, which the mutant check runs, has no case that

@@ -40,11 +40,11 @@ of 642ed70, before F14's repair.
 Tests
 -----
 
-The cases below are in tests/link/framing_tb.sv (commits 5139ed0 and 67b860f). ``make link-test`` on 642ed70
-passes 12 of 12 (link_tb and framing_tb at depths 6, 8 and 12 in Verilator and Icarus).
+The cases below are in tests/link/framing_tb.sv (commits 5139ed0 and 67b860f). ``make link-test`` on 642ed70 and
+on 5994b95 passes 12 of 12 (link_tb and framing_tb at depths 6, 8 and 12 in Verilator and Icarus).
 
 ===========================================================  ==============================  ==========================
-Case                                                         5b016f7 or 93fb3f8              642ed70
+Case                                                         5b016f7 or 93fb3f8              642ed70 and 5994b95
 ===========================================================  ==============================  ==========================
 nine links spread over 1.95 words from link 7, link 9        fails 7 of 8 phases at each     pass
 DEPTH - 0.49 words after link 7                              depth
@@ -71,8 +71,9 @@ holder's read at the side threshold and was left out. With the rule of 5994b95 e
 passes (alignment_queue 4,933,730 states in 166 s). framing_tb and the scratch sweep give the same results on
 5994b95 as on 642ed70.
 
-The top-level bench on 642ed70 (``signoff run --only lock,design,bench,coverage,mutants``, build/signoff/bench_main)
-passed 26 of 26 items, with 97.5% of lines, 97.6% of branches, and mutants at 28 of 30 and 17 of 20 in control.
+The top-level bench (``signoff run --only lock,design,bench,coverage,mutants``, build/signoff/bench_main) passed 26
+of 26 items on 642ed70, with 97.5% of lines, 97.6% of branches, and mutants at 28 of 30 and 17 of 20 in control, and
+26 of 26 on 5994b95, with 96.9% of lines, 97.2% of branches, and the same mutant figures and survivors.
 
 Flow
 ----

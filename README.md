@@ -25,7 +25,7 @@ from run 20's database and its sign-off run at `ac91491`.
 
 | Target | Limit | RTL of `5994b95` | run 20 (RTL of `b41917e`) | release 1.2 (run 17) | Measured by |
 |---|---|---|---|---|---|
-| Bench, coverage, mutants | 9 runs pass, 90% lines and branches; 85% of 30, 70% of 20 | 26 of 26 items, 97.5% lines, 97.6% branches, 28 of 30 and 17 of 20 | 26 of 26, 97.8%, 97.9%, 29 of 30, 17 of 20 | 24 of 24, 98.0%, 98.3%, 29 of 30, 18 of 20 | signoff |
+| Bench, coverage, mutants | 9 runs pass, 90% lines and branches; 85% of 30, 70% of 20 | 26 of 26 items, 96.9% lines, 97.2% branches, 28 of 30 and 17 of 20 | 26 of 26, 97.8%, 97.9%, 29 of 30, 17 of 20 | 24 of 24, 98.0%, 98.3%, 29 of 30, 18 of 20 | signoff |
 | Framing unit bench | every case | 12 of 12 runs pass | 6 of 12 (F10, F11) | | `make link-test` |
 | Protocol models | every model of the default list | 9 of 9 pass | 6 of 6 of its list | | `make model` |
 | Setup, mode func, every corner | slack >= 0 | not laid out | +0.078 ns at ss | +0.032 ns at ss | signoff |
