@@ -154,18 +154,17 @@ After a core reset, and whenever the voter restarts, framing starts again as fol
    before is withdrawn when a holder is full in it, so step 4 applies instead. For the voter a holder is full
    when its storage, as seen through the synchronized write pointer, holds LINK_FIFO_DEPTH - 1 words or more.
 4. A full holder ends the wait, and the start returns to step 1. In the cycle after the full holder's the block
-   records each link's arrival, the words of the record before T and of T that its storage has received, to within half a
-   word. The late side of the wait is formed by the links that arrived LINK_FIFO_DEPTH - 1 words or more after
-   the earliest, the early side by those that arrived as far before the latest. Where neither side holds a link,
-   they are formed at LINK_FIFO_DEPTH - 1.5 words, except in the first such wait after a framed crossing in which
-   every participating link was good, where both stay empty. A link within the legal skew of the earliest link is
-   never on the late side, and one within the legal skew of the latest never on the early side, also when one
-   synchronizer takes a cycle more. In
-   the ninth cycle back in step 1 one side is left out, and no wait starts before. When the late side is empty, the full holders are left out
-   and flagged (sync). Otherwise the smaller side is left out, and of two sides of equal size the one whose removal
-   leaves the other links over the shorter spread, the late side when the spreads are equal too. A late side left out
-   is flagged sync and overflow, an early side sync. Full holders that are not left out give up T in step 1 and can
-   read stale words there.
+   records each link's arrival, the words of the record before T and of T that its storage has received, to within
+   half a word. The late side of the wait is formed by the links that arrived LINK_FIFO_DEPTH - 1 words or more
+   after the earliest, the early side by those that arrived as far before the latest. Where neither side holds a
+   link, they are formed at LINK_FIFO_DEPTH - 1.5 words, except in the first such wait after a framed crossing in
+   which every participating link was good, where both stay empty. A link within the legal skew of the earliest link
+   is never on the late side, and one within the legal skew of the latest never on the early side, also when one
+   synchronizer takes a cycle more. In the ninth cycle back in step 1 one side is left out, and no wait starts
+   before. When the late side is empty, the full holders are left out and flagged (sync). Otherwise the smaller side
+   is left out, and of two sides of equal size the one whose removal leaves the other links over the shorter spread,
+   the late side when the spreads are equal too. A late side left out is flagged sync and overflow, an early side
+   sync. Full holders that are not left out give up T in step 1 and can read stale words there.
 5. When 32 core cycles pass since T was chosen or since a link last began to hold it, without a full holder, the
    wait ends as well. When the holders of T are a majority of the participating links, the links not holding T are
    left out and flagged (sync), and T + 1 is the target. Otherwise the start returns to step 1 without the links
