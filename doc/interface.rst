@@ -236,20 +236,19 @@ framing chapter of the specification. LINK_FIFO_DEPTH is 6 in this block, the le
 cell count nearest 35,000 (see the size record in runs/), so a skew of 4 words is absorbed.
 
 A link beyond that skew lies more than LINK_FIFO_DEPTH - 2 words after the earliest of the others or before the
-latest of them, so its distance from the others is the skew of all ten links. Such a link is left out of the start
-as one side of a wait (Start, step 4) when it lies LINK_FIFO_DEPTH - 1 words or more from the far end of the
-others, at the latest in its second wait when it lies between LINK_FIFO_DEPTH - 1.5 and LINK_FIFO_DEPTH - 1 words,
-and between LINK_FIFO_DEPTH - 2 and LINK_FIFO_DEPTH - 1.5 words it is framed with them or left out, depending on
-the synchronizer phases. A link left out this way contributes to no framed crossing and is flagged sync
-at every one. A late link is left out as the late side of a wait, flagged overflow there, and is late in every
-crossing, so it requests its one restart. An early link is flagged overflow only when it reads a word written
-again. The others frame every crossing after at most two restarts and then carry no sync or overflow flag, although
-some of them can be flagged while the start settles. The testbench checks this at LINK_FIFO_DEPTH 6, 8 and 12 with
-one link behind nine others within 0.3 word, at skews from LINK_FIFO_DEPTH - 0.52 to LINK_FIFO_DEPTH + 3.15 words,
-from power-up and after the link falls behind in mid-run, with the nine in two groups up to 4 words apart (3.5 at
-LINK_FIFO_DEPTH 6) and the link LINK_FIFO_DEPTH to LINK_FIFO_DEPTH + 3 words behind the earlier group, with the nine
-spread evenly over 2 words and the link LINK_FIFO_DEPTH - 0.5 words behind the earliest, and with the nine spread
-over the legal skew and the link LINK_FIFO_DEPTH words ahead of the latest.
+latest of them, so its distance from the others is the skew of all ten links. Such a link is framed with the others
+when their storage holds its words, or else left out of the start as one side of a wait (Start, step 4), depending
+on its distance and the synchronizer phases; one left out takes part again from the start. While it is left out it
+contributes to no framed crossing and is flagged sync at every one. A late link that is left out is so as the late
+side of a wait, flagged overflow there, and is late in every crossing, so it requests its one restart. An early
+link is flagged overflow only when it reads a word written again. The others frame every crossing after at most two
+restarts and then carry no sync or overflow flag, although some of them can be flagged while the start settles. The
+testbench checks this at LINK_FIFO_DEPTH 6, 8 and 12 with one link behind nine others within 0.3 word, at skews
+from LINK_FIFO_DEPTH - 0.52 to LINK_FIFO_DEPTH + 3.15 words, from power-up and after the link falls behind in
+mid-run, with the nine in two groups up to 4 words apart (3.5 at LINK_FIFO_DEPTH 6) and the link LINK_FIFO_DEPTH to
+LINK_FIFO_DEPTH + 3 words behind the earlier group, with the nine spread evenly over 2 words and the link
+LINK_FIFO_DEPTH - 0.5 words behind the earliest, and with the nine spread over the legal skew and the link
+LINK_FIFO_DEPTH words ahead of the latest.
 
 Voted bits
 ~~~~~~~~~~

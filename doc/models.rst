@@ -801,4 +801,4 @@ LINK_FIFO_DEPTH, 6 in the RTL, and skews are arrival differences between links i
 #. Link at the legal skew behind a full holder (second part of Q10), not in the testbench. Start with link 9 DEPTH-2
    words after link 0, with the rx clock phases placed so that link 0's words are seen after 2 core cycles and link
    9's after 3, and let link 9 hold the marker of the record before the target in a hunt, as in the previous test,
-   until link 0 becomes a full holder. Link 9 must not be left out or flagged. The rules of the RTL leave it out.
+   until link 0 becomes a full holder. Link 9 must not be left out or flagged.

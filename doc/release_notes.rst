@@ -15,13 +15,13 @@ Release  Commit   Run  Database
 After release 1.3
 -----------------
 
-The RTL now carries the history-full bit of release 1.3 and the framing repairs (commits 34cb7bf to 642ed70), and
+The RTL now carries the history-full bit of release 1.3 and the framing repairs (commits 34cb7bf to 5994b95), and
 the block is laid out from it, so release 1.3's ECO files lie in eco/release13 outside the build. Runs 19 and 20
 laid out earlier states of it (runs/19_framing_repair.rst, runs/20_late_link_mend.rst), and neither is signed off:
 run 19 failed clock-pin slew at tt and slew at ss, and run 20 failed hold at ff_n40C_1v95 by 0.001 ns on one scan
 path. Since run 20 the framing voter leaves out the side of a target wait beyond the skew by each link's arrival,
-and an aligned link keeps its record when a tag bit of the next one is corrupt (design review, F10 to F13; F14 is
-open). Run 21 lays out that RTL (runs/21_leave_out_by_arrival.rst) and was not finished when this was written. No
+and an aligned link keeps its record when a tag bit of the next one is corrupt (design review, F10 to
+F14). Run 21 lays out that RTL (runs/21_leave_out_by_arrival.rst) and was not finished when this was written. No
 release has been made since 1.2, and views/ still holds run 20's views.
 
 Release 1.3

@@ -325,28 +325,29 @@ rest of the record. The count is doubled, plus 1 when it did not step in the cyc
 The links register it at the same core edge, and every link writes one word per two core cycles, so two arrivals
 differ by the links' offset in half words rounded up or down, that is to within half a word.
 
-Over the next cycles the hunt forms two sides. The late side is every participating link whose arrival lies
-2 DEPTH - 2 half words or more (DEPTH - 1 words) below the highest, the early side every link as far above the
+Over the next cycles the hunt forms two sides. The late side is every participating link whose arrival lies 2
+DEPTH - 2 half words or more (DEPTH - 1 words) below the highest, the early side every link as far above the
 lowest. A synchronizer can take one cycle more on a link's last word, which moves its arrival by half a word, so a
 link within the legal skew of DEPTH - 2 words of the earliest link is never on the late side, and one within it of
-the latest never on the early side. Where neither side holds a link at that distance, the sides are taken at
-2 DEPTH - 3 half words (DEPTH - 1.5 words). A link at the legal skew can reach that distance through a slow
+the latest never on the early side. Where neither side holds a link at that distance, the sides are taken at 2
+DEPTH - 3 half words (DEPTH - 1.5 words). A link at the legal skew can reach that distance through a slow
 synchronizer, so the first such wait after a framed crossing in which every participating link was good leaves out
 the full holders instead (fallback_declined), and only the next one takes the nearer sides. A link beyond the skew
-is then left out at its second wait. A link between DEPTH - 2 and DEPTH - 1 words from the other end can fall on
-either side or on none. When the late side is empty, no link lies that far behind, and the full holders are left out
-with sync_error. Otherwise the smaller side is left out. Of two equal sides, the one whose removal leaves the other
-links' arrivals over fewer half words goes, and the late side on a tie. With one link beyond the skew, the other
-side holds at least the earliest or the latest of the others, so a side of one link against a side of two or more is
-the link beyond the skew. Where both sides hold one link, the two remaining spreads decide, and they differ by less
-than a word from the true ones. The late side's skew_error for one cycle sets the overflow flag, the flag of a skew
-beyond what storage absorbs, and both sides get sync_error. Full holders that stay give up T in the hunt, where
-their fill is high, and the words they read next can be stale. Each leave-out adds to the links left out until the
-next start. The decision is a pipeline of eight registered cycles with at most two comparisons in each (the highest
-and lowest arrival in two, the sides, their counts and the remaining highest and lowest in three, the spreads and
-the choice in one each), which keeps it off the paths to the state register. The hunt starts no wait while the side
-is being decided. A start decided in the cycle in which the last holder arrived is withdrawn in its own cycle when a
-holder shows link_full, because a late link can bring its marker in the cycle before the others reach the threshold.
+that forms a side only at that distance is left out at its second such wait at the latest. A link between DEPTH -
+2 and DEPTH - 1 words from the other end can fall on either side or on none. When the late side is empty, no link
+lies that far behind, and the full holders are left out with sync_error. Otherwise the smaller side is left out.
+Of two equal sides, the one whose removal leaves the other links' arrivals over fewer half words goes, and the
+late side on a tie. With one link beyond the skew, the other side holds at least the earliest or the latest of the
+others, so a side of one link against a side of two or more is the link beyond the skew. Where both sides hold one
+link, the two remaining spreads decide, and they differ by less than a word from the true ones. The late side's
+skew_error for one cycle sets the overflow flag, the flag of a skew beyond what storage absorbs, and both sides
+get sync_error. Full holders that stay give up T in the hunt, where their fill is high, and the words they read
+next can be stale. Each leave-out adds to the links left out until the next start. The decision is a pipeline of
+eight registered cycles with at most two comparisons in each (the highest and lowest arrival in two, the sides,
+their counts and the remaining highest and lowest in three, the spreads and the choice in one each), which keeps
+it off the paths to the state register. The hunt starts no wait while the side is being decided. A start decided
+in the cycle in which the last holder arrived is withdrawn in its own cycle when a holder shows link_full, because
+a late link can bring its marker in the cycle before the others reach the threshold.
 
 The time limit counts from the choice of T and again from each cycle in which a link begins to hold T. A holder
 whose words arrive shows link_full in less than 32 cycles, so the limit ends only a wait whose holders have stopped
@@ -474,13 +475,15 @@ DEPTH AHEAD_LIMIT Largest k (legal) Margin of the first dropped marker
 The smallest margin, more than 2c, is at DEPTH 7 and 11. The alignment model checks the limit at DEPTH 4, 5 and 7
 (protocol models chapter).
 
-Beyond the legal skew the fill of E in the start cycle can reach DEPTH - 1. From S = DEPTH - 1 on, the early
-margin is c - deltaL or less, so the storage of E can be written again behind the held record while its
-synchronized fill, which lags the writes by up to two words, shows no more than DEPTH - 1. The voter therefore
-takes DEPTH - 1 as full. A holder that shows it ends the wait or withdraws the start decided in the cycle before,
-and one side of the wait is left out (Framing voter). When the link beyond the skew is the latest, the others fill
+Beyond the legal skew the fill of E in the start cycle can reach DEPTH - 1. From S = DEPTH - 1 on, the early margin
+is c - deltaL or less, so the storage of E can be written again behind the held record while its synchronized fill,
+which lags the writes by up to two words, shows no more than DEPTH - 1. The voter therefore takes DEPTH - 1 as
+full. A holder that shows it ends the wait or withdraws the start decided in the cycle before, and one side of the
+wait is left out (Framing voter). When the link beyond the skew is the latest and the others fill to DEPTH - 1
 while they wait for it, the first full holder ends the wait, and the late link, as the late side, is left out of
-the hunt that follows. When it is the earliest, it is the full holder, and it is left out as the early side. The outcome at the ports is given in the interface chapter (Skew).
+the hunt that follows. When it is the earliest and shows DEPTH - 1 itself, it is the full holder, and it is left
+out as the early side. Where the storage holds its words, it is framed with the others. The outcome at the ports,
+which depends on the link's distance and the synchronizer phases, is given in the interface chapter (Skew).
 
 Ports
 ~~~~~
