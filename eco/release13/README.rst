@@ -14,7 +14,10 @@ octant_concentrator_eco1.toml             signoff/
 eco_cone.tcl                              flow/scripts/
 eco_functional.tcl                        flow/scripts/
 eco_route_held.tcl                        flow/scripts/
+eco_timing.tcl                            flow/scripts/
 ========================================  ==================================================
 
 At that commit ``make eco1`` builds the ECO's database on release 1.2's, and
-``signoff run signoff/octant_concentrator_eco1.toml`` judges it.
+``signoff run signoff/octant_concentrator_eco1.toml`` judges it. eco_timing.tcl is run by hand on a database
+(``ODB=... SRAM_VIEWS=build/platform MODE_SDC=constraints/func.sdc OUT=... openroad eco_timing.tcl``); it
+extracts the wiring at ss and ff and lists the worst slack and the antenna, slew and load faults.
