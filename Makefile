@@ -222,14 +222,16 @@ handoff:
 	  --sram-views $(BUILD)/platform --sessions $(HANDOFF_WORK)/hold_buffers --report $(HANDOFF)/hold_buffers.rst \
 	  --run $(HOLD_RUN) --commit $(HOLD_COMMIT) | tee $(HANDOFF_WORK)/hold_buffers.txt
 
-# constraints with the reference pins written in, every corner in one session
+# constraints with the reference pins written in, every corner in one session, the modes side by side
+	pids=""; \
 	for mode in $(MODES); do \
 	  ODB=$(FINAL)/6_final.odb CORNERS="$(CORNERS)" \
 	    $(foreach corner,$(CORNERS),LIBERTY_$(corner)="$(call handoff_liberty,$(corner))" \
 	    SPEF_$(corner)=$(HANDOFF)/$(DESIGN)_$(corner).spef) \
 	    MODE_SDC=constraints/$$mode.sdc OUT=$(HANDOFF)/$(DESIGN)_$$mode.sdc \
-	    $(OPENROAD) flow/scripts/resolve_sdc.tcl > $(HANDOFF_WORK)/sdc_$$mode.log; \
-	done
+	    $(OPENROAD) flow/scripts/resolve_sdc.tcl > $(HANDOFF_WORK)/sdc_$$mode.log & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done
 
 # Liberty and LEF, one session a corner, the sessions side by side
 	pids=""; \

@@ -6,6 +6,7 @@ import shutil
 import subprocess
 import sys
 import textwrap
+import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MODES = ("func", "shift")
@@ -63,7 +64,7 @@ def main():
     parser.add_argument("--commit", default=os.environ.get("COMMIT"), help="commit of that run")
     parser.add_argument("--reuse", action="store_true",
                         help="read the results already in --sessions instead of running openroad")
-    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for the sessions, which run side by side")
     arguments = parser.parse_args()
 
     if not arguments.reuse:
@@ -97,7 +98,9 @@ def run_sessions(arguments):
         fail(f"no SRAM Liberty views in {arguments.sram_views}")
     os.makedirs(arguments.sessions, exist_ok=True)
 
-    # one session for each mode and corner, since an SDC with port budgets can't be swapped in a session
+    # one session for each mode and corner, since an SDC with port budgets can't be swapped in a session;
+    # the sessions run side by side, two threads each
+    running = []
     for mode, corner in SESSIONS:
         spef = os.path.abspath(os.path.join(arguments.spef_dir, arguments.spef_name.format(corner=corner)))
         if not os.path.isfile(spef):
@@ -108,20 +111,32 @@ def run_sessions(arguments):
         result = os.path.join(arguments.sessions, f"{mode}_{corner}.tsv")
         if os.path.exists(result):
             os.remove(result)
+        running.append((mode, corner, spef, sdc, result))
+    processes = []
+    for mode, corner, spef, sdc, result in running:
         log = os.path.join(arguments.sessions, f"{mode}_{corner}.log")
         environment = dict(os.environ, ODB=odb, SPEF=spef, SRAM_VIEWS=views, SDC=sdc, MODE=mode, CORNER=corner,
                            RESULT=result)
         command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "2",
                    os.path.join(ROOT, "scripts", "hold_buffers.tcl")]
         print(f"{mode} at {corner}", flush=True)
+        output = open(log, "w")
+        processes.append((mode, corner, result, log, output,
+                          subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT, env=environment)))
+    deadline = time.monotonic() + arguments.timeout
+    failures = []
+    for mode, corner, result, log, output, process in processes:
         try:
-            with open(log, "w") as output:
-                status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, env=environment,
-                                        timeout=arguments.timeout).returncode
+            status = process.wait(timeout=max(1.0, deadline - time.monotonic()))
         except subprocess.TimeoutExpired:
+            for *_, other in processes:
+                other.kill()
             fail(f"{mode} at {corner} ran past {arguments.timeout} s, see {log}")
+        output.close()
         if status != 0 or not os.path.isfile(result):
-            fail(f"{mode} at {corner} stopped with status {status}, see {log}")
+            failures.append(f"{mode} at {corner} stopped with status {status}, see {log}")
+    if failures:
+        fail("; ".join(failures))
 
 
 def read_session(path, key):
