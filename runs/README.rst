@@ -107,7 +107,10 @@ Run  Record                            Outcome
                                        step (52a3a25): SIGNOFF FAIL on one hold endpoint at ff (-0.001 ns), every
                                        other check passing; own scripts pass but core_clk at ss (0.658 / 3.594 ns)
 21   21_leave_out_by_arrival.rst      layout of 642ed70 (leave-out by arrival): two stopped trials of earlier commits,
-                                       then the flow of b16edbb; its ECO stage was running at the time of writing
+                                       then the flow of b16edbb; stopped in its first ECO round when 5994b95 changed
+                                       the voter, so it has no final database or sign-off
+22   22_head_layout.rst                layout of 5994b95 (every framing repair) from an empty build folder with the
+                                       flow of b16edbb; in progress at the time of writing
 ===  ================================  ==============================================================================
 
 CI runs

@@ -1,0 +1,52 @@
+Layout of the framing repairs
+=============================
+
+Run 22 lays out the RTL of commit 5994b95, which carries every framing repair of runs 19 to 21 (design review, F10
+to F14): the leave-out by arrival, the eight-cycle decision, the given-up record and the nearer sides only from the
+second such wait. The flow is that of b16edbb with the ECO stage of f101b9e and 476bf40 (hold kept at 0.03 ns
+through the rounds, delay cells for endpoints still under it, split tree copies beside their driver, a 3.40 ns
+ceiling for the early-branch step) and probec_* in the ECO's dont_use list. No flow input changed during the run.
+
+Flow
+----
+
+``make eco`` from an empty build folder on a new machine (started at 17:59, on the flow's fixed thread counts:
+6 for synthesis to the tree and global route, 14 for detailed routing and the ECO rounds). Synthesis and placement
+gave 58,981 cells after placement, taps included. The placed database, with ideal clocks, reads -2.88 ns of setup at
+ss (``make placed-timing``), against the trial netlist's -0.6 ns (signoff/pending): u_voter/state[0], then
+u_voter/fallback_declined at -2.47 ns and u_voter/state[3] at -1.82 ns. The tree step's repair took that to
+-0.139 ns, and global routing's repair to -0.033 ns (u_tracks/pair_partial[792]), with no overflow:
+
+.. code-block:: text
+
+   4_1_cts.log   0* |  0 |  0 |  0 | 0 | 0 | +0.0% | -2.065 | -48.0 | -76.6 | 137 | u_voter/state\[0\]$_DFF_PN1_/D
+                139* | 12 | 69 | 47 | 3 | 11 | +0.0% | -0.139 | -1.8 | -2.3 | 137 | u_voter/state\[0\]$_DFF_PN1_/D
+   5_1_grt.log   final | 12 | 76 | 68 | 15 | 8 | +0.0% | -0.033 | -0.0 | -0.0 | 1 | u_tracks/pair_partial\[792\]$_DFF_P_/D
+                 Total  2538518  623415  24.56%  0 / 0 / 0
+
+Detailed routing ended with no violation. The ECO figures are its own extraction with sign-off's rules:
+
+=====================================  ===========  ==========  ============================================
+Step                                   Setup (ns)   Hold (ns)   core_clk at ss, own extraction (ns)
+=====================================  ===========  ==========  ============================================
+round 1, before repair                 -0.048       +0.061      2.723 to 3.481 before the tree edits
+round 1, repair before the reroute     +0.129 (1)   8 buffers   not read
+round 1, after reroute                 -0.002       +0.072      2.770 to 3.544
+round 2, early-branch step            -0.138       not read    3.009 to 3.500 (66 cells resized, 12 left
+                                                                early), on round 1's wiring
+round 2, repair before the reroute     +0.115 (1)   +0.041 (1)  not read
+=====================================  ===========  ==========  ============================================
+
+(1) repair_timing's own figure, with its margin.
+
+Round 1 split 11 core_clk drivers over 240 fF above late sinks and 110 leaf buffers over 110 fF, removed 7 extra
+core_clk levels, gave 2 early branches a weaker root and 13,699 gates with slack to spare their smallest master
+(53,285 um2 less). After its reroute the latest core_clk sink at ss is u_clusters/u_delay/l2_cluster[176] at
+3.544 ns (``scripts/clock_trees.tcl`` on the round's database and its own ss extraction, a scratch reading): the 240
+sinks of the clock gate u_clusters/u_delay/u_gate_output arrive at 3.355 to 3.544 ns. That gate stands at the east
+edge (x 2,886 um), 1,420 um east of its trunk driver core_trunk_east_south_gates (a clkinv_16 at x 1,465 um that
+feeds nine gates), and below it three levels of clkbuf_16 end on 195 fF, under the 240 fF at which round 1 splits a
+driver. The second round's early-branch step slows early branches only, so it cannot bring this sink under 3.5 ns.
+
+At the time of writing the second round is routing again; the third round, the last step, the views, the own
+scripts and the whole sign-off follow.

@@ -11,17 +11,19 @@ clock. The specification is doc/spec.rst, and doc/integration.rst and doc/views.
 
 ## Targets
 
-The RTL at the head (commit `5994b95` and later) carries the framing voter's leave-out by arrival and the held-tag
-mend (runs/21_leave_out_by_arrival.rst). It is not laid out and signed off: run 21 laid out `642ed70` as far as the
-first ECO round with the flow of `b16edbb`, and was stopped when the alignment model's last fault (F14) changed the
-voter again. The layout rows below are therefore still run 20's, which lays out the older RTL of `b41917e` and whose
-whole `signoff run --record` at `ac91491` ended in SIGNOFF FAIL on one hold endpoint at ff_n40C_1v95 (-0.001 ns),
-with 29 checks passing; its record rows were not committed. views/ and doc/hold_buffers.rst are run 20's, so they
-do not match the RTL at the head. Release 1.2 is commit `b4a1e32`, run 17, signed off by `signoff run --record` and
-`--release` (SIGNOFF PASS), and runs/signoff.csv holds its rows. Release 1.3 (run 18, an ECO on release 1.2) was
-never signed off. Earlier releases are in doc/release_notes.rst and every run in runs/README.rst. The RTL rows come
-from build/signoff/bench_main, `make link-test`, `make model` and `make reset-x` on `5994b95`, and the layout rows
-from run 20's database and its sign-off run at `ac91491`.
+The RTL at the head (commit `5994b95` and later) carries every framing repair: the voter's leave-out by arrival and
+the held-tag mend (runs/21_leave_out_by_arrival.rst). It is not yet signed off. Run 22 lays it out with the flow of
+`b16edbb` from an empty build folder (runs/22_head_layout.rst); at the time of writing its ECO stage is running, and
+it has no final database, views or sign-off. The layout rows below are therefore still run 20's, which lays out the
+older RTL of `b41917e`, which carries two serious framing faults (design review, F10 and F11: links within the skew
+left out for good when one link is beyond it; F12: an aligned link's record discarded on a corrupt tag bit of the
+next). Its whole `signoff run --record` at `ac91491` ended in SIGNOFF FAIL on one hold endpoint at ff_n40C_1v95
+(-0.001 ns), with 29 checks passing; its record rows were not committed. views/ and doc/hold_buffers.rst are run
+20's, so they hold those faults and do not match the RTL at the head. Release 1.2 is commit `b4a1e32`, run 17,
+signed off by `signoff run --record` and `--release` (SIGNOFF PASS), and runs/signoff.csv holds its rows. Release
+1.3 (run 18, an ECO on release 1.2) was never signed off. Earlier releases are in doc/release_notes.rst and every
+run in runs/README.rst. The RTL rows come from build/signoff/bench_main, `make link-test`, `make model` and `make
+reset-x` on `5994b95`, and the layout rows from run 20's database and its sign-off run at `ac91491`.
 
 | Target | Limit | RTL of `5994b95` | run 20 (RTL of `b41917e`) | release 1.2 (run 17) | Measured by |
 |---|---|---|---|---|---|
@@ -38,7 +40,7 @@ from run 20's database and its sign-off run at `ac91491`.
 | Antenna, DRC, LVS, routing, equivalence, crossings | clean | not laid out | clean (DRC without density, SRAMs as black boxes) | clean | signoff |
 | Die area | 6,119,000 to 6,132,000 um2 | the same floorplan | 6,125,192 um2 (2,928.36 by 2,091.68 um) | the same | signoff goals |
 | Static IR drop, power | 2% per rail | not laid out | 0.469% at 164.5 mW on the workload | 0.469% at 164.2 mW | signoff |
-| Placed WNS, ss, ideal clocks | -0.6 ns | **open** | **open** (-0.96 ns in run 08) | **open** | flow/scripts/placed_timing.tcl |
+| Placed WNS, ss, ideal clocks | -0.6 ns | **open: -2.88 ns** (run 22's placement, u_voter/state[0]) | **open** (-0.96 ns in run 08) | **open** | flow/scripts/placed_timing.tcl |
 | Utilization outside the keep-out | 46% within 2 points | not laid out | 47.98% routed | 47.89% routed | `make check-floorplan` |
 | Hold-buffer area | under 8% of cell area | not laid out | 1.89% (1,745 buffers, 16,582.2 um2) | 1.87% | doc/hold_buffers.rst |
 | Scan shift | every chain | not laid out | 16 of 16 chains, 13,053 flops, routed netlist | 16 of 16 | `make scan-shift` |
@@ -61,12 +63,11 @@ edits below 3.40 ns at ss, and no longer takes probec_p_8, which stopped run 21'
 The scripts and patches of release 1.3's ECO lie in eco/release13, outside the build and CI.
 
 Open:
-- No layout of the RTL at the head is signed off, and none is finished. Run 21's layout of `642ed70` ended its tree
-  step at -0.416 ns and global routing at -0.144 ns of setup (u_voter/state[3], through the participating count's
-  adder tree to the vote), with no overflow, and its first ECO round stopped in the router on a probec_p_8, which
-  the ECO no longer takes (`b16edbb`). `make eco` from the synthesis of the head, `make handoff`, the views and a
-  whole sign-off are the next step. The ECO's hold and core_clk changes, which answer run 20's misses, have not
-  been seen on a finished layout.
+- No layout of the RTL at the head is signed off, and none is finished. Run 22 lays out `5994b95`: its tree step
+  ended at -0.139 ns and global routing at -0.033 ns of setup at ss, with no overflow, and its first ECO round's
+  reroute at -0.002 ns of setup and +0.072 ns of hold on its own extraction. Its core_clk tree at ss read 2.770 to
+  3.544 ns after that round; the latest sinks are the 240 below the clock gate u_clusters/u_delay/u_gate_output,
+  1,420 um east of its trunk driver. The views, own scripts and a whole sign-off of run 22 follow its ECO stage.
 - F14 is mended by a rule that the models check with three links at DEPTH 4 and 5; no framing_tb case reaches it,
   since the unit bench's synchronizers take a fixed 2 cycles.
 - A scratch sweep of 1,280 spread cases at depth 12 left the latest of nine links out in place of the link ahead of
@@ -74,7 +75,8 @@ Open:
   (design review, open points).
 - Mutants 24 and 96 of the head's draw survive the top-level bench and are caught only by the framing unit bench;
   104 and 105 survive as before (design review, Mutant survivors).
-- The placed WNS of the trial netlist stands in signoff/pending. The clock, budget and power tables of
+- The placed WNS of the trial netlist stands in signoff/pending: -2.88 ns in run 22 on the voter's state, where
+  the flow's repair after the tree leaves -0.139 ns. The clock, budget and power tables of
   doc/integration.rst are still run 15's.
 
 ## Building
