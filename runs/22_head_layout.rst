@@ -35,6 +35,9 @@ round 1, after reroute                 -0.002       +0.072      2.770 to 3.544
 round 2, early-branch step            -0.138       not read    3.009 to 3.500 (66 cells resized, 12 left
                                                                 early), on round 1's wiring
 round 2, repair before the reroute     +0.115 (1)   +0.041 (1)  not read
+round 2, after reroute                 +0.085       +0.039      not read; one slew fault (below)
+round 3, repair before the reroute     +0.100 (1)   +0.054 (1)  not read; 11 cells resized for slew, 4 hold
+                                                                buffers
 =====================================  ===========  ==========  ============================================
 
 (1) repair_timing's own figure, with its margin.
@@ -48,5 +51,17 @@ edge (x 2,886 um), 1,420 um east of its trunk driver core_trunk_east_south_gates
 feeds nine gates), and below it three levels of clkbuf_16 end on 195 fF, under the 240 fF at which round 1 splits a
 driver. The second round's early-branch step slows early branches only, so it cannot bring this sink under 3.5 ns.
 
-At the time of writing the second round is routing again; the third round, the last step, the views, the own
-scripts and the whole sign-off follow.
+The early-branch step read 97 minutes of the second round (21:33 to 23:10). Each of its readings set the late
+derates to 1 and back, which made every reading a full timing update. In two scratch sessions on round 1's database
+and its own extraction, a reading after resizing core_trunk_east_north_west_south took 5.5 to 7.4 s with the derates
+set and put back around it and 1.4 to 1.8 s with them left at 1, and gave the same arrivals (10,637 sinks, 2.770116
+to 3.543907 ns, equal sums to 1e-6 ns) and the same slews. flow/scripts/eco_early_branches.tcl now takes them off
+once for the step.
+
+After the second round's reroute one pin is over its slew limit at ss: u_history/u_bank4/u_macro/addr0[4], at 1.04
+ns against the 1.0 ns of the constraints. Its net is driven by u_history/u_bank4/wire9768, a buf_16 at x 1,173 um,
+and its 68 pins are mostly antenna diodes that the router's repair put beside the SRAM's address pins about 700 um
+to the west. The third round's slew repair resized 11 cells and found no stronger master for that driver itself,
+inserted no buffer, and after the repair counted no driver over the limit (run 19 failed sign-off on this class of
+fault). At the time of writing the third round is routing again; the last step, the views, the own scripts and the
+whole sign-off follow.

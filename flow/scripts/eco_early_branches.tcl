@@ -41,8 +41,6 @@ lappend early_sinks {*}$early_srams
 # core_clk arrivals at ss without derates: a list of sink, arrival (ns) and the
 # names of the cells above it, from its own driver to the root
 proc early_arrivals {pins} {
-  set_timing_derate -late 1.0 -cell_delay
-  set_timing_derate -late 1.0 -net_delay
   sta::worst_slack_cmd max
   set result {}
   foreach pin $pins {
@@ -63,8 +61,6 @@ proc early_arrivals {pins} {
     }
     $paths finish
   }
-  set_timing_derate -late 1.05 -cell_delay
-  set_timing_derate -late 1.05 -net_delay
   return $result
 }
 
@@ -73,6 +69,13 @@ proc early_span {items} {
   return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
+# The step reads arrivals without the late derates. They are taken off once for the whole step and put back
+# at its end: taken off and put back around each reading, they made every reading a full timing update, and
+# the step took 97 minutes in run 22. Only delays are derated, so the slews that the step also reads are the
+# same either way; on run 22's first-round database both ways gave the same arrivals and slews after a
+# resize, in 1.4 to 1.8 s a reading against 5.5 to 7.4 s.
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -late 1.0 -net_delay
 set items [early_arrivals $early_sinks]
 if {[llength $items] == 0} {
   error "eco: no core_clk sink arrival at the slow corner"
@@ -240,3 +243,5 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 lassign [early_span [early_arrivals $early_sinks]] earliest latest
 utl::info FLW 753 [format "eco: %d core_clk cells on early branches resized, %d left early; at ss on the first round's wiring %.3f to %.3f ns (skew %.3f)" \
   [llength $early_resized] [llength $early_left] $earliest $latest [expr {$latest - $earliest}]]
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
