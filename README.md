@@ -63,11 +63,18 @@ edits below 3.40 ns at ss, and no longer takes probec_p_8, which stopped run 21'
 The scripts and patches of release 1.3's ECO lie in eco/release13, outside the build and CI.
 
 Open:
-- No layout of the RTL at the head is signed off, and none is finished. Run 22 lays out `5994b95`: its tree step
-  ended at -0.139 ns and global routing at -0.033 ns of setup at ss, with no overflow, and its first ECO round's
-  reroute at -0.002 ns of setup and +0.072 ns of hold on its own extraction. Its core_clk tree at ss read 2.770 to
-  3.544 ns after that round; the latest sinks are the 240 below the clock gate u_clusters/u_delay/u_gate_output,
-  1,420 um east of its trunk driver. The views, own scripts and a whole sign-off of run 22 follow its ECO stage.
+- No layout of the RTL at the head is signed off, and none is finished. Run 22 lays out `5994b95`
+  (runs/22_head_layout.rst): its tree step ended at -0.139 ns and global routing at -0.033 ns of setup at ss, with
+  no overflow; the second ECO round's reroute read +0.085 ns of setup and +0.039 ns of hold on the ECO's own
+  extraction, with one pin over its slew limit at ss (u_history/u_bank4/u_macro/addr0[4], 1.04 ns against 1.0 ns,
+  on a net loaded by the router's antenna diodes). The third round was routing again at the time of writing, so run 22
+  has no final database, views, own-script figures or sign-off. The next step is `make eco` from the synthesis of
+  the head (each reading of the early-branch step is now three to five times faster, 0400b5e), `make handoff`,
+  the views and a whole sign-off.
+- The core_clk tree at ss read 2.770 to 3.544 ns after run 22's first ECO round and 3.009 to 3.500 ns on the
+  early-branch step's own estimate. The latest sinks are the 240 below the clock gate
+  u_clusters/u_delay/u_gate_output, at the east edge 1,420 um from its trunk driver, and no ECO step shortens that
+  branch. Runs 19 and 20 missed the 3.5 ns insertion at ss (3.503 and 3.594 ns), while release 1.2 met it (3.486 ns).
 - F14 is mended by a rule that the models check with three links at DEPTH 4 and 5; no framing_tb case reaches it,
   since the unit bench's synchronizers take a fixed 2 cycles.
 - A scratch sweep of 1,280 spread cases at depth 12 left the latest of nine links out in place of the link ahead of
