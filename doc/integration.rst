@@ -7,12 +7,13 @@ x and 10.88 to 2,080.8 um in y. Every coordinate in this chapter counts from the
 outline. Signals enter and leave on the west, east and south edges, the supplies on the west and east edges, and
 the north edge has no pin.
 
-Release 1.4 is run 19 (runs/19_framing_repair.rst), laid out by the flow from the RTL of commit 2412c53, which
-carries the framing repair and status word 3 bit 30 (history full). views/ holds its views. The scan chain table
-and the reference registers named in the port budgets are run 19's. Floorplan, pins, keep-out and power grid are
+views/ holds the views of run 20 (runs/20_late_link_mend.rst), laid out from the RTL of commit b41917e. That layout
+is not signed off, and its RTL carries framing faults that the head mends (design review, F10 to F12); no layout of
+the head is finished yet. The last signed-off release is 1.2 (run 17, doc/release_notes.rst). The scan chain table
+and the reference registers named in the port budgets are run 20's. Floorplan, pins, keep-out and power grid are
 set by scripts that have not changed since run 08, so the tables that give them keep their run 10 figures and name
 it, and ``make check-floorplan`` checks them again on every final database. The clock, budget and power tables give
-run 15's figures, since they were not measured again; run 19's clock-tree and sign-off figures are in its record
+run 15's figures, since they were not measured again; run 20's clock-tree and sign-off figures are in its record
 and in the README. Each table names its run and is meant to be replaced as a whole.
 
 Pins
