@@ -110,7 +110,9 @@ Run  Record                            Outcome
                                        then the flow of b16edbb; stopped in its first ECO round when 5994b95 changed
                                        the voter, so it has no final database or sign-off
 22   22_head_layout.rst                layout of 5994b95 (every framing repair) from an empty build folder with the
-                                       flow of b16edbb; in progress at the time of writing
+                                       flow of b16edbb: tree -0.139 ns, global route -0.033 ns, second ECO round
+                                       +0.085 ns setup and +0.039 ns hold with one slew fault; not finished (no final
+                                       database, views or sign-off)
 ===  ================================  ==============================================================================
 
 CI runs
