@@ -38,6 +38,8 @@ round 2, repair before the reroute     +0.115 (1)   +0.041 (1)  not read
 round 2, after reroute                 +0.085       +0.039      not read; one slew fault (below)
 round 3, repair before the reroute     +0.100 (1)   +0.054 (1)  not read; 11 cells resized for slew, 4 hold
                                                                 buffers
+round 3, after reroute                 +0.063       +0.051      not read; the slew fault remains (1.05 ns)
+last step                              no change    no change   no endpoint under 0.03 ns, no probe cell
 =====================================  ===========  ==========  ============================================
 
 (1) repair_timing's own figure, with its margin.
@@ -59,9 +61,15 @@ to 3.543907 ns, equal sums to 1e-6 ns) and the same slews. flow/scripts/eco_earl
 once for the step.
 
 After the second round's reroute one pin is over its slew limit at ss: u_history/u_bank4/u_macro/addr0[4], at 1.04
-ns against the 1.0 ns of the constraints. Its net is driven by u_history/u_bank4/wire9768, a buf_16 at x 1,173 um,
-and its 68 pins are mostly antenna diodes that the router's repair put beside the SRAM's address pins about 700 um
-to the west. The third round's slew repair resized 11 cells and found no stronger master for that driver itself,
-inserted no buffer, and after the repair counted no driver over the limit (run 19 failed sign-off on this class of
-fault). At the time of writing the third round is routing again; the last step, the views, the own scripts and the
-whole sign-off follow.
+ns against the 1.0 ns of the constraints, and 1.05 ns after the third round. Its net (u_history/u_bank4/net9752) is
+driven by u_history/u_bank4/wire9768, a buf_16 at (1,180, 1,685) um, and has 67 loads: the SRAM pin at (484, 1,767)
+um and 66 antenna diodes that the router's repair put around it. On round 2's database and its own extraction, the
+net carries 206 fF of wire and 70 fF of pins; the slew is 0.351 ns at the driver and 1.037 ns at the SRAM pin, after
+0.367 ns of wire delay. The edge is lost in the wire, not at the driver. The third round's slew repair resized 11
+cells, found no stronger master for the driver, inserted no buffer, and then counted no driver over the limit (run
+19 failed sign-off on this class of fault). A buffer beside the SRAM pin that drives it and its diodes, with the
+long wire ending at that buffer's input, is the repair that the next layout needs.
+
+The final report and GDS of the ECO variant followed the last step. The views, the own scripts and a whole sign-off
+of this database were not made, so run 22 is not signed off, and the slew fault above would fail sign-off's
+electrical check as it stands.
