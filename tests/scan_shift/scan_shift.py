@@ -12,7 +12,7 @@ CHAINS = 16
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 
-BUFFERS = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|probe_p|lpflow_clkbufkapwr)_\d+$")
+BUFFERS = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|probe_p|lpflow_clkbufkapwr)_\d+$")
 INVERTERS = re.compile(r"__(inv|clkinv|clkinvlp)_\d+$")
 FLOPS = re.compile(r"__s(e?)df(\w+?)_\d+$")
 FALLING_FLOPS = ("rtn", "bbn")
