@@ -70,6 +70,50 @@ cells, found no stronger master for the driver, inserted no buffer, and then cou
 19 failed sign-off on this class of fault). A buffer beside the SRAM pin that drives it and its diodes, with the
 long wire ending at that buffer's input, is the repair that the next layout needs.
 
-The final report and GDS of the ECO variant followed the last step. The views, the own scripts and a whole sign-off
-of this database were not made, so run 22 is not signed off, and the slew fault above would fail sign-off's
-electrical check as it stands.
+The final report and GDS of the ECO variant followed the last step (00:54). ``make handoff`` then built the views
+in 11.5 minutes, the hold-buffer and constraint sessions side by side (e2b3ad9), and they are committed in views/
+with doc/hold_buffers.rst. runs/layout.png is this database (flow/scripts/layout_dump.tcl and
+scripts/layout_picture.py).
+
+The project's own scripts on the final database:
+
+========================================  ======================  =============================================  ======
+Item                                      Target                  Run 22                                         State
+========================================  ======================  =============================================  ======
+scan shift (make scan-shift)              every chain             16 of 16 chains, 13,340 flops (1)              met
+four-state reset (make reset-x)           3 control outputs       3 of 3 known after reset (RTL)                 met
+floorplan and scan (make check-floorplan) every check             19 of 20; utilization 48.61%                   missed
+hold buffers (doc/hold_buffers.rst)       under 8% of cell area   1,798 buffers, 17,181.5 um2, 1.88%             met
+core_clk tree (make clock-trees)          3.5 ns, 0.6 ns skew     ss 3.491 / 0.495, tt 1.976 / 0.291,            met
+                                                                  ff 1.317 / 0.196 ns
+rx_clk trees, every corner                3.0 ns, 0.5 ns skew     2.111 ns and 0.119 ns at worst (ss)            met
+========================================  ======================  =============================================  ======
+
+(1) After a145afa: the first run stopped at a cloned sky130_fd_sc_hd__bufbuf_16 (clone7339) on chain 13, which the
+script did not take for a buffer.
+
+The clock trees were read on the hand-off's SPEF files. The latest core_clk sink at ss is still
+u_clusters/u_delay/l2_cluster[176] below u_clusters/u_delay/u_gate_output, now at 3.491 ns, and the earliest is
+u_clusters/u_delay/g_assembly[3].held[5] at 2.996 ns. The utilization misses its band by 0.61 points; run 20 read
+47.98% and the placed database of 5994b95 46.20%.
+
+Sign-off
+--------
+
+No whole ``signoff run`` was made on this database. ``signoff run signoff/octant_concentrator.toml --only timing
+-j 6 --out build/signoff/p22_timing`` (a partial run, started at 00:54) gave:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 473 s
+   FAIL  electrical   17 of 19 items passed, 474 s
+           fail slew/func/ss_100C_1v60: 1 pins over; worst u_history/u_bank4/u_macro/addr0[4] 1.05 ns (at most 1)
+           fail slew/shift/ss_100C_1v60: 1 pins over; worst u_history/u_bank4/u_macro/addr0[4] 1.05 ns (at most 1)
+   PASS  slack        45 of 45 items passed, 476 s
+   PASS  corners      12 of 12 items passed, 476 s
+
+Its worst slacks (timing/MODE/CORNER/sta.tsv): setup +0.063 ns at ss in mode func (u_clusters/pair_lists[224]),
++6.552 ns in mode shift; hold +0.051 ns at ff in both modes (u_link2/record_words[12], a scan input). The groups
+clocks, sdc, constrained and exceptions had not reported when this was written. DRC, LVS, antenna, routing,
+equivalence, crossings, power and IR drop were not run. Run 22 is therefore not signed off, and the slew fault above
+fails sign-off's electrical check as it stands.
