@@ -20,9 +20,10 @@ the block is laid out from it, so release 1.3's ECO files lie in eco/release13 o
 laid out earlier states of it (runs/19_framing_repair.rst, runs/20_late_link_mend.rst), and neither is signed off:
 run 19 failed clock-pin slew at tt and slew at ss, and run 20 failed hold at ff_n40C_1v95 by 0.001 ns on one scan
 path. Since run 20 the framing voter leaves out the side of a target wait beyond the skew by each link's arrival,
-and an aligned link keeps its record when a tag bit of the next one is corrupt (design review, F10 to
-F14). Run 21 lays out that RTL (runs/21_leave_out_by_arrival.rst) and was not finished when this was written. No
-release has been made since 1.2, and views/ still holds run 20's views.
+and an aligned link keeps its record when a tag bit of the next one is corrupt (design review, F10 to F14). Run 21
+laid out an earlier state of that RTL and was stopped. Run 22 lays out 5994b95 (runs/22_head_layout.rst), and
+views/ holds its views; it is not signed off, because one SRAM address pin is over its slew limit at ss. No release
+has been made since 1.2.
 
 Release 1.3
 -----------

@@ -110,9 +110,9 @@ Run  Record                            Outcome
                                        then the flow of b16edbb; stopped in its first ECO round when 5994b95 changed
                                        the voter, so it has no final database or sign-off
 22   22_head_layout.rst                layout of 5994b95 (every framing repair) from an empty build folder with the
-                                       flow of b16edbb: tree -0.139 ns, global route -0.033 ns, second ECO round
-                                       +0.085 ns setup and +0.039 ns hold with one slew fault; not finished (no final
-                                       database, views or sign-off)
+                                       flow of b16edbb: views in views/; own scripts met but utilization (48.61%);
+                                       a timing-only sign-off run passes setup (+0.063 ns) and hold (+0.051 ns) and
+                                       fails slew at ss on one SRAM address pin (1.05 ns); no whole sign-off run
 ===  ================================  ==============================================================================
 
 CI runs
