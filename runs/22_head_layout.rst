@@ -111,9 +111,15 @@ No whole ``signoff run`` was made on this database. ``signoff run signoff/octant
            fail slew/shift/ss_100C_1v60: 1 pins over; worst u_history/u_bank4/u_macro/addr0[4] 1.05 ns (at most 1)
    PASS  slack        45 of 45 items passed, 476 s
    PASS  corners      12 of 12 items passed, 476 s
+   PASS  clocks       43 of 43 items passed, 1018 s
+   PASS  exceptions   3 of 3 items passed, 1018 s
+   PASS  sdc          34 of 34 items passed, 1020 s
+   PASS  constrained  19 of 19 items passed, 1022 s
+   SIGNOFF FAIL octant_concentrator (not signed off): 7 passed; failed: electrical; not run: lock, design, ...
 
 Its worst slacks (timing/MODE/CORNER/sta.tsv): setup +0.063 ns at ss in mode func (u_clusters/pair_lists[224]),
-+6.552 ns in mode shift; hold +0.051 ns at ff in both modes (u_link2/record_words[12], a scan input). The groups
-clocks, sdc, constrained and exceptions had not reported when this was written. DRC, LVS, antenna, routing,
++6.552 ns in mode shift; hold +0.051 ns at ff in both modes (u_link2/record_words[12], a scan input). Clock-pin slew at
+tt is 131.35 ps at worst (150 allowed), and core_clk's port registers lie within 0.305 ns of its mean at ss (0.5
+allowed). DRC, LVS, antenna, routing,
 equivalence, crossings, power and IR drop were not run. Run 22 is therefore not signed off, and the slew fault above
 fails sign-off's electrical check as it stands.

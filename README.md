@@ -11,12 +11,12 @@ clock. The specification is doc/spec.rst, and doc/integration.rst and doc/views.
 
 ## Targets
 
-The RTL at the head (commit `5994b95` and later) carries every framing repair: the voter's leave-out by arrival
-and the held-tag mend (runs/21_leave_out_by_arrival.rst). Run 22 lays it out with the flow of `b16edbb` from an
-empty build folder (runs/22_head_layout.rst), and views/ and doc/hold_buffers.rst are its views, built by
-`make handoff` from its final database. Run 22 is not signed off: no whole `signoff run` was made on it. A run of
-sign-off's timing group alone (`signoff run --only timing`, which ends in SIGNOFF PARTIAL) passed setup and hold in
-both modes at every corner and failed the electrical check on one SRAM address pin's slew at ss, so the layout
+The RTL at the head (commit `5994b95` and later) carries every framing repair: the voter's leave-out by arrival and
+the held-tag mend (runs/21_leave_out_by_arrival.rst). Run 22 lays it out with the flow of `b16edbb` from an empty
+build folder (runs/22_head_layout.rst), and views/ and doc/hold_buffers.rst are its views, built by `make handoff`
+from its final database. Run 22 is not signed off: no whole `signoff run` was made on it. A run of sign-off's timing
+group alone (`signoff run --only timing`) passed slack, clocks, sdc, constrained, exceptions, corners and parasitics
+in both modes at every corner and failed the electrical check on one SRAM address pin's slew at ss, so the layout
 needs one more repair. The run 22 column gives that run's figures and the project's own scripts on the same
 database; DRC, LVS, antenna, equivalence, crossings, power and IR drop were not run on it. Release 1.2 is commit
 `b4a1e32`, run 17, signed off by `signoff run --record` and `--release` (SIGNOFF PASS), and runs/signoff.csv holds
@@ -35,8 +35,8 @@ build/signoff/bench_main, `make link-test`, `make model` and `make reset-x` on `
 | Setup, mode shift | slack >= 0 | | +6.552 ns at ss | +7.107 ns at ss | signoff |
 | core_clk skew / insertion | 0.6 / 3.5 ns | | 0.495 / 3.491 ns at ss; tt 0.291 / 1.976, ff 0.196 / 1.317 | 0.572 / 3.486 ns at ss | `make clock-trees` |
 | rx_clk skew / insertion | 0.5 / 3.0 ns | | at most 0.119 / 2.111 ns at ss | at most 0.105 / 2.089 ns at ss | `make clock-trees` |
-| Clock-pin slew at tt | 150 ps | | not read | 147.8 ps | signoff |
-| Port skew, slew, capacitance, fanout, port buffers, parasitics | sign-off, Liberty and SDC limits | | **slew fails at ss**: u_history/u_bank4/u_macro/addr0[4] 1.05 ns (1.0 allowed) in both modes; the other 17 electrical items and parasitics pass | passes | signoff |
+| Clock-pin slew at tt | 150 ps | | 131.4 ps at worst | 147.8 ps | signoff |
+| Port skew, slew, capacitance, fanout, port buffers, parasitics | sign-off, Liberty and SDC limits | | **slew fails at ss**: u_history/u_bank4/u_macro/addr0[4] 1.05 ns (1.0 allowed) in both modes; the other 17 electrical items, port skew and parasitics pass | passes | signoff |
 | Antenna, DRC, LVS, routing, equivalence, crossings | clean | | not run | clean | signoff |
 | Die area | 6,119,000 to 6,132,000 um2 | the same floorplan | the same floorplan | the same | signoff goals |
 | Static IR drop, power | 2% per rail | | not run | 0.469% at 164.2 mW | signoff |
