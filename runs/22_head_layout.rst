@@ -117,9 +117,8 @@ No whole ``signoff run`` was made on this database. ``signoff run signoff/octant
    PASS  constrained  19 of 19 items passed, 1022 s
    SIGNOFF FAIL octant_concentrator (not signed off): 7 passed; failed: electrical; not run: lock, design, ...
 
-Its worst slacks (timing/MODE/CORNER/sta.tsv): setup +0.063 ns at ss in mode func (u_clusters/pair_lists[224]),
-+6.552 ns in mode shift; hold +0.051 ns at ff in both modes (u_link2/record_words[12], a scan input). Clock-pin slew at
-tt is 131.35 ps at worst (150 allowed), and core_clk's port registers lie within 0.305 ns of its mean at ss (0.5
-allowed). DRC, LVS, antenna, routing,
-equivalence, crossings, power and IR drop were not run. Run 22 is therefore not signed off, and the slew fault above
-fails sign-off's electrical check as it stands.
+Its worst slacks (timing/MODE/CORNER/sta.tsv): setup at ss +0.063 ns in mode func (u_clusters/pair_lists[224])
+and +6.552 ns in mode shift; hold at ff +0.051 ns in both modes (u_link2/record_words[12], a scan input). Clock-pin
+slew at tt is 131.35 ps at worst (150 allowed), and core_clk's port registers lie within 0.305 ns of its mean at ss
+(0.5 allowed). DRC, LVS, antenna, routing, equivalence, crossings, power and IR drop were not run. Run 22 is
+therefore not signed off, and the slew fault above fails sign-off's electrical check as it stands.
