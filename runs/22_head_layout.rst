@@ -77,17 +77,17 @@ scripts/layout_picture.py).
 
 The project's own scripts on the final database:
 
-========================================  ======================  =============================================  ======
-Item                                      Target                  Run 22                                         State
-========================================  ======================  =============================================  ======
-scan shift (make scan-shift)              every chain             16 of 16 chains, 13,340 flops (1)              met
-four-state reset (make reset-x)           3 control outputs       3 of 3 known after reset (RTL)                 met
-floorplan and scan (make check-floorplan) every check             19 of 20; utilization 48.61%                   missed
-hold buffers (doc/hold_buffers.rst)       under 8% of cell area   1,798 buffers, 17,181.5 um2, 1.88%             met
-core_clk tree (make clock-trees)          3.5 ns, 0.6 ns skew     ss 3.491 / 0.495, tt 1.976 / 0.291,            met
-                                                                  ff 1.317 / 0.196 ns
-rx_clk trees, every corner                3.0 ns, 0.5 ns skew     2.111 ns and 0.119 ns at worst (ss)            met
-========================================  ======================  =============================================  ======
+==========================================  ======================  =============================================  ======
+Item                                        Target                  Run 22                                         State
+==========================================  ======================  =============================================  ======
+scan shift (make scan-shift)                every chain             16 of 16 chains, 13,340 flops (1)              met
+four-state reset (make reset-x)             3 control outputs       3 of 3 known after reset (RTL)                 met
+floorplan and scan (make check-floorplan)   every check             19 of 20; utilization 48.61%                   missed
+hold buffers (doc/hold_buffers.rst)         under 8% of cell area   1,798 buffers, 17,181.5 um2, 1.88%             met
+core_clk tree (make clock-trees)            3.5 ns, 0.6 ns skew     ss 3.491 / 0.495, tt 1.976 / 0.291,            met
+                                                                    ff 1.317 / 0.196 ns
+rx_clk trees, every corner                  3.0 ns, 0.5 ns skew     2.111 ns and 0.119 ns at worst (ss)            met
+==========================================  ======================  =============================================  ======
 
 (1) After a145afa: the first run stopped at a cloned sky130_fd_sc_hd__bufbuf_16 (clone7339) on chain 13, which the
 script did not take for a buffer.
