@@ -32,7 +32,7 @@ Step                                   Setup (ns)   Hold (ns)   core_clk at ss, 
 round 1, before repair                 -0.048       +0.061      2.723 to 3.481 before the tree edits
 round 1, repair before the reroute     +0.129 (1)   8 buffers   not read
 round 1, after reroute                 -0.002       +0.072      2.770 to 3.544
-round 2, early-branch step            -0.138       not read    3.009 to 3.500 (66 cells resized, 12 left
+round 2, early-branch step             -0.138       not read    3.009 to 3.500 (66 cells resized, 12 left
                                                                 early), on round 1's wiring
 round 2, repair before the reroute     +0.115 (1)   +0.041 (1)  not read
 round 2, after reroute                 +0.085       +0.039      not read; one slew fault (below)

@@ -106,7 +106,7 @@ Run  Record                            Outcome
 20   20_late_link_mend.rst             layout of b41917e (late-link mend) with the ECO fixes of run 19 and a probe-cell
                                        step (52a3a25): SIGNOFF FAIL on one hold endpoint at ff (-0.001 ns), every
                                        other check passing; own scripts pass but core_clk at ss (0.658 / 3.594 ns)
-21   21_leave_out_by_arrival.rst      layout of 642ed70 (leave-out by arrival): two stopped trials of earlier commits,
+21   21_leave_out_by_arrival.rst       layout of 642ed70 (leave-out by arrival): two stopped trials of earlier commits,
                                        then the flow of b16edbb; stopped in its first ECO round when 5994b95 changed
                                        the voter, so it has no final database or sign-off
 22   22_head_layout.rst                layout of 5994b95 (every framing repair) from an empty build folder with the
