@@ -129,7 +129,7 @@ ECO := $(BUILD)/results/sky130hd/$(DESIGN)/eco
 # the final database, which the hand-off views and the own scripts read
 FINAL := $(ECO)
 ECO_REPORTS := $(BUILD)/reports/sky130hd/$(DESIGN)/eco
-ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_clock_tree.tcl flow/scripts/eco_downsize.tcl flow/scripts/tie_padding.tcl constraints/flow_scan.sdc constraints/flow_scan_ports.sdc $(SDC_FILE)
+ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_clock_tree.tcl flow/scripts/eco_downsize.tcl flow/scripts/tie_padding.tcl constraints/flow_scan.sdc constraints/flow_scan_ports.sdc $(SDC_FILE)
 ECO_CORES := 14
 eco_round = mkdir -p $(ECO_REPORTS)/round$(1) && \
   ECO_IN=$(2) ECO_OUT=$(3) ECO_SIZING_ONLY=1 ECO_SPLIT=$(4) ECO_TREE=$(4) ECO_DOWNSIZE=$(4) ECO_EARLY=$(5) ECO_REPORTS=$(ECO_REPORTS)/round$(1) \
@@ -144,7 +144,9 @@ $(STAMPS)/eco_early: FORCE
 eco: $(ECO)/6_final.gds
 # each round is a database of its own, so that a change to the second round's
 # early-branch step starts from the first round's database
-$(ECO)/6_1_eco_first.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco
+# the first round starts from the routed database; the base flow's own final report and GDS
+# (make final) are not needed for it and take a quarter of an hour
+$(ECO)/6_1_eco_first.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco
 	@mkdir -p $(ECO) $(LOGS)
 	$(call eco_round,1,$(RESULTS)/5_route.odb,$(ECO)/6_1_eco_first.odb,1,0)
 $(ECO)/6_1_eco_second.odb: $(ECO)/6_1_eco_first.odb $(STAMPS)/eco_early
@@ -156,7 +158,7 @@ $(ECO)/6_1_eco_third.odb: $(ECO)/6_1_eco_second.odb
 # probe cells that the rounds' repair took as buffers go back to buf_8, and hold endpoints still
 # under the margin get a delay cell (flow/scripts/eco_masters.tcl)
 $(STAMPS)/eco_masters: FORCE
-	$(call stamp,flow/scripts/eco_masters.tcl constraints/flow_scan.sdc constraints/flow_scan_ports.sdc $(SDC_FILE))
+	$(call stamp,flow/scripts/eco_masters.tcl flow/scripts/eco_slew.tcl constraints/flow_scan.sdc constraints/flow_scan_ports.sdc $(SDC_FILE))
 $(ECO)/6_1_fill.odb: $(ECO)/6_1_eco_third.odb $(STAMPS)/eco_masters
 	mkdir -p $(ECO_REPORTS)/round4 && \
 	  ECO_IN=$(ECO)/6_1_eco_third.odb ECO_OUT=$(ECO)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS)/round4 \
@@ -164,7 +166,7 @@ $(ECO)/6_1_fill.odb: $(ECO)/6_1_eco_third.odb $(STAMPS)/eco_masters
 	  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
 	  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
 	  openroad -no_init -no_splash -exit -threads $(ECO_CORES) flow/scripts/eco_masters.tcl > $(LOGS)/7_4_eco.log 2>&1
-	cp $(RESULTS)/6_final.sdc $(ECO)/6_1_fill.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO)/6_1_fill.sdc
 $(ECO)/6_final.gds: $(ECO)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report && $(ORFS) FLOW_VARIANT=eco do-gds
 

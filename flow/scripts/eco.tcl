@@ -101,6 +101,12 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# pins over the slew limit on long routed wires take a buffer halfway (last round; run 22's second
+# round left one SRAM address pin at 1.04 ns that no resizing mends)
+if {$last_round} {
+  source [file join $::env(PROJECT_ROOT) flow scripts eco_slew.tcl]
+}
+
 # the late core_clk branches (first round)
 if {[info exists ::env(ECO_TREE)] && $::env(ECO_TREE)} {
   source [file join $::env(PROJECT_ROOT) flow scripts eco_clock_tree.tcl]

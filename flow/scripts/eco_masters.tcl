@@ -71,6 +71,7 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+set dbu [$block getDbUnitsPerMicron]
 set replacements {sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__buf_8}
 set swapped 0
 foreach inst [$block getInsts] {
@@ -83,6 +84,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 761 "eco: $swapped probe cells replaced"
 
+# slew at the pins of long routed nets (flow/scripts/eco_slew.tcl)
+source [file join $::env(PROJECT_ROOT) flow scripts eco_slew.tcl]
+
 # delay cells, timed with the new nets unrouted
 proc end_slack {pin delay} {
   set paths [find_timing_paths -to $pin -path_delay $delay -group_path_count 1]
@@ -92,7 +96,6 @@ proc end_slack {pin delay} {
   return [expr {[[lindex $paths 0] slack] * 1e9}]
 }
 set delay_cells {sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd3_1}
-set dbu [$block getDbUnitsPerMicron]
 set inserted 0
 set area 0.0
 dict for {name slack} $hold_ends {
@@ -135,7 +138,7 @@ dict for {name slack} $hold_ends {
 }
 utl::info FLW 766 [format "eco: %d delay cells in front of hold endpoints, %.1f um2" $inserted $area]
 
-if {$swapped == 0 && $inserted == 0} {
+if {$swapped == 0 && $repeaters == 0 && $inserted == 0} {
   file copy -force $::env(ECO_IN) $::env(ECO_OUT)
   exit
 }
@@ -177,3 +180,5 @@ write_db $::env(ECO_OUT)
 extract after
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+utl::info FLW 771 "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations after routing"
+report_check_types -max_slew -max_capacitance -violators
