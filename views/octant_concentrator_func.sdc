@@ -47,12 +47,12 @@ for {set link 0} {$link < 10} {incr link} {
 }
 
 # east, trigger processor
-set_output_delay -clock core_clk -reference_pin [get_pins {u_tracks/l2_track[85]$_DFF_P_/CLK}] -max 6.5 [get_ports {l1_* l2_*}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_tracks/l2_track[85]$_DFF_P_/CLK}] -min -0.3 [get_ports {l1_* l2_*}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_tracks/final_partial[67]$_DFF_P_/CLK}] -max 6.5 [get_ports {l1_* l2_*}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_tracks/final_partial[67]$_DFF_P_/CLK}] -min -0.3 [get_ports {l1_* l2_*}]
 
 # south, command stream
-set_input_delay -clock core_clk -reference_pin [get_pins {u_tracks/l2_track[85]$_DFF_P_/CLK}] -max 6.1 [get_ports {cmd_valid cmd_data[*]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_tracks/l2_track[85]$_DFF_P_/CLK}] -min 0.0 [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_tracks/final_partial[67]$_DFF_P_/CLK}] -max 6.1 [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_tracks/final_partial[67]$_DFF_P_/CLK}] -min 0.0 [get_ports {cmd_valid cmd_data[*]}]
 
 # south, readout
 set_input_delay -clock ro_clk -reference_pin [get_pins {u_readout/u_reader/skid_data[1][29]$_DFFE_PP_/CLK}] -max 7.2 [get_ports ro_ready]
