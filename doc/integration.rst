@@ -7,14 +7,14 @@ x and 10.88 to 2,080.8 um in y. Every coordinate in this chapter counts from the
 outline. Signals enter and leave on the west, east and south edges, the supplies on the west and east edges, and
 the north edge has no pin.
 
-views/ holds the views of run 22 (runs/22_head_layout.rst), laid out from the RTL of commit 5994b95. That layout
-is not signed off: one SRAM address pin is over its slew limit at ss, and no whole sign-off run was made on it.
-The last signed-off release is 1.2 (run 17, doc/release_notes.rst). The scan chain table and the reference
-registers named in the port budgets are run 22's. Floorplan, pins, keep-out and power grid are set by scripts
-that have not changed since run 08, so the tables that give them keep their run 10 figures and name it, and
-``make check-floorplan`` checks them again on every final database. The clock, budget and power tables give run
-15's figures, since they were not measured again; run 22's clock-tree and sign-off figures are in its record and
-in the README. Each table names its run and is meant to be replaced as a whole.
+views/ holds the views of run 23 (runs/23_slew_repair.rst), laid out from the RTL of commit 5994b95 with the flow
+of d759320. That layout is signed off (SIGNOFF PASS); it misses the project's own core_clk insertion target at ss
+by 21 ps (3.521 ns against 3.5 ns), and no release has been made of it. The last release is 1.2 (run 17,
+doc/release_notes.rst). The scan chain table and the reference registers named in the port budgets are run 23's.
+Floorplan, pins, keep-out and power grid are set by scripts that have not changed since run 08, so the tables that
+give them keep their run 10 figures and name it, and ``make check-floorplan`` checks them again on every final
+database. The clock, budget and power tables give run 15's figures, since they were not measured again; run 23's
+clock-tree and sign-off figures are in its record and in the README. Each table names its run and is meant to be replaced as a whole.
 
 Pins
 ----
@@ -197,8 +197,8 @@ arrival is nearest the tree's mean at the corner being timed. The constraints ca
 sign-off's SDC library (/opt/signoff/sdc.tcl), which adds that register's clock pin to set_input_delay and
 set_output_delay as -reference_pin once the tree is built. In run 10 at ss this was ``u_clusters/quad_lists[224]``
 at 3.223 ns for core_clk, against a mean of 3.224 ns; in run 15 it is ``u_link0/link_up`` at 3.113 ns, the mean at
-ss. The hand-off constraints of run 22 (views/) name ``u_tracks/l2_track[85]`` for core_clk,
-``u_readout/u_reader/skid_data[1][29]`` for ro_clk and ``u_tracks/octet_best[192]`` for scan_clk, the registers
+ss. The hand-off constraints of run 23 (views/) name ``u_tracks/final_partial[67]`` for core_clk,
+``u_readout/u_reader/skid_data[1][29]`` for ro_clk and ``u_tracks/tail_list[31]`` for scan_clk, the registers
 nearest each tree's mean over the three corners. The register differs by corner and run, so the top should
 work from the mean figure. For the top, the block's port registers then behave as if clocked at the pin edge plus
 the mean insertion delay of the Clocks table. A top register that captures l2_track, for example, has the 6.5 ns
@@ -248,7 +248,7 @@ clock gate takes scan_en as its test enable. flow/scripts/scan_stitch.tcl stitch
 placement, each within one clock tree, ordered by nearest neighbour from its scan_in pin with any falling-edge
 flop first. The five core chains are strips of the core_clk flops from west to east with equal counts.
 
-.. table:: Scan chains (run 22, final database, make scan-shift)
+.. table:: Scan chains (run 23, final database, make scan-shift)
 
    =============  =========  ===========
    Chain          Tree       Flops
@@ -261,7 +261,8 @@ flop first. The five core chains are strips of the core_clk flops from west to e
 
 The chains hold 13,340 flops. No flop is clocked on a falling edge and no chain crosses between trees, so no chain needs
 a lockup latch and the final database contains no latch. Tracing every chain from scan_in[k] to scan_out[k] on run
-20's final netlist gave the lengths above, each on a single tree. No chain ends on a synchronizer's first stage,
+23's final netlist (``make scan-shift``) gave the lengths above; that script does not read the clocks, and the
+stitch script is what keeps each chain within one tree. No chain ends on a synchronizer's first stage,
 because the two stages of a synchronizer are stitched as one unit. Every scan port meets a buffer at the pin, 14 of
 them added by flow/scripts/port_buffers.tcl once the chains exist and named after the port without brackets
 (port_buffer_scan_in_0). The scan shift simulation (``make scan-shift``) passes through all sixteen chains of the final netlist.

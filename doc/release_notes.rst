@@ -21,9 +21,12 @@ laid out earlier states of it (runs/19_framing_repair.rst, runs/20_late_link_men
 run 19 failed clock-pin slew at tt and slew at ss, and run 20 failed hold at ff_n40C_1v95 by 0.001 ns on one scan
 path. Since run 20 the framing voter leaves out the side of a target wait beyond the skew by each link's arrival,
 and an aligned link keeps its record when a tag bit of the next one is corrupt (design review, F10 to F14). Run 21
-laid out an earlier state of that RTL and was stopped. Run 22 lays out 5994b95 (runs/22_head_layout.rst), and
-views/ holds its views; it is not signed off, because one SRAM address pin is over its slew limit at ss. No release
-has been made since 1.2.
+laid out an earlier state of that RTL and was stopped. Run 22 laid out 5994b95 (runs/22_head_layout.rst) and is not
+signed off, because one SRAM address pin was over its slew limit at ss. Run 23 lays out the same RTL with an ECO
+step that buffers such pins halfway along their net (d759320, runs/23_slew_repair.rst); its whole sign-off run
+ended in SIGNOFF PASS and wrote runs/signoff.csv, and views/ holds its views. It misses two of the project's own
+targets, core_clk insertion at ss (3.521 ns against 3.5 ns) and utilization (48.61%), and no ``--release`` run has
+been made on it while the placed WNS item is pending. No release has been made since 1.2.
 
 Release 1.3
 -----------

@@ -51,6 +51,12 @@ Run Change                           Stage         WNS (ns)   TNS (ns)   Hold   
 20  (continued)                      signoff       +0.078     0.0        -0.001  0          0       894,642 um2
 21  leave-out by arrival (642ed70)   clock tree    -0.416     -4.1       flow    -          -       not counted
 21  (continued)                      global route  -0.144     -0.7       flow    0          -       not counted
+22  head layout (5994b95)            placement     -2.88      not read   not run -          -       58,981 cells
+22  (continued)                      clock tree    -0.139     -1.1       flow    -          -       not counted
+22  (continued)                      global route  -0.033     -0.0       flow    0          -       not counted
+22  (continued)                      ECO (own ext) +0.063     0.0        +0.051  -          0       not counted
+23  slew step (d759320)              ECO (own ext) +0.101     0.0        +0.050  -          0       not counted
+23  (continued)                      signoff       +0.101     0.0        +0.050  0          0       932,512 um2
 === ================================ ============= ========== ========== ======= ========== ======= ===============
 
 The signoff rows are signoff's own setup slack with extracted parasitics (run 09's utilization is signoff's,
@@ -113,6 +119,9 @@ Run  Record                            Outcome
                                        flow of b16edbb: views in views/; own scripts met but utilization (48.61%);
                                        a timing-only sign-off run passes setup (+0.063 ns) and hold (+0.051 ns) and
                                        fails slew at ss on one SRAM address pin (1.05 ns); no whole sign-off run
+23   23_slew_repair.rst                layout of 5994b95 with the slew step of d759320 (a buffer halfway along two
+                                       SRAM address nets): SIGNOFF PASS with --record; own scripts miss core_clk
+                                       insertion at ss (3.521 ns) and utilization (48.61%)
 ===  ================================  ==============================================================================
 
 CI runs
