@@ -44,18 +44,27 @@ module framing_voter #(
 
   state_t state;
 
-  // number of ones in ten bits, as a tree of full adders
+  // number of ones in ten bits, as a balanced tree of full and half adders: each output bit is
+  // at most two full adders and a half adder, a full adder and a half adder deep
+  function automatic logic [1:0] full_add(input logic a, input logic b, input logic c);
+    return {(a & b) | (c & (a ^ b)), a ^ b ^ c};
+  endfunction
+
   function automatic logic [3:0] ones(input logic [9:0] bits);
     logic [2:0] sum;
     logic [2:0] carry;
-    logic [2:0] low;
-    logic [2:0] high;
+    logic [1:0] ones_a;
+    logic [1:0] twos_a;
+    logic [1:0] ones_b;
+    logic [1:0] twos_b;
     for (int g = 0; g < 3; g++) begin
-      {carry[g], sum[g]} = 2'(bits[3*g]) + 2'(bits[3*g+1]) + 2'(bits[3*g+2]);
+      {carry[g], sum[g]} = full_add(bits[3*g], bits[3*g+1], bits[3*g+2]);
     end
-    low = 3'(sum[0]) + 3'(sum[1]) + 3'(sum[2]) + 3'(bits[9]);
-    high = 3'(carry[0]) + 3'(carry[1]) + 3'(carry[2]);
-    return {high, 1'b0} + 4'(low);
+    ones_a = full_add(sum[0], sum[1], sum[2]);
+    twos_a = full_add(carry[0], carry[1], carry[2]);
+    ones_b = {bits[9] & ones_a[0], bits[9] ^ ones_a[0]};
+    twos_b = full_add(twos_a[0], ones_a[1], ones_b[1]);
+    return {twos_a[1] & twos_b[1], twos_a[1] ^ twos_b[1], twos_b[0], ones_b[0]};
   endfunction
 
   // participating links

@@ -644,9 +644,10 @@ module link_front_end #(
 
   // header timeout
   logic [5:0] timeout_count;
+  logic       link_up_next;
+  logic       timed_out_next;
 
   assign timed_out = timeout_count[5];
-  assign link_active = link_up && !timed_out;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -655,6 +656,21 @@ module link_front_end #(
       timeout_count <= '0;
     end else if (!timed_out) begin
       timeout_count <= timeout_count + 1'b1;
+    end
+  end
+
+  // link_active is link_up && !timed_out in every cycle, held in a register of its own from the
+  // next values of both, so that the voter's counts start at a register and not behind this logic
+  assign link_up_next = settled && link_down_sync ? 1'b0
+                      : settled && rebase ? 1'b1
+                      : link_up;
+  assign timed_out_next = link_up && !head_marker && (timed_out || timeout_count[4:0] == 5'h1f);
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      link_active <= 1'b0;
+    end else begin
+      link_active <= link_up_next && !timed_out_next;
     end
   end
 
