@@ -101,6 +101,15 @@ module link_tb #(
     $display("FAIL %0t ps: %s", $time, message);
   endtask
 
+  // link_active is a register of its own; it must equal link_up && !timed_out in every cycle
+  int active_checks = 0;
+  always @(negedge core_clk) begin
+    active_checks++;
+    if (link_active !== (dut.link_up && !dut.timeout_count[5])) begin
+      fail($sformatf("link_active %b, link_up %b, timeout count %0d", link_active, dut.link_up, dut.timeout_count));
+    end
+  end
+
   // link stream
   // Normal data carries the crossing number in the track bits, so a record can be traced to
   // its crossing. Faults are requested per crossing number.
