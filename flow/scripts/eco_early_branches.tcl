@@ -80,6 +80,7 @@ set items [early_arrivals $early_sinks]
 if {[llength $items] == 0} {
   error "eco: no core_clk sink arrival at the slow corner"
 }
+set late_items $items
 lassign [early_span $items] earliest latest
 set early_mark [expr {$latest - $early_skew}]
 set early_cap [expr {min($latest, $early_ceiling) - $early_guard}]
@@ -245,3 +246,81 @@ utl::info FLW 753 [format "eco: %d core_clk cells on early branches resized, %d 
   [llength $early_resized] [llength $early_left] $earliest $latest [expr {$latest - $earliest}]]
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
+
+# Late branches on the first round's wiring. The first round splits clock drivers above late sinks
+# by their load on the routed database, before its own leaf splits and reroute. In runs 22 and 23
+# that reroute took u_clusters/u_delay/l2_cluster[176] from under 3.481 ns to 3.544 ns at ss: its
+# leaf's parent, clkbuf_1_1__f_u_clusters/u_delay/output_clk, drove 196 fF on the final database,
+# and the later rounds, which reroute the block again each time, left the sink at 3.491 and 3.521 ns
+# against the 3.5 ns target. Here, on the routed and extracted wiring, every clock buffer or
+# inverter of the tree (dont_touch trunk cells left out) above a sink later than ECO_LATE_MARK
+# (3.40 ns, the ceiling of the early branches) that drives over ECO_LATE_LOAD fF (120) and six
+# loads or more has its loads split in two by position, and a copy beside it drives the far half,
+# as the first round does. The arrivals are those read before the early-branch step, which leaves
+# these sinks alone (they lie above its ceiling).
+set late_mark [expr {[info exists ::env(ECO_LATE_MARK)] ? $::env(ECO_LATE_MARK) : $early_ceiling}]
+set late_load [expr {[info exists ::env(ECO_LATE_LOAD)] ? $::env(ECO_LATE_LOAD) : 120}]
+set late_drivers {}
+foreach item $late_items {
+  lassign $item pin arrival cells
+  if {$arrival <= $late_mark} {
+    continue
+  }
+  foreach cell $cells {
+    if {[dict exists $late_drivers $cell]} {
+      dict set late_drivers $cell [expr {max([dict get $late_drivers $cell], $arrival)}]
+    } else {
+      dict set late_drivers $cell $arrival
+    }
+  }
+}
+set late_split 0
+set copies 1
+foreach cell [lsort [dict keys $late_drivers]] {
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL" || [$inst isDoNotTouch]
+      || [[$inst getMaster] getName] ni {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16}} {
+    continue
+  }
+  set output [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]
+  set load [expr {[[get_nets -of_objects $::early_output($cell)] capacitance [sta::find_scene slow] max] * 1e15}]
+  if {$load <= $late_load} {
+    continue
+  }
+  set net [[$inst findITerm $output] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {[llength $loads] < 6} {
+    continue
+  }
+  set xs [lmap point $loads {lindex $point 1}]
+  set ys [lmap point $loads {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  while {[$block findInst clk_eco_late_$copies] ne "NULL" || [$block findNet clknet_eco_late_$copies] ne "NULL"} {
+    incr copies
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] clk_eco_late_$copies]
+  set copy_net [odb::dbNet_create $block clknet_eco_late_$copies]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm $output] connect $copy_net
+  foreach point [lrange $loads $half end] {
+    lassign $point iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation {*}[$inst getLocation]
+  $copy setPlacementStatus PLACED
+  incr late_split
+  utl::info FLW 756 [format "eco: %s (%.0f fF, latest sink %.3f ns) split, %d of %d loads to clk_eco_late_%d" \
+    $cell $load [dict get $late_drivers $cell] [expr {[llength $loads] - $half}] [llength $loads] $copies]
+}
+utl::info FLW 757 "eco: $late_split core_clk drivers over $late_load fF above sinks later than $late_mark ns split in two"
