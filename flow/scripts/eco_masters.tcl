@@ -42,6 +42,40 @@ extract before
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+remove_fillers
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -start_incremental
+
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Setup before the last routing. Run 24's rounds lost up to 0.19 ns of setup between their repair and
+# their own routing (round 2: +0.075 ns before, -0.115 ns after), where run 23's lost 0.03: the first
+# round's area pass leaves weaker drivers, whose delay moves more with the wiring. Each round repairs
+# to 0.1 ns, and this step routes the block once more, so where setup on this session's extraction is
+# under ECO_SETUP_FINAL (0.2 ns) the cells on the paths under it are resized to that margin, by sizing
+# alone, before the hold endpoints are read.
+set setup_final [expr {[info exists ::env(ECO_SETUP_FINAL)] ? $::env(ECO_SETUP_FINAL) : 0.2}]
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+set resized 0
+if {[sta::worst_slack -max] < $setup_final} {
+  repair_timing -setup -setup_margin $setup_final -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -verbose
+  foreach inst [$block getInsts] {
+    if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+}
+utl::info FLW 773 "eco: $resized cells resized for setup under $setup_final ns"
+
 # hold endpoints under the margin, each once (a scan data pin ends paths of two clocks)
 set hold_final [expr {[info exists ::env(ECO_HOLD_FINAL)] ? $::env(ECO_HOLD_FINAL) : 0.03}]
 set hold_ends {}
@@ -57,19 +91,6 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
 }
 utl::info FLW 762 "eco: [dict size $hold_ends] hold endpoints under $hold_final ns"
 
-remove_fillers
-
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-global_route -start_incremental
-
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
 
 set dbu [$block getDbUnitsPerMicron]
 set replacements {sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__buf_8}
@@ -138,14 +159,15 @@ dict for {name slack} $hold_ends {
 }
 utl::info FLW 766 [format "eco: %d delay cells in front of hold endpoints, %.1f um2" $inserted $area]
 
-if {$swapped == 0 && $repeaters == 0 && $inserted == 0} {
+if {$swapped == 0 && $repeaters == 0 && $inserted == 0 && $resized == 0} {
   file copy -force $::env(ECO_IN) $::env(ECO_OUT)
   exit
 }
 
-# placed cells stay where they are; only the new cells move
+# placed cells stay where they are; only the new and resized cells move
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]
+      && [dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
