@@ -56,6 +56,84 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Clock leaves after the third round's routing. Run 24's final database, read by scripts/clock_trees.tcl
+# on the hand-off's SPEF files, had 8 register clock pins at 152.3 ps at tt against the 150 ps limit, all
+# below clkbuf_4_12_0_core_trunk_east_south_west_south_clock (118.8 fF at tt, 119.7 fF at ss): the
+# first round splits leaves over 110 fF, and this one stood under that on the routed database that the
+# first round read. The same split is made here on this step's extraction: a clock buffer whose loads
+# are register clock pins alone, two or more, and whose net carries over 110 fF at ss gets a copy at
+# the centroid of the far half of its loads, and moves to the centroid of the half that it keeps.
+set scene [sta::find_scene slow]
+set split 0
+set copies 1
+set moved {}
+foreach cell [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__clkbuf_16"] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  set others 0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal] || [string match clkload* [[$load getInst] getName]]
+        || [string match *__diode_* [[[$load getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[[$load getMTerm] getName] eq "CLK" && ![string match *dlclkp* [[[$load getInst] getMaster] getName]]} {
+      lassign [$load getAvgXY] found x y
+      lappend loads [list $load $x $y]
+    } else {
+      incr others
+    }
+  }
+  if {$others > 0 || [llength $loads] < 2} {
+    continue
+  }
+  set sta_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  if {[$sta_net capacitance $scene max] * 1e15 <= 110} {
+    continue
+  }
+  set xs [lmap point $loads {lindex $point 1}]
+  set ys [lmap point $loads {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  incr split
+  while {[$block findInst clkbuf_eco_split_$copies] ne "NULL" || [$block findNet clknet_eco_split_$copies] ne "NULL"} {
+    incr copies
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_eco_split_$copies]
+  set copy_net [odb::dbNet_create $block clknet_eco_split_$copies]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm X] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach point [lrange $loads $half end] {
+    lassign $point load x y
+    $load disconnect
+    $load connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / ([llength $loads] - $half)}] [expr {$sum_y / ([llength $loads] - $half)}]
+  $copy setPlacementStatus PLACED
+  set sum_x 0
+  set sum_y 0
+  foreach point [lrange $loads 0 $half-1] {
+    lassign $point load x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $inst setLocation [expr {$sum_x / $half}] [expr {$sum_y / $half}]
+  $inst setPlacementStatus PLACED
+  lappend moved [$inst getName]
+  utl::info FLW 774 [format "eco: clock leaf %s (%d loads) split, %d loads to clkbuf_eco_split_%d" \
+    [$inst getName] [llength $loads] [expr {[llength $loads] - $half}] $copies]
+}
+utl::info FLW 775 "eco: $split clock leaf buffers over 110 fF split in two"
+
 # Setup before the last routing. Run 24's rounds lost up to 0.19 ns of setup between their repair and
 # their own routing (round 2: +0.075 ns before, -0.115 ns after), where run 23's lost 0.03: the first
 # round's area pass leaves weaker drivers, whose delay moves more with the wiring. Each round repairs
@@ -159,15 +237,15 @@ dict for {name slack} $hold_ends {
 }
 utl::info FLW 766 [format "eco: %d delay cells in front of hold endpoints, %.1f um2" $inserted $area]
 
-if {$swapped == 0 && $repeaters == 0 && $inserted == 0 && $resized == 0} {
+if {$swapped == 0 && $repeaters == 0 && $inserted == 0 && $resized == 0 && $split == 0} {
   file copy -force $::env(ECO_IN) $::env(ECO_OUT)
   exit
 }
 
-# placed cells stay where they are; only the new and resized cells move
+# placed cells stay where they are; only the new, resized and moved cells move
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]
-      && [dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} {
+      && [dict get $masters [$inst getName]] eq [[$inst getMaster] getName] && [$inst getName] ni $moved} {
     $inst setPlacementStatus LOCKED
   }
 }
