@@ -57,6 +57,10 @@ Run Change                           Stage         WNS (ns)   TNS (ns)   Hold   
 22  (continued)                      ECO (own ext) +0.063     0.0        +0.051  -          0       not counted
 23  slew step (d759320)              ECO (own ext) +0.101     0.0        +0.050  -          0       not counted
 23  (continued)                      signoff       +0.101     0.0        +0.050  0          0       932,512 um2
+24  voter path, area, late branch    placement     -1.68      -71.01     not run -          -       59,323 cells
+24  (continued)                      clock tree    +0.001     0.0        flow    -          -       not counted
+24  (continued)                      global route  -0.105     -0.6       flow    0          -       not counted
+24  (continued)                      ECO (own ext) +0.139     0.0        +0.062  -          0       not counted
 === ================================ ============= ========== ========== ======= ========== ======= ===============
 
 The signoff rows are signoff's own setup slack with extracted parasitics (run 09's utilization is signoff's,
@@ -122,6 +126,11 @@ Run  Record                            Outcome
 23   23_slew_repair.rst                layout of 5994b95 with the slew step of d759320 (a buffer halfway along two
                                        SRAM address nets): SIGNOFF PASS with --record; own scripts miss core_clk
                                        insertion at ss (3.521 ns) and utilization (48.61%)
+24   24_three_targets.rst              layout of 55e3868 (registered link_active, balanced count) with the ECO
+                                       stage of ac516ec (second area pass, late-branch split, setup margin and
+                                       leaf split in the last step): own
+                                       scripts met (core_clk 3.378 ns at ss, utilization 47.81%); whole sign-off
+                                       run not ended at the commit of its views
 ===  ================================  ==============================================================================
 
 CI runs

@@ -47,18 +47,18 @@ for {set link 0} {$link < 10} {incr link} {
 }
 
 # east, trigger processor
-set_output_delay -clock core_clk -reference_pin [get_pins {u_tracks/final_partial[67]$_DFF_P_/CLK}] -max 6.5 [get_ports {l1_* l2_*}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_tracks/final_partial[67]$_DFF_P_/CLK}] -min -0.3 [get_ports {l1_* l2_*}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_history/write_address[0]$_DFF_P_/CLK}] -max 6.5 [get_ports {l1_* l2_*}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_history/write_address[0]$_DFF_P_/CLK}] -min -0.3 [get_ports {l1_* l2_*}]
 
 # south, command stream
-set_input_delay -clock core_clk -reference_pin [get_pins {u_tracks/final_partial[67]$_DFF_P_/CLK}] -max 6.1 [get_ports {cmd_valid cmd_data[*]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_tracks/final_partial[67]$_DFF_P_/CLK}] -min 0.0 [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_history/write_address[0]$_DFF_P_/CLK}] -max 6.1 [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_history/write_address[0]$_DFF_P_/CLK}] -min 0.0 [get_ports {cmd_valid cmd_data[*]}]
 
 # south, readout
-set_input_delay -clock ro_clk -reference_pin [get_pins {u_readout/u_reader/skid_data[1][29]$_DFFE_PP_/CLK}] -max 7.2 [get_ports ro_ready]
-set_input_delay -clock ro_clk -reference_pin [get_pins {u_readout/u_reader/skid_data[1][29]$_DFFE_PP_/CLK}] -min 0.0 [get_ports ro_ready]
-set_output_delay -clock ro_clk -reference_pin [get_pins {u_readout/u_reader/skid_data[1][29]$_DFFE_PP_/CLK}] -max 6.4 [get_ports {ro_valid ro_data[*]}]
-set_output_delay -clock ro_clk -reference_pin [get_pins {u_readout/u_reader/skid_data[1][29]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ro_valid ro_data[*]}]
+set_input_delay -clock ro_clk -reference_pin [get_pins {u_readout/u_reader/skid_data[2][1]$_DFFE_PP_/CLK}] -max 7.2 [get_ports ro_ready]
+set_input_delay -clock ro_clk -reference_pin [get_pins {u_readout/u_reader/skid_data[2][1]$_DFFE_PP_/CLK}] -min 0.0 [get_ports ro_ready]
+set_output_delay -clock ro_clk -reference_pin [get_pins {u_readout/u_reader/skid_data[2][1]$_DFFE_PP_/CLK}] -max 6.4 [get_ports {ro_valid ro_data[*]}]
+set_output_delay -clock ro_clk -reference_pin [get_pins {u_readout/u_reader/skid_data[2][1]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ro_valid ro_data[*]}]
 
 # track sorter banks: each bank loads four cycles after the one before it and holds for at least eight
 # (track_sorter asserts that record_valid pulses are eight or more cycles apart), so a path from one bank

@@ -29,10 +29,10 @@ set_load 0.020 [all_outputs]
 set_max_transition 1.0 [current_design]
 
 # south, scan pins
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_tracks/tail_list[31]$_DFF_P_/CLK}] -max 15.0 [get_ports scan_in*]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_tracks/tail_list[31]$_DFF_P_/CLK}] -min 0.0 [get_ports scan_in*]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_tracks/tail_list[31]$_DFF_P_/CLK}] -max 15.0 [get_ports scan_out*]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_tracks/tail_list[31]$_DFF_P_/CLK}] -min 0.0 [get_ports scan_out*]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_link3/record_words[23]$_SDFFCE_PP0P_/CLK}] -max 15.0 [get_ports scan_in*]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_link3/record_words[23]$_SDFFCE_PP0P_/CLK}] -min 0.0 [get_ports scan_in*]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_link3/record_words[23]$_SDFFCE_PP0P_/CLK}] -max 15.0 [get_ports scan_out*]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_link3/record_words[23]$_SDFFCE_PP0P_/CLK}] -min 0.0 [get_ports scan_out*]
 
 # While scan_en is high every scan flop takes SCD and every clock gate is open, so what reaches
 # D, DE and GATE is never captured during shift. Hold is not checked there, and setup is left at
