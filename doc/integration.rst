@@ -7,13 +7,12 @@ x and 10.88 to 2,080.8 um in y. Every coordinate in this chapter counts from the
 outline. Signals enter and leave on the west, east and south edges, the supplies on the west and east edges, and
 the north edge has no pin.
 
-views/ holds the views of run 23 (runs/23_slew_repair.rst), laid out from the RTL of commit 5994b95 with the flow
-of d759320. That layout is signed off (SIGNOFF PASS); it misses the project's own core_clk insertion target at ss
-by 21 ps (3.521 ns against 3.5 ns), and no release has been made of it. The last release is 1.2 (run 17,
-doc/release_notes.rst). The scan chain table and the reference registers named in the port budgets are run 23's.
+views/ holds the views of run 24 (runs/24_three_targets.rst), laid out from the RTL of commit 55e3868 with the flow
+of ac516ec. Its whole sign-off run had not ended when these views were committed, and no release has been made of it. The last release is 1.2 (run 17, doc/release_notes.rst). The scan chain table and
+the reference registers named in the port budgets are run 24's.
 Floorplan, pins, keep-out and power grid are set by scripts that have not changed since run 08, so the tables that
 give them keep their run 10 figures and name it, and ``make check-floorplan`` checks them again on every final
-database. The clock, budget and power tables give run 15's figures, since they were not measured again; run 23's
+database. The clock, budget and power tables give run 15's figures, since they were not measured again; run 24's
 clock-tree and sign-off figures are in its record and in the README. Each table names its run and is meant to be replaced as a whole.
 
 Pins
@@ -197,8 +196,7 @@ arrival is nearest the tree's mean at the corner being timed. The constraints ca
 sign-off's SDC library (/opt/signoff/sdc.tcl), which adds that register's clock pin to set_input_delay and
 set_output_delay as -reference_pin once the tree is built. In run 10 at ss this was ``u_clusters/quad_lists[224]``
 at 3.223 ns for core_clk, against a mean of 3.224 ns; in run 15 it is ``u_link0/link_up`` at 3.113 ns, the mean at
-ss. The hand-off constraints of run 23 (views/) name ``u_tracks/final_partial[67]`` for core_clk,
-``u_readout/u_reader/skid_data[1][29]`` for ro_clk and ``u_tracks/tail_list[31]`` for scan_clk, the registers
+ss. The hand-off constraints of run 24 (views/) name ``u_history/write_address[0]`` for core_clk, ``u_readout/u_reader/skid_data[2][1]`` for ro_clk and ``u_link3/record_words[23]`` for scan_clk, the registers
 nearest each tree's mean over the three corners. The register differs by corner and run, so the top should
 work from the mean figure. For the top, the block's port registers then behave as if clocked at the pin edge plus
 the mean insertion delay of the Clocks table. A top register that captures l2_track, for example, has the 6.5 ns
@@ -248,20 +246,20 @@ clock gate takes scan_en as its test enable. flow/scripts/scan_stitch.tcl stitch
 placement, each within one clock tree, ordered by nearest neighbour from its scan_in pin with any falling-edge
 flop first. The five core chains are strips of the core_clk flops from west to east with equal counts.
 
-.. table:: Scan chains (run 23, final database, make scan-shift)
+.. table:: Scan chains (run 24, final database, make scan-shift)
 
    =============  =========  ===========
    Chain          Tree       Flops
    =============  =========  ===========
    0 to 9         rx_clk[k]  244 each
    10             ro_clk     276
-   11 to 14       core_clk   2,125 each
-   15             core_clk   2,124
+   11 to 14       core_clk   2,127 each
+   15             core_clk   2,126
    =============  =========  ===========
 
-The chains hold 13,340 flops. No flop is clocked on a falling edge and no chain crosses between trees, so no chain needs
+The chains hold 13,350 flops. No flop is clocked on a falling edge and no chain crosses between trees, so no chain needs
 a lockup latch and the final database contains no latch. Tracing every chain from scan_in[k] to scan_out[k] on run
-23's final netlist (``make scan-shift``) gave the lengths above; that script does not read the clocks, and the
+24's final netlist (``make scan-shift``) gave the lengths above; that script does not read the clocks, and the
 stitch script is what keeps each chain within one tree. No chain ends on a synchronizer's first stage,
 because the two stages of a synchronizer are stitched as one unit. Every scan port meets a buffer at the pin, 14 of
 them added by flow/scripts/port_buffers.tcl once the chains exist and named after the port without brackets
@@ -273,7 +271,7 @@ Shift is the only test mode that is timed. The tester:
 2. releases every reset while scan_clk is low and keeps it released for the whole shift, because in test_mode
    each reset pin drives its domain past the synchronizer and a low pin would clear the flops being shifted,
 3. shifts on the rising edge of scan_clk, at a period of at least 50 ns, within the scan budgets above, which
-   takes 2,068 cycles to load the longest chains,
+   takes 2,127 cycles to load the longest chains,
 4. asserts every reset before it returns test_mode and scan_en to 0.
 
 While scan_en is 1 every clock gate is open. Neither mode times a capture cycle (test_mode at 1 and scan_en at

@@ -7,46 +7,47 @@ an earlier crossing into a readout buffer on every accept. It is one flat sky130
 clocked at 82.4 MHz (core_clk), with ten forwarded 41.2 MHz link clocks, a 62.5 MHz readout clock and a 20 MHz scan
 clock. The specification is doc/spec.rst, and doc/integration.rst and doc/views.rst describe the hand-off.
 
-![routed layout of run 23, with a legend of units and colours](runs/layout.png)
+![routed layout of run 24, with a legend of units and colours](runs/layout.png)
 
 ## Targets
 
-The RTL at the head (commit `5994b95` and later) carries every framing repair: the voter's leave-out by arrival and
-the held-tag mend (runs/21_leave_out_by_arrival.rst). Run 23 lays it out with the flow of `d759320` from an empty
-build folder (runs/23_slew_repair.rst): run 22's flow with an ECO step that puts a buffer halfway along each routed
-net with a pin over 0.9 ns of slew at ss, which mended the SRAM address pin that failed run 22's electrical check.
-`signoff run signoff/octant_concentrator.toml --record` on run 23's database ended in SIGNOFF PASS, and
-runs/signoff.csv holds its rows. views/ and doc/hold_buffers.rst are its views, built by `make handoff` from its
-final database. Two of the project's own targets are missed on it: core_clk insertion at ss (3.521 ns against 3.5
-ns) and utilization (48.61% against 46% within 2 points), so `make signoff` ends in failure on `make clock-trees`
-and `make check-floorplan` after its sign-off run passes. Release 1.2 is commit `b4a1e32`, run 17, signed off by
-`signoff run --record` and `--release` (SIGNOFF PASS); it lays out older RTL without the framing repairs. No
-`--release` run has been made on run 23, since the placed WNS item stays in signoff/pending. Earlier releases are
-in doc/release_notes.rst and every run in runs/README.rst. The RTL rows come from build/signoff/bench_main,
-`make link-test`, `make model` and `make reset-x` on `5994b95`; the run 23 column from its sign-off run and the
-project's own scripts on its final database, at commit `e41cf81`.
+The RTL at the head (commit `55e3868` and later) carries every framing repair (runs/21_leave_out_by_arrival.rst)
+and a shorter path into the framing voter's state: each link front end holds link_active in a register of its own,
+and the voter counts links with a balanced adder tree. Run 24 lays it out with the flow of `ac516ec` from an empty
+build folder (runs/24_three_targets.rst): run 23's flow with a second area pass in the first ECO round (gates,
+registers, buffers and inverters with slack to spare take the smallest master that keeps 0.6 ns of slew at their
+loads) and a split of late core_clk tree buffers on the first round's wiring in the second. `signoff run
+signoff/octant_concentrator.toml --record` on run 24's database (a whole run, started at 10:13) had not ended at this commit, and runs/signoff.csv holds its rows.
+views/ and doc/hold_buffers.rst are its views, built by `make handoff` from its final database. The project's own scripts meet every target on it: core_clk insertion at ss is 3.378 ns (3.521 ns in run 23) and utilization outside the keep-out 47.81% (48.61%), so `make clock-trees` and `make check-floorplan` pass. The
+placed WNS stays open at -1.68 ns against the trial netlist's -0.6 ns (signoff/pending). Release 1.2 is commit
+`b4a1e32`, run 17, signed off by `signoff run --record` and `--release` (SIGNOFF PASS); it lays out older RTL without
+the framing repairs. No `--release` run has been made since, as the placed WNS item stays in signoff/pending.
+Earlier releases are in doc/release_notes.rst and every run in runs/README.rst. The RTL rows come from the sign-off
+run, `make link-test` and `make reset-x` on `fa860f0` (the RTL of `55e3868` with link_tb's new check) and `make
+model` on `5994b95`, whose models do not read the RTL; the run 24 column from its sign-off run and the project's own
+scripts on its final database, at commit `2748b1c`.
 
-| Target | Limit | RTL of `5994b95` | run 23 (RTL of `5994b95`, flow of `d759320`, SIGNOFF PASS) | release 1.2 (run 17) | Measured by |
+| Target | Limit | RTL of `55e3868` | run 24 (RTL of `55e3868`, flow of `ac516ec`, sign-off run not ended at this commit) | release 1.2 (run 17) | Measured by |
 |---|---|---|---|---|---|
-| Bench, coverage, mutants | 9 runs pass, 90% lines and branches; 85% of 30, 70% of 20 | 26 of 26 items, 96.9% lines, 97.2% branches, 28 of 30 and 17 of 20 | the RTL column's figures, from run 23's sign-off run | 24 of 24, 98.0%, 98.3%, 29 of 30, 18 of 20 | signoff |
+| Bench, coverage, mutants | 9 runs pass, 90% lines and branches; 85% of 30, 70% of 20 | `signoff run --only design,bench` on `55e3868`: design 14 of 14, bench 26 of 26 items, crossing 8 cycles, L1 latency 12; coverage and mutants in the whole sign-off run not ended at this commit | the RTL column's figures, from run 24's sign-off run | 24 of 24, 98.0%, 98.3%, 29 of 30, 18 of 20 | signoff |
 | Framing unit bench | every case | 12 of 12 runs pass |  | | `make link-test` |
-| Protocol models | every model of the default list | 9 of 9 pass |  | | `make model` |
-| Setup, mode func, every corner | slack >= 0 | | +0.101 ns at ss (u_tracks/pair_partial[53]) | +0.032 ns at ss | signoff |
-| Hold, modes func and shift, every corner | slack >= 0 | | +0.050 ns at ff (u_link1/record_stage[84]) | +0.041 ns at ff | signoff |
-| Setup, mode shift | slack >= 0 | | +6.563 ns at ss (recovery +5.718 ns) | +7.107 ns at ss | signoff |
-| core_clk skew / insertion | 0.6 / 3.5 ns | | **insertion missed**: 0.522 / 3.521 ns at ss (u_clusters/u_delay/l2_cluster[176]); tt 0.309 / 1.993, ff 0.205 / 1.326 | 0.572 / 3.486 ns at ss | `make clock-trees` |
-| rx_clk skew / insertion | 0.5 / 3.0 ns | | at most 0.117 / 2.111 ns at ss | at most 0.105 / 2.089 ns at ss | `make clock-trees` |
-| Clock-pin slew at tt | 150 ps | | 136.2 ps at worst | 147.8 ps | signoff |
-| Port skew, slew, capacitance, fanout, port buffers, parasitics | sign-off, Liberty and SDC limits | | pass; slew at ss 0.852 ns at worst (u_history/u_bank4/u_macro/addr0[5]), core_clk port skew 0.336 ns at ss | passes | signoff |
-| Antenna, DRC, LVS, routing, equivalence, crossings | clean | | clean | clean | signoff |
+| Protocol models | every model of the default list | 9 of 9 pass (on `5994b95`) |  | | `make model` |
+| Setup, mode func, every corner | slack >= 0 | | ECO's own extraction +0.139 ns at ss; whole sign-off run not ended at this commit | +0.032 ns at ss | signoff |
+| Hold, modes func and shift, every corner | slack >= 0 | | ECO's own extraction +0.062 ns at ff; whole sign-off run not ended at this commit | +0.041 ns at ff | signoff |
+| Setup, mode shift | slack >= 0 | | whole sign-off run not ended at this commit | +7.107 ns at ss | signoff |
+| core_clk skew / insertion | 0.6 / 3.5 ns | | 0.526 / 3.378 ns at ss (u_tracks/octet_partial[73]); tt 0.266 / 1.903, ff 0.180 / 1.272; the u_gate_output branch of run 23's miss at 3.111 ns at ss | 0.572 / 3.486 ns at ss | `make clock-trees` |
+| rx_clk skew / insertion | 0.5 / 3.0 ns | | at most 0.108 / 2.128 ns at ss | at most 0.105 / 2.089 ns at ss | `make clock-trees` |
+| Clock-pin slew at tt | 150 ps | | 0 pins over 150 ps at tt (`make clock-trees` on the hand-off's SPEF files); whole sign-off run not ended at this commit | 147.8 ps | signoff |
+| Port skew, slew, capacitance, fanout, port buffers, parasitics | sign-off, Liberty and SDC limits | | no slew or load violation on the ECO's own extraction; whole sign-off run not ended at this commit | passes | signoff |
+| Antenna, DRC, LVS, routing, equivalence, crossings | clean | | detailed routing and antenna loop clean in the ECO stage; whole sign-off run not ended at this commit | clean | signoff |
 | Die area | 6,119,000 to 6,132,000 um2 | the same floorplan | the same floorplan | the same | signoff goals |
-| Static IR drop, power | 2% per rail | | 0.470% at 167.3 mW | 0.469% at 164.2 mW | signoff |
-| Placed WNS, ss, ideal clocks | -0.6 ns | **open: -2.88 ns** (the placement of runs 22 and 23, u_voter/state[0]) | the RTL column's | **open** | flow/scripts/placed_timing.tcl |
-| Utilization outside the keep-out | 46% within 2 points | | **48.61% routed, missed** | 47.89% routed | `make check-floorplan` |
-| Hold-buffer area | under 8% of cell area | | 1.88% (1,798 buffers, 17,181.5 um2) | 1.87% | doc/hold_buffers.rst |
-| Scan shift | every chain | | 16 of 16 chains, 13,340 flops, routed netlist | 16 of 16 | `make scan-shift` |
+| Static IR drop, power | 2% per rail | | whole sign-off run not ended at this commit | 0.469% at 164.2 mW | signoff |
+| Placed WNS, ss, ideal clocks | -0.6 ns | **open: -1.68 ns** (run 24's placement, u_voter/state[0]; runs 22 and 23 read -2.88 ns) | the RTL column's | **open** | flow/scripts/placed_timing.tcl |
+| Utilization outside the keep-out | 46% within 2 points | | 47.81% routed, 20 of 20 checks | 47.89% routed | `make check-floorplan` |
+| Hold-buffer area | under 8% of cell area | | 1.96% (1,800 buffers, 17,017.6 um2) | 1.87% | doc/hold_buffers.rst |
+| Scan shift | every chain | | 16 of 16 chains, 13,350 flops, routed netlist | 16 of 16 | `make scan-shift` |
 | No control output unknown after reset | l1_valid, l2_valid, ro_valid | 3 of 3 known | the RTL column's | 3 of 3 | `make reset-x` |
-| Hand-off views | fast below slow, rebuilt views equal | | fast below typical below slow at 7,356 points on 1,222 tables; rebuilt views equal (signoff rebuilt, 7 of 7) | pass | `make views`, signoff |
+| Hand-off views | fast below slow, rebuilt views equal | | rebuilt views equal (signoff rebuilt, 7 of 7, in the run that had not ended) | pass | `make views`, signoff |
 
 ## What is closed and what is open
 
@@ -58,26 +59,26 @@ that far, and not in the first such wait), so links within the skew are no longe
 spread or a synchronizer is slow (F10, F11, and F13 and F14 from the alignment model). An aligned link keeps
 its record when a tag bit of the next record is corrupt (F12). F10 to F13 have framing_tb cases that fail on the
 RTL before the mend, and every alignment model of the default list passes, the beyond-the-skew models included
-(Q8 and Q10 closed). The ECO stage now keeps hold at
-0.03 ns through its rounds, puts a delay cell in front of any endpoint still under that, keeps its core_clk tree
-edits below 3.40 ns at ss, and no longer takes probec_p_8, which stopped run 21's first ECO round in the router.
-The ECO stage's last round and last step also buffer, halfway along the net, every routed signal pin over 0.9 ns of
-slew at ss (flow/scripts/eco_slew.tcl). Run 23, the layout of the RTL at the head, is signed off (SIGNOFF PASS).
-The scripts and patches of release 1.3's ECO lie in eco/release13, outside the build and CI.
+(Q8 and Q10 closed). The ECO stage keeps hold at 0.03 ns through its rounds, puts a delay cell in front of any
+endpoint still under that, keeps its core_clk tree edits below 3.40 ns at ss, and no longer takes probec_p_8. Its
+last round and last step buffer, halfway along the net, every routed signal pin over 0.9 ns of slew at ss
+(flow/scripts/eco_slew.tcl). Its first round gives lightly loaded cells with slack to spare a smaller master
+(flow/scripts/eco_downsize.tcl), and its second round splits tree buffers above core_clk sinks later than 3.40 ns
+(flow/scripts/eco_early_branches.tcl); its last step splits clock leaves over 110 fF and resizes cells on paths under
+0.2 ns of setup before it routes the block once more (flow/scripts/eco_masters.tcl). Run 24, the layout of the RTL at the head, meets the project's own core_clk and utilization targets; its whole sign-off run had not ended at this commit. The scripts and
+patches of release 1.3's ECO lie in eco/release13, outside the build and CI.
 
 Open:
-- core_clk insertion at ss is 3.521 ns on run 23's final database (`make clock-trees` on the hand-off's SPEF
-  files), 21 ps over the 3.5 ns target; run 22 read 3.491 ns. The latest sink, u_clusters/u_delay/l2_cluster[176],
-  hangs below a clock gate 1,420 um east of its trunk driver, and each ECO round routes the clock nets again: run
-  23's third round, which differs from run 22's by one slew buffer, left it at 3.520 ns, 29 ps later than run 22's.
-  The ECO's early-branch step only slows early branches, so the fix lies in the late branch itself (a stronger or
-  nearer driver for that gate), which has not been made. `make signoff` ends in failure on `make clock-trees` for
-  this.
-- Utilization outside the keep-out is 48.61% on runs 22 and 23, over the 46% target's 2-point band (run 20 read
-  47.98%). Run 23 has 13,340 scan flops against run 20's 13,053, and nothing has been done about it yet. `make
-  signoff` ends in failure on `make check-floorplan` for this.
-- No `signoff run --release` has been made on run 23, since the placed WNS item below stays in signoff/pending;
-  the last release is 1.2.
+- Run 24's whole sign-off run (`signoff run --record`, started at 10:13) had not ended at this commit, so run 24
+  is not signed off here.
+- The placed WNS of the trial netlist stands in signoff/pending at -1.68 ns on run 24's placement (runs 22 and
+  23: -2.88 ns), against -0.6 ns; run 08 read -0.96 ns. The worst path now starts at u_voter/link_masked[7], whose
+  fanout to the link front ends and the voter takes four buffers (1.56 ns) ahead of the participating gate, and
+  runs through the good count (4.2 ns) and the majority compare into u_voter/state[0]. Behind it lie
+  u_voter/frame_tag[2] (-1.26 ns), u_history/write_data[0][150] (-1.24 ns, u_history's write select, 20 buffers of
+  fanout) and u_voter/excluded[8] (-1.16 ns). The flow's repair after the tree leaves +0.001 ns, and global routing's
+  -0.105 ns. None of these has been changed yet.
+- No `signoff run --release` has been made since release 1.2, since the placed WNS item stays in signoff/pending.
 - F14 is mended by a rule that the models check with three links at DEPTH 4 and 5; no framing_tb case reaches it,
   since the unit bench's synchronizers take a fixed 2 cycles.
 - A scratch sweep of 1,280 spread cases at depth 12 left the latest of nine links out in place of the link ahead of
@@ -85,8 +86,6 @@ Open:
   (design review, open points).
 - Mutants 24 and 96 of the head's draw survive the top-level bench and are caught only by the framing unit bench;
   104 and 105 survive as before (design review, Mutant survivors).
-- The placed WNS of the trial netlist stands in signoff/pending: -2.88 ns in runs 22 and 23 on the voter's state,
-  where the flow's repair after the tree leaves -0.139 ns.
 - The clock, budget and power tables of doc/integration.rst are still run 15's.
 
 ## Building
