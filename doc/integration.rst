@@ -8,7 +8,7 @@ outline. Signals enter and leave on the west, east and south edges, the supplies
 the north edge has no pin.
 
 views/ holds the views of run 24 (runs/24_three_targets.rst), laid out from the RTL of commit 55e3868 with the flow
-of ac516ec. Its whole sign-off run had not ended when these views were committed, and no release has been made of it. The last release is 1.2 (run 17, doc/release_notes.rst). The scan chain table and
+of ac516ec. That layout is signed off (SIGNOFF PASS), and no release has been made of it. The last release is 1.2 (run 17, doc/release_notes.rst). The scan chain table and
 the reference registers named in the port budgets are run 24's.
 Floorplan, pins, keep-out and power grid are set by scripts that have not changed since run 08, so the tables that
 give them keep their run 10 figures and name it, and ``make check-floorplan`` checks them again on every final

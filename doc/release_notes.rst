@@ -28,7 +28,7 @@ ended in SIGNOFF PASS and wrote runs/signoff.csv, and views/ holds its views. It
 targets, core_clk insertion at ss (3.521 ns against 3.5 ns) and utilization (48.61%). Run 24 lays out the RTL of
 55e3868, whose link front ends hold link_active in a register of their own and whose voter counts links with a
 balanced adder tree, with an ECO stage that gives lightly loaded cells with slack to spare a smaller master in its
-first round, splits late core_clk tree buffers in its second and resizes for setup before its last routing (e569b63, 7cd0a20 and ac516ec, runs/24_three_targets.rst). Its own scripts meet core_clk insertion (3.378 ns at ss) and utilization (47.81%); its whole sign-off run had not ended at the commit that brought its views.
+first round, splits late core_clk tree buffers in its second and resizes for setup before its last routing (e569b63, 7cd0a20 and ac516ec, runs/24_three_targets.rst). Its whole sign-off run ended in SIGNOFF PASS and wrote runs/signoff.csv, and the project's own scripts meet every target on it, core_clk insertion (3.378 ns at ss) and utilization (47.81%) included; views/ holds its views.
 No ``--release`` run has been made while the placed WNS item is pending (-1.68 ns on run 24's placement), and no
 release has been made since 1.2.
 

@@ -227,5 +227,36 @@ Sign-off
 --------
 
 ``signoff run signoff/octant_concentrator.toml --record -j 13 --out build/signoff/octant_concentrator``, a whole
-run, started at 10:13 on the final database. Its ``rebuilt`` check passed 7 of 7 (the views committed here equal the
-rebuilt ones). The run had not ended when this record was first committed.
+run, started at 10:13 on the final database, ended at 11:03:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 2278 s
+   PASS  rtl          7 of 7 items passed, 2483 s
+   PASS  mutants      2 of 2 items passed, 2559 s
+   PASS  power        14 of 14 items passed, 2636 s
+   PASS  ir           2 of 2 items passed, 2839 s
+   PASS  gatesim      22 of 22 items passed, 2890 s
+   PASS  drc          3 of 3 items passed, 2948 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS octant_concentrator: 30 passed; not applicable: frozen, levels, faults, record
+
+Its figures (report.json and timing/MODE/CORNER/sta.tsv):
+
+- setup at ss +0.139 ns in mode func (u_tracks/pair_partial[93], from u_link0/record_contribute), and +4.942 ns in
+  mode shift, where the worst check is recovery (u_link9/record_contribute from core_rst_n; shift setup +6.073 ns);
+  hold at ff +0.062 ns in both modes (u_link3/record_stage[84], a scan input);
+- slew at ss 0.766 ns at worst, on u_history/u_bank4/u_macro/addr0[6], with no pin over 1.0 ns;
+- clock-pin slew at tt 128.7 ps at worst (150 allowed), on u_tracks/pair_partial[369]; core_clk's port registers
+  within 0.169 ns of its mean of 3.133 ns at ss (0.5 allowed);
+- power 164.7 mW at tt on the workload, static IR drop 0.467% on VDD and 0.448% on VSS;
+- 70,646 placed cells, 884,711 um2 of cells (run 23: 932,512), 4,417,642 um of wire, no router or DRC violation;
+- mutants 27 of 30 and 17 of 20, lines 96.98%, branches 97.23%, bench 26 of 26.
+
+runs/signoff.csv now holds this run's figures: against run 23's rows, 884,711 um2 of cells for 932,512, 55,761
+synthesized cells for 55,657 (the RTL change), 39,063 excepted endpoints for 39,055 and 69,703 timed endpoints for
+69,666. Run 24 is signed off. The project's own scripts meet every target on it; the placed WNS (-1.68 ns) stays in
+signoff/pending.

@@ -61,6 +61,7 @@ Run Change                           Stage         WNS (ns)   TNS (ns)   Hold   
 24  (continued)                      clock tree    +0.001     0.0        flow    -          -       not counted
 24  (continued)                      global route  -0.105     -0.6       flow    0          -       not counted
 24  (continued)                      ECO (own ext) +0.139     0.0        +0.062  -          0       not counted
+24  (continued)                      signoff       +0.139     0.0        +0.062  0          0       884,711 um2
 === ================================ ============= ========== ========== ======= ========== ======= ===============
 
 The signoff rows are signoff's own setup slack with extracted parasitics (run 09's utilization is signoff's,
@@ -128,9 +129,9 @@ Run  Record                            Outcome
                                        insertion at ss (3.521 ns) and utilization (48.61%)
 24   24_three_targets.rst              layout of 55e3868 (registered link_active, balanced count) with the ECO
                                        stage of ac516ec (second area pass, late-branch split, setup margin and
-                                       leaf split in the last step): own
-                                       scripts met (core_clk 3.378 ns at ss, utilization 47.81%); whole sign-off
-                                       run not ended at the commit of its views
+                                       leaf split in the last step): SIGNOFF
+                                       PASS with --record; own scripts met (core_clk 3.378 ns at ss, utilization
+                                       47.81%); placed WNS -1.68 ns, still open
 ===  ================================  ==============================================================================
 
 CI runs

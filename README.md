@@ -17,37 +17,37 @@ and the voter counts links with a balanced adder tree. Run 24 lays it out with t
 build folder (runs/24_three_targets.rst): run 23's flow with a second area pass in the first ECO round (gates,
 registers, buffers and inverters with slack to spare take the smallest master that keeps 0.6 ns of slew at their
 loads) and a split of late core_clk tree buffers on the first round's wiring in the second. `signoff run
-signoff/octant_concentrator.toml --record` on run 24's database (a whole run, started at 10:13) had not ended at this commit, and runs/signoff.csv holds its rows.
-views/ and doc/hold_buffers.rst are its views, built by `make handoff` from its final database. The project's own scripts meet every target on it: core_clk insertion at ss is 3.378 ns (3.521 ns in run 23) and utilization outside the keep-out 47.81% (48.61%), so `make clock-trees` and `make check-floorplan` pass. The
+signoff/octant_concentrator.toml --record` on run 24's database ended in SIGNOFF PASS, and runs/signoff.csv holds its rows.
+views/ and doc/hold_buffers.rst are its views, built by `make handoff` from its final database. The project's own scripts meet every target on it: core_clk insertion at ss is 3.378 ns (3.521 ns in run 23) and utilization outside the keep-out 47.81% (48.61%), so `make clock-trees` and `make check-floorplan` pass. Each part of `make signoff` was run on this database and passed (the sign-off run, scan shift, reset-x, clock trees on sign-off's parasitics, the hold-buffer report and the floorplan check); `make signoff` itself, one command from an empty build folder, was not run. The
 placed WNS stays open at -1.68 ns against the trial netlist's -0.6 ns (signoff/pending). Release 1.2 is commit
 `b4a1e32`, run 17, signed off by `signoff run --record` and `--release` (SIGNOFF PASS); it lays out older RTL without
 the framing repairs. No `--release` run has been made since, as the placed WNS item stays in signoff/pending.
 Earlier releases are in doc/release_notes.rst and every run in runs/README.rst. The RTL rows come from the sign-off
-run, `make link-test` and `make reset-x` on `fa860f0` (the RTL of `55e3868` with link_tb's new check) and `make
+run, `make link-test` (with link_tb's new check of `fa860f0`) and `make reset-x` on the RTL of `55e3868`, and `make
 model` on `5994b95`, whose models do not read the RTL; the run 24 column from its sign-off run and the project's own
-scripts on its final database, at commit `2748b1c`.
+scripts on its final database, the layout of `2748b1c`.
 
-| Target | Limit | RTL of `55e3868` | run 24 (RTL of `55e3868`, flow of `ac516ec`, sign-off run not ended at this commit) | release 1.2 (run 17) | Measured by |
+| Target | Limit | RTL of `55e3868` | run 24 (RTL of `55e3868`, flow of `ac516ec`, SIGNOFF PASS) | release 1.2 (run 17) | Measured by |
 |---|---|---|---|---|---|
-| Bench, coverage, mutants | 9 runs pass, 90% lines and branches; 85% of 30, 70% of 20 | `signoff run --only design,bench` on `55e3868`: design 14 of 14, bench 26 of 26 items, crossing 8 cycles, L1 latency 12; coverage and mutants in the whole sign-off run not ended at this commit | the RTL column's figures, from run 24's sign-off run | 24 of 24, 98.0%, 98.3%, 29 of 30, 18 of 20 | signoff |
+| Bench, coverage, mutants | 9 runs pass, 90% lines and branches; 85% of 30, 70% of 20 | 26 of 26 items, 96.98% lines, 97.23% branches, 27 of 30 and 17 of 20 | the RTL column's figures, from run 24's sign-off run | 24 of 24, 98.0%, 98.3%, 29 of 30, 18 of 20 | signoff |
 | Framing unit bench | every case | 12 of 12 runs pass |  | | `make link-test` |
 | Protocol models | every model of the default list | 9 of 9 pass (on `5994b95`) |  | | `make model` |
-| Setup, mode func, every corner | slack >= 0 | | ECO's own extraction +0.139 ns at ss; whole sign-off run not ended at this commit | +0.032 ns at ss | signoff |
-| Hold, modes func and shift, every corner | slack >= 0 | | ECO's own extraction +0.062 ns at ff; whole sign-off run not ended at this commit | +0.041 ns at ff | signoff |
-| Setup, mode shift | slack >= 0 | | whole sign-off run not ended at this commit | +7.107 ns at ss | signoff |
+| Setup, mode func, every corner | slack >= 0 | | +0.139 ns at ss (u_tracks/pair_partial[93]) | +0.032 ns at ss | signoff |
+| Hold, modes func and shift, every corner | slack >= 0 | | +0.062 ns at ff (u_link3/record_stage[84], a scan input) | +0.041 ns at ff | signoff |
+| Setup, mode shift | slack >= 0 | | +4.942 ns at ss, the recovery check (u_link9/record_contribute from core_rst_n); setup +6.073 ns | +7.107 ns at ss | signoff |
 | core_clk skew / insertion | 0.6 / 3.5 ns | | 0.526 / 3.378 ns at ss (u_tracks/octet_partial[73]); tt 0.266 / 1.903, ff 0.180 / 1.272; the u_gate_output branch of run 23's miss at 3.111 ns at ss | 0.572 / 3.486 ns at ss | `make clock-trees` |
 | rx_clk skew / insertion | 0.5 / 3.0 ns | | at most 0.108 / 2.128 ns at ss | at most 0.105 / 2.089 ns at ss | `make clock-trees` |
-| Clock-pin slew at tt | 150 ps | | 0 pins over 150 ps at tt (`make clock-trees` on the hand-off's SPEF files); whole sign-off run not ended at this commit | 147.8 ps | signoff |
-| Port skew, slew, capacitance, fanout, port buffers, parasitics | sign-off, Liberty and SDC limits | | no slew or load violation on the ECO's own extraction; whole sign-off run not ended at this commit | passes | signoff |
-| Antenna, DRC, LVS, routing, equivalence, crossings | clean | | detailed routing and antenna loop clean in the ECO stage; whole sign-off run not ended at this commit | clean | signoff |
+| Clock-pin slew at tt | 150 ps | | 128.7 ps at worst | 147.8 ps | signoff |
+| Port skew, slew, capacitance, fanout, port buffers, parasitics | sign-off, Liberty and SDC limits | | pass; slew at ss 0.766 ns at worst (u_history/u_bank4/u_macro/addr0[6]), core_clk port skew 0.169 ns at ss | passes | signoff |
+| Antenna, DRC, LVS, routing, equivalence, crossings | clean | | clean | clean | signoff |
 | Die area | 6,119,000 to 6,132,000 um2 | the same floorplan | the same floorplan | the same | signoff goals |
-| Static IR drop, power | 2% per rail | | whole sign-off run not ended at this commit | 0.469% at 164.2 mW | signoff |
+| Static IR drop, power | 2% per rail | | 0.467% at 164.7 mW | 0.469% at 164.2 mW | signoff |
 | Placed WNS, ss, ideal clocks | -0.6 ns | **open: -1.68 ns** (run 24's placement, u_voter/state[0]; runs 22 and 23 read -2.88 ns) | the RTL column's | **open** | flow/scripts/placed_timing.tcl |
 | Utilization outside the keep-out | 46% within 2 points | | 47.81% routed, 20 of 20 checks | 47.89% routed | `make check-floorplan` |
 | Hold-buffer area | under 8% of cell area | | 1.96% (1,800 buffers, 17,017.6 um2) | 1.87% | doc/hold_buffers.rst |
 | Scan shift | every chain | | 16 of 16 chains, 13,350 flops, routed netlist | 16 of 16 | `make scan-shift` |
 | No control output unknown after reset | l1_valid, l2_valid, ro_valid | 3 of 3 known | the RTL column's | 3 of 3 | `make reset-x` |
-| Hand-off views | fast below slow, rebuilt views equal | | rebuilt views equal (signoff rebuilt, 7 of 7, in the run that had not ended) | pass | `make views`, signoff |
+| Hand-off views | fast below slow, rebuilt views equal | | fast below typical below slow at 7,350 points on 1,222 tables; rebuilt views equal (signoff rebuilt, 7 of 7) | pass | `make views`, signoff |
 
 ## What is closed and what is open
 
@@ -65,12 +65,10 @@ last round and last step buffer, halfway along the net, every routed signal pin 
 (flow/scripts/eco_slew.tcl). Its first round gives lightly loaded cells with slack to spare a smaller master
 (flow/scripts/eco_downsize.tcl), and its second round splits tree buffers above core_clk sinks later than 3.40 ns
 (flow/scripts/eco_early_branches.tcl); its last step splits clock leaves over 110 fF and resizes cells on paths under
-0.2 ns of setup before it routes the block once more (flow/scripts/eco_masters.tcl). Run 24, the layout of the RTL at the head, meets the project's own core_clk and utilization targets; its whole sign-off run had not ended at this commit. The scripts and
+0.2 ns of setup before it routes the block once more (flow/scripts/eco_masters.tcl). Run 24, the layout of the RTL at the head, is signed off (SIGNOFF PASS) and meets every target of the project's own scripts. The scripts and
 patches of release 1.3's ECO lie in eco/release13, outside the build and CI.
 
 Open:
-- Run 24's whole sign-off run (`signoff run --record`, started at 10:13) had not ended at this commit, so run 24
-  is not signed off here.
 - The placed WNS of the trial netlist stands in signoff/pending at -1.68 ns on run 24's placement (runs 22 and
   23: -2.88 ns), against -0.6 ns; run 08 read -0.96 ns. The worst path now starts at u_voter/link_masked[7], whose
   fanout to the link front ends and the voter takes four buffers (1.56 ns) ahead of the participating gate, and
