@@ -270,8 +270,9 @@ and pass on 642ed70 at depths 6, 8 and 12 in Verilator and Icarus (``make link-t
      - One link loses a marker during a target wait with ten links within one word: overflow set on six links
        that read no stale word, and a start whose first crossing was not framed
      - minor
-     - as F1. Only the link that did not hold is flagged overflow (with sync); the full holders carry overflow
-       only where they read a word written again
+     - as F1. The link that lost its marker is learning its prediction when the first holder fills, so it has no
+       arrival and is on neither side (F15). The full holders are left out with sync, and carry overflow only
+       where they read a word written again
      - framing_tb lost-marker case
    * - F4
      - A discarded record whose tag reads two crossings ahead, on the latest link at depths 8 and 12: the link
@@ -408,6 +409,26 @@ and pass on 642ed70 at depths 6, 8 and 12 in Verilator and Icarus (``make link-t
      - ``make model`` (alignment_queue passes with the rule, 4,933,730 states, and fails without
        FALLBACK_REPEATED after 3,416,693). No framing_tb case: the unit bench's synchronizers take a fixed 2 cycles.
        The framing_tb cases and the scratch sweep below were run again on 5994b95 with the same results
+   * - F15
+     - A link within the legal skew whose restart request is spent misses the next start, because its header
+       timeout expired while the voter hunted, or because a full holder met it while its tracker was learning
+       its prediction after a core reset, a lost marker or a suspect record, so that its arrival read 0 and it
+       was left out as the late side. It is then late in every crossing, requests nothing and is never framed
+       again
+     - serious
+     - A link whose tracker does not know its record has no arrival and is on neither side. A start made
+       without a link arms its restart request again, unless the link was left out of it as one side of a
+       wait, so a link beyond the skew still restarts the voter at most once after it is left out
+     - framing_tb cases rearm_timeout, rearm_lost_marker and reset_learning at depths 6, 8 and 12 (``make
+       link-test``), and the lost-marker case of F3, which now requires that link 0 is not on the late side
+   * - F16
+     - A link whose write side is reset in phase 3 or 4 is dropped at phase 6 or 7. The voter no longer counts it,
+       but the link still loads record_contribute from its good record, so its record is in the L1 sums and the
+       L2 lists while the vote is taken without it
+     - serious
+     - record_contribute is loaded only for a link that takes part at phase 7
+     - framing_tb case link_reset_vote (link reset in phase 3 and in phase 4, accept bits that tell the two
+       counts apart) at depths 6, 8 and 12 (``make link-test``)
 
 Open points of the framing repair:
 
@@ -421,12 +442,6 @@ Open points of the framing repair:
   at phase 0 at most LINK_FIFO_DEPTH/4 ahead (too_far_ahead, 1, 2 and 3 at depths 6, 8 and 12), both in the link
   front end, so a record of the current crossing or a later one is at most three crossings from its
   prediction. A record behind the counter can be four off, and no test has such a case.
-- Reading the RTL shows that a link whose link_up falls at frame phase 6 or 7 still loads record_contribute
-  from its record_good at phase 7, while the voter, which no longer counts the link as taking part, leaves its
-  record out of the good count. No test simulates this.
-- A link that loses one marker in a target wait is left out as the late side and flagged overflow, although it
-  read no stale word (framing_tb lost-marker case), so the overflow flag does not tell a lost marker from a skew
-  beyond the storage.
 - Apart from the cases of F10 and F11, the testbench places one link beyond the skew only behind nine others
   within 0.3 word or in two groups, at skews of LINK_FIFO_DEPTH - 0.52 words and more. A link between
   LINK_FIFO_DEPTH - 2 and LINK_FIFO_DEPTH - 0.52 words behind nine close together, and one link ahead of nine
@@ -449,9 +464,10 @@ Open points of the framing repair:
 - held_tag_wrong does not look at parity, so a bit 29 corrupted in word 1 or word 2 of the held record of a link
   that is not aligned, and whose marker was predicted correctly, makes the link give up that marker, which costs
   it about one more crossing. The rule acts only in the run, not in the hunt or the target wait.
-- The arrival of a link further behind than the record before the target reads 0, the same as one at the start
-  of that record, so the early side is then formed against that floor. No test places a link so far behind with
-  the others spread.
+- The arrival of a link further behind than the record before the target reads half a word, one step below a
+  link at the start of that record, so the early side is then formed against that floor. A link that holds the
+  marker of the record before the target and has not yet taken it from its head queue reads the same. No test
+  places a link so far behind with the others spread.
 - A lag between LINK_FIFO_DEPTH - 1.2 and LINK_FIFO_DEPTH - 1 words behind (from about LINK_FIFO_DEPTH - 1.5
   words ahead) is left out or framed depending on the rx clock phase, and a link so left out can join again with
   all ten framed. In the scratch sweep no such case read a stale word.

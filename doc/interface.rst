@@ -155,7 +155,8 @@ After a core reset, and whenever the voter restarts, framing starts again as fol
    when its storage, as seen through the synchronized write pointer, holds LINK_FIFO_DEPTH - 1 words or more.
 4. A full holder ends the wait, and the start returns to step 1. In the cycle after the full holder's the block
    records each link's arrival, the words of the record before T and of T that its storage has received, to within
-   half a word. The late side of the wait is formed by the links that arrived LINK_FIFO_DEPTH - 1 words or more
+   half a word. A link further behind arrives with none of them. A link that is learning its prediction, and so
+   does not know which record it is in, has no arrival and is on neither side. The late side of the wait is formed by the links that arrived LINK_FIFO_DEPTH - 1 words or more
    after the earliest, the early side by those that arrived as far before the latest. Where neither side holds a
    link, they are formed at LINK_FIFO_DEPTH - 1.5 words, except in the first such wait after a framed crossing in
    which every participating link was good, where both stay empty. A link within the legal skew of the earliest link
@@ -180,7 +181,9 @@ storage is full.
 A link left out of a start takes part again from the start, and one within the legal skew is aligned by the third
 crossing of the run (by the fourth at LINK_FIFO_DEPTH 12) when its words arrive no later than those of the latest
 link of the start. One that arrives later is late in every crossing and requests a restart (see Realignment), after
-which it takes part in the next start. When the links left out are half of the participating links or more, the
+which it takes part in the next start. A link that takes no part in a start can request that restart even when it
+has spent its last one, unless it was left out of the start as one side of a wait (step 4), so a link beyond the
+skew restarts the voter at most once after it is left out. When the links left out are half of the participating links or more, the
 first crossing of the run can be unframed, and the voter restarts.
 
 The tag has three bits, so a link that is a multiple of eight crossings away from the others, less what its
@@ -204,8 +207,9 @@ crossing is framed when the good records are a majority of the participating lin
 framed crossing produces the L1 word, the L2 lists, a history entry and an accept vote. An unframed crossing
 produces none of them, and the voter restarts.
 
-The records that contribute to the sums and lists of a framed crossing are the good normal records of unmasked
-links whose tracks and clusters are in order. The mask is sampled for each phase 7, and the qualification at that
+The records that contribute to the sums and lists of a framed crossing are the good normal records of the links
+taking part at its phase 7 whose tracks and clusters are in order, so a link that is dropped before phase 7 counts in
+neither the vote nor the sums. The mask is sampled for each phase 7, and the qualification at that
 phase 7 uses it. A crossing's words are delivered, and their parity flags set, under the mask of the previous
 phase 7. A link unmasked from a crossing's phase 7 takes part in that crossing without a record, so it is flagged
 sync if the crossing is framed, and is aligned from the next crossing.
@@ -224,8 +228,9 @@ and a record whose tag bit was corrupted is delivered, is not good, and sets the
 phase 0, the link is late for that crossing and waits for the next. A marker of one of the four crossings before
 the one in progress also makes the link late. A participating link that is late, or reads a stale word, in two
 crossings without a good record between them requests a restart, because the phase no longer suits it. A link
-requests one restart, and can request another only after it has had a good record in a framed crossing or its
-write side has come up again.
+requests one restart, and can request another only after it has had a good record in a framed crossing, its
+write side has come up again, or a start has been made without it. A start made without the link does not count
+when the link was left out of it as one side of a wait (Start, step 4).
 
 Skew
 ~~~~

@@ -223,7 +223,7 @@ Phase     Checks on the delivered word, accumulated in registers
 2, 4, 6   parity, tag bit k - 1 against the counter, data equal to the previous word's data rotated left by one,
           pT not above the previous word's pT
 6         phi of cluster 1 not below phi of cluster 0, record_good loaded
-7         record_contribute loaded (good, normal, in order, unmasked), the stage copied to record_words,
+7         record_contribute loaded (good, normal, in order, taking part), the stage copied to record_words,
           pattern and order flags
 ========= ====================================================================================================
 
@@ -255,7 +255,8 @@ A link that takes part and is late, or reads a stale word, in two crossings with
 raises restart_request for one cycle, in cycle 8 of the second. A crossing in which the link is neither good nor
 failing does not end the count, because a marker that arrives on the boundary of phase 7 and phase 0 with a
 changing synchronizer delay fails only every other crossing. The link requests a restart once, and again only
-after it has had a good record in a framed crossing or has come up again. The link takes a crossing as framed
+after it has had a good record in a framed crossing, has come up again, or a start has been made without it other
+than as one side of a wait. The link takes a crossing as framed
 when the voter still runs at the phase 0 after it, and a late link that alone is good in an unframed crossing
 therefore does not arm its next restart. A link that waits for the marker of a later crossing is
 neither late nor failing. A link whose marker is one to four crossings behind the counter is late, so a link that
@@ -319,7 +320,9 @@ beyond what storage absorbs between two sides of the wait. The voter records the
 holders in its cycle, and each link's arrival (link_words) in the cycle after, the number of words that the link has
 of the record before T and of T itself, marker included, as seen through its synchronized write pointer. A link that
 holds T or predicts it next counts 4 plus its head queue and its fill, a link within the record before T its tracker
-position plus its head queue and fill, and any other link 0. A record given up outside the run counts as the record
+position plus its head queue and fill, and any other link reads half a word. A link whose tracker is learning its
+prediction, after a core reset, a lost marker or a suspect record, does not know which record it is in. It reads 0
+and is on neither side. A record given up outside the run counts as the record
 before T when the marker after it is T, because the tracker already predicts that marker while the link discards the
 rest of the record. The count is doubled, plus 1 when it did not step in the cycle before, which gives half words.
 The links register it at the same core edge, and every link writes one word per two core cycles, so two arrivals
@@ -503,6 +506,7 @@ frame_targeting    in  1     voter in target or start
 frame_phase        in  3     crossing phase
 frame_tag          in  3     crossing counter's low three bits
 frame_skip         in  1     drop the held marker
+frame_rearm        in  1     a start was made without the link, which may request a restart again
 link_masked        in  1     mask bit as sampled by the voter
 sync_error         in  1     set the sync flag
 skew_error         in  1     set the overflow flag
@@ -514,7 +518,7 @@ link_holding       out 1     holds a marker as the current state asks
 link_dropping      out 1     gives up a record in the hunt
 link_full          out 1     fill at DEPTH - 1 or more, in the same cycle
 link_fresh         out 1     the head word is a fresh marker
-link_words         out 6     arrival against the target record in half words, registered
+link_words         out 6     arrival against the target record in half words, registered, 0 while unknown
 link_tag           out 3     predicted tag of the held marker, or of the next one while giving up
 record_good        out 1     good record, from cycle 7 to the next phase 6
 record_accept_bit  out 1     accept bit of word 0
@@ -549,6 +553,7 @@ frame_phase        out 3
 frame_tag          out 3
 frame_skip         out 1
 link_masked        out 10    bit i to link i
+link_rearm         out 10    at a start, the links that take no part, other than as a side of a wait
 sync_error         out 10
 skew_error         out 10    late side left out of a wait that a full holder ended
 accept_error       out 10

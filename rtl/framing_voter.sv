@@ -22,6 +22,7 @@ module framing_voter #(
   output logic [2:0]  frame_tag,
   output logic        frame_skip,
   output logic [9:0]  link_masked,
+  output logic [9:0]  link_rearm,
   output logic [9:0]  sync_error,
   output logic [9:0]  skew_error,
   output logic [9:0]  accept_error,
@@ -73,9 +74,14 @@ module framing_voter #(
   logic [3:0] participating_count;
 
   // links left out of a start count as not taking part until the start
+  // The links that are neither masked nor left out have a register of their own, loaded with the
+  // next values of both, which keeps the mask's fanout to the link front ends off the counts.
   logic [9:0] excluded;
+  logic [9:0] excluded_next;
+  logic [9:0] masked_next;
+  logic [9:0] voting;
 
-  assign participating = link_active & ~link_masked & ~excluded;
+  assign participating = link_active & voting;
   assign any_participating = participating != '0;
 
   assign participating_count = ones(participating);
@@ -283,15 +289,24 @@ module framing_voter #(
   logic [9:0]              early_near;
   logic                    declining;
   logic                    fallback_declined;
+  logic [9:0]              full_measured;
+
+  // A link that reads no arrival does not know its record while it learns its prediction, so it is
+  // on neither side.
+  always_comb begin
+    for (int i = 0; i < 10; i++) begin
+      full_measured[i] = full_taking_part[i] && full_arrivals[6*i +: 6] != '0;
+    end
+  end
 
   // sides a half word further apart first, which one cycle more of synchronizer delay on a link at the legal
   // skew cannot reach
   always_comb begin
     for (int i = 0; i < 10; i++) begin
-      late_wide[i] = full_taking_part[i] && 7'(full_arrivals[6*i +: 6]) + 7'(BEYOND_WIDE) <= 7'(arrival_most);
-      early_wide[i] = full_taking_part[i] && 7'(full_arrivals[6*i +: 6]) >= 7'(arrival_least) + 7'(BEYOND_WIDE);
-      late_near[i] = full_taking_part[i] && 7'(full_arrivals[6*i +: 6]) + 7'(BEYOND) <= 7'(arrival_most);
-      early_near[i] = full_taking_part[i] && 7'(full_arrivals[6*i +: 6]) >= 7'(arrival_least) + 7'(BEYOND);
+      late_wide[i] = full_measured[i] && 7'(full_arrivals[6*i +: 6]) + 7'(BEYOND_WIDE) <= 7'(arrival_most);
+      early_wide[i] = full_measured[i] && 7'(full_arrivals[6*i +: 6]) >= 7'(arrival_least) + 7'(BEYOND_WIDE);
+      late_near[i] = full_measured[i] && 7'(full_arrivals[6*i +: 6]) + 7'(BEYOND) <= 7'(arrival_most);
+      early_near[i] = full_measured[i] && 7'(full_arrivals[6*i +: 6]) >= 7'(arrival_least) + 7'(BEYOND);
     end
   end
 
@@ -323,8 +338,8 @@ module framing_voter #(
       take_late <= 1'b0;
       declining <= 1'b0;
     end else begin
-      most_three <= highest_three(for_highest(full_arrivals, full_taking_part));
-      least_three <= lowest_three(for_lowest(full_arrivals, full_taking_part));
+      most_three <= highest_three(for_highest(full_arrivals, full_measured));
+      least_three <= lowest_three(for_lowest(full_arrivals, full_measured));
 
       arrival_most <= highest_one(most_three);
       arrival_least <= lowest_one(least_three);
@@ -347,8 +362,8 @@ module framing_voter #(
 
       late_count <= ones(beyond_late);
       early_count <= ones(beyond_early);
-      rest_least_three <= lowest_three(for_lowest(full_arrivals, full_taking_part & ~beyond_late));
-      rest_most_three <= highest_three(for_highest(full_arrivals, full_taking_part & ~beyond_early));
+      rest_least_three <= lowest_three(for_lowest(full_arrivals, full_measured & ~beyond_late));
+      rest_most_three <= highest_three(for_highest(full_arrivals, full_measured & ~beyond_early));
 
       rest_least <= lowest_one(rest_least_three);
       rest_most <= highest_one(rest_most_three);
@@ -367,6 +382,9 @@ module framing_voter #(
   logic [2:0] phase_next;
   logic [9:0] participated;
   logic [9:0] left_out;
+  logic [9:0] side_left_out;
+  logic [9:0] sided;
+  logic [9:0] sided_next;
   logic       unframed;
   logic       restart_requested;
 
@@ -374,6 +392,39 @@ module framing_voter #(
                     : state == TARGET && all_holding && fresh_holder ? 3'd7
                     : frame_phase + 1'b1;
   assign restart_requested = state == RUN && frame_phase == 3'd0 && link_restart != '0;
+
+  // links left out of the start under way, and those of them left out as one side of a wait
+  // A link that takes no part in a start can request a restart again (link_rearm), unless it was left
+  // out as one side of a wait, so that a link beyond the skew restarts the voter only once more.
+  assign side_left_out = beyond_late == '0 ? full_early : take_late ? beyond_late : beyond_early;
+  assign masked_next = state != RUN || frame_phase == 3'd6 ? cfg_mask : link_masked;
+
+  always_comb begin
+    excluded_next = excluded;
+    sided_next = sided;
+    case (state)
+      HUNT: begin
+        if (!any_participating) begin
+          excluded_next = '0;
+          sided_next = '0;
+        end
+        if (full_step[DECIDE_STEPS-1]) begin
+          excluded_next = excluded | side_left_out;
+          sided_next = sided | side_left_out;
+        end
+      end
+      TARGET, START: begin
+        if ((state == START && !full_holder) || !any_participating) begin
+          excluded_next = '0;
+          sided_next = '0;
+        end else if (!full_holder && !all_holding && time_limit) begin
+          excluded_next = excluded | (holders_majority ? participating & ~holders : holders);
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -384,8 +435,11 @@ module framing_voter #(
       target_count <= '0;
       frame_skip <= 1'b0;
       link_masked <= '0;
+      voting <= '1;
       left_out <= '0;
       excluded <= '0;
+      sided <= '0;
+      link_rearm <= '0;
       participated <= '0;
       record_valid <= 1'b0;
       record_accept <= 1'b0;
@@ -410,32 +464,24 @@ module framing_voter #(
       holders_majority <= {holders_total, 1'b0} > {1'b0, participating_count};
       holders_before <= holders;
       full_step <= {full_step[DECIDE_STEPS-2:0], 1'b0};
+      link_rearm <= '0;
 
       // while running, the mask is sampled for every phase 7 and holds until the next one
-      if (state != RUN || frame_phase == 3'd6) begin
-        link_masked <= cfg_mask;
-      end
+      link_masked <= masked_next;
+      excluded <= excluded_next;
+      sided <= sided_next;
+      voting <= ~masked_next & ~excluded_next;
 
       case (state)
         HUNT: begin
           frame_tag <= target_tag;
-          if (!any_participating) begin
-            excluded <= '0;
-          end
           if (full_step[DECIDE_STEPS-1]) begin
             if (declining) begin
               fallback_declined <= 1'b1;
             end
-            if (beyond_late == '0) begin
-              left_out <= full_early;
-              excluded <= excluded | full_early;
-            end else if (take_late) begin
-              left_out <= beyond_late;
+            left_out <= side_left_out;
+            if (beyond_late != '0 && take_late) begin
               skew_error <= beyond_late;
-              excluded <= excluded | beyond_late;
-            end else begin
-              left_out <= beyond_early;
-              excluded <= excluded | beyond_early;
             end
           end else if (deciding) begin
             // the leave-out is still being decided
@@ -456,11 +502,10 @@ module framing_voter #(
           target_count <= new_holder ? '0 : target_count + 1'b1;
           if (state == START && !full_holder) begin
             state <= RUN;
-            excluded <= '0;
+            link_rearm <= ~participating & ~sided;
             crossing_now[2:0] <= frame_tag;
           end else if (!any_participating) begin
             state <= HUNT;
-            excluded <= '0;
           end else if (full_holder) begin
             state <= HUNT;
             full_step[0] <= 1'b1;
@@ -475,7 +520,6 @@ module framing_voter #(
           end else if (time_limit) begin
             if (holders_majority) begin
               left_out <= participating & ~holders;
-              excluded <= excluded | (participating & ~holders);
               frame_skip <= 1'b1;
               frame_tag <= frame_tag + 1'b1;
               target_count <= '0;
@@ -483,7 +527,6 @@ module framing_voter #(
               // The few links that held the target cannot hold it long enough for the others, as
               // with a link far out of range whose tag reads newest, so the next hunt goes without them.
               state <= HUNT;
-              excluded <= excluded | holders;
             end
           end
         end

@@ -39,7 +39,9 @@ module history (
   logic         copy_overwritten;
 
   // write sequence: one address per cycle, cycles 9 to 16 of the crossing
-  assign word_select = record_valid ? 3'd0 : write_step;
+  // A record comes at least eight cycles after the one before, when the step is back at 0, so the
+  // step alone selects the word and record_valid stays off the select's fanout.
+  assign word_select = write_step;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

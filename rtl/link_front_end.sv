@@ -11,6 +11,7 @@ module link_front_end #(
   input  logic [2:0]   frame_phase,
   input  logic [2:0]   frame_tag,
   input  logic         frame_skip,
+  input  logic         frame_rearm,
   input  logic         link_masked,
   input  logic         sync_error,
   input  logic         skew_error,
@@ -327,7 +328,8 @@ module link_front_end #(
   // the crossing counter or a discarded word has odd parity, so that a corrupt tag never leads the
   // link to keep a wrong marker. After a marker dropped outside the run the next prediction is the
   // dropped one plus 1, whatever the dropped record holds. A marker dropped in the run starts a
-  // record like any other, so a wrong prediction is never carried from drop to drop there.
+  // record like any other, so a wrong prediction is never carried from drop to drop there. The record
+  // in progress is known when its marker was the predicted one.
   logic       suspect;
   logic       forced;
   logic [2:0] position;
@@ -335,6 +337,7 @@ module link_front_end #(
   logic [2:0] predicted;
   logic       predicted_valid;
   logic       timed_out;
+  logic       record_known;
 
   assign predicted_valid = position == 3'd4;
 
@@ -344,6 +347,7 @@ module link_front_end #(
       forced <= 1'b0;
       tag_bits <= '0;
       predicted <= '0;
+      record_known <= 1'b0;
     end else if (!link_up || timed_out) begin
       // A link that timed out may have lost records, so that the next marker's tag is not the last
       // one plus 1. Its prediction is dropped and learned again from the next whole record.
@@ -354,11 +358,13 @@ module link_front_end #(
         position <= 3'd1;
         forced <= !frame_running;
         predicted <= predicted + 3'd1;
+        record_known <= 1'b1;
       end else if (suspect && !forced) begin
         position <= 3'd5;
       end else if (head_marker) begin
         position <= 3'd1;
         forced <= 1'b0;
+        record_known <= predicted_valid;
       end else if (position != 3'd0 && position != 3'd5) begin
         position <= position + 1'b1;
         if (position == 3'd1) begin
@@ -432,8 +438,9 @@ module link_front_end #(
   // The words that the link has of the record before the target and of the target itself, as seen
   // through the synchronized write pointer, in half words with the last bit set when the count did
   // not step in the cycle before. The voter compares them across links when a holder fills, to tell
-  // the links beyond the skew. A link further behind reads 0. A record given up outside the run
-  // already predicts the marker after it.
+  // the links beyond the skew. A link further behind reads 1. A link whose tracker does not know
+  // the record it is in, while it learns its prediction, reads 0 and is on neither side. A record
+  // given up outside the run already predicts the marker after it.
   localparam int WORDS_WIDTH = POINTER_WIDTH + 3;
 
   logic [WORDS_WIDTH-1:0] stored_words;
@@ -441,6 +448,8 @@ module link_front_end #(
   logic [WORDS_WIDTH-1:0] arrived_words;
   logic                   in_target;
   logic                   in_previous;
+  logic                   arrival_known;
+  logic                   arrival_valid;
   logic [4:0]             arrived_now;
   logic [4:0]             arrived_last;
 
@@ -450,6 +459,7 @@ module link_front_end #(
   assign stored_words = WORDS_WIDTH'(fill);
   assign in_target = link_holding || (predicted_valid && predicted == frame_tag);
   assign in_previous = position != 3'd0 && position < 3'd4 && predicted == (forced ? frame_tag : frame_tag - 3'd1);
+  assign arrival_known = predicted_valid || (position != 3'd0 && position < 3'd4 && record_known);
   assign record_base = in_target ? WORDS_WIDTH'(4) : WORDS_WIDTH'(position);
   assign arrived_words = record_base + WORDS_WIDTH'(head_count) + stored_words;
 
@@ -457,8 +467,10 @@ module link_front_end #(
     if (!core_reset_n) begin
       arrived_now <= '0;
       arrived_last <= '0;
+      arrival_valid <= 1'b0;
     end else begin
       arrived_last <= arrived_now;
+      arrival_valid <= link_up && arrival_known;
       if (!link_up || !(in_target || in_previous)) begin
         arrived_now <= '0;
       end else if (arrived_words > WORDS_WIDTH'(31)) begin
@@ -469,7 +481,9 @@ module link_front_end #(
     end
   end
 
-  assign link_words = arrived_now == '0 ? '0 : {arrived_now, arrived_now == arrived_last};
+  assign link_words = !arrival_valid ? 6'd0
+                    : arrived_now == '0 ? 6'd1
+                    : {arrived_now, arrived_now == arrived_last};
 
   // giving up a held record in the hunt
   // A link whose storage fills while it holds gives up the record and holds the next marker. It
@@ -552,7 +566,8 @@ module link_front_end #(
 
   // per-crossing state
   // A link that is late, or reads a word written again, in two crossings in a row asks the voter for
-  // a restart. It can ask again once it has been good in a framed crossing or has come up again. A
+  // a restart. It can ask again once it has been good in a framed crossing, has come up again, or
+  // has not taken part in a start other than as one side of a wait (frame_rearm). A
   // crossing was framed when the voter still runs at the phase 0 after it. A link that waits for
   // the marker of a later crossing is neither. A crossing that is neither good nor failed keeps the
   // failure of the one before, because a marker on the phase 7 boundary can fail every other
@@ -584,7 +599,7 @@ module link_front_end #(
       restart_request <= 1'b0;
     end else begin
       restart_request <= 1'b0;
-      if (rebase) begin
+      if (rebase || frame_rearm) begin
         restart_armed <= 1'b1;
       end
 
@@ -622,7 +637,7 @@ module link_front_end #(
         end
 
         if (phase_seven) begin
-          record_contribute <= record_good && !test_record && !disorder && !link_masked;
+          record_contribute <= record_good && participating && !test_record && !disorder;
           failing <= 1'b0;
           if (record_good) begin
             failed_last <= 1'b0;

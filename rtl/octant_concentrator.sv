@@ -211,6 +211,7 @@ module octant_concentrator #(
   logic [2:0]    frame_tag;
   logic          frame_skip;
   logic [9:0]    link_masked;
+  logic [9:0]    link_rearm;
   logic [9:0]    sync_error;
   logic [9:0]    skew_error;
   logic [9:0]    accept_error;
@@ -254,6 +255,7 @@ module octant_concentrator #(
     .frame_phase      (frame_phase),
     .frame_tag        (frame_tag),
     .frame_skip       (frame_skip),
+    .frame_rearm      (link_rearm[0]),
     .link_masked      (link_masked[0]),
     .sync_error       (sync_error[0]),
     .skew_error       (skew_error[0]),
@@ -288,6 +290,7 @@ module octant_concentrator #(
     .frame_phase      (frame_phase),
     .frame_tag        (frame_tag),
     .frame_skip       (frame_skip),
+    .frame_rearm      (link_rearm[1]),
     .link_masked      (link_masked[1]),
     .sync_error       (sync_error[1]),
     .skew_error       (skew_error[1]),
@@ -322,6 +325,7 @@ module octant_concentrator #(
     .frame_phase      (frame_phase),
     .frame_tag        (frame_tag),
     .frame_skip       (frame_skip),
+    .frame_rearm      (link_rearm[2]),
     .link_masked      (link_masked[2]),
     .sync_error       (sync_error[2]),
     .skew_error       (skew_error[2]),
@@ -356,6 +360,7 @@ module octant_concentrator #(
     .frame_phase      (frame_phase),
     .frame_tag        (frame_tag),
     .frame_skip       (frame_skip),
+    .frame_rearm      (link_rearm[3]),
     .link_masked      (link_masked[3]),
     .sync_error       (sync_error[3]),
     .skew_error       (skew_error[3]),
@@ -390,6 +395,7 @@ module octant_concentrator #(
     .frame_phase      (frame_phase),
     .frame_tag        (frame_tag),
     .frame_skip       (frame_skip),
+    .frame_rearm      (link_rearm[4]),
     .link_masked      (link_masked[4]),
     .sync_error       (sync_error[4]),
     .skew_error       (skew_error[4]),
@@ -424,6 +430,7 @@ module octant_concentrator #(
     .frame_phase      (frame_phase),
     .frame_tag        (frame_tag),
     .frame_skip       (frame_skip),
+    .frame_rearm      (link_rearm[5]),
     .link_masked      (link_masked[5]),
     .sync_error       (sync_error[5]),
     .skew_error       (skew_error[5]),
@@ -458,6 +465,7 @@ module octant_concentrator #(
     .frame_phase      (frame_phase),
     .frame_tag        (frame_tag),
     .frame_skip       (frame_skip),
+    .frame_rearm      (link_rearm[6]),
     .link_masked      (link_masked[6]),
     .sync_error       (sync_error[6]),
     .skew_error       (skew_error[6]),
@@ -492,6 +500,7 @@ module octant_concentrator #(
     .frame_phase      (frame_phase),
     .frame_tag        (frame_tag),
     .frame_skip       (frame_skip),
+    .frame_rearm      (link_rearm[7]),
     .link_masked      (link_masked[7]),
     .sync_error       (sync_error[7]),
     .skew_error       (skew_error[7]),
@@ -526,6 +535,7 @@ module octant_concentrator #(
     .frame_phase      (frame_phase),
     .frame_tag        (frame_tag),
     .frame_skip       (frame_skip),
+    .frame_rearm      (link_rearm[8]),
     .link_masked      (link_masked[8]),
     .sync_error       (sync_error[8]),
     .skew_error       (skew_error[8]),
@@ -560,6 +570,7 @@ module octant_concentrator #(
     .frame_phase      (frame_phase),
     .frame_tag        (frame_tag),
     .frame_skip       (frame_skip),
+    .frame_rearm      (link_rearm[9]),
     .link_masked      (link_masked[9]),
     .sync_error       (sync_error[9]),
     .skew_error       (skew_error[9]),
@@ -605,6 +616,7 @@ module octant_concentrator #(
     .frame_tag      (frame_tag),
     .frame_skip     (frame_skip),
     .link_masked    (link_masked),
+    .link_rearm     (link_rearm),
     .sync_error     (sync_error),
     .skew_error     (skew_error),
     .accept_error   (accept_error),

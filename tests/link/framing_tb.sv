@@ -104,6 +104,7 @@ module framing_tb #(
   logic [2:0]    frame_tag;
   logic          frame_skip;
   logic [9:0]    link_masked;
+  logic [9:0]    link_rearm;
   logic [9:0]    sync_error;
   logic [9:0]    skew_error;
   logic [9:0]    accept_error;
@@ -144,6 +145,7 @@ module framing_tb #(
       .frame_phase      (frame_phase),
       .frame_tag        (frame_tag),
       .frame_skip       (frame_skip),
+      .frame_rearm      (link_rearm[i]),
       .link_masked      (link_masked[i]),
       .sync_error       (sync_error[i]),
       .skew_error       (skew_error[i]),
@@ -190,6 +192,7 @@ module framing_tb #(
     .frame_tag      (frame_tag),
     .frame_skip     (frame_skip),
     .link_masked    (link_masked),
+    .link_rearm     (link_rearm),
     .sync_error     (sync_error),
     .skew_error     (skew_error),
     .accept_error   (accept_error),
@@ -830,8 +833,9 @@ module framing_tb #(
   // Links 1 to 5 one word before links 0 and 6 to 9, all ten within 1.4 words. Link 0 loses the marker
   // of the target to a quiet record as soon as the voter waits for it, so the others fill while they
   // wait. The start is retried with a later release until the hunt ends in a target wait.
-  // A link that waited may still be flagged overflow as late for the full holders, so an overflow
-  // without a stale read is printed and not failed.
+  // Link 0 learns its prediction again when the first holder fills, so it is on neither side and the
+  // full holders are left out. A link that waited may still be flagged overflow as late for the full
+  // holders, so an overflow without a stale read is printed and not failed.
   task automatic lost_marker_in_wait();
     string       label;
     bit          reached;
@@ -924,8 +928,11 @@ module framing_tb #(
     expect_run(label, 20, '1);
 
     // flags
-    if (!flags_seen[30]) begin
-      fail($sformatf("%s: link 0 left out without its sync flag (sync %b, overflow %b)", label, seen(3), seen(4)));
+    if (seen(3) == '0) begin
+      fail($sformatf("%s: no link left out with its sync flag (overflow %b)", label, seen(4)));
+    end
+    if (skew_seen[0]) begin
+      fail($sformatf("%s: link 0 on the late side (sync %b, overflow %b)", label, seen(3), seen(4)));
     end
     unexplained = seen(4) & ~stale_seen & ~skew_seen;
     if (unexplained != '0) begin

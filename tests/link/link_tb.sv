@@ -34,6 +34,7 @@ module link_tb #(
   logic [2:0]   frame_tag = '0;
   logic         frame_skip = 1'b0;
   logic         link_masked = 1'b0;
+  logic         frame_rearm = 1'b0;
   logic         sync_error = 1'b0;
   logic         skew_error = 1'b0;
   logic         accept_error = 1'b0;
@@ -66,6 +67,7 @@ module link_tb #(
     .frame_phase      (frame_phase),
     .frame_tag        (frame_tag),
     .frame_skip       (frame_skip),
+    .frame_rearm      (frame_rearm),
     .link_masked      (link_masked),
     .sync_error       (sync_error),
     .skew_error       (skew_error),
