@@ -328,10 +328,12 @@ ci:
 	$(MAKE) views-case
 
 # the flow, the hand-off views (which the rebuilt check compares with views/), the whole sign-off
-# run and the project's own scripts on the final database
+# run and the project's own scripts on the final database; SIGNOFF_ARGS="--record" also writes
+# runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: $(HANDOFF)/manifest.sha256
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) clock-trees || status=1; \
