@@ -291,14 +291,6 @@ module framing_voter #(
   logic                    fallback_declined;
   logic [9:0]              full_measured;
 
-  // A link that reads no arrival does not know its record while it learns its prediction, so it is
-  // on neither side.
-  always_comb begin
-    for (int i = 0; i < 10; i++) begin
-      full_measured[i] = full_taking_part[i] && full_arrivals[6*i +: 6] != '0;
-    end
-  end
-
   // sides a half word further apart first, which one cycle more of synchronizer delay on a link at the legal
   // skew cannot reach
   always_comb begin
@@ -313,9 +305,14 @@ module framing_voter #(
   assign deciding = full_step[DECIDE_STEPS-2:0] != '0;
 
   // arrivals of the cycle after the full holder's, as every link registers its own
+  // A link that reads no arrival does not know its record while it learns its prediction, so it is
+  // on neither side.
   always_ff @(posedge clk) begin
     if (full_step[0]) begin
       full_arrivals <= link_words;
+      for (int i = 0; i < 10; i++) begin
+        full_measured[i] <= full_taking_part[i] && link_words[6*i +: 6] != '0;
+      end
     end
   end
 

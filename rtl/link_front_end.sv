@@ -170,7 +170,6 @@ module link_front_end #(
   logic                     readable;
   logic                     single;
   logic                     full_now;
-  logic                     nearly_full_now;
   logic                     high_now;
   logic                     full;
   logic                     high;
@@ -183,9 +182,6 @@ module link_front_end #(
   assign difference = {1'b0, write_code} - {1'b0, read_code};
   assign full_now = difference[POINTER_WIDTH] ? difference >= (POINTER_WIDTH+1)'(2 ** (POINTER_WIDTH + 1) - DEPTH)
                                               : difference >= (POINTER_WIDTH+1)'(DEPTH);
-  assign nearly_full_now = difference[POINTER_WIDTH]
-                         ? difference >= (POINTER_WIDTH+1)'(2 ** (POINTER_WIDTH + 1) - DEPTH - 1)
-                         : difference >= (POINTER_WIDTH+1)'(FILL_NEARLY_FULL);
   assign high_now = difference[POINTER_WIDTH] ? difference >= (POINTER_WIDTH+1)'(2 ** (POINTER_WIDTH + 1) - DEPTH - 2)
                                               : difference >= (POINTER_WIDTH+1)'(FILL_HIGH);
 
@@ -195,8 +191,18 @@ module link_front_end #(
   // the writes and a holder that shows DEPTH - 1 when the last marker arrives can already have its
   // storage written again. Within the legal skew no holder shows it before phase 0. link_full stays
   // combinational. Registered, it ends a target wait one cycle later, and a holder one word behind
-  // the full one then reads a stale word after the leave-out.
-  assign link_full = link_up && nearly_full_now;
+  // the full one then reads a stale word after the leave-out. To keep the gray decode and the
+  // subtraction off the voter's paths, a register marks the write codes at which the storage holds
+  // DEPTH - 1 words or more, and the synchronized gray pointer is matched against it.
+  logic [2*DEPTH-1:0] code_seen;
+  logic [2*DEPTH-1:0] nearly_full_codes;
+
+  for (genvar index = 0; index < 2 * DEPTH; index++) begin : g_code
+    localparam int CODE = OFFSET + index;
+    assign code_seen[index] = write_gray_sync == POINTER_WIDTH'(CODE ^ (CODE >> 1));
+  end
+
+  assign link_full = link_up && (code_seen & nearly_full_codes) != '0;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -207,6 +213,17 @@ module link_front_end #(
       high <= link_up && high_now;
     end
   end
+
+  // write codes at DEPTH - 1 words or more from a read code, bit i for code OFFSET + i
+  function automatic logic [2*DEPTH-1:0] codes_nearly_full(input logic [POINTER_WIDTH-1:0] code);
+    logic [POINTER_WIDTH:0] index;
+    index = (POINTER_WIDTH+1)'(code) - (POINTER_WIDTH+1)'(OFFSET);
+    for (int i = 0; i < 2 * DEPTH; i++) begin
+      codes_nearly_full[i] = index <= (POINTER_WIDTH+1)'(i)
+                           ? (POINTER_WIDTH+1)'(i) - index >= (POINTER_WIDTH+1)'(FILL_NEARLY_FULL)
+                           : (POINTER_WIDTH+1)'(i + 2 * DEPTH) - index >= (POINTER_WIDTH+1)'(FILL_NEARLY_FULL);
+    end
+  endfunction
 
   // head queue
   logic [1:0]  head_count;
@@ -231,10 +248,12 @@ module link_front_end #(
     if (!core_reset_n) begin
       head_count <= '0;
       read_code <= POINTER_WIDTH'(CODE_FIRST);
+      nearly_full_codes <= codes_nearly_full(POINTER_WIDTH'(CODE_FIRST));
       read_address <= '0;
     end else if (rebase) begin
       head_count <= '0;
       read_code <= write_code;
+      nearly_full_codes <= codes_nearly_full(write_code);
       read_address <= write_code[POINTER_WIDTH-1] ? ADDRESS_WIDTH'(write_code)
                                                   : ADDRESS_WIDTH'(write_code - POINTER_WIDTH'(OFFSET));
     end else if (!link_up) begin
@@ -243,6 +262,7 @@ module link_front_end #(
       head_count <= head_count - 2'(consume) + 2'(load);
       if (load) begin
         read_code <= read_code_next;
+        nearly_full_codes <= {nearly_full_codes[2*DEPTH-2:0], nearly_full_codes[2*DEPTH-1]};
         if (read_address == ADDRESS_WIDTH'(DEPTH - 1)) begin
           read_address <= '0;
         end else begin
@@ -439,8 +459,9 @@ module link_front_end #(
   // through the synchronized write pointer, in half words with the last bit set when the count did
   // not step in the cycle before. The voter compares them across links when a holder fills, to tell
   // the links beyond the skew. A link further behind reads 1. A link whose tracker does not know
-  // the record it is in, while it learns its prediction, reads 0 and is on neither side. A record
-  // given up outside the run already predicts the marker after it.
+  // the record it is in, while it learns its prediction, reads 0 and is on neither side, and so does
+  // a link past the target, which lost its marker. A record given up outside the run already
+  // predicts the marker after it.
   localparam int WORDS_WIDTH = POINTER_WIDTH + 3;
 
   logic [WORDS_WIDTH-1:0] stored_words;
@@ -450,6 +471,8 @@ module link_front_end #(
   logic                   in_previous;
   logic                   arrival_known;
   logic                   arrival_valid;
+  logic [2:0]             next_tag;
+  logic [2:0]             past_target;
   logic [4:0]             arrived_now;
   logic [4:0]             arrived_last;
 
@@ -459,7 +482,10 @@ module link_front_end #(
   assign stored_words = WORDS_WIDTH'(fill);
   assign in_target = link_holding || (predicted_valid && predicted == frame_tag);
   assign in_previous = position != 3'd0 && position < 3'd4 && predicted == (forced ? frame_tag : frame_tag - 3'd1);
-  assign arrival_known = predicted_valid || (position != 3'd0 && position < 3'd4 && record_known);
+  assign next_tag = predicted_valid || forced ? predicted : predicted + 3'd1;
+  assign past_target = next_tag - frame_tag;
+  assign arrival_known = (predicted_valid || (position != 3'd0 && position < 3'd4 && record_known))
+                      && (past_target == 3'd0 || past_target[2]);
   assign record_base = in_target ? WORDS_WIDTH'(4) : WORDS_WIDTH'(position);
   assign arrived_words = record_base + WORDS_WIDTH'(head_count) + stored_words;
 

@@ -112,6 +112,22 @@ module link_tb #(
     end
   end
 
+  // link_full is matched against a register of write codes; it must equal the fill test on the
+  // decoded pointers in every cycle
+  localparam int POINTER_WIDTH = $clog2(2 * DEPTH);
+
+  int full_cycles = 0;
+  always @(negedge core_clk) begin
+    logic nearly_full;
+    nearly_full = dut.difference[POINTER_WIDTH]
+                ? dut.difference >= (POINTER_WIDTH+1)'(2 ** (POINTER_WIDTH + 1) - DEPTH - 1)
+                : dut.difference >= (POINTER_WIDTH+1)'(DEPTH - 1);
+    full_cycles += link_full === 1'b1;
+    if (link_full !== (dut.link_up && nearly_full)) begin
+      fail($sformatf("link_full %b, link_up %b, pointer difference %0d", link_full, dut.link_up, dut.difference));
+    end
+  end
+
   // link stream
   // Normal data carries the crossing number in the track bits, so a record can be traced to
   // its crossing. Faults are requested per crossing number.
@@ -665,6 +681,9 @@ module link_tb #(
     cycles(8 * 6);
     if (requests != 1) begin
       fail($sformatf("late link after good records: %0d restart requests", requests));
+    end
+    if (full_cycles == 0) begin
+      fail("link_full never set, so its check saw no full storage");
     end
 
     if (failures == 0) begin
