@@ -180,7 +180,7 @@ MODES := func shift
 # the run and database commit that the generated hold-buffer report names, so that an unchanged
 # database rebuilds doc/hold_buffers.rst exactly
 HOLD_RUN := 25
-HOLD_COMMIT := 09f40f9
+HOLD_COMMIT := e3dd604
 # OpenRCX rules of the PDK: maximum RC at the slow corner, nominal at typical, minimum at the fast one
 RCX_ss_100C_1v60 := max
 RCX_tt_025C_1v80 := nom
