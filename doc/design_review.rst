@@ -270,8 +270,8 @@ and pass on 642ed70 at depths 6, 8 and 12 in Verilator and Icarus (``make link-t
      - One link loses a marker during a target wait with ten links within one word: overflow set on six links
        that read no stale word, and a start whose first crossing was not framed
      - minor
-     - as F1. The link that lost its marker is learning its prediction when the first holder fills, so it has no
-       arrival and is on neither side (F15). The full holders are left out with sync, and carry overflow only
+     - as F1. The link that lost its marker is learning its prediction or already past the target when the first
+       holder fills, so it has no arrival and is on neither side (F15). The full holders are left out with sync, and carry overflow only
        where they read a word written again
      - framing_tb lost-marker case
    * - F4
@@ -416,7 +416,8 @@ and pass on 642ed70 at depths 6, 8 and 12 in Verilator and Icarus (``make link-t
        was left out as the late side. It is then late in every crossing, requests nothing and is never framed
        again
      - serious
-     - A link whose tracker does not know its record has no arrival and is on neither side. A start made
+     - A link whose tracker does not know its record, or that is past the target because it lost the target's
+       marker, has no arrival and is on neither side. A start made
        without a link arms its restart request again, unless the link was left out of it as one side of a
        wait, so a link beyond the skew still restarts the voter at most once after it is left out
      - framing_tb cases rearm_timeout, rearm_lost_marker and reset_learning at depths 6, 8 and 12 (``make

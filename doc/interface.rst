@@ -156,7 +156,8 @@ After a core reset, and whenever the voter restarts, framing starts again as fol
 4. A full holder ends the wait, and the start returns to step 1. In the cycle after the full holder's the block
    records each link's arrival, the words of the record before T and of T that its storage has received, to within
    half a word. A link further behind arrives with none of them. A link that is learning its prediction, and so
-   does not know which record it is in, has no arrival and is on neither side. The late side of the wait is formed by the links that arrived LINK_FIFO_DEPTH - 1 words or more
+   does not know which record it is in, or that has lost the marker of T and waits for a later one, has no arrival
+   and is on neither side. The late side of the wait is formed by the links that arrived LINK_FIFO_DEPTH - 1 words or more
    after the earliest, the early side by those that arrived as far before the latest. Where neither side holds a
    link, they are formed at LINK_FIFO_DEPTH - 1.5 words, except in the first such wait after a framed crossing in
    which every participating link was good, where both stay empty. A link within the legal skew of the earliest link

@@ -320,9 +320,10 @@ beyond what storage absorbs between two sides of the wait. The voter records the
 holders in its cycle, and each link's arrival (link_words) in the cycle after, the number of words that the link has
 of the record before T and of T itself, marker included, as seen through its synchronized write pointer. A link that
 holds T or predicts it next counts 4 plus its head queue and its fill, a link within the record before T its tracker
-position plus its head queue and fill, and any other link reads half a word. A link whose tracker is learning its
-prediction, after a core reset, a lost marker or a suspect record, does not know which record it is in. It reads 0
-and is on neither side. A record given up outside the run counts as the record
+position plus its head queue and fill, and a link further behind reads half a word. A link whose tracker is learning
+its prediction, after a core reset, a lost marker or a suspect record, does not know which record it is in, and a
+link whose next marker is one to three crossings after T has lost the marker of T. Either reads 0 and is on neither
+side. A record given up outside the run counts as the record
 before T when the marker after it is T, because the tracker already predicts that marker while the link discards the
 rest of the record. The count is doubled, plus 1 when it did not step in the cycle before, which gives half words.
 The links register it at the same core edge, and every link writes one word per two core cycles, so two arrivals
