@@ -34,8 +34,9 @@ link-test: link-lint
 	echo "link-test: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -gt 0
 
-# one group of framing cases alone, e.g. make link-case CASE=held_tag (spread_a, spread_b, held_tag, given_up), and
-# LINK_DEPTHS=12 for spread_b, which is given for that depth only
+# one group of framing cases alone, e.g. make link-case CASE=held_tag (spread_a, spread_b, held_tag, given_up,
+# rearm_timeout, rearm_lost_marker, reset_learning, link_reset_vote), and LINK_DEPTHS=12 for spread_b, which is given
+# for that depth only
 link-case:
 	@test -n "$(CASE)" || { echo "link-case: set CASE"; exit 1; }
 	@mkdir -p $(LINK_BUILD)

@@ -44,10 +44,15 @@ module framing_tb #(
   int unsigned sent_words [10];
   logic [31:0] rx_data [10];
 
-  // record faults: no marker in one crossing, another tag in the next
+  // record faults: no marker in one crossing and the unmarked_more after it, another tag in the next
   int unsigned unmarked [10];
+  int unsigned unmarked_more [10];
   int unsigned retagged [10];
   logic [2:0]  retag [10];
+
+  // accept bit (bit 29 of word 0) of one crossing set to accept_value
+  int unsigned accept_crossing [10];
+  logic        accept_value [10];
 
   // extra words sent at the next record boundary, without marker and with even parity, so that the
   // link falls that many words behind
@@ -67,6 +72,16 @@ module framing_tb #(
     return word;
   endfunction
 
+  function automatic logic [31:0] sent_word(input int unsigned crossing, input int link, input int k);
+    logic [31:0] word;
+    word = make_word(crossing, link, k);
+    if (crossing == accept_crossing[link] && k == 0) begin
+      word[29] = accept_value[link];
+      word[31] = ^word[30:0];
+    end
+    return word;
+  endfunction
+
   for (genvar i = 0; i < 10; i++) begin : g_stream
     always @(negedge rx_clk[i]) begin
       int unsigned position;
@@ -79,8 +94,11 @@ module framing_tb #(
         word = {4'b0000, 28'(sent_words[i] * 28'h0012345)};
       end else begin
         word = make_word(position / 4, i, position % 4);
-        if (position / 4 == unmarked[i] && position % 4 == 0) begin
+        if (position / 4 >= unmarked[i] && position / 4 <= unmarked[i] + unmarked_more[i] && position % 4 == 0) begin
           word[28] = 1'b0;
+        end
+        if (position / 4 == accept_crossing[i] && position % 4 == 0) begin
+          word[29] = accept_value[i];
         end
         if (position / 4 == retagged[i] && position % 4 != 0) begin
           word[29] = retag[i][position % 4 - 1];
@@ -227,11 +245,18 @@ module framing_tb #(
   // cannot tell apart; for them only the tag and the words of their own crossing are checked
   logic [9:0]  aliasing = '0;
 
+  // contributions and vote of the crossing whose accept bits were set
+  logic [9:0]  accept_contribute;
+  logic        accept_voted;
+
   // one link watched from a given crossing on
   int          watch_link = -1;
   int unsigned watch_from = 0;
   int          watch_crossings = 0;
   int          watch_missed = 0;
+
+  // the history selects its write word by its step alone, which needs records eight cycles apart or more
+  int          previous_record = -1;
 
   always @(posedge core_clk) begin
     cycle++;
@@ -241,8 +266,14 @@ module framing_tb #(
     if (record_valid) begin
       int unsigned crossing;
       bit          first;
+      int          voted;
+      int          counted;
       first = 1;
       framed++;
+      if (previous_record >= 0 && cycle - previous_record < 8) begin
+        fail($sformatf("records %0d cycles apart, under the history's eight", cycle - previous_record));
+      end
+      previous_record = cycle;
       if (expect_gapless && last_valid >= 0 && cycle - last_valid != 8) begin
         fail($sformatf("records %0d cycles apart", cycle - last_valid));
       end
@@ -263,7 +294,7 @@ module framing_tb #(
             fail($sformatf("link %0d delivered crossing %0d with %0d", i, crossing, expected_crossing));
           end
           for (int k = 0; k < 4; k++) begin
-            if (record_raw[128*i+32*k +: 32] != make_word(crossing, i, k)) begin
+            if (record_raw[128*i+32*k +: 32] != sent_word(crossing, i, k)) begin
               fail($sformatf("link %0d word %0d of crossing %0d wrong", i, k, crossing));
             end
           end
@@ -272,6 +303,33 @@ module framing_tb #(
           fail($sformatf("masked link %0d record not zero", i));
         end
       end
+
+      // The bench sends normal records in order only, so the contributing records are exactly the good
+      // ones, and the vote and the accept flags must follow their accept bits.
+      voted = 0;
+      counted = 0;
+      for (int i = 0; i < 10; i++) begin
+        if (record_contribute[i]) begin
+          counted++;
+          voted += record_raw[128*i+29];
+        end
+      end
+      if (record_accept != (2 * voted > counted)) begin
+        fail($sformatf("voted accept %b with %0d of %0d contributing records accepting, contributing %b",
+                       record_accept, voted, counted, record_contribute));
+      end
+      for (int i = 0; i < 10; i++) begin
+        if (record_contribute[i] && accept_error[i] != (record_raw[128*i+29] != record_accept)) begin
+          fail($sformatf("link %0d contributed accept %b to a vote of %b with accept flag event %b", i,
+                         record_raw[128*i+29], record_accept, accept_error[i]));
+        end
+      end
+
+      if (!first && expected_crossing == accept_crossing[0]) begin
+        accept_contribute = record_contribute;
+        accept_voted = record_accept;
+      end
+
       if (watch_link >= 0 && !first && expected_crossing >= watch_from) begin
         watch_crossings++;
         if (!record_contribute[watch_link]) begin
@@ -281,12 +339,14 @@ module framing_tb #(
     end
   end
 
-  // flags and restart requests seen since the last clear of these counts
+  // flags, late sides and restart requests seen since the last clear of these counts
   logic [69:0] flags_seen = '0;
+  logic [9:0]  late_seen = '0;
   int          restart_requests [10];
 
   always @(posedge core_clk) begin
     flags_seen = flags_seen | link_flags;
+    late_seen = late_seen | skew_error;
     for (int i = 0; i < 10; i++) begin
       if (link_restart[i]) begin
         restart_requests[i]++;
@@ -489,6 +549,7 @@ module framing_tb #(
 
   task automatic clear_seen();
     flags_seen = '0;
+    late_seen = '0;
     for (int i = 0; i < 10; i++) begin
       restart_requests[i] = 0;
     end
@@ -1401,6 +1462,336 @@ module framing_tb #(
              failed_phases == 0 ? "PASS" : "FAIL", DEPTH - 2, failed_phases);
   endtask
 
+  // Nine links within 0.3 word and link 2 0.8 word after the earliest, framed from power-up. Link 2 then
+  // sends two extra words after its record first_fault, so that it lies 2.8 words after the earliest,
+  // within the legal skew at every depth. It is late in the next two crossings and spends its restart.
+  task automatic spend_restart(input string label, input int phase_percent, output int unsigned first_fault);
+    int phase;
+    int other;
+    phase = RX_PERIOD * phase_percent / 100;
+    other = 0;
+    for (int i = 0; i < 10; i++) begin
+      if (i == 2) begin
+        arrival[i] = phase + RX_PERIOD * 80 / 100;
+      end else begin
+        arrival[i] = phase + RX_PERIOD * 30 * other / 800;
+        other++;
+      end
+    end
+    start_placed('1);
+    wait_running(400);
+    cycles(8 * 10);
+    reset_counts();
+    expect_gapless = 1;
+    cycles(8 * 10);
+    expect_gapless = 0;
+    expect_run({label, ", before the fault"}, 10, '1);
+
+    // the extra words go in ahead of the next record
+    falling_edge(2);
+    #1;
+    first_fault = link_crossing(2);
+    filler[2] = 2;
+    clear_flags();
+    clear_seen();
+    reset_counts();
+  endtask
+
+  // wait for the record of a crossing on the record bus
+  task automatic wait_framed(input int unsigned crossing, input int limit);
+    int waited;
+    waited = 0;
+    while (expected_crossing < crossing && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+  endtask
+
+  // the nine links other than one in every crossing framed since the counts were reset
+  task automatic expect_nine(input string label, input int link);
+    for (int i = 0; i < 10; i++) begin
+      if (i != link && contributions[i] != framed) begin
+        fail($sformatf("%s: link %0d contributed %0d of %0d", label, i, contributions[i], framed));
+      end
+    end
+  endtask
+
+  // Link 2 spends its restart and its records first_fault+4 to first_fault+13 carry no marker, so its
+  // header timeout expires while the voter hunts and the start is made without it. It comes back late
+  // in every crossing and must request a restart again, because it lies within the legal skew, and
+  // take part in the next start. Its clean records begin at first_fault+14, so two late crossings and a
+  // start frame it well before first_fault+24, from where all ten must frame 30 crossings.
+  task automatic rearm_timeout(input int phase_percent);
+    string       label;
+    int unsigned first_fault;
+    int          settle_restarts;
+    label = $sformatf("link 2 spends its restart and times out in the hunt, phase %0d.%02d word", phase_percent / 100,
+                      phase_percent % 100);
+    begin_test();
+    spend_restart(label, phase_percent, first_fault);
+    unmarked[2] = first_fault + 4;
+    unmarked_more[2] = 9;
+
+    // the nine framed while link 2 is away
+    wait_framed(first_fault + 14, 8 * 40);
+    expect_nine({label, ", while link 2 is away"}, 2);
+    if (restart_requests[2] == 0 || seen(2) != 10'h004) begin
+      fail($sformatf("%s: link 2 requested %0d restarts before its timeout, timeout flags %b", label,
+                     restart_requests[2], seen(2)));
+    end
+
+    // back with clean records, at most one restart until first_fault+24
+    reset_counts();
+    clear_seen();
+    wait_framed(first_fault + 24, 8 * 40);
+    settle_restarts = restarts;
+    expect_nine({label, ", while link 2 comes back"}, 2);
+    unmarked[2] = 0;
+    unmarked_more[2] = 0;
+    reset_counts();
+    expect_gapless = 1;
+    cycles(8 * 30);
+    expect_gapless = 0;
+    if (settle_restarts > 1) begin
+      fail($sformatf("%s: %0d voter restarts while link 2 came back", label, settle_restarts));
+    end
+    expect_run({label, ", from crossing ", $sformatf("%0d", first_fault + 24)}, 30, '1);
+    if (failures != test_failures) begin
+      $display("%s: link 2 requested %0d restarts after its timeout, %0d voter restarts, late sides %b, flags %h",
+               label, restart_requests[2], settle_restarts, late_seen, flags_seen);
+    end
+    end_test(label);
+  endtask
+
+  task automatic rearm_timeout_cases();
+    int failed_phases;
+    failed_phases = 0;
+    for (int step = 0; step < 4; step++) begin
+      rearm_timeout(50 * step / 4);
+      failed_phases += failures != test_failures;
+    end
+    $display("%s link 2 spends its restart and times out in the hunt: %0d of 4 phases failed",
+             failed_phases == 0 ? "PASS" : "FAIL", failed_phases);
+  endtask
+
+  // Link 2 spends its restart, and its record first_fault+lost carries no marker. With lost 5 or 6 that
+  // is the record before the target or the target of the wait that follows the restart, so link 2 learns
+  // its prediction again while the other nine hold the target and fill. Link 2 lies within the legal
+  // skew, so it must never be left out as the late side, and it must be framed again from
+  // first_fault+lost+16, with the nine framed in every crossing.
+  task automatic rearm_lost_marker(input int lost, input int phase_percent);
+    string       label;
+    int unsigned first_fault;
+    int          settle_restarts;
+    label = $sformatf("link 2 spends its restart and loses the marker of record %0d after, phase %0d.%02d word", lost,
+                      phase_percent / 100, phase_percent % 100);
+    begin_test();
+    spend_restart(label, phase_percent, first_fault);
+    unmarked[2] = first_fault + lost;
+    wait_framed(first_fault + lost + 16, 8 * 60);
+    settle_restarts = restarts;
+    if (restart_requests[2] == 0) begin
+      fail($sformatf("%s: link 2 never requested a restart", label));
+    end
+    expect_nine({label, ", while link 2 comes back"}, 2);
+    unmarked[2] = 0;
+    reset_counts();
+    expect_gapless = 1;
+    cycles(8 * 30);
+    expect_gapless = 0;
+    expect_run({label, ", from crossing ", $sformatf("%0d", first_fault + lost + 16)}, 30, '1);
+    if (late_seen != '0) begin
+      fail($sformatf("%s: links %b left out as the late side", label, late_seen));
+    end
+    if (failures != test_failures) begin
+      $display("%s: link 2 requested %0d restarts, %0d voter restarts before the count, flags %h", label,
+               restart_requests[2], settle_restarts, flags_seen);
+    end
+    end_test(label);
+  endtask
+
+  // Ten links within 0.9 word, framed. In crossing Y link 8 sends accept 0, links 0 to 4 accept 1 and
+  // links 5, 6, 7 and 9 accept 0. rx_rst_n[8] falls at phase reset_phase of Y and rises 20 cycles later.
+  // Link 8 is dropped by phase 7 of Y, so its record of Y must count in neither the sums nor the vote,
+  // which the record bus checks also hold against the accept bits. It must be framed again once it has
+  // realigned.
+  task automatic link_reset_vote(input int reset_phase);
+    string       label;
+    int unsigned crossing;
+    int          waited;
+    int          down_phase;
+    label = $sformatf("link 8 reset at phase %0d of a crossing that its accept bit would turn", reset_phase);
+    begin_test();
+    for (int i = 0; i < 10; i++) begin
+      arrival[i] = RX_PERIOD * 10 * i / 100;
+    end
+    start_placed('1);
+    wait_running(400);
+    cycles(8 * 10);
+
+    // accept bits of crossing Y, two records ahead of every link's pins
+    crossing = 0;
+    for (int i = 0; i < 10; i++) begin
+      if (link_crossing(i) > crossing) begin
+        crossing = link_crossing(i);
+      end
+    end
+    crossing += 2;
+    for (int i = 0; i < 10; i++) begin
+      accept_crossing[i] = crossing;
+      accept_value[i] = i < 5;
+    end
+    reset_counts();
+    clear_seen();
+    expect_gapless = 1;
+
+    // reset in crossing Y
+    wait_framed(crossing - 1, 8 * 10);
+    if (expected_crossing != crossing - 1) begin
+      fail($sformatf("%s: crossing %0d framed ahead of crossing %0d", label, expected_crossing, crossing - 1));
+    end
+    while (frame_phase != 3'(reset_phase)) begin
+      cycles(1);
+    end
+    rx_reset_n[8] = 1'b0;
+    down_phase = -1;
+    for (waited = 0; waited < 20; waited++) begin
+      cycles(1);
+      if (down_phase < 0 && !links_up[8]) begin
+        down_phase = int'(frame_phase);
+      end
+    end
+    rx_reset_n[8] = 1'b1;
+
+    // link 8 is not up at phase 7 of Y, so Y is voted 5 of 9
+    if (expected_crossing < crossing) begin
+      fail($sformatf("%s: crossing %0d not framed", label, crossing));
+    end else if (accept_contribute != 10'h2ff || !accept_voted) begin
+      fail($sformatf("%s: crossing %0d voted %b with links %b contributing, link 8 down from phase %0d", label,
+                     crossing, accept_voted, accept_contribute, down_phase));
+    end
+
+    // back with the others
+    expect_gapless = 0;
+    cycles(8 * 12);
+    for (int i = 0; i < 10; i++) begin
+      accept_crossing[i] = 0;
+    end
+    reset_counts();
+    expect_gapless = 1;
+    cycles(8 * 10);
+    expect_gapless = 0;
+    expect_run({label, ", after the reset"}, 10, '1);
+    if (failures != test_failures) begin
+      $display("%s: link 8 went down at phase %0d", label, down_phase);
+    end
+    end_test(label);
+  endtask
+
+  task automatic link_reset_vote_cases();
+    int failed_phases;
+    failed_phases = 0;
+    for (int phase = 3; phase <= 4; phase++) begin
+      link_reset_vote(phase);
+      failed_phases += failures != test_failures;
+    end
+    $display("%s link 8 reset in a crossing that its accept bit would turn: %0d of 2 phases failed",
+             failed_phases == 0 ? "PASS" : "FAIL", failed_phases);
+  endtask
+
+  task automatic rearm_lost_marker_cases();
+    int failed_phases;
+    failed_phases = 0;
+    for (int lost = 5; lost <= 6; lost++) begin
+      for (int step = 0; step < 4; step++) begin
+        rearm_lost_marker(lost, 50 * step / 4);
+        failed_phases += failures != test_failures;
+      end
+    end
+    $display("%s link 2 spends its restart and loses a marker in the target wait: %0d of 8 variants failed",
+             failed_phases == 0 ? "PASS" : "FAIL", failed_phases);
+  endtask
+
+  // A core reset of 30 cycles from phase reset_phase of a running crossing, while the ten links stream
+  // within the legal skew as placed by the caller. Every link learns its prediction again after the
+  // reset. When the voter first waits for a target, the links in lost send the record after the one at
+  // their pins without a marker, so that they are learning again when the first holders of the target
+  // fill. No link may be left out as the late side, and all ten must frame every crossing from the 24th
+  // after the release.
+  task automatic reset_learning(input string name, input logic [9:0] lost, input int reset_phase);
+    string label;
+    int    waited;
+    int    settle_restarts;
+    label = $sformatf("%s, core reset from phase %0d, links %b lose a marker in the first target wait", name,
+                      reset_phase, lost);
+    begin_test();
+    wait_running(400);
+    cycles(8 * 2);
+    while (frame_phase != 3'(reset_phase)) begin
+      cycles(1);
+    end
+    core_reset_n = 1'b0;
+    cycles(30);
+    core_reset_n = 1'b1;
+    clear_seen();
+    reset_counts();
+    for (waited = 0; waited < 8 * 12 && !frame_targeting; waited++) begin
+      cycles(1);
+    end
+    if (!frame_targeting) begin
+      fail($sformatf("%s: no target wait after the reset", label));
+    end
+    for (int i = 0; i < 10; i++) begin
+      if (lost[i]) begin
+        unmarked[i] = link_crossing(i) + 1;
+      end
+    end
+    cycles(8 * 24 - waited);
+    settle_restarts = restarts;
+    for (int i = 0; i < 10; i++) begin
+      unmarked[i] = 0;
+    end
+    reset_counts();
+    expect_gapless = 1;
+    cycles(8 * 20);
+    expect_gapless = 0;
+    expect_run(label, 20, '1);
+    if (late_seen != '0) begin
+      fail($sformatf("%s: links %b left out as the late side", label, late_seen));
+    end
+    if (failures != test_failures) begin
+      $display("%s: %0d voter restarts in the first 24 crossings, flags %h", label, settle_restarts, flags_seen);
+    end
+    end_test(label);
+  endtask
+
+  // links 1, 2, 6 and 8 the latest, link 1 last
+  int learning_reset_phases [3] = '{0, 2, 7};
+
+  task automatic reset_learning_cases();
+    int failed_variants;
+    failed_variants = 0;
+    for (int step = 0; step < 4; step++) begin
+      string name;
+      int    phase;
+      phase = RX_PERIOD * 50 * step / 400;
+      spread_percent = '{120, 250, 210, 30, 80, 0, 230, 60, 190, 150};
+      for (int i = 0; i < 10; i++) begin
+        arrival[i] = phase + RX_PERIOD * spread_percent[i] / 100;
+      end
+      start_placed('1);
+      name = $sformatf("ten links within 2.5 words, phase %0d.%02d word", 50 * step / 400, 50 * step / 4 % 100);
+      foreach (learning_reset_phases[index]) begin
+        reset_learning(name, 10'h002, learning_reset_phases[index]);
+        failed_variants += failures != test_failures;
+        reset_learning(name, 10'h146, learning_reset_phases[index]);
+        failed_variants += failures != test_failures;
+      end
+    end
+    $display("%s core reset, links learning again when the first holders fill: %0d of 24 variants failed",
+             failed_variants == 0 ? "PASS" : "FAIL", failed_variants);
+  endtask
+
   task automatic finish_bench(input string scope);
     if (failures == 0) begin
       $display("PASS framing_tb DEPTH=%0d%s", DEPTH, scope);
@@ -1426,7 +1817,8 @@ module framing_tb #(
     end
     lag[9] = DEPTH - 2;
 
-    // one group of cases alone (+case=spread_a, spread_b, held_tag or given_up)
+    // one group of cases alone (+case=spread_a, spread_b, held_tag, given_up, rearm_timeout,
+    // rearm_lost_marker, reset_learning or link_reset_vote)
     if ($value$plusargs("case=%s", selected)) begin
       cycles(2);
       check_known = 1;
@@ -1438,6 +1830,14 @@ module framing_tb #(
         held_tag_cases();
       end else if (selected == "given_up") begin
         given_up_cases();
+      end else if (selected == "rearm_timeout") begin
+        rearm_timeout_cases();
+      end else if (selected == "rearm_lost_marker") begin
+        rearm_lost_marker_cases();
+      end else if (selected == "reset_learning") begin
+        reset_learning_cases();
+      end else if (selected == "link_reset_vote") begin
+        link_reset_vote_cases();
       end else begin
         fail($sformatf("no case %s at DEPTH %0d", selected, DEPTH));
       end
@@ -1851,11 +2251,21 @@ module framing_tb #(
     // record before the target given up in the hunt as a full holder ends the wait
     given_up_cases();
 
+    // restart spent by a link within the skew, which then times out or loses a marker in the target wait
+    rearm_timeout_cases();
+    rearm_lost_marker_cases();
+
+    // core reset with links learning their prediction again as the first holders fill
+    reset_learning_cases();
+
+    // link reset in a crossing whose vote its record would turn
+    link_reset_vote_cases();
+
     finish_bench("");
   end
 
   initial begin
-    #(800_000_000);
+    #(1_200_000_000);
     $fatal(1, "FAIL framing_tb DEPTH=%0d: time-out", DEPTH);
   end
 
