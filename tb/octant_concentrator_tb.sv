@@ -3463,32 +3463,69 @@ module octant_concentrator_tb;
                    g + 4));
   endtask
 
-  // Links 0 to 7 and 9 within 0.3 word, link 8 words_late behind them from power-up. Link 8 must be left
-  // out of the sums and flagged (sync, overflow), and the nine framed in every crossing after at most two
-  // restarts.
-  task automatic late_link_from_power_up(int words_late);
+  // Nine links within 0.3 word and the chosen link words_late behind them, from power-up or, when the core
+  // already runs, from a core reset. The late link must be left out of the sums and flagged (sync, overflow),
+  // and the nine framed in every crossing after at most two restarts.
+  task automatic late_link_from_power_up(int link, int words_late);
     int start;
     int runs;
     int framed;
     int first_cycle;
+    int top;
+    int first_run;
+    bit powered;
+    string origin;
     logic [31:0] status_sync;
     logic [31:0] status_overflow;
-    setup_links(0, 0.0);
-    for (int i = 0; i < LINKS; i++) begin
-      rx_phase[i] = 3.0 + 0.03 * i * rx_period;
-      word_offset[i] = 40;
-      word_offset_next[i] = 40;
+    powered = core_rst_n;
+    origin = powered ? "the core reset" : "power-up";
+    first_run = segment_count;
+    if (powered) begin
+      @(negedge core_clk);
+      #(core_period / 4.0);
+      core_rst_n = 1'b0;
+      reset_generation++;
+      generation_cycle = core_cycle;
+      mark_unresolved(2);
+      mark_requests_lost();
+      top = 0;
+      for (int i = 0; i < LINKS; i++)
+        if (word_offset[i] > top)
+          top = word_offset[i];
+      for (int i = 0; i < LINKS; i++) begin
+        word_offset_next[i] = top + 8;
+        drift_amplitude[i] = 0.0;
+        ramp[i] = 0.0;
+        ramp_target[i] = 0.0;
+        rx_phase[i] = 3.0 + 0.03 * i * rx_period;
+      end
+      word_offset_next[link] = top + 8 - words_late;
     end
-    word_offset[8] = 40 - words_late;
-    word_offset_next[8] = word_offset[8];
-    rx_phase[8] = 3.0 + 0.15 * rx_period;
-    link_maybe_begin(8);
+    else begin
+      setup_links(0, 0.0);
+      for (int i = 0; i < LINKS; i++) begin
+        rx_phase[i] = 3.0 + 0.03 * i * rx_period;
+        word_offset[i] = 40;
+        word_offset_next[i] = 40;
+      end
+      word_offset[link] = 40 - words_late;
+      word_offset_next[link] = word_offset[link];
+    end
+    rx_phase[link] = 3.0 + 0.15 * rx_period;
+    link_maybe_begin(link);
     restart_allowed = 1'b1;
     framing_expected = 1'b0;
     #200;
     start = core_cycle;
-    release_all_resets();
-    step($sformatf("link 8 %0d words behind the other nine from power-up", words_late));
+    if (powered) begin
+      core_released();
+      core_rst_n = 1'b1;
+      step($sformatf("link %0d %0d words behind the other nine from a core reset", link, words_late));
+    end
+    else begin
+      release_all_resets();
+      step($sformatf("link %0d %0d words behind the other nine from power-up", link, words_late));
+    end
     wait_cycles(8 * 48);
     for (int i = 0; i < LINKS; i++) begin
       add_event(FL_SYNC, i, start, core_cycle, 1'b0);
@@ -3499,7 +3536,7 @@ module octant_concentrator_tb;
     status_overflow = last_status[2];
     command_clear();
     wait_commands();
-    runs = segment_count;
+    runs = segment_count - first_run;
     framed = 0;
     first_cycle = -1;
     start = core_cycle;
@@ -3512,20 +3549,20 @@ module octant_concentrator_tb;
           first_cycle = last_l1_cycle;
         framed++;
         if (l1_data[62:59] != LINKS - 1)
-          fail($sformatf("link 8 %0d words late: crossing %0d framed with %0d records, not the nine", words_late,
+          fail($sformatf("link %0d %0d words late: crossing %0d framed with %0d records, not the nine", link, words_late,
                          last_g, l1_data[62:59]));
       end
     end
-    step($sformatf("link 8 %0d words late: %0d starts of the voter since power-up, %0d of 20 crossings framed after them",
-                   words_late, segment_count, framed));
-    if (runs > 3 || framed < 20 || segment_count != runs || last_l1_cycle - first_cycle != 8 * 19)
-      fail($sformatf("link 8 %0d words late: the nine not framed in every crossing after at most two restarts",
-                     words_late));
+    step($sformatf("link %0d %0d words late: %0d starts of the voter since %s, %0d of 20 crossings framed after them",
+                   link, words_late, segment_count - first_run, origin, framed));
+    if (runs > 3 || framed < 20 || segment_count - first_run != runs || last_l1_cycle - first_cycle != 8 * 19)
+      fail($sformatf("link %0d %0d words late: the nine not framed in every crossing after at most two restarts",
+                     link, words_late));
     request_status_and_wait();
     status_sync = last_status[1];
-    if (!status_sync[20 + 8] || !status_overflow[10 + 8])
-      fail($sformatf("link 8 %0d words late: sync flag %b after the 20 crossings, overflow flag %b before them",
-                     words_late, status_sync[20 + 8], status_overflow[10 + 8]));
+    if (!status_sync[20 + link] || !status_overflow[10 + link])
+      fail($sformatf("link %0d %0d words late: sync flag %b after the 20 crossings, overflow flag %b before them",
+                     link, words_late, status_sync[20 + link], status_overflow[10 + link]));
     restart_allowed = 1'b0;
   endtask
 
@@ -3595,14 +3632,16 @@ module octant_concentrator_tb;
     int ahead [LINKS];
     ro_mode = RO_RANDOM;
     ro_ready_percent = 90;
-    late_link_from_power_up(6);
+    late_link_from_power_up(8, 6);
     given_up_target();
+    late_link_from_power_up(2, 6);
 
     // skew of SKEW_MAX words, link 6 the earliest and link 5 the latest
     for (int i = 0; i < LINKS; i++)
       ahead[i] = SKEW_MAX * ((15 - i) % 10) / 9;
     core_reset_with_skews(ahead, 10);
     link_maybe_end(8, 6);
+    link_maybe_end(2, 6);
     framing_expected = 1'b0;
     begin
       int g;
