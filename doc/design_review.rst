@@ -421,7 +421,8 @@ and pass on 642ed70 at depths 6, 8 and 12 in Verilator and Icarus (``make link-t
        without a link arms its restart request again, unless the link was left out of it as one side of a
        wait, so a link beyond the skew still restarts the voter at most once after it is left out
      - framing_tb cases rearm_timeout, rearm_lost_marker and reset_learning at depths 6, 8 and 12 (``make
-       link-test``), and the lost-marker case of F3, which now requires that link 0 is not on the late side
+       link-test``), and the lost-marker case of F3, which now requires that link 0 is not on the late side. The
+       top-level bench's +test=framing runs its late-link case for link 8 and for link 2
    * - F16
      - A link whose write side is reset in phase 3 or 4 is dropped at phase 6 or 7. The voter no longer counts it,
        but the link still loads record_contribute from its good record, so its record is in the L1 sums and the

@@ -62,6 +62,10 @@ Run Change                           Stage         WNS (ns)   TNS (ns)   Hold   
 24  (continued)                      global route  -0.105     -0.6       flow    0          -       not counted
 24  (continued)                      ECO (own ext) +0.139     0.0        +0.062  -          0       not counted
 24  (continued)                      signoff       +0.139     0.0        +0.062  0          0       884,711 um2
+25  F15/F16 mends, voter paths      placement     -1.75      -138.48    not run -          -       not counted
+25  (continued)                      clock tree    +0.004     0.0        flow    -          -       not counted
+25  (continued)                      global route  +0.009     0.0        flow    0          -       not counted
+25  (continued)                      detailed rte  not read   not read   flow    0          0       not counted
 === ================================ ============= ========== ========== ======= ========== ======= ===============
 
 The signoff rows are signoff's own setup slack with extracted parasitics (run 09's utilization is signoff's,
@@ -132,6 +136,9 @@ Run  Record                            Outcome
                                        leaf split in the last step): SIGNOFF
                                        PASS with --record; own scripts met (core_clk 3.378 ns at ss, utilization
                                        47.81%); placed WNS -1.68 ns, still open
+25   25_restart_rearm.rst              layout of e3dd604 (restart rearm, no arrival while learning, contributions of
+                                       a dropped link, shorter voter paths) from an empty build folder, not finished
+                                       by the landing: placed WNS -1.75 ns on a sorter path, the voter's above -0.6 ns
 ===  ================================  ==============================================================================
 
 CI runs

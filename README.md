@@ -11,27 +11,29 @@ clock. The specification is doc/spec.rst, and doc/integration.rst and doc/views.
 
 ## Targets
 
-The RTL at the head (commit `55e3868` and later) carries every framing repair (runs/21_leave_out_by_arrival.rst)
-and a shorter path into the framing voter's state: each link front end holds link_active in a register of its own,
-and the voter counts links with a balanced adder tree. Run 24 lays it out with the flow of `ac516ec` from an empty
-build folder (runs/24_three_targets.rst): run 23's flow with a second area pass in the first ECO round (gates,
-registers, buffers and inverters with slack to spare take the smallest master that keeps 0.6 ns of slew at their
-loads) and a split of late core_clk tree buffers on the first round's wiring in the second. `signoff run
-signoff/octant_concentrator.toml --record` on run 24's database ended in SIGNOFF PASS, and runs/signoff.csv holds its rows.
-views/ and doc/hold_buffers.rst are its views, built by `make handoff` from its final database. The project's own scripts meet every target on it: core_clk insertion at ss is 3.378 ns (3.521 ns in run 23) and utilization outside the keep-out 47.81% (48.61%), so `make clock-trees` and `make check-floorplan` pass. Each part of `make signoff` was run on this database and passed (the sign-off run, scan shift, reset-x, clock trees on sign-off's parasitics, the hold-buffer report and the floorplan check); `make signoff` itself, one command from an empty build folder, was not run. The
-placed WNS stays open at -1.68 ns against the trial netlist's -0.6 ns (signoff/pending). Release 1.2 is commit
-`b4a1e32`, run 17, signed off by `signoff run --record` and `--release` (SIGNOFF PASS); it lays out older RTL without
-the framing repairs. No `--release` run has been made since, as the placed WNS item stays in signoff/pending.
-Earlier releases are in doc/release_notes.rst and every run in runs/README.rst. The RTL rows come from the sign-off
-run, `make link-test` (with link_tb's new check of `fa860f0`) and `make reset-x` on the RTL of `55e3868`, and `make
-model` on `5994b95`, whose models do not read the RTL; the run 24 column from its sign-off run and the project's own
-scripts on its final database, the layout of `2748b1c`.
+The RTL at the head (commit `e3dd604` and later) carries every framing repair and mends two faults of `55e3868`
+(F15 and F16 of doc/design_review.rst). A link that takes no part in a start, other than as one side of a wait, may
+request a restart again, and a link that does not know its record, or has lost the target's marker, is on neither
+side of a full-holder leave-out, so a link within the legal skew that has spent its restart is framed again. A link
+dropped before phase 7 no longer contributes to the sums and lists. The same RTL shortens the voter's and the
+history's placed paths. **The RTL at the head is not laid out to sign-off.** Run 25 lays it out with the flow of
+`ac516ec` from an empty build folder (runs/25_restart_rearm.rst) and was paused in its first ECO round at this commit, routed with no violations and +0.009 ns of setup at global route. The last layout that
+finished is run 24, of the RTL of `55e3868`, which has neither mend. Run 24 is signed off (SIGNOFF PASS with
+`--record`, rows in runs/signoff.csv), views/ and doc/hold_buffers.rst are its views, and the project's own scripts
+meet every target on it (runs/24_three_targets.rst). `make signoff`, one command from an empty build folder, has not
+been seen to exit 0. The placed WNS stays open at -1.75 ns on run 25's placement (signoff/pending). Release 1.2 is
+commit `b4a1e32`, run 17, signed off by `signoff run --record` and `--release` (SIGNOFF PASS); it lays out older RTL
+without the framing repairs. No `--release` run has been made since, as the placed WNS item stays in signoff/pending.
+Earlier releases are in doc/release_notes.rst and every run in runs/README.rst. The RTL column comes from `signoff
+run --only design,bench` and `--only lock,coverage,mutants`, `make link-test` and `make reset-x` on the RTL of
+`e3dd604` (the tests of `dc9bd38`), and `make model` on `5994b95`, whose models do not read the RTL; the run 24
+column from its sign-off run and the project's own scripts on its final database, the layout of `2748b1c`.
 
-| Target | Limit | RTL of `55e3868` | run 24 (RTL of `55e3868`, flow of `ac516ec`, SIGNOFF PASS) | release 1.2 (run 17) | Measured by |
+| Target | Limit | RTL of `e3dd604` | run 24 (RTL of `55e3868`, flow of `ac516ec`, SIGNOFF PASS) | release 1.2 (run 17) | Measured by |
 |---|---|---|---|---|---|
-| Bench, coverage, mutants | 9 runs pass, 90% lines and branches; 85% of 30, 70% of 20 | 26 of 26 items, 96.98% lines, 97.23% branches, 27 of 30 and 17 of 20 | the RTL column's figures, from run 24's sign-off run | 24 of 24, 98.0%, 98.3%, 29 of 30, 18 of 20 | signoff |
-| Framing unit bench | every case | 12 of 12 runs pass |  | | `make link-test` |
-| Protocol models | every model of the default list | 9 of 9 pass (on `5994b95`) |  | | `make model` |
+| Bench, coverage, mutants | 9 runs pass, 90% lines and branches; 85% of 30, 70% of 20 | 26 of 26 items, 97.70% lines, 97.10% branches; **mutants 25 of 30 (83.3%, under 85%)** and 16 of 20 with the bench of `dc9bd38`; MUTNEW | 26 of 26 items, 96.98% lines, 97.23% branches, 27 of 30 and 17 of 20 (its sign-off run) | 24 of 24, 98.0%, 98.3%, 29 of 30, 18 of 20 | signoff |
+| Framing unit bench | every case | 12 of 12 runs pass, with the cases of F15 and F16 |  | | `make link-test` |
+| Protocol models | every model of the default list | 9 of 9 pass (on `5994b95`; the models lack the rules of F15 and F16) |  | | `make model` |
 | Setup, mode func, every corner | slack >= 0 | | +0.139 ns at ss (u_tracks/pair_partial[93]) | +0.032 ns at ss | signoff |
 | Hold, modes func and shift, every corner | slack >= 0 | | +0.062 ns at ff (u_link3/record_stage[84], a scan input) | +0.041 ns at ff | signoff |
 | Setup, mode shift | slack >= 0 | | +4.942 ns at ss, the recovery check (u_link9/record_contribute from core_rst_n); setup +6.073 ns | +7.107 ns at ss | signoff |
@@ -42,11 +44,11 @@ scripts on its final database, the layout of `2748b1c`.
 | Antenna, DRC, LVS, routing, equivalence, crossings | clean | | clean | clean | signoff |
 | Die area | 6,119,000 to 6,132,000 um2 | the same floorplan | the same floorplan | the same | signoff goals |
 | Static IR drop, power | 2% per rail | | 0.467% at 164.7 mW | 0.469% at 164.2 mW | signoff |
-| Placed WNS, ss, ideal clocks | -0.6 ns | **open: -1.68 ns** (run 24's placement, u_voter/state[0]; runs 22 and 23 read -2.88 ns) | the RTL column's | **open** | flow/scripts/placed_timing.tcl |
+| Placed WNS, ss, ideal clocks | -0.6 ns | **open: -1.75 ns** (run 25's placement, u_tracks/pair_partial[50] behind the sorter's select buffering; voter paths -0.596 ns at worst) | **open: -1.68 ns** (u_voter/state[0]) | **open** | flow/scripts/placed_timing.tcl |
 | Utilization outside the keep-out | 46% within 2 points | | 47.81% routed, 20 of 20 checks | 47.89% routed | `make check-floorplan` |
 | Hold-buffer area | under 8% of cell area | | 1.96% (1,800 buffers, 17,017.6 um2) | 1.87% | doc/hold_buffers.rst |
 | Scan shift | every chain | | 16 of 16 chains, 13,350 flops, routed netlist | 16 of 16 | `make scan-shift` |
-| No control output unknown after reset | l1_valid, l2_valid, ro_valid | 3 of 3 known | the RTL column's | 3 of 3 | `make reset-x` |
+| No control output unknown after reset | l1_valid, l2_valid, ro_valid | 3 of 3 known | 3 of 3 known | 3 of 3 | `make reset-x` |
 | Hand-off views | fast below slow, rebuilt views equal | | fast below typical below slow at 7,350 points on 1,222 tables; rebuilt views equal (signoff rebuilt, 7 of 7) | pass | `make views`, signoff |
 
 ## What is closed and what is open
@@ -59,23 +61,34 @@ that far, and not in the first such wait), so links within the skew are no longe
 spread or a synchronizer is slow (F10, F11, and F13 and F14 from the alignment model). An aligned link keeps
 its record when a tag bit of the next record is corrupt (F12). F10 to F13 have framing_tb cases that fail on the
 RTL before the mend, and every alignment model of the default list passes, the beyond-the-skew models included
-(Q8 and Q10 closed). The ECO stage keeps hold at 0.03 ns through its rounds, puts a delay cell in front of any
+(Q8 and Q10 closed). A link that misses a start can request a restart again, a link that does not know its record
+has no arrival, and a dropped link's record no longer contributes (F15 and F16, with framing_tb cases that fail on
+`55e3868`). The ECO stage keeps hold at 0.03 ns through its rounds, puts a delay cell in front of any
 endpoint still under that, keeps its core_clk tree edits below 3.40 ns at ss, and no longer takes probec_p_8. Its
 last round and last step buffer, halfway along the net, every routed signal pin over 0.9 ns of slew at ss
 (flow/scripts/eco_slew.tcl). Its first round gives lightly loaded cells with slack to spare a smaller master
 (flow/scripts/eco_downsize.tcl), and its second round splits tree buffers above core_clk sinks later than 3.40 ns
 (flow/scripts/eco_early_branches.tcl); its last step splits clock leaves over 110 fF and resizes cells on paths under
-0.2 ns of setup before it routes the block once more (flow/scripts/eco_masters.tcl). Run 24, the layout of the RTL at the head, is signed off (SIGNOFF PASS) and meets every target of the project's own scripts. The scripts and
+0.2 ns of setup before it routes the block once more (flow/scripts/eco_masters.tcl). Run 24, the layout of
+`55e3868`, is signed off (SIGNOFF PASS) and meets every target of the project's own scripts. The scripts and
 patches of release 1.3's ECO lie in eco/release13, outside the build and CI.
 
 Open:
-- The placed WNS of the trial netlist stands in signoff/pending at -1.68 ns on run 24's placement (runs 22 and
-  23: -2.88 ns), against -0.6 ns; run 08 read -0.96 ns. The worst path now starts at u_voter/link_masked[7], whose
-  fanout to the link front ends and the voter takes four buffers (1.56 ns) ahead of the participating gate, and
-  runs through the good count (4.2 ns) and the majority compare into u_voter/state[0]. Behind it lie
-  u_voter/frame_tag[2] (-1.26 ns), u_history/write_data[0][150] (-1.24 ns, u_history's write select, 20 buffers of
-  fanout) and u_voter/excluded[8] (-1.16 ns). The flow's repair after the tree leaves +0.001 ns, and global routing's
-  -0.105 ns. None of these has been changed yet.
+- The RTL at the head (`e3dd604`) is not laid out to sign-off. Run 25 was routed (no violations) and paused in its first ECO round at this commit, so it has no final database, views or sign-off. Run 24, the last
+  finished layout, is of `55e3868`, which has the faults F15 and F16. `make signoff` from an empty build folder has
+  not been seen to exit 0.
+- The placed WNS of the trial netlist stands in signoff/pending at -1.75 ns on run 25's placement, against -0.6
+  ns (run 08 read -0.96 ns, run 24 -1.68 ns). The worst path runs from u_link0/record_contribute through its
+  fanout into the track sorter (four buffers, 1.67 ns) and two compare-exchange stages, the second with a chain of
+  five buf_6 that repair_design put on its select (1.9 ns). The sorter RTL is unchanged, and its worst path read
+  -0.603 ns on an earlier placement of nearly the same netlist. Run 24's voter and history paths are all above -0.6
+  ns now (u_voter/holders_majority -0.596 ns at worst). After the tree the flow's repair leaves +0.004 ns, and after
+  global routing +0.009 ns.
+- The Murphi models do not have the rules of F15 and F16 (the rearm at a start made without a link, and no arrival
+  for a link that does not know its record), and `make model` was not run on them.
+- The reset_learning case reaches a learning tracker only with a lost marker at the start of the first target
+  wait, since clean core resets never ended a wait at a full holder in about 4,800 trials per depth, and no
+  framing_tb case checks that a full-holder leave-out took place.
 - No `signoff run --release` has been made since release 1.2, since the placed WNS item stays in signoff/pending.
 - F14 is mended by a rule that the models check with three links at DEPTH 4 and 5; no framing_tb case reaches it,
   since the unit bench's synchronizers take a fixed 2 cycles.
