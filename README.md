@@ -31,7 +31,7 @@ column from its sign-off run and the project's own scripts on its final database
 
 | Target | Limit | RTL of `e3dd604` | run 24 (RTL of `55e3868`, flow of `ac516ec`, SIGNOFF PASS) | release 1.2 (run 17) | Measured by |
 |---|---|---|---|---|---|
-| Bench, coverage, mutants | 9 runs pass, 90% lines and branches; 85% of 30, 70% of 20 | 26 of 26 items, 97.70% lines, 97.10% branches; **mutants 25 of 30 (83.3%, under 85%)** and 16 of 20 with the bench of `dc9bd38`; MUTNEW | 26 of 26 items, 96.98% lines, 97.23% branches, 27 of 30 and 17 of 20 (its sign-off run) | 24 of 24, 98.0%, 98.3%, 29 of 30, 18 of 20 | signoff |
+| Bench, coverage, mutants | 9 runs pass, 90% lines and branches; 85% of 30, 70% of 20 | 26 of 26 items, 97.70% lines, 97.10% branches; **mutants 25 of 30 (83.3%, under 85%)** and 16 of 20 with the bench of `dc9bd38`; the mutant run with the bench of `d7f3438` had not ended at this commit | 26 of 26 items, 96.98% lines, 97.23% branches, 27 of 30 and 17 of 20 (its sign-off run) | 24 of 24, 98.0%, 98.3%, 29 of 30, 18 of 20 | signoff |
 | Framing unit bench | every case | 12 of 12 runs pass, with the cases of F15 and F16 |  | | `make link-test` |
 | Protocol models | every model of the default list | 9 of 9 pass (on `5994b95`; the models lack the rules of F15 and F16) |  | | `make model` |
 | Setup, mode func, every corner | slack >= 0 | | +0.139 ns at ss (u_tracks/pair_partial[93]) | +0.032 ns at ss | signoff |
