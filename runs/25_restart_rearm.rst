@@ -100,3 +100,8 @@ once (link 8's late-link case: no start, every link flagged sync), while sign-of
 passing, since only link 8 was ever late. The late-link case of +test=framing (d7f3438) now takes the link and runs
 again for link 2 from a core reset. ``signoff run --only lock,design,bench`` on d7f3438 passed 26 of 26 items
 (1,459 s), link 2's run reading "2 starts of the voter since the core reset, 20 of 20 crossings framed after them".
+
+``signoff run --only mutants`` on d7f3438 passed: 26 of 30 caught (86.7%) and 16 of 20 of the control set (80%).
+Mutant 4 now fails +test=framing in link 2's run ("0 starts of the voter since the core reset, 0 of 20 crossings
+framed after them"). Survivors: 22, 24, 27 and 29, and 96, 101, 105 and 106 of the control set. No test was written
+for them in this run.

@@ -31,7 +31,7 @@ column from its sign-off run and the project's own scripts on its final database
 
 | Target | Limit | RTL of `e3dd604` | run 24 (RTL of `55e3868`, flow of `ac516ec`, SIGNOFF PASS) | release 1.2 (run 17) | Measured by |
 |---|---|---|---|---|---|
-| Bench, coverage, mutants | 9 runs pass, 90% lines and branches; 85% of 30, 70% of 20 | 26 of 26 items, 97.70% lines, 97.10% branches; **mutants 25 of 30 (83.3%, under 85%)** and 16 of 20 with the bench of `dc9bd38`; the mutant run with the bench of `d7f3438` had not ended at this commit | 26 of 26 items, 96.98% lines, 97.23% branches, 27 of 30 and 17 of 20 (its sign-off run) | 24 of 24, 98.0%, 98.3%, 29 of 30, 18 of 20 | signoff |
+| Bench, coverage, mutants | 9 runs pass, 90% lines and branches; 85% of 30, 70% of 20 | 26 of 26 items, 97.70% lines, 97.10% branches (bench of `dc9bd38`), 26 of 30 and 16 of 20 mutants with the bench of `d7f3438` (25 of 30 before its link-2 run) | 26 of 26 items, 96.98% lines, 97.23% branches, 27 of 30 and 17 of 20 (its sign-off run) | 24 of 24, 98.0%, 98.3%, 29 of 30, 18 of 20 | signoff |
 | Framing unit bench | every case | 12 of 12 runs pass, with the cases of F15 and F16 |  | | `make link-test` |
 | Protocol models | every model of the default list | 9 of 9 pass (on `5994b95`; the models lack the rules of F15 and F16) |  | | `make model` |
 | Setup, mode func, every corner | slack >= 0 | | +0.139 ns at ss (u_tracks/pair_partial[93]) | +0.032 ns at ss | signoff |
@@ -95,8 +95,9 @@ Open:
 - A scratch sweep of 1,280 spread cases at depth 12 left the latest of nine links out in place of the link ahead of
   them in 12 cases, where both sides hold one link and the two remaining spreads differ by half a word or less
   (design review, open points).
-- Mutants 24 and 96 of the head's draw survive the top-level bench and are caught only by the framing unit bench;
-  104 and 105 survive as before (design review, Mutant survivors).
+- On the draw of `e3dd604` mutants 24, 27 and 29 (a link's target prediction and the voter's nearer sides) and 22
+  (the rx_clk[3] clock mux) survive the top-level bench, and 96, 101, 105 and 106 of the control set. The design
+  review's Mutant survivors section answers the survivors of run 11's draw, not these.
 - The clock, budget and power tables of doc/integration.rst are still run 15's.
 
 ## Building
