@@ -85,7 +85,8 @@ routing ended at 19:47 with 0 violations, one antenna net left for the ECO stage
 
 The first ECO round read +0.020 ns of setup and +0.046 ns of hold on its own extraction before its edits, and had
 repaired and begun its reroute when the run was paused at 20:08, so that the sign-off subset of CI could run on the
-new testbench (below). The run has no final database, views, or sign-off at this commit. The last finished layout
+new testbench (below), and it was stopped at 21:01 without resuming. The run has no final database, views or
+sign-off. The last finished layout
 is run 24, of the RTL of 55e3868.
 
 Testbench and mutants

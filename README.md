@@ -17,7 +17,7 @@ request a restart again, and a link that does not know its record, or has lost t
 side of a full-holder leave-out, so a link within the legal skew that has spent its restart is framed again. A link
 dropped before phase 7 no longer contributes to the sums and lists. The same RTL shortens the voter's and the
 history's placed paths. **The RTL at the head is not laid out to sign-off.** Run 25 lays it out with the flow of
-`ac516ec` from an empty build folder (runs/25_restart_rearm.rst) and was paused in its first ECO round at this commit, routed with no violations and +0.009 ns of setup at global route. The last layout that
+`ac516ec` from an empty build folder (runs/25_restart_rearm.rst) and was stopped in its first ECO round, routed with no violations and +0.009 ns of setup at global route, so that the mutant check could run on the new bench before the landing. The last layout that
 finished is run 24, of the RTL of `55e3868`, which has neither mend. Run 24 is signed off (SIGNOFF PASS with
 `--record`, rows in runs/signoff.csv), views/ and doc/hold_buffers.rst are its views, and the project's own scripts
 meet every target on it (runs/24_three_targets.rst). `make signoff`, one command from an empty build folder, has not
@@ -74,7 +74,7 @@ last round and last step buffer, halfway along the net, every routed signal pin 
 patches of release 1.3's ECO lie in eco/release13, outside the build and CI.
 
 Open:
-- The RTL at the head (`e3dd604`) is not laid out to sign-off. Run 25 was routed (no violations) and paused in its first ECO round at this commit, so it has no final database, views or sign-off. Run 24, the last
+- The RTL at the head (`e3dd604`) is not laid out to sign-off. Run 25 was routed (no violations) and stopped in its first ECO round, so it has no final database, views or sign-off. Run 24, the last
   finished layout, is of `55e3868`, which has the faults F15 and F16. `make signoff` from an empty build folder has
   not been seen to exit 0.
 - The placed WNS of the trial netlist stands in signoff/pending at -1.75 ns on run 25's placement, against -0.6
@@ -114,7 +114,7 @@ builds the flow, the ECO stage and the hand-off views, and `make signoff` then j
 | `make eco` | three repair rounds on the routed database (flow variant eco) and a last step that swaps probe cells and puts delay cells in front of endpoints under 0.03 ns of hold, which give the final database; the last round and the last step buffer routed pins over 0.9 ns of slew at ss |
 | `make views` | the flow, then the hand-off views in build/handoff: GDS, netlist, LEF, Liberty and SPEF of each corner, both modes' SDC, the hold-buffer report and a checksum manifest |
 | `make handoff` | the hand-off views from the final results as they stand |
-| `make signoff` | the views, a whole `signoff run` of signoff/octant_concentrator.toml, and the project's own scripts on the final database |
+| `make signoff` | the views, a whole `signoff run` of signoff/octant_concentrator.toml, and the project's own scripts on the final database; `SIGNOFF_ARGS=--record` also writes runs/signoff.csv |
 | `signoff run signoff/octant_concentrator.toml --record` | the whole sign-off, which also writes runs/signoff.csv |
 | `signoff run signoff/octant_concentrator.toml --release` | the sign-off with the release bars, under which no item may be open (a run of its own, since `--record` is refused beside it) |
 | `make clock-trees`, `make hold-buffers`, `make check-floorplan`, `make scan-shift`, `make reset-x` | the project's own scripts, one at a time |
