@@ -62,7 +62,7 @@ Run Change                           Stage         WNS (ns)   TNS (ns)   Hold   
 24  (continued)                      global route  -0.105     -0.6       flow    0          -       not counted
 24  (continued)                      ECO (own ext) +0.139     0.0        +0.062  -          0       not counted
 24  (continued)                      signoff       +0.139     0.0        +0.062  0          0       884,711 um2
-25  F15/F16 mends, voter paths      placement     -1.75      -138.48    not run -          -       not counted
+25  F15/F16 mends, voter paths       placement     -1.75      -138.48    not run -          -       not counted
 25  (continued)                      clock tree    +0.004     0.0        flow    -          -       not counted
 25  (continued)                      global route  +0.009     0.0        flow    0          -       not counted
 25  (continued)                      detailed rte  not read   not read   flow    0          0       not counted
